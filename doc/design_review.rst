@@ -1,0 +1,141 @@
+Design review
+=============
+
+Before any design work, the plan was reviewed against the requirements by
+reviewers who had no part in writing it. Each finding below comes with its
+failing case, and *Egress credit scheduler specification* contains its fix.
+Findings O are from ordinary operation, L from limits, errors and mode changes,
+and B from the budgets. A cover is a run of the testbench, named by its
+plusargs, or one of the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - O1
+     - 20 unshaped flows at steps 10 and 20 with ``TICK`` 1 ask for 1.5 credits
+       a cycle against 0.85. The wheel falls more than 20 slots behind, every
+       credit sets the insert time to ``now``, and the split becomes 1:1
+       instead of 2:1.
+     - High
+     - Real time decides eligibility only. The wheel position is
+       ``max(F, sp + (E - now))``.
+     - ``test=overload``, with two weights, checks the shares.
+   * - O2
+     - With ``weight_step`` at most 255.9 slots, 2,048 active flows ask for 8
+       services a slot against 4 entries. Every slot spills and the wheel
+       behaves as a FIFO.
+     - High
+     - ``weight_step`` widened to 10.3 bits (up to 1,023.9 slots). The limits
+       of weighted sharing are stated in the specification.
+     - ``test=workload`` activates all flows at two weights and checks each
+       class's share and the rate.
+   * - O3
+     - Flows at steps 1 and 16 on a port with a token every 25 slots get 4 and
+       7 of 11 tokens, because the flow served more often backs off further.
+     - High
+     - A four-entry credit queue per port, so a grant is refused only when it
+       is full. Steps are set from the port's rate, and shares within a full
+       port are stated as approximate. A per-port virtual time was not taken,
+       since it costs about 43 refusals a grant on a loaded port.
+     - ``test=pacing``, with one port oversubscribed 2:1, bounds each flow's
+       share and shows that no flow starves.
+   * - O4
+     - A flow with a 1,000-slot shaper interval and a backlog of 1, activated
+       again every 500 slots, gets ``E = now`` each time and twice its shaped
+       rate.
+     - Medium
+     - Activation sets ``F = max(F, sp)`` and ``E = max(E, now)`` and inserts
+       at ``max(F, sp + (E - now), sp + 1)``. Tags too far ahead are taken as
+       stale and replaced.
+     - ``test=activation`` activates a shaped flow repeatedly and checks the
+       credit spacing.
+   * - O5
+     - Slots 296 to 300 are occupied and ``now`` is 310. The due search takes
+       slot 300 while P3 gives flow *g* the time 304. A cycle later ``sp``
+       jumps to 310, and P4 inserts *g* behind it, one turn (about 4,000
+       cycles) late.
+     - Medium
+     - P4 clamps the time again to ``sp + 1``, and the due search ORs the bit
+       of the slot in P4 into its input.
+     - ``test=overload`` at ``TICK`` 1 with refusals bounds every flow's credit
+       spacing. Slot-map unit test (tests/unit).
+   * - L1
+     - Flow 5 is active with a backlog of 1. Its credit takes the balance to 0,
+       it is not put back, and ``in_wheel`` stays set. The next activation
+       only writes the balance, and the flow is never served again.
+     - High
+     - The grant that empties the balance clears ``in_wheel`` in the same
+       write. A status operation right behind it sees this through forwarding.
+     - ``test=status`` activates flows with a backlog of 1 back to back.
+   * - L2
+     - Under slip every re-insert is clamped to one full slot X. Insert A finds
+       X+1 with 3 entries, and insert B one cycle later still sees 3 and writes
+       a fifth entry. It is lost while ``in_wheel`` stays set.
+     - High
+     - Each spill search counts the reservation of the insert one cycle ahead
+       of it.
+     - ``test=spill`` drives many inserts at one slot and checks that every
+       flow keeps receiving credits. Slot-map unit test (tests/unit), which checks
+       that no count exceeds four.
+   * - L3
+     - Refusals wrote only the backoff. After 2^19 slots of ``fc_xoff`` (2.5 ms
+       at ``TICK`` 4) the 20-bit compare flips, and the released port's flows
+       look ineligible for another 2.5 ms.
+     - High
+     - Every service writes back ``F = max(F, sp)`` and ``E = max(E, now)``,
+       and the staleness rule of O4 covers idle flows.
+     - Not yet covered. It needs a unit test of the tag rules with tags on both
+       sides of the 2^20 wrap, or an ``fc_xoff`` run of 2^19 slots.
+   * - L4
+     - A slot-map group with no insert or dequeue during ``rst_n`` is gated off
+       and keeps its counts. A stale entry later serves flow 5 again, and the
+       flow sits in the wheel twice.
+     - High
+     - Every clock gate's enable includes its domain's synchronous reset.
+     - ``test=core_reset`` resets the core in mid-traffic, checks that no
+       credit appears for a flow not activated again and that every register
+       reads its reset value.
+   * - B1
+     - A slot serves four flows and ``now`` moves one slot every ``TICK``
+       cycles, so ``TICK`` 7 caps the rate at 4/7 = 0.57 credits a cycle.
+     - Medium
+     - ``TICK`` is limited to 1 to 6, and other writes are ignored.
+     - ``test=workload`` at ``TICK`` 6. ``test=apb`` writes 0 and 7 to
+       ``TICK``.
+   * - B2
+     - With P0 alternating, a saturated ``fs_`` leaves 0.5 x 0.85 = 0.43
+       credits a cycle.
+     - Medium
+     - A status operation takes at most one dispatch slot in four while a
+       schedule operation waits.
+     - ``test=workload`` keeps status traffic at this budget through its
+       measuring window.
+   * - B3
+     - Five or six wheel banks need 105 or 121 um between the macro columns,
+       against 102 um.
+     - Medium
+     - Portrait outline, height 1.2 times the width. A ``SLOTS`` above 1,024
+       puts the extra wheel banks in a second row, and the outline is derived
+       again.
+     - Floorplan check, trial placement.
+   * - B4
+     - The cell ceiling was read as 75,000 (1.5 times 50,000).
+     - None
+     - No change. The limit sets ``cells`` to 100,000, twice the estimate,
+       because synthesis settings alone move the count by half, so synthesis
+       may hold 150,000. The plan's wording now says so.
+     - No test needed. The sign-off size check holds synthesis to 150,000
+       cells.
+   * - B5
+     - The four flows of one slot with equal steps are put back into one slot
+       in four consecutive cycles. That is eight cycles of read-modify-write
+       for one wheel bank, and without a queue P4 would stall.
+     - Medium
+     - A queue of four inserts per wheel bank.
+     - ``test=workload``.
