@@ -16,7 +16,7 @@ $(BUILD)/models/models.v: scripts/sim_models.sh
 models: $(BUILD)/models/models.v
 
 lint: models
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module ecs_top $(RTL) $(BUILD)/models/models.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module ecs_top $(RTL) $(BUILD)/models/models.v
 
 # Build the bench once, then run one test by its plusargs
 $(BUILD)/sim/Vecs_tb: $(RTL) $(BENCH) $(BUILD)/models/models.v
@@ -25,3 +25,111 @@ $(BUILD)/sim/Vecs_tb: $(RTL) $(BENCH) $(BUILD)/models/models.v
 
 sim: $(BUILD)/sim/Vecs_tb
 	$(BUILD)/sim/Vecs_tb $(foreach arg,$(TEST),+$(arg)) +period_ns=1.176
+
+# Flow from the seven-layer platform to placement
+FLOW_THREADS ?= 8
+ECS := $(BUILD)/ecs
+STAMPS := $(ECS)/stamps
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  NUM_CORES=$(FLOW_THREADS) RESULTS_DIR=$(CURDIR)/$(ECS)/results LOG_DIR=$(CURDIR)/$(ECS)/logs \
+  REPORTS_DIR=$(CURDIR)/$(ECS)/reports OBJECTS_DIR=$(CURDIR)/$(ECS)/objects \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
+STAGE = @set -o pipefail; mkdir -p $(ECS)/logs; echo "flow: $(1) from $(2)"; start=$$(date +%s); \
+  FLOW_VARS=$(ECS)/objects/vars.tcl STAGE_IN=$(2) STAGE_OUT=$(3) ECS_BUILD=$(ECS) \
+  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/$(1).tcl > $(ECS)/logs/$(1).log 2>&1 \
+  || { tail -20 $(ECS)/logs/$(1).log; echo "flow: $(1) failed, see $(ECS)/logs/$(1).log"; exit 1; }; \
+  grep -h "^$(1):\|^feed_points:\|^ci_checks:" $(ECS)/logs/$(1).log || true; \
+  echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
+
+.PHONY: platform synth floorplan place ci-flow ir check-floorplan FORCE
+
+# Write a stamp whose date moves only when the content of its inputs changes
+define stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+# Derive the M1-M7 platform from the kit
+$(eval $(call stamp,platform,scripts/make_platform.tcl))
+$(BUILD)/platform/asap7/config.mk: $(STAMPS)/platform
+	@tclsh scripts/make_platform.tcl $(BUILD)/platform/asap7
+	@touch $@
+
+platform: $(BUILD)/platform/asap7/config.mk
+
+# Synthesise with ORFS, rerun only when the RTL or the design and synthesis settings change
+$(STAMPS)/synth_settings.mk: flow/config.mk
+	@mkdir -p $(@D)
+	@sed '/^# Floorplan/,$$d' $< > $@
+$(eval $(call stamp,synth,$(RTL) design.json $(STAMPS)/synth_settings.mk flow/ecs_func.sdc flow/ecs_flow.sdc $(BUILD)/platform/asap7/config.mk))
+$(ECS)/results/1_synth.v: $(STAMPS)/synth
+	@echo "flow: synthesis, log in $(ECS)/logs"
+	@start=$$(date +%s); $(ORFS) clean_synth >/dev/null; \
+	  $(ORFS) synth > $(ECS)/synth.log 2>&1 || { tail -30 $(ECS)/synth.log; exit 1; }; \
+	  $(ORFS) vars >/dev/null; \
+	  echo "flow: synthesis done in $$(( $$(date +%s) - start )) s"
+	@cp $(ECS)/results/1_2_yosys.v $@
+	@grep "cells$$\|Chip area" $(ECS)/reports/synth_stat.txt
+
+synth: $(ECS)/results/1_synth.v
+
+# Export every flow setting to the stage scripts
+$(ECS)/objects/vars.tcl: flow/config.mk $(ECS)/results/1_synth.v
+	@$(ORFS) vars >/dev/null
+	@touch $@
+FLOW_COMMON := flow/load.tcl flow/ecs_func.sdc flow/ecs_flow.sdc $(ECS)/objects/vars.tcl
+
+# Floorplan, pins, power grid, taps and scan swap
+$(eval $(call stamp,floorplan,$(ECS)/results/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)))
+$(ECS)/floorplan.odb: $(STAMPS)/floorplan
+	$(call STAGE,floorplan,$(ECS)/results/1_synth.odb,$@)
+
+$(eval $(call stamp,pins,$(ECS)/floorplan.odb flow/pins.tcl $(FLOW_COMMON)))
+$(ECS)/pins.odb: $(STAMPS)/pins
+	$(call STAGE,pins,$(ECS)/floorplan.odb,$@)
+
+$(eval $(call stamp,grid,$(ECS)/pins.odb flow/grid.tcl flow/feed_points.tcl $(FLOW_COMMON)))
+$(ECS)/grid.odb: $(STAMPS)/grid
+	$(call STAGE,grid,$(ECS)/pins.odb,$@)
+
+$(eval $(call stamp,taps,$(ECS)/grid.odb flow/taps.tcl $(FLOW_COMMON)))
+$(ECS)/taps.odb: $(STAMPS)/taps
+	$(call STAGE,taps,$(ECS)/grid.odb,$@)
+
+$(eval $(call stamp,scan_swap,$(ECS)/taps.odb flow/scan_swap.tcl $(FLOW_COMMON)))
+$(ECS)/scan_swap.odb: $(STAMPS)/scan_swap
+	$(call STAGE,scan_swap,$(ECS)/taps.odb,$@)
+
+floorplan: $(ECS)/scan_swap.odb
+
+# Global placement, scan stitching and detailed placement
+$(eval $(call stamp,global_place,$(ECS)/scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)))
+$(ECS)/global_place.odb: $(STAMPS)/global_place
+	$(call STAGE,global_place,$(ECS)/scan_swap.odb,$@)
+
+$(eval $(call stamp,scan_stitch,$(ECS)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(ECS)/scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(call STAGE,scan_stitch,$(ECS)/global_place.odb,$@)
+
+$(eval $(call stamp,detail_place,$(ECS)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)))
+$(ECS)/detail_place.odb: $(STAMPS)/detail_place
+	$(call STAGE,detail_place,$(ECS)/scan_stitch.odb,$@)
+
+place: $(ECS)/detail_place.odb
+
+# Hold the placed design to the floorplan and scan targets
+CHECK_DB ?= $(ECS)/scan_stitch.odb
+CHECK_SETTINGS ?= flow/config.mk
+check-floorplan: $(CHECK_DB)
+	@CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=$(CHECK_SETTINGS) openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+
+# Gate the placed design in CI
+ci-flow: $(ECS)/scan_stitch.odb
+	$(call STAGE,ci_checks,$(ECS)/scan_stitch.odb,)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ECS)/scan_stitch.odb CHECK_SETTINGS=flow/config.mk
+
+# Estimate the static drop on the placed design
+ir: $(ECS)/detail_place.odb
+	$(call STAGE,ir,$(ECS)/detail_place.odb,)

@@ -27,10 +27,31 @@
     "top": "ecs_tb",
     "files": ["tb/ecs_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload.mem",
+      "tests/cases/activation.mem",
+      "tests/cases/pacing.mem",
+      "tests/cases/xoff.mem",
+      "tests/cases/backpressure.mem",
+      "tests/cases/spill.mem",
+      "tests/cases/overload.mem",
+      "tests/cases/status.mem"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=activation",
+      "+test=pacing",
+      "+test=xoff",
+      "+test=backpressure",
+      "+test=spill",
+      "+test=overload",
+      "+test=status",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ecs_model.py",

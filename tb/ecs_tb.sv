@@ -1,0 +1,1807 @@
+// Egress credit scheduler testbench
+
+module ecs_tb;
+
+  // Design sizes and register map
+  localparam int FLOWS = 2048;
+  localparam int PORTS = 48;
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] SCRATCH = 12'h004;
+  localparam logic [11:0] BRIDGE_STATUS = 12'h008;
+  localparam logic [11:0] TICK = 12'h100;
+  localparam logic [11:0] CORE_STATUS = 12'h104;
+  localparam logic [11:0] NOW = 12'h108;
+  localparam logic [11:0] SP = 12'h10C;
+  localparam logic [11:0] TABLE_ADDR = 12'h110;
+  localparam logic [11:0] TABLE_DATA = 12'h114;
+  localparam logic [11:0] CREDIT_COUNT = 12'h118;
+  localparam logic [11:0] ILLEGAL_COUNT = 12'h11C;
+  localparam logic [11:0] REFUSAL_COUNT = 12'h120;
+  localparam logic [11:0] SPILL_COUNT = 12'h124;
+  localparam logic [11:0] XOFF_LOW = 12'h128;
+  localparam logic [11:0] XOFF_HIGH = 12'h12C;
+  localparam logic [11:0] PORT_INTERVAL = 12'h200;
+  localparam logic [31:0] ID_VALUE = 32'h0EC5_0100;
+
+  // Message states
+  localparam int IDLE = 0;
+  localparam int ACTIVE = 1;
+  localparam int PAUSED = 2;
+
+  // Allowances of the checks
+  // A message can overtake at most this many credits of its flow that were
+  // granted before it: the port queue (4), the output register (2) and grants
+  // made while the message waits in the intake.
+  localparam int INFLIGHT = 8;
+  // Credits a port may show at the pins over its pacing: four tokens, two in
+  // the output register and one for the unknown phase of the pacer.
+  localparam int PACE_BURST = 7;
+  // Credits of a port after its fc_xoff bit rises: two releases before the
+  // stop takes hold and two in the output register.
+  localparam int XOFF_CREDITS = 4;
+  localparam int XOFF_CYCLES = 8;
+  localparam int INIT_CYCLES = 256;
+  localparam int INIT_EARLY = 6;
+  localparam int INIT_LATE = 40;
+  localparam int FS_QUIET = 64;
+  localparam int APB_TIMEOUT = 400;
+  localparam int ACTIVATION_PIPE = 20;
+  localparam real SKEW_NS = 0.02;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic fs_valid;
+  logic [31:0] fs_data;
+  logic fs_ready;
+  logic cr_valid;
+  logic [31:0] cr_data;
+  logic cr_ready;
+  logic [47:0] fc_xoff;
+  logic pclk;
+  logic presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en;
+  logic test_mode;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  ecs_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fs_valid(fs_valid),
+    .fs_data(fs_data),
+    .fs_ready(fs_ready),
+    .cr_valid(cr_valid),
+    .cr_data(cr_data),
+    .cr_ready(cr_ready),
+    .fc_xoff(fc_xoff),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name;
+  int errors;
+  longint cycle;
+  longint pcycle;
+  logic [31:0] random_state;
+
+  // Core-side requests from the test program
+  logic [31:0] message_queue[$];
+  int ready_mode;
+  int ready_percent;
+  logic [47:0] xoff_request;
+  logic fs_valid_next;
+  logic [31:0] fs_data_next;
+  logic cr_ready_next;
+  logic [47:0] fc_xoff_next;
+
+  // Core reset tracking
+  int rst_low;
+  int rst_high;
+  bit core_started;
+  bit core_ready;
+  longint ready_cycle;
+
+  // Scoreboard of every flow
+  int flow_port[FLOWS];
+  logic [15:0] flow_mask[FLOWS];
+  int flow_seen[FLOWS];
+  int flow_balance[FLOWS];
+  int flow_credits[FLOWS];
+  longint flow_accept[FLOWS];
+  longint flow_first[FLOWS];
+  longint flow_last[FLOWS];
+  int flow_min_gap[FLOWS];
+  int flow_max_gap[FLOWS];
+  int outstanding;
+  int seq_expected;
+  longint credit_total;
+  longint last_credit_cycle;
+  longint illegal_total;
+  longint message_total;
+  bit cr_hold;
+  logic [31:0] cr_hold_data;
+  int fs_quiet;
+
+  // Ports: pacing, fc_xoff and counts
+  int port_interval[PORTS];
+  int port_bucket[PORTS];
+  int port_timer[PORTS];
+  int port_credits[PORTS];
+  int xoff_age[PORTS];
+  int xoff_count[PORTS];
+  bit xoff_ready[PORTS];
+
+  // Workload stream of status messages
+  bit stream_on;
+  int stream_index;
+  longint stream_activated;
+
+  // APB state
+  bit apb_busy;
+  int prst_low;
+  int prst_high;
+  int prst_last_low;
+  bit apb_started;
+  int table_next;
+
+  // Expected figures written by the reference model
+  logic [31:0] figure[0:127];
+
+  event core_sample;
+  event apb_sample;
+
+  // Report and stop
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR at %0t ps, cycle %0d: %s", $time, cycle, text);
+    if (errors >= 5) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[cycle %0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int max_int(input int a, input int b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic int min_int(input int a, input int b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic bit listed(input logic [11:0] address);
+    if (address == ID || address == SCRATCH || address == BRIDGE_STATUS)
+      return 1;
+    if (address >= TICK && address <= XOFF_HIGH)
+      return 1;
+    return address >= PORT_INTERVAL && address < PORT_INTERVAL + 12'(4 * PORTS);
+  endfunction
+
+  // True when later is at most span slots after earlier, or up to two slots before it
+  function automatic bit slots_close(input logic [31:0] earlier, input logic [31:0] later, input int span);
+    logic [19:0] difference;
+    difference = later[19:0] - earlier[19:0];
+    return difference <= 20'(span) || difference >= 20'hFFFFE;
+  endfunction
+
+  function automatic logic [31:0] message(input int flow, input int state, input int backlog);
+    return 32'(flow) | (32'(state) << 11) | (32'(backlog) << 13);
+  endfunction
+
+  function automatic logic [31:0] config_word(input int step, input int shaper, input int port);
+    return 32'(step) | (32'(shaper) << 13) | (32'(port) << 24);
+  endfunction
+
+  // Clocks, with a sampling event just ahead of each rising edge
+  real period_ns;
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0 - SKEW_NS);
+      ->core_sample;
+      #(SKEW_NS);
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  initial begin
+    pclk = 0;
+    #3.3;
+    forever begin
+      #(5.0 - SKEW_NS);
+      ->apb_sample;
+      #(SKEW_NS);
+      pclk = 1;
+      #5.0;
+      pclk = 0;
+    end
+  end
+
+  // Scoreboard: each flow keeps the set of counts of credits that were
+  // granted before its last message and may still arrive (bit k of its mask).
+  function automatic int remaining(input int flow);
+    int best;
+    best = 0;
+    for (int k = 0; k <= INFLIGHT; k++)
+      if (flow_mask[flow][k])
+        best = max_int(best, k + flow_balance[flow] - flow_seen[flow]);
+    return best;
+  endfunction
+
+  function automatic bit flow_done(input int flow);
+    for (int k = 0; k <= INFLIGHT; k++)
+      if (flow_mask[flow][k] && flow_seen[flow] == k + flow_balance[flow])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void clear_flow(input int flow);
+    flow_mask[flow] = 16'h1;
+    flow_seen[flow] = 0;
+    flow_balance[flow] = 0;
+  endfunction
+
+  function automatic void clear_stats();
+    for (int f = 0; f < FLOWS; f++) begin
+      flow_credits[f] = 0;
+      flow_first[f] = -1;
+      flow_last[f] = -1;
+      flow_min_gap[f] = 1 << 30;
+      flow_max_gap[f] = 0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      port_credits[p] = 0;
+  endfunction
+
+  function automatic void clear_core();
+    for (int f = 0; f < FLOWS; f++) begin
+      clear_flow(f);
+      flow_port[f] = 0;
+      flow_accept[f] = -1;
+    end
+    clear_stats();
+    for (int p = 0; p < PORTS; p++) begin
+      port_interval[p] = 1;
+      port_bucket[p] = PACE_BURST;
+      port_timer[p] = 0;
+    end
+    outstanding = 0;
+    seq_expected = 0;
+    credit_total = 0;
+    illegal_total = 0;
+    message_total = 0;
+    cr_hold = 0;
+    core_ready = 0;
+    table_next = -1;
+  endfunction
+
+  // Take every flow whose credits are complete as having none left in flight
+  function automatic void settle();
+    outstanding = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      for (int k = 0; k <= INFLIGHT; k++)
+        if (flow_mask[f][k] && flow_seen[f] == k + flow_balance[f]) begin
+          flow_mask[f] = 16'h1 << k;
+          break;
+        end
+      outstanding += remaining(f);
+    end
+  endfunction
+
+  function automatic void take_message(input logic [31:0] word);
+    int flow;
+    int state;
+    int left;
+    flow = int'(word[10:0]);
+    state = int'(word[12:11]);
+    if (state == 3 || word[31:29] != 0) begin
+      illegal_total++;
+      return;
+    end
+    message_total++;
+    left = remaining(flow);
+    outstanding -= left;
+    flow_mask[flow] = 16'((1 << (min_int(left, INFLIGHT) + 1)) - 1);
+    flow_seen[flow] = 0;
+    flow_balance[flow] = state == ACTIVE && flow_port[flow] < PORTS ? int'(word[28:13]) : 0;
+    outstanding += remaining(flow);
+    flow_accept[flow] = cycle;
+  endfunction
+
+  function automatic void take_credit(input logic [31:0] word);
+    int flow;
+    int port;
+    int seen;
+    bit last;
+    bit ok;
+    logic [15:0] mask;
+    flow = int'(word[10:0]);
+    port = int'(word[16:11]);
+    last = word[17];
+    if (int'(word[31:18]) != seq_expected)
+      fail($sformatf("credit seq %0d, expected %0d", word[31:18], seq_expected));
+    seq_expected = (seq_expected + 1) % 16384;
+    if (port >= PORTS || port != flow_port[flow])
+      fail($sformatf("credit of flow %0d on port %0d, configured port %0d", flow, port, flow_port[flow]));
+
+    // Keep the counts of earlier credits that explain this one
+    seen = flow_seen[flow] + 1;
+    mask = 0;
+    for (int k = 0; k <= INFLIGHT; k++)
+      if (flow_mask[flow][k]) begin
+        if (seen <= k)
+          ok = !(last && seen < k);
+        else
+          ok = seen - k <= flow_balance[flow] && last == (seen - k == flow_balance[flow]);
+        mask[k] = ok;
+      end
+    outstanding -= remaining(flow);
+    if (mask == 0) begin
+      fail($sformatf("credit of flow %0d (last %0d) beyond its balance: credit %0d after a message of backlog %0d",
+                     flow, last, seen, flow_balance[flow]));
+      mask = flow_mask[flow];
+    end
+    flow_mask[flow] = mask;
+    flow_seen[flow] = seen;
+    outstanding += remaining(flow);
+
+    // Statistics
+    if (flow_last[flow] >= 0) begin
+      flow_min_gap[flow] = min_int(flow_min_gap[flow], int'(cycle - flow_last[flow]));
+      flow_max_gap[flow] = max_int(flow_max_gap[flow], int'(cycle - flow_last[flow]));
+    end
+    else
+      flow_first[flow] = cycle;
+    flow_last[flow] = cycle;
+    flow_credits[flow]++;
+    port_credits[port]++;
+    credit_total++;
+    last_credit_cycle = cycle;
+
+    // Pacing and fc_xoff
+    if (port < PORTS) begin
+      if (port_interval[port] > 1) begin
+        if (port_bucket[port] == 0)
+          fail($sformatf("port %0d sends faster than its interval of %0d cycles", port, port_interval[port]));
+        else
+          port_bucket[port]--;
+      end
+      if (xoff_age[port] > 0) begin
+        xoff_count[port]++;
+        if (xoff_count[port] > XOFF_CREDITS)
+          fail($sformatf("port %0d sent %0d credits after its fc_xoff bit rose", port, xoff_count[port]));
+        if (xoff_ready[port] && xoff_age[port] > XOFF_CYCLES)
+          fail($sformatf("port %0d sent a credit %0d cycles after its fc_xoff bit rose", port, xoff_age[port]));
+      end
+    end
+  endfunction
+
+  // Core-side monitor and drivers, sampled just before each rising edge
+  always @(core_sample) begin
+    bit core_in_reset;
+    bit taken;
+    taken = 0;
+    cycle++;
+    if (!rst_n) begin
+      rst_low++;
+      rst_high = 0;
+    end
+    else begin
+      rst_high++;
+      rst_low = 0;
+    end
+    // The reset acts two edges after the pin falls, and the outputs must be
+    // low one edge later at the latest. A credit may vanish from the second edge.
+    if (rst_low == 4) begin
+      core_started = 1;
+      clear_core();
+    end
+    core_in_reset = rst_low >= 4;
+
+    if (core_started) begin
+      // Reset and initialisation
+      if (core_in_reset && fs_ready)
+        fail("fs_ready high during core reset");
+      if (core_in_reset && cr_valid)
+        fail("cr_valid high during core reset");
+      if (rst_high > 0 && !core_ready) begin
+        if (fs_ready) begin
+          if (rst_high <= 2 + INIT_CYCLES - INIT_EARLY)
+            fail($sformatf("fs_ready rose %0d cycles after rst_n, before initialisation ended", rst_high));
+          core_ready = 1;
+          ready_cycle = cycle;
+        end
+        else if (rst_high == 2 + INIT_CYCLES + INIT_LATE)
+          fail("fs_ready not raised after initialisation");
+      end
+
+      // Flow-status handshake
+      taken = fs_valid && fs_ready;
+      if (taken) begin
+        take_message(fs_data);
+        if (message_queue.size() > 0)
+          void'(message_queue.pop_front());
+      end
+      fs_quiet = fs_valid ? 0 : fs_quiet + 1;
+      if (core_ready && rst_low == 0 && fs_quiet > FS_QUIET && !fs_ready)
+        fail("fs_ready low with an empty intake");
+
+      // Credit output
+      if (cr_hold && rst_low < 2 && (!cr_valid || cr_data != cr_hold_data))
+        fail($sformatf("credit %h withdrawn or changed before cr_ready (rst_n low for %0d edges)", cr_hold_data, rst_low));
+      cr_hold = cr_valid && !cr_ready && !core_in_reset;
+      cr_hold_data = cr_data;
+      if (cr_valid && outstanding == 0 && !core_in_reset)
+        fail($sformatf("cr_valid with no credit outstanding (cr_data %h)", cr_data));
+      if (cr_valid && cr_ready && !core_in_reset)
+        take_credit(cr_data);
+
+      // Port pacers and fc_xoff ages as the pins show them
+      for (int p = 0; p < PORTS; p++) begin
+        if (port_interval[p] > 1) begin
+          port_timer[p]++;
+          if (port_timer[p] >= port_interval[p]) begin
+            port_timer[p] = 0;
+            port_bucket[p] = min_int(port_bucket[p] + 1, PACE_BURST);
+          end
+        end
+        if (fc_xoff[p]) begin
+          if (xoff_age[p] == 0) begin
+            xoff_count[p] = 0;
+            xoff_ready[p] = 1;
+          end
+          xoff_age[p]++;
+          if (!cr_ready)
+            xoff_ready[p] = 0;
+        end
+        else
+          xoff_age[p] = 0;
+      end
+    end
+
+    // Keep the workload's status stream going
+    if (stream_on && message_queue.size() < 2) begin
+      if (stream_index < FLOWS)
+        message_queue.push_back(message(stream_index, ACTIVE, 16'hFFFF));
+      else if (stream_index % 64 == 63)
+        message_queue.push_back(message(stream_index % FLOWS, 3, 16'hF000));
+      else
+        message_queue.push_back(message(stream_index % FLOWS, ACTIVE, 16'hF000));
+      stream_index++;
+    end
+    if (stream_on && stream_activated < 0 && taken && fs_data[10:0] == 11'(FLOWS - 1) && stream_index >= FLOWS)
+      stream_activated = cycle;
+
+    // Inputs for the next edge
+    if (message_queue.size() > 0) begin
+      fs_valid_next = 1;
+      fs_data_next = message_queue[0];
+    end
+    else begin
+      fs_valid_next = 0;
+      fs_data_next = random32();
+    end
+    case (ready_mode)
+      0: cr_ready_next = 0;
+      1: cr_ready_next = 1;
+      default: cr_ready_next = random32() % 100 < ready_percent;
+    endcase
+    fc_xoff_next = xoff_request;
+  end
+
+  always @(negedge clk) begin
+    fs_valid = fs_valid_next;
+    fs_data = fs_data_next;
+    cr_ready = cr_ready_next;
+    fc_xoff = fc_xoff_next;
+  end
+
+  // APB monitor
+  always @(apb_sample) begin
+    pcycle++;
+    if (!presetn) begin
+      prst_low++;
+      prst_high = 0;
+    end
+    else begin
+      if (prst_low > 0)
+        prst_last_low = prst_low;
+      prst_high++;
+      prst_low = 0;
+    end
+    if (prst_low == 4)
+      apb_started = 1;
+    if (apb_started && apb_pready && (prst_low >= 4 || (prst_high <= 2 && prst_last_low >= 4)))
+      fail("apb_pready high during APB reset");
+  end
+
+  // Idle bus between accesses
+  always @(negedge pclk) begin
+    if (!apb_busy) begin
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = random32() % 2 == 1;
+      apb_paddr = 12'(random32());
+      apb_pwdata = random32();
+    end
+  end
+
+  // APB master
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit error, output int waits);
+    apb_busy = 1;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(apb_sample);
+    @(negedge pclk);
+    apb_penable = 1;
+    waits = 0;
+    forever begin
+      @(apb_sample);
+      if (apb_pready)
+        break;
+      waits++;
+      if (waits == APB_TIMEOUT) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    apb_access(1, address, data, rdata, error, waits);
+    if (error)
+      fail($sformatf("write of %h to %h completed with pslverr", data, address));
+    if (address < 12'h100 && waits != 0)
+      fail($sformatf("write to APB register %h took %0d wait states", address, waits));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    apb_access(0, address, 0, data, error, waits);
+    if (error)
+      fail($sformatf("read of %h completed with pslverr", address));
+    if (address < 12'h100 && waits != 0)
+      fail($sformatf("read of APB register %h took %0d wait states", address, waits));
+  endtask
+
+  task automatic apb_check(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (%h) reads %h, expected %h", name, address, data, expected));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    apb_access(write, address, data, rdata, error, waits);
+    if (!error)
+      fail($sformatf("%s of %h completed without pslverr", write ? "Write" : "Read", address));
+  endtask
+
+  // Register and table helpers
+  task automatic set_tick(input int value);
+    apb_write(TICK, value);
+    apb_check(TICK, value, "TICK");
+  endtask
+
+  task automatic set_interval(input int port, input int value);
+    apb_write(PORT_INTERVAL + 12'(4 * port), value);
+    apb_check(PORT_INTERVAL + 12'(4 * port), value, "PORT_INTERVAL");
+    port_interval[port] = value;
+    port_bucket[port] = PACE_BURST;
+    port_timer[port] = 0;
+  endtask
+
+  task automatic configure(input int flow, input int step, input int shaper, input int port);
+    if (table_next != flow)
+      apb_write(TABLE_ADDR, flow);
+    apb_write(TABLE_DATA, config_word(step, shaper, port));
+    flow_port[flow] = port;
+    table_next = (flow + 1) % FLOWS;
+  endtask
+
+  // Wait until every earlier write has reached the core
+  task automatic flush();
+    logic [31:0] data;
+    apb_read(TABLE_ADDR, data);
+    if (table_next >= 0 && data !== 32'(table_next))
+      fail($sformatf("TABLE_ADDR reads %h after auto-increment, expected %h", data, table_next));
+  endtask
+
+  task automatic table_read(input int flow, input int word, output logic [31:0] data);
+    apb_write(TABLE_ADDR, flow | (word << 16));
+    apb_read(TABLE_DATA, data);
+    table_next = -1;
+  endtask
+
+  // Check a flow's state, balance and, unless in_wheel is -1, in_wheel with a backoff of zero
+  task automatic check_state(input int flow, input int state, input int balance, input int in_wheel, input string name);
+    logic [31:0] word;
+    table_read(flow, 0, word);
+    if (int'(word[31:30]) != state)
+      fail($sformatf("%s: flow %0d state reads %0d, expected %0d", name, flow, word[31:30], state));
+    table_read(flow, 2, word);
+    if (int'(word[27:12]) != balance)
+      fail($sformatf("%s: flow %0d balance reads %0d, expected %0d", name, flow, word[27:12], balance));
+    if (in_wheel >= 0 && (int'(word[28]) != in_wheel || word[31:29] != 0))
+      fail($sformatf("%s: flow %0d in_wheel %0d backoff %0d, expected %0d and 0",
+                     name, flow, word[28], word[31:29], in_wheel));
+  endtask
+
+  task automatic cycles(input int count);
+    repeat (count) @(core_sample);
+  endtask
+
+  task automatic send(input int flow, input int state, input int backlog);
+    message_queue.push_back(message(flow, state, backlog));
+  endtask
+
+  task automatic wait_sent(input int limit);
+    int waited;
+    waited = 0;
+    while (message_queue.size() > 0) begin
+      @(core_sample);
+      waited++;
+      if (waited == limit) begin
+        fail("messages not accepted");
+        return;
+      end
+    end
+  endtask
+
+  function automatic int flows_not_done(input bit show);
+    int count;
+    count = 0;
+    for (int f = 0; f < FLOWS; f++)
+      if (!flow_done(f)) begin
+        if (show && count < 4)
+          $display("  flow %0d: %0d credits since its message of backlog %0d", f, flow_seen[f], flow_balance[f]);
+        count++;
+      end
+    return count;
+  endfunction
+
+  // Wait until every flow has its credits and the output has been quiet a while
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      cycles(16);
+      waited += 16;
+      if (message_queue.size() == 0 && cycle - last_credit_cycle > 200 && !cr_valid) begin
+        if (flows_not_done(0) == 0)
+          break;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("%0d flows still owed credits after %0d cycles", flows_not_done(1), limit));
+        return;
+      end
+    end
+    settle();
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] data;
+    int polls;
+    while (!core_ready)
+      @(core_sample);
+    polls = 0;
+    do begin
+      apb_read(BRIDGE_STATUS, data);
+      polls++;
+      if (polls == 40) begin
+        fail("BRIDGE_STATUS never showed the core ready");
+        break;
+      end
+    end while (data[0] !== 1'b1);
+  endtask
+
+  task automatic check_count(input int flow, input int expected, input string name);
+    if (flow_credits[flow] != expected)
+      fail($sformatf("%s: flow %0d got %0d credits, expected %0d", name, flow, flow_credits[flow], expected));
+  endtask
+
+  // Read an expected-figure file of the reference model
+  task automatic load_figures(input string name, input int tag);
+    for (int i = 0; i < 128; i++)
+      figure[i] = 32'hFFFF_FFFF;
+    $readmemh({"tests/cases/", name, ".mem"}, figure);
+    if (figure[0] !== 32'hEC5C_0000 + 32'(tag))
+      fail($sformatf("tests/cases/%s.mem missing or stale (tag %h)", name, figure[0]));
+  endtask
+
+  // Reset sequences
+  task automatic core_reset(input int length);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (length) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset(input int length);
+    @(negedge pclk);
+    presetn = 0;
+    repeat (length) @(negedge pclk);
+    presetn = 1;
+  endtask
+
+  // Activation latency and credit spacing of a lone flow
+  task automatic test_activation();
+    int ticks[3] = '{4, 1, 6};
+    int step;
+    int latency;
+    int gap;
+    logic [31:0] word1;
+    logic [31:0] word2;
+    int finish;
+    int eligible;
+    load_figures("activation", 3);
+    step = int'(figure[2]);
+    wait_ready();
+    for (int i = 0; i < 3; i++) begin
+      int flow;
+      flow = 100 + i;
+      set_tick(ticks[i]);
+      configure(flow, 8 * step, 0, 5 + i);
+      flush();
+      cycles(50);
+      send(flow, ACTIVE, 3);
+      drain(4000);
+      latency = int'(flow_first[flow] - flow_accept[flow]);
+      gap = int'(flow_last[flow] - flow_first[flow]) - flow_min_gap[flow];
+      note($sformatf("TICK %0d: first credit %0d cycles after the handshake, gaps %0d and %0d cycles",
+                     ticks[i], latency, gap, flow_min_gap[flow]));
+      if (latency > 10 + int'(figure[1]) * ticks[i] + ACTIVATION_PIPE)
+        fail($sformatf("first credit %0d cycles after activation at TICK %0d", latency, ticks[i]));
+      for (int g = 0; g < 2; g++) begin
+        gap = g == 0 ? flow_min_gap[flow] : flow_max_gap[flow];
+        if (gap < int'(figure[3]) * ticks[i] - 2 || gap > (int'(figure[3]) + 2) * ticks[i] + 24)
+          fail($sformatf("credit gap %0d cycles at TICK %0d, weight step %0d slots", gap, ticks[i], step));
+      end
+      check_count(flow, 3, "activation");
+    end
+
+    // Tags of the last flow after its final credit
+    table_read(102, 1, word1);
+    table_read(102, 2, word2);
+    finish = int'(word1[23:4]);
+    eligible = int'({word2[11:0], word1[31:24]});
+    note($sformatf("flow 102 finish %0d.%0d, eligible %0d", finish, word1[3:0], eligible));
+    if (((finish - eligible) & 20'hFFFFF) > step || ((finish - eligible) & 20'hFFFFF) < step - 3)
+      fail($sformatf("flow 102 finish time %0d and eligible time %0d differ by other than its step", finish, eligible));
+    check_state(102, ACTIVE, 0, 0, "activation");
+    apb_check(CREDIT_COUNT, 9, "CREDIT_COUNT");
+    apb_check(SPILL_COUNT, 0, "SPILL_COUNT");
+    apb_check(REFUSAL_COUNT, 0, "REFUSAL_COUNT");
+    apb_check(ILLEGAL_COUNT, 0, "ILLEGAL_COUNT");
+  endtask
+
+  // Oversubscribed port, shaped flow and port intervals 0, 1 and 2
+  task automatic test_pacing();
+    int window[3];
+    int total;
+    int mean_gap;
+    int rates[3];
+    logic [31:0] data;
+    load_figures("pacing", 2);
+    wait_ready();
+    set_interval(7, 16);
+    configure(20, 32, 0, 7);
+    configure(21, 64, 0, 7);
+    configure(22, 64, 0, 7);
+    configure(30, 8, 20, 8);
+    flush();
+    note("port 7 asked for twice its rate, flow 30 shaped to 20 slots");
+    send(20, ACTIVE, 3000);
+    send(21, ACTIVE, 3000);
+    send(22, ACTIVE, 3000);
+    send(30, ACTIVE, 30);
+    cycles(400);
+    for (int i = 0; i < 3; i++)
+      window[i] = flow_credits[20 + i];
+    cycles(4800);
+    total = 0;
+    for (int i = 0; i < 3; i++) begin
+      window[i] = flow_credits[20 + i] - window[i];
+      total += window[i];
+    end
+    note($sformatf("port 7 sent %0d credits in 4,800 cycles: flows 20, 21, 22 got %0d, %0d, %0d (model %0d, %0d, %0d per mille)",
+                   total, window[0], window[1], window[2], figure[1], figure[2], figure[3]));
+    if (total * 10 < int'(figure[4]) * 9)
+      fail($sformatf("port 7 sent %0d credits, below 90%% of its %0d tokens", total, figure[4]));
+    for (int i = 0; i < 3; i++)
+      if (window[i] * 10 < total)
+        fail($sformatf("flow %0d starves on its oversubscribed port: %0d of %0d credits", 20 + i, window[i], total));
+
+    // Shaped flow
+    check_count(30, 30, "shaped flow");
+    mean_gap = int'(flow_last[30] - flow_first[30]) / 29;
+    note($sformatf("flow 30 credit gaps: shortest %0d, mean %0d cycles (model %0d, %0d)",
+                   flow_min_gap[30], mean_gap, figure[5], figure[6]));
+    if (flow_min_gap[30] < int'(figure[5]) - 4 || mean_gap < int'(figure[6]) - 2 || mean_gap > int'(figure[6]) + 4)
+      fail("shaped flow 30 does not keep its shaper interval");
+    apb_read(REFUSAL_COUNT, data);
+    if (data == 0)
+      fail("REFUSAL_COUNT is zero with port 7 oversubscribed");
+    for (int i = 0; i < 3; i++)
+      send(20 + i, IDLE, 0);
+    drain(4000);
+
+    // Intervals 0, 2 and 1 on ports 9, 10 and 11
+    for (int i = 0; i < 3; i++) begin
+      int port;
+      int rate;
+      longint begin_cycle;
+      longint end_cycle;
+      port = 9 + i;
+      set_interval(port, i == 0 ? 0 : i == 1 ? 3 : 1);
+      for (int f = 0; f < 8; f++)
+        configure(40 + 10 * i + f, 1, 0, port);
+      flush();
+      for (int f = 0; f < 8; f++)
+        send(40 + 10 * i + f, ACTIVE, i == 0 ? 120 : 60);
+      drain(6000);
+      begin_cycle = flow_first[40 + 10 * i];
+      end_cycle = flow_last[40 + 10 * i];
+      for (int f = 1; f < 8; f++) begin
+        if (flow_first[40 + 10 * i + f] < begin_cycle)
+          begin_cycle = flow_first[40 + 10 * i + f];
+        if (flow_last[40 + 10 * i + f] > end_cycle)
+          end_cycle = flow_last[40 + 10 * i + f];
+      end
+      rates[i] = int'(longint'(port_credits[port]) * 1000 / (end_cycle - begin_cycle + 1));
+      note($sformatf("port %0d at interval %0d: %0d credits per 1,000 cycles (model %0d)",
+                     port, port_interval[port], rates[i], figure[7 + i]));
+    end
+
+    // Intervals 0 and 1 both give a token every cycle, and interval 3 is kept
+    // unless the port's own limit at interval 1 is lower.
+    if (rates[0] * 10 < rates[2] * 9 || rates[0] * 10 > rates[2] * 11)
+      fail($sformatf("port at interval 0 reaches %0d credits per 1,000 cycles, at interval 1 %0d", rates[0], rates[2]));
+    if (rates[1] * 10 < min_int(333, rates[2]) * 9)
+      fail($sformatf("port at interval 3 reaches only %0d credits per 1,000 cycles", rates[1]));
+  endtask
+
+  // fc_xoff on groups of ports
+  task automatic test_xoff();
+    logic [47:0] patterns[3] = '{48'h5555_5555_5555, 48'hAAAA_AAAA_AAAA, 48'hFFFF_FFFF_FFFF};
+    int lengths[3] = '{800, 800, 600};
+    logic [31:0] refusals_before;
+    logic [31:0] refusals_after;
+    load_figures("xoff", 5);
+    wait_ready();
+    for (int p = 0; p < PORTS; p++)
+      configure(200 + p, 128, 0, p);
+    flush();
+    for (int p = 0; p < PORTS; p++)
+      send(200 + p, ACTIVE, 40);
+    cycles(300);
+    for (int i = 0; i < 3; i++) begin
+      note($sformatf("fc_xoff %h", patterns[i]));
+      apb_read(REFUSAL_COUNT, refusals_before);
+      xoff_request = patterns[i];
+      cycles(20);
+      apb_check(XOFF_LOW, patterns[i][31:0], "XOFF_LOW");
+      apb_check(XOFF_HIGH, 32'(patterns[i][47:32]), "XOFF_HIGH");
+      cycles(lengths[i] - 200);
+      apb_read(REFUSAL_COUNT, refusals_after);
+      if (refusals_after == refusals_before)
+        fail("no refusals while ports were held off");
+      xoff_request = 0;
+      cycles(300);
+    end
+
+    // Short pulses on the outer ports
+    note("fc_xoff pulses on ports 0 and 47");
+    for (int i = 0; i < 20; i++) begin
+      xoff_request = 48'h8000_0000_0001;
+      cycles(6);
+      xoff_request = 0;
+      cycles(30);
+    end
+    drain(20000);
+
+    // A saturated port shows how soon fc_xoff takes hold
+    note("fc_xoff on port 5 while it sends a credit every cycle");
+    for (int i = 0; i < 4; i++)
+      configure(250 + i, 1, 0, 5);
+    flush();
+    for (int i = 0; i < 4; i++)
+      send(250 + i, ACTIVE, 200);
+    cycles(100);
+    for (int i = 0; i < 10; i++) begin
+      xoff_request = 48'h20;
+      cycles(40);
+      xoff_request = 0;
+      cycles(40);
+    end
+    drain(20000);
+    for (int p = 0; p < PORTS; p++)
+      check_count(200 + p, int'(figure[2 + p]), "xoff");
+    for (int i = 0; i < 4; i++)
+      check_count(250 + i, int'(figure[50 + i]), "xoff");
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
+    apb_check(XOFF_LOW, 0, "XOFF_LOW");
+    apb_check(XOFF_HIGH, 0, "XOFF_HIGH");
+  endtask
+
+  // cr_ready held low and toggled
+  task automatic test_backpressure();
+    logic [31:0] data;
+    load_figures("backpressure", 6);
+    wait_ready();
+    for (int i = 0; i < 96; i++)
+      configure(300 + i, 256, 0, i % PORTS);
+    flush();
+    for (int i = 0; i < 96; i++)
+      send(300 + i, ACTIVE, 30);
+    note("cr_ready random at 50%");
+    ready_mode = 2;
+    ready_percent = 50;
+    cycles(1500);
+    note("cr_ready low");
+    ready_mode = 0;
+    cycles(800);
+    apb_read(REFUSAL_COUNT, data);
+    if (data == 0)
+      fail("REFUSAL_COUNT is zero after 800 cycles of cr_ready low");
+    note($sformatf("REFUSAL_COUNT %0d (model %0d over the case)", data, figure[1]));
+    note("cr_ready random at 25%");
+    ready_mode = 2;
+    ready_percent = 25;
+    cycles(1500);
+    ready_mode = 1;
+    drain(20000);
+    for (int i = 0; i < 96; i++)
+      check_count(300 + i, int'(figure[2 + i]), "backpressure");
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
+  endtask
+
+  // Full slots, spills and the second pass of the spill search
+  task automatic test_spill();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] total;
+    int longest;
+    load_figures("spill", 4);
+    wait_ready();
+    set_tick(1);
+    for (int i = 0; i < 12; i++)
+      configure(450 + i, 8, 2047, 20 + i % 4);
+    flush();
+    note("12 flows shaped to 2,047 slots take one credit each");
+    for (int i = 0; i < 12; i++)
+      send(450 + i, ACTIVE, 1);
+    drain(2000);
+    apb_read(SPILL_COUNT, first);
+
+    // Restart them together at TICK 6 so that they all ask for the last slot of the horizon
+    set_tick(6);
+    note("restart them together at TICK 6");
+    for (int i = 0; i < 12; i++)
+      send(450 + i, ACTIVE, 1);
+    wait_sent(200);
+    cycles(60);
+    apb_read(SPILL_COUNT, second);
+    note($sformatf("spills %0d at the start and %0d at the restart (model %0d and %0d)",
+                   first, second - first, figure[1], figure[2]));
+    set_tick(1);
+
+    // Hammer one slot with 32 flows at step 1/8
+    for (int i = 0; i < 32; i++)
+      configure(400 + i, 1, 0, i % 16);
+    flush();
+    note("32 flows at step 1/8 slot fill every slot they reach");
+    for (int i = 0; i < 32; i++)
+      send(400 + i, ACTIVE, 40);
+    drain(20000);
+    apb_read(SPILL_COUNT, total);
+    note($sformatf("SPILL_COUNT %0d (model %0d)", total, figure[3]));
+    if (total <= second)
+      fail("SPILL_COUNT did not rise while 32 flows shared each slot");
+    longest = 0;
+    for (int i = 0; i < 32; i++)
+      longest = max_int(longest, flow_max_gap[400 + i]);
+    note($sformatf("longest credit gap of the step 1/8 flows %0d cycles (model %0d)", longest, figure[5]));
+    if (longest > 4 * int'(figure[5]) + 100)
+      fail($sformatf("a flow in full slots waited %0d cycles between credits", longest));
+    for (int i = 0; i < 12; i++) begin
+      if (flow_min_gap[450 + i] < 2047 - 16)
+        fail($sformatf("shaped flow %0d got credits %0d cycles apart, under its 2,047 slots", 450 + i, flow_min_gap[450 + i]));
+    end
+    for (int i = 0; i < 32; i++)
+      check_count(400 + i, int'(figure[6 + i]), "spill");
+    for (int i = 0; i < 12; i++)
+      check_count(450 + i, int'(figure[38 + i]), "spill");
+  endtask
+
+  // Demand above capacity at TICK 1, then short steps and refusals
+  task automatic test_overload();
+    int window[2];
+    int share;
+    int mean;
+    logic [31:0] sp_value;
+    logic [31:0] now_value;
+    int lag;
+    load_figures("overload", 1);
+    wait_ready();
+    set_tick(1);
+    for (int i = 0; i < 20; i++)
+      configure(500 + i, i < 10 ? 80 : 160, 0, i);
+    flush();
+    note("10 flows at step 10 and 10 at step 20, 1.5 credits a slot");
+    for (int i = 0; i < 20; i++)
+      send(500 + i, ACTIVE, 4000);
+    cycles(1500);
+    clear_stats();
+    cycles(2000);
+    apb_read(SP, sp_value);
+    apb_read(NOW, now_value);
+    lag = int'((now_value - sp_value) & 32'hFFFFF);
+    note($sformatf("NOW - SP = %0d slots", lag));
+    if (lag < 480 || lag > 600)
+      fail($sformatf("NOW - SP is %0d under overload, expected the wheel to slip at 512", lag));
+    cycles(2000);
+    window[0] = 0;
+    window[1] = 0;
+    for (int i = 0; i < 20; i++)
+      window[i / 10] += flow_credits[500 + i];
+    share = window[0] * 1000 / (window[0] + window[1]);
+    note($sformatf("step 10 class share %0d per mille of %0d credits (model %0d)", share, window[0] + window[1], figure[1]));
+    if (share < int'(figure[1]) - 40 || share > int'(figure[1]) + 40)
+      fail($sformatf("weights lost under overload: share %0d per mille", share));
+    for (int i = 0; i < 20; i++) begin
+      if (flow_max_gap[500 + i] > 300)
+        fail($sformatf("flow %0d waited %0d cycles between credits under overload", 500 + i, flow_max_gap[500 + i]));
+      mean = window[i / 10] / 10;
+      if (flow_credits[500 + i] * 5 < mean * 4 || flow_credits[500 + i] * 5 > mean * 6)
+        fail($sformatf("flow %0d got %0d credits, its class mean is %0d", 500 + i, flow_credits[500 + i], mean));
+    end
+    for (int i = 0; i < 20; i++)
+      send(500 + i, IDLE, 0);
+    drain(4000);
+
+    // Short steps and a refusing port with a wheel that catches up with now
+    note("flows at step 1 slot, four of them refused by port 30");
+    set_interval(30, 12);
+    configure(520, 8, 0, 20);
+    configure(521, 8, 0, 21);
+    for (int i = 0; i < 4; i++)
+      configure(530 + i, 8, 0, 30);
+    flush();
+    clear_stats();
+    send(520, ACTIVE, 200);
+    send(521, ACTIVE, 200);
+    for (int i = 0; i < 4; i++)
+      send(530 + i, ACTIVE, 15);
+    drain(20000);
+    note($sformatf("longest gaps: flows 520 and 521 %0d, flows 530 to 533 %0d cycles (model %0d, %0d)",
+                   max_int(flow_max_gap[520], flow_max_gap[521]),
+                   max_int(max_int(flow_max_gap[530], flow_max_gap[531]), max_int(flow_max_gap[532], flow_max_gap[533])),
+                   figure[2], figure[3]));
+    for (int i = 0; i < 6; i++) begin
+      int flow;
+      flow = i < 2 ? 520 + i : 528 + i;
+      if (flow_max_gap[flow] > (flow < 530 ? 200 : 1500))
+        fail($sformatf("flow %0d waited %0d cycles between credits", flow, flow_max_gap[flow]));
+    end
+  endtask
+
+  // Status changes, illegal messages and re-activation
+  task automatic test_status();
+    int flows[9] = '{350, 351, 352, 353, 354, 355, 356, 330, 340};
+    int paused_at[4];
+    load_figures("status", 7);
+    wait_ready();
+    for (int i = 0; i < 4; i++)
+      configure(350 + i, 8, 0, 0);
+    configure(354, 8, 0, 1);
+    configure(355, 8, 0, 2);
+    configure(356, 8, 0, 50);
+    configure(330, 0, 0, 7);
+    configure(340, 8, 40, 6);
+    for (int i = 0; i < 4; i++)
+      configure(300 + i, 8, 20, 1 + i);
+    for (int i = 0; i < 8; i++)
+      configure(320 + i, 0, 0, 10 + i);
+    configure(360, 8, 0, 18);
+    configure(361, 8, 0, 19);
+    flush();
+
+    // Illegal messages, a dropped update and messages that activate nothing
+    note("illegal messages, backlog 0 and a flow on port 50");
+    message_queue.push_back(message(350, 3, 5));
+    message_queue.push_back(message(351, ACTIVE, 5) | 32'h2000_0000);
+    message_queue.push_back(message(352, ACTIVE, 5) | 32'h4000_0000);
+    message_queue.push_back(message(353, ACTIVE, 5) | 32'h8000_0000);
+    message_queue.push_back(message(353, 3, 5) | 32'h2000_0000);
+    send(354, ACTIVE, 5);
+    message_queue.push_back(message(354, ACTIVE, 100) | 32'h4000_0000);
+    send(355, ACTIVE, 0);
+    send(356, ACTIVE, 5);
+    cycles(2000);
+    check_state(355, ACTIVE, 0, 0, "backlog 0");
+    check_state(356, ACTIVE, 5, -1, "port 50");
+    apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
+
+    // Pause, idle and update flows in the middle of their backlog
+    note("pause, idle and update shaped flows 300 to 303");
+    for (int i = 0; i < 4; i++)
+      send(300 + i, ACTIVE, 1000);
+    while (flow_credits[300] < 6 || flow_credits[303] < 6)
+      cycles(1);
+    send(300, PAUSED, 77);
+    send(301, IDLE, 0);
+    send(302, ACTIVE, 3);
+    send(303, ACTIVE, 0);
+    wait_sent(100);
+    for (int i = 0; i < 4; i++)
+      paused_at[i] = flow_credits[300 + i];
+    cycles(600);
+    for (int i = 0; i < 4; i++)
+      if (flow_seen[300 + i] > (i == 2 ? 4 : 1))
+        fail($sformatf("flow %0d got %0d credits after its message", 300 + i, flow_seen[300 + i]));
+    check_state(300, PAUSED, 77, 0, "paused");
+    check_state(301, IDLE, 0, 0, "idle");
+    check_state(302, ACTIVE, 0, 0, "updated");
+    check_state(303, ACTIVE, 0, 0, "backlog 0");
+    settle();
+    note("re-activate flows 300 and 301");
+    send(300, ACTIVE, 4);
+    send(301, ACTIVE, 2);
+    drain(4000);
+    if (flow_credits[300] - paused_at[0] < 4 || flow_credits[300] - paused_at[0] > 5)
+      fail("flow 300 did not get its new backlog of 4");
+
+    // Trickle flow re-activated 20 cycles after each credit
+    note("trickle flow 340 shaped to 40 slots");
+    for (int i = 0; i < 6; i++) begin
+      int seen;
+      seen = flow_credits[340];
+      send(340, ACTIVE, 1);
+      while (flow_credits[340] == seen)
+        cycles(1);
+      cycles(20);
+    end
+    note($sformatf("flow 340 credit gap at least %0d cycles (model %0d)", flow_min_gap[340], figure[2]));
+    if (flow_min_gap[340] < int'(figure[2]) - 4)
+      fail($sformatf("trickle flow 340 got credits %0d cycles apart, under its shaper", flow_min_gap[340]));
+
+    // Shaped flows paused right after a credit stay in the wheel until their eligible time
+    note("shaped flows 343 and 344 paused well before their next service");
+    configure(343, 8, 200, 8);
+    configure(344, 8, 200, 9);
+    flush();
+    send(343, ACTIVE, 5);
+    send(344, ACTIVE, 1);
+    while (flow_credits[343] == 0 || flow_credits[344] == 0)
+      cycles(1);
+    send(344, ACTIVE, 1);
+    send(343, PAUSED, 5);
+    cycles(20);
+    send(344, PAUSED, 1);
+    cycles(40);
+    check_state(343, PAUSED, 5, 1, "flow 343 paused 200 slots ahead of its service");
+    check_state(344, PAUSED, 1, 1, "flow 344 re-activated 200 slots ahead of its service, then paused");
+    cycles(1200);
+    check_state(343, PAUSED, 5, 0, "flow 343 after its service");
+    check_state(344, PAUSED, 1, 0, "flow 344 after its service");
+
+    // Backlog-1 flows re-activated as soon as their credit shows
+    note("flow 330 with backlog 1, re-activated back to back");
+    for (int i = 0; i < 40; i++) begin
+      int seen;
+      seen = flow_credits[330];
+      send(330, ACTIVE, 1);
+      while (flow_credits[330] == seen)
+        cycles(1);
+    end
+    note("flows 320 to 327 with backlog 1, 200 messages in a row");
+    for (int i = 0; i < 200; i++)
+      send(320 + i % 8, ACTIVE, 1);
+    send(360, ACTIVE, 5);
+    send(360, ACTIVE, 2);
+    send(361, ACTIVE, 3);
+    send(361, IDLE, 0);
+    drain(8000);
+    for (int i = 0; i < 8; i++)
+      if (flow_credits[320 + i] == 0)
+        fail($sformatf("flow %0d never served", 320 + i));
+
+    // Leave the flow on port 50
+    send(356, IDLE, 0);
+    cycles(1000);
+    check_state(356, IDLE, 0, -1, "port 50 flow made idle");
+    for (int i = 0; i < 9; i++)
+      check_count(flows[i], int'(figure[3 + i]), "status");
+    apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
+  endtask
+
+  // Registers, errors and the flow table
+  task automatic test_apb();
+    logic [11:0] unlisted[14] = '{12'h00C, 12'h010, 12'h080, 12'h0FC, 12'h130, 12'h134, 12'h1FC,
+                                  12'h2C0, 12'h2FC, 12'h300, 12'h404, 12'h804, 12'h904, 12'hFFC};
+    logic [11:0] read_only[9] = '{CORE_STATUS, NOW, SP, CREDIT_COUNT, ILLEGAL_COUNT, REFUSAL_COUNT,
+                                  SPILL_COUNT, XOFF_LOW, XOFF_HIGH};
+    int ticks[3] = '{2, 6, 1};
+    logic [31:0] data;
+    logic [31:0] now_first;
+    logic [31:0] now_second;
+    logic [31:0] sp_value;
+    longint cycle_first;
+    longint cycle_second;
+    int slots;
+    int expected;
+
+    // APB registers while the core stays in reset
+    note("APB out of reset, core still in reset");
+    while (prst_high < 2)
+      @(apb_sample);
+    apb_check(ID, ID_VALUE, "ID");
+    apb_check(SCRATCH, 0, "SCRATCH");
+    apb_read(BRIDGE_STATUS, data);
+    if (data[0] !== 1'b0 || data[31:2] != 0)
+      fail($sformatf("BRIDGE_STATUS reads %h during core reset", data));
+    apb_expect_error(0, TICK, 0);
+    apb_expect_error(1, TICK, 2);
+    apb_expect_error(0, TABLE_DATA, 0);
+    apb_expect_error(1, PORT_INTERVAL, 5);
+
+    // Release the core and access it in its first cycle out of reset
+    @(negedge clk);
+    rst_n = 1;
+    while (rst_high < 3)
+      @(core_sample);
+    apb_expect_error(0, CORE_STATUS, 0);
+    wait_ready();
+
+    // Reset values
+    note("reset values");
+    apb_check(ID, ID_VALUE, "ID");
+    apb_check(SCRATCH, 0, "SCRATCH");
+    apb_check(BRIDGE_STATUS, 3, "BRIDGE_STATUS");
+    apb_check(TICK, 4, "TICK");
+    apb_check(CORE_STATUS, 1, "CORE_STATUS");
+    apb_check(TABLE_ADDR, 0, "TABLE_ADDR");
+    apb_check(CREDIT_COUNT, 0, "CREDIT_COUNT");
+    apb_check(ILLEGAL_COUNT, 0, "ILLEGAL_COUNT");
+    apb_check(REFUSAL_COUNT, 0, "REFUSAL_COUNT");
+    apb_check(SPILL_COUNT, 0, "SPILL_COUNT");
+    apb_check(XOFF_LOW, 0, "XOFF_LOW");
+    apb_check(XOFF_HIGH, 0, "XOFF_HIGH");
+    for (int p = 0; p < PORTS; p++)
+      apb_check(PORT_INTERVAL + 12'(4 * p), 1, "PORT_INTERVAL");
+    apb_read(NOW, now_first);
+    apb_read(SP, sp_value);
+    if (now_first[31:20] != 0 || sp_value[31:20] != 0 || !slots_close(now_first, sp_value, 40))
+      fail($sformatf("idle wheel: NOW %h, SP %h", now_first, sp_value));
+
+    // Scratch, byte address bits and read-only writes
+    note("SCRATCH, address bits [1:0] and read-only registers");
+    apb_write(SCRATCH, 32'hDEAD_BEEF);
+    apb_check(SCRATCH, 32'hDEAD_BEEF, "SCRATCH");
+    apb_write(12'h007, 32'h1234_5678);
+    apb_check(12'h006, 32'h1234_5678, "SCRATCH at 0x006");
+    apb_check(12'h003, ID_VALUE, "ID at 0x003");
+    apb_write(ID, 0);
+    apb_write(BRIDGE_STATUS, 0);
+    apb_check(ID, ID_VALUE, "ID after a write");
+    for (int i = 0; i < 9; i++)
+      apb_write(read_only[i], 32'hFFFF_FFFF);
+    apb_check(CORE_STATUS, 1, "CORE_STATUS after a write");
+    apb_check(CREDIT_COUNT, 0, "CREDIT_COUNT after a write");
+    apb_check(ILLEGAL_COUNT, 0, "ILLEGAL_COUNT after a write");
+    apb_check(REFUSAL_COUNT, 0, "REFUSAL_COUNT after a write");
+    apb_check(SPILL_COUNT, 0, "SPILL_COUNT after a write");
+    apb_check(XOFF_LOW, 0, "XOFF_LOW after a write");
+    apb_check(XOFF_HIGH, 0, "XOFF_HIGH after a write");
+
+    // Unlisted addresses
+    note("unlisted addresses");
+    for (int i = 0; i < 14; i++) begin
+      apb_expect_error(1, unlisted[i], 32'h0000_0003);
+      apb_expect_error(0, unlisted[i], 0);
+    end
+    apb_check(SCRATCH, 32'h1234_5678, "SCRATCH after unlisted writes");
+    apb_check(TICK, 4, "TICK after unlisted writes");
+
+    // TICK range and the rate of now
+    note("TICK range and NOW rate");
+    apb_write(TICK, 0);
+    apb_check(TICK, 4, "TICK after writing 0");
+    apb_write(TICK, 7);
+    apb_check(TICK, 4, "TICK after writing 7");
+    for (int t = 1; t <= 6; t++)
+      set_tick(t);
+    for (int i = 0; i < 3; i++) begin
+      set_tick(ticks[i]);
+      apb_read(NOW, now_first);
+      cycle_first = cycle;
+      cycles(1500);
+      apb_read(NOW, now_second);
+      cycle_second = cycle;
+      slots = int'((now_second - now_first) & 32'hFFFFF);
+      expected = int'((cycle_second - cycle_first) / ticks[i]);
+      note($sformatf("TICK %0d: NOW advanced %0d slots, expected %0d", ticks[i], slots, expected));
+      if (slots * 100 < expected * 95 || slots * 100 > expected * 105)
+        fail($sformatf("NOW advanced %0d slots at TICK %0d, expected %0d", slots, ticks[i], expected));
+      apb_read(SP, sp_value);
+      if (!slots_close(now_second, sp_value, 200))
+        fail($sformatf("SP %h does not follow NOW %h on an idle wheel", sp_value, now_second));
+    end
+    set_tick(4);
+
+    // Port intervals
+    note("PORT_INTERVAL write and read back");
+    for (int p = 0; p < PORTS; p++)
+      apb_write(PORT_INTERVAL + 12'(4 * p), 32'hFFFF_F000 | 32'((p * 85 + 3) & 12'hFFF));
+    for (int p = 0; p < PORTS; p++)
+      apb_check(PORT_INTERVAL + 12'(4 * p), 32'((p * 85 + 3) & 12'hFFF), "PORT_INTERVAL");
+
+    // Write every unlisted address one bit away from a register
+    note("writes to unlisted addresses next to every register");
+    apb_write(TABLE_ADDR, 32'h0001_0123);
+    for (int a = 0; a < 12'h2C0; a += 4) begin
+      if (!listed(12'(a)))
+        continue;
+      for (int b = 2; b < 12; b++)
+        if (!listed(12'(a) ^ 12'(1 << b)))
+          apb_expect_error(1, 12'(a) ^ 12'(1 << b), 32'h0000_0A3B);
+    end
+    for (int p = 0; p < PORTS; p++)
+      apb_check(PORT_INTERVAL + 12'(4 * p), 32'((p * 85 + 3) & 12'hFFF), "PORT_INTERVAL after unlisted writes");
+    apb_check(TABLE_ADDR, 32'h0001_0123, "TABLE_ADDR after unlisted writes");
+    apb_check(TICK, 4, "TICK after unlisted writes");
+    apb_check(SCRATCH, 32'h1234_5678, "SCRATCH after unlisted writes");
+    for (int p = 0; p < PORTS; p++)
+      apb_write(PORT_INTERVAL + 12'(4 * p), 1);
+    apb_check(PORT_INTERVAL + 12'(4 * 47), 1, "PORT_INTERVAL 47");
+
+    // Table address, auto-increment and the wrap at 2,048
+    note("flow table access");
+    apb_write(TABLE_ADDR, 32'hFFFE_FFFF);
+    apb_check(TABLE_ADDR, 32'h0002_07FF, "TABLE_ADDR");
+    apb_write(TABLE_ADDR, 2046);
+    apb_write(TABLE_DATA, 32'hC000_0000 | config_word(8191, 2047, 47));
+    apb_write(TABLE_DATA, 32'h4000_0000 | config_word(1, 1, 1));
+    apb_write(TABLE_DATA, 32'h8000_0000 | config_word(4660, 1234, 63));
+    apb_check(TABLE_ADDR, 1, "TABLE_ADDR after three writes");
+    apb_write(TABLE_ADDR, 2046);
+    apb_check(TABLE_DATA, config_word(8191, 2047, 47), "flow 2046 configuration");
+    apb_check(TABLE_DATA, config_word(1, 1, 1), "flow 2047 configuration");
+    apb_check(TABLE_DATA, config_word(4660, 1234, 63), "flow 0 configuration");
+    apb_check(TABLE_ADDR, 1, "TABLE_ADDR after three reads");
+    apb_write(TABLE_ADDR, 32'h0001_0005);
+    apb_write(TABLE_DATA, 32'hFFFF_FFFF);
+    apb_write(TABLE_DATA, 32'hFFFF_FFFF);
+    apb_check(TABLE_ADDR, 32'h0001_0007, "TABLE_ADDR after state writes");
+    for (int w = 1; w <= 2; w++) begin
+      apb_write(TABLE_ADDR, 32'(5 | (w << 16)));
+      apb_check(TABLE_DATA, 0, "state word after an ignored write");
+      apb_check(TABLE_DATA, 0, "state word after an ignored write");
+    end
+    for (int f = 13; f < FLOWS; f += 389)
+      for (int w = 0; w < 3; w++) begin
+        apb_write(TABLE_ADDR, 32'(f | (w << 16)));
+        apb_check(TABLE_DATA, 0, "table after reset");
+      end
+    table_next = -1;
+
+    // State as set by messages
+    note("state and balance through the table");
+    configure(9, 64, 0, 3);
+    apb_check(TABLE_ADDR, 10, "TABLE_ADDR");
+    table_next = -1;
+    apb_write(TABLE_ADDR, 9);
+    apb_check(TABLE_DATA, config_word(64, 0, 3), "flow 9 configuration, read after write");
+    send(9, ACTIVE, 2);
+    drain(2000);
+    check_state(9, ACTIVE, 0, 0, "flow 9 drained");
+    send(9, PAUSED, 7);
+    wait_sent(100);
+    cycles(20);
+    check_state(9, PAUSED, 7, 0, "flow 9 paused");
+    apb_check(CREDIT_COUNT, 2, "CREDIT_COUNT");
+
+    // fc_xoff registers
+    xoff_request = 48'h8000_0000_0001;
+    cycles(10);
+    apb_check(XOFF_LOW, 1, "XOFF_LOW");
+    apb_check(XOFF_HIGH, 32'h8000, "XOFF_HIGH");
+    xoff_request = 48'h0000_8000_0000;
+    cycles(10);
+    apb_check(XOFF_LOW, 32'h8000_0000, "XOFF_LOW");
+    apb_check(XOFF_HIGH, 0, "XOFF_HIGH");
+    xoff_request = 0;
+    cycles(10);
+    apb_check(XOFF_LOW, 0, "XOFF_LOW");
+    pclks(20);
+    apb_check(BRIDGE_STATUS, 3, "BRIDGE_STATUS when idle");
+  endtask
+
+  task automatic pclks(input int count);
+    repeat (count) @(apb_sample);
+  endtask
+
+  // Core reset alone in the middle of traffic
+  task automatic test_core_reset();
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    wait_ready();
+    apb_write(SCRATCH, 32'hCAFE_0001);
+    set_tick(5);
+    set_interval(3, 7);
+    set_interval(8, 2);
+    for (int p = 0; p < PORTS; p++)
+      configure(600 + p, 96, 0, p);
+    flush();
+    for (int p = 0; p < PORTS; p++)
+      send(600 + p, ACTIVE, 100);
+    ready_mode = 2;
+    ready_percent = 70;
+    cycles(1500);
+    wait_sent(100);
+
+    // Drop rst_n while a core read waits for its answer
+    note("rst_n low as a read of NOW starts");
+    fork
+      begin
+        apb_access(0, NOW, 0, rdata, error, waits);
+      end
+      begin
+        do @(core_sample); while (!apb_psel);
+        @(negedge clk);
+        rst_n = 0;
+      end
+    join
+    if (!error)
+      fail($sformatf("read of NOW across a core reset completed without pslverr (%h)", rdata));
+    ready_mode = 1;
+
+    // The message is presented all through the reset and initialisation
+    send(5, ACTIVE, 3);
+    apb_check(SCRATCH, 32'hCAFE_0001, "SCRATCH during core reset");
+    apb_read(BRIDGE_STATUS, rdata);
+    if (rdata[0] !== 1'b0)
+      fail($sformatf("BRIDGE_STATUS reads %h during core reset", rdata));
+    apb_expect_error(0, TICK, 0);
+    apb_expect_error(1, PORT_INTERVAL + 12'h010, 9);
+    if (credit_total != 0)
+      fail("credits after the core reset took effect");
+    @(negedge clk);
+    rst_n = 1;
+    note("rst_n released");
+    while (rst_high < 3)
+      @(core_sample);
+    apb_expect_error(0, TICK, 0);
+    wait_ready();
+    drain(2000);
+    check_count(5, 3, "first message after core reset");
+
+    // Registers after the reset
+    apb_check(SCRATCH, 32'hCAFE_0001, "SCRATCH kept across core reset");
+    apb_check(CORE_STATUS, 1, "CORE_STATUS");
+    apb_check(TICK, 4, "TICK after core reset");
+    apb_check(PORT_INTERVAL + 12'h00C, 1, "PORT_INTERVAL 3 after core reset");
+    apb_check(PORT_INTERVAL + 12'h010, 1, "PORT_INTERVAL 4 after core reset");
+    apb_check(PORT_INTERVAL + 12'h020, 1, "PORT_INTERVAL 8 after core reset");
+    apb_check(CREDIT_COUNT, 3, "CREDIT_COUNT after core reset");
+    apb_check(ILLEGAL_COUNT, 0, "ILLEGAL_COUNT after core reset");
+    apb_check(REFUSAL_COUNT, 0, "REFUSAL_COUNT after core reset");
+    apb_check(SPILL_COUNT, 0, "SPILL_COUNT after core reset");
+    apb_check(XOFF_LOW, 0, "XOFF_LOW after core reset");
+    for (int i = 0; i < 3; i++)
+      for (int w = 0; w < 3; w++) begin
+        logic [31:0] word;
+        table_read(600 + 23 * i, w, word);
+        if (word != 0)
+          fail($sformatf("flow %0d word %0d reads %h after core reset", 600 + 23 * i, w, word));
+      end
+    check_state(5, ACTIVE, 0, 0, "flow 5 after its three credits");
+
+    // Traffic again
+    note("traffic after the reset");
+    for (int p = 0; p < 12; p++)
+      configure(600 + p, 96, 0, p);
+    flush();
+    for (int p = 0; p < 12; p++)
+      send(600 + p, ACTIVE, 20);
+    drain(6000);
+    for (int p = 0; p < 12; p++)
+      check_count(600 + p, 20, "after core reset");
+  endtask
+
+  // APB reset alone in the middle of traffic
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    longint credits_at_reset;
+    wait_ready();
+    apb_write(SCRATCH, 32'h5A5A_0002);
+    set_tick(3);
+    set_interval(2, 5);
+    for (int p = 0; p < PORTS; p++)
+      configure(700 + p, 96, 0, p);
+    flush();
+    for (int p = 0; p < PORTS; p++)
+      send(700 + p, ACTIVE, 60);
+    cycles(800);
+
+    // Posted writes just ahead of the reset may land or be dropped, never half done
+    for (int i = 0; i < 4; i++)
+      apb_write(PORT_INTERVAL + 12'(4 * (40 + i)), 40 + i);
+    credits_at_reset = credit_total;
+    note("presetn low");
+    apb_reset(8);
+    if (credit_total == credits_at_reset)
+      fail("no credits while presetn was low");
+    while (prst_high < 2)
+      @(apb_sample);
+    apb_check(SCRATCH, 0, "SCRATCH in the first cycle after APB reset");
+    apb_write(SCRATCH, 32'h77);
+    apb_check(SCRATCH, 32'h77, "SCRATCH");
+    apb_check(TICK, 3, "TICK kept across APB reset");
+    apb_check(PORT_INTERVAL + 12'h008, 5, "PORT_INTERVAL 2 kept across APB reset");
+    for (int i = 0; i < 4; i++) begin
+      apb_read(PORT_INTERVAL + 12'(4 * (40 + i)), data);
+      if (data != 1 && data != 32'(40 + i))
+        fail($sformatf("PORT_INTERVAL %0d reads %0d after a dropped write", 40 + i, data));
+    end
+    apb_write(TABLE_ADDR, 700);
+    apb_check(TABLE_DATA, 32'h4000_0000 | config_word(96, 0, 0), "flow 700 configuration");
+    table_next = -1;
+    pclks(20);
+    apb_check(BRIDGE_STATUS, 3, "BRIDGE_STATUS after APB reset");
+    drain(20000);
+    for (int p = 0; p < PORTS; p++)
+      check_count(700 + p, 60, "apb reset");
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
+  endtask
+
+  // All 2,048 flows at two weights with status traffic at its budget
+  task automatic test_workload();
+    int settle_cycles;
+    int start[2];
+    int window[2];
+    longint window_start;
+    int rate;
+    int share;
+    int fewest;
+    int mean_gap[2];
+    logic [31:0] data;
+    load_figures("workload", 0);
+    settle_cycles = int'(figure[4]);
+    wait_ready();
+    note("port intervals of 24 cycles");
+    for (int p = 0; p < PORTS; p++)
+      apb_write(PORT_INTERVAL + 12'(4 * p), 24);
+    note("load 2,048 flows: 0 to 1023 at step 480 slots, 1024 to 2047 at step 960");
+    apb_write(TABLE_ADDR, 0);
+    for (int f = 0; f < FLOWS; f++) begin
+      apb_write(TABLE_DATA, config_word(f < 1024 ? 3840 : 7680, 0, f % PORTS));
+      flow_port[f] = f % PORTS;
+    end
+    table_next = 0;
+    flush();
+    for (int p = 0; p < PORTS; p++)
+      apb_check(PORT_INTERVAL + 12'(4 * p), 24, "PORT_INTERVAL");
+    for (int p = 0; p < PORTS; p++) begin
+      port_interval[p] = 24;
+      port_bucket[p] = PACE_BURST;
+    end
+    apb_write(TABLE_ADDR, 1023);
+    apb_check(TABLE_DATA, config_word(3840, 0, 1023 % PORTS), "flow 1023 configuration");
+    apb_check(TABLE_DATA, config_word(7680, 0, 1024 % PORTS), "flow 1024 configuration");
+    table_next = -1;
+
+    note("activate every flow, then keep the intake busy");
+    stream_activated = -1;
+    stream_index = 0;
+    stream_on = 1;
+    while (stream_activated < 0)
+      cycles(1);
+    clear_stats();
+    note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
+    cycles(settle_cycles);
+    for (int c = 0; c < 2; c++) begin
+      start[c] = 0;
+      for (int f = 1024 * c; f < 1024 * (c + 1); f++)
+        start[c] += flow_credits[f];
+    end
+    window_start = cycle;
+    cycles(4096);
+    for (int c = 0; c < 2; c++) begin
+      window[c] = -start[c];
+      for (int f = 1024 * c; f < 1024 * (c + 1); f++)
+        window[c] += flow_credits[f];
+    end
+    rate = (window[0] + window[1]) * 1000 / 4096;
+    share = window[0] * 1000 / (window[0] + window[1]);
+    fewest = 1 << 30;
+    for (int f = 0; f < FLOWS; f++)
+      fewest = min_int(fewest, flow_credits[f]);
+
+    // A flow that misses its slot waits a whole turn of the wheel
+    for (int c = 0; c < 2; c++) begin
+      longint span;
+      int gaps;
+      int longest;
+      span = 0;
+      gaps = 0;
+      longest = 0;
+      for (int f = 1024 * c; f < 1024 * (c + 1); f++)
+        if (flow_credits[f] >= 2) begin
+          span += flow_last[f] - flow_first[f];
+          gaps += flow_credits[f] - 1;
+          longest = max_int(longest, flow_max_gap[f]);
+        end
+      mean_gap[c] = gaps > 0 ? int'(span / gaps) : 0;
+      note($sformatf("class %0d: mean credit gap %0d cycles, longest %0d", c, mean_gap[c], longest));
+      if (gaps == 0 || longest > 2 * mean_gap[c] + 1000)
+        fail($sformatf("class %0d: a flow waited %0d cycles between credits, the mean is %0d", c, longest, mean_gap[c]));
+    end
+    $display("FIGURE credits_per_kcycle %0d", rate);
+    note($sformatf("%0d credits in 4,096 cycles; class at step 480 has %0d per mille (model %0d); fewest credits of a flow %0d (model %0d)",
+                   window[0] + window[1], share, figure[1], fewest, figure[3]));
+    note($sformatf("model rate %0d credits per 1,000 cycles", figure[2]));
+    if (rate < 600)
+      fail($sformatf("sustained rate %0d credits per 1,000 cycles, below the specification's 600", rate));
+    if (share < int'(figure[1]) - 30 || share > int'(figure[1]) + 30)
+      fail($sformatf("weight classes share %0d per mille, model %0d", share, figure[1]));
+    if (fewest < int'(figure[3]))
+      fail($sformatf("a flow got only %0d credits after activation", fewest));
+    apb_read(ILLEGAL_COUNT, data);
+    if (longint'(data) > illegal_total || longint'(data) + 8 < illegal_total)
+      fail($sformatf("ILLEGAL_COUNT %0d, bench accepted %0d illegal messages", data, illegal_total));
+  endtask
+
+  // Run the test named by +test
+  initial begin
+    longint limit_ns;
+    errors = 0;
+    cycle = 0;
+    pcycle = 0;
+    random_state = 32'h1234_5678;
+    rst_n = 0;
+    presetn = 0;
+    rst_low = 0;
+    rst_high = 0;
+    prst_low = 0;
+    prst_high = 0;
+    prst_last_low = 0;
+    core_started = 0;
+    core_ready = 0;
+    apb_started = 0;
+    apb_busy = 0;
+    stream_on = 0;
+    stream_index = 0;
+    stream_activated = -1;
+    ready_mode = 0;
+    ready_percent = 100;
+    xoff_request = 0;
+    fs_valid = 0;
+    fs_data = 0;
+    fs_valid_next = 0;
+    fs_data_next = 0;
+    cr_ready = 0;
+    cr_ready_next = 0;
+    fc_xoff = 0;
+    fc_xoff_next = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    fs_quiet = 0;
+    last_credit_cycle = 0;
+    cr_hold = 0;
+    cr_hold_data = 0;
+    outstanding = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      xoff_age[p] = 0;
+      xoff_count[p] = 0;
+      xoff_ready[p] = 0;
+    end
+    clear_core();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    limit_ns = test_name == "workload" ? 200000 : 60000;
+
+    // Watchdog
+    fork
+      begin
+        #(limit_ns * 1.0);
+        fail($sformatf("watchdog: %s still running after %0d ns", test_name, limit_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // Both resets, the core's released first except in the APB test
+    repeat (8) @(negedge pclk);
+    presetn = 1;
+    if (test_name != "apb") begin
+      @(negedge clk);
+      rst_n = 1;
+    end
+    ready_mode = 1;
+    note("out of reset");
+
+    case (test_name)
+      "workload": test_workload();
+      "activation": test_activation();
+      "pacing": test_pacing();
+      "xoff": test_xoff();
+      "backpressure": test_backpressure();
+      "spill": test_spill();
+      "overload": test_overload();
+      "status": test_status();
+      "apb": test_apb();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%0d credits since the last core reset, %0d errors", credit_total, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
