@@ -51,7 +51,7 @@ module ecs_slot_map #(
     NEXT_FOUND
   } next_t;
 
-  // Bit and group helpers
+  // Bit and group functions
   function automatic logic [31:0] lowest_bit(input logic [31:0] value);
     logic [31:0] result;
     logic        seen;
@@ -400,15 +400,15 @@ module ecs_slot_map #(
   // is used only when the insert one cycle ahead has taken the last room of the first.
   logic              pick_far_turn;
   logic [GROUPS-1:0] pick_in_turn;
-  logic              pick_shared;
+  logic              pick_crowded;
   logic              pick_hold;
 
   assign pick_far_turn = (pick_target[SLOT_BITS-1:5] == group) & (pick_target[4:0] < sp_bit);
   assign pick_in_turn  = pick_far_turn ? '0 : groups_between(pick_target[SLOT_BITS-1:5], group);
-  assign pick_shared   = placed_valid & pick_first_group[placed_slot[SLOT_BITS-1:5]];
+  assign pick_crowded  = placed_valid & pick_first_group[placed_slot[SLOT_BITS-1:5]];
   assign pick_hold     = pick_far
                        | (pick_first_own ? pick_far_turn : ~|(pick_first_group & pick_in_turn))
-                       | (pick_shared & ~|(pick_second_group & pick_in_turn));
+                       | (pick_crowded & ~|(pick_second_group & pick_in_turn));
 
   // Advance the stages
   always_ff @(posedge clk) begin

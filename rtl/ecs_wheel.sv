@@ -228,10 +228,10 @@ module ecs_wheel #(
   logic [SLOT_BITS-1:0] entry_slot  [DEQUEUES];
   logic [2:0]           entry_wait  [DEQUEUES];
   logic [DEQUEUES-1:0]  entry_ready;
-  logic [DEQUEUES-1:0]  entry_issue;
-  logic                 issue;
-  logic [SLOT_BITS-1:0] issue_slot;
-  logic [BANK_BITS-1:0] issue_bank;
+  logic [DEQUEUES-1:0]  entry_launch;
+  logic                 launch;
+  logic [SLOT_BITS-1:0] launch_slot;
+  logic [BANK_BITS-1:0] launch_bank;
   logic [BANKS-1:0]     bank_writing;
   logic [BANKS-1:0]     bank_start;
   logic [BANKS-1:0]     bank_blocked;
@@ -240,7 +240,7 @@ module ecs_wheel #(
   logic [63:0]          bank_data [BANKS];
 
   always_comb begin
-    issue_slot   = '0;
+    launch_slot  = '0;
     bank_blocked = '0;
     bank_dequeue = '0;
     for (int e = 0; e < DEQUEUES; e++) begin
@@ -252,16 +252,16 @@ module ecs_wheel #(
         end
       end
     end
-    entry_issue = entry_ready & ~(entry_ready - DEQUEUES'(1));
+    entry_launch = entry_ready & ~(entry_ready - DEQUEUES'(1));
     for (int e = 0; e < DEQUEUES; e++) begin
-      issue_slot = issue_slot | ({SLOT_BITS{entry_issue[e]}} & entry_slot[e]);
+      launch_slot = launch_slot | ({SLOT_BITS{entry_launch[e]}} & entry_slot[e]);
     end
   end
 
-  assign issue      = |entry_ready;
-  assign issue_bank = slot_bank(issue_slot);
+  assign launch      = |entry_ready;
+  assign launch_bank = slot_bank(launch_slot);
 
-  // Drop the issued dequeue and append the new one
+  // Drop the launched dequeue and append the new one
   logic                 kept_valid [DEQUEUES];
   logic [SLOT_BITS-1:0] kept_slot  [DEQUEUES];
   logic [2:0]           kept_wait  [DEQUEUES];
@@ -275,7 +275,7 @@ module ecs_wheel #(
       kept_wait[e]  = entry_wait[e];
     end
     for (int e = 0; e < DEQUEUES; e++) begin
-      if (entry_valid[e] & ~entry_issue[e]) begin
+      if (entry_valid[e] & ~entry_launch[e]) begin
         kept_valid[kept_count] = 1'b1;
         kept_slot[kept_count]  = entry_slot[e];
         kept_wait[kept_count]  = entry_wait[e]
@@ -324,7 +324,7 @@ module ecs_wheel #(
     logic [63:0] write_data;
 
     assign push    = reserve_valid & (slot_bank(reserve_slot) == BANK_BITS'(b));
-    assign fetch   = issue & (issue_bank == BANK_BITS'(b));
+    assign fetch   = launch & (launch_bank == BANK_BITS'(b));
     assign start   = ~sweeping & ~writing & ~bank_blocked[b] & (queue_count != '0);
 
     // Count no reads ahead while a dequeue may hold the bank
@@ -389,7 +389,7 @@ module ecs_wheel #(
     assign we         = sweeping | writing;
     assign address    = sweeping ? sweep_row
                       : writing  ? held_row
-                      : fetch    ? slot_row(issue_slot)
+                      : fetch    ? slot_row(launch_slot)
                       :            queue_row[queue_head];
     assign write_data = (sweeping | emptying) ? '0 : merged;
 
@@ -414,12 +414,12 @@ module ecs_wheel #(
     if (rst) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= issue;
+      read_valid <= launch;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank <= issue_bank;
+    read_bank <= launch_bank;
   end
 
   // Entries fill from entry 0, so the used ones form a prefix.

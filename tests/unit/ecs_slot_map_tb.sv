@@ -65,11 +65,9 @@ module ecs_slot_map_tb #(
 
   // Bank queue depths
   logic [BANKS-1:0] bank_overflow;
-  int               bank_depth [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     assign bank_overflow[b] = dut.gen_bank[b].queue_count > 3'd4;
-    assign bank_depth[b]    = int'(dut.gen_bank[b].queue_count);
   end
 
   // Slot map internals used by the checks
@@ -120,18 +118,14 @@ module ecs_slot_map_tb #(
   int dequeued;
   int max_lag;
   int last_reserve_slot;
-  int last_reserve_flow;
+  int test_spills;
+  int spill_pulses;
 
-  // Pipe stand-in: inserts reach the wheel DELAY cycles after issue
+  // Pipe stand-in: inserts reach the wheel DELAY cycles after they are sent
   bit pipe_valid  [DELAY];
   int pipe_flow   [DELAY];
   int pipe_offset [DELAY];
   int pipe_mode   [DELAY];
-  bit want_issue;
-  int want_flow;
-  int want_offset;
-  int want_mode;
-  bit issued;
   bit recycle;
   int recycle_offset;
   bit checks_on;
@@ -210,11 +204,11 @@ module ecs_slot_map_tb #(
         end
       end
 
-      if (int'(now - sp) > max_lag) begin
-        max_lag = int'(now - sp);
+      if (int'(20'(now - sp)) > max_lag) begin
+        max_lag = int'(20'(now - sp));
       end
-      if (int'(now - sp) > SLOTS / 2) begin
-        fail($sformatf("now - sp = %0d exceeds SLOTS/2", int'(now - sp)));
+      if (int'(20'(now - sp)) > SLOTS / 2) begin
+        fail($sformatf("now - sp = %0d exceeds SLOTS/2", int'(20'(now - sp))));
       end
       if (int'(sp_slot) != int'(sp) % SLOTS) begin
         fail($sformatf("sp slot %0d does not match sp %0d", sp_slot, sp));
@@ -256,6 +250,7 @@ module ecs_slot_map_tb #(
         end
         if (want != requested_slot(20'(flow_time[reserve_flow]))) begin
           spills++;
+          test_spills++;
         end
       end
 
@@ -291,10 +286,12 @@ module ecs_slot_map_tb #(
         end
         flow_slot[reserve_flow] = int'(reserve_slot);
         last_reserve_slot = int'(reserve_slot);
-        last_reserve_flow = int'(reserve_flow);
       end
       if (clearing) begin
         model_count[clear_slot] = 0;
+      end
+      if (spill_pulse) begin
+        spill_pulses++;
       end
 
       // A slot's flows leave together and in entry order, each exactly once
@@ -341,7 +338,7 @@ module ecs_slot_map_tb #(
     end
   end
 
-  // Queue for the next free pipe issue slot
+  // Inserts waiting for the pipe stand-in
   int backlog_flow   [$];
   int backlog_offset [$];
   int backlog_mode   [$];
@@ -352,7 +349,7 @@ module ecs_slot_map_tb #(
     backlog_mode.push_back(mode);
   endfunction
 
-  // Pipe stand-in: issue while ins_room is high, deliver DELAY cycles later.
+  // Pipe stand-in: send while ins_room is high, deliver DELAY cycles later.
   // Stimulus changes on the falling edge so that the design samples it at the next rising edge.
   always @(negedge clk) begin
     if (rst) begin
@@ -419,8 +416,10 @@ module ecs_slot_map_tb #(
       flow_busy[f] = 1'b0;
       free_flows.push_back(f);
     end
-    recycle = 1'b0;
-    max_lag = 0;
+    recycle      = 1'b0;
+    max_lag      = 0;
+    test_spills  = 0;
+    spill_pulses = 0;
     rst <= 1'b0;
     @(negedge clk);
     checks_on = 1'b1;
@@ -429,7 +428,7 @@ module ecs_slot_map_tb #(
     end
   endtask
 
-  // Wait until every issued insert has been reserved
+  // Wait until every sent insert has been reserved
   task automatic settle();
     while (backlog_flow.size() != 0 || pipe_valid[0] || pipe_valid[1] || pipe_valid[2] || pipe_valid[3]
            || ins_valid || dut.input_count != 0 || dut.u_map.search_count != 0) begin
@@ -459,6 +458,9 @@ module ecs_slot_map_tb #(
     wait_cycles(8);
     if (in_flight() != 0 || outstanding() != 0 || deq_valid) begin
       fail($sformatf("drain left %0d flows in the wheel and %0d slots outstanding", in_flight(), outstanding()));
+    end
+    if (spill_pulses != test_spills) begin
+      fail($sformatf("%0d spill pulses for %0d spilled inserts", spill_pulses, test_spills));
     end
   endtask
 
@@ -582,8 +584,8 @@ module ecs_slot_map_tb #(
     deq_ready <= 1'b0;
     run       <= 1'b1;
     wait_cycles(SLOTS);
-    if (int'(now - sp) != SLOTS / 2) begin
-      fail($sformatf("now - sp = %0d after slipping, expected %0d", int'(now - sp), SLOTS / 2));
+    if (int'(20'(now - sp)) != SLOTS / 2) begin
+      fail($sformatf("now - sp = %0d after slipping, expected %0d", int'(20'(now - sp)), SLOTS / 2));
     end
     begin
       logic [19:0] held;
