@@ -215,7 +215,7 @@ module ecs_slot_map #(
   endfunction
 
   // Select the slot vector of one group
-  function automatic logic [31:0] group_bits(input logic [31:0]       vectors [GROUPS],
+  function automatic logic [31:0] group_bits(input logic [GROUPS-1:0][31:0] vectors,
                                              input logic [GROUPS-1:0] onehot);
     logic [31:0] result;
     result = '0;
@@ -272,9 +272,9 @@ module ecs_slot_map #(
   assign clear_bits   = bit_onehot(taken_slot[4:0]);
 
   // Count fills, one clock gate per group
-  logic [31:0]       slot_free [GROUPS];
-  logic [31:0]       slot_low  [GROUPS];
-  logic [31:0]       slot_high [GROUPS];
+  logic [GROUPS-1:0][31:0] slot_free;
+  logic [GROUPS-1:0][31:0] slot_low;
+  logic [GROUPS-1:0][31:0] slot_high;
   logic [GROUPS-1:0] group_free;
   logic [GROUPS-1:0] group_used;
 

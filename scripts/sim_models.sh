@@ -5,11 +5,11 @@ out=${1:?output folder}
 mkdir -p "$out"
 kit=$FLOW_HOME/platforms/asap7/verilog
 
-# copy the memory models with plain writes
+# copy the memory models with plain writes and no timing checks
 {
   echo '`timescale 1ns/1ps'
   for ram in fakeram7_256x32 fakeram_256x64; do
-    sed -E 's/<= *\(wd_in\) *\| *\(mem\[addr_in\]\) *;/<= wd_in;/' "$kit/$ram.v"
+    sed -E -e 's/<= *\(wd_in\) *\| *\(mem\[addr_in\]\) *;/<= wd_in;/' -e '/^ *specify/,/^ *endspecify/d' "$kit/$ram.v"
   done
 
   # write the clock gate as a latch and an AND
