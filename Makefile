@@ -63,7 +63,7 @@ platform: $(BUILD)/platform/asap7/config.mk
 $(STAMPS)/synth_settings.mk: flow/config.mk
 	@mkdir -p $(@D)
 	@sed '/^# Floorplan/,$$d' $< > $@
-$(eval $(call stamp,synth,$(RTL) design.json $(STAMPS)/synth_settings.mk flow/ecs_func.sdc flow/ecs_flow.sdc $(BUILD)/platform/asap7/config.mk))
+$(eval $(call stamp,synth,$(RTL) design.json $(STAMPS)/synth_settings.mk $(BUILD)/platform/asap7/config.mk))
 $(ECS)/results/1_synth.v: $(STAMPS)/synth
 	@echo "flow: synthesis, log in $(ECS)/logs"
 	@start=$$(date +%s); $(ORFS) clean_synth >/dev/null; \

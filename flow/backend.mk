@@ -1,0 +1,105 @@
+# Back end from placement to the hand-off views
+
+BACKEND_THREADS ?= 4
+ROUTE_SLACK_LIMIT ?= 50
+HOLD_MARGIN ?= 15
+VIEWS_SDC ?= $(CURDIR)/flow/ecs_func.sdc
+ECS ?= $(BUILD)/ecs
+BACKEND_STAMPS := $(ECS)/stamps
+VIEWS_DIR := $(ECS)/views
+SIGNOFF_DIR ?= $(BUILD)/signoff/ecs
+DESIGN_TOP ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
+DESIGN_TOP := $(DESIGN_TOP)
+BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_flow.sdc
+
+# Run one back-end session: script, input, output, log name and extra environment
+BACKEND = @set -o pipefail; mkdir -p $(ECS)/logs; echo "backend: $(4) from $(2)"; start=$$(date +%s); \
+  $(5) FLOW_VARS=$(ECS)/objects/vars.tcl STAGE_IN=$(2) STAGE_OUT=$(3) ECS_BUILD=$(ECS) \
+  BACKEND_THREADS=$(BACKEND_THREADS) VIEWS_DIR=$(VIEWS_DIR) HOLD_MARGIN=$(HOLD_MARGIN) \
+  openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit flow/$(1).tcl > $(ECS)/logs/$(4).log 2>&1 \
+  || { tail -20 $(ECS)/logs/$(4).log; echo "backend: $(4) failed, see $(ECS)/logs/$(4).log"; exit 1; }; \
+  grep -h "^$(1):" $(ECS)/logs/$(4).log || true; \
+  echo "backend: $(4) done in $$(( $$(date +%s) - start )) s"
+
+# Stream a DEF to GDS with the platform's layer map, then look for layers above M7
+define stream
+@echo "backend: GDS of $(1)"
+@. $(ECS)/objects/vars.sh; \
+  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$PLATFORM_DIR/KLayout/asap7.lyt \
+    --output $(ECS)/objects/klayout.lyt --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+    --reference-dir $(ECS) --map-files $$(ls $$PLATFORM_DIR/*.map 2>/dev/null); \
+  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(ECS)/$(1).def \
+    -rd in_files="$$GDS_FILES" -rd seal_file= -rd out_file=$(ECS)/$(1).gds.new \
+    -rd tech_file=$(ECS)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+    > $(ECS)/logs/$(1)_gds.log 2>&1 || { tail -20 $(ECS)/logs/$(1)_gds.log; exit 1; }
+@$(PYTHON_EXE) flow/check_layers.py $(ECS)/$(1).gds.new
+@mv $(ECS)/$(1).gds.new $(ECS)/$(1).gds
+endef
+
+.PHONY: cts grt route finish gds views eco eco-gds BACKEND_FORCE
+
+# Write a stamp whose date moves only when the content of its inputs changes
+define backend_stamp
+$(BACKEND_STAMPS)/$(1): $(2) BACKEND_FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "backend: $(1) inputs changed"; fi
+endef
+
+# Clock tree and repair
+$(eval $(call backend_stamp,cts,$(ECS)/3_place.odb flow/cts.tcl $(BACKEND_COMMON)))
+$(ECS)/4_cts.odb: $(BACKEND_STAMPS)/cts
+	$(call BACKEND,cts,$(ECS)/3_place.odb,$@,cts)
+
+cts: $(ECS)/4_cts.odb
+
+# Global routing, which stops before detailed routing on congestion or far-off slack
+$(eval $(call backend_stamp,grt,$(ECS)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)))
+$(ECS)/5_1_grt.odb: $(BACKEND_STAMPS)/grt
+	$(call BACKEND,route,$(ECS)/4_cts.odb,$@,grt,ROUTE_STEP=global ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT))
+
+grt: $(ECS)/5_1_grt.odb
+
+# Detailed routing
+$(eval $(call backend_stamp,route,$(ECS)/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON)))
+$(ECS)/5_route.odb: $(BACKEND_STAMPS)/route
+	$(call BACKEND,route,$(ECS)/5_1_grt.odb,$@,route,ROUTE_STEP=detail)
+
+route: $(ECS)/5_route.odb
+
+# Fill and the final database, DEF and netlist
+$(eval $(call backend_stamp,finish,$(ECS)/5_route.odb flow/finish.tcl $(BACKEND_COMMON)))
+$(ECS)/6_final.odb $(ECS)/6_final.def $(ECS)/6_final.v &: $(BACKEND_STAMPS)/finish
+	$(call BACKEND,finish,$(ECS)/5_route.odb,$(ECS)/6_final.odb,finish)
+
+finish: $(ECS)/6_final.odb
+
+$(eval $(call backend_stamp,gds,$(ECS)/6_final.def flow/check_layers.py))
+$(ECS)/6_final.gds: $(BACKEND_STAMPS)/gds
+	$(call stream,6_final)
+
+gds: $(ECS)/6_final.gds
+
+# Hand-off views, each corner's model in a session of its own
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .sdc _SS.lib _FF.lib _SS.spef _FF.spef)
+$(eval $(call backend_stamp,views,$(ECS)/6_final.odb flow/views.tcl flow/check_layers.py $(BACKEND_COMMON)))
+$(VIEW_FILES) &: $(BACKEND_STAMPS)/views
+	$(call BACKEND,views,$(ECS)/6_final.odb,,views_abstract,VIEW=abstract VIEWS_SDC=$(VIEWS_SDC))
+	$(call BACKEND,views,$(ECS)/6_final.odb,,views_SS,VIEW=SS VIEWS_SDC=$(VIEWS_SDC))
+	$(call BACKEND,views,$(ECS)/6_final.odb,,views_FF,VIEW=FF VIEWS_SDC=$(VIEWS_SDC))
+	@$(PYTHON_EXE) flow/check_layers.py $(VIEWS_DIR)/$(DESIGN_TOP).lef
+
+views: $(ECS)/6_final.gds $(VIEW_FILES)
+
+# ECO round on the final database, with sign-off's parasitics where a run has left them
+$(eval $(call backend_stamp,eco,$(ECS)/6_final.odb flow/eco.tcl $(BACKEND_COMMON) $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)))
+$(ECS)/7_eco.odb $(ECS)/7_eco.def $(ECS)/7_eco.v &: $(BACKEND_STAMPS)/eco $(VIEW_FILES)
+	$(call BACKEND,eco,$(ECS)/6_final.odb,$(ECS)/7_eco.odb,eco,SIGNOFF_DIR=$(SIGNOFF_DIR))
+
+eco: $(ECS)/7_eco.odb
+
+$(eval $(call backend_stamp,eco_gds,$(ECS)/7_eco.def flow/check_layers.py))
+$(ECS)/7_eco.gds: $(BACKEND_STAMPS)/eco_gds
+	$(call stream,7_eco)
+
+eco-gds: $(ECS)/7_eco.gds

@@ -1,0 +1,134 @@
+# Clock tree and timing repair
+
+source [file join [file dirname [info script]] corners.tcl]
+read_corners {slow fast}
+read_db $::env(STAGE_IN)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Estimate clock wires on M5, which has a third of the resistance that the platform assumes
+set_wire_rc -clock -layer M5
+
+# Detach the SRAM clock pins
+# The tree builder would put the macros on a tree of their own, clocked well before the registers,
+# so they are taken out here and hung on the register tree's leaves once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_register_clock]} {
+            set iterm [$block findITerm [get_full_name $pin]]
+            lappend sram_clocks $iterm [[$iterm getNet] getName]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: detached [expr {[llength $sram_clocks] / 2}] SRAM clock pins"
+
+# Build the trees of clk and pclk
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+
+# Find the nets of a built tree that drive none of its buffers
+proc clock_leaf_nets {net} {
+    set leaves {}
+    set drives_buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+        if {$cell ne "" && [$cell is_buffer]} {
+            set drives_buffers 1
+            lappend leaves {*}[clock_leaf_nets [[$inst getFirstOutput] getNet]]
+        }
+    }
+    if {!$drives_buffers} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+# Hang each SRAM clock pin on the nearest leaf of its own net's tree
+foreach {iterm name} $sram_clocks {
+    set root [$block findNet $name]
+    set pin_location [$iterm getAvgXY]
+    set best ""
+    set best_distance inf
+    foreach leaf [clock_leaf_nets $root] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} {
+            set driver_location [[lindex [$leaf getBTerms] 0] getFirstPinLocation]
+        } else {
+            set driver_location [$driver getAvgXY]
+        }
+        set distance [expr {abs([lindex $pin_location 1] - [lindex $driver_location 1]) \
+            + abs([lindex $pin_location 2] - [lindex $driver_location 2])}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no clock leaf found for [[$iterm getInst] getName] on $name"
+    }
+    $iterm connect $best
+    puts [format "cts: %s clock on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+        [expr {$best_distance / double($micron)}]]
+}
+
+# Show where each clock enters and where its first buffer stands
+set core [$block getCoreArea]
+puts [format "cts: core centre at (%.1f, %.1f) um" \
+    [expr {[$core xCenter] / double($micron)}] [expr {[$core yCenter] / double($micron)}]]
+foreach clock [all_clocks] {
+    set bterm [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+    set entry [$bterm getFirstPinLocation]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set location [$iterm getAvgXY]
+        puts [format "cts: %s enters at (%.1f, %.1f) um and drives %s at (%.1f, %.1f) um" \
+            [get_name $clock] [expr {[lindex $entry 1] / double($micron)}] [expr {[lindex $entry 2] / double($micron)}] \
+            [[$iterm getInst] getName] \
+            [expr {[lindex $location 1] / double($micron)}] [expr {[lindex $location 2] / double($micron)}]]
+    }
+}
+
+# Legalise the tree buffers
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_clock_tree "cts"
+report_corner_slack "cts: before repair"
+
+# Repair setup, then hold with a margin at both corners
+# The HB delay cells are freed for hold alone, because they give the most delay per site.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+
+# Legalise and check the placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and slack
+report_clock_tree "cts"
+report_corner_slack "cts: after repair"
+report_slvt_share "cts"
+report_design_area
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,65 @@
+# Scan shift mode constraints
+
+# Shift clocks
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 35 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Hold the chains in shift with every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so their arcs take twice the cell derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+
+source /opt/signoff/sdc.tcl
+
+# Core-side ports and chains 0 to 7
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {fs_valid fs_data[*] cr_ready fc_xoff[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {fs_ready cr_valid cr_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# APB-side ports and chain 8
+set apb [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[8]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}]
+set_input_delay {*}$apb -max 3000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 3000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# Resets
+# Each reset pin is asynchronous and enters only its own two-flop synchroniser. Bound the wire to the
+# first stage by one shift period, and drop hold because the synchroniser resolves any phase.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# Clock-domain crossings
+# Chains never mix the clocks, and both shift clocks stay asynchronous. Bound any path between them by
+# one shift period and drop hold, because the clocks have no phase relation.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,52 @@
+# Hand-off views
+
+source [file join [file dirname [info script]] corners.tcl]
+set views $::env(VIEWS_DIR)
+file mkdir $views
+set view $::env(VIEW)
+
+if {$view eq "abstract"} {
+    read_corners {slow}
+    read_db $::env(STAGE_IN)
+    set block [ord::get_db_block]
+    set top [$block getName]
+
+    # Write the abstract with every occupied layer blocked
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+
+    # Write the netlist without physical cells
+    write_verilog -remove_cells [physical_masters] $views/$top.v
+
+    # Write the boundary constraints with ideal clocks, because the model carries the latency inside the block
+    set ::clock_tree_built 0
+    read_sdc $::env(VIEWS_SDC)
+    write_sdc -no_timestamp $views/$top.sdc
+    puts "views: wrote $top.lef, $top.v and $top.sdc"
+} else {
+    # Load one corner only, or the model would mix the corners' clock-to-output times
+    set corner [dict get {SS slow FF fast} $view]
+    read_corners [list $corner]
+    read_db $::env(STAGE_IN)
+    set top [[ord::get_db_block] getName]
+
+    # Extract with the platform's rules
+    # Both corners use the one rule set that the kit has.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $views/${top}_$view.spef
+    read_spef $views/${top}_$view.spef
+
+    # Read the constraints without drivers
+    # A driving cell would be counted into every arc of the model, and again by the parent's own driver.
+    proc ::set_driving_cell {args} {}
+    proc ::sta::set_driving_cell {args} {}
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
+    set_propagated_clock [all_clocks]
+    set_clock_latency -source 0 [all_clocks]
+    report_corner_slack "views: $view"
+
+    # Write the timing model
+    write_timing_model -library_name ${top}_$view $views/${top}_$view.lib
+    puts "views: wrote ${top}_$view.spef and ${top}_$view.lib"
+}
