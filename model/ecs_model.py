@@ -20,25 +20,25 @@ def message(flow, state, backlog):
 
 class Flow:
     def __init__(self):
-        self.step = 0
-        self.shaper = 0
+        self.step = 0           # weight_step, eighths of a slot
+        self.shaper = 0         # shaper_interval, slots
         self.port = 0
         self.state = IDLE
         self.balance = 0
-        self.finish = 0
-        self.eligible = 0
+        self.finish = 0         # F, sixteenths of a slot
+        self.eligible = 0       # E, slots
         self.in_wheel = False
         self.backoff = 0
 
 
 class Scheduler:
-    """Slot-level model of the wheel with a simple issue and emitter timing.
+    """Slot-level model of the wheel with simple pipeline and emitter timing.
 
     Times are unbounded integers (no 20-bit wrap). An operation takes effect
-    in the cycle that it issues, so the model has no pipeline hazards. Issue
-    runs at ops_per_cycle on average, with status at most one issue in four
-    while schedule operations wait. A grant reaches its port queue
-    grant_delay cycles after it issues and counts against the queue at once.
+    in the cycle that it enters the pipeline, so the model has no pipeline
+    hazards. Operations enter at ops_per_cycle on average, status at most one
+    in four while schedule operations wait. A grant reaches its port queue
+    grant_delay cycles after it is made and counts against the queue at once.
     """
 
     def __init__(self, tick=4, ops_per_cycle=0.85, grant_delay=7):
@@ -136,7 +136,7 @@ class Scheduler:
             self.now += 1
         if len(self.schedule_ops) < ENTRIES:
             self.dequeue()
-        self.issue()
+        self.dispatch()
         self.emit()
         self.cycle += 1
 
@@ -150,7 +150,7 @@ class Scheduler:
                 return
         self.sp = self.now
 
-    def issue(self):
+    def dispatch(self):
         self.budget = min(self.budget + self.ops_per_cycle, 2.0)
         if self.budget < 1.0:
             return
@@ -188,7 +188,7 @@ class Scheduler:
                     self.round_robin = (port + 1) % PORTS
                     break
 
-    # helpers for the cases
+    # running the cases
     def run(self, cycles, hook=None):
         for _ in range(cycles):
             if hook:
@@ -343,7 +343,7 @@ def case_spill():
     model.tick = 1
     for index in range(32):
         model.configure(400 + index, 1, 0, index % 16)
-        model.send(message(400 + index, ACTIVE, 40))
+        model.send(message(400 + index, ACTIVE, 130))
     model.run_until_idle(20000)
     counts = [model.count([f]) for f in range(400, 432)] + [model.count([f]) for f in range(450, 462)]
     return [
@@ -362,10 +362,21 @@ def case_xoff():
     for port in range(PORTS):
         model.configure(200 + port, 128, 0, port)
         model.send(message(200 + port, ACTIVE, 40))
-    pattern = [(300, 0x555555555555), (800, 0), (300, 0xAAAAAAAAAAAA), (800, 0), (300, (1 << 48) - 1), (600, 0)]
+    pattern = [(300, 0), (800, 0x555555555555), (300, 0), (800, 0xAAAAAAAAAAAA), (300, 0), (600, (1 << 48) - 1)]
     for cycles, bits in pattern:
         model.xoff = [bool(bits >> p & 1) for p in range(PORTS)]
         model.run(cycles)
+
+    # idle every flow while its port is off, release, then restore the rest of its backlog
+    for port in range(PORTS):
+        model.send(message(200 + port, IDLE, 0))
+    model.run(80)
+    held = [model.count([200 + p]) for p in range(PORTS)]
+    model.xoff = [False] * PORTS
+    model.run_until_idle(20000)
+    queued = min(model.count([200 + p]) - held[p] for p in range(PORTS))
+    for port in range(PORTS):
+        model.send(message(200 + port, ACTIVE, 40 - model.count([200 + port])))
     model.run_until_idle(20000)
     for index in range(4):
         model.configure(250 + index, 1, 0, 5)
@@ -378,7 +389,8 @@ def case_xoff():
         model.run(40)
     model.run_until_idle(20000)
     flows = [200 + p for p in range(PORTS)] + [250, 251, 252, 253]
-    return [("refusals", model.refusals)] + [("credits of flow %d" % f, model.count([f])) for f in flows]
+    return [("refusals", model.refusals), ("fewest credits a port held while off", queued)] + \
+        [("credits of flow %d" % f, model.count([f])) for f in flows]
 
 
 def case_backpressure():

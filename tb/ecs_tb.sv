@@ -103,7 +103,6 @@ module ecs_tb;
   string test_name;
   int errors;
   longint cycle;
-  longint pcycle;
   logic [31:0] random_state;
 
   // Core-side requests from the test program
@@ -121,7 +120,6 @@ module ecs_tb;
   int rst_high;
   bit core_started;
   bit core_ready;
-  longint ready_cycle;
 
   // Scoreboard of every flow
   int flow_port[FLOWS];
@@ -139,7 +137,6 @@ module ecs_tb;
   longint credit_total;
   longint last_credit_cycle;
   longint illegal_total;
-  longint message_total;
   bit cr_hold;
   logic [31:0] cr_hold_data;
   int fs_quiet;
@@ -305,7 +302,6 @@ module ecs_tb;
     seq_expected = 0;
     credit_total = 0;
     illegal_total = 0;
-    message_total = 0;
     cr_hold = 0;
     core_ready = 0;
     table_next = -1;
@@ -334,7 +330,6 @@ module ecs_tb;
       illegal_total++;
       return;
     end
-    message_total++;
     left = remaining(flow);
     outstanding -= left;
     flow_mask[flow] = 16'((1 << (min_int(left, INFLIGHT) + 1)) - 1);
@@ -445,7 +440,6 @@ module ecs_tb;
           if (rst_high <= 2 + INIT_CYCLES - INIT_EARLY)
             fail($sformatf("fs_ready rose %0d cycles after rst_n, before initialisation ended", rst_high));
           core_ready = 1;
-          ready_cycle = cycle;
         end
         else if (rst_high == 2 + INIT_CYCLES + INIT_LATE)
           fail("fs_ready not raised after initialisation");
@@ -534,7 +528,6 @@ module ecs_tb;
 
   // APB monitor
   always @(apb_sample) begin
-    pcycle++;
     if (!presetn) begin
       prst_low++;
       prst_high = 0;
@@ -628,7 +621,7 @@ module ecs_tb;
       fail($sformatf("%s of %h completed without pslverr", write ? "Write" : "Read", address));
   endtask
 
-  // Register and table helpers
+  // Register and table access
   task automatic set_tick(input int value);
     apb_write(TICK, value);
     apb_check(TICK, value, "TICK");
@@ -760,14 +753,7 @@ module ecs_tb;
       fail($sformatf("tests/cases/%s.mem missing or stale (tag %h)", name, figure[0]));
   endtask
 
-  // Reset sequences
-  task automatic core_reset(input int length);
-    @(negedge clk);
-    rst_n = 0;
-    repeat (length) @(negedge clk);
-    rst_n = 1;
-  endtask
-
+  // Reset sequence of the APB domain
   task automatic apb_reset(input int length);
     @(negedge pclk);
     presetn = 0;
@@ -811,6 +797,35 @@ module ecs_tb;
       check_count(flow, 3, "activation");
     end
 
+    // A lone flow at steps of 37 slots and of 1 slot meets every slot position,
+    // and with nothing else in the wheel none of its inserts may spill.
+    note("lone flows at steps of 37 slots and 1 slot, TICK 1");
+    set_tick(1);
+    configure(110, 8 * 37, 0, 8);
+    configure(111, 8, 0, 9);
+    flush();
+    send(110, ACTIVE, 64);
+    drain(6000);
+    send(111, ACTIVE, 64);
+    drain(3000);
+    note($sformatf("flow 110 gaps %0d to %0d, flow 111 gaps %0d to %0d cycles",
+                   flow_min_gap[110], flow_max_gap[110], flow_min_gap[111], flow_max_gap[111]));
+    if (flow_min_gap[110] < 37 - 2 || flow_max_gap[110] > 37 + 2 + 24)
+      fail("flow 110 at step 37 slots does not keep its spacing");
+    if (flow_max_gap[111] > 1 + 2 + 24)
+      fail("flow 111 at step 1 slot waited too long between credits");
+
+    // A shaper longer than the wheel holds the flow for 1,500 slots per credit
+    note("lone flow shaped to 1,500 slots, TICK 1");
+    configure(112, 8, 1500, 10);
+    flush();
+    send(112, ACTIVE, 3);
+    drain(5000);
+    note($sformatf("flow 112 gaps %0d and %0d cycles", flow_min_gap[112], flow_max_gap[112]));
+    if (flow_min_gap[112] < 1500 - 2 || flow_max_gap[112] > 1500 + 2 + 24)
+      fail("flow 112 shaped to 1,500 slots does not keep its spacing");
+    set_tick(6);
+
     // Tags of the last flow after its final credit
     table_read(102, 1, word1);
     table_read(102, 2, word2);
@@ -820,13 +835,13 @@ module ecs_tb;
     if (((finish - eligible) & 20'hFFFFF) > step || ((finish - eligible) & 20'hFFFFF) < step - 3)
       fail($sformatf("flow 102 finish time %0d and eligible time %0d differ by other than its step", finish, eligible));
     check_state(102, ACTIVE, 0, 0, "activation");
-    apb_check(CREDIT_COUNT, 9, "CREDIT_COUNT");
+    apb_check(CREDIT_COUNT, 9 + 128 + 3, "CREDIT_COUNT");
     apb_check(SPILL_COUNT, 0, "SPILL_COUNT");
     apb_check(REFUSAL_COUNT, 0, "REFUSAL_COUNT");
     apb_check(ILLEGAL_COUNT, 0, "ILLEGAL_COUNT");
   endtask
 
-  // Oversubscribed port, shaped flow and port intervals 0, 1 and 2
+  // Oversubscribed port, shaped flow and the pacing of every port
   task automatic test_pacing();
     int window[3];
     int total;
@@ -877,7 +892,7 @@ module ecs_tb;
       send(20 + i, IDLE, 0);
     drain(4000);
 
-    // Intervals 0, 2 and 1 on ports 9, 10 and 11
+    // Intervals 0, 3 and 1 on ports 9, 10 and 11
     for (int i = 0; i < 3; i++) begin
       int port;
       int rate;
@@ -910,6 +925,30 @@ module ecs_tb;
       fail($sformatf("port at interval 0 reaches %0d credits per 1,000 cycles, at interval 1 %0d", rates[0], rates[2]));
     if (rates[1] * 10 < min_int(333, rates[2]) * 9)
       fail($sformatf("port at interval 3 reaches only %0d credits per 1,000 cycles", rates[1]));
+
+    // Every port paced at its own interval of 256 to 585 cycles, well below
+    // what its flow asks for. Up to four held tokens go at once, the rest one
+    // an interval.
+    note("every port at an interval of 256 + 7p cycles with 12 credits to send");
+    for (int p = 0; p < PORTS; p++)
+      apb_write(PORT_INTERVAL + 12'(4 * p), 256 + 7 * p);
+    for (int p = 0; p < PORTS; p++)
+      configure(120 + p, 1, 0, p);
+    flush();
+    for (int p = 0; p < PORTS; p++) begin
+      port_interval[p] = 256 + 7 * p;
+      port_bucket[p] = PACE_BURST;
+      port_timer[p] = 0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      send(120 + p, ACTIVE, 12);
+    drain(12 * 585 + 1000);
+    for (int p = 0; p < PORTS; p++) begin
+      longint span;
+      span = flow_last[120 + p] - flow_first[120 + p];
+      if (span < 7 * (256 + 7 * p) - 10 || span > 12 * (256 + 7 * p))
+        fail($sformatf("port %0d at interval %0d sent 12 credits over %0d cycles", p, 256 + 7 * p, span));
+    end
   endtask
 
   // fc_xoff on groups of ports
@@ -937,9 +976,25 @@ module ecs_tb;
       apb_read(REFUSAL_COUNT, refusals_after);
       if (refusals_after == refusals_before)
         fail("no refusals while ports were held off");
+      if (i == 2) begin
+        note("make every flow idle while its port is held off");
+        for (int p = 0; p < PORTS; p++)
+          send(200 + p, IDLE, 0);
+        wait_sent(400);
+        cycles(20);
+      end
       xoff_request = 0;
       cycles(300);
     end
+
+    // Each port held exactly a full queue of grants, which are sent after the message
+    drain(2000);
+    for (int p = 0; p < PORTS; p++)
+      if (flow_seen[200 + p] != int'(figure[2]))
+        fail($sformatf("port %0d sent %0d credits granted before its flow went idle, expected a full queue of %0d",
+                       p, flow_seen[200 + p], figure[2]));
+    for (int p = 0; p < PORTS; p++)
+      send(200 + p, ACTIVE, 40 - flow_credits[200 + p]);
 
     // Short pulses on the outer ports
     note("fc_xoff pulses on ports 0 and 47");
@@ -967,9 +1022,9 @@ module ecs_tb;
     end
     drain(20000);
     for (int p = 0; p < PORTS; p++)
-      check_count(200 + p, int'(figure[2 + p]), "xoff");
+      check_count(200 + p, int'(figure[3 + p]), "xoff");
     for (int i = 0; i < 4; i++)
-      check_count(250 + i, int'(figure[50 + i]), "xoff");
+      check_count(250 + i, int'(figure[51 + i]), "xoff");
     apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
     apb_check(XOFF_LOW, 0, "XOFF_LOW");
     apb_check(XOFF_HIGH, 0, "XOFF_HIGH");
@@ -1041,14 +1096,14 @@ module ecs_tb;
     for (int i = 0; i < 32; i++)
       configure(400 + i, 1, 0, i % 16);
     flush();
-    note("32 flows at step 1/8 slot fill every slot they reach");
+    note("32 flows at step 1/8 slot fill every slot of the wheel in turn");
     for (int i = 0; i < 32; i++)
-      send(400 + i, ACTIVE, 40);
+      send(400 + i, ACTIVE, 130);
     drain(20000);
     apb_read(SPILL_COUNT, total);
     note($sformatf("SPILL_COUNT %0d (model %0d)", total, figure[3]));
     if (total <= second)
-      fail("SPILL_COUNT did not rise while 32 flows shared each slot");
+      fail("SPILL_COUNT did not rise while 32 flows competed for each slot");
     longest = 0;
     for (int i = 0; i < 32; i++)
       longest = max_int(longest, flow_max_gap[400 + i]);
@@ -1438,6 +1493,30 @@ module ecs_tb;
       end
     table_next = -1;
 
+    // Every bank with its configuration and balance bits set both ways
+    note("flow table banks");
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      logic [31:0] word;
+      logic [15:0] balance;
+      word = pattern == 0 ? 32'h2AAA_AAAA : 32'h1555_5555;
+      balance = pattern == 0 ? 16'hAAAA : 16'h5555;
+      apb_write(TABLE_ADDR, 16);
+      for (int f = 16; f < 24; f++)
+        apb_write(TABLE_DATA, word);
+      apb_write(TABLE_ADDR, 16);
+      for (int f = 16; f < 24; f++)
+        apb_check(TABLE_DATA, word | (pattern == 0 ? 0 : 32'(PAUSED) << 30), "configuration word");
+      for (int f = 16; f < 24; f++)
+        send(f, PAUSED, balance);
+      wait_sent(100);
+      cycles(20);
+      for (int f = 16; f < 24; f++)
+        check_state(f, PAUSED, balance, 0, "balance pattern");
+    end
+    for (int f = 16; f < 24; f++)
+      send(f, IDLE, 0);
+    wait_sent(100);
+
     // State as set by messages
     note("state and balance through the table");
     configure(9, 64, 0, 3);
@@ -1468,6 +1547,17 @@ module ecs_tb;
     apb_check(XOFF_LOW, 0, "XOFF_LOW");
     pclks(20);
     apb_check(BRIDGE_STATUS, 3, "BRIDGE_STATUS when idle");
+
+    // A posted write to an empty bridge completes at once
+    begin
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+      apb_access(1, TICK, 5, rdata, error, waits);
+      if (error || waits != 0)
+        fail($sformatf("posted write to an idle bridge: pslverr %0d, %0d wait states", error, waits));
+      apb_check(TICK, 5, "TICK after a posted write");
+    end
   endtask
 
   task automatic pclks(input int count);
@@ -1484,11 +1574,12 @@ module ecs_tb;
     set_tick(5);
     set_interval(3, 7);
     set_interval(8, 2);
-    for (int p = 0; p < PORTS; p++)
-      configure(600 + p, 96, 0, p);
+    note("64 flows at steps of 8 to 1,016 slots, so that every group of slots holds some");
+    for (int k = 0; k < 67; k++)
+      configure(600 + k, 8 * (16 * (k % 64) + 8), 0, k % PORTS);
     flush();
-    for (int p = 0; p < PORTS; p++)
-      send(600 + p, ACTIVE, 100);
+    for (int k = 0; k < 67; k++)
+      send(600 + k, ACTIVE, 100);
     ready_mode = 2;
     ready_percent = 70;
     cycles(1500);
@@ -1527,40 +1618,49 @@ module ecs_tb;
       @(core_sample);
     apb_expect_error(0, TICK, 0);
     wait_ready();
-    drain(2000);
+    apb_check(TICK, 4, "TICK after core reset");
+    apb_check(SPILL_COUNT, 0, "SPILL_COUNT after core reset");
+
+    // The same flows again, configured at once and kept active for most of a
+    // turn at TICK 6. A slot count that survived the reset would serve a flow
+    // ahead of its step once sp reaches the slot. The load stays light, so
+    // that the wheel never lags and catches up in a burst.
+    note("the same flows again for most of a turn of the wheel");
+    set_tick(6);
+    for (int k = 0; k < 64; k++)
+      configure(600 + k, 8 * (16 * k + 8), 0, k % PORTS);
+    flush();
+    for (int k = 0; k < 64; k++) begin
+      send(600 + k, ACTIVE, 900 / (16 * k + 8) + 2);
+      cycles(6);
+    end
+    drain(12000);
     check_count(5, 3, "first message after core reset");
+    for (int k = 0; k < 64; k++) begin
+      check_count(600 + k, 900 / (16 * k + 8) + 2, "after core reset");
+      if (flow_min_gap[600 + k] < 6 * (16 * k + 8) - 8)
+        fail($sformatf("flow %0d at step %0d slots got credits %0d cycles apart after the core reset",
+                       600 + k, 16 * k + 8, flow_min_gap[600 + k]));
+    end
 
     // Registers after the reset
     apb_check(SCRATCH, 32'hCAFE_0001, "SCRATCH kept across core reset");
     apb_check(CORE_STATUS, 1, "CORE_STATUS");
-    apb_check(TICK, 4, "TICK after core reset");
     apb_check(PORT_INTERVAL + 12'h00C, 1, "PORT_INTERVAL 3 after core reset");
     apb_check(PORT_INTERVAL + 12'h010, 1, "PORT_INTERVAL 4 after core reset");
     apb_check(PORT_INTERVAL + 12'h020, 1, "PORT_INTERVAL 8 after core reset");
-    apb_check(CREDIT_COUNT, 3, "CREDIT_COUNT after core reset");
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT after core reset");
     apb_check(ILLEGAL_COUNT, 0, "ILLEGAL_COUNT after core reset");
     apb_check(REFUSAL_COUNT, 0, "REFUSAL_COUNT after core reset");
-    apb_check(SPILL_COUNT, 0, "SPILL_COUNT after core reset");
     apb_check(XOFF_LOW, 0, "XOFF_LOW after core reset");
-    for (int i = 0; i < 3; i++)
+    for (int f = 664; f < 667; f++)
       for (int w = 0; w < 3; w++) begin
         logic [31:0] word;
-        table_read(600 + 23 * i, w, word);
+        table_read(f, w, word);
         if (word != 0)
-          fail($sformatf("flow %0d word %0d reads %h after core reset", 600 + 23 * i, w, word));
+          fail($sformatf("flow %0d word %0d reads %h after core reset", f, w, word));
       end
     check_state(5, ACTIVE, 0, 0, "flow 5 after its three credits");
-
-    // Traffic again
-    note("traffic after the reset");
-    for (int p = 0; p < 12; p++)
-      configure(600 + p, 96, 0, p);
-    flush();
-    for (int p = 0; p < 12; p++)
-      send(600 + p, ACTIVE, 20);
-    drain(6000);
-    for (int p = 0; p < 12; p++)
-      check_count(600 + p, 20, "after core reset");
   endtask
 
   // APB reset alone in the middle of traffic
@@ -1598,6 +1698,8 @@ module ecs_tb;
       if (data != 1 && data != 32'(40 + i))
         fail($sformatf("PORT_INTERVAL %0d reads %0d after a dropped write", 40 + i, data));
     end
+    apb_check(TABLE_ADDR, 748, "TABLE_ADDR kept across APB reset");
+    apb_check(TABLE_DATA, 0, "flow 748 configuration, never written");
     apb_write(TABLE_ADDR, 700);
     apb_check(TABLE_DATA, 32'h4000_0000 | config_word(96, 0, 0), "flow 700 configuration");
     table_next = -1;
@@ -1711,7 +1813,6 @@ module ecs_tb;
     longint limit_ns;
     errors = 0;
     cycle = 0;
-    pcycle = 0;
     random_state = 32'h1234_5678;
     rst_n = 0;
     presetn = 0;
