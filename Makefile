@@ -128,7 +128,7 @@ check-floorplan: $(CHECK_DB)
 # Gate the placed design in CI
 ci-flow: $(ECS)/scan_stitch.odb
 	$(call STAGE,ci_checks,$(ECS)/scan_stitch.odb,)
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ECS)/scan_stitch.odb CHECK_SETTINGS=flow/config.mk
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ECS)/scan_stitch.odb CHECK_SETTINGS=flow/config.mk
 
 # Estimate the static drop on the placed design
 ir: $(ECS)/detail_place.odb

@@ -3,6 +3,7 @@
 BACKEND_THREADS ?= 4
 ROUTE_SLACK_LIMIT ?= 50
 HOLD_MARGIN ?= 15
+SETUP_REPAIR_TNS ?= 10
 VIEWS_SDC ?= $(CURDIR)/flow/ecs_func.sdc
 ECS ?= $(BUILD)/ecs
 BACKEND_STAMPS := $(ECS)/stamps
@@ -15,7 +16,7 @@ BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flo
 # Run one back-end session: script, input, output, log name and extra environment
 BACKEND = @set -o pipefail; mkdir -p $(ECS)/logs; echo "backend: $(4) from $(2)"; start=$$(date +%s); \
   $(5) FLOW_VARS=$(ECS)/objects/vars.tcl STAGE_IN=$(2) STAGE_OUT=$(3) ECS_BUILD=$(ECS) \
-  BACKEND_THREADS=$(BACKEND_THREADS) VIEWS_DIR=$(VIEWS_DIR) HOLD_MARGIN=$(HOLD_MARGIN) \
+  BACKEND_THREADS=$(BACKEND_THREADS) VIEWS_DIR=$(VIEWS_DIR) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) \
   openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit flow/$(1).tcl > $(ECS)/logs/$(4).log 2>&1 \
   || { tail -20 $(ECS)/logs/$(4).log; echo "backend: $(4) failed, see $(ECS)/logs/$(4).log"; exit 1; }; \
   grep -h "^$(1):" $(ECS)/logs/$(4).log || true; \
@@ -29,11 +30,11 @@ define stream
     --output $(ECS)/objects/klayout.lyt --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
     --reference-dir $(ECS) --map-files $$(ls $$PLATFORM_DIR/*.map 2>/dev/null); \
   GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(ECS)/$(1).def \
-    -rd in_files="$$GDS_FILES" -rd seal_file= -rd out_file=$(ECS)/$(1).gds.new \
+    -rd in_files="$$GDS_FILES" -rd seal_file= -rd out_file=$(ECS)/$(1).part.gds \
     -rd tech_file=$(ECS)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
     > $(ECS)/logs/$(1)_gds.log 2>&1 || { tail -20 $(ECS)/logs/$(1)_gds.log; exit 1; }
-@$(PYTHON_EXE) flow/check_layers.py $(ECS)/$(1).gds.new
-@mv $(ECS)/$(1).gds.new $(ECS)/$(1).gds
+@$(PYTHON_EXE) flow/check_layers.py $(ECS)/$(1).part.gds
+@mv $(ECS)/$(1).part.gds $(ECS)/$(1).gds
 endef
 
 .PHONY: cts grt route finish gds views eco eco-gds BACKEND_FORCE

@@ -20,9 +20,9 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
         continue
     }
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-        if {[get_property $pin is_register_clock]} {
-            set iterm [$block findITerm [get_full_name $pin]]
+    foreach iterm [$inst getITerms] {
+        set port [lindex [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+        if {$port ne "" && [get_property $port is_register_clock]} {
             lappend sram_clocks $iterm [[$iterm getNet] getName]
             $iterm disconnect
         }
@@ -35,34 +35,40 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 
-# Find the nets of a built tree that drive none of its buffers
-proc clock_leaf_nets {net} {
-    set leaves {}
-    set drives_buffers 0
+# Find the nets of a built tree that clock registers directly, dummy loads aside
+proc clock_register_nets {net} {
+    set found {}
+    set registers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
-        if {$cell ne "" && [$cell is_buffer]} {
-            set drives_buffers 1
-            lappend leaves {*}[clock_leaf_nets [[$inst getFirstOutput] getNet]]
+        set master [[$inst getMaster] getName]
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        set output [$inst getFirstOutput]
+        if {$cell ne "" && [$cell is_buffer] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend found {*}[clock_register_nets [$output getNet]]
+        } else {
+            set port [lindex [get_lib_pins -quiet */$master/[[$iterm getMTerm] getName]] 0]
+            if {$port ne "" && [get_property $port is_register_clock]} {
+                set registers 1
+            }
         }
     }
-    if {!$drives_buffers} {
-        lappend leaves $net
+    if {$registers} {
+        lappend found $net
     }
-    return $leaves
+    return $found
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its own net's tree
+# Hang each SRAM clock pin on the nearest register net of its own net's tree
 foreach {iterm name} $sram_clocks {
     set root [$block findNet $name]
     set pin_location [$iterm getAvgXY]
     set best ""
     set best_distance inf
-    foreach leaf [clock_leaf_nets $root] {
+    foreach leaf [clock_register_nets $root] {
         set driver [$leaf getFirstOutput]
         if {$driver eq "NULL"} {
             set driver_location [[lindex [$leaf getBTerms] 0] getFirstPinLocation]
@@ -77,7 +83,7 @@ foreach {iterm name} $sram_clocks {
         }
     }
     if {$best eq ""} {
-        error "cts: no clock leaf found for [[$iterm getInst] getName] on $name"
+        error "cts: no register clock net found for [[$iterm getInst] getName] on $name"
     }
     $iterm connect $best
     puts [format "cts: %s clock on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
@@ -115,7 +121,7 @@ report_corner_slack "cts: before repair"
 # Repair setup, then hold with a margin at both corners
 # The HB delay cells are freed for hold alone, because they give the most delay per site.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS) -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]

@@ -7,8 +7,10 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup where placement left it short
+estimate_parasitics -placement
+puts [format "detail_place: before timing repair, setup WNS %.1f ps, TNS %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 if {$::env(PLACE_REPAIR_TIMING)} {
-    estimate_parasitics -placement
     repair_timing -setup -setup_margin 0 -max_passes 5
 }
 

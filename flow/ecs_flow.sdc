@@ -9,6 +9,11 @@ source [file join $::env(ECS_FLOW_DIR) ecs_func.sdc]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# The enables settle within a 10 ns shift cycle and never switch at speed, so their trees get eight core cycles
-set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold 7 -from [get_ports {scan_en test_mode}]
+# Test enables
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 470 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+
+# The enables settle within a 10 ns shift cycle and never switch at speed, so bound their trees by eight
+# core cycles in place of the crossing bound into the APB domain
+set_max_delay 9408 -from [get_ports {scan_en test_mode}]

@@ -50,23 +50,28 @@ set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_p
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# Test
-# The enables are static in this mode. They get the core budget so that the implementation, which
-# leaves them free, times their trees into both domains.
-set_input_delay {*}$core -max 470 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# Scan ports
+# Every scan output shows its chain's last flop in this mode too, so the chain ends keep the budgets
+# of their domains.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 470 $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max 530 $scan_core_outputs
+set_output_delay {*}$core -min 0 $scan_core_outputs
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$core -max 530 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 
 # Resets
-# Each reset pin is asynchronous and enters only its own two-flop synchroniser. Bound the wire to the
-# first stage by one period of its clock, and drop hold because the synchroniser resolves any phase.
+# Each reset pin is asynchronous and enters only its own two-flop synchroniser. Give it an arrival at
+# the edge of its clock, bound the wire to the first stage by one period, and drop hold because the
+# synchroniser resolves any phase.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

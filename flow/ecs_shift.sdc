@@ -49,10 +49,13 @@ set_output_delay {*}$apb -max 3000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Resets
-# Each reset pin is asynchronous and enters only its own two-flop synchroniser. Bound the wire to the
-# first stage by one shift period, and drop hold because the synchroniser resolves any phase.
+# Each reset pin is asynchronous and enters only its own two-flop synchroniser. Give it an arrival at
+# the edge of its clock, bound the wire to the first stage by one shift period, and drop hold because
+# the synchroniser resolves any phase.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

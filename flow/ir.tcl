@@ -30,6 +30,13 @@ report_power
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
+    utl::teeStringBegin
     analyze_power_grid -net $net -vsrc [file join $::env(ECS_BUILD) $net.vsrc] \
-        -error_file [file join $::env(ECS_BUILD) ir_$net.rpt]
+        -voltage_file [file join $::env(ECS_BUILD) reports ir_$net.csv]
+    set text [utl::teeStringEnd]
+    if {![regexp {Worstcase IR drop: (\S+) V} $text -> drop] || ![regexp {Total power\s*: (\S+) W} $text -> power]} {
+        error "ir: no drop reported for $net"
+    }
+    puts [format "ir: %s worst drop %.1f mV, %.2f%% of 0.7 V, at %.0f mW" $net [expr {$drop * 1e3}] \
+        [expr {$drop / 0.007}] [expr {$power * 1e3}]]
 }

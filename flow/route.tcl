@@ -38,7 +38,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     detailed_placement
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS)
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
@@ -59,6 +59,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
     report_corner_slack "route: global, after repair"
     report_slvt_share "route"
     report_clock_tree "route"
+    report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+        > $reports/route_setup.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 100 -format end -digits 1 >> $reports/route_setup.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+        > $reports/route_hold.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 100 -format end -digits 1 >> $reports/route_hold.rpt
+    puts "route: worst paths in $reports/route_setup.rpt and route_hold.rpt"
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     if {$overflow > 0 || $setup < -$::env(ROUTE_SLACK_LIMIT) || $hold < -$::env(ROUTE_SLACK_LIMIT)} {
