@@ -133,3 +133,40 @@ ci-flow: $(ECS)/scan_stitch.odb
 # Estimate the static drop on the placed design
 ir: $(ECS)/detail_place.odb
 	$(call STAGE,ir,$(ECS)/detail_place.odb,)
+
+# Back end, from the placed database to the hand-off views
+include flow/backend.mk
+
+$(ECS)/3_place.odb: $(ECS)/detail_place.odb
+	@cp $< $@
+
+# Own checks that sign-off does not make
+CHECKS_DB ?= $(ECS)/6_final.odb
+.PHONY: unit-tests own-checks ci signoff
+unit-tests: models
+	tests/unit/run_slot_map.sh
+	tests/activation/run.sh
+	tests/tags/run.sh
+	tests/reset_x/run.sh
+
+own-checks: unit-tests $(ECS)/6_final.gds
+	tests/scan/run.sh $(CHECKS_DB) $(ECS)/scan_chains.txt
+	python3 scripts/check_vt_share.py $(ECS)/6_final.v
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CHECKS_DB)
+
+# Landing checks: sign-off's function group, the own unit tests, the flow through global placement
+# with its gates, and the early sign-off of the placed database
+ci:
+	@echo "ci: sign-off function checks"
+	signoff run signoff/ecs.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/function
+	@echo "ci: own unit tests"
+	$(MAKE) --no-print-directory unit-tests
+	@echo "ci: flow through global placement"
+	$(MAKE) --no-print-directory ci-flow FLOW_THREADS=$(THREADS)
+	@echo "ci: early sign-off of the placed database"
+	signoff run signoff/ecs.toml --early $(ECS)/scan_stitch.odb -j $(THREADS) --out $(BUILD)/ci/early
+
+# Whole rebuild to GDS and the views, then sign-off and the own checks
+signoff: $(ECS)/6_final.gds views
+	signoff run signoff/ecs.toml -j $(THREADS) --out $(BUILD)/signoff/ecs
+	$(MAKE) --no-print-directory own-checks
