@@ -266,6 +266,7 @@ module ecs_slot_map #(
   logic [GROUPS-1:0]     reserve_groups;
   logic [31:0]           reserve_bits;
   logic [GROUPS-1:0]     clear_groups;
+  logic [GROUPS-1:0]     open_groups;
   logic [31:0]           clear_bits;
 
   assign clear_groups = {GROUPS{taken_valid}} & group_onehot(taken_slot[SLOT_BITS-1:5]);
@@ -283,7 +284,7 @@ module ecs_slot_map #(
 
     ecs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst | reserve_groups[g] | clear_groups[g]),
+      .enable      (rst | open_groups[g] | clear_groups[g]),
       .test_enable (test_enable),
       .gclk        (group_clock)
     );
@@ -393,6 +394,10 @@ module ecs_slot_map #(
   assign pick_slot   = {group_index(pick_group), bit_index(pick_bit)};
 
   assign reserve_groups = pick_group & {GROUPS{pick_valid & ~rst}};
+
+  // Open the clocks of both candidate groups straight from their registers, because the choice
+  // between them settles too late for the clock-gate enable
+  assign open_groups = (pick_first_group | pick_second_group) & {GROUPS{pick_valid}};
   assign reserve_bits   = pick_bit;
 
   // A pick lands behind the target when its group lies past the window end. sp has moved since
