@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% derates, 10% on the SRAMs and the specification's uncertainty. Hold is the
+worst of both corners. Area is the standard cells' LEF area unless the row says otherwise. A record of each run stands
+beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial synthesis, SLOTS 768, 1,024, 1,536
+     - ``bebe5c5``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 17,690 / 19,111 / 22,242 with macros (Yosys)
+     - `Trial synthesis and wheel size <01_trial_synthesis.rst>`_
+   * - first placement
+     - ``16f78c5``
+     - detailed placement
+     - +2.7 (-103.0 before repair)
+     - 0
+     - +14.3 (ideal clocks)
+     -
+     -
+     - 8,103 synthesised, 53.1% utilisation
+     - `First placement <02_first_placement.rst>`_
+   * - first clock tree
+     - ``16f78c5``
+     - clock tree
+     - -261.4 before repair
+     - -69.3
+     - -99.3
+     -
+     -
+     -
+     - `First clock tree <03_first_clock_tree.rst>`_
+   * - second placement, gate enables from registers
+     - ``e065e81``
+     - detailed placement
+     - +0.3 (-98.0 before repair)
+     - 0
+     - +11.7 (ideal clocks)
+     -
+     -
+     - 52.9% utilisation
+     - `First clock tree <03_first_clock_tree.rst>`_
