@@ -53,8 +53,9 @@ plusargs, or one of the project's own checks.
      - Activation sets ``F = max(F, sp)`` and ``E = max(E, now)`` and inserts
        at ``max(F, sp + (E - now), sp + 1)``. Tags too far ahead are taken as
        stale and replaced.
-     - ``test=activation`` activates a shaped flow repeatedly and checks the
-       credit spacing.
+     - ``test=status`` activates a trickle flow shaped to 40 slots again 20
+       cycles after each credit, and checks that its credits keep the shaper
+       spacing.
    * - O5
      - Slots 296 to 300 are occupied and ``now`` is 310. The due search takes
        slot 300 while P3 gives flow *g* the time 304. A cycle later ``sp``
@@ -90,8 +91,8 @@ plusargs, or one of the project's own checks.
      - High
      - Every service writes back ``F = max(F, sp)`` and ``E = max(E, now)``,
        and the staleness rule of O4 covers idle flows.
-     - Not yet covered. It needs a unit test of the tag rules with tags on both
-       sides of the 2^20 wrap, or an ``fc_xoff`` run of 2^19 slots.
+     - Tag-rule unit test (``tests/tags``), with tags on both sides of the
+       2^20 wrap and a refusal run of over 2^19 slots.
    * - L4
      - A slot-map group with no insert or dequeue during ``rst_n`` is gated off
        and keeps its counts. A stale entry later serves flow 5 again, and the

@@ -2,13 +2,14 @@ Integration notes
 =================
 
 The egress credit scheduler is delivered as a hard block for the seven-layer
-stack (M1 to M7). Its core is 166.5 um wide and 199.8 um tall (planned, fixed
-at RTL freeze), with the fabric interface on the north edge, port flow control
-on the east and APB, test, clocks and resets on the south. The ports, messages,
-registers and reset behaviour are specified in *Egress credit scheduler
-interface*. This page covers what you need to place the block in the chip and
-bring it up. No figure on it has been measured yet. Figures are marked as
-planned or derived.
+stack (M1 to M7). Its die is 184.086 um wide and 220.860 um tall, around a
+core of 179.766 x 216.540 um (run "First placement"), with the fabric
+interface on the north edge, port flow control on the east and APB, test,
+clocks and resets on the south. The ports, messages, registers and reset
+behaviour are specified in *Egress credit scheduler interface*. This page
+covers what you need to place the block in the chip and bring it up. A figure
+that a run or test measured names it. The others are marked as planned,
+derived or estimated.
 
 Clocks
 ------
@@ -69,7 +70,9 @@ waiting for software. The sender must hold ``fs_valid`` low until step 7 has
 completed, because a flow that is activated before its configuration word is
 written has a step of zero and port 0. Steps 3 to 6 are about 2,100 posted
 writes, about 4,200 ``pclk`` cycles or 42 us at two cycles a transfer
-(derived, assuming that the bridge never holds ``apb_pready`` low).
+(derived). This assumes that the bridge's four-entry write queue never fills,
+which holds while the core finishes each write within a few ``pclk``
+cycles.
 
 Choosing the rates
 ------------------
@@ -78,7 +81,9 @@ Four settings decide the credit rates. Wheel time is counted in slots of
 ``TICK`` cycles, and one credit is 2 KB (16,384 bits).
 
 - ``port_interval`` is the port's pacer, in cycles per credit. It caps the
-  port, including the fabric speedup.
+  port, including the fabric speedup. One port carries at most about 0.42
+  credits a cycle (testbench run ``test=pacing``), so an interval below 3
+  gives no more than that.
 - ``weight_step`` is the flow's share in slots per credit. For flow *f* with
   weight *w* on a port whose credits should arrive every *C* cycles, and whose
   flows' weights add up to *W*, set ``weight_step = C x W / (w x TICK)``.
@@ -156,7 +161,12 @@ Port timing
      - 470 ps input delay
      - north
      - Pops the two-entry output register
-   * - ``fs_ready``, ``cr_valid``, ``cr_data``
+   * - ``fs_ready``, ``cr_valid``
+     - out
+     - 530 ps output delay
+     - north
+     - Flop, then one AND with the core reset
+   * - ``cr_data``
      - out
      - 530 ps output delay
      - north
@@ -175,19 +185,32 @@ Port timing
      - out
      - 4.0 ns output delay
      - south
-     - APB slave in ``pclk``
-   * - ``scan_*``, ``test_mode``
+     - APB slave in ``pclk``, ``apb_pready`` through one AND with the APB
+       reset
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
-     - shift mode only, 3.0 ns each way
+     - 470 ps and 530 ps in func, 3.0 ns in shift
+     - south
+     - Chain ends on ``clk``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - 4.0 ns in func, 3.0 ns in shift
+     - south
+     - Chain ends on ``pclk``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held at 0 in func, 3.0 ns in shift
      - south
      -
 
 The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each
 output. The fabric interface is registered at the edge, with no logic between
-pin and flop, except ``cr_ready``. Inside the block an input has about 640 ps
-after its budget (1,176 - 470 - 35 ps uncertainty - 32 ps setup, derived), and
-an output about 540 ps less the clock insertion delay (1,176 - 530 - 35 - 74 ps
-clock to output, derived). The minimum input delay is 0 ns, so hold repair adds
+pin and flop, except ``cr_ready`` and the reset AND on ``fs_ready`` and
+``cr_valid``. That gate keeps both low from the first cycle of a core reset.
+Inside the block an input has about 640 ps after its budget (1,176 - 470 - 35
+ps uncertainty - 32 ps setup, derived), and an output about 540 ps less the
+clock insertion delay and, on ``fs_ready`` and ``cr_valid``, the AND gate
+(1,176 - 530 - 35 - 74 ps clock to output, derived). The minimum input delay is 0 ns, so hold repair adds
 delay on every input path about equal to the clock insertion delay at its flop.
 
 ``fc_xoff`` stops a port's queue two cycles after its bit rises at the pin.
@@ -202,9 +225,12 @@ Scan
 The block has nine scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk``
 and ``scan_in[8]`` to ``scan_out[8]`` on ``pclk``. Shift runs at 100 MHz on both
 clocks with ``scan_en`` and ``test_mode`` high. Hold both low in functional
-mode. A ``clk`` chain holds about 1,200 flops (planned), about 12 us of shift
-per load. The SRAM macros are not on the chains. The final chain lengths and
-order come with the netlist.
+mode. The placed design has 10,288 scan flops (run "First placement"). Chains 0
+to 7 hold 1,255 or 1,256 flops each, about 12.6 us of shift per load, and chain
+8 holds 242. Every stage inverts, because the kit's ``SDFH`` scan flop has only
+a ``QN`` output, so your patterns must allow for the inversion on each chain of
+odd length. The SRAM macros are not on the chains. The final chain order comes
+with the netlist.
 
 Power
 -----
@@ -212,15 +238,17 @@ Power
 The supply is VDD and VSS at 0.7 V nominal, with 0.63 V at the slow sign-off
 corner. The block takes its supply only at bump feed points on M7, each rail on
 a 40 um grid, with VSS offset from VDD by 20 um in both directions. Counted from
-the core's lower-left corner, the planned VDD points are at (20 + 40i, 20 + 40j)
-um and the VSS points at (40 + 40i, 40 + 40j) um, 20 VDD and 16 VSS points in
-the planned core. The LEF abstract gives the final positions.
+the die's lower-left corner, the 30 VDD points are at (8.976 + 40 *i*, 10.430 +
+40 *j*) um and the 20 VSS points at (28.976 + 40 *i*, 30.430 + 40 *j*) um. The
+LEF abstract will give the final positions.
 
 The planned power is 62 mW (42 mW of macros and an allowance of 20 mW for logic
-and clock). That is about 89 mA, or about 4.4 mA a VDD point and 5.5 mA a VSS
+and clock). That is about 89 mA, or about 3.0 mA a VDD point and 4.5 mA a VSS
 point. The block's own static drop from its feed points to its cells is at most
-3% per rail (21 mV). The chip's drop up to the feed points adds to it and must
-fit the chip's budget.
+3% per rail (21 mV). At placement it was estimated at 2.21% on VDD and 2.50% on
+VSS, with OpenROAD at an input activity of 0.2 rather than the workload's (run
+"First placement"). Sign-off's IR check has not been run. The chip's drop up to
+the feed points adds to the block's own and must fit the chip's budget.
 
 Layer stack
 -----------
@@ -230,7 +258,8 @@ installed kit by deleting M8, M9 and their vias from the technology and routing
 set-up, so the kit's DRC and LVS decks apply unchanged. Signals and the power
 grid share M1 to M7, and the block's own straps run on M6 and M7, so the chip
 cannot route over it. The pins are on M4 on the east edge and on M5 on the north
-and south edges (planned).
+and south edges, in the spans given in *Egress credit scheduler
+specification*, section "Pins".
 
 Hand-off views
 --------------
@@ -257,5 +286,5 @@ Hand-off views
    * - Stack script
      - The script that derives the seven-layer stack from the kit
 
-The Makefile is to build these views from the routed database (planned). None
-of them exists yet.
+``make views`` builds these views from the routed database. No run has routed
+the block yet, so none of them exists.

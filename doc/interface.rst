@@ -115,10 +115,16 @@ Ports
      -
      - Scan chain outputs; low in functional mode before scan insertion
 
-Every fabric and flow-control input is captured by a flop at the block edge,
-and every fabric output comes straight from a flop. ``fs_ready`` is
-registered, so it may stay high for one cycle after the intake fills. The
-block then still takes the message that is presented in that cycle.
+Every fabric and flow-control input is captured by a flop at the block edge.
+``cr_data`` comes straight from a flop. ``fs_ready``, ``cr_valid`` and
+``apb_pready`` each pass one AND gate with their domain's synchronised reset
+after their flop, so that no port accepts a transfer while the logic behind it
+is in reset.
+
+``fs_ready`` is high while the four-entry intake queue will not be full after
+the next edge. Because it is registered, a message can still be presented in
+its last high cycle. The block takes that message into a fifth, skid entry, so
+no accepted message is lost.
 
 Flow-status message
 -------------------
@@ -144,7 +150,7 @@ Flow-status message
 
 A message with ``state`` 3 or with a nonzero bit in [31:29] is illegal. It is
 accepted, dropped without any other effect, and counted in
-``ILLEGAL_COUNT``.
+``ILLEGAL_COUNT`` from the second edge after its handshake.
 
 A legal message sets the flow's state and replaces its credit balance with
 ``backlog``. It never adds to the balance.
@@ -200,7 +206,8 @@ finish time and its eligible time, so over a long window:
 - a shaped flow receives at most one credit per ``shaper_interval`` slots;
 - a port never emits more than one credit per ``port_interval`` cycles on
   average, with a burst of at most four, and never while its ``fc_xoff`` bit
-  is high;
+  is high. One port carries at most about 0.42 credits a cycle, whatever its
+  interval (testbench run ``test=pacing``);
 - a flow receives at most as many credits as its balance.
 
 Weighted sharing holds while the active flows' demand, the sum of
@@ -212,12 +219,14 @@ approximate, since refused flows retry after a backoff. No active flow with a
 nonzero balance is ever starved while its port is open.
 
 The sustained rate is at least 0.6 credits per cycle with all 2,048 flows
-active, ``TICK`` at 4 and ports whose intervals allow it. The rate can never
-exceed ``4 / TICK`` credits per cycle, since one slot holds four flows.
+active, ``TICK`` at 4 and ports whose intervals allow it. The testbench's
+workload run (``test=workload``) measured 0.69. The rate can never exceed
+``4 / TICK`` credits per cycle, since one slot holds four flows.
 
 A flow that is activated with nothing else queued has its wheel slot marked
-within 10 cycles of the handshake on ``fs_``. Its first credit appears once
-its slot is due, its port has a token and the output register has room.
+within 10 cycles of the handshake on ``fs_``. The activation check
+(tests/activation) measured 8 cycles at worst. The first credit appears once
+the slot is due, the port has a token and the output register has room.
 
 Concurrent requests
 -------------------
@@ -244,8 +253,9 @@ Concurrent requests
      - Both are kept while the slot has room. The later one takes the next free
        entry, else the next slot with a free entry.
    * - A dequeue and an insert on one slot
-     - Never happens. A slot is dequeued at the service pointer, and an insert
-       is never placed at or behind it.
+     - A slot is dequeued at the service pointer, and an insert is never placed
+       at or behind it. A slot chosen for a dequeue is read before any insert
+       that later wraps around the wheel into it.
    * - Grants to one port, ``fc_xoff`` and ``cr_ready``
      - A grant waits in its port's four-entry queue. While the queue is full,
        counting grants in flight, the port's flows are refused and retried
@@ -268,11 +278,12 @@ completes with ``apb_pslverr`` and no effect. A write to a read-only register
 is ignored without an error.
 
 Registers at 0x000 to 0x0FF are in the ``pclk`` domain and complete in the
-access phase. The others are in the core domain. A write to them is posted: it
-completes at once while the bridge has room, and otherwise waits with
-``apb_pready`` low. A read waits until the core answers, which takes about
-eight ``pclk`` cycles. While the core is in reset or initialising, an access
-to a core register completes with ``apb_pslverr`` and no effect.
+access phase. The others are in the core domain. Writes to them are posted,
+and the bridge holds up to four. A write completes at once while there is
+room, and otherwise waits with ``apb_pready`` low. A read waits until the core
+answers, which takes about six ``pclk`` cycles. While the core is in reset or
+initialising, an access to a core register completes with ``apb_pslverr`` and
+no effect.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +312,9 @@ to a core register completes with ``apb_pslverr`` and no effect.
      - ``TICK``
      - RW
      - 4
-     - [2:0] core cycles per slot, 1 to 6. A write of another value is ignored.
+     - [2:0] core cycles per slot, 1 to 6. Only bits [2:0] of a write are
+       taken, so a write of 0x9 sets 1. A write whose bits [2:0] are 0 or 7 is
+       ignored.
    * - 0x104
      - ``CORE_STATUS``
      - RO
@@ -321,12 +334,16 @@ to a core register completes with ``apb_pslverr`` and no effect.
      - ``TABLE_ADDR``
      - RW
      - 0
-     - [10:0] flow, [17:16] word: 0 configuration, 1 state bits [31:0], 2 state bits [63:32]
+     - [10:0] flow, [17:16] word: 0 configuration, 1 state bits [31:0], 2
+       state bits [63:32], 3 no word
    * - 0x114
      - ``TABLE_DATA``
      - RW
      - 
-     - The selected word of the flow that ``TABLE_ADDR`` names. Every access, read or write, then adds one to the flow, modulo 2,048. A write to a state word is ignored.
+     - The selected word of the flow that ``TABLE_ADDR`` names. Only
+       configuration words can be written. A write to words 1 to 3 is
+       dropped, and word 3 reads as zero. Every access then adds one to the
+       flow, modulo 2,048, including a dropped write.
    * - 0x118
      - ``CREDIT_COUNT``
      - RO
@@ -413,17 +430,21 @@ falls, and ends two edges after it rises.
 
 A core reset (``rst_n`` alone) stops the scheduler and clears every core
 register, counter, port queue and the wheel. ``fs_ready`` and ``cr_valid`` are
-low from the moment it takes effect. A credit in the output register and every
-granted credit in the port queues is lost. After the reset ends the block
-writes zero to every flow-table row, which takes 256 cycles, and then raises
-``fs_ready``. The sequence number of credits starts again at 0. Registers in
-the ``pclk`` domain keep their values. Posted writes that have not reached the
-core are dropped, and a read that is waiting for the core completes with
-``apb_pslverr``.
+low from the first cycle in which it takes effect. A credit in the output
+register and every granted credit in the port queues is lost. After the reset
+ends the block writes zero to every flow-table row and wheel row, which takes
+256 cycles, and then raises ``fs_ready``. The sequence number of credits
+starts again at 0. Registers in the ``pclk`` domain keep their values. Posted
+writes that have not reached the core are dropped. A read that is waiting for
+the core completes with ``apb_pslverr``, unless the core has already answered
+it, in which case it returns the data without ``apb_pslverr``.
 
 An APB reset (``presetn`` alone) clears the ``pclk``-domain registers and the
-bridge and drops posted writes that have not reached the core. The scheduler
-keeps running, and no core register or flow-table word changes.
+bridge and drops posted writes that have not reached the core. ``apb_pready``
+is low from the first cycle in which it takes effect. The scheduler keeps
+running, and no core register or flow-table word changes. The bridge keeps its
+record of core readiness through an APB reset, so the first access after it is
+served normally.
 
 While either domain is in reset its ports accept nothing: ``fs_ready`` is low
 during a core reset and initialisation, and ``apb_pready`` is low during an APB
@@ -435,5 +456,6 @@ Test
 
 In functional mode hold ``scan_en`` and ``test_mode`` low. In shift mode both
 are high: every clock gate is open and the nine chains shift from ``scan_in``
-to ``scan_out``, eight on ``clk`` and one on ``pclk``. Scan flops have a
-synchronous reset, so a reset needs clock edges to act.
+to ``scan_out``, eight on ``clk`` and one on ``pclk``. Every stage of a chain
+inverts, so a bit comes out of a chain of odd length inverted. Scan flops have
+a synchronous reset, so a reset needs clock edges to act.

@@ -11,9 +11,9 @@ flat on ASAP7 with a seven-layer stack (M1 to M7) and contains 20 SRAM macros.
 
 What you see at the ports and registers, including the message and credit
 formats, the register map and the visible effect of each reset, is given in
-*Egress credit scheduler interface* and is not repeated here. No run has
-produced a figure yet. Every figure on this page is marked as planned, or as
-derived from the plan and the kit's data.
+*Egress credit scheduler interface* and is not repeated here. A figure that a
+run or a test measured names it. The others are marked as planned, derived or
+estimated.
 
 Credit scheme
 -------------
@@ -134,19 +134,21 @@ Units
      - Function
      - Placed
    * - ``ecs_status_intake``
-     - Pin flops and skid buffer on ``fs_``, four-entry queue, decode into
+     - Pin flops on ``fs_``, four-entry queue with a skid entry, decode into
        status operations, count of illegal messages
      - North, under the pins
    * - ``ecs_flow_bank`` (8)
      - One 256x32 and one 256x64 macro for the flows with ``flow[2:0]`` equal
-       to the bank, row ``flow[10:3]``, one access a cycle
+       to the bank, row ``flow[10:3]``, one access a cycle, address and
+       read-data registers
      - Bank rows, west and east
    * - ``ecs_finish_pipe``
-     - Pipeline P0 to P4 carried by every operation on flow state, with
-       forwarding and the initialisation sweep
+     - Pipeline P0 to P4 carried by every operation on flow state, hazard
+       holds in P0 and the initialisation sweep
      - Centre
    * - ``ecs_wheel``
-     - Wheel banks, insert read-modify-write and dequeue
+     - ``now`` and ``sp``, insert queue, wheel banks with their insert
+       read-modify-write, dequeue and the wheel sweep
      - South of the centre
    * - ``ecs_slot_map``
      - Fill count (0 to 4) of every slot in flops, non-empty bitmap, due search
@@ -157,7 +159,8 @@ Units
        round-robin into the two-entry ``cr_`` output register
      - Pacers toward the east, output register north
    * - ``ecs_apb_bridge``
-     - APB3 slave in ``pclk`` and the crossing to the core
+     - APB3 slave in ``pclk``, four-entry posted-write queue and the crossing
+       to the core
      - South, under the pins
    * - ``ecs_regs``
      - Core-domain configuration, counters and table-access commands
@@ -171,6 +174,22 @@ Units
 Every other unit reaches an SRAM, a clock gate or a synchroniser only through
 its wrapper.
 
+Status intake
+-------------
+
+The pin flops take ``fs_valid``, ``fs_data`` and the block's own ``fs_ready``
+at every edge, and the handshake is decoded from them in the next cycle. A
+legal message enters the four-entry queue at the edge after the handshake.
+``st_valid`` rises with that edge, and P0 can dispatch the message in the
+cycle that follows it. An illegal
+message is dropped and reaches ``ILLEGAL_COUNT`` one cycle after it is
+accepted, at the second edge after the handshake.
+
+``fs_ready`` is a flop that is high once initialisation has finished and while
+the queue will not be full after the coming edge. Because it is registered, a
+message can still be taken in its last high cycle. That message goes to a skid
+entry, so the intake holds at most five messages and never drops one.
+
 Finish-time pipeline
 --------------------
 
@@ -183,69 +202,92 @@ Every operation on flow state passes the same five stages.
    * - Stage
      - Work
    * - P0
-     - Dispatch. In order of priority: the initialisation sweep, APB table
-       operations, then schedule and status operations. A status operation
-       takes at most one dispatch slot in four while a schedule operation
-       waits.
+     - Dispatch, with the hazard holds below. An APB table operation goes
+       first, then a status or schedule operation.
    * - P1
-     - Read of both macros of the flow's bank.
+     - The address registers of bank ``flow[2:0]`` hold row ``flow[10:3]``,
+       and both macros of the bank are read at the end of the cycle.
    * - P2
-     - Read data, replaced by the newest state of the same flow from P3 or P4.
+     - The macros' read data is loaded straight into the bank's read-data
+       register.
    * - P3
-     - Rules 1 to 4 or the activation, port check, new tags and insert time.
+     - The eight read-data registers are merged with an OR. Rules 1 to 4 or
+       the activation, port check and grant, new tags and insert time. The
+       write-back goes into the bank's address register.
    * - P4
-     - Write-back, credit to the emitter and insert request to the wheel.
+     - One write-data register drives all eight banks. The credit to the
+       emitter and the insert request to the wheel come from P4's registers.
 
-P0 dispatches a schedule or status operation only while the wheel can take five
-more inserts. At most four are in flight behind P0, so an insert is never
-refused. At most one APB table operation is outstanding. P3 may be split in
-two if the port check and the tag arithmetic do not fit one cycle, at the cost
-given under "Activation path".
+Each read-data register is cleared the cycle after it is used, so only the
+bank read for the operation in P3 holds a nonzero word and the merge needs no
+bank select. The grant decision is made in P3, which reserves the place in the
+port's credit queue at once (see "Credit emitter"). The pipe has 12 clock
+gates, one on each bank's read-data register and one on each of the P1 to P4
+registers.
+
+Status and schedule operations need the wheel's insert room, which promises
+room for five more inserts, so an insert is never refused. A status operation
+gets one dispatch slot in four while a schedule operation waits, so status
+traffic takes at most a quarter of the dispatch slots. At most one APB table
+operation is outstanding.
 
 Hazards
 ~~~~~~~
 
-Each flow bank does one access a cycle, so a read in P1 must not meet the
-write-back of the same bank in P4. P0 holds an operation for one cycle when the
-operation then in P3 will write the same bank. With flows spread evenly over
-the eight banks, this costs about one cycle in eight.
-
 Every operation must see the state written by all earlier operations on its
 flow, including a cleared ``in_wheel``, so that a status operation right behind
-the grant that emptied the balance sees the flow as out of the wheel. An
-operation in P2 may have read its flow before such a write. It then takes the
-flow's state from P3 or P4 instead of the memory's. Taking the value from the
-output of P3 puts the P3 arithmetic and the forwarding multiplexer in one
-cycle. If that path fails timing, record the match in P2 and take the value
-from P4 at the input of P3. Holding the later operation in P0 until the earlier
-write has reached the memory also meets the rule. It costs up to three cycles
-for two operations in a row on one flow, which is rare except for a status
-message right behind a service.
+the grant that emptied the balance sees the flow as out of the wheel. The
+pipeline has no forwarding. P0 holds an operation instead in two cases:
 
-Status traffic takes at most a quarter of the dispatch slots. When the intake
-queue is full, ``fs_ready`` falls.
+- An operation in P1 or P2 on the same flow will write (every kind except a
+  table read).
+- The operation in P3 writes back to the same bank, because the bank's address
+  register takes that write.
+
+A second operation on one flow therefore waits up to 3 cycles, and the two are
+dispatched 4 cycles apart. This is rare except for a status message right
+behind a service. With flows spread evenly over the eight banks, the bank hold
+costs about one cycle in eight.
 
 Timing wheel
 ------------
 
-The wheel has ``SLOTS`` slots (1,024) in ``SLOTS/256`` banks of one 256x64
-macro each. Slot *s* lives in bank ``s mod (SLOTS/256)``, row
-``s div (SLOTS/256)``, so consecutive slots fall in different banks. A row holds
-four 16-bit entries. Entry *j* is bits ``[16j+15:16j]``, and its flow number is
-in the low 11 bits. ``SLOTS`` may be 768, 1,024, 1,280 or 1,536. At 512 the
-wheel would hold only 511 x 4 = 2,044 entries ahead of ``sp``, fewer than the
-other 2,047 flows, and the spill search could fail.
+The wheel has ``SLOTS`` slots (1,024) in four banks of one 256x64 macro each.
+Slot *s* lives in bank ``s mod 4``, row ``s div 4``, so consecutive slots fall
+in different banks. A row holds four 16-bit entries. Entry *j* is bits
+``[16j+15:16j]``, bit 15 of an entry is its valid bit, and the flow number is
+in the low 11 bits. ``SLOTS`` stays at 1,024 because 768 slots cannot hold the
+weighted workload. With half the flows at twice the weight of the other half,
+the demand is at least 3,072 / (``SLOTS`` - 1) entries a slot, which is 4.005
+at 768 against the four entries of a slot (run "Trial synthesis and wheel
+size").
 
 The fill count of each slot is kept in flops. It says how many entries are
-valid and whether the slot is full, so the searches need no memory access and
-the wheel memory needs no clearing after reset.
+valid and whether the slot is full, so the searches need no memory access.
+During the 256 cycles after reset the wheel writes zero to every row of its
+banks, together with the flow-table sweep.
 
-Each wheel bank performs one operation at a time, in arrival order. A dequeue
-reads the row in one cycle. An insert reads the row and then writes it back
-with the new entry merged, because the macros have no write mask. Each bank has
-a queue of four inserts, since consecutive inserts often go to one slot. The
-fill count and the bitmap bit are set when an insert enters its bank's queue,
-and the bank completes the write before any later dequeue of that slot.
+Each wheel bank performs one operation at a time, and every operation takes
+two bank cycles. An insert reads the row and writes it back with the flow in
+the first free entry, because the macros have no write mask. A dequeue reads
+the row and writes it back empty. Each bank has a queue of four inserts. A
+six-entry insert queue stands ahead of the spill search, because the bank
+queues alone cannot absorb five back-to-back inserts to one bank together
+with those already in flight. An insert leaves this queue only when every bank
+queue has room for it and for the inserts ahead of it in the search.
+
+When the wheel is idle, the fill count and the bitmap bit are set exactly 3
+edges after the insert request. The time clamped against the current ``sp`` is
+registered at the first edge, the two candidate groups at the second, and the
+count of the picked slot is set at the third. The insert then enters its
+bank's queue.
+
+A dequeue is entered in its bank's order when the slot is chosen, so the row is
+read after every insert into that slot that was reserved earlier, and before
+any insert that later wraps into it. The flows of one slot leave in entry
+order, at least 4 cycles after the slot is chosen. Whole slots can leave out of
+slot order, because a dequeue whose bank is free reads ahead of an older one
+that waits for its bank.
 
 Due search
 ~~~~~~~~~~
@@ -257,23 +299,30 @@ of the previous dequeue cleared. This is a one-cycle loop and one of the
 critical paths of the block. The next non-empty group is found one cycle ahead
 from a 32-bit group summary, so a change of group costs at most one idle cycle.
 
-Between P3 and P4, ``sp`` may move. To avoid passing a slot that is about to be
-filled, the due search ORs the bit of the slot whose insert is in P4 into its
-input, so ``sp`` never moves past it.
+``sp`` must not pass a slot that an insert in the search is about to fill.
+The due search keeps ``sp`` below the target of every insert in the search and
+pick stages and below the slot reserved at the last edge, and it adds that
+slot to its working copy. An insert that is already due holds ``sp`` for the
+cycle in which it enters the search. Inserts near the window end hold it for
+up to two more cycles.
 
 Clamping and spill search
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Insert times are clamped to ``[sp + 1, sp + SLOTS - 1]``. Because ``sp`` may
-move between P3 and P4, the time is clamped again in P4, at reservation,
-against the current ``sp``. If the slot is full, the
-spill search takes the first slot with a free entry from the clamped time to
+Insert times are clamped to ``[sp + 1, sp + SLOTS - 1]`` against the current
+``sp`` as the insert enters the search. If the slot is full, the spill search
+takes the first slot with a free entry from the clamped time to
 ``sp + SLOTS - 1``, and then from ``sp + 1``. A flow placed early by the second
-pass is held by rule 2 when it is served. The search has the same two-level
-structure as the due search and may take two cycles. It counts the reservation
-of the insert one cycle ahead of it, so that two inserts in a row never take
-the last entry of one slot. Each flow is in the wheel at most once, so the
+pass is held by rule 2 when it is served. The search takes two cycles. The
+first finds the first two groups with room after the target, and the second
+picks the slot from the current counts. These already hold the reservation of
+the insert one cycle ahead, so two inserts in a row never take the last entry
+of one slot. Each flow is in the wheel at most once, so the
 ``(SLOTS - 1) x 4`` entries always leave room for the other 2,047 flows.
+
+The clock gate of each slot-map group opens for both candidate groups of the
+pick straight from their registers, because the choice between them settles
+too late for a gate enable (run "First clock tree").
 
 Slip under overload
 ~~~~~~~~~~~~~~~~~~~
@@ -286,16 +335,27 @@ Credit emitter
 --------------
 
 Each port has a four-entry credit queue of flow number and last flag, and a
-pacer that gains one token every ``port_interval`` cycles and holds at most
-four. A port is ready when its queue is not empty, it holds a token and its
-registered ``fc_xoff`` bit is clear. A round-robin over ports 0 to 47 moves one
-ready port's credit a cycle into the two-entry output register, which drives
+pacer. The pacer's down-counter reloads ``port_interval`` and gives a token
+when it ends, so a new interval takes effect when the running count ends. A
+port holds at most four tokens, and a token that would be the fifth is
+dropped. A port
+is ready when its queue is not empty, it holds a token and its registered
+``fc_xoff`` bit is clear. A round-robin over ports 0 to 47 moves one ready
+port's credit a cycle into the two-entry output register, which drives
 ``cr_valid`` and ``cr_data`` from its head flops. ``cr_ready`` pops it.
 
-P3 reserves a queue entry when it grants, and the emitter counts these
-reservations in the registered ``port_full`` vector. A grant therefore always
+A grant in P3 in cycle *t* is counted in the port's occupancy, and in the
+registered ``port_full`` vector, at edge *t* + 1. A grant therefore always
 finds room, and ``cr_ready`` held low or ``fc_xoff`` set fills the queues and
-turns further grants into rule 3 refusals. No grant is ever dropped.
+turns further grants into rule 3 refusals. No grant is ever dropped. The credit
+itself arrives from P4. A credit that arrives in cycle *c* can be picked in
+cycle *c* + 1 and appears on ``cr_valid`` after edge *c* + 2. ``fc_xoff`` stops
+a port two edges after its pin rises.
+
+The loop from a grant through the port's queue back to the port check limits
+one port to about 0.42 credits a cycle, whatever its interval (testbench run
+``test=pacing``). The emitter is about 22,000 cells, and 2,304 of its flops
+are the port queues (run "Trial synthesis and wheel size").
 
 Memories
 --------
@@ -319,43 +379,55 @@ Memories
    * - ``fakeram_256x64``
      - 4
      - 16.72 x 42.0
-     - Wheel row: four 16-bit entries
+     - Wheel row: four 16-bit entries, each a valid bit and a flow number
 
 The flow words are laid out as the table words in *Egress credit scheduler
 interface*, section "Flow table words". ``weight_step`` is held in 10.3 fixed
 point and is added to ``F`` (20.4) shifted left by one.
 
-Memories are not reset. After ``rst_n`` ends, P0 writes zero to every row of all
-16 flow macros together, which takes 256 cycles. ``fs_ready`` stays low and the
-bridge refuses core accesses until the sweep ends. The macros' pins are all on
-M4 along one 42 um edge. The kit gives a typical timing view only, so the
-macros are timed with a 10% derate, and the testbench and gate simulations use
-the kit's models behind the wrappers.
+Memories are not reset. During the 256 cycles after ``rst_n`` ends, the
+pipeline writes zero to every row of all 16 flow macros through the banks'
+write ports, and the wheel clears its four banks in the same cycles. P0
+dispatches nothing during the sweep. ``fs_ready`` stays low and the bridge
+refuses core accesses until it ends. The macros' pins are all on M4 along one
+42 um edge. The kit gives a typical timing view only, so the macros are timed
+with a 10% derate, and the testbench and gate simulations use the kit's models
+behind the wrappers.
 
 Clocks and resets
 -----------------
 
 ``clk`` (850 MHz, 1,176 ps) drives everything except the ``pclk`` side of the
-APB bridge. ``pclk`` (100 MHz) is asynchronous to ``clk``. Writes cross in an
-asynchronous FIFO of 44-bit words (12-bit address and 32-bit data) with
-Gray-coded pointers through ``ecs_sync``. Reads cross as a request and
-acknowledge pair through ``ecs_sync``, and a read waits until every earlier
-write has finished. Core readiness (reset released and the sweep done) crosses
-into ``pclk`` through ``ecs_sync`` as well.
+APB bridge. ``pclk`` (100 MHz) is asynchronous to ``clk``. Writes cross in a
+four-entry asynchronous FIFO of 39-bit words (7-bit register index and 32-bit
+data) with Gray-coded pointers through ``ecs_sync``. The core side retires a
+write only when the core has done it, so an empty FIFO means that no write is
+pending. Reads cross as a request and acknowledge pair through ``ecs_sync``,
+and the core side takes every queued write before a read. Core readiness
+(reset released and the sweep done) crosses into ``pclk`` through an
+``ecs_sync`` that ``presetn`` does not reset, so the first access after an APB
+reset is served normally.
 
 Each domain has its own ``ecs_reset_sync``. Logic flops use a synchronous reset
 after it, because the ASAP7 scan flop has no asynchronous reset. Every clock
 gate's enable includes its domain's reset, so gated flops reset like all
-others. Each reset is also synchronised into the other domain, and both sides
-of the bridge are cleared while either reset is asserted. A reset of one domain
-alone therefore drops the posted writes that have not reached the core and
-never leaves a FIFO pointer half reset. A core reset alone clears all core
-state and stops credits, while the ``pclk`` registers keep their values. An APB
-reset alone leaves the scheduler running. Note that after an APB reset alone a
-table operation may still finish in the core. The core side of the bridge must
-discard its completion, since the request that started it was cleared. The
-visible outcome of each reset is given in *Egress credit scheduler interface*,
-section "Resets".
+others. The APB side of the bridge is cleared while ``presetn`` is asserted or
+the synchronised core readiness is low. The core side is cleared while the
+synchronised APB reset is asserted and until the APB side reports that it has
+been cleared. A reset of one domain alone therefore drops the posted writes
+that have not reached the core and never leaves a FIFO pointer half reset. A
+core reset alone clears all core state and stops credits, while the ``pclk``
+registers keep their values. An APB reset alone leaves the scheduler running.
+A table operation that finishes in the core while its side of the bridge is
+cleared has its completion dropped. The visible outcome of each reset is given
+in *Egress credit scheduler interface*, section "Resets".
+
+``fs_ready``, ``cr_valid`` and ``apb_pready`` are each ANDed with their
+domain's synchronised reset, so each is low from the first cycle of that reset,
+one edge before the flops behind it clear. This AND gate is the only logic
+between a fabric output flop and its pin. It departs from the rule that every
+fabric port is registered with no logic, because no port may accept a transfer
+while the logic behind it is in reset.
 
 Test
 ----
@@ -365,10 +437,15 @@ The block has full scan with nine chains, eight on ``clk`` and one on ``pclk``
 stitched after placement, in placement order. No chain ends on the first stage
 of a synchroniser. The SRAM macros are not on the chains. In ``shift`` mode,
 ``scan_en`` and ``test_mode`` are 1 by case analysis, both clocks run at 10 ns
-and every port has 3.0 ns each way. Every clock gate (``ecs_clock_gate`` on
+and every port has 3.0 ns each way. In ``func`` mode the chain ends keep the
+budgets of their domains. Every clock gate (``ecs_clock_gate`` on
 ``ICGx1_ASAP7_75t_R``) has its test enable driven by ``scan_en | test_mode``,
-so all gates are open while shifting. With about 10,000 flops, a ``clk`` chain
-is about 1,200 flops long (planned).
+so all gates are open while shifting.
+
+The placed design has 10,288 scan flops (run "First placement"). Chains 0 to 7
+hold 1,255 or 1,256 flops each, and chain 8 holds 242. Every stage inverts,
+because the kit's ``SDFH`` scan flop has only a ``QN`` output. The scan check
+(tests/scan) shifts every chain of the placed netlist without a mismatch.
 
 Floorplan
 ---------
@@ -376,11 +453,12 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is fixed at RTL freeze from 56% utilisation and a height of 1.2
-times the width. The macro area comes from the kit's abstracts. The cell area is
-planned until synthesis gives it, from 50,000 cells at a mean of 0.148 um2,
-which assumes one cell in five is a scan flop (``SDFHx1``, 0.365 um2) and the
-rest average 0.094 um2.
+The outline is derived from the synthesised cell area at 56% utilisation and a
+height of 1.2 times the width. Synthesis gave 64,538 cells, 29% over the plan's
+50,000, and 8,103 um2 of standard cells (runs "Trial synthesis and wheel size"
+and "First placement"). The scan swap adds about 750 um2. Taps take 1% of the
+core, and 15% is kept for growth in repair, buffering and the clock tree. The
+core margin is eight rows (2.16 um).
 
 .. list-table::
    :header-rows: 1
@@ -394,18 +472,19 @@ rest average 0.094 um2.
      - 2,809.0 um2
    * - Macros
      - 11,235.8 um2
-   * - Standard cells (planned)
-     - 7,400 um2
-   * - Core area at 56%
-     - (11,235.8 + 7,400) / 0.56 = 33,278 um2
-   * - Width at 1.2:1
-     - sqrt(33,278 / 1.2) = 166.5 um
-   * - Core (planned)
-     - 166.482 um wide (3,083 sites) by 199.8 um tall (740 rows),
-       33,263 um2, 56.0%
-
-If synthesis gives a different cell area before RTL freeze, the outline is
-derived again with the same two ratios.
+   * - Standard cells with scan and growth
+     - (8,103 + 750) x 1.15 = 10,181 um2
+   * - Core area at 56% less 1% for taps
+     - (11,235.8 + 10,181) / 0.55 = 38,940 um2
+   * - Die width *W* at 1.2:1
+     - (*W* - 4.32) (1.2 *W* - 4.32) = 38,940 gives 184.1 um
+   * - Core
+     - 179.766 um wide (3,329 sites) by 216.540 um tall (802 rows), 38,927 um2
+   * - Die
+     - 184.086 x 220.860 um, 40,657 um2
+   * - Utilisation
+     - 56.0% planned, 52.9% measured after placement (run "First clock
+       tree", second placement)
 
 Macro rows
 ~~~~~~~~~~
@@ -413,10 +492,42 @@ Macro rows
 The eight flow banks stand in two columns at the die edges, banks 0 to 3 on the
 west from north to south and banks 4 to 7 on the east. Each bank is one row. The
 256x64 state macro sits at the die edge and the 256x32 configuration macro
-inboard, with their pin edges facing across a bank channel of 7 um that holds
-the bank's address, write-data and read-data logic. The kit's macros have all
-their pins on their west edge, so on the west the 256x64 is mirrored (``MY``),
-and on the east the 256x32 is. Rows are 42 um tall with gaps of 4 um.
+inboard, with their pin edges facing across a bank channel of about 7 um that
+holds the bank's address, write-data and read-data logic. The kit's macros have
+all their pins on their west edge, so on the west the 256x64 is mirrored
+(``MY``), and on the east the 256x32 is. Rows are 42 um tall. Their pitch of
+46 um is rounded down to the M4 track pitch (45.984 um), which leaves gaps of
+3.98 um. The four wheel banks stand in one row at the south of the centre, in two
+facing pairs with a channel each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - Banks 0 to 3, 256x64
+     - ``MY``
+     - 2.160
+     - 176.688, 130.704, 84.720, 38.736
+   * - Banks 0 to 3, 256x32
+     - ``R0``
+     - 25.866
+     - as banks 0 to 3
+   * - Banks 4 to 7, 256x64
+     - ``R0``
+     - 165.186
+     - 176.688, 130.704, 76.704, 30.720
+   * - Banks 4 to 7, 256x32
+     - ``MY``
+     - 149.796
+     - as banks 4 to 7
+   * - Wheel banks 0 to 3
+     - ``MY``, ``R0``, ``MY``, ``R0``
+     - 46.116, 69.822, 97.416, 121.122
+     - 12.192
 
 .. list-table::
    :header-rows: 1
@@ -427,25 +538,21 @@ and on the east the 256x32 is. Rows are 42 um tall with gaps of 4 um.
    * - Bank row width
      - 16.72 + 7 + 8.36 = 32.08 um
    * - Centre between the columns
-     - 166.48 - 2 x 32.08 = 102.3 um
+     - 149.796 - 34.226 = 115.6 um
    * - West stack
-     - 4 x 42 + 3 x 4 = 180 um of 199.8 um
-   * - East stack, with the 12 um gap
-     - 4 x 42 + 2 x 4 + 12 = 188 um of 199.8 um
+     - 4 x 42 + 3 x 3.98 = 180 um of 216.5 um
+   * - East stack, with the 12 um gap between banks 5 and 6
+     - 4 x 42 + 2 x 3.98 + 12 = 188 um of 216.5 um
    * - Wheel pair
      - 2 x 16.72 + 7 = 40.44 um
    * - Four wheel banks
-     - 2 x 40.44 = 80.9 um of 102.3 um, 21.4 um left for three spaces
-   * - Five or six wheel banks
-     - 104.6 or 121.3 um, more than the centre
+     - 2 x 40.44 = 80.9 um of 115.6 um, with 1 um halos and the rest split
+       into three spaces
 
-The four wheel banks stand in one row at the south of the centre, in two facing
-pairs with a channel each. The slot map lies directly north of them, the
-finish-time pipeline in the centre, the intake and the credit output register
-under the north pins, and the port pacers toward the east. A strip of about 10
-um between the wheel row and the south edge holds the APB bridge. A ``SLOTS``
-above 1,024 does not fit one row, so the extra wheel banks form a second row
-north of the first, and the outline is derived again.
+The slot map lies directly north of the wheel row, the finish-time pipeline in
+the centre, the intake and the credit output register under the north pins,
+and the port pacers toward the east. A strip of 10 um between the wheel row and
+the south edge of the core holds the APB bridge.
 
 Each 256x64 has 139 signal pins and each 256x32 has 75 on its 42 um edge. The
 7 um channel offers 194 vertical M3 tracks and 145 M5 tracks for them. Read
@@ -455,43 +562,81 @@ the macros block only M1 to M4.
 Pins
 ~~~~
 
+Pins keep 2 um clear of the macro edges. They are on M5 on the north and south
+edges and on M4 on the east edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 15 50 10 25
+   :widths: 12 58 8 22
 
    * - Edge
      - Ports
      - Pins
-     - Placement
+     - Span (um)
    * - North
-     - ``fs_valid``, ``fs_data``, ``fs_ready``, ``cr_valid``, ``cr_data``,
-       ``cr_ready``
-     - 68
-     - Centre span, over the intake and output register
+     - ``fs_valid``, ``fs_data``, ``fs_ready``
+     - 34
+     - x 36 to 92
+   * - North
+     - ``cr_valid``, ``cr_data``, ``cr_ready``
+     - 34
+     - x 92 to 148
    * - East
      - ``fc_xoff``
      - 48
-     - Gap between banks 5 and 6
+     - y 120.7 to 128.7
    * - South
-     - APB, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out``
-     - 106
-     - Centre span, below the wheel row
+     - APB, ``pclk``, ``presetn``
+     - 83
+     - x 36 to 88
+   * - South
+     - ``clk``, ``rst_n``
+     - 2
+     - x 88 to 118
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 20
+     - x 118 to 148
 
-The ``fc_xoff`` pins enter through the east column. At four M4 tracks (0.192
-um) per pin they need 9.2 um, so the gap between banks 5 and 6 is widened from 4
-um to 12 um (planned). The ``fc_xoff`` flops sit in that gap.
+The ``fc_xoff`` pins enter through the east column in the 12 um gap between
+banks 5 and 6, which is widened from the usual row gap for them. The core clock
+enters in the middle of the south edge, under the centre of the die.
 
 Power grid
 ----------
 
 M1 and M2 carry the cell rails. M5 straps run over the rows and form the macro
-grid over the SRAMs' M4 supply pins. M6 and M7 straps lie on top. The supply
-enters at bump feed points on M7, each rail on a 40 um grid, with VSS offset
-from VDD by 20 um in both directions. Strap widths and pitches are derived in
-the grid script from the 3% drop per rail and from the tracks that the macro
-buses need under them. Over a bank row, for example, M6 offers 656 tracks in 42
-um, and the row's horizontal buses need about 210 of them.
+grid over the SRAMs' M4 supply bars. M6 and M7 straps lie on top. The supply
+enters at feed points on M7, each rail on a 40 um grid, with VSS offset from
+VDD by 20 um in both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - Followpins on the cell rails
+   * - M5
+     - 0.12 um every 2.688 um per rail
+   * - M5 over the macros
+     - 0.12 um every 1.728 um per rail, across the macros' M4 supply bars
+   * - M6
+     - 0.544 um every 3.072 um per rail
+   * - M7
+     - Two 0.544 um straps per rail every 8 um
+   * - Feed points on M7
+     - 30 VDD at x = 8.976 + 40 *i*, y = 10.430 + 40 *j*, and 20 VSS at
+       (28.976 + 40 *i*, 30.430 + 40 *j*), in um from the die's lower-left
+       corner
+
+The 8 um M7 pitch puts a VDD strap under every VDD feed point and a VSS strap
+under every VSS point. The M6 to M7 vias use a cut pitch of 0.078 um, because
+the default via array breaks the V6 spacing rule. The stock widths (M6 0.288
+um every 4.096 um, one M7 strap per rail) gave an estimated 4.34% VDD and 5.75%
+VSS drop, and this grid costs about half the M6 tracks and a third of the M7
+tracks (run "First placement").
 
 Clock structure
 ---------------
@@ -499,11 +644,13 @@ Clock structure
 The core clock enters at the south edge and is driven from a root near the
 centre. The 20 SRAM clock pins hang on the register tree, not on a tree of their
 own, so that each macro's clock matches the flops that drive its address and
-take its data. Clock gates sit on each of the 32 slot-map groups, on the
-configuration registers and on the wide pipeline and bank data registers, each
-placed near its flops. ``pclk`` has a small tree of its own in the south strip.
-The port flops under the north pins are among the last sinks of the core tree,
-and their insertion delay comes out of the port budgets.
+take its data. Clock gates sit on each of the 32 slot-map groups, on ``TICK``
+and each of the 48 port intervals, and on the 12 pipeline registers named in
+"Finish-time pipeline", each placed near its flops. ``pclk`` has a small tree
+of its own in the south strip. The port flops under the north pins are among
+the last sinks of the core tree, and their insertion delay comes out of the
+port budgets. In the first clock tree the SRAM clock pins arrived 165 ps later
+than the nearest flops, which is still to be fixed (run "First clock tree").
 
 Budgets
 -------
@@ -512,7 +659,8 @@ Activation path
 ~~~~~~~~~~~~~~~
 
 An activated flow's slot bit must be set within 10 cycles of the ``fs_``
-handshake when nothing else is queued. The path has no slack (derived).
+handshake when nothing else is queued. The design takes 8 cycles, the worst of
+40 activations in the activation check (tests/activation).
 
 .. list-table::
    :header-rows: 1
@@ -526,38 +674,29 @@ handshake when nothing else is queued. The path has no slack (derived).
      - ``fs_valid`` and ``fs_ready`` high, pin flops take ``fs_data``
    * - 1
      - Intake
-     - Message written to the skid buffer and queue
+     - Message enters the queue, ``st_valid`` rises, and P0 dispatches it in
+       this cycle
    * - 2
-     - Intake
-     - Head decoded, status operation offered to P0
-   * - 3
-     - P0
-     - Operation dispatched
-   * - 4
      - P1
-     - Both macros of bank ``flow[2:0]`` read
-   * - 5
+     - Address registers of bank ``flow[2:0]`` take the row
+   * - 3
      - P2
-     - Read data taken, forwarding applied
-   * - 6
+     - Both macros of the bank read
+   * - 4
      - P3
-     - Activation tags and insert time
-   * - 7
+     - Read data registered, activation tags and insert time
+   * - 5
      - P4
-     - Write-back, insert request to the wheel
+     - Write data and insert request registered
+   * - 6
+     - Clamp
+     - Time clamped against the current ``sp`` and registered
+   * - 7
+     - Search
+     - Two candidate groups with room registered
    * - 8
-     - Insert
-     - Clamp against ``sp``, spill search over the group summary
-   * - 9
-     - Insert
-     - Slot chosen and reserved, insert enters the bank queue
-   * - 10
-     - Bit
-     - Fill count and bitmap bit set
-
-A split of P3 adds one cycle, and the bound then holds only if the wheel sets
-the bit two edges after the request. That is possible when the requested slot
-has room, because no spill is needed.
+     - Pick
+     - Slot picked, fill count and bitmap bit set
 
 Throughput
 ~~~~~~~~~~
@@ -572,7 +711,7 @@ Throughput
    * - Dispatch
      - 1 a cycle
      - P0
-   * - After bank conflicts
+   * - After bank holds
      - 0.89 a cycle
      - 1 / (1 + 1/8), derived
    * - Engine capacity
@@ -590,10 +729,17 @@ Throughput
    * - Left for holds and refusals
      - 0.04 a cycle (6%)
      - Derived
+   * - Credits measured
+     - 0.69 a cycle
+     - 692 credits in 1,000 cycles with all 2,048 flows active at two
+       weights, testbench run ``test=workload``
+   * - One port
+     - about 0.42 a cycle
+     - Grant-to-queue loop, testbench run ``test=pacing``
    * - Wheel bank load
-     - 1.45 bank cycles a cycle, 36% of four banks
-     - 0.6 inserts x 2 cycles and 0.25 slot reads (2.4 flows a slot at
-       ``TICK`` 4), derived
+     - 1.7 bank cycles a cycle, 43% of four banks
+     - 0.6 inserts and 0.25 slot reads (2.4 flows a slot at ``TICK`` 4), two
+       bank cycles each, derived
    * - Output register
      - 1 a cycle
      - One round-robin pick a cycle
@@ -629,16 +775,25 @@ are from the kit's SS library for the LVT scan flop at small load.
      - 10%, so clock to output 218 ps becomes 240 ps and setup 50 ps 55 ps
    * - Scan flop clock to output, setup
      - about 70 ps and 30 ps, 74 ps and 32 ps derated
-   * - SRAM read into P2
-     - 1,141 - 240 - 32 = 869 ps for wires and forwarding
-   * - P0 into an SRAM input
-     - 1,141 - 74 - 55 = 1,012 ps for the bank select and wires
+   * - SRAM read into a bank's read-data register
+     - 1,141 - 240 - 32 = 869 ps for wires
+   * - Bank address registers and P4 write data into an SRAM input
+     - 1,141 - 74 - 55 = 1,012 ps for wires
    * - Trial target
      - Placed WNS at SS no worse than -59 ps (5% of the period), with scan
        flops, clock gates, derates and uncertainty
+   * - Placed WNS at SS, ideal clocks
+     - -103.0 ps before repair and +2.7 ps after (run "First placement"),
+       -98.0 ps and +0.3 ps with the group gate enables from registers (run
+       "First clock tree")
 
-The tightest paths are expected in P3 and in the due-search loop, not at the
-macros. Port budgets are given in *Integration notes*, section "Port timing".
+Both SRAM paths rest on the typical-only SRAM model and are estimates. At
+placement the tightest paths were the emitter's round robin, P3 into the write
+data and the insert time, and the slot map's gate enables, which have since
+been moved off the critical paths. The first clock tree read -261.4 ps of setup
+slack before repair, on the slot-map gate enables of the earlier RTL, and no
+clock tree has been built since (run "First clock tree"). Port budgets are
+given in *Integration notes*, section "Port timing".
 
 IR drop
 ~~~~~~~
@@ -666,9 +821,16 @@ replaces it.
      - 20 mW
    * - Total, current at 0.7 V
      - 62 mW, 89 mA
-   * - Feed points on the 40 um grids (planned)
-     - 20 VDD and 16 VSS, about 4.4 and 5.5 mA each
+   * - Feed points
+     - 30 VDD and 20 VSS, about 3.0 and 4.5 mA each (planned power)
    * - Split of the 21 mV (planned)
      - 5 mV in M7 and M6, 6 mV in M5 and the vias, 10 mV in the M1 and M2 rails
    * - Densest spot
      - A bank row, 4 mW in 32 x 42 um at the die edge
+   * - Drop at placement (estimate)
+     - 2.21% (15.5 mV) on VDD and 2.50% (17.5 mV) on VSS, from OpenROAD at an
+       input activity of 0.2 (run "First placement")
+
+The drop at placement is an estimate. It uses an activity of 0.2 rather than
+the workload's and the platform's RC set-up. Sign-off's IR check has not been
+run.
