@@ -7,6 +7,11 @@ mkdir -p "$out"
 make -s models
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# take the RTL from another folder, to try the check on a changed copy
+if [ -n "${RTL:-}" ]; then
+  rtl=$(echo "$rtl" | sed "s|rtl/|$RTL/|g")
+fi
+
 echo "reset_x: compiling RTL with Icarus"
 iverilog -g2012 -o "$out/ecs_reset_x" -s ecs_reset_x_tb tests/reset_x/ecs_reset_x_tb.sv $rtl build/models/models.v
 
