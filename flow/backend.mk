@@ -7,6 +7,7 @@ SETUP_REPAIR_TNS ?= 10
 VIEWS_SDC ?= $(CURDIR)/flow/ecs_func.sdc
 ECS ?= $(BUILD)/ecs
 BACKEND_STAMPS := $(ECS)/stamps
+PLACED_DB ?= $(ECS)/3_place.odb
 VIEWS_DIR := $(ECS)/views
 SIGNOFF_DIR ?= $(BUILD)/signoff/ecs
 DESIGN_TOP ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
@@ -48,9 +49,9 @@ $(BACKEND_STAMPS)/$(1): $(2) BACKEND_FORCE
 endef
 
 # Clock tree and repair
-$(eval $(call backend_stamp,cts,$(ECS)/3_place.odb flow/cts.tcl $(BACKEND_COMMON)))
+$(eval $(call backend_stamp,cts,$(PLACED_DB) flow/cts.tcl $(BACKEND_COMMON)))
 $(ECS)/4_cts.odb: $(BACKEND_STAMPS)/cts
-	$(call BACKEND,cts,$(ECS)/3_place.odb,$@,cts)
+	$(call BACKEND,cts,$(PLACED_DB),$@,cts)
 
 cts: $(ECS)/4_cts.odb
 
