@@ -50,8 +50,12 @@ endef
 
 # Clock tree and repair
 $(eval $(call backend_stamp,cts,$(PLACED_DB) flow/cts.tcl $(BACKEND_COMMON)))
-$(ECS)/4_cts.odb: $(BACKEND_STAMPS)/cts
+$(ECS)/4_1_cts.odb: $(BACKEND_STAMPS)/cts
 	$(call BACKEND,cts,$(PLACED_DB),$@,cts)
+
+$(eval $(call backend_stamp,cts_hold,$(ECS)/4_1_cts.odb flow/cts_hold.tcl $(BACKEND_COMMON)))
+$(ECS)/4_cts.odb: $(BACKEND_STAMPS)/cts_hold
+	$(call BACKEND,cts_hold,$(ECS)/4_1_cts.odb,$@,cts_hold)
 
 cts: $(ECS)/4_cts.odb
 

@@ -118,27 +118,13 @@ set_propagated_clock [all_clocks]
 report_clock_tree "cts"
 report_corner_slack "cts: before repair"
 
-# Repair setup, then hold with a margin at both corners
-# The HB delay cells are freed for hold alone, because they give the most delay per site.
+# Repair setup; hold follows in its own stage
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS) -verbose
-write_db [file rootname $::env(STAGE_OUT)]_setup.odb
 
-# Cap the hold buffers, because a scan-in endpoint whose miss stayed at 16.7 ps took 2,000
-# buffers without moving; what is left goes to the routed ECO
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 3 -verbose
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-
-# Legalise and check the placement
+# Legalise the setup repair
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
-
-# Report the tree and slack
-report_clock_tree "cts"
-report_corner_slack "cts: after repair"
-report_slvt_share "cts"
-report_design_area
+report_corner_slack "cts: after setup repair"
 
 write_db $::env(STAGE_OUT)
