@@ -170,3 +170,12 @@ ci:
 signoff: $(ECS)/6_final.gds views
 	signoff run signoff/ecs.toml -j $(THREADS) --out $(BUILD)/signoff/ecs
 	$(MAKE) --no-print-directory own-checks
+
+# Layout picture of a database for the README
+PICTURE_DB ?= $(ECS)/detail_place.odb
+.PHONY: picture
+picture:
+	LAYOUT_DB=$(PICTURE_DB) LAYOUT_PNG=$(CURDIR)/$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1
+	convert $(BUILD)/layout_full.png -resize 420x -colors 64 -strip doc/layout.png
+	@echo "picture: wrote doc/layout.png from $(PICTURE_DB)"

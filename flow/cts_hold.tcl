@@ -7,13 +7,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_corner_slack "cts_hold: before repair"
 
-# Repair hold with a margin at both corners, with a bounded number of passes
-# A scan-in endpoint behind a late SRAM leaf (-16.7 ps, 135 ps of skew) took 2,000 buffers
-# without moving, so the repair stops after a fixed effort and the rest goes to the routed ECO.
-# The HB delay cells are freed for hold alone, because they give the most delay per site.
+# Repair functional hold with a margin at both corners
+# Scan-in endpoints of the bank row registers, clocked 135 ps after their chain neighbours on a
+# late SRAM leaf, took thousands of buffers without moving, so the shift paths are held off here
+# by scan_en and left to the routed ECO. The HB delay cells are freed for hold alone, because they
+# give the most delay per site.
+set_case_analysis 0 [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations 2000 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+unset_case_analysis [get_ports scan_en]
 
 # Legalise and check the placement
 detailed_placement

@@ -40,7 +40,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS)
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    unset_case_analysis [get_ports scan_en]
     set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
     global_route -start_incremental
     detailed_placement

@@ -59,3 +59,23 @@ beside this table.
      -
      - 52.9% utilisation
      - `First clock tree <03_first_clock_tree.rst>`_
+   * - second clock tree, setup repair
+     - ``e065e81``
+     - clock tree
+     - -24.7 (-78.1 before repair)
+     - -3.6
+     - -117.4 before hold repair
+     -
+     -
+     -
+     - `Second clock tree and hold repair <04_second_clock_tree.rst>`_
+   * - RTL freeze
+     - ``e065e81``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,084; die 183.978 x 220.590 um
+     - `RTL freeze <05_rtl_freeze.rst>`_

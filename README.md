@@ -2,25 +2,35 @@
 
 The egress credit scheduler (`ecs_top`) of a VOQ fabric switch chip turns flow-status messages from ingress virtual output queues into paced credits, each of which lets one of 2,048 flows send 2 KB toward one of 48 egress ports. Each active flow is scheduled on a timing wheel of 1,024 slots at the later of its weighted finish time and its shaper eligible time, and the credits leave through 48 port pacers under `fc_xoff` and `cr_ready` backpressure. The block runs at 850 MHz, holds 20 SRAM macros, and is laid out flat on ASAP7 with a seven-layer stack (M1 to M7).
 
-![Placed design](doc/layout.png)
+![Placed design, run "second placement"](doc/layout.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and flow are complete at full size, and the flow runs from RTL through placement in CI. The table gives the targets of the specification against the latest figures, each with the run and commit that made it.
+The design is **not signed off**. The RTL is frozen at commit `e065e81`, and the RTL, testbench, constraints and flow are complete at full size. CI runs the function checks, the own unit tests and the flow through global placement, and passes from a clean clone. The back end has reached a clock tree with setup repair; routing, GDS and a whole sign-off run are the open work. The table gives the targets of the specification against the latest figures, each with the run (see [runs/](runs/README.rst)) and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +0.3 ps placed, ideal clocks | second placement, `e065e81` |
-| Hold at SS and FF | slack >= 0 | not yet measured after routing | |
+| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +0.3 ps placed (ideal clocks); -24.7 ps after the clock tree and setup repair | second placement, second clock tree, `e065e81` |
+| Hold at SS and FF | slack >= 0 | -117.4 ps before hold repair; hold repair open | second clock tree, `e065e81` |
 | Sustained credits with all flows active | >= 600 per 1,000 cycles | 692 | bench `test=workload`, `e065e81` |
-| Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40) | `tests/activation`, `92b29c9` |
+| Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40) | `tests/activation`, `e065e81` |
 | SLVT share | <= 35% of cells | 16.4% after placement | first placement, `16f78c5` |
-| Static IR drop per rail | <= 3% | 2.2% VDD, 2.5% VSS (estimate at placement, activity 0.2) | first placement, `16f78c5` |
-| Cells | about 50,000; limit 100,000 | 64,538 after synthesis | trial synthesis, `bebe5c5` |
-| Utilisation, outline | 56%, 1.2:1 | 52.9% placed; core 179.8 x 216.5 um, die 184.1 x 220.9 um | second placement, `e065e81` |
-| No shape on M8, M9 or their vias | none | not yet measured on the final GDS | |
+| Static IR drop per rail | <= 3% | 2.2% VDD, 2.5% VSS (OpenROAD estimate at placement, activity 0.2) | first placement, `16f78c5` |
+| Cells | about 50,000; limit 100,000 | 64,364 after synthesis | RTL freeze, `e065e81` |
+| Utilisation, outline | 56%, 1.2:1 | 52.9% placed; core 179.658 x 216.270 um, die 183.978 x 220.590 um (40,584 um2) | RTL freeze, `e065e81` |
+| No shape on M8, M9 or their vias | none | not measured: no GDS yet | |
 
-Closed so far: `signoff run signoff/ecs.toml --only lock,design,bench,coverage` passes, the default mutant draw passes, and the early sign-off of the placed database passes (SIGNOFF PARTIAL, its best verdict). The open items stand in [signoff/pending](signoff/pending) with their figures.
+Passing now: `signoff run signoff/ecs.toml --only lock,design,bench,coverage,mutants` (default mutant draw) and the early sign-off of the placed database (SIGNOFF PARTIAL, the best an early run gives). The project's own checks are listed in [doc/checks.rst](doc/checks.rst) with the bad input that fails each.
+
+Open:
+
+- Routing, fill, GDS, the hand-off views and a whole `signoff run`; none has been run on this design yet.
+- Hold after the clock tree: the SRAM clock pins, hung on register leaves, made those leaves about 135 ps late, and hold repair on the scan-in pins beside them did not converge (run "Second clock tree and hold repair"). Each SRAM clock pin is to get a buffer of its own.
+- Setup margin: the pipe's P3 and the emitter's round-robin meet placement with under 1 ps after repair, which leaves nothing for the clock tree and routing.
+- Three other mutant draws catch 23 to 25 of 30 mutants, below the bar of 26. Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
+- A rise of `fs_ready`, `cr_valid` or `apb_pready` is gated by its domain's synchronised reset, the one gate between an output flop and its pin.
+
+The layout picture is the placed design of the frozen RTL (run "second placement"), written by `make picture` (`scripts/layout_picture.tcl` in OpenROAD's GUI, then reduced with ImageMagick). The logic crowds the centre and leaves the bank channels and the north-west empty, which lengthens the bank read paths into P3.
 
 ## Building
 
