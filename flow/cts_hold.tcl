@@ -7,16 +7,37 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_corner_slack "cts_hold: before repair"
 
-# Repair functional hold with a margin at both corners
-# Scan-in endpoints of the bank row registers, clocked 135 ps after their chain neighbours on a
-# late SRAM leaf, took thousands of buffers without moving, so the shift paths are held off here
-# by scan_en and left to the routed ECO. The HB delay cells are freed for hold alone, because they
-# give the most delay per site.
-set_case_analysis 0 [get_ports scan_en]
+# Delay each scan-in pin that misses hold, up to three cells deep
+# Scan-in pins of the bank row registers sit on leaves that the SRAM clock pins made 135 ps late,
+# and repair_timing stalled on them for thousands of buffers, so they get delay cells of their own
+# before the general repair. The HB delay cells are freed for hold alone, because they give the
+# most delay per site.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+set delay_cell HB4xp67_ASAP7_75t_R
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set late {}
+    foreach pin $scan_inputs {
+        if {[get_property $pin slack_min] < 5.0} {
+            lappend late $pin
+        }
+    }
+    puts "cts_hold: round $round, [llength $late] scan-in pins below 5 ps of hold slack"
+    foreach pin $late {
+        set net [get_nets -of_objects $pin]
+        insert_buffer -buffer_cell $delay_cell -net [get_full_name $net] -load_pins $pin \
+            -buffer_name scan_hold_$added -net_name scan_hold_net_$added
+        incr added
+    }
+}
+puts "cts_hold: $added delay cells on scan-in pins"
+
+# Repair hold with a margin at both corners
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-unset_case_analysis [get_ports scan_en]
 
 # Legalise and check the placement
 detailed_placement
