@@ -2,7 +2,8 @@
 
 BACKEND_THREADS ?= 4
 ROUTE_SLACK_LIMIT ?= 50
-HOLD_MARGIN ?= 15
+# Hold margin 0: with 15 ps, repair stalled on SRAM pins whose late clock leaves no room between setup and hold
+HOLD_MARGIN ?= 0
 SETUP_REPAIR_TNS ?= 10
 VIEWS_SDC ?= $(CURDIR)/flow/ecs_func.sdc
 ECS ?= $(BUILD)/ecs

@@ -79,3 +79,23 @@ beside this table.
      -
      - 8,084; die 183.978 x 220.590 um
      - `RTL freeze <05_rtl_freeze.rst>`_
+   * - second clock tree with the hold stage
+     - ``e065e81``
+     - hold repair
+     - -24.8
+     - -3.7
+     - -1.1
+     -
+     -
+     - 55% utilisation (OpenROAD)
+     - `First global route <06_first_global_route.rst>`_
+   * - first global route
+     - ``e065e81``
+     - global route, repair unfinished
+     - -188.7 before repair
+     - -411.1
+     - -9.0
+     - 0
+     -
+     -
+     - `First global route <06_first_global_route.rst>`_

@@ -6,15 +6,15 @@ The egress credit scheduler (`ecs_top`) of a VOQ fabric switch chip turns flow-s
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `e065e81`, and the RTL, testbench, constraints and flow are complete at full size. CI runs the function checks, the own unit tests and the flow through global placement, and passes from a clean clone. The back end has reached a clock tree with setup repair; routing, GDS and a whole sign-off run are the open work. The table gives the targets of the specification against the latest figures, each with the run (see [runs/](runs/README.rst)) and commit that made it.
+The design is **not signed off**. The RTL is frozen at commit `e065e81`, and the RTL, testbench, constraints and flow are complete at full size. CI runs the function checks, the own unit tests and the flow through global placement, and passes from a clean clone. The back end has reached global routing with no overflow; detailed routing, GDS and a whole sign-off run are the open work. The table gives the targets of the specification against the latest figures, each with the run (see [runs/](runs/README.rst)) and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +0.3 ps placed (ideal clocks); -24.7 ps after the clock tree and setup repair | second placement, second clock tree, `e065e81` |
-| Hold at SS and FF | slack >= 0 | -117.4 ps before hold repair; hold repair open | second clock tree, `e065e81` |
+| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +0.3 ps placed (ideal clocks); -24.8 ps after the clock tree and repair; -188.7 ps (TNS -411 ns) at global route before repair | second placement, first global route, `e065e81` |
+| Hold at SS and FF | slack >= 0 | +8.9 ps SS, -1.1 ps FF after the hold stage (placement parasitics); -9.0 ps at global route | first global route, `e065e81` |
 | Sustained credits with all flows active | >= 600 per 1,000 cycles | 692 | bench `test=workload`, `e065e81` |
 | Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40) | `tests/activation`, `e065e81` |
-| SLVT share | <= 35% of cells | 16.4% after placement | first placement, `16f78c5` |
+| SLVT share | <= 35% of cells | 11.5% after the clock tree and hold repair | first global route, `e065e81` |
 | Static IR drop per rail | <= 3% | 2.2% VDD, 2.5% VSS (OpenROAD estimate at placement, activity 0.2) | first placement, `16f78c5` |
 | Cells | about 50,000; limit 100,000 | 64,364 after synthesis | RTL freeze, `e065e81` |
 | Utilisation, outline | 56%, 1.2:1 | 52.9% placed; core 179.658 x 216.270 um, die 183.978 x 220.590 um (40,584 um2) | RTL freeze, `e065e81` |
@@ -24,9 +24,9 @@ Passing now: `signoff run signoff/ecs.toml --only lock,design,bench,coverage,mut
 
 Open:
 
-- Routing, fill, GDS, the hand-off views and a whole `signoff run`; none has been run on this design yet.
-- Hold after the clock tree: the SRAM clock pins, hung on register leaves, made those leaves about 135 ps late, and hold repair on the scan-in pins beside them did not converge (run "Second clock tree and hold repair"). Each SRAM clock pin is to get a buffer of its own.
-- Setup margin: the pipe's P3 and the emitter's round-robin meet placement with under 1 ps after repair, which leaves nothing for the clock tree and routing.
+- Setup at global route: -188.7 ps before repair, and repair on the routed parasitics did not finish a pass in 16 minutes (run "First global route"). The bank registers sit in the centre, not in their channels, and the pipe's P3 and the emitter's round-robin had under 1 ps of margin at placement. The next pass keeps each bank's registers in its channel, gives each SRAM clock pin a buffer of its own, and splits P3 if needed.
+- Detailed routing, fill, GDS, the hand-off views and a whole `signoff run`: none has been run on this design yet, so DRC, LVS, antennas, parasitic timing, power and sign-off IR are unmeasured.
+- Hold: the SRAM clock pins, hung on register leaves, made those leaves about 135 ps late. 1,686 delay cells on scan-in pins and a hold margin of 0 ps were needed to finish hold repair.
 - Three other mutant draws catch 23 to 25 of 30 mutants, below the bar of 26. Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
 - A rise of `fs_ready`, `cr_valid` or `apb_pready` is gated by its domain's synchronised reset, the one gate between an output flop and its pin.
 
