@@ -37,16 +37,19 @@ if {$::env(ROUTE_STEP) eq "global"} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS)
-    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    unset_case_analysis [get_ports scan_en]
-    set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion
+
+    # Repair timing unless the pass only measures the routed design
+    # On the first global route a setup pass over 3,383 endpoints had not ended after 16 minutes.
+    if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+        estimate_parasitics -global_routing
+        repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS)
+        unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+        set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -allow_congestion
+    }
     check_placement -verbose
 
     # Protect gates on long nets
