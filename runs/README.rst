@@ -99,3 +99,13 @@ beside this table.
      -
      -
      - `First global route <06_first_global_route.rst>`_
+   * - global route without timing repair
+     - ``e065e81``
+     - global route
+     - -111.5 (repair_design only)
+     - -183.7
+     - -9.0
+     - 0
+     -
+     - 55% utilisation
+     - `First global route <06_first_global_route.rst>`_

@@ -24,7 +24,7 @@ Passing now: `signoff run signoff/ecs.toml --only lock,design,bench,coverage,mut
 
 Open:
 
-- Setup at global route: -188.7 ps before repair, and repair on the routed parasitics did not finish a pass in 16 minutes (run "First global route"). The bank registers sit in the centre, not in their channels, and the pipe's P3 and the emitter's round-robin had under 1 ps of margin at placement. The next pass keeps each bank's registers in its channel, gives each SRAM clock pin a buffer of its own, and splits P3 if needed.
+- Setup at global route: -188.7 ps before repair, -111.5 ps after `repair_design` alone, and the setup repair on the routed parasitics did not finish a pass in 16 minutes (run "First global route"). The worst path is the slot map's lowest-set-bit search, written as a running OR that synthesis kept as a ripple of 15 AND gates. The bank registers also sit in the centre, not in their channels, and the pipe's P3 and the emitter's round-robin had under 1 ps of margin at placement. The next pass rewrites the searches as prefix ORs, keeps each bank's registers in its channel, gives each SRAM clock pin a buffer of its own, and splits P3 if needed.
 - Detailed routing, fill, GDS, the hand-off views and a whole `signoff run`: none has been run on this design yet, so DRC, LVS, antennas, parasitic timing, power and sign-off IR are unmeasured.
 - Hold: the SRAM clock pins, hung on register leaves, made those leaves about 135 ps late. 1,686 delay cells on scan-in pins and a hold margin of 0 ps were needed to finish hold repair.
 - Three other mutant draws catch 23 to 25 of 30 mutants, below the bar of 26. Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
