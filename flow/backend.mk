@@ -6,6 +6,7 @@ ROUTE_SLACK_LIMIT ?= 50
 HOLD_MARGIN ?= 0
 SETUP_REPAIR_TNS ?= 10
 VIEWS_SDC ?= $(CURDIR)/flow/ecs_func.sdc
+SHIFT_SDC ?= $(CURDIR)/flow/ecs_shift.sdc
 ECS ?= $(BUILD)/ecs
 BACKEND_STAMPS := $(ECS)/stamps
 PLACED_DB ?= $(ECS)/3_place.odb
@@ -88,10 +89,11 @@ $(ECS)/6_final.gds: $(BACKEND_STAMPS)/gds
 gds: $(ECS)/6_final.gds
 
 # Hand-off views, each corner's model in a session of its own
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .sdc _SS.lib _FF.lib _SS.spef _FF.spef)
-$(eval $(call backend_stamp,views,$(ECS)/6_final.odb flow/views.tcl flow/check_layers.py $(BACKEND_COMMON)))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .sdc _shift.sdc _SS.lib _FF.lib _SS.spef _FF.spef)
+$(eval $(call backend_stamp,views,$(ECS)/6_final.odb flow/views.tcl flow/check_layers.py flow/ecs_shift.sdc $(BACKEND_COMMON)))
 $(VIEW_FILES) &: $(BACKEND_STAMPS)/views
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_abstract,VIEW=abstract VIEWS_SDC=$(VIEWS_SDC))
+	$(call BACKEND,views,$(ECS)/6_final.odb,,views_shift,VIEW=shift VIEWS_SDC=$(SHIFT_SDC))
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_SS,VIEW=SS VIEWS_SDC=$(VIEWS_SDC))
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_FF,VIEW=FF VIEWS_SDC=$(VIEWS_SDC))
 	@$(PYTHON_EXE) flow/check_layers.py $(VIEWS_DIR)/$(DESIGN_TOP).lef

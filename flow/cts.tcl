@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 
 # Detach the SRAM clock pins
 # The tree builder would put the macros on a tree of their own, clocked well before the registers,
-# so they are taken out here and hung on the register tree's leaves once it is built.
+# so they are taken out here and hung on the register tree once it is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -62,7 +62,9 @@ proc clock_register_nets {net} {
     return $found
 }
 
-# Hang each SRAM clock pin on the nearest register net of its own net's tree
+# Give each SRAM clock pin a buffer of its own, fed from the net above the nearest leaf buffer
+# The buffer stands in for a leaf buffer, so the macro is clocked with the registers around it,
+# and the long wire to a far leaf carries only the buffer's input.
 foreach {iterm name} $sram_clocks {
     set root [$block findNet $name]
     set pin_location [$iterm getAvgXY]
@@ -71,10 +73,9 @@ foreach {iterm name} $sram_clocks {
     foreach leaf [clock_register_nets $root] {
         set driver [$leaf getFirstOutput]
         if {$driver eq "NULL"} {
-            set driver_location [[lindex [$leaf getBTerms] 0] getFirstPinLocation]
-        } else {
-            set driver_location [$driver getAvgXY]
+            continue
         }
+        set driver_location [$driver getAvgXY]
         set distance [expr {abs([lindex $pin_location 1] - [lindex $driver_location 1]) \
             + abs([lindex $pin_location 2] - [lindex $driver_location 2])}]
         if {$distance < $best_distance} {
@@ -85,8 +86,19 @@ foreach {iterm name} $sram_clocks {
     if {$best eq ""} {
         error "cts: no register clock net found for [[$iterm getInst] getName] on $name"
     }
-    $iterm connect $best
-    puts [format "cts: %s clock on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set feed ""
+    foreach input [$leaf_buffer getITerms] {
+        if {[$input isInputSignal]} {
+            set feed [$input getNet]
+        }
+    }
+    $iterm connect $feed
+    set sram [[$iterm getInst] getName]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$feed getName] -load_pins [get_pins [$iterm getName]] \
+        -location [list [expr {[lindex $pin_location 1] / double($micron)}] [expr {[lindex $pin_location 2] / double($micron)}]] \
+        -buffer_name clkbuf_sram
+    puts [format "cts: %s clock buffered from %s, leaf %s %.1f um away" $sram [$feed getName] [$leaf_buffer getName] \
         [expr {$best_distance / double($micron)}]]
 }
 

@@ -22,6 +22,16 @@ if {$view eq "abstract"} {
     read_sdc $::env(VIEWS_SDC)
     write_sdc -no_timestamp $views/$top.sdc
     puts "views: wrote $top.lef, $top.v and $top.sdc"
+} elseif {$view eq "shift"} {
+    read_corners {slow}
+    read_db $::env(STAGE_IN)
+    set top [[ord::get_db_block] getName]
+
+    # Write the shift-mode boundary constraints
+    set ::clock_tree_built 0
+    read_sdc $::env(VIEWS_SDC)
+    write_sdc -no_timestamp $views/${top}_shift.sdc
+    puts "views: wrote ${top}_shift.sdc"
 } else {
     # Load one corner only, or the model would mix the corners' clock-to-output times
     set corner [dict get {SS slow FF fast} $view]
