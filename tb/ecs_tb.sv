@@ -839,6 +839,28 @@ module ecs_tb;
     apb_check(SPILL_COUNT, 0, "SPILL_COUNT");
     apb_check(REFUSAL_COUNT, 0, "REFUSAL_COUNT");
     apb_check(ILLEGAL_COUNT, 0, "ILLEGAL_COUNT");
+
+    // A shaper of SLOTS puts each insert one slot past the window end, which
+    // must be clamped to sp + 1023 and never counted as a spill. TICK 6 keeps sp
+    // still between the grant and the clamp, and the shaper of 1,025 slots
+    // covers a move of sp by one slot.
+    note("lone flows shaped to 1,024 and 1,025 slots, TICK 6");
+    set_tick(6);
+    configure(113, 8, 1024, 11);
+    configure(114, 8, 1025, 12);
+    flush();
+    send(113, ACTIVE, 3);
+    send(114, ACTIVE, 3);
+    drain(16000);
+    for (int i = 0; i < 2; i++) begin
+      int flow;
+      flow = 113 + i;
+      note($sformatf("flow %0d gaps %0d and %0d cycles", flow, flow_min_gap[flow], flow_max_gap[flow]));
+      if (flow_min_gap[flow] < 6 * (1024 + i) - 12 || flow_max_gap[flow] > 6 * (1024 + i + 2) + 24)
+        fail($sformatf("flow %0d shaped to %0d slots does not keep its spacing", flow, 1024 + i));
+    end
+    apb_check(SPILL_COUNT, 0, "SPILL_COUNT after the flows shaped to a whole turn");
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
   endtask
 
   // Oversubscribed port, shaped flow and the pacing of every port
@@ -1070,6 +1092,29 @@ module ecs_tb;
     int longest;
     load_figures("spill", 4);
     wait_ready();
+
+    // Four flows started together at TICK 6 land in one slot and move on
+    // together, so the slots that they reach fill up to four. With no fifth
+    // flow in the wheel no slot may spill.
+    note("four flows at step 35 slots fill slot after slot to four");
+    for (int i = 0; i < 4; i++)
+      configure(470 + i, 8 * 35, 0, 12 + i);
+    flush();
+    set_tick(6);
+    for (int i = 0; i < 4; i++)
+      send(470 + i, ACTIVE, 700);
+    wait_sent(100);
+    cycles(20);
+    set_tick(1);
+    drain(36000);
+    for (int i = 0; i < 4; i++) begin
+      check_count(470 + i, 700, "step 35 slots");
+      if (flow_min_gap[470 + i] < 35 - 2)
+        fail($sformatf("flow %0d at step 35 slots got credits %0d cycles apart", 470 + i, flow_min_gap[470 + i]));
+    end
+    note($sformatf("flows 470 to 473: gaps %0d to %0d cycles", flow_min_gap[470], flow_max_gap[470]));
+    apb_check(SPILL_COUNT, 0, "SPILL_COUNT with four flows a slot");
+
     set_tick(1);
     for (int i = 0; i < 12; i++)
       configure(450 + i, 8, 2047, 20 + i % 4);
@@ -1620,6 +1665,22 @@ module ecs_tb;
     wait_ready();
     apb_check(TICK, 4, "TICK after core reset");
     apb_check(SPILL_COUNT, 0, "SPILL_COUNT after core reset");
+
+    // Walk four flows together over the wheel right after the reset. The wheel
+    // holds no other flow, so a fill count left over from before the reset
+    // shows up as a spill where they land.
+    note("four flows at step 4 slots right after the reset");
+    for (int k = 0; k < 4; k++)
+      configure(800 + k, 8 * 4, 0, 20 + k);
+    flush();
+    while (flow_credits[5] < 3 && rst_high < 4000)
+      cycles(1);
+    for (int k = 0; k < 4; k++)
+      send(800 + k, ACTIVE, 260);
+    drain(8000);
+    for (int k = 0; k < 4; k++)
+      check_count(800 + k, 260, "step 4 slots after core reset");
+    apb_check(SPILL_COUNT, 0, "SPILL_COUNT after four flows a slot");
 
     // The same flows again, configured at once and kept active for most of a
     // turn at TICK 6. A slot count that survived the reset would serve a flow
