@@ -109,3 +109,13 @@ beside this table.
      -
      - 55% utilisation
      - `First global route <06_first_global_route.rst>`_
+   * - first routed design and sign-off run
+     - ``e065e81``
+     - sign-off (FAIL)
+     - -110.7
+     - -191.6
+     - -16.9
+     - 0
+     - 0
+     - 9,810; 54.7% utilisation
+     - `First routed design and sign-off run <07_first_signoff.rst>`_
