@@ -6,7 +6,7 @@ The egress credit scheduler (`ecs_top`) of a VOQ fabric switch chip turns flow-s
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `e065e81`. The block has been routed to a GDS with no DRC marker and no shape above M7, and one whole `signoff run signoff/ecs.toml` has gone to the end on it: **SIGNOFF FAIL**, with 24 checks passing and slack, clocks, electrical, crossings and record failing (run "First routed design and sign-off run" in [runs/](runs/README.rst)). The table gives the targets of the specification against the latest figures, each with its run and commit.
+The design is **not signed off**. The RTL is frozen at commit `e065e81`. The block has been routed to a GDS with no DRC marker and no shape above M7, and one whole `signoff run signoff/ecs.toml` has gone to the end on it: **SIGNOFF FAIL**, with 24 checks passing and slack, clocks, electrical, crossings and record failing; crossings has passed since on the same database after a configuration fix (run "First routed design and sign-off run" in [runs/](runs/README.rst)). The table gives the targets of the specification against the latest figures, each with its run and commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -21,13 +21,12 @@ The design is **not signed off**. The RTL is frozen at commit `e065e81`. The blo
 | No shape on M8, M9 or their vias | none | none in the GDS | `flow/check_layers.py`, first routed design |
 | DRC, LVS, routing, power grid | clean | pass | sign-off, `e065e81` |
 
-Passing: lock, design, bench, coverage, mutants (default draw), gatesim, size, structure, equiv, rtl, placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, sdc, constrained, exceptions and goals. The misses stand in [signoff/pending](signoff/pending). The project's own checks are listed in [doc/checks.rst](doc/checks.rst) with the bad input that fails each.
+Passing: crossings (after the fix), lock, design, bench, coverage, mutants (default draw), gatesim, size, structure, equiv, rtl, placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, sdc, constrained, exceptions and goals. The misses stand in [signoff/pending](signoff/pending). The project's own checks are listed in [doc/checks.rst](doc/checks.rst) with the bad input that fails each.
 
 Open:
 
 - Setup (-110.7 ps): the worst path is the slot map's lowest-set-bit search, written as a running OR that synthesis kept as a ripple of 15 AND gates. The bank registers also sit in the centre, not in their channels, and the pipe's P3 and the emitter's round-robin had under 1 ps of margin at placement. The next pass rewrites the searches as prefix ORs (an RTL change after the freeze, for that reason), keeps each bank's registers in its channel, and splits P3 if needed.
 - Hold (-16.9 ps at FF), clock slew (127 ps on 15 row-register clock pins) and 81 slew misses at SS: the SRAM clock pins hung on register leaves made them late and slow. Each SRAM clock pin now gets a buffer of its own (`flow/cts.tcl`, measured on the clock tree only, not yet routed); an ECO round on the routed database follows for what is left.
-- Crossings: the FIFO pointers' top bits cross from binary registers that synthesis merged with the Gray ones; the configuration now names them (see the run record).
 - The hand-off views (LEF, Liberty, SPEF, SDC) were not written from this database, and the scan shift simulation was run on the placed netlist only.
 - Three other mutant draws catch 28, 25 and 24 of 30, two of them below the bar of 26. Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
 - A rise of `fs_ready`, `cr_valid` or `apb_pready` is gated by its domain's synchronised reset, the one gate between an output flop and its pin.
