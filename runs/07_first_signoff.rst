@@ -22,7 +22,8 @@ Routing and GDS
     check_layers: build/ecs/6_final.part.gds: top cell ecs_top, metals M1 M2 M3 M4 M5 M6 M7
     check_layers: build/ecs/6_final.part.gds: nothing on M8, M9, Pad, V7, V8, V9
 
-Detailed routing took 45 minutes. The GDS holds no shape above M7.
+Detailed routing took 45 minutes. The GDS holds no shape above M7. The README's picture is
+this routed database (``make picture PICTURE_DB=build/ecs/6_final.odb``).
 
 Verdict
 -------

@@ -2,7 +2,7 @@
 
 The egress credit scheduler (`ecs_top`) of a VOQ fabric switch chip turns flow-status messages from ingress virtual output queues into paced credits, each of which lets one of 2,048 flows send 2 KB toward one of 48 egress ports. Each active flow is scheduled on a timing wheel of 1,024 slots at the later of its weighted finish time and its shaper eligible time, and the credits leave through 48 port pacers under `fc_xoff` and `cr_ready` backpressure. The block runs at 850 MHz, holds 20 SRAM macros, and is laid out flat on ASAP7 with a seven-layer stack (M1 to M7).
 
-![Placed design, run "second placement"](doc/layout.png)
+![Routed design, run "first routed design and sign-off run"](doc/layout.png)
 
 ## Status
 
@@ -31,7 +31,7 @@ Open:
 - Three other mutant draws catch 28, 25 and 24 of 30, two of them below the bar of 26. Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
 - A rise of `fs_ready`, `cr_valid` or `apb_pready` is gated by its domain's synchronised reset, the one gate between an output flop and its pin.
 
-The layout picture is the placed design of the frozen RTL (run "second placement"), written by `make picture` (`scripts/layout_picture.tcl` in OpenROAD's GUI, then reduced with ImageMagick). The logic crowds the centre and leaves the bank channels and the north-west empty, which lengthens the bank read paths into P3.
+The layout picture is the routed design of the frozen RTL (run "first routed design and sign-off run"), written by `make picture PICTURE_DB=build/ecs/6_final.odb` (`scripts/layout_picture.tcl` in OpenROAD's GUI, then reduced with ImageMagick). Supply nets are hidden. The logic crowds the centre and leaves the bank channels and the north-west sparse, which lengthens the bank read paths into P3.
 
 ## Building
 
