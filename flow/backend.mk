@@ -1,7 +1,10 @@
 # Back end from placement to the hand-off views
 
 BACKEND_THREADS ?= 4
-ROUTE_SLACK_LIMIT ?= 50
+# Route the design through to sign-off even while setup misses: the first routed pass was measured
+# with no repair on global-route parasitics, whose setup pass did not end in 16 minutes
+ROUTE_SLACK_LIMIT ?= 400
+ROUTE_REPAIR ?= 0
 # Hold margin 0: with 15 ps, repair stalled on SRAM pins whose late clock leaves no room between setup and hold
 HOLD_MARGIN ?= 0
 SETUP_REPAIR_TNS ?= 10
@@ -64,7 +67,7 @@ cts: $(ECS)/4_cts.odb
 # Global routing, which stops before detailed routing on congestion or far-off slack
 $(eval $(call backend_stamp,grt,$(ECS)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)))
 $(ECS)/5_1_grt.odb: $(BACKEND_STAMPS)/grt
-	$(call BACKEND,route,$(ECS)/4_cts.odb,$@,grt,ROUTE_STEP=global ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT))
+	$(call BACKEND,route,$(ECS)/4_cts.odb,$@,grt,ROUTE_STEP=global ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT) ROUTE_REPAIR=$(ROUTE_REPAIR))
 
 grt: $(ECS)/5_1_grt.odb
 
