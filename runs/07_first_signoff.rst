@@ -77,5 +77,10 @@ Fixes that follow
   an ECO round on the routed database for the remaining hold and slew misses.
 - Record: run with ``--record`` once a run passes.
 
-Not run: the hand-off views (LEF, Liberty, SPEF, SDC) of this database, and the own scan
-shift simulation on the routed netlist.
+The scan shift simulation on the routed netlist (``tests/scan/run.sh build/ecs/6_final.odb``)
+passes: all nine chains shift with no mismatch at ``scan_out`` and every flop in its place.
+The SLVT share of the routed netlist is 11.46% of 71,389 cells.
+
+Not run: the hand-off views (LEF, Liberty, SPEF, SDC) of this database, so the abstract's
+layer check; and ``make signoff`` from a clean checkout, since the database was built stage
+by stage.

@@ -27,7 +27,7 @@ Open:
 
 - Setup (-110.7 ps): the worst path is the slot map's lowest-set-bit search, written as a running OR that synthesis kept as a ripple of 15 AND gates. The bank registers also sit in the centre, not in their channels, and the pipe's P3 and the emitter's round-robin had under 1 ps of margin at placement. The next pass rewrites the searches as prefix ORs (an RTL change after the freeze, for that reason), keeps each bank's registers in its channel, and splits P3 if needed.
 - Hold (-16.9 ps at FF), clock slew (127 ps on 15 row-register clock pins) and 81 slew misses at SS: the SRAM clock pins hung on register leaves made them late and slow. Each SRAM clock pin now gets a buffer of its own (`flow/cts.tcl`, measured on the clock tree only, not yet routed); an ECO round on the routed database follows for what is left.
-- The hand-off views (LEF, Liberty, SPEF, SDC) were not written from this database, and the scan shift simulation was run on the placed netlist only.
+- The hand-off views (LEF, Liberty, SPEF, SDC) were not written from this database, so the abstract has not been checked for M8 or M9. The scan shift simulation passes on the routed netlist (all nine chains, no mismatch).
 - Three other mutant draws catch 28, 25 and 24 of 30, two of them below the bar of 26. Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
 - A rise of `fs_ready`, `cr_valid` or `apb_pready` is gated by its domain's synchronised reset, the one gate between an output flop and its pin.
 
