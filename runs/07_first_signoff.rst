@@ -81,6 +81,16 @@ The scan shift simulation on the routed netlist (``tests/scan/run.sh build/ecs/6
 passes: all nine chains shift with no mismatch at ``scan_out`` and every flop in its place.
 The SLVT share of the routed netlist is 11.46% of 71,389 cells.
 
-Not run: the hand-off views (LEF, Liberty, SPEF, SDC) of this database, so the abstract's
-layer check; and ``make signoff`` from a clean checkout, since the database was built stage
-by stage.
+The hand-off views were then written from the same database (``make views``, four
+threads, about three minutes), each corner's timing model in a session of its own:
+
+::
+
+    views: SS: slow setup WNS -109.1 ps TNS -177488.2 ps, hold WNS -5.7 ps TNS -7.0 ps
+    views: FF: fast setup WNS 344.9 ps TNS 0.0 ps, hold WNS -15.6 ps TNS -91.5 ps
+    check_layers: build/ecs/views/ecs_top.lef: nothing on M8, M9, Pad, V7, V8, V9
+
+The flow's own extraction agrees with sign-off's within 2 ps of setup and 1.3 ps of hold.
+
+Not run: ``make signoff`` from a clean checkout, since the database was built stage by
+stage.

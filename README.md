@@ -18,7 +18,7 @@ The design is **not signed off**. The RTL is frozen at commit `e065e81`. The blo
 | Static IR drop per rail | <= 3% | 2.35% (16.4 mV) at 104.9 mW, an estimate on the typical-only SRAM models | sign-off `ir`, `e065e81` |
 | Cells | about 50,000; limit 100,000 | 64,344 synthesised; 71,389 placed | sign-off `size`, `placement` |
 | Utilisation, outline | 56%, 1.2:1 | 54.7%; core 179.658 x 216.270 um, die 183.978 x 220.590 um (40,584 um2) | sign-off `placement`, `e065e81` |
-| No shape on M8, M9 or their vias | none | none in the GDS | `flow/check_layers.py`, first routed design |
+| No shape on M8, M9 or their vias | none | none in the GDS, no pin or obstruction in the abstract | `flow/check_layers.py`, first routed design |
 | DRC, LVS, routing, power grid | clean | pass | sign-off, `e065e81` |
 
 Passing: crossings (after the fix), lock, design, bench, coverage, mutants (default draw), gatesim, size, structure, equiv, rtl, placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, sdc, constrained, exceptions and goals. The misses stand in [signoff/pending](signoff/pending). The project's own checks are listed in [doc/checks.rst](doc/checks.rst) with the bad input that fails each.
@@ -27,7 +27,7 @@ Open:
 
 - Setup (-110.7 ps): the worst path is the slot map's lowest-set-bit search, written as a running OR that synthesis kept as a ripple of 15 AND gates. The bank registers also sit in the centre, not in their channels, and the pipe's P3 and the emitter's round-robin had under 1 ps of margin at placement. The next pass rewrites the searches as prefix ORs (an RTL change after the freeze, for that reason), keeps each bank's registers in its channel, and splits P3 if needed.
 - Hold (-16.9 ps at FF), clock slew (127 ps on 15 row-register clock pins) and 81 slew misses at SS: the SRAM clock pins hung on register leaves made them late and slow. Each SRAM clock pin now gets a buffer of its own (`flow/cts.tcl`, measured on the clock tree only, not yet routed); an ECO round on the routed database follows for what is left.
-- The hand-off views (LEF, Liberty, SPEF, SDC) were not written from this database, so the abstract has not been checked for M8 or M9. The scan shift simulation passes on the routed netlist (all nine chains, no mismatch).
+- The hand-off views (`make views`: GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist, SDC of both modes) were written from this database; they carry its timing misses. The scan shift simulation passes on the routed netlist (all nine chains, no mismatch).
 - Three other mutant draws catch 28, 25 and 24 of 30, two of them below the bar of 26. Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
 - A rise of `fs_ready`, `cr_valid` or `apb_pready` is gated by its domain's synchronised reset, the one gate between an output flop and its pin.
 
