@@ -29,13 +29,13 @@ Open:
 - Hold (-16.9 ps at FF), clock slew (127 ps on 15 row-register clock pins) and 81 slew misses at SS: the SRAM clock pins hung on register leaves made them late and slow. Each SRAM clock pin now gets a buffer of its own (`flow/cts.tcl`, measured on the clock tree only, not yet routed); an ECO round on the routed database follows for what is left.
 - The hand-off views (`make views`: GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist, SDC of both modes) were written from this database; they carry its timing misses. The scan shift simulation passes on the routed netlist (all nine chains, no mismatch).
 - Three other mutant draws catch 28, 25 and 24 of 30, two of them below the bar of 26. Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
-- A rise of `fs_ready`, `cr_valid` or `apb_pready` is gated by its domain's synchronised reset, the one gate between an output flop and its pin.
+- `fs_ready`, `cr_valid` and `apb_pready` are each ANDed with the inverse of their domain's synchronised reset, so that no port accepts a transfer in reset. That gate is the only logic between an output flop and its pin.
 
 The layout picture is the routed design of the frozen RTL (run "first routed design and sign-off run"), written by `make picture PICTURE_DB=build/ecs/6_final.odb` (`scripts/layout_picture.tcl` in OpenROAD's GUI, then reduced with ImageMagick). Supply nets are hidden. The logic crowds the centre and leaves the bank channels and the north-west sparse, which lengthens the bank read paths into P3.
 
 ## Building
 
-You need the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow. `build/` is a scratch folder and is not committed.
+You need the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of the flow, and ImageMagick for `make picture`. `build/` is a scratch folder and is not committed.
 
 | Command | What it does |
 |---|---|
