@@ -11,7 +11,6 @@ SETUP_REPAIR_TNS ?= 10
 VIEWS_SDC ?= $(CURDIR)/flow/ecs_func.sdc
 SHIFT_SDC ?= $(CURDIR)/flow/ecs_shift.sdc
 ECS ?= $(BUILD)/ecs
-BACKEND_STAMPS := $(ECS)/stamps
 PLACED_DB ?= $(ECS)/3_place.odb
 VIEWS_DIR := $(ECS)/views
 SIGNOFF_DIR ?= $(BUILD)/signoff/ecs
@@ -43,58 +42,50 @@ define stream
 @mv $(ECS)/$(1).part.gds $(ECS)/$(1).gds
 endef
 
-.PHONY: cts grt route finish gds views eco eco-gds BACKEND_FORCE
-
-# Write a stamp whose date moves only when the content of its inputs changes
-define backend_stamp
-$(BACKEND_STAMPS)/$(1): $(2) BACKEND_FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "backend: $(1) inputs changed"; fi
-endef
+.PHONY: cts grt route finish gds views eco eco-gds
 
 # Clock tree and repair
-$(eval $(call backend_stamp,cts,$(PLACED_DB) flow/cts.tcl $(BACKEND_COMMON)))
-$(ECS)/4_1_cts.odb: $(BACKEND_STAMPS)/cts
+$(eval $(call stamp,cts,$(PLACED_DB) flow/cts.tcl $(BACKEND_COMMON)))
+$(ECS)/4_1_cts.odb: $(STAMPS)/cts
 	$(call BACKEND,cts,$(PLACED_DB),$@,cts)
 
-$(eval $(call backend_stamp,cts_hold,$(ECS)/4_1_cts.odb flow/cts_hold.tcl $(BACKEND_COMMON)))
-$(ECS)/4_cts.odb: $(BACKEND_STAMPS)/cts_hold
+$(eval $(call stamp,cts_hold,$(ECS)/4_1_cts.odb flow/cts_hold.tcl $(BACKEND_COMMON)))
+$(ECS)/4_cts.odb: $(STAMPS)/cts_hold
 	$(call BACKEND,cts_hold,$(ECS)/4_1_cts.odb,$@,cts_hold)
 
 cts: $(ECS)/4_cts.odb
 
 # Global routing, which stops before detailed routing on congestion or far-off slack
-$(eval $(call backend_stamp,grt,$(ECS)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)))
-$(ECS)/5_1_grt.odb: $(BACKEND_STAMPS)/grt
+$(eval $(call stamp,grt,$(ECS)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)))
+$(ECS)/5_1_grt.odb: $(STAMPS)/grt
 	$(call BACKEND,route,$(ECS)/4_cts.odb,$@,grt,ROUTE_STEP=global ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT) ROUTE_REPAIR=$(ROUTE_REPAIR))
 
 grt: $(ECS)/5_1_grt.odb
 
 # Detailed routing
-$(eval $(call backend_stamp,route,$(ECS)/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON)))
-$(ECS)/5_route.odb: $(BACKEND_STAMPS)/route
+$(eval $(call stamp,route,$(ECS)/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON)))
+$(ECS)/5_route.odb: $(STAMPS)/route
 	$(call BACKEND,route,$(ECS)/5_1_grt.odb,$@,route,ROUTE_STEP=detail)
 
 route: $(ECS)/5_route.odb
 
 # Fill and the final database, DEF and netlist
-$(eval $(call backend_stamp,finish,$(ECS)/5_route.odb flow/finish.tcl $(BACKEND_COMMON)))
-$(ECS)/6_final.odb $(ECS)/6_final.def $(ECS)/6_final.v &: $(BACKEND_STAMPS)/finish
+$(eval $(call stamp,finish,$(ECS)/5_route.odb flow/finish.tcl $(BACKEND_COMMON)))
+$(ECS)/6_final.odb $(ECS)/6_final.def $(ECS)/6_final.v &: $(STAMPS)/finish
 	$(call BACKEND,finish,$(ECS)/5_route.odb,$(ECS)/6_final.odb,finish)
 
 finish: $(ECS)/6_final.odb
 
-$(eval $(call backend_stamp,gds,$(ECS)/6_final.def flow/check_layers.py))
-$(ECS)/6_final.gds: $(BACKEND_STAMPS)/gds
+$(eval $(call stamp,gds,$(ECS)/6_final.def flow/check_layers.py))
+$(ECS)/6_final.gds: $(STAMPS)/gds
 	$(call stream,6_final)
 
 gds: $(ECS)/6_final.gds
 
 # Hand-off views, each corner's model in a session of its own
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .sdc _shift.sdc _SS.lib _FF.lib _SS.spef _FF.spef)
-$(eval $(call backend_stamp,views,$(ECS)/6_final.odb flow/views.tcl flow/check_layers.py flow/ecs_shift.sdc $(BACKEND_COMMON)))
-$(VIEW_FILES) &: $(BACKEND_STAMPS)/views
+$(eval $(call stamp,views,$(ECS)/6_final.odb flow/views.tcl flow/check_layers.py flow/ecs_shift.sdc $(BACKEND_COMMON)))
+$(VIEW_FILES) &: $(STAMPS)/views
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_abstract,VIEW=abstract VIEWS_SDC=$(VIEWS_SDC))
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_shift,VIEW=shift VIEWS_SDC=$(SHIFT_SDC))
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_SS,VIEW=SS VIEWS_SDC=$(VIEWS_SDC))
@@ -104,14 +95,14 @@ $(VIEW_FILES) &: $(BACKEND_STAMPS)/views
 views: $(ECS)/6_final.gds $(VIEW_FILES)
 
 # ECO round on the final database, with sign-off's parasitics where a run has left them
-$(eval $(call backend_stamp,eco,$(ECS)/6_final.odb flow/eco.tcl $(BACKEND_COMMON) $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)))
-$(ECS)/7_eco.odb $(ECS)/7_eco.def $(ECS)/7_eco.v &: $(BACKEND_STAMPS)/eco $(VIEW_FILES)
+$(eval $(call stamp,eco,$(ECS)/6_final.odb flow/eco.tcl $(BACKEND_COMMON) $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)))
+$(ECS)/7_eco.odb $(ECS)/7_eco.def $(ECS)/7_eco.v &: $(STAMPS)/eco $(VIEW_FILES)
 	$(call BACKEND,eco,$(ECS)/6_final.odb,$(ECS)/7_eco.odb,eco,SIGNOFF_DIR=$(SIGNOFF_DIR))
 
 eco: $(ECS)/7_eco.odb
 
-$(eval $(call backend_stamp,eco_gds,$(ECS)/7_eco.def flow/check_layers.py))
-$(ECS)/7_eco.gds: $(BACKEND_STAMPS)/eco_gds
+$(eval $(call stamp,eco_gds,$(ECS)/7_eco.def flow/check_layers.py))
+$(ECS)/7_eco.gds: $(STAMPS)/eco_gds
 	$(call stream,7_eco)
 
 eco-gds: $(ECS)/7_eco.gds

@@ -8,9 +8,9 @@ estimate_parasitics -placement
 report_corner_slack "cts_hold: before repair"
 
 # Delay each scan-in pin that misses hold, up to three cells deep
-# Scan-in pins of the bank row registers sit on leaves that the SRAM clock pins made 135 ps late,
-# and repair_timing stalled on them for thousands of buffers, so they get delay cells of their own
-# before the general repair. The HB delay cells are freed for hold alone, because they give the
+# Before each SRAM clock pin had a buffer of its own, scan-in pins of the bank row registers sat on
+# leaves that the SRAM clock pins made 135 ps late, and repair_timing stalled on them for thousands
+# of buffers, so they get delay cells of their own before the general repair. The HB delay cells are freed for hold alone, because they give the
 # most delay per site.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
