@@ -29,6 +29,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 export CORE_UTILIZATION_TARGET = 56
 export CORE_ASPECT_RATIO = 1.2
 export EXPECTED_GROWTH = 0.15
+# Core fixed at RTL freeze (die 183.978 x 220.590 um)
+export FROZEN_CORE = 179.658 216.270
 export BANK_CHANNEL = 7.0
 export BANK_ROW_GAP = 4.0
 export XOFF_GAP = 12.0

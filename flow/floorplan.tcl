@@ -66,6 +66,14 @@ set c [expr {4.0 * $m * $m - $core_area}]
 set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_width [expr {[snap [expr {($die_width - 2.0 * $m) * $dbu}] $site_width]}]
 set core_height [expr {[snap [expr {($aspect * $die_width - 2.0 * $m) * $dbu}] $row_height]}]
+puts [format "floorplan: derived core %.3f x %.3f um" [um $core_width] [um $core_height]]
+
+# Keep the core fixed at RTL freeze, so later netlists are placed in the same outline
+if {[info exists ::env(FROZEN_CORE)]} {
+    lassign $::env(FROZEN_CORE) frozen_width frozen_height
+    set core_width [snap [expr {round($frozen_width * $dbu)}] $site_width]
+    set core_height [snap [expr {round($frozen_height * $dbu)}] $row_height]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%.0f um2), aspect %.3f" \
