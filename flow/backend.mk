@@ -5,6 +5,8 @@ BACKEND_THREADS ?= 4
 # with no repair on global-route parasitics, whose setup pass did not end in 16 minutes
 ROUTE_SLACK_LIMIT ?= 400
 ROUTE_REPAIR ?= 0
+# Bound the setup passes on global-route parasitics, so that the stage ends
+ROUTE_REPAIR_PASSES ?= 20
 # Hold margin 0: with 15 ps, repair stalled on SRAM pins whose late clock leaves no room between setup and hold
 HOLD_MARGIN ?= 0
 SETUP_REPAIR_TNS ?= 10
@@ -16,7 +18,17 @@ VIEWS_DIR := $(ECS)/views
 SIGNOFF_DIR ?= $(BUILD)/signoff/ecs
 DESIGN_TOP ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 DESIGN_TOP := $(DESIGN_TOP)
-BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_flow.sdc
+BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_flow.sdc \
+  $(STAMPS)/backend_settings.txt
+
+# Keep the command-line settings in a file that changes only with their values, so that a new
+# value reruns the stages from the clock tree on
+BACKEND_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) ROUTE_REPAIR=$(ROUTE_REPAIR) \
+  ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)
+$(STAMPS)/backend_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(BACKEND_SETTINGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "backend: settings $(BACKEND_SETTINGS)"; fi
 
 # Run one back-end session: script, input, output, log name and extra environment
 BACKEND = @set -o pipefail; mkdir -p $(ECS)/logs; echo "backend: $(4) from $(2)"; start=$$(date +%s); \
@@ -58,7 +70,7 @@ cts: $(ECS)/4_cts.odb
 # Global routing, which stops before detailed routing on congestion or far-off slack
 $(eval $(call stamp,grt,$(ECS)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)))
 $(ECS)/5_1_grt.odb: $(STAMPS)/grt
-	$(call BACKEND,route,$(ECS)/4_cts.odb,$@,grt,ROUTE_STEP=global ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT) ROUTE_REPAIR=$(ROUTE_REPAIR))
+	$(call BACKEND,route,$(ECS)/4_cts.odb,$@,grt,ROUTE_STEP=global ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT) ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES))
 
 grt: $(ECS)/5_1_grt.odb
 

@@ -42,7 +42,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # On the first global route a setup pass over 3,383 endpoints had not ended after 16 minutes.
     if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
         estimate_parasitics -global_routing
-        repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS)
+        repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES)
         unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
         set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
