@@ -31,9 +31,11 @@ foreach inst [$block getInsts] {
 puts "cts: detached [expr {[llength $sram_clocks] / 2}] SRAM clock pins"
 
 # Build the trees of clk and pclk
+# SLVT buffers cut the insertion delay from 416 to 361 ps and the derated share of it, which halved
+# the setup TNS before repair on the placed design (about 650 buffers against the 35% SLVT limit).
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-    -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+    -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 
 # Find the nets of a built tree that clock registers directly, dummy loads aside
 proc clock_register_nets {net} {
@@ -95,7 +97,7 @@ foreach {iterm name} $sram_clocks {
     }
     $iterm connect $feed
     set sram [[$iterm getInst] getName]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$feed getName] -load_pins [get_pins [$iterm getName]] \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [$feed getName] -load_pins [get_pins [$iterm getName]] \
         -location [list [expr {[lindex $pin_location 1] / double($micron)}] [expr {[lindex $pin_location 2] / double($micron)}]] \
         -buffer_name clkbuf_sram
     puts [format "cts: %s clock buffered from %s, leaf %s %.1f um away" $sram [$feed getName] [$leaf_buffer getName] \
