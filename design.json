@@ -35,7 +35,9 @@
       "tests/cases/backpressure.mem",
       "tests/cases/spill.mem",
       "tests/cases/overload.mem",
-      "tests/cases/status.mem"
+      "tests/cases/status.mem",
+      "tests/cases/workload_bank.mem",
+      "tests/cases/blocked.mem"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -50,7 +52,8 @@
       "+test=status",
       "+test=apb",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=early"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,6 +11,8 @@ PORTS = 48
 ENTRIES = 4
 QUEUE = 4
 TOKENS = 4
+BALANCE_MAX = 65535
+BACKOFF_MAX = 7
 IDLE, ACTIVE, PAUSED = 0, 1, 2
 
 
@@ -100,9 +102,11 @@ class Scheduler:
         raise AssertionError("wheel full")
 
     def status(self, number, state, backlog):
+        # an active or paused message adds to the balance, an idle one clears it
         flow = self.flows[number]
-        flow.state, flow.balance = state, backlog
-        if state == ACTIVE and backlog and not flow.in_wheel:
+        flow.state = state
+        flow.balance = 0 if state == IDLE else min(flow.balance + backlog, BALANCE_MAX)
+        if state == ACTIVE and flow.balance and not flow.in_wheel:
             self.refresh(flow)
             flow.in_wheel = True
             self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now, self.sp + 1))
@@ -112,12 +116,14 @@ class Scheduler:
         self.refresh(flow)
         if flow.state != ACTIVE or flow.balance == 0:
             flow.in_wheel = False
-        elif flow.eligible > self.now:
+        elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
             self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
         elif flow.port >= PORTS or self.held[flow.port] >= QUEUE:
+            # backoff code 7 waits SLOTS - 1 slots
             self.refusals += 1
-            self.insert(number, self.sp + (4 << flow.backoff))
-            flow.backoff = min(flow.backoff + 1, 6)
+            wait = SLOTS - 1 if flow.backoff == BACKOFF_MAX else 4 << flow.backoff
+            self.insert(number, self.sp + wait)
+            flow.backoff = min(flow.backoff + 1, BACKOFF_MAX)
         else:
             flow.balance -= 1
             self.held[flow.port] += 1
@@ -219,39 +225,74 @@ def per_mille(part, whole):
 
 
 # cases
-def case_workload():
-    model = Scheduler(tick=4)
-    for flow in range(FLOWS):
-        model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
-    for port in range(PORTS):
-        model.interval[port] = 24
+def bank_order(index):
+    # the nth flow when flows are taken in order of flow[2:0]
+    index %= FLOWS
+    return index % 256 * 8 + index // 256
+
+
+def stream(model, order):
+    # activate every flow, then keep the intake full of re-activations; return the cycle at which all are active
     state = {"next": 0, "done": None}
 
     def feed(m):
-        # activate every flow, then keep the intake full of re-activations
         while len(m.intake) < 4:
             number = state["next"]
             backlog = 0xFFFF if number < FLOWS else 0xF000
-            m.send(message(number % FLOWS, ACTIVE, backlog))
+            m.send(message(order(number) % FLOWS, ACTIVE, backlog))
             state["next"] += 1
         if state["done"] is None and state["next"] >= FLOWS + 4:
             state["done"] = m.cycle
 
     while state["done"] is None:
         model.run(1, feed)
-    start = state["done"] + 5000
+    return state["done"], feed
+
+
+def case_workload(order=lambda index: index):
+    model = Scheduler(tick=4)
+    for flow in range(FLOWS):
+        model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
+    for port in range(PORTS):
+        model.interval[port] = 24
+    done, feed = stream(model, order)
+    start = done + 5000
     model.run(start + 4096 - model.cycle, feed)
     class_a = model.count(range(1024), start)
     total = model.count(range(FLOWS), start)
     per_flow = [0] * FLOWS
     for cycle, flow, _, _ in model.credits:
-        if cycle >= state["done"]:
+        if cycle >= done:
             per_flow[flow] += 1
     return [
         ("class A share of credits in the window, per mille", per_mille(class_a, total)),
         ("credits per 1,000 cycles in the window", total * 1000 // 4096),
         ("fewest credits of a flow after activation", min(per_flow)),
         ("cycles from the last activation to the window", 5000),
+    ]
+
+
+def case_workload_bank():
+    return case_workload(bank_order)
+
+
+def case_blocked():
+    step, settle, window = 850, 24000, 3 * 850 * 4
+    model = Scheduler(tick=4)
+    for flow in range(FLOWS):
+        model.configure(flow, 8 * step, 0, flow % PORTS)
+    model.xoff = [port % 2 == 1 for port in range(PORTS)]
+    done, feed = stream(model, lambda index: index)
+    start = done + settle
+    model.run(start + window - model.cycle, feed)
+    open_flows = [flow for flow in range(FLOWS) if flow % PORTS % 2 == 0]
+    return [
+        ("credits of the flows on open ports per 1,000 cycles in the window",
+         model.count(open_flows, start) * 1000 // window),
+        ("their demand per 1,000 cycles", len(open_flows) * 1000 // (4 * step)),
+        ("weight step of every flow, slots", step),
+        ("cycles from the last activation to the window", settle),
+        ("cycles in the window", window),
     ]
 
 
@@ -444,6 +485,8 @@ CASES = {
     "xoff": case_xoff,
     "backpressure": case_backpressure,
     "status": case_status,
+    "workload_bank": case_workload_bank,
+    "blocked": case_blocked,
 }
 
 

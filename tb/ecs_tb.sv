@@ -101,7 +101,7 @@ module ecs_tb;
 
   // Run state
   string test_name;
-  int errors;
+  int errors = 0;
   longint cycle;
   logic [31:0] random_state;
 
@@ -118,6 +118,8 @@ module ecs_tb;
   // Core reset tracking
   int rst_low;
   int rst_high;
+  logic [2:0] rst_history = 0;
+  bit core_in_reset = 0;
   bit core_started;
   bit core_ready;
 
@@ -126,6 +128,9 @@ module ecs_tb;
   logic [15:0] flow_mask[FLOWS];
   int flow_seen[FLOWS];
   int flow_balance[FLOWS];
+  int flow_marks[FLOWS][$];
+  bit flow_open[FLOWS];
+  int flow_stop[FLOWS];
   int flow_credits[FLOWS];
   longint flow_accept[FLOWS];
   longint flow_first[FLOWS];
@@ -154,12 +159,14 @@ module ecs_tb;
   bit stream_on;
   int stream_index;
   longint stream_activated;
+  bit stream_bank_order = 0;
 
   // APB state
   bit apb_busy;
+  longint apb_setup_cycle;
   int prst_low;
   int prst_high;
-  int prst_last_low;
+  logic [2:0] prst_history = 0;
   bit apb_started;
   int table_next;
 
@@ -168,12 +175,18 @@ module ecs_tb;
 
   event core_sample;
   event apb_sample;
+  event apb_setup;
 
-  // Report and stop
+  // Extra low time of pclk, which moves pclk against clk
+  real pclk_shift_ns = 0.0;
+
+  // Report, and stop at the error limit (+max_errors, 5 by default)
+  int max_errors = 5;
+
   function automatic void fail(input string text);
     errors++;
     $display("ERROR at %0t ps, cycle %0d: %s", $time, cycle, text);
-    if (errors >= 5) begin
+    if (errors == max_errors) begin
       $display("BENCH FAIL");
       $finish;
     end
@@ -221,6 +234,12 @@ module ecs_tb;
     return 32'(step) | (32'(shaper) << 13) | (32'(port) << 24);
   endfunction
 
+  // Flow of the workload stream's nth message, in flow order or in order of flow[2:0]
+  function automatic int stream_flow(input int index);
+    index = index % FLOWS;
+    return stream_bank_order ? (index % 256) * 8 + index / 256 : index;
+  endfunction
+
   // Clocks, with a sampling event just ahead of each rising edge
   real period_ns;
   initial begin
@@ -241,7 +260,7 @@ module ecs_tb;
     pclk = 0;
     #3.3;
     forever begin
-      #(5.0 - SKEW_NS);
+      #(5.0 - SKEW_NS + pclk_shift_ns);
       ->apb_sample;
       #(SKEW_NS);
       pclk = 1;
@@ -250,20 +269,43 @@ module ecs_tb;
     end
   end
 
-  // Scoreboard: each flow keeps the set of counts of credits that were
-  // granted before its last message and may still arrive (bit k of its mask).
+  // Scoreboard. An active or paused message adds its backlog to the balance and an idle
+  // message clears it, so each flow counts the credits it requested (flow_balance) and
+  // received (flow_seen) since its last idle message. Credits granted before that message
+  // may still arrive, and bit k of flow_mask keeps each count that they can have. A credit
+  // can be the last one only where its count reaches the requests of some message
+  // (flow_marks). A flow paused or on no port stops by flow_stop credits.
+  function automatic int flow_cap(input int flow, input int k);
+    if (flow_open[flow])
+      return k + flow_balance[flow];
+    return max_int(k, min_int(k + flow_balance[flow], flow_stop[flow]));
+  endfunction
+
   function automatic int remaining(input int flow);
     int best;
     best = 0;
     for (int k = 0; k <= INFLIGHT; k++)
       if (flow_mask[flow][k])
-        best = max_int(best, k + flow_balance[flow] - flow_seen[flow]);
+        best = max_int(best, flow_cap(flow, k) - flow_seen[flow]);
     return best;
+  endfunction
+
+  function automatic bit flow_settled(input int flow, input int k);
+    if (flow_open[flow])
+      return flow_seen[flow] == k + flow_balance[flow];
+    return flow_seen[flow] >= k && flow_seen[flow] <= flow_cap(flow, k);
   endfunction
 
   function automatic bit flow_done(input int flow);
     for (int k = 0; k <= INFLIGHT; k++)
-      if (flow_mask[flow][k] && flow_seen[flow] == k + flow_balance[flow])
+      if (flow_mask[flow][k] && flow_settled(flow, k))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit flow_mark(input int flow, input int count);
+    foreach (flow_marks[flow][i])
+      if (flow_marks[flow][i] == count)
         return 1;
     return 0;
   endfunction
@@ -272,6 +314,9 @@ module ecs_tb;
     flow_mask[flow] = 16'h1;
     flow_seen[flow] = 0;
     flow_balance[flow] = 0;
+    flow_marks[flow].delete();
+    flow_open[flow] = 0;
+    flow_stop[flow] = 0;
   endfunction
 
   function automatic void clear_stats();
@@ -312,10 +357,12 @@ module ecs_tb;
     outstanding = 0;
     for (int f = 0; f < FLOWS; f++) begin
       for (int k = 0; k <= INFLIGHT; k++)
-        if (flow_mask[f][k] && flow_seen[f] == k + flow_balance[f]) begin
+        if (flow_mask[f][k] && flow_settled(f, k)) begin
           flow_mask[f] = 16'h1 << k;
           break;
         end
+      if (!flow_open[f])
+        flow_stop[f] = flow_seen[f];
       outstanding += remaining(f);
     end
   endfunction
@@ -332,9 +379,21 @@ module ecs_tb;
     end
     left = remaining(flow);
     outstanding -= left;
-    flow_mask[flow] = 16'((1 << (min_int(left, INFLIGHT) + 1)) - 1);
-    flow_seen[flow] = 0;
-    flow_balance[flow] = state == ACTIVE && flow_port[flow] < PORTS ? int'(word[28:13]) : 0;
+    if (state == IDLE) begin
+      clear_flow(flow);
+      flow_mask[flow] = 16'((1 << (min_int(left, INFLIGHT) + 1)) - 1);
+    end
+    else begin
+      flow_balance[flow] += int'(word[28:13]);
+      if (word[28:13] != 0)
+        flow_marks[flow].push_back(flow_balance[flow]);
+      if (state == ACTIVE && flow_port[flow] < PORTS)
+        flow_open[flow] = 1;
+      else if (flow_open[flow]) begin
+        flow_open[flow] = 0;
+        flow_stop[flow] = flow_seen[flow] + INFLIGHT;
+      end
+    end
     outstanding += remaining(flow);
     flow_accept[flow] = cycle;
   endfunction
@@ -361,14 +420,16 @@ module ecs_tb;
     for (int k = 0; k <= INFLIGHT; k++)
       if (flow_mask[flow][k]) begin
         if (seen <= k)
-          ok = !(last && seen < k);
+          ok = 1;
+        else if (last)
+          ok = seen <= flow_cap(flow, k) && flow_mark(flow, seen - k);
         else
-          ok = seen - k <= flow_balance[flow] && last == (seen - k == flow_balance[flow]);
+          ok = seen <= flow_cap(flow, k) && seen - k < flow_balance[flow];
         mask[k] = ok;
       end
     outstanding -= remaining(flow);
     if (mask == 0) begin
-      fail($sformatf("credit of flow %0d (last %0d) beyond its balance: credit %0d after a message of backlog %0d",
+      fail($sformatf("credit of flow %0d (last %0d) beyond its balance: credit %0d against %0d requested since its last idle message",
                      flow, last, seen, flow_balance[flow]));
       mask = flow_mask[flow];
     end
@@ -409,7 +470,6 @@ module ecs_tb;
 
   // Core-side monitor and drivers, sampled just before each rising edge
   always @(core_sample) begin
-    bit core_in_reset;
     bit taken;
     taken = 0;
     cycle++;
@@ -421,13 +481,14 @@ module ecs_tb;
       rst_high++;
       rst_low = 0;
     end
-    // The reset acts two edges after the pin falls, and the outputs must be
-    // low one edge later at the latest. A credit may vanish from the second edge.
-    if (rst_low == 4) begin
+    // The reset acts from the second edge after the pin is seen low, however short the
+    // pulse, and the outputs must be low from then on. Credits taken before that count.
+    rst_history = {rst_history[1:0], !rst_n};
+    if (rst_history[2] && !core_in_reset) begin
       core_started = 1;
       clear_core();
     end
-    core_in_reset = rst_low >= 4;
+    core_in_reset = rst_history[2];
 
     if (core_started) begin
       // Reset and initialisation
@@ -439,7 +500,8 @@ module ecs_tb;
         if (fs_ready) begin
           if (rst_high <= 2 + INIT_CYCLES - INIT_EARLY)
             fail($sformatf("fs_ready rose %0d cycles after rst_n, before initialisation ended", rst_high));
-          core_ready = 1;
+          else
+            core_ready = 1;
         end
         else if (rst_high == 2 + INIT_CYCLES + INIT_LATE)
           fail("fs_ready not raised after initialisation");
@@ -457,7 +519,7 @@ module ecs_tb;
         fail("fs_ready low with an empty intake");
 
       // Credit output
-      if (cr_hold && rst_low < 2 && (!cr_valid || cr_data != cr_hold_data))
+      if (cr_hold && !core_in_reset && (!cr_valid || cr_data != cr_hold_data))
         fail($sformatf("credit %h withdrawn or changed before cr_ready (rst_n low for %0d edges)", cr_hold_data, rst_low));
       cr_hold = cr_valid && !cr_ready && !core_in_reset;
       cr_hold_data = cr_data;
@@ -492,14 +554,14 @@ module ecs_tb;
     // Keep the workload's status stream going
     if (stream_on && message_queue.size() < 2) begin
       if (stream_index < FLOWS)
-        message_queue.push_back(message(stream_index, ACTIVE, 16'hFFFF));
+        message_queue.push_back(message(stream_flow(stream_index), ACTIVE, 16'hFFFF));
       else if (stream_index % 64 == 63)
-        message_queue.push_back(message(stream_index % FLOWS, 3, 16'hF000));
+        message_queue.push_back(message(stream_flow(stream_index), 3, 16'hF000));
       else
-        message_queue.push_back(message(stream_index % FLOWS, ACTIVE, 16'hF000));
+        message_queue.push_back(message(stream_flow(stream_index), ACTIVE, 16'hF000));
       stream_index++;
     end
-    if (stream_on && stream_activated < 0 && taken && fs_data[10:0] == 11'(FLOWS - 1) && stream_index >= FLOWS)
+    if (stream_on && stream_activated < 0 && taken && int'(fs_data[10:0]) == stream_flow(FLOWS - 1) && stream_index >= FLOWS)
       stream_activated = cycle;
 
     // Inputs for the next edge
@@ -533,14 +595,13 @@ module ecs_tb;
       prst_high = 0;
     end
     else begin
-      if (prst_low > 0)
-        prst_last_low = prst_low;
       prst_high++;
       prst_low = 0;
     end
-    if (prst_low == 4)
+    prst_history = {prst_history[1:0], !presetn};
+    if (prst_history[2])
       apb_started = 1;
-    if (apb_started && apb_pready && (prst_low >= 4 || (prst_high <= 2 && prst_last_low >= 4)))
+    if (apb_started && apb_pready && prst_history[2])
       fail("apb_pready high during APB reset");
   end
 
@@ -566,6 +627,8 @@ module ecs_tb;
     apb_paddr = address;
     apb_pwdata = data;
     @(apb_sample);
+    apb_setup_cycle = cycle;
+    ->apb_setup;
     @(negedge pclk);
     apb_penable = 1;
     waits = 0;
@@ -698,7 +761,7 @@ module ecs_tb;
     for (int f = 0; f < FLOWS; f++)
       if (!flow_done(f)) begin
         if (show && count < 4)
-          $display("  flow %0d: %0d credits since its message of backlog %0d", f, flow_seen[f], flow_balance[f]);
+          $display("  flow %0d: %0d credits against %0d requested since its last idle message", f, flow_seen[f], flow_balance[f]);
         count++;
       end
     return count;
@@ -1274,34 +1337,89 @@ module ecs_tb;
     check_state(356, ACTIVE, 5, -1, "port 50");
     apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
 
-    // Pause, idle and update flows in the middle of their backlog
-    note("pause, idle and update shaped flows 300 to 303");
+    // A second request while credits of the first wait in a held port queue
+    note("second request while fc_xoff holds four credits of flow 370 in its port queue");
+    configure(370, 8, 0, 24);
+    configure(371, 8, 0, 25);
+    configure(372, 8, 0, 26);
+    configure(373, 8, 0, 27);
+    flush();
+    xoff_request = 48'h0000_0500_0000;
+    send(370, ACTIVE, 6);
+    cycles(400);
+    check_state(370, ACTIVE, 2, -1, "four of six credits granted into the held queue");
+    send(370, ACTIVE, 5);
+    wait_sent(100);
+    cycles(40);
+    check_state(370, ACTIVE, 7, -1, "second request added to the balance");
+    note("two requests back to back for flow 373");
+    send(373, ACTIVE, 3);
+    send(373, ACTIVE, 4);
+
+    // An idle message clears the balance and ignores its backlog field
+    note("idle message with a backlog field of 3 while four credits of flow 372 are held");
+    send(372, ACTIVE, 9);
+    cycles(400);
+    check_state(372, ACTIVE, 5, -1, "four of nine credits granted into the held queue");
+    send(372, IDLE, 3);
+    wait_sent(100);
+    cycles(40);
+    check_state(372, IDLE, 0, -1, "idle message");
+
+    // Requests saturate the balance
+    note("paused requests of 40,000 and 30,000 for flow 371");
+    send(371, PAUSED, 40000);
+    send(371, PAUSED, 30000);
+    wait_sent(100);
+    cycles(40);
+    check_state(371, PAUSED, 65535, 0, "saturated balance");
+    send(371, IDLE, 77);
+    wait_sent(100);
+    cycles(40);
+    check_state(371, IDLE, 0, 0, "idle message after saturation");
+
+    // Every request counts once the ports open
+    note("release ports 24 and 26");
+    xoff_request = 0;
+    cycles(1500);
+    check_count(370, 11, "requests of 6 and 5");
+    check_count(373, 7, "requests of 3 and 4 back to back");
+    check_count(372, 4, "credits held before the idle message");
+    send(372, ACTIVE, 2);
+    drain(4000);
+    check_count(372, 6, "request of 2 after the idle message");
+    check_state(370, ACTIVE, 0, 0, "flow 370 after its credits");
+
+    // Pause, idle and add to flows in the middle of their backlog
+    note("pause, idle and add to shaped flows 300 to 303");
     for (int i = 0; i < 4; i++)
-      send(300 + i, ACTIVE, 1000);
+      send(300 + i, ACTIVE, 20);
     while (flow_credits[300] < 6 || flow_credits[303] < 6)
       cycles(1);
-    send(300, PAUSED, 77);
-    send(301, IDLE, 0);
+    send(300, PAUSED, 7);
+    send(301, IDLE, 5);
     send(302, ACTIVE, 3);
-    send(303, ACTIVE, 0);
+    send(303, PAUSED, 0);
     wait_sent(100);
     for (int i = 0; i < 4; i++)
       paused_at[i] = flow_credits[300 + i];
     cycles(600);
     for (int i = 0; i < 4; i++)
-      if (flow_seen[300 + i] > (i == 2 ? 4 : 1))
-        fail($sformatf("flow %0d got %0d credits after its message", 300 + i, flow_seen[300 + i]));
-    check_state(300, PAUSED, 77, 0, "paused");
+      if (i != 2 && flow_credits[300 + i] - paused_at[i] > 1)
+        fail($sformatf("flow %0d got %0d credits after its message", 300 + i, flow_credits[300 + i] - paused_at[i]));
+    check_state(300, PAUSED, 27 - flow_credits[300], 0, "paused with 7 more");
     check_state(301, IDLE, 0, 0, "idle");
-    check_state(302, ACTIVE, 0, 0, "updated");
-    check_state(303, ACTIVE, 0, 0, "backlog 0");
-    settle();
-    note("re-activate flows 300 and 301");
+    check_state(303, PAUSED, 20 - flow_credits[303], 0, "paused with 0 more");
+    note("re-activate flows 300, 301 and 303");
     send(300, ACTIVE, 4);
     send(301, ACTIVE, 2);
-    drain(4000);
-    if (flow_credits[300] - paused_at[0] < 4 || flow_credits[300] - paused_at[0] > 5)
-      fail("flow 300 did not get its new backlog of 4");
+    send(303, ACTIVE, 0);
+    drain(8000);
+    check_count(300, 31, "paused, then re-activated");
+    check_count(302, 23, "request added while active");
+    check_count(303, 20, "paused, then resumed by a request of 0");
+    if (flow_credits[301] < paused_at[1] + 2 || flow_credits[301] > paused_at[1] + 3)
+      fail($sformatf("flow 301 got %0d credits after its idle message and a request of 2", flow_credits[301] - paused_at[1]));
 
     // Trickle flow re-activated 20 cycles after each credit
     note("trickle flow 340 shaped to 40 slots");
@@ -1331,11 +1449,11 @@ module ecs_tb;
     cycles(20);
     send(344, PAUSED, 1);
     cycles(40);
-    check_state(343, PAUSED, 5, 1, "flow 343 paused 200 slots ahead of its service");
-    check_state(344, PAUSED, 1, 1, "flow 344 re-activated 200 slots ahead of its service, then paused");
+    check_state(343, PAUSED, 9, 1, "flow 343 paused 200 slots ahead of its service");
+    check_state(344, PAUSED, 2, 1, "flow 344 re-activated 200 slots ahead of its service, then paused");
     cycles(1200);
-    check_state(343, PAUSED, 5, 0, "flow 343 after its service");
-    check_state(344, PAUSED, 1, 0, "flow 344 after its service");
+    check_state(343, PAUSED, 9, 0, "flow 343 after its service");
+    check_state(344, PAUSED, 2, 0, "flow 344 after its service");
 
     // Backlog-1 flows re-activated as soon as their credit shows
     note("flow 330 with backlog 1, re-activated back to back");
@@ -1355,8 +1473,8 @@ module ecs_tb;
     send(361, IDLE, 0);
     drain(8000);
     for (int i = 0; i < 8; i++)
-      if (flow_credits[320 + i] == 0)
-        fail($sformatf("flow %0d never served", 320 + i));
+      check_count(320 + i, 25, "25 requests of 1");
+    check_count(360, 7, "requests of 5 and 2 back to back");
 
     // Leave the flow on port 50
     send(356, IDLE, 0);
@@ -1551,6 +1669,11 @@ module ecs_tb;
       apb_write(TABLE_ADDR, 16);
       for (int f = 16; f < 24; f++)
         apb_check(TABLE_DATA, word | (pattern == 0 ? 0 : 32'(PAUSED) << 30), "configuration word");
+
+      // Clear the first pattern's balance, since requests add up
+      for (int f = 16; f < 24; f++)
+        if (pattern == 1)
+          send(f, IDLE, 0);
       for (int f = 16; f < 24; f++)
         send(f, PAUSED, balance);
       wait_sent(100);
@@ -1722,6 +1845,7 @@ module ecs_tb;
           fail($sformatf("flow %0d word %0d reads %h after core reset", f, w, word));
       end
     check_state(5, ACTIVE, 0, 0, "flow 5 after its three credits");
+    short_core_resets();
   endtask
 
   // APB reset alone in the middle of traffic
@@ -1770,6 +1894,261 @@ module ecs_tb;
     for (int p = 0; p < PORTS; p++)
       check_count(700 + p, 60, "apb reset");
     apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
+    short_apb_resets();
+  endtask
+
+  // Posted-write markers. Steps 1 to 8 write port intervals 40 and 41 twice each and four
+  // configuration words through the table auto-increment, so a write that is repeated, or
+  // lost while later ones land, leaves a state that no in-order run of the steps explains.
+  localparam logic [11:0] MARK_40 = PORT_INTERVAL + 12'(4 * 40);
+  localparam logic [11:0] MARK_41 = PORT_INTERVAL + 12'(4 * 41);
+  localparam logic [11:0] FIRST_42 = PORT_INTERVAL + 12'(4 * 42);
+
+  function automatic logic [11:0] mark_address(input int step);
+    if (step % 2 == 0)
+      return TABLE_DATA;
+    return step < 5 ? MARK_40 : MARK_41;
+  endfunction
+
+  function automatic logic [31:0] mark_data(input int step, input int tag);
+    if (step % 2 == 0)
+      return config_word(8 * tag + step / 2, 0, step / 2);
+    return 32'(4 * tag + (step + 1) / 2);
+  endfunction
+
+  task automatic mark_send(input int first, input int last, input int tag);
+    for (int step = first; step <= last; step++)
+      apb_write(mark_address(step), mark_data(step, tag));
+  endtask
+
+  // Read intervals 40 and 41, TABLE_ADDR and the words of flows flow to flow + 4, then put
+  // TABLE_ADDR back
+  task automatic mark_read(input int flow, output logic [31:0] state[8]);
+    apb_read(MARK_40, state[0]);
+    apb_read(MARK_41, state[1]);
+    apb_read(TABLE_ADDR, state[2]);
+    apb_write(TABLE_ADDR, flow);
+    for (int i = 0; i < 5; i++)
+      apb_read(TABLE_DATA, state[3 + i]);
+    apb_write(TABLE_ADDR, state[2]);
+    table_next = -1;
+  endtask
+
+  // State after steps 1 to landed and resumed to 8, from TABLE_ADDR at flow and the given intervals
+  function automatic bit mark_match(input logic [31:0] state[8], input int flow, input int tag, input int landed,
+                                    input int resumed, input logic [31:0] prior[2]);
+    logic [31:0] expected[8];
+    int words;
+    expected[0] = prior[0];
+    expected[1] = prior[1];
+    for (int i = 3; i < 8; i++)
+      expected[i] = 0;
+    words = 0;
+    for (int step = 1; step <= 8; step++)
+      if (step <= landed || step >= resumed) begin
+        if (step % 2 == 0) begin
+          expected[3 + words] = mark_data(step, tag);
+          words++;
+        end
+        else
+          expected[step < 5 ? 0 : 1] = mark_data(step, tag);
+      end
+    expected[2] = 32'(flow + words);
+    for (int i = 0; i < 8; i++)
+      if (state[i] !== expected[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // Steps 1 to sent went before a reset, at least 1 to landed of them reached the core before
+  // it, and the rest followed the reset
+  task automatic mark_check(input int flow, input int tag, input int landed, input int sent,
+                            input logic [31:0] prior[2], input string name);
+    logic [31:0] state[8];
+    bit found;
+    mark_read(flow, state);
+    found = 0;
+    for (int count = landed; count <= sent; count++)
+      found |= mark_match(state, flow, tag, count, sent + 1, prior);
+    if (!found)
+      fail($sformatf("%s: intervals 40 and 41 read %0d and %0d, TABLE_ADDR %0d, flows %0d to %0d hold %h %h %h %h %h, not steps 1 to %0d to %0d once and in order",
+                     name, state[0], state[1], state[2], flow, flow + 4, state[3], state[4], state[5], state[6], state[7],
+                     landed, sent));
+  endtask
+
+  // Pulse rst_n low for length core cycles, from the falling clk edge phase cycles after a pclk edge
+  task automatic core_pulse(input int phase, input int length);
+    @(apb_sample);
+    repeat (phase + 1) @(negedge clk);
+    rst_n = 0;
+    repeat (length) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  // Short core resets with the posted writes drained and with one in flight
+  task automatic short_core_resets();
+    int phases[15] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 2, 5, 8, 0, 4, 7};
+    int lengths[15] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 2, 2, 2, 4, 4, 4};
+    logic [31:0] reset_state[2] = '{32'd1, 32'd1};
+    logic [31:0] state[8];
+    logic [31:0] data;
+    bit error;
+    int waits;
+    for (int i = 0; i < 30; i++) begin
+      int phase;
+      int length;
+      int flow;
+      int tag;
+      int step;
+      phase = phases[i % 15];
+      length = lengths[i % 15];
+      flow = 1500 + 12 * i;
+      tag = 10 + 2 * i;
+      step = 1 + i % 8;
+
+      // Traffic on two flows across the reset
+      configure(1200, 8 * 3, 0, 30);
+      configure(1201, 8 * 5, 0, 31);
+      flush();
+      send(1200, ACTIVE, 40);
+      send(1201, ACTIVE, 40);
+      wait_sent(100);
+      apb_write(TABLE_ADDR, flow);
+      table_next = -1;
+      if (i < 15) begin
+        note($sformatf("rst_n low for %0d cycles from falling clk edge %0d after a pclk edge, writes drained", length, phase + 1));
+        mark_send(1, 8, tag);
+        flush();
+        mark_check(flow, tag, 8, 8, reset_state, "markers before the core reset");
+        core_pulse(phase, length);
+
+        // Access a core register in the first cycle out of reset
+        while (rst_high < 3)
+          @(core_sample);
+        apb_expect_error(0, TICK, 0);
+      end
+      else begin
+        note($sformatf("rst_n low for %0d cycles from falling clk edge %0d after the setup of write %0d", length, phase + 1, step));
+        mark_send(1, step - 1, tag);
+        fork
+          apb_access(1, mark_address(step), mark_data(step, tag), data, error, waits);
+          begin
+            @(apb_setup);
+            repeat (phase + 1) @(negedge clk);
+            rst_n = 0;
+            repeat (length) @(negedge clk);
+            rst_n = 1;
+          end
+        join
+        while (rst_high < 3)
+          @(core_sample);
+      end
+      wait_ready();
+
+      // Nothing written before the reset survives it or is written again
+      mark_read(flow, state);
+      if (state[0] != 1 || state[1] != 1 || state[2] != 0 || state[3] != 0 || state[4] != 0)
+        fail($sformatf("after the core reset intervals 40 and 41 read %0d and %0d, TABLE_ADDR %0d, flows %0d and %0d hold %h %h",
+                       state[0], state[1], state[2], flow, flow + 1, state[3], state[4]));
+      apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT after a short core reset");
+
+      // Writes after the reset take effect once
+      apb_write(TABLE_ADDR, flow + 6);
+      mark_send(1, 8, tag + 1);
+      flush();
+      mark_check(flow + 6, tag + 1, 8, 8, reset_state, "markers after the core reset");
+    end
+
+    // A write accepted in the first cycle after the reset ends must take effect
+    for (int phase = 0; phase < 9; phase++) begin
+      note($sformatf("write to PORT_INTERVAL 42 in the first cycle after rst_n low for one cycle from falling clk edge %0d after a pclk edge", phase + 1));
+      core_pulse(phase, 1);
+      while (rst_high < 3)
+        @(core_sample);
+      apb_access(1, FIRST_42, 32'(300 + phase), data, error, waits);
+      wait_ready();
+      apb_read(FIRST_42, data);
+      if (!error && data != 32'(300 + phase))
+        fail($sformatf("write of %0d to PORT_INTERVAL 42 in the first cycle after the core reset completed without pslverr, but the register reads %0d",
+                       300 + phase, data));
+      if (error && data != 1)
+        fail($sformatf("write to PORT_INTERVAL 42 refused with pslverr, but the register reads %0d", data));
+    end
+  endtask
+
+  // Short APB resets at eight phases of clk, with the posted writes drained and with the last in flight
+  task automatic short_apb_resets();
+    logic [31:0] prior[2];
+    logic [31:0] later[2];
+    for (int p = 0; p < 8; p++)
+      send(700 + p, ACTIVE, 200);
+    for (int i = 0; i < 48; i++) begin
+      int length;
+      int step;
+      int flow;
+      int tag;
+      length = 1 + i % 3;
+      step = 1 + (i / 2) % 8;
+      flow = 1500 + 11 * i;
+      tag = 100 + 2 * i;
+      apb_read(MARK_40, prior[0]);
+      apb_read(MARK_41, prior[1]);
+      apb_write(TABLE_ADDR, flow);
+      table_next = -1;
+      flush();
+
+      // Move pclk by three eighths of a core cycle, so that eight pulses meet every phase
+      pclk_shift_ns = 0.375 * period_ns;
+      @(apb_sample);
+      pclk_shift_ns = 0.0;
+      if (i % 2 == 0) begin
+        note($sformatf("presetn low for %0d cycles, writes drained", length));
+        mark_send(1, 8, tag);
+        flush();
+        mark_check(flow, tag, 8, 8, prior, "markers before the APB reset");
+        apb_reset(length);
+
+        // A posted write in the first cycle out of reset
+        while (prst_high < 2)
+          @(apb_sample);
+        apb_write(FIRST_42, 32'(4 * tag));
+        apb_check(SCRATCH, 0, "SCRATCH after a short APB reset");
+        flush();
+        apb_check(FIRST_42, 32'(4 * tag), "PORT_INTERVAL 42 written in the first cycle after the APB reset");
+        mark_check(flow, tag, 8, 8, prior, "markers after the APB reset");
+
+        // Writes after the reset take effect once
+        later[0] = mark_data(3, tag);
+        later[1] = mark_data(7, tag);
+        apb_write(TABLE_ADDR, flow + 6);
+        mark_send(1, 8, tag + 1);
+        flush();
+        mark_check(flow + 6, tag + 1, 8, 8, later, "markers written after the APB reset");
+      end
+      else begin
+        note($sformatf("presetn low for %0d cycles from the access phase of write %0d", length, step));
+        mark_send(1, step - 1, tag);
+        fork
+          apb_write(mark_address(step), mark_data(step, tag));
+          begin
+            @(apb_setup);
+            repeat (1 + i / 16 % 2) @(negedge pclk);
+            presetn = 0;
+            repeat (length) @(negedge pclk);
+            presetn = 1;
+          end
+        join
+        while (prst_high < 2)
+          @(apb_sample);
+        mark_send(step + 1, 8, tag);
+        flush();
+        mark_check(flow, tag, max_int(0, step - 4), step, prior, "markers across the APB reset");
+      end
+    end
+    drain(40000);
+    for (int p = 0; p < 8; p++)
+      check_count(700 + p, 260, "scheduler running through short APB resets");
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
   endtask
 
   // All 2,048 flows at two weights with status traffic at its budget
@@ -1783,7 +2162,17 @@ module ecs_tb;
     int fewest;
     int mean_gap[2];
     logic [31:0] data;
-    load_figures("workload", 0);
+    string order;
+    order = "flow";
+    void'($value$plusargs("order=%s", order));
+    if (order == "bank") begin
+      stream_bank_order = 1;
+      load_figures("workload_bank", 8);
+    end
+    else if (order == "flow")
+      load_figures("workload", 0);
+    else
+      fail($sformatf("unknown activation order %s", order));
     settle_cycles = int'(figure[4]);
     wait_ready();
     note("port intervals of 24 cycles");
@@ -1808,7 +2197,7 @@ module ecs_tb;
     apb_check(TABLE_DATA, config_word(7680, 0, 1024 % PORTS), "flow 1024 configuration");
     table_next = -1;
 
-    note("activate every flow, then keep the intake busy");
+    note($sformatf("activate every flow in %s order, then keep the intake busy", order == "bank" ? "bank (flow[2:0])" : "flow"));
     stream_activated = -1;
     stream_index = 0;
     stream_on = 1;
@@ -1854,7 +2243,7 @@ module ecs_tb;
       if (gaps == 0 || longest > 2 * mean_gap[c] + 1000)
         fail($sformatf("class %0d: a flow waited %0d cycles between credits, the mean is %0d", c, longest, mean_gap[c]));
     end
-    $display("FIGURE credits_per_kcycle %0d", rate);
+    $display("FIGURE credits_per_kcycle%s %0d", order == "bank" ? "_bank_order" : "", rate);
     note($sformatf("%0d credits in 4,096 cycles; class at step 480 has %0d per mille (model %0d); fewest credits of a flow %0d (model %0d)",
                    window[0] + window[1], share, figure[1], fewest, figure[3]));
     note($sformatf("model rate %0d credits per 1,000 cycles", figure[2]));
@@ -1869,10 +2258,144 @@ module ecs_tb;
       fail($sformatf("ILLEGAL_COUNT %0d, bench accepted %0d illegal messages", data, illegal_total));
   endtask
 
+  // Every flow active while fc_xoff holds half of the ports for the whole window
+  task automatic test_blocked();
+    int settle_cycles;
+    int window_cycles;
+    int step;
+    int open_flows;
+    int received;
+    int expected;
+    int share;
+    logic [31:0] refusals[2];
+    logic [31:0] spills[2];
+    load_figures("blocked", 9);
+    step = int'(figure[3]);
+    settle_cycles = int'(figure[4]);
+    window_cycles = int'(figure[5]);
+    wait_ready();
+    note($sformatf("load 2,048 flows at step %0d slots, flow f on port f mod 48", step));
+    apb_write(TABLE_ADDR, 0);
+    for (int f = 0; f < FLOWS; f++) begin
+      apb_write(TABLE_DATA, config_word(8 * step, 0, f % PORTS));
+      flow_port[f] = f % PORTS;
+    end
+    table_next = 0;
+    flush();
+
+    note("hold the 24 odd ports in fc_xoff, activate every flow, then keep the intake busy");
+    xoff_request = 48'hAAAA_AAAA_AAAA;
+    stream_activated = -1;
+    stream_index = 0;
+    stream_on = 1;
+    while (stream_activated < 0)
+      cycles(1);
+    note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
+    cycles(settle_cycles);
+
+    // Count the credits of the flows on open ports over the window
+    open_flows = 0;
+    received = 0;
+    for (int f = 0; f < FLOWS; f++)
+      if (flow_port[f] % 2 == 0) begin
+        open_flows++;
+        received -= flow_credits[f];
+      end
+    apb_read(REFUSAL_COUNT, refusals[0]);
+    apb_read(SPILL_COUNT, spills[0]);
+    cycles(window_cycles);
+    for (int f = 0; f < FLOWS; f++)
+      if (flow_port[f] % 2 == 0)
+        received += flow_credits[f];
+    apb_read(REFUSAL_COUNT, refusals[1]);
+    apb_read(SPILL_COUNT, spills[1]);
+
+    // Demand is one credit per step for each open flow, in slots of TICK 4 cycles
+    expected = open_flows * window_cycles / (4 * step);
+    share = received * 1000 / expected;
+    $display("FIGURE blocked_open_demand_per_kcycle %0d", open_flows * 1000 / (4 * step));
+    $display("FIGURE blocked_open_credits_per_kcycle %0d", received * 1000 / window_cycles);
+    $display("FIGURE blocked_open_share_per_mille %0d", share);
+    $display("FIGURE blocked_refusals_per_kslot %0d", int'(longint'(refusals[1] - refusals[0]) * 4000 / window_cycles));
+    note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles)",
+                   open_flows, received, window_cycles, expected, figure[1]));
+    note($sformatf("%0d refusals and %0d spills in the window", refusals[1] - refusals[0], spills[1] - spills[0]));
+    if (share < 970)
+      fail($sformatf("flows of the open ports got %0d per mille of their demand, below 970", share));
+  endtask
+
+  // Unshaped flows at step 1,023 slots served among shaped flows that fill the wheel end. An
+  // insert at the end of the window that finds its slot full goes to the second spill pass and
+  // lands near sp, and a flow whose finish time is still ahead must get no credit there.
+  task automatic test_early();
+    int waited;
+    int gap;
+    int finish;
+    int reached;
+    int short_by;
+    logic [31:0] spills;
+    logic [31:0] now_value;
+    logic [31:0] word;
+    longint now_cycle;
+    wait_ready();
+    set_tick(6);
+    note("128 flows shaped to 2,047 slots, with an unshaped flow at step 1,023 slots after every 16th");
+    for (int i = 0; i < 128; i++)
+      configure(1100 + i, 8, 2047, i % 40);
+    for (int u = 0; u < 8; u++)
+      configure(1300 + u, 8 * 1023, 0, 40 + u);
+    flush();
+    for (int i = 0; i < 128; i++) begin
+      send(1100 + i, ACTIVE, 2);
+      if (i % 16 == 15)
+        send(1300 + i / 16, ACTIVE, 2);
+    end
+
+    // Wait for the second credit of every unshaped flow
+    waited = 0;
+    for (int u = 0; u < 8; u++)
+      while (flow_credits[1300 + u] < 2 && waited < 6 * 1400 + 2000) begin
+        cycles(16);
+        waited += 16;
+      end
+    apb_read(SPILL_COUNT, spills);
+    note($sformatf("SPILL_COUNT %0d", spills));
+
+    // Find now at each second credit. now moves one slot every 6 cycles, and the core reads
+    // NOW about four cycles after the setup edge of the access.
+    apb_read(NOW, now_value);
+    now_cycle = apb_setup_cycle + 4;
+    for (int u = 0; u < 8; u++) begin
+      if (flow_credits[1300 + u] < 2) begin
+        fail($sformatf("flow %0d got %0d of its 2 credits", 1300 + u, flow_credits[1300 + u]));
+        continue;
+      end
+
+      // The second credit left F one step past the finish time that it waited for
+      table_read(1300 + u, 1, word);
+      finish = (int'(word[23:4]) - 1023) & 20'hFFFFF;
+      reached = (int'(now_value[19:0]) + int'((flow_last[1300 + u] - now_cycle) / 6)) & 20'hFFFFF;
+      short_by = (finish - reached) & 20'hFFFFF;
+      if (short_by >= 1 << 19)
+        short_by -= 1 << 20;
+      gap = int'(flow_last[1300 + u] - flow_first[1300 + u]);
+      note($sformatf("flow %0d: credits %0d slots apart, the second with now at %0d against its finish time %0d",
+                     1300 + u, gap / 6, reached, finish));
+      if (short_by > 2)
+        fail($sformatf("flow %0d got its second credit %0d slots before now, and so sp, reached its finish time",
+                       1300 + u, short_by));
+      else if (short_by < -200)
+        fail($sformatf("flow %0d got its second credit %0d slots after its finish time", 1300 + u, -short_by));
+    end
+    for (int i = 0; i < 128; i++)
+      send(1100 + i, IDLE, 0);
+    drain(4000);
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
+  endtask
+
   // Run the test named by +test
   initial begin
     longint limit_ns;
-    errors = 0;
     cycle = 0;
     random_state = 32'h1234_5678;
     rst_n = 0;
@@ -1881,7 +2404,6 @@ module ecs_tb;
     rst_high = 0;
     prst_low = 0;
     prst_high = 0;
-    prst_last_low = 0;
     core_started = 0;
     core_ready = 0;
     apb_started = 0;
@@ -1921,7 +2443,13 @@ module ecs_tb;
     clear_core();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    limit_ns = test_name == "workload" ? 200000 : 60000;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    case (test_name)
+      "workload": limit_ns = 200000;
+      "blocked": limit_ns = 300000;
+      "core_reset", "apb_reset": limit_ns = 400000;
+      default: limit_ns = 60000;
+    endcase
 
     // Watchdog
     fork
@@ -1955,6 +2483,8 @@ module ecs_tb;
       "apb": test_apb();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "blocked": test_blocked();
+      "early": test_early();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -9,7 +9,8 @@ module ecs_tags_tb;
   localparam int HALF = 1 << 19;
   localparam int TIME_MASK = WRAP - 1;
   localparam int FINISH_MASK = (1 << 24) - 1;
-  localparam int MAX_BACKOFF = 6;
+  localparam int MAX_BACKOFF = 7;
+  localparam int MAX_BALANCE = 65535;
 
   localparam int IDLE = 0;
   localparam int ACTIVE = 1;
@@ -117,12 +118,22 @@ module ecs_tags_tb;
     return wrap(later - earlier);
   endfunction
 
+  function automatic string relative(input int offset);
+    if (offset < 0) begin
+      return $sformatf("sp - %0d", -offset);
+    end
+    return $sformatf("sp + %0d", offset);
+  endfunction
+
   // Scheduling rule, applied to the flow record
   int expect_rule;
   int expect_insert;
   int expect_time;
   bit expect_credit;
   bit expect_last;
+  int held_by_finish = 0;
+  int held_by_eligible = 0;
+  int refused_longest = 0;
 
   // Take F = max(F, sp) and E = max(E, now) on every service and activation. A tag more than
   // SLOTS (F) or shaper_interval (E) ahead of the current time is replaced by that time.
@@ -134,6 +145,11 @@ module ecs_tags_tb;
       eligible = now;
     end
   endtask
+
+  // Wait 4 << code slots, or SLOTS - 1 at the last code
+  function automatic int backoff_slots(input int code);
+    return code < MAX_BACKOFF ? 4 << code : SLOTS - 1;
+  endfunction
 
   task automatic model_service(input bit full);
     int finish_distance;
@@ -148,14 +164,22 @@ module ecs_tags_tb;
     if (state != ACTIVE || balance == 0) begin
       expect_rule = CLOSED;
       in_wheel    = 0;
-    end else if (eligible_distance != 0) begin
+    end else if (eligible_distance != 0 || finish_distance != 0) begin
       expect_rule   = NOT_ELIGIBLE;
       expect_insert = 1;
       expect_time   = finish_distance >= eligible_distance ? finish >> 4 : wrap(sp + eligible_distance);
+      if (eligible_distance == 0) begin
+        held_by_finish++;
+      end else begin
+        held_by_eligible++;
+      end
     end else if (full) begin
       expect_rule   = REFUSED;
       expect_insert = 1;
-      expect_time   = wrap(sp + (4 << backoff));
+      if (backoff == MAX_BACKOFF) begin
+        refused_longest++;
+      end
+      expect_time   = wrap(sp + backoff_slots(backoff));
       backoff       = backoff < MAX_BACKOFF ? backoff + 1 : MAX_BACKOFF;
     end else begin
       expect_rule     = GRANTED;
@@ -182,8 +206,15 @@ module ecs_tags_tb;
     expect_time   = 0;
     expect_rule   = UPDATED;
     state         = new_state;
-    balance       = backlog;
-    if (new_state == ACTIVE && backlog != 0 && in_wheel == 0) begin
+
+    // Add the request, or clear the balance on an idle message
+    if (new_state == IDLE) begin
+      balance = 0;
+    end else begin
+      balance = balance + backlog > MAX_BALANCE ? MAX_BALANCE : balance + backlog;
+    end
+
+    if (new_state == ACTIVE && balance != 0 && in_wheel == 0) begin
       expect_rule = ACTIVATED;
       refresh_tags();
       in_wheel          = 1;
@@ -209,81 +240,96 @@ module ecs_tags_tb;
     return insert_time;
   endfunction
 
+  // Map a flow to its bank and row
+  function automatic int bank_of(input int flow);
+    logic [10:0] bits;
+    bits = 11'(flow);
+    return int'(bits[2:0] ^ bits[5:3] ^ bits[8:6] ^ {1'b0, bits[10:9]});
+  endfunction
+
+  function automatic int row_of(input int flow);
+    return (flow >> 3) & 255;
+  endfunction
+
   // Flow table access through the macros
   task automatic store(input int flow);
     logic [31:0] config_word;
     logic [63:0] state_word;
+    int row;
     config_word = {2'(state), 6'(port), 11'(shaper), 13'(step)};
     state_word  = {3'(backoff), 1'(in_wheel), 16'(balance), 20'(eligible), 24'(finish)};
-    case (flow % 8)
+    row         = row_of(flow);
+    case (bank_of(flow))
       0: begin
-        dut.g_bank[0].u_bank.u_config.u_ram.mem[flow / 8] = config_word;
-        dut.g_bank[0].u_bank.u_state.u_ram.mem[flow / 8]  = state_word;
+        dut.g_bank[0].u_bank.u_config.u_ram.mem[row] = config_word;
+        dut.g_bank[0].u_bank.u_state.u_ram.mem[row]  = state_word;
       end
       1: begin
-        dut.g_bank[1].u_bank.u_config.u_ram.mem[flow / 8] = config_word;
-        dut.g_bank[1].u_bank.u_state.u_ram.mem[flow / 8]  = state_word;
+        dut.g_bank[1].u_bank.u_config.u_ram.mem[row] = config_word;
+        dut.g_bank[1].u_bank.u_state.u_ram.mem[row]  = state_word;
       end
       2: begin
-        dut.g_bank[2].u_bank.u_config.u_ram.mem[flow / 8] = config_word;
-        dut.g_bank[2].u_bank.u_state.u_ram.mem[flow / 8]  = state_word;
+        dut.g_bank[2].u_bank.u_config.u_ram.mem[row] = config_word;
+        dut.g_bank[2].u_bank.u_state.u_ram.mem[row]  = state_word;
       end
       3: begin
-        dut.g_bank[3].u_bank.u_config.u_ram.mem[flow / 8] = config_word;
-        dut.g_bank[3].u_bank.u_state.u_ram.mem[flow / 8]  = state_word;
+        dut.g_bank[3].u_bank.u_config.u_ram.mem[row] = config_word;
+        dut.g_bank[3].u_bank.u_state.u_ram.mem[row]  = state_word;
       end
       4: begin
-        dut.g_bank[4].u_bank.u_config.u_ram.mem[flow / 8] = config_word;
-        dut.g_bank[4].u_bank.u_state.u_ram.mem[flow / 8]  = state_word;
+        dut.g_bank[4].u_bank.u_config.u_ram.mem[row] = config_word;
+        dut.g_bank[4].u_bank.u_state.u_ram.mem[row]  = state_word;
       end
       5: begin
-        dut.g_bank[5].u_bank.u_config.u_ram.mem[flow / 8] = config_word;
-        dut.g_bank[5].u_bank.u_state.u_ram.mem[flow / 8]  = state_word;
+        dut.g_bank[5].u_bank.u_config.u_ram.mem[row] = config_word;
+        dut.g_bank[5].u_bank.u_state.u_ram.mem[row]  = state_word;
       end
       6: begin
-        dut.g_bank[6].u_bank.u_config.u_ram.mem[flow / 8] = config_word;
-        dut.g_bank[6].u_bank.u_state.u_ram.mem[flow / 8]  = state_word;
+        dut.g_bank[6].u_bank.u_config.u_ram.mem[row] = config_word;
+        dut.g_bank[6].u_bank.u_state.u_ram.mem[row]  = state_word;
       end
       default: begin
-        dut.g_bank[7].u_bank.u_config.u_ram.mem[flow / 8] = config_word;
-        dut.g_bank[7].u_bank.u_state.u_ram.mem[flow / 8]  = state_word;
+        dut.g_bank[7].u_bank.u_config.u_ram.mem[row] = config_word;
+        dut.g_bank[7].u_bank.u_state.u_ram.mem[row]  = state_word;
       end
     endcase
   endtask
 
   task automatic fetch(input int flow, output logic [31:0] config_word, output logic [63:0] state_word);
-    case (flow % 8)
+    int row;
+    row = row_of(flow);
+    case (bank_of(flow))
       0: begin
-        config_word = dut.g_bank[0].u_bank.u_config.u_ram.mem[flow / 8];
-        state_word  = dut.g_bank[0].u_bank.u_state.u_ram.mem[flow / 8];
+        config_word = dut.g_bank[0].u_bank.u_config.u_ram.mem[row];
+        state_word  = dut.g_bank[0].u_bank.u_state.u_ram.mem[row];
       end
       1: begin
-        config_word = dut.g_bank[1].u_bank.u_config.u_ram.mem[flow / 8];
-        state_word  = dut.g_bank[1].u_bank.u_state.u_ram.mem[flow / 8];
+        config_word = dut.g_bank[1].u_bank.u_config.u_ram.mem[row];
+        state_word  = dut.g_bank[1].u_bank.u_state.u_ram.mem[row];
       end
       2: begin
-        config_word = dut.g_bank[2].u_bank.u_config.u_ram.mem[flow / 8];
-        state_word  = dut.g_bank[2].u_bank.u_state.u_ram.mem[flow / 8];
+        config_word = dut.g_bank[2].u_bank.u_config.u_ram.mem[row];
+        state_word  = dut.g_bank[2].u_bank.u_state.u_ram.mem[row];
       end
       3: begin
-        config_word = dut.g_bank[3].u_bank.u_config.u_ram.mem[flow / 8];
-        state_word  = dut.g_bank[3].u_bank.u_state.u_ram.mem[flow / 8];
+        config_word = dut.g_bank[3].u_bank.u_config.u_ram.mem[row];
+        state_word  = dut.g_bank[3].u_bank.u_state.u_ram.mem[row];
       end
       4: begin
-        config_word = dut.g_bank[4].u_bank.u_config.u_ram.mem[flow / 8];
-        state_word  = dut.g_bank[4].u_bank.u_state.u_ram.mem[flow / 8];
+        config_word = dut.g_bank[4].u_bank.u_config.u_ram.mem[row];
+        state_word  = dut.g_bank[4].u_bank.u_state.u_ram.mem[row];
       end
       5: begin
-        config_word = dut.g_bank[5].u_bank.u_config.u_ram.mem[flow / 8];
-        state_word  = dut.g_bank[5].u_bank.u_state.u_ram.mem[flow / 8];
+        config_word = dut.g_bank[5].u_bank.u_config.u_ram.mem[row];
+        state_word  = dut.g_bank[5].u_bank.u_state.u_ram.mem[row];
       end
       6: begin
-        config_word = dut.g_bank[6].u_bank.u_config.u_ram.mem[flow / 8];
-        state_word  = dut.g_bank[6].u_bank.u_state.u_ram.mem[flow / 8];
+        config_word = dut.g_bank[6].u_bank.u_config.u_ram.mem[row];
+        state_word  = dut.g_bank[6].u_bank.u_state.u_ram.mem[row];
       end
       default: begin
-        config_word = dut.g_bank[7].u_bank.u_config.u_ram.mem[flow / 8];
-        state_word  = dut.g_bank[7].u_bank.u_state.u_ram.mem[flow / 8];
+        config_word = dut.g_bank[7].u_bank.u_config.u_ram.mem[row];
+        state_word  = dut.g_bank[7].u_bank.u_state.u_ram.mem[row];
       end
     endcase
   endtask
@@ -443,6 +489,66 @@ module ecs_tags_tb;
     compare(name, flow);
   endtask
 
+  // Count inserts for operations that overlap in the pipeline
+  int insert_total = 0;
+  int last_insert_time;
+
+  always @(negedge clk) begin
+    if (ins_valid) begin
+      insert_total++;
+      last_insert_time = ins_time;
+    end
+  end
+
+  // Send two status messages for one flow on consecutive handshakes
+  task automatic status_pair(input string name, input int flow, input int first_state, input int first_backlog,
+                             input int second_state, input int second_backlog);
+    int inserts_before;
+    int first_insert;
+    int first_time;
+    inserts_before = insert_total;
+    @(negedge clk);
+    st_valid   = 1'b1;
+    st_flow    = 11'(flow);
+    st_state   = 2'(first_state);
+    st_backlog = 16'(first_backlog);
+    #0.1;
+    while (!st_ready) begin
+      @(negedge clk);
+      #0.1;
+    end
+
+    @(negedge clk);
+    st_state   = 2'(second_state);
+    st_backlog = 16'(second_backlog);
+    #0.1;
+    while (!st_ready) begin
+      @(negedge clk);
+      #0.1;
+    end
+    @(negedge clk);
+    st_valid = 1'b0;
+    collect(flow);
+
+    // Apply both to the model, and check the inserts of both together
+    model_status(first_state, first_backlog);
+    first_insert = expect_insert;
+    first_time   = expect_time;
+    model_status(second_state, second_backlog);
+    if (insert_total - inserts_before != first_insert + expect_insert) begin
+      fail($sformatf("%s: %0d inserts (expected %0d)", name, insert_total - inserts_before,
+                     first_insert + expect_insert));
+    end
+    if (first_insert != 0) begin
+      expect_rule   = ACTIVATED;
+      expect_insert = 1;
+      expect_time   = first_time;
+    end
+    seen_insert = insert_total != inserts_before;
+    seen_time   = last_insert_time;
+    compare(name, flow);
+  endtask
+
   task automatic set_flow(input int flow, input int new_step, input int new_shaper, input int new_port,
                           input int new_state, input int new_finish, input int new_eligible,
                           input int new_balance, input int new_in_wheel, input int new_backoff);
@@ -487,6 +593,8 @@ module ecs_tags_tb;
   endfunction
 
   int served_flow = 300;
+  int bases [3] = '{WRAP - 5, WRAP - SLOTS / 2, 3};
+  int offsets [12] = '{1, 2, 5, 6, SLOTS / 2, SLOTS - 1, SLOTS, 0, -1, -SLOTS, SLOTS + 1, HALF};
   int refusals;
   int holds;
   int start;
@@ -532,10 +640,13 @@ module ecs_tags_tb;
     set_flow(16, 8 * 20, 10, 5, ACTIVE, WRAP - 900 << 4, WRAP - 700, 7, 1, 1);
     service("refused, tags behind past the wrap", 16);
     set_flow(17, 8 * 20, 10, 5, ACTIVE, 200 << 4 | 1, 1, 7, 1, 6);
-    service("refused, F ahead past the wrap, E at now", 17);
+    service("port full, F ahead past the wrap, E at now", 17);
+    set_flow(19, 8 * 20, 10, 5, ACTIVE, (WRAP - 2) << 4 | 11, 1, 7, 1, 6);
+    service("refused at code 6, F at sp, E at now past the wrap", 19);
+    service("refused at code 7, put back past the wrap", 19);
     port_full[5] = 1'b0;
     set_time(WRAP - 300, 500);
-    set_flow(18, 8 * 900 + 5, 600, 6, ACTIVE, WRAP - 100 << 4 | 12, 150, 2, 1, 4);
+    set_flow(18, 8 * 900 + 5, 600, 6, ACTIVE, (WRAP - 300) << 4 | 12, 150, 2, 1, 4);
     service("granted with the wheel 500 slots behind now", 18);
     advance(clamp(seen_time), 600);
     service("last credit", 18);
@@ -554,6 +665,73 @@ module ecs_tags_tb;
     set_flow(25, 8 * 40, 2047, 7, ACTIVE, (WRAP - 512 + HALF + 1) << 4, WRAP - 512 + 30 + HALF - 1, 9, 1, 0);
     service("tags just under half a wrap away", 25);
 
+    // Hold an eligible flow whose valid F is ahead of sp
+    $display("tags: F ahead of sp by 1 to SLOTS slots holds the flow, on both sides of the wrap");
+    foreach (bases[b]) begin
+      foreach (offsets[o]) begin
+        int flow;
+        int target;
+        flow   = 100 + b * $size(offsets) + o;
+        target = wrap(bases[b] + offsets[o]);
+        set_time(bases[b], o % 3 == 0 ? 0 : 200);
+        set_flow(flow, 8 * 30, 50, 12, ACTIVE, target << 4 | (b == 0 ? 0 : o % 16), now, 5, 1, 3);
+        service($sformatf("F at %s", relative(offsets[o])), flow);
+        if (offsets[o] >= 1 && offsets[o] <= SLOTS) begin
+          if (seen_credit || !seen_insert || seen_time != target) begin
+            fail($sformatf("F at %s, sp %0d: credit %0d, put back at %0d (expected no credit, at %0d)",
+                           relative(offsets[o]), sp, seen_credit, seen_time, target));
+          end
+        end else if (!seen_credit) begin
+          fail($sformatf("F at %s, sp %0d: no credit", relative(offsets[o]), sp));
+        end
+      end
+    end
+
+    // Put back at the later of F and sp + (E - now), and hold before refusing
+    set_time(WRAP - 40, 10);
+    set_flow(70, 8 * 30, 100, 12, ACTIVE, (WRAP - 40 + 30) << 4 | 4, WRAP - 40 + 10 + 60, 5, 1, 3);
+    service("E put-back past the wrap later than F", 70);
+    set_flow(71, 8 * 30, 100, 12, ACTIVE, (WRAP - 40 + 90) << 4 | 4, WRAP - 40 + 10 + 60, 5, 1, 3);
+    service("F past the wrap later than the E put-back", 71);
+    port_full[12] = 1'b1;
+    set_flow(72, 8 * 30, 100, 12, ACTIVE, (WRAP - 40 + 90) << 4, WRAP - 40 + 10, 5, 1, 7);
+    service("port full, F ahead past the wrap at code 7", 72);
+    if (seen_refusal) begin
+      fail("a flow held by its finish time was refused");
+    end
+    set_flow(73, 8 * 30, 100, 12, PAUSED, (WRAP - 40 + 90) << 4, WRAP - 40 + 10, 5, 1, 2);
+    service("paused flow with F ahead past the wrap", 73);
+    port_full[12] = 1'b0;
+
+    // Follow a held flow until sp reaches F
+    foreach (offsets[o]) begin
+      int flow;
+      int target;
+      int turns;
+      if (offsets[o] < 1 || offsets[o] > SLOTS) begin
+        continue;
+      end
+      flow   = 80 + o;
+      target = wrap(WRAP - 300 + offsets[o]);
+      set_time(WRAP - 300, 0);
+      set_flow(flow, 8 * 30, 0, 13, ACTIVE, target << 4 | 9, now, 3, 1, 0);
+      service($sformatf("held with F at %s", relative(offsets[o])), flow);
+      turns = 0;
+      while (!seen_credit && turns < 4) begin
+        advance(clamp(seen_time), ahead(clamp(seen_time), sp));
+        service($sformatf("following F at %s", relative(offsets[o])), flow);
+        turns++;
+      end
+      if (!seen_credit) begin
+        fail($sformatf("F at %s: no credit after %0d put-backs", relative(offsets[o]), turns));
+      end else if (sp != target) begin
+        fail($sformatf("F at %s: credit at sp %0d, %0d slots before F %0d", relative(offsets[o]), sp,
+                       ahead(target, sp), target));
+      end else begin
+        $display("tags: F at %s served at sp %0d after %0d put-backs", relative(offsets[o]), sp, turns);
+      end
+    end
+
     // Activation takes F = max(F, sp), E = max(E, now) and inserts at sp + 1 at the earliest
     $display("tags: activation");
     set_time(WRAP - 1, 0);
@@ -569,6 +747,47 @@ module ecs_tags_tb;
     status("idle message", 35, IDLE, 5);
     set_flow(36, 8 * 10, 300, 8, IDLE, 40 << 4, 200, 0, 0, 0);
     status("active message with zero backlog", 36, ACTIVE, 0);
+    set_flow(37, 8 * 10, 300, 8, PAUSED, 40 << 4, 200, 4, 0, 0);
+    status("active message with zero request on a kept balance", 37, ACTIVE, 0);
+    set_flow(38, 8 * 10, 300, 8, ACTIVE, 40 << 4, 200, 3, 0, 0);
+    status("paused message adds its request", 38, PAUSED, 6);
+    set_flow(39, 8 * 10, 300, 8, ACTIVE, 40 << 4, 200, MAX_BALANCE - 7, 1, 0);
+    status("request filling the balance exactly", 39, ACTIVE, 7);
+    status("request on a full balance", 39, PAUSED, 1);
+    set_flow(39, 8 * 10, 300, 8, ACTIVE, 40 << 4, 200, 65000, 1, 0);
+    status("request saturating the balance", 39, ACTIVE, 1000);
+    set_flow(36, 8 * 10, 300, 8, IDLE, 40 << 4, 200, 0, 0, 0);
+    status("first of two requests", 36, ACTIVE, 3);
+    status("second of two requests", 36, ACTIVE, 4);
+    set_flow(35, 8 * 10, 300, 8, IDLE, 40 << 4, 200, 0, 0, 0);
+    status_pair("activation and a second request back to back", 35, ACTIVE, 5, PAUSED, 9);
+    status_pair("request and idle message back to back", 35, ACTIVE, 5, IDLE, 2);
+
+    // Run the backoff code up to 7 and keep it there
+    $display("tags: backoff codes 0 to 7 while port 11 stays full, across the wrap");
+    start = WRAP - 700;
+    set_time(start, 0);
+    set_flow(60, 8 * 30, 0, 11, ACTIVE, start << 4, start, 100, 1, 0);
+    port_full[11] = 1'b1;
+    for (int refusal = 0; refusal < 12; refusal++) begin
+      int code;
+      code = refusal < MAX_BACKOFF ? refusal : MAX_BACKOFF;
+      service($sformatf("refusal %0d at code %0d", refusal, code), 60);
+      if (!seen_insert || ahead(seen_time, sp) != backoff_slots(code)) begin
+        fail($sformatf("code %0d put back %0d slots after sp %0d (expected %0d)", code, ahead(seen_time, sp), sp,
+                       backoff_slots(code)));
+      end
+      set_time(seen_time, 0);
+    end
+    port_full[11] = 1'b0;
+    service("grant after the refusals", 60);
+    port_full[11] = 1'b1;
+    set_time(clamp(seen_time), 0);
+    service("refusal after the grant", 60);
+    if (!seen_insert || ahead(seen_time, sp) != 4) begin
+      fail($sformatf("first refusal after a grant put back %0d slots later (expected 4)", ahead(seen_time, sp)));
+    end
+    port_full[11] = 1'b0;
 
     // Refusal for longer than half a wrap, following the backoff, then release
     $display("tags: port 9 full for more than 2^19 slots, following each put-back");
@@ -639,13 +858,16 @@ module ecs_tags_tb;
       base = pick(0, 2) == 0 ? WRAP - pick(0, 2048) : pick(0, WRAP - 1);
       set_time(base, pick(0, 3) == 0 ? 0 : pick(0, SLOTS / 2));
       new_shaper = pick(0, 3) == 0 ? 0 : pick(0, 2047);
-      placement = pick(0, 3);
+      placement = pick(0, 4);
       if (placement == 0) begin
         new_finish   = pick(0, FINISH_MASK);
         new_eligible = pick(0, TIME_MASK);
       end else if (placement == 1) begin
         new_finish   = ((sp + SLOTS + pick(-2, 2)) << 4) + pick(0, 15);
         new_eligible = now + new_shaper + pick(-2, 2);
+      end else if (placement == 2) begin
+        new_finish   = ((sp + pick(-2, SLOTS + 2)) << 4) + pick(0, 15);
+        new_eligible = now + (pick(0, 1) == 0 ? 0 : pick(-2, 2));
       end else begin
         new_finish   = ((sp + pick(-3000, 3000)) << 4) + pick(0, 15);
         new_eligible = now + pick(-3000, 3000);
@@ -670,6 +892,11 @@ module ecs_tags_tb;
       if (rule_count[rule] == 0) begin
         fail($sformatf("no operation reached %s", rule_name(rule)));
       end
+    end
+    $display("tags: rule 2 by F alone %0d, by E %0d, refusals at code 7 %0d", held_by_finish, held_by_eligible,
+             refused_longest);
+    if (held_by_finish == 0 || held_by_eligible == 0 || refused_longest == 0) begin
+      fail("rule 2 by F, rule 2 by E or a refusal at code 7 was never reached");
     end
 
     $display("tags: %0d operations checked, %0d errors", checked, errors);

@@ -112,14 +112,20 @@ module ecs_slot_map_tb #(
   int out_current;
   int out_position;
   int free_flows  [$];
-  int errors;
-  int checked_reservations;
-  int spills;
-  int dequeued;
+  int errors               = 0;
+  int checked_reservations = 0;
+  int spills               = 0;
+  int dequeued             = 0;
   int max_lag;
   int last_reserve_slot;
   int test_spills;
   int spill_pulses;
+
+  // Dequeue deadlines of the directed jump test
+  int edge_count    = 0;
+  int flow_sent     [FLOWS];
+  int latency_limit = 0;
+  int worst_latency = 0;
 
   // Pipe stand-in: inserts reach the wheel DELAY cycles after they are sent
   bit pipe_valid  [DELAY];
@@ -194,6 +200,7 @@ module ecs_slot_map_tb #(
   always @(posedge clk) begin
     int next_sp;
     int moved;
+    edge_count++;
     if (!rst && checks_on) begin
       // L2: every count is a legal code between 0 and 4 and matches the model
       for (int s = 0; s < SLOTS; s++) begin
@@ -279,6 +286,9 @@ module ecs_slot_map_tb #(
 
       // Reservation and clear take effect at this edge
       if (reserving) begin
+        if (model_count[reserve_slot] >= 4) begin
+          fail($sformatf("flow %0d written as a fifth entry of slot %0d", reserve_flow, reserve_slot));
+        end
         model_count[reserve_slot]++;
         if (slot_size[reserve_slot] < 8) begin
           slot_list[reserve_slot][slot_size[reserve_slot]] = int'(reserve_flow);
@@ -321,6 +331,15 @@ module ecs_slot_map_tb #(
         end
         flow_busy[deq_flow] = 1'b0;
         dequeued++;
+        if (latency_limit > 0) begin
+          if (edge_count - flow_sent[deq_flow] > latency_limit) begin
+            fail($sformatf("flow %0d dequeued %0d cycles after its insert, limit %0d",
+                           deq_flow, edge_count - flow_sent[deq_flow], latency_limit));
+          end
+          if (edge_count - flow_sent[deq_flow] > worst_latency) begin
+            worst_latency = edge_count - flow_sent[deq_flow];
+          end
+        end
         if (recycle) begin
           pipe_push(int'(deq_flow), recycle_offset, FROM_SP);
         end else begin
@@ -364,6 +383,7 @@ module ecs_slot_map_tb #(
         flow    = pipe_flow[DELAY-1];
         request = time_add(pipe_mode[DELAY-1] == FROM_SP ? sp : now, pipe_offset[DELAY-1]);
         flow_time[flow] = int'(request);
+        flow_sent[flow] = edge_count;
         flow_busy[flow] = 1'b1;
         ins_valid <= 1'b1;
         ins_flow  <= 11'(flow);
@@ -416,10 +436,11 @@ module ecs_slot_map_tb #(
       flow_busy[f] = 1'b0;
       free_flows.push_back(f);
     end
-    recycle      = 1'b0;
-    max_lag      = 0;
-    test_spills  = 0;
-    spill_pulses = 0;
+    recycle       = 1'b0;
+    latency_limit = 0;
+    max_lag       = 0;
+    test_spills   = 0;
+    spill_pulses  = 0;
     rst <= 1'b0;
     @(negedge clk);
     checks_on = 1'b1;
@@ -714,6 +735,64 @@ module ecs_slot_map_tb #(
     drain(8000);
   endtask
 
+  // Jump: sp jumps to now next to four full slots while one due or near insert enters the search.
+  // Four parked slots fill the dequeue outputs, so sp waits while now runs ahead. Each insert is
+  // sent alone, because a second one in the search would fence sp for it.
+  task automatic test_jump();
+    int targets [3] = '{20, 31, 300};
+    int ticks   [2] = '{1, 4};
+    int offsets [4] = '{0, -3, 1, 2};
+    int modes   [4] = '{FROM_NOW, FROM_NOW, FROM_SP, FROM_SP};
+    int start_errors;
+    int start_reservations;
+    start_errors       = errors;
+    start_reservations = checked_reservations;
+    $display("jump: sp jumps next to full slots while a due or near insert enters the search");
+    foreach (targets[t]) begin
+      foreach (ticks[k]) begin
+        for (int trial = 0; trial < 4 * 14; trial++) begin
+          restart(3'(ticks[k]), 1'b0);
+          latency_limit = (targets[t] + 16) * ticks[k] + 200;
+
+          // Park one flow in each of slots 2 to 5, fill the four slots after the target
+          for (int s = 2; s <= 5; s++) begin
+            pipe_push(take_flow(), s, FROM_SP);
+          end
+          for (int s = 1; s <= 4; s++) begin
+            for (int n = 0; n < 4; n++) begin
+              pipe_push(take_flow(), targets[t] + s, FROM_SP);
+            end
+          end
+          settle();
+
+          // Run now to the target with the outputs stopped, then hold it there
+          deq_ready <= 1'b0;
+          run       <= 1'b1;
+          while (now != 20'(targets[t])) begin
+            @(negedge clk);
+          end
+          run <= 1'b0;
+
+          // Release the outputs at cycle 4 and send the insert in cycle 0 to 13
+          for (int c = 0; c < 20; c++) begin
+            if (c == 4) begin
+              deq_ready <= 1'b1;
+            end
+            if (c == trial / 4) begin
+              pipe_push(take_flow(), offsets[trial % 4], modes[trial % 4]);
+            end
+            @(negedge clk);
+          end
+          run <= 1'b1;
+          drain(4000);
+          latency_limit = 0;
+        end
+      end
+    end
+    $display("  %0d reservations, %0d errors", checked_reservations - start_reservations, errors - start_errors);
+    $display("  longest wait from insert to dequeue %0d cycles", worst_latency);
+  endtask
+
   // Random traffic with every check on
   task automatic test_random(input int cycles);
     $display("random (t=%0t): %0d cycles of mixed inserts, ticks and backpressure", $time, cycles);
@@ -767,10 +846,6 @@ module ecs_slot_map_tb #(
   endtask
 
   initial begin
-    errors               = 0;
-    checked_reservations = 0;
-    spills               = 0;
-    dequeued             = 0;
     checks_on            = 1'b0;
     test_enable          = 1'b0;
     rst                  = 1'b1;
@@ -780,17 +855,24 @@ module ecs_slot_map_tb #(
     ins_valid            = 1'b0;
     ins_flow             = '0;
     ins_time             = '0;
-    test_activation();
-    test_due_order();
-    test_burst();
-    test_behind();
-    test_slip();
-    test_wrap();
-    test_room();
-    test_group_change();
-    test_throughput();
-    test_reset();
-    test_random(30000);
+
+    // Run the jump sequence alone with +jump_only
+    if ($test$plusargs("jump_only")) begin
+      test_jump();
+    end else begin
+      test_activation();
+      test_due_order();
+      test_burst();
+      test_behind();
+      test_slip();
+      test_wrap();
+      test_room();
+      test_group_change();
+      test_throughput();
+      test_reset();
+      test_jump();
+      test_random(30000);
+    end
     $display("%0d reservations checked, %0d spills, %0d flows dequeued", checked_reservations, spills, dequeued);
     if (errors == 0) begin
       $display("PASS");

@@ -5,6 +5,7 @@
 #   SLOTS    wheel sizes to test (default "1024 768 1536")
 #   THREADS  build threads (default 4)
 #   RTL      folder holding the wheel sources (default rtl/ of this checkout)
+#   MODELS   kit models to use instead of building build/models/models.v
 # Prints PASS or FAIL last and exits nonzero on any failure.
 set -uo pipefail
 
@@ -13,12 +14,15 @@ out=${1:-$root/build/unit/slot_map}
 sizes=${SLOTS:-"1024 768 1536"}
 threads=${THREADS:-4}
 rtl=${RTL:-$root/rtl}
+models=${MODELS:-$root/build/models/models.v}
 failed=0
 
-echo "run_slot_map: building kit models"
-if ! make -C "$root" --no-print-directory models; then
-  echo "run_slot_map: FAIL (models)"
-  exit 1
+if [ -z "${MODELS:-}" ]; then
+  echo "run_slot_map: building kit models"
+  if ! make -C "$root" --no-print-directory models; then
+    echo "run_slot_map: FAIL (models)"
+    exit 1
+  fi
 fi
 
 for slots in $sizes; do
@@ -32,7 +36,7 @@ for slots in $sizes; do
       "$rtl/ecs_slot_map.sv" \
       "$rtl/ecs_sram_256x64.sv" \
       "$rtl/ecs_clock_gate.sv" \
-      "$root/build/models/models.v" > "$dir/build.log" 2>&1; then
+      "$models" > "$dir/build.log" 2>&1; then
     tail -20 "$dir/build.log"
     echo "run_slot_map: SLOTS=$slots build failed"
     failed=1
@@ -40,9 +44,10 @@ for slots in $sizes; do
   fi
 
   echo "run_slot_map: running SLOTS=$slots"
-  "$dir/Vecs_slot_map_tb" > "$dir/run.log" 2>&1
-  status=$?
-  grep -v "^- " "$dir/run.log"
+  start=$(date +%s)
+  "$dir/Vecs_slot_map_tb" 2>&1 | tee "$dir/run.log" | grep -v "^- "
+  status=${PIPESTATUS[0]}
+  echo "run_slot_map: SLOTS=$slots simulated in $(( $(date +%s) - start )) s"
   if [ "$status" -ne 0 ] || ! grep -qx "PASS" "$dir/run.log" || grep -q "^FAIL" "$dir/run.log"; then
     echo "run_slot_map: SLOTS=$slots failed"
     failed=1
