@@ -143,11 +143,12 @@ $(ECS)/3_place.odb: $(ECS)/detail_place.odb
 # Own checks that sign-off does not make
 CHECKS_DB ?= $(ECS)/6_final.odb
 .PHONY: unit-tests own-checks ci signoff
-unit-tests: models
+unit-tests: models $(BUILD)/sim/Vecs_tb
 	tests/unit/run_slot_map.sh
 	tests/activation/run.sh
 	tests/tags/run.sh
 	tests/reset_x/run.sh
+	BENCH=$(BUILD)/sim/Vecs_tb tests/throughput/run.sh
 
 own-checks: unit-tests $(ECS)/6_final.gds
 	tests/scan/run.sh $(CHECKS_DB) $(ECS)/scan_chains.txt
@@ -167,9 +168,13 @@ ci:
 	signoff run signoff/ecs.toml --early $(ECS)/scan_stitch.odb -j $(THREADS) --out $(BUILD)/ci/early
 
 # Whole rebuild to GDS and the views, then sign-off and the own checks
+# The own checks run whatever the verdict; SIGNOFF_ARGS=--record writes runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(ECS)/6_final.gds views
-	signoff run signoff/ecs.toml -j $(THREADS) --out $(BUILD)/signoff/ecs
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	  signoff run signoff/ecs.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ecs || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status
 
 # Layout picture of a database for the README
 PICTURE_DB ?= $(ECS)/detail_place.odb

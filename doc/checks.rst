@@ -19,6 +19,19 @@ the bad input in the last column.
        limit, spill wrap, every flow dequeued once, at 768, 1,024 and 1,536 slots
      - Copies of the slot map without the pick fence, without the second group, or
        without the hold for an insert arriving that cycle
+   * - Slot map, jumps of ``sp``
+     - ``tests/unit/run_slot_map.sh`` (``+jump_only`` alone)
+     - An insert that is due or near while ``sp`` jumps next to full slots never
+       writes a fifth entry, is dequeued once and not a wheel turn late
+     - Copies of the slot map without the hold for an entering insert, without the
+       search, pick or reserved-slot fence, or with every slot taken as free
+   * - Throughput
+     - ``tests/throughput/run.sh``
+     - Half of the ports held by ``fc_xoff``: the open ports' flows get at least 97% of
+       their demand. All flows activated in order of ``flow[2:0]``: at least 600
+       credits per 1,000 cycles
+     - The RTL of ``ca4d495`` (backoff up to 256 slots, bank ``flow[2:0]``): 690 per
+       mille and 392 credits per 1,000 cycles
    * - Activation bound
      - ``tests/activation/run.sh``
      - Handshake to slot bit within 10 cycles, on every flow bank and wheel bank

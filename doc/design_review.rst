@@ -140,3 +140,93 @@ plusargs, or one of the project's own checks.
      - Medium
      - A queue of four inserts per wheel bank.
      - ``test=workload``.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found six more cases,
+R1 to R6. Each was turned into a test and run on the design as it stood before
+any change (``ca4d495``). Four failed and were fixed in the design. One held.
+The reset case found three other faults, which were fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - ``sp`` is 100 and ``now`` is 120. Slot 110 holds one flow and 111 is
+       full. An insert for slot 101 is found free while the due search takes
+       slot 110, and a clamp against the new ``sp`` would put the flow into the
+       full slot 111 and lose it.
+     - High
+     - None needed. The time is clamped against the current ``sp`` as the
+       insert enters the search, and ``sp`` is held behind every insert in the
+       search and pick stages and behind the slot reserved at the last edge.
+       The test passed on ``ca4d495``.
+     - Slot-map unit test, jumps of ``sp`` next to full slots with due and near
+       inserts at 14 cycle offsets (tests/unit).
+   * - R2
+     - ``rst_n`` is low for a few core cycles between two ``pclk`` edges. The
+       core side of the bridge clears its read pointer, the APB side keeps its
+       write pointer, and old writes are replayed.
+     - High
+     - The core side never cleared its read pointer on a core reset, so that
+       case held. The test found three other faults, now fixed. A one-cycle
+       ``presetn`` pulse could replay a write when one synchroniser passed a
+       bit a cycle before another. ``fs_ready`` rose for one cycle during
+       initialisation after a one-cycle core reset. A write accepted just after
+       a short core reset was dropped without ``apb_pslverr``. The two sides
+       now clear through a four-phase handshake, the intake's ready flop is
+       reset, and a write accepted before the APB side learns of a core reset
+       is performed after initialisation.
+     - ``test=core_reset`` and ``test=apb_reset``, with pulses of one to four
+       cycles of each reset at many phases of the other clock, after the writes
+       drained and while a write crossed, and a write in the first cycle after
+       each reset. tests/sync_jitter runs both with synchronisers that pass a
+       changing bit one cycle late at random.
+   * - R3
+     - A flow on a port under ``fc_xoff`` has four credits queued and reports a
+       backlog of 5 after 2 KB more arrive. Writing 5 to the balance grants
+       4 + 5 credits for data that needs 5.
+     - High
+     - The message carries the credits requested since the flow's previous
+       message. It is added to the balance, which saturates at 65,535, and an
+       idle message clears the balance.
+     - ``test=status`` sends two requests while the port holds four credits,
+       and checks that the flow gets exactly their sum.
+   * - R4
+     - 24 of 48 ports are held by ``fc_xoff``. Their 1,024 flows retry every
+       256 slots, four operations a slot, and the open ports get 0.19 credits
+       a cycle instead of 0.30. The test measured 690 per mille of the open
+       flows' demand.
+     - High
+     - After doubling to 256 slots the backoff goes to ``SLOTS - 1`` slots, so
+       2,048 refused flows add at most two operations a slot.
+     - tests/throughput, run ``test=blocked``: at least 97% of the open flows'
+       demand.
+   * - R5
+     - All flows active at step 850, activated so that each eighth of the wheel
+       holds the flows of one bank. Each credit reads and writes that bank's
+       state macro, so the rate falls to 0.5 a cycle. The test measured 392
+       credits per 1,000 cycles.
+     - High
+     - The bank is the XOR of the flow number's 3-bit fields, so the usual
+       activation orders spread over all banks. Flows that all map to one bank
+       and fall due together stay limited to 0.5 a cycle, a limit stated in the
+       specification.
+     - tests/throughput, the workload activated in order of ``flow[2:0]``: at
+       least 600 credits per 1,000 cycles.
+   * - R6
+     - Shaped flows clamped to the end of the wheel fill slots 1,120 to 1,123.
+       An unshaped flow with ``F`` 1,120 is placed at slot 101 by the second
+       spill pass and gets a credit 1,019 slots early, which is never repaid.
+     - Medium
+     - Rule 2 also holds a flow whose valid ``F`` is later than ``sp``. It is
+       put back at ``F`` without a credit.
+     - ``test=early``: the second credit of each unshaped flow comes no earlier
+       than its finish time.

@@ -143,7 +143,7 @@ Flow-status message
      - 0 idle, 1 active, 2 paused, 3 illegal
    * - [28:13]
      - ``backlog``
-     - Credits that the flow still needs, 0 to 65,535
+     - Credits requested since the flow's previous message, 0 to 65,535
    * - [31:29]
      -
      - Must be zero
@@ -152,8 +152,11 @@ A message with ``state`` 3 or with a nonzero bit in [31:29] is illegal. It is
 accepted, dropped without any other effect, and counted in
 ``ILLEGAL_COUNT`` from the second edge after its handshake.
 
-A legal message sets the flow's state and replaces its credit balance with
-``backlog``. It never adds to the balance.
+A legal message sets the flow's state. With state active or paused it adds
+``backlog`` to the flow's credit balance, which saturates at 65,535. With state
+idle it clears the balance, and ``backlog`` is ignored. The ingress side
+therefore reports each new request once, and a credit that is still in flight
+when the next message is sent is never granted twice.
 
 - A message that leaves the flow active with a nonzero balance while the flow
   is not in the wheel activates it. The flow is inserted into the wheel and
@@ -208,7 +211,8 @@ finish time and its eligible time, so over a long window:
   average, with a burst of at most four, and never while its ``fc_xoff`` bit
   is high. One port carries at most about 0.42 credits a cycle, whatever its
   interval (testbench run ``test=pacing``);
-- a flow receives at most as many credits as its balance.
+- a flow receives at most as many credits as it requested since its last
+  idle message.
 
 Weighted sharing holds while the active flows' demand, the sum of
 ``1 / weight_step`` in credits per slot, stays within four per slot and every
@@ -237,11 +241,12 @@ Concurrent requests
    * - Requests that meet
      - Outcome
    * - Two messages for one flow
-     - Applied in the order accepted. The later state and backlog stand.
+     - Applied in the order accepted. The later state stands, and the requests
+       of both are added to the balance unless the later message is idle.
    * - A message and a service of one flow
      - Applied in the order in which they enter the pipeline, and each sees the
-       other's result. A credit granted before a message that sets backlog *b*
-       is not deducted from *b*.
+       other's result. A credit granted before a message is already deducted
+       from the balance that the message adds to.
    * - An APB table write and traffic on one flow
      - Applied in pipeline order. The write changes ``weight_step``,
        ``shaper_interval`` and ``port`` and never the state. The new values
@@ -283,7 +288,8 @@ and the bridge holds up to four. A write completes at once while there is
 room, and otherwise waits with ``apb_pready`` low. A read waits until the core
 answers, which takes about six ``pclk`` cycles. While the core is in reset or
 initialising, an access to a core register completes with ``apb_pslverr`` and
-no effect.
+no effect. While the bridge clears its two sides after a reset of either
+domain, an access to a core register waits with ``apb_pready`` low.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +313,8 @@ no effect.
      - ``BRIDGE_STATUS``
      - RO
      - 0
-     - [0] core ready (out of reset and initialised), [1] no posted write pending
+     - [0] core ready (out of reset and initialised), [1] no posted write
+       pending and the bridge not clearing
    * - 0x100
      - ``TICK``
      - RW
@@ -415,7 +422,8 @@ Flow table words
      - ``in_wheel``
    * -
      - [63:61]
-     - backoff exponent, 0 to 6
+     - backoff code, 0 to 7: the next retry after a refusal is 4, 8, ... 256
+       slots later for codes 0 to 6, and ``SLOTS - 1`` slots for code 7
 
 After a core reset every word of every flow reads as zero, so every flow is
 idle, unshaped, on port 0 and with a weight step of zero. Load each flow's
@@ -435,16 +443,22 @@ register and every granted credit in the port queues is lost. After the reset
 ends the block writes zero to every flow-table row and wheel row, which takes
 256 cycles, and then raises ``fs_ready``. The sequence number of credits
 starts again at 0. Registers in the ``pclk`` domain keep their values. Posted
-writes that have not reached the core are dropped. A read that is waiting for
-the core completes with ``apb_pslverr``, unless the core has already answered
-it, in which case it returns the data without ``apb_pslverr``.
+writes that were queued before the reset ended are dropped. The APB side
+learns of a core reset two or three ``pclk`` edges late, so it can accept a
+write in that time. Such a write is kept and performed once, after
+initialisation. A read that is waiting for the core completes with
+``apb_pslverr``, unless the core has already answered it, in which case it
+returns the data without ``apb_pslverr``.
 
 An APB reset (``presetn`` alone) clears the ``pclk``-domain registers and the
-bridge and drops posted writes that have not reached the core. ``apb_pready``
-is low from the first cycle in which it takes effect. The scheduler keeps
-running, and no core register or flow-table word changes. The bridge keeps its
-record of core readiness through an APB reset, so the first access after it is
-served normally.
+bridge. ``apb_pready`` is low from the first cycle in which it takes effect.
+Posted writes that have not reached the core when the core side of the bridge
+learns of the reset are dropped, and each earlier one is performed once, in
+order. The scheduler keeps running, and no other core register or flow-table
+word changes. The bridge keeps its record of core readiness through an APB
+reset. A core-register access after the reset waits until both sides of the
+bridge are cleared, about 90 ns after ``presetn`` rises, and is then served
+normally.
 
 While either domain is in reset its ports accept nothing: ``fs_ready`` is low
 during a core reset and initialisation, and ``apb_pready`` is low during an APB

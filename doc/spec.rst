@@ -64,11 +64,14 @@ that matches.
 
 1. The flow is idle or paused, or its balance is zero. It gets no credit and
    leaves the wheel with ``in_wheel`` cleared.
-2. The flow is not yet eligible (``E > now``). It gets no credit and is put
-   back at ``max(F, sp + (E - now))``.
+2. The flow is not yet eligible (``E > now``), or the whole part of a valid
+   ``F`` is later than ``sp``. It gets no credit and is put back at
+   ``max(F, sp + (E - now))``.
 3. Its port's credit queue is full, counting grants still in flight. It gets no
    credit and is put back at ``sp`` plus a backoff of 4 slots, which doubles on
-   each refusal in a row up to 256 slots and returns to 4 on a grant.
+   each refusal in a row up to 256 slots. After that the flow retries once
+   every ``SLOTS - 1`` slots (1,023) while it is still refused. A grant returns
+   the backoff to 4 slots.
 4. Otherwise the flow gets a credit. The credit enters the port's queue, the
    balance drops by one, ``F`` becomes ``max(F, sp) + weight_step`` and ``E``
    becomes ``now + shaper_interval``. A flow with balance left is put back at
@@ -87,8 +90,12 @@ interval, without a scrub of the tables.
 Status and activation
 ~~~~~~~~~~~~~~~~~~~~~
 
-A status operation writes the flow's state and replaces its balance. A flow
-that becomes active with a nonzero balance while it is not in the wheel gets
+A status operation writes the flow's state. An active or paused message adds
+its request count to the balance, which saturates at 65,535, and an idle
+message clears the balance. Credits already granted are never taken back or
+granted again, because each message carries only the credits requested since
+the flow's previous message. A flow
+that is active with a nonzero balance after the update and is not in the wheel gets
 ``F = max(F, sp)`` and ``E = max(E, now)``, is marked ``in_wheel`` and is
 inserted at ``max(F, sp + (E - now), sp + 1)``. Because ``E`` is kept, a flow
 that is activated again and again cannot beat its shaper. A flow that is
@@ -138,9 +145,9 @@ Units
        status operations, count of illegal messages
      - North, under the pins
    * - ``ecs_flow_bank`` (8)
-     - One 256x32 and one 256x64 macro for the flows with ``flow[2:0]`` equal
-       to the bank, row ``flow[10:3]``, one access a cycle, address and
-       read-data registers
+     - One 256x32 and one 256x64 macro for the 256 flows that map to the
+       bank, row ``flow[10:3]``, one access a cycle, address and read-data
+       registers
      - Bank rows, west and east
    * - ``ecs_finish_pipe``
      - Pipeline P0 to P4 carried by every operation on flow state, hazard
@@ -205,7 +212,7 @@ Every operation on flow state passes the same five stages.
      - Dispatch, with the hazard holds below. An APB table operation goes
        first, then a status or schedule operation.
    * - P1
-     - The address registers of bank ``flow[2:0]`` hold row ``flow[10:3]``,
+     - The address registers of the flow's bank hold row ``flow[10:3]``,
        and both macros of the bank are read at the end of the cycle.
    * - P2
      - The macros' read data is loaded straight into the bank's read-data
@@ -248,6 +255,19 @@ A second operation on one flow therefore waits up to 3 cycles, and the two are
 dispatched 4 cycles apart. This is rare except for a status message right
 behind a service. With flows spread evenly over the eight banks, the bank hold
 costs about one cycle in eight.
+
+Flow banks
+~~~~~~~~~~
+
+Flow *f* lives in bank ``f[2:0] ^ f[5:3] ^ f[8:6] ^ {0, f[10:9]}`` at row
+``f[10:3]``. Given the row, the bank gives back ``f[2:0]``, so the map is one
+to one. Software sees flow numbers only, and table accesses use the same map.
+Each credit reads and writes the flow's 256x64 state macro, and a single-port
+macro takes one access a cycle, so flows that fall due together in one bank are
+served at most at 0.5 credits a cycle. The XOR spreads the usual activation
+orders over all eight banks: by flow number, by port and by ``flow[2:0]``. A
+set of flows that all map to one bank and fall due together is still limited
+to 0.5 credits a cycle. That is a limit of this specification.
 
 Timing wheel
 ------------
@@ -411,13 +431,26 @@ reset is served normally.
 Each domain has its own ``ecs_reset_sync``. Logic flops use a synchronous reset
 after it, because the ASAP7 scan flop has no asynchronous reset. Every clock
 gate's enable includes its domain's reset, so gated flops reset like all
-others. The APB side of the bridge is cleared while ``presetn`` is asserted or
-the synchronised core readiness is low. The core side is cleared while the
-synchronised APB reset is asserted and until the APB side reports that it has
-been cleared. A reset of one domain alone therefore drops the posted writes
-that have not reached the core and never leaves a FIFO pointer half reset. A
-core reset alone clears all core state and stops credits, while the ``pclk``
-registers keep their values. An APB reset alone leaves the scheduler running.
+others.
+
+The two sides of the bridge are cleared by a four-phase handshake through
+``ecs_sync``, so no FIFO pointer is ever left half reset, whatever the length
+of either reset pulse. A core reset makes the core side stop at once and raise
+a reset request toward ``pclk``. An APB reset, or that request once it has
+crossed, makes the APB side raise a clear request, but only while it sees the
+acknowledge low, through a synchroniser that ``presetn`` does not reset. An
+acknowledge that it sees then always answers the current request. The core
+side finishes any access in progress, stops and acknowledges. When the
+request falls it waits three cycles, so that the pointers have crossed, and
+moves its read pointer past the writes that it drops before it starts again.
+After an APB reset, a flag that crosses with the request tells the core side
+to drop every queued write. After a core reset alone, the core side notes
+the queue end four cycles after its reset and drops only the writes up to that
+point. The APB side learns of a core reset two or three ``pclk`` edges late and
+can accept a write in that time. That write is kept and performed once, after
+initialisation. A core reset alone clears all core state and stops credits,
+while the ``pclk`` registers keep their values. An APB reset alone leaves the
+scheduler running.
 A table operation that finishes in the core while its side of the bridge is
 cleared has its completion dropped. The visible outcome of each reset is given
 in *Egress credit scheduler interface*, section "Resets".
@@ -678,7 +711,7 @@ handshake when nothing else is queued. The design takes 8 cycles, the worst of
        this cycle
    * - 2
      - P1
-     - Address registers of bank ``flow[2:0]`` take the row
+     - Address registers of the flow's bank take the row
    * - 3
      - P2
      - Both macros of the bank read

@@ -35,13 +35,25 @@ module ecs_apb_bridge (
   logic        acknowledge;
   logic [31:0] read_data;
   logic        core_ready;
+  logic        clear_request;
+  logic        apb_reset_clear;
+  logic        clear_acknowledge;
+  logic        core_reset_request;
 
   // APB domain
 
   logic [2:0] read_gray_seen;
   logic       acknowledge_seen;
   logic       core_ready_seen;
-  logic       apb_clear;
+  logic       core_reset_seen;
+  logic       clear_acknowledge_seen;
+  logic       apb_hold;
+  logic       apb_drop_pending;
+  logic       apb_raise;
+  logic       apb_answered;
+  logic       apb_drop;
+  logic       apb_release;
+  logic       bridge_open;
 
   ecs_sync #(.WIDTH(3)) u_read_pointer_sync (
     .clk (pclk),
@@ -57,6 +69,46 @@ module ecs_apb_bridge (
     .q   (acknowledge_seen)
   );
 
+  ecs_sync #(.WIDTH(1)) u_core_reset_sync (
+    .clk (pclk),
+    .rst (prst),
+    .d   (core_reset_request),
+    .q   (core_reset_seen)
+  );
+
+  // Keep the acknowledge through an APB reset, so that a new request waits for the old one to end
+  ecs_sync #(.WIDTH(1)) u_clear_acknowledge_sync (
+    .clk (pclk),
+    .rst (1'b0),
+    .d   (clear_acknowledge),
+    .q   (clear_acknowledge_seen)
+  );
+
+  // Clear the bridge after either reset with a four-phase handshake
+  // Raise the request only while the acknowledge is low, so that the acknowledge answering it
+  // shows that the core side has stopped. Only an APB reset drops this side's queue, because a
+  // write accepted before a short core reset is heard of here may follow the end of that reset.
+  assign apb_raise    = apb_hold & ~clear_request & ~clear_acknowledge_seen & (apb_drop_pending | core_reset_seen);
+  assign apb_answered = clear_acknowledge_seen & ~core_reset_seen;
+  assign apb_drop     = clear_request & apb_answered & apb_drop_pending;
+  assign apb_release  = ~clear_request & ~clear_acknowledge_seen & ~core_reset_seen & ~apb_drop_pending;
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      clear_request    <= 1'b0;
+      apb_hold         <= 1'b1;
+      apb_drop_pending <= 1'b1;
+      apb_reset_clear  <= 1'b1;
+    end else begin
+      clear_request    <= apb_raise | (clear_request & ~apb_answered);
+      apb_hold         <= apb_hold ? ~apb_release : core_reset_seen;
+      apb_drop_pending <= apb_drop_pending & ~apb_drop;
+      apb_reset_clear  <= apb_reset_clear & ~apb_release;
+    end
+  end
+
+  assign bridge_open = ~prst & ~apb_hold;
+
   // Keep readiness through an APB reset, so that the first access after it is served
   ecs_sync #(.WIDTH(1)) u_ready_sync (
     .clk (pclk),
@@ -64,11 +116,6 @@ module ecs_apb_bridge (
     .d   (core_ready),
     .q   (core_ready_seen)
   );
-
-  // Clear this side while either domain is in reset
-  // Readiness stays low through the 256-cycle initialisation after a core reset, so even
-  // a one-cycle core reset is seen here.
-  assign apb_clear = prst | ~core_ready_seen;
 
   // Address decode
   logic is_id;
@@ -106,11 +153,14 @@ module ecs_apb_bridge (
   assign fifo_empty       = fifo_count == 3'd0;
 
   // Transfer control
+  // A core access waits while the bridge is cleared and fails if the core is not ready.
+  // A read that was sent before a clear has lost its answer, so it fails too.
   logic        setup;
   logic        respond;
-  logic        wait_room;
+  logic        holding;
+  logic        wait_start;
   logic        wait_answer;
-  logic        waiting;
+  logic        launch;
   logic        push;
   logic        send_read;
   logic        answer;
@@ -120,28 +170,29 @@ module ecs_apb_bridge (
   logic [31:0] scratch;
 
   assign setup      = apb_psel & ~apb_penable;
-  assign waiting    = wait_room | wait_answer;
-  assign push       = ((setup & core_open & apb_pwrite) | wait_room) & core_ready_seen & ~fifo_full;
-  assign send_read  = setup & core_open & ~apb_pwrite;
-  assign answer     = wait_answer & core_ready_seen & (acknowledge_seen == read_request);
-  assign abandon    = waiting & ~core_ready_seen;
+  assign holding    = (setup & core_open) | wait_start;
+  assign launch     = holding & core_ready_seen & bridge_open & ~(apb_pwrite & fifo_full);
+  assign push       = launch & apb_pwrite;
+  assign send_read  = launch & ~apb_pwrite;
+  assign answer     = wait_answer & core_ready_seen & bridge_open & (acknowledge_seen == read_request);
+  assign abandon    = (wait_start & ~core_ready_seen) | (wait_answer & (~core_ready_seen | apb_hold));
   assign local_done = setup & ~core_open;
 
   assign local_value = is_id ? BLOCK_ID
                      : is_scratch ? scratch
-                     : is_status ? {30'd0, fifo_empty, core_ready_seen}
+                     : is_status ? {30'd0, fifo_empty & ~apb_hold, core_ready_seen}
                      : 32'd0;
 
   always_ff @(posedge pclk) begin
     if (prst) begin
       respond     <= 1'b0;
-      wait_room   <= 1'b0;
+      wait_start  <= 1'b0;
       wait_answer <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
       respond     <= push | answer | abandon | local_done;
-      wait_room   <= ((setup & core_open & apb_pwrite) | wait_room) & core_ready_seen & fifo_full;
-      wait_answer <= send_read | (wait_answer & core_ready_seen & ~answer);
+      wait_start  <= holding & core_ready_seen & ~launch;
+      wait_answer <= send_read | (wait_answer & core_ready_seen & ~apb_hold & ~answer);
       apb_pslverr <= abandon | (local_done & ~is_local);
     end
   end
@@ -172,7 +223,7 @@ module ecs_apb_bridge (
   assign write_binary_next = write_binary + 3'd1;
 
   always_ff @(posedge pclk) begin
-    if (apb_clear) begin
+    if (apb_drop) begin
       write_binary <= '0;
       write_gray   <= '0;
     end else if (push) begin
@@ -192,7 +243,7 @@ module ecs_apb_bridge (
   // The core side takes every queued write first, and a write pointer crosses at least two
   // pclk cycles ahead of the request behind it, so a read always follows earlier writes.
   always_ff @(posedge pclk) begin
-    if (apb_clear) begin
+    if (apb_drop) begin
       read_request <= 1'b0;
     end else if (send_read) begin
       read_request <= ~read_request;
@@ -202,34 +253,21 @@ module ecs_apb_bridge (
   // Drop pready in the first cycle of an APB reset, before its flops clear
   assign apb_pready = respond & ~prst;
 
-  // Tell the core side that this side is cleared
-  logic apb_closed;
-
-  always_ff @(posedge pclk) begin
-    apb_closed <= apb_clear;
-  end
-
   // Core domain
 
-  logic       preset_seen;
-  logic       closed_seen;
+  logic       clear_request_seen;
+  logic       apb_reset_seen;
   logic [2:0] write_gray_seen;
+  logic [2:0] write_binary_seen;
   logic       request_seen;
-  logic       core_clear;
-
-  ecs_sync #(.WIDTH(1)) u_preset_sync (
-    .clk (clk),
-    .rst (rst),
-    .d   (prst),
-    .q   (preset_seen)
-  );
-
-  ecs_sync #(.WIDTH(1)) u_closed_sync (
-    .clk (clk),
-    .rst (rst),
-    .d   (apb_closed),
-    .q   (closed_seen)
-  );
+  logic       outstanding;
+  logic       core_hold;
+  logic       core_reset_clear;
+  logic [2:0] reset_age;
+  logic [2:0] reset_point;
+  logic [1:0] release_age;
+  logic [2:0] read_target;
+  logic       core_align;
 
   ecs_sync #(.WIDTH(3)) u_write_pointer_sync (
     .clk (clk),
@@ -245,24 +283,81 @@ module ecs_apb_bridge (
     .q   (request_seen)
   );
 
-  // Clear the read pointer and acknowledge only once the APB side has closed
-  // After a core reset the APB side must see readiness fall before either of them changes.
-  // prst clears this side directly too, since the APB side drops its pointer one pclk later.
-  assign core_clear = preset_seen | closed_seen;
+  ecs_sync #(.WIDTH(1)) u_clear_request_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (clear_request),
+    .q   (clear_request_seen)
+  );
+
+  ecs_sync #(.WIDTH(1)) u_apb_reset_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (apb_reset_clear),
+    .q   (apb_reset_seen)
+  );
+
+  assign write_binary_seen = {write_gray_seen[2],
+                              write_gray_seen[2] ^ write_gray_seen[1],
+                              write_gray_seen[2] ^ write_gray_seen[1] ^ write_gray_seen[0]};
+
+  // Note the queue end four cycles after a core reset, when the write pointer has crossed again
+  // Writes up to it were accepted before the reset ended and are dropped. Later ones are kept.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_age <= '0;
+    end else if (reset_age != 3'd4) begin
+      reset_age <= reset_age + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_age != 3'd4) begin
+      reset_point <= write_binary_seen;
+    end
+  end
+
+  // Count cycles since the request fell, so that the pointers behind it have crossed
+  always_ff @(posedge clk) begin
+    if (rst | clear_request_seen) begin
+      release_age <= '0;
+    end else if (release_age != 2'd3) begin
+      release_age <= release_age + 2'd1;
+    end
+  end
+
+  // Stop after a core reset or on a request, and acknowledge once no core access is outstanding
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_reset_request <= 1'b1;
+      clear_acknowledge  <= 1'b0;
+      core_hold          <= 1'b1;
+      core_reset_clear   <= 1'b1;
+    end else begin
+      core_reset_request <= core_reset_request & ~clear_request_seen;
+      clear_acknowledge  <= (core_hold & clear_request_seen & ~outstanding) | (clear_acknowledge & ~core_align);
+      core_hold          <= (core_hold & ~core_align) | clear_request_seen;
+      core_reset_clear   <= core_reset_clear & ~core_align;
+    end
+  end
+
+  // Line the read side up with the queue once the request has fallen
+  // Drop every queued write after an APB reset, and those up to the noted end after a core reset.
+  assign core_align  = clear_acknowledge & ~clear_request_seen & (release_age == 2'd3);
+  assign read_target = (apb_reset_seen | ~core_reset_clear | (reset_age != 3'd4)) ? write_binary_seen : reset_point;
 
   always_ff @(posedge clk) begin
     core_ready <= run;
   end
 
   // Start one request at a time, writes first
-  logic       outstanding;
   logic [2:0] read_binary;
   logic [2:0] read_binary_next;
   logic       start_write;
   logic       start_read;
 
-  assign start_write = run & ~core_clear & ~outstanding & (write_gray_seen != read_gray);
-  assign start_read  = run & ~core_clear & ~outstanding & ~start_write & (request_seen != acknowledge);
+  assign start_write = run & ~core_hold & ~outstanding & (write_gray_seen != read_gray);
+  assign start_read  = run & ~core_hold & ~outstanding & ~start_write & (request_seen != acknowledge);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -289,9 +384,9 @@ module ecs_apb_bridge (
   assign read_binary_next = read_binary + 3'd1;
 
   always_ff @(posedge clk) begin
-    if (core_clear) begin
-      read_binary <= '0;
-      read_gray   <= '0;
+    if (core_align) begin
+      read_binary <= read_target;
+      read_gray   <= read_target ^ {1'b0, read_target[2:1]};
     end else if (req_done & req_write) begin
       read_binary <= read_binary_next;
       read_gray   <= read_binary_next ^ {1'b0, read_binary_next[2:1]};
@@ -300,8 +395,8 @@ module ecs_apb_bridge (
 
   // Return read data
   always_ff @(posedge clk) begin
-    if (core_clear) begin
-      acknowledge <= 1'b0;
+    if (core_align) begin
+      acknowledge <= request_seen;
     end else if (req_done & ~req_write) begin
       acknowledge <= ~acknowledge;
     end

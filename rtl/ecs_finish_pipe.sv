@@ -51,7 +51,10 @@ module ecs_finish_pipe #(
   localparam logic [1:0] OP_READ     = 2'd2;
   localparam logic [1:0] OP_WRITE    = 2'd3;
 
+  localparam logic [1:0] STATE_IDLE   = 2'd0;
   localparam logic [1:0] STATE_ACTIVE = 2'd1;
+
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   // Initialisation sweep
   logic [7:0] init_row;
@@ -66,18 +69,27 @@ module ecs_finish_pipe #(
     end
   end
 
+  // Fold the flow number into its bank, so that flows sharing flow[2:0] still spread over
+  // the banks. The row stays flow[10:3], which keeps the map one to one.
+  function automatic logic [2:0] flow_bank(input logic [10:0] flow);
+    flow_bank = flow[2:0] ^ flow[5:3] ^ flow[8:6] ^ {1'b0, flow[10:9]};
+  endfunction
+
   // P0 dispatch
   logic        p1_valid;
   logic [1:0]  p1_kind;
   logic [10:0] p1_flow;
+  logic [2:0]  p1_bank;
   logic [17:0] p1_status;
   logic        p2_valid;
   logic [1:0]  p2_kind;
   logic [10:0] p2_flow;
+  logic [2:0]  p2_bank;
   logic [17:0] p2_status;
   logic        p3_valid;
   logic [1:0]  p3_kind;
   logic [10:0] p3_flow;
+  logic [2:0]  p3_bank;
   logic [17:0] p3_status;
   logic        p1_writes;
   logic        p2_writes;
@@ -91,27 +103,37 @@ module ecs_finish_pipe #(
   logic        dispatch;
   logic [1:0]  dispatch_kind;
   logic [10:0] dispatch_flow;
+  logic [2:0]  dispatch_bank;
+  logic [2:0]  tbl_bank;
+  logic [2:0]  st_bank;
+  logic [2:0]  deq_bank;
+  logic [7:0]  read_banks;
 
   assign p1_writes = p1_valid & (p1_kind != OP_READ);
   assign p2_writes = p2_valid & (p2_kind != OP_READ);
   assign p3_writes = p3_valid & (p3_kind != OP_READ);
 
+  // Map the candidates to banks ahead of the dispatch choice
+  assign tbl_bank = flow_bank(tbl_flow);
+  assign st_bank  = flow_bank(st_flow);
+  assign deq_bank = flow_bank(deq_flow);
+
   // Hold an operation until every earlier write of its flow has reached the memory, so that
   // no state needs forwarding. P1 and P2 are matched by flow. The bank that P3 writes is held
   // whole, because its address register then takes the write.
-  function automatic logic flow_free(input logic [10:0] flow);
+  function automatic logic flow_free(input logic [10:0] flow, input logic [2:0] bank);
     flow_free = ~(p1_writes & (flow == p1_flow))
               & ~(p2_writes & (flow == p2_flow))
-              & ~(p3_writes & (flow[2:0] == p3_flow[2:0]));
+              & ~(p3_writes & (bank == p3_bank));
   endfunction
 
   // Let status take one slot in four while schedule operations wait
   assign status_turn = schedule_run == 2'd3;
 
   always_comb begin
-    tbl_go = tbl_valid & flow_free(tbl_flow);
-    deq_go = deq_valid & ins_room & flow_free(deq_flow);
-    st_go  = st_valid & ins_room & flow_free(st_flow);
+    tbl_go = tbl_valid & flow_free(tbl_flow, tbl_bank);
+    deq_go = deq_valid & ins_room & flow_free(deq_flow, deq_bank);
+    st_go  = st_valid & ins_room & flow_free(st_flow, st_bank);
     st_go  = st_go & ~tbl_go & (~deq_valid | status_turn);
     deq_go = deq_go & ~tbl_go & ~st_go;
   end
@@ -125,13 +147,23 @@ module ecs_finish_pipe #(
     if (tbl_go) begin
       dispatch_kind = tbl_write ? OP_WRITE : OP_READ;
       dispatch_flow = tbl_flow;
+      dispatch_bank = tbl_bank;
     end else if (st_go) begin
       dispatch_kind = OP_STATUS;
       dispatch_flow = st_flow;
+      dispatch_bank = st_bank;
     end else begin
       dispatch_kind = OP_SCHEDULE;
       dispatch_flow = deq_flow;
+      dispatch_bank = deq_bank;
     end
+  end
+
+  // Decode each candidate's bank ahead of the choice
+  for (genvar b = 0; b < 8; b++) begin : g_read_bank
+    assign read_banks[b] = (tbl_go & (tbl_bank == 3'(b)))
+                         | (st_go & (st_bank == 3'(b)))
+                         | (deq_go & (deq_bank == 3'(b)));
   end
 
   // Count the slots in which a schedule operation waited since the last status dispatch
@@ -171,10 +203,12 @@ module ecs_finish_pipe #(
     if (rst) begin
       p1_kind   <= '0;
       p1_flow   <= '0;
+      p1_bank   <= '0;
       p1_status <= '0;
     end else begin
       p1_kind   <= dispatch_kind;
       p1_flow   <= dispatch_flow;
+      p1_bank   <= dispatch_bank;
       p1_status <= {st_state, st_backlog};
     end
   end
@@ -190,10 +224,12 @@ module ecs_finish_pipe #(
     if (rst) begin
       p2_kind   <= '0;
       p2_flow   <= '0;
+      p2_bank   <= '0;
       p2_status <= '0;
     end else begin
       p2_kind   <= p1_kind;
       p2_flow   <= p1_flow;
+      p2_bank   <= p1_bank;
       p2_status <= p1_status;
     end
   end
@@ -209,10 +245,12 @@ module ecs_finish_pipe #(
     if (rst) begin
       p3_kind   <= '0;
       p3_flow   <= '0;
+      p3_bank   <= '0;
       p3_status <= '0;
     end else begin
       p3_kind   <= p2_kind;
       p3_flow   <= p2_flow;
+      p3_bank   <= p2_bank;
       p3_status <= p2_status;
     end
   end
@@ -233,10 +271,10 @@ module ecs_finish_pipe #(
       .clk          (clk),
       .rst          (rst),
       .test_enable  (test_enable),
-      .read_en      (dispatch & (dispatch_flow[2:0] == 3'(b))),
+      .read_en      (read_banks[b]),
       .read_row     (dispatch_flow[10:3]),
-      .write_config (write_config & (~run | (p3_flow[2:0] == 3'(b)))),
-      .write_state  (write_state & (~run | (p3_flow[2:0] == 3'(b)))),
+      .write_config (write_config & (~run | (p3_bank == 3'(b)))),
+      .write_state  (write_state & (~run | (p3_bank == 3'(b)))),
       .write_row    (write_row),
       .write_data   (write_data),
       .read_data    (bank_data[b])
@@ -303,6 +341,18 @@ module ecs_finish_pipe #(
   assign waiting       = low_inside & high_match;
   assign keep_eligible = waiting | (eligible == now);
 
+  // Test sp < F <= sp + SLOTS the same way, with SLOTS a power of two. F - sp - 1 must be
+  // below SLOTS, so the bits of F above the slot index equal those of sp, plus one when the
+  // low part borrows.
+  logic                  finish_wraps;
+  logic [19-SLOT_BITS:0] sp_high_next;
+  logic                  finish_waiting;
+
+  assign finish_wraps   = finish[SLOT_BITS+3:4] <= sp[SLOT_BITS-1:0];
+  assign sp_high_next   = sp[19:SLOT_BITS] + 1'b1;
+  assign finish_waiting = finish_wraps ? (finish[23:SLOT_BITS+4] == sp_high_next)
+                                       : (finish[23:SLOT_BITS+4] == sp[19:SLOT_BITS]);
+
   // Replace a tag that is behind the pointer or stale after a wrap
   assign finish_base   = keep_finish ? finish : {sp, 4'd0};
   assign eligible_base = keep_eligible ? eligible : now;
@@ -311,18 +361,29 @@ module ecs_finish_pipe #(
   logic [63:0] full_ports;
   logic        port_busy;
   logic        closed;
+  logic        balance_empty;
+  logic        held;
   logic        refuse;
   logic        grant;
   logic        last_credit;
   logic        activate;
 
-  assign full_ports  = {16'd0, port_full};
-  assign port_busy   = full_ports[port];
-  assign closed      = (flow_state != STATE_ACTIVE) | (balance == 16'd0) | (port[5:4] == 2'b11);
-  assign refuse      = ~closed & ~waiting & port_busy;
-  assign grant       = ~closed & ~waiting & ~port_busy;
-  assign last_credit = balance == 16'd1;
-  assign activate    = (p3_status[17:16] == STATE_ACTIVE) & (p3_status[15:0] != 16'd0) & ~in_wheel;
+  assign full_ports    = {16'd0, port_full};
+  assign port_busy     = full_ports[port];
+  assign balance_empty = balance == 16'd0;
+  assign closed        = (flow_state != STATE_ACTIVE) | balance_empty | (port[5:4] == 2'b11);
+  assign held          = waiting | finish_waiting;
+  assign refuse        = ~closed & ~held & port_busy;
+  assign grant         = ~closed & ~held & ~port_busy;
+  assign last_credit   = balance == 16'd1;
+  assign activate      = (p3_status[17:16] == STATE_ACTIVE) & (~balance_empty | (p3_status[15:0] != 16'd0)) & ~in_wheel;
+
+  // Add the request to the balance, saturating
+  logic [16:0] balance_sum;
+  logic [15:0] balance_added;
+
+  assign balance_sum   = {1'b0, balance} + {1'b0, p3_status[15:0]};
+  assign balance_added = balance_sum[16] ? 16'hFFFF : balance_sum[15:0];
 
   // Advance the tags on a credit
   logic [13:0] step;
@@ -342,6 +403,7 @@ module ecs_finish_pipe #(
   logic [19:0]        time_eligible;
   logic [19:0]        time_shaped;
   logic [19:0]        time_backoff;
+  logic [19:0]        backoff_times [8];
   logic [10:0]        step_whole;
   logic signed [12:0] granted_margin;
   logic               granted_later;
@@ -349,10 +411,20 @@ module ecs_finish_pipe #(
   logic               finish_later;
   logic [19:0]        insert_time;
 
+  // Add every backoff to sp ahead of the code. Codes 0 to 6 wait 4 << code slots, and code 7
+  // waits the longest put-back that the wheel takes.
+  for (genvar code = 0; code < 8; code++) begin : g_backoff
+    if (code < 7) begin : g_double
+      assign backoff_times[code] = sp + (20'd4 << code);
+    end else begin : g_longest
+      assign backoff_times[code] = sp + 20'(SLOTS - 1);
+    end
+  end
+
   assign sp_ahead        = sp - now;
   assign time_eligible  = eligible + sp_ahead;
   assign time_shaped    = sp + 20'(shaper_interval);
-  assign time_backoff   = sp + (20'd4 << backoff);
+  assign time_backoff   = backoff_times[backoff];
   assign step_whole     = 11'((15'(finish[3:0]) + 15'(step)) >> 4);
   assign granted_margin = 13'(finish_ahead[10:0]) + 13'(step_whole) - 13'(shaper_interval) - 13'd1;
   assign granted_later  = granted_margin >= 13'sd0;
@@ -392,10 +464,10 @@ module ecs_finish_pipe #(
         state_next[43:24] = eligible_base;
         if (closed) begin
           state_next[60] = 1'b0;
-        end else if (waiting) begin
+        end else if (held) begin
           insert = 1'b1;
         end else if (refuse) begin
-          state_next[63:61] = (backoff == 3'd6) ? backoff : backoff + 3'd1;
+          state_next[63:61] = (backoff == 3'd7) ? backoff : backoff + 3'd1;
           insert = 1'b1;
         end else begin
           state_next[23:0]  = finish_granted;
@@ -408,7 +480,7 @@ module ecs_finish_pipe #(
       end
       OP_STATUS: begin
         config_next[31:30] = p3_status[17:16];
-        state_next[59:44]  = p3_status[15:0];
+        state_next[59:44]  = (p3_status[17:16] == STATE_IDLE) ? 16'd0 : balance_added;
         if (activate) begin
           state_next[23:0]  = finish_base;
           state_next[43:24] = eligible_base;

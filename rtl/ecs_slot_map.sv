@@ -53,25 +53,25 @@ module ecs_slot_map #(
 
   // Bit and group functions
   function automatic logic [31:0] lowest_bit(input logic [31:0] value);
-    logic [31:0] result;
-    logic        seen;
-    seen = 1'b0;
-    for (int i = 0; i < 32; i++) begin
-      result[i] = value[i] & ~seen;
-      seen      = seen | value[i];
+    logic [31:0] seen;
+    seen = value;
+
+    // Spread each set bit upwards in doubling steps
+    for (int span = 1; span < 32; span = span * 2) begin
+      seen = seen | (seen << span);
     end
-    return result;
+    return value & ~(seen << 1);
   endfunction
 
   function automatic logic [GROUPS-1:0] lowest_group(input logic [GROUPS-1:0] value);
-    logic [GROUPS-1:0] result;
-    logic              seen;
-    seen = 1'b0;
-    for (int i = 0; i < GROUPS; i++) begin
-      result[i] = value[i] & ~seen;
-      seen      = seen | value[i];
+    logic [GROUPS-1:0] seen;
+    seen = value;
+
+    // Spread each set bit upwards in doubling steps
+    for (int span = 1; span < GROUPS; span = span * 2) begin
+      seen = seen | (seen << span);
     end
-    return result;
+    return value & ~(seen << 1);
   endfunction
 
   function automatic logic [4:0] bit_index(input logic [31:0] onehot);
@@ -134,18 +134,21 @@ module ecs_slot_map #(
 
   // Find the lowest two set groups in one scan
   function automatic logic [2*GROUPS-1:0] lowest_two(input logic [GROUPS-1:0] value);
+    logic [GROUPS-1:0] one;
+    logic [GROUPS-1:0] two;
     logic [GROUPS-1:0] first;
     logic [GROUPS-1:0] second;
-    logic              one;
-    logic              two;
-    one = 1'b0;
-    two = 1'b0;
-    for (int i = 0; i < GROUPS; i++) begin
-      first[i]  = value[i] & ~one;
-      second[i] = value[i] & one & ~two;
-      two       = two | (one & value[i]);
-      one       = one | value[i];
+    one = value;
+    two = '0;
+
+    // Count the set groups up to each position, saturating at two, in doubling steps
+    for (int span = 1; span < GROUPS; span = span * 2) begin
+      two = two | (two << span) | (one & (one << span));
+      one = one | (one << span);
     end
+
+    first  = value & ~(one << 1);
+    second = value & (one << 1) & ~(two << 1);
     return {second, first};
   endfunction
 
@@ -217,12 +220,18 @@ module ecs_slot_map #(
   // Select the slot vector of one group
   function automatic logic [31:0] group_bits(input logic [GROUPS-1:0][31:0] vectors,
                                              input logic [GROUPS-1:0] onehot);
-    logic [31:0] result;
-    result = '0;
+    logic [GROUPS-1:0][31:0] masked;
     for (int g = 0; g < GROUPS; g++) begin
-      result = result | (vectors[g] & {32{onehot[g]}});
+      masked[g] = vectors[g] & {32{onehot[g]}};
     end
-    return result;
+
+    // Merge neighbouring vectors in doubling steps
+    for (int span = 1; span < GROUPS; span = span * 2) begin
+      for (int g = 0; g + span < GROUPS; g = g + 2 * span) begin
+        masked[g] = masked[g] | masked[g + span];
+      end
+    end
+    return masked[0];
   endfunction
 
   // Hold sp and the working copy of its group

@@ -137,8 +137,13 @@ module ecs_status_intake (
 
   // Ready while the queue will not be full
   // A message taken in the last cycle of fs_ready still finds the skid entry free.
+  // Clear it with the reset too, because run still reads high at the edge that ends a one-cycle reset
   always_ff @(posedge clk) begin
-    ready_reg <= run & ~(pop ? valid_pop[DEPTH-1] : valid_stay[DEPTH-1]);
+    if (rst) begin
+      ready_reg <= 1'b0;
+    end else begin
+      ready_reg <= run & ~(pop ? valid_pop[DEPTH-1] : valid_stay[DEPTH-1]);
+    end
   end
 
   // Drop fs_ready in the first cycle of a reset, before its flops clear
