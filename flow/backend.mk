@@ -1,11 +1,10 @@
 # Back end from placement to the hand-off views
 
 BACKEND_THREADS ?= 4
-# Route the design through to sign-off even while setup misses: the first routed pass was measured
-# with no repair on global-route parasitics, whose setup pass did not end in 16 minutes
+# Route the design through to sign-off even while setup misses. Repair on global-route parasitics
+# is bounded in passes, since its first unbounded setup pass did not end in 16 minutes.
 ROUTE_SLACK_LIMIT ?= 400
-ROUTE_REPAIR ?= 0
-# Bound the setup passes on global-route parasitics, so that the stage ends
+ROUTE_REPAIR ?= 1
 ROUTE_REPAIR_PASSES ?= 20
 # Hold margin 0: with 15 ps, repair stalled on SRAM pins whose late clock leaves no room between setup and hold
 HOLD_MARGIN ?= 0
@@ -18,17 +17,22 @@ VIEWS_DIR := $(ECS)/views
 SIGNOFF_DIR ?= $(BUILD)/signoff/ecs
 DESIGN_TOP ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 DESIGN_TOP := $(DESIGN_TOP)
-BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_flow.sdc \
-  $(STAMPS)/backend_settings.txt
+BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_flow.sdc
 
-# Keep the command-line settings in a file that changes only with their values, so that a new
-# value reruns the stages from the clock tree on
-BACKEND_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) ROUTE_REPAIR=$(ROUTE_REPAIR) \
-  ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)
-$(STAMPS)/backend_settings.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(BACKEND_SETTINGS)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "backend: settings $(BACKEND_SETTINGS)"; fi
+# Keep the command-line settings in files that change only with their values, so that a new
+# value reruns the stages that read it: repair margins from the clock tree on, routing settings
+# from global routing on
+REPAIR_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS)
+ROUTE_SETTINGS := ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) \
+  ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)
+define settings
+$(STAMPS)/$(1).txt: FORCE
+	@mkdir -p $$(@D)
+	@echo "$(2)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "backend: $(1) $(2)"; fi
+endef
+$(eval $(call settings,repair_settings,$(REPAIR_SETTINGS)))
+$(eval $(call settings,route_settings,$(ROUTE_SETTINGS)))
 
 # Run one back-end session: script, input, output, log name and extra environment
 BACKEND = @set -o pipefail; mkdir -p $(ECS)/logs; echo "backend: $(4) from $(2)"; start=$$(date +%s); \
@@ -57,18 +61,18 @@ endef
 .PHONY: cts grt route finish gds views eco eco-gds
 
 # Clock tree and repair
-$(eval $(call stamp,cts,$(PLACED_DB) flow/cts.tcl $(BACKEND_COMMON)))
+$(eval $(call stamp,cts,$(PLACED_DB) flow/cts.tcl $(BACKEND_COMMON) $(STAMPS)/repair_settings.txt))
 $(ECS)/4_1_cts.odb: $(STAMPS)/cts
 	$(call BACKEND,cts,$(PLACED_DB),$@,cts)
 
-$(eval $(call stamp,cts_hold,$(ECS)/4_1_cts.odb flow/cts_hold.tcl $(BACKEND_COMMON)))
+$(eval $(call stamp,cts_hold,$(ECS)/4_1_cts.odb flow/cts_hold.tcl $(BACKEND_COMMON) $(STAMPS)/repair_settings.txt))
 $(ECS)/4_cts.odb: $(STAMPS)/cts_hold
 	$(call BACKEND,cts_hold,$(ECS)/4_1_cts.odb,$@,cts_hold)
 
 cts: $(ECS)/4_cts.odb
 
 # Global routing, which stops before detailed routing on congestion or far-off slack
-$(eval $(call stamp,grt,$(ECS)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)))
+$(eval $(call stamp,grt,$(ECS)/4_cts.odb flow/route.tcl $(BACKEND_COMMON) $(STAMPS)/repair_settings.txt $(STAMPS)/route_settings.txt))
 $(ECS)/5_1_grt.odb: $(STAMPS)/grt
 	$(call BACKEND,route,$(ECS)/4_cts.odb,$@,grt,ROUTE_STEP=global ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT) ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES))
 
