@@ -187,7 +187,7 @@ foreach bterm [$block getBTerms] {
 check "pins: fabric north, flow control east, rest south" [expr {![llength $problems]}] [join [lrange $problems 0 4] "; "]
 
 # Scan chains: follow each from scan_in to scan_out
-# Nets reached from a net through buffers, as repair may have split it
+# Nets reached from a net through buffers and delay cells, as repair may have split it
 proc through_buffers {net} {
     set found [list $net]
     set queue [list $net]
@@ -195,7 +195,8 @@ proc through_buffers {net} {
         set queue [lassign $queue current]
         foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match HB* $master])} {
                 set next [[$inst findITerm Y] getNet]
                 if {$next ne "NULL" && $next ni $found} {
                     lappend found $next
