@@ -119,3 +119,13 @@ beside this table.
      - 0
      - 9,810; 54.7% utilisation
      - `First routed design and sign-off run <07_first_signoff.rst>`_
+   * - make signoff from a clean checkout
+     - ``ca4d495``
+     - sign-off (FAIL)
+     - -119.1
+     - -197.2
+     - -47.8
+     - 0
+     - 0
+     - 9,807; 54.7% utilisation
+     - `One make signoff from a clean checkout <08_make_signoff.rst>`_
