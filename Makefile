@@ -149,6 +149,7 @@ unit-tests: models $(BUILD)/sim/Vecs_tb
 	tests/tags/run.sh
 	tests/reset_x/run.sh
 	BENCH=$(BUILD)/sim/Vecs_tb tests/throughput/run.sh
+	THREADS=$(THREADS) tests/sync_jitter/run.sh
 
 own-checks: unit-tests $(ECS)/6_final.gds
 	tests/scan/run.sh $(CHECKS_DB) $(ECS)/scan_chains.txt

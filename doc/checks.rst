@@ -25,6 +25,13 @@ the bad input in the last column.
        writes a fifth entry, is dequeued once and not a wheel turn late
      - Copies of the slot map without the hold for an entering insert, without the
        search, pick or reserved-slot fence, or with every slot taken as free
+   * - Resets with late synchronisers
+     - ``tests/sync_jitter/run.sh``
+     - The ``apb_reset`` and ``core_reset`` runs, 60 seeds each, with a model of
+       ``ecs_sync`` that passes a changing bit one edge late at random: no posted
+       write replayed or lost
+     - The bridge of ``ca4d495``: 108 of 120 runs fail, every ``apb_reset`` failure
+       after a one-cycle ``presetn`` pulse
    * - Throughput
      - ``tests/throughput/run.sh``
      - Half of the ports held by ``fc_xoff``: the open ports' flows get at least 97% of
