@@ -2,36 +2,50 @@
 
 The egress credit scheduler (`ecs_top`) of a VOQ fabric switch chip turns flow-status messages from ingress virtual output queues into paced credits, each of which lets one of 2,048 flows send 2 KB toward one of 48 egress ports. Each active flow is scheduled on a timing wheel of 1,024 slots at the later of its weighted finish time and its shaper eligible time, and the credits leave through 48 port pacers under `fc_xoff` and `cr_ready` backpressure. The block runs at 850 MHz, holds 20 SRAM macros, and is laid out flat on ASAP7 with a seven-layer stack (M1 to M7).
 
-![Routed design, run "first routed design and sign-off run"](doc/layout.png)
+![Routed design, run "one make signoff from a clean checkout"](doc/layout.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `e065e81`. The block has been routed to a GDS with no DRC marker and no shape above M7, and one whole `signoff run signoff/ecs.toml` has gone to the end on it: **SIGNOFF FAIL**, with 24 checks passing and slack, clocks, electrical, crossings and record failing; crossings has passed since on the same database after a configuration fix (run "First routed design and sign-off run" in [runs/](runs/README.rst)). The table gives the targets of the specification against the latest figures, each with its run and commit.
+The design is **not signed off**. One `make signoff` has gone from a clean checkout of `ca4d495` to a GDS, the hand-off views and a whole `signoff run signoff/ecs.toml`: **SIGNOFF FAIL**, with 25 checks passing, slack, electrical and record open, and clocks failing only on a pending row that had nothing left to cover (run "One make signoff from a clean checkout" in [runs/](runs/README.rst)). The RTL was frozen at `e065e81` and changed after the freeze at `8c5775d`, for the faults that a second review of the plan found and for the slot map's search depth (see below). The routed figures in the table are from the frozen RTL; those of the current RTL come from the bench and the own checks. The misses stand in [signoff/pending](signoff/pending), and the own checks are listed in [doc/checks.rst](doc/checks.rst) with the bad input that fails each.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | **-110.7 ps** (3,245 endpoints) | first routed design and sign-off run, `e065e81` |
-| Hold at SS and FF | slack >= 0 | **-5.7 ps** SS, **-16.9 ps** FF | first routed design and sign-off run, `e065e81` |
-| Sustained credits with all flows active | >= 600 per 1,000 cycles | 692 | bench `test=workload`, sign-off goal, `e065e81` |
-| Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40) | `tests/activation`, `e065e81` |
-| SLVT share | <= 35% of cells | 11.5% of the routed netlist | `scripts/check_vt_share.py`, first routed design, `e065e81` |
-| Static IR drop per rail | <= 3% | 2.35% (16.4 mV) at 104.9 mW, an estimate on the typical-only SRAM models | sign-off `ir`, `e065e81` |
-| Cells | about 50,000; limit 100,000 | 64,344 synthesised; 71,389 placed | sign-off `size`, `placement` |
-| Utilisation, outline | 56%, 1.2:1 | 54.7%; core 179.658 x 216.270 um, die 183.978 x 220.590 um (40,584 um2) | sign-off `placement`, `e065e81` |
-| No shape on M8, M9 or their vias | none | none in the GDS, no pin or obstruction in the abstract | `flow/check_layers.py`, first routed design |
-| DRC, LVS, routing, power grid | clean | pass | sign-off, `e065e81` |
+| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | **-119.1 ps** (3,331 endpoints) | make signoff, `ca4d495` |
+| Hold at SS and FF | slack >= 0 | **-28.0 ps** SS, **-47.8 ps** FF | make signoff, `ca4d495` |
+| Slew at SS | <= 250 ps | **59 pins over**, worst 309.8 ps | make signoff, `ca4d495` |
+| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 44 ps; 19 ps | make signoff, `ca4d495` |
+| Sustained credits with all flows active | >= 600 per 1,000 cycles | 681 (692 at `ca4d495`) | bench `test=workload`, `8c5775d` |
+| The same, flows activated in order of `flow[2:0]` | >= 600 per 1,000 cycles | 638 (392 at `ca4d495`) | `tests/throughput`, `8c5775d` |
+| Open ports with half of the ports under `fc_xoff` | >= 97% of their demand | 101.3% (69.0% at `ca4d495`) | `tests/throughput`, `8c5775d` |
+| Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40) | `tests/activation`, `8c5775d` |
+| SLVT share | <= 35% of cells | 11.5% of the routed netlist | `scripts/check_vt_share.py`, make signoff, `ca4d495` |
+| Static IR drop per rail | <= 3% | 2.35% (16.5 mV) at 105.0 mW, an estimate on the typical-only SRAM models | sign-off `ir`, `ca4d495` |
+| Cells | about 50,000; limit 100,000 | 65,566 synthesised (`8c5775d`); 71,323 placed (`ca4d495`) | synthesis, sign-off `placement` |
+| Utilisation, outline | 56%, 1.2:1 | 54.7%; core 179.658 x 216.270 um, die 183.978 x 220.590 um (40,584 um2), fixed since RTL freeze | sign-off `placement`, `ca4d495` |
+| No shape on M8, M9 or their vias | none | none in the GDS, no pin or obstruction in the abstract | `flow/check_layers.py`, make signoff, `ca4d495` |
+| DRC, LVS, routing, power grid | clean | pass | sign-off, `ca4d495` |
 
-Passing: crossings (after the fix), lock, design, bench, coverage, mutants (default draw), gatesim, size, structure, equiv, rtl, placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, sdc, constrained, exceptions and goals. The misses stand in [signoff/pending](signoff/pending). The project's own checks are listed in [doc/checks.rst](doc/checks.rst) with the bad input that fails each.
+Passing in that run: lock, design, bench, coverage, mutants (default draw), crossings, gatesim, size, structure, equiv, rtl, placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, sdc, constrained, exceptions and goals. On `8c5775d` and later, lock, design, bench (twelve runs), coverage and mutants (26 of 30) pass, and every own unit test passes.
+
+Changed after the RTL freeze, each for a failing test (*Design review*, findings R1 to R6):
+
+- A status message now adds its request count to the balance, and an idle message clears it, so a credit still in flight is never granted twice (R3).
+- After doubling to 256 slots, the refusal backoff goes to `SLOTS - 1` slots, so flows on blocked ports no longer take the pipeline from open ports (R4).
+- The flow bank is the XOR of the flow number's 3-bit fields, so flows that share `flow[2:0]` no longer fall due in one bank together (R5).
+- Rule 2 also holds a flow whose finish time is ahead of `sp`, so the second spill pass can no longer give an early credit (R6).
+- The APB bridge clears its two sides through a four-phase handshake, and the intake's ready flop is reset, after one-cycle reset pulses showed a replayed write (with late synchronisers), a lost write and `fs_ready` high during initialisation (R2).
+- The slot map's find-first searches are prefix ORs of logarithmic depth, proven equivalent to the old ones. Synthesis (ABC) rebuilt ripple chains from them in a flat run, so the routed gain is not shown yet.
 
 Open:
 
-- Setup (-110.7 ps): the worst path is the slot map's lowest-set-bit search, written as a running OR that synthesis kept as a ripple of 15 AND gates. The bank registers also sit in the centre, not in their channels, and the pipe's P3 and the emitter's round-robin had under 1 ps of margin at placement. The next pass rewrites the searches as prefix ORs (an RTL change after the freeze, for that reason), keeps each bank's registers in its channel, and splits P3 if needed.
-- Hold (-16.9 ps at FF), clock slew (127 ps on 15 row-register clock pins) and 81 slew misses at SS: the SRAM clock pins hung on register leaves made them late and slow. Each SRAM clock pin now gets a buffer of its own (`flow/cts.tcl`, measured on the clock tree only, not yet routed); an ECO round on the routed database follows for what is left.
-- The hand-off views (`make views`: GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist, SDC of both modes) were written from this database; they carry its timing misses. The scan shift simulation passes on the routed netlist (all nine chains, no mismatch).
-- Three other mutant draws catch 28, 25 and 24 of 30, two of them below the bar of 26. Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
+- Setup (-119.1 ps): the worst paths are the slot map's spill search and the bank read data into P3. Clock insertion delay of up to 416 ps costs the derate on long paths; SLVT clock buffers cut it to 361 ps on the same placement. A routed pass of the current RTL with these clock buffers and repair on global-route parasitics was started and has not reached sign-off at this commit.
+- Hold (-47.8 ps at FF) and 59 slew misses at SS: hold was repaired only on placement parasitics, and no ECO round has run on a routed database.
+- Mutants: the default draw catches 26 of 30 and passes; survivors are being given better tests. Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
+- A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
 - `fs_ready`, `cr_valid` and `apb_pready` are each ANDed with the inverse of their domain's synchronised reset, so that no port accepts a transfer in reset. That gate is the only logic between an output flop and its pin.
+- `runs/signoff.csv` has no row yet, so the record check stays open.
 
-The layout picture is the routed design of the frozen RTL (run "first routed design and sign-off run"), written by `make picture PICTURE_DB=build/ecs/6_final.odb` (`scripts/layout_picture.tcl` in OpenROAD's GUI, then reduced with ImageMagick). Supply nets are hidden. The logic crowds the centre and leaves the bank channels and the north-west sparse, which lengthens the bank read paths into P3.
+The layout picture is the routed design of the make signoff run (`ca4d495`), written by `make picture PICTURE_DB=build/ecs/6_final.odb` (`scripts/layout_picture.tcl` in OpenROAD's GUI, then reduced with ImageMagick). Supply nets are hidden.
 
 ## Building
 
@@ -50,7 +64,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/` | Testbench, reference model, own checks (slot-map unit test, activation bound, tag rules, four-state reset, scan shift) and their cases |
+| `tb/`, `model/`, `tests/` | Testbench, reference model, own checks (slot-map unit test, activation bound, tag rules, four-state reset, throughput, resets with late synchronisers, scan shift) and their cases |
 | `flow/`, `scripts/` | Constraints by mode, ORFS synthesis settings, the own Tcl stages, the seven-layer stack script, the floorplan and SLVT checks |
 | `signoff/` | The specification's limits, the sign-off configuration and the open items |
 | `doc/` | Specification, interface, integration notes and design review |
