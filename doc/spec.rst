@@ -333,7 +333,10 @@ Insert times are clamped to ``[sp + 1, sp + SLOTS - 1]`` against the current
 ``sp`` as the insert enters the search. If the slot is full, the spill search
 takes the first slot with a free entry from the clamped time to
 ``sp + SLOTS - 1``, and then from ``sp + 1``. A flow placed early by the second
-pass is held by rule 2 when it is served. The search takes two cycles. The
+pass is held by rule 2 when it is served and put back at ``F``. While the
+slots up to the end of the window stay full, the second pass places it near
+``sp`` again, so such a flow costs one schedule operation each time ``sp``
+reaches it until ``F`` is due. The search takes two cycles. The
 first finds the first two groups with room after the target, and the second
 picks the slot from the current counts. These already hold the reservation of
 the insert one cycle ahead, so two inserts in a row never take the last entry
