@@ -24,6 +24,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
+# Map with the script that buffers and sizes for the clock period
+export ABC_AREA = 1
 
 # Floorplan
 export CORE_UTILIZATION_TARGET = 56
