@@ -5,7 +5,7 @@ BACKEND_THREADS ?= 4
 # is bounded in passes, since its first unbounded setup pass did not end in 16 minutes.
 ROUTE_SLACK_LIMIT ?= 400
 ROUTE_REPAIR ?= 1
-ROUTE_REPAIR_PASSES ?= 20
+ROUTE_REPAIR_PASSES ?= 5
 # Hold margin 0: with 15 ps, repair stalled on SRAM pins whose late clock leaves no room between setup and hold
 HOLD_MARGIN ?= 0
 SETUP_REPAIR_TNS ?= 10
