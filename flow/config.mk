@@ -24,7 +24,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
-# Map with the script that buffers and sizes for the clock period
+# Map with ABC's script that buffers and sizes for the clock period. On the RTL after the second
+# review the placed design missed by -43.8 ps (TNS -8.5 ns) before repair, against -101.2 ps
+# (-110.9 ns) with the default script, which ignores the period and rebuilt the slot map's chains.
 export ABC_AREA = 1
 
 # Floorplan
