@@ -924,6 +924,40 @@ module ecs_tb;
     end
     apb_check(SPILL_COUNT, 0, "SPILL_COUNT after the flows shaped to a whole turn");
     apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
+
+    // A flow that comes back before its finish time is inserted at that time. Eight
+    // unshaped flows at steps 8 slots apart therefore land in eight slots of their own,
+    // and none of them may spill.
+    note("eight flows re-activated ahead of their finish times, TICK 6");
+    for (int i = 0; i < 8; i++)
+      configure(120 + i, 8 * (60 + 8 * i), 0, 13 + i);
+    flush();
+    clear_stats();
+    for (int i = 0; i < 8; i++)
+      send(120 + i, ACTIVE, 1);
+    wait_sent(100);
+    for (int waited = 0; waited < 400; waited++) begin
+      bit all_in;
+      all_in = 1;
+      for (int i = 0; i < 8; i++)
+        all_in &= flow_credits[120 + i] == 1;
+      if (all_in)
+        break;
+      cycles(1);
+    end
+    apb_read(SPILL_COUNT, word1);
+    for (int i = 0; i < 8; i++)
+      send(120 + i, ACTIVE, 1);
+    drain(4000);
+    apb_check(SPILL_COUNT, word1, "SPILL_COUNT after the re-activations");
+    for (int i = 0; i < 8; i++) begin
+      int flow;
+      flow = 120 + i;
+      check_count(flow, 2, "re-activation");
+      if (flow_min_gap[flow] < 6 * (60 + 8 * i) - 12 || flow_min_gap[flow] > 6 * (60 + 8 * i + 2) + 24)
+        fail($sformatf("flow %0d re-activated at step %0d slots got its credits %0d cycles apart",
+                       flow, 60 + 8 * i, flow_min_gap[flow]));
+    end
   endtask
 
   // Oversubscribed port, shaped flow and the pacing of every port
@@ -932,6 +966,7 @@ module ecs_tb;
     int total;
     int mean_gap;
     int rates[3];
+    int longest;
     logic [31:0] data;
     load_figures("pacing", 2);
     wait_ready();
@@ -1010,6 +1045,49 @@ module ecs_tb;
       fail($sformatf("port at interval 0 reaches %0d credits per 1,000 cycles, at interval 1 %0d", rates[0], rates[2]));
     if (rates[1] * 10 < min_int(333, rates[2]) * 9)
       fail($sformatf("port at interval 3 reaches only %0d credits per 1,000 cycles", rates[1]));
+
+    // Every port at interval 3, two at a time. Twelve flows of a port at a step of 27
+    // slots each, started 2 cycles apart at TICK 1, ask for about one credit in three
+    // cycles, which is what the port's tokens allow.
+    note("every port at interval 3 with twelve flows asking for about its rate");
+    set_tick(1);
+    longest = 0;
+    for (int p = 0; p < PORTS; p += 2) begin
+      for (int k = 0; k < 2; k++) begin
+        set_interval(p + k, 3);
+        for (int f = 0; f < 12; f++)
+          configure(300 + 12 * (p + k) + f, 8 * 27, 0, p + k);
+      end
+      flush();
+      for (int f = 0; f < 12; f++) begin
+        for (int k = 0; k < 2; k++)
+          send(300 + 12 * (p + k) + f, ACTIVE, 10);
+        cycles(2);
+      end
+      drain(4000);
+      for (int k = 0; k < 2; k++) begin
+        longint begin_cycle;
+        longint end_cycle;
+        int span;
+        begin_cycle = flow_first[300 + 12 * (p + k)];
+        end_cycle = flow_last[300 + 12 * (p + k)];
+        for (int f = 0; f < 12; f++) begin
+          int flow;
+          flow = 300 + 12 * (p + k) + f;
+          check_count(flow, 10, "interval 3");
+          if (flow_first[flow] < begin_cycle)
+            begin_cycle = flow_first[flow];
+          if (flow_last[flow] > end_cycle)
+            end_cycle = flow_last[flow];
+        end
+        span = int'(end_cycle - begin_cycle);
+        longest = max_int(longest, span);
+        if (span > 420)
+          fail($sformatf("port %0d at interval 3 took %0d cycles for 120 credits", p + k, span));
+      end
+    end
+    note($sformatf("longest span of 120 credits of a port at interval 3: %0d cycles", longest));
+    set_tick(4);
 
     // Every port paced at its own interval of 256 to 585 cycles, well below
     // what its flow asks for. Up to four held tokens go at once, the rest one
@@ -1846,6 +1924,45 @@ module ecs_tb;
       end
     check_state(5, ACTIVE, 0, 0, "flow 5 after its three credits");
     short_core_resets();
+    both_resets();
+  endtask
+
+  // Both resets at once, with the write pointer moved off zero since the last APB reset.
+  // The bridge must drop every queued write and come back empty.
+  task automatic both_resets();
+    logic [31:0] reset_state[2] = '{32'd1, 32'd1};
+    for (int i = 0; i < 3; i++) begin
+      note($sformatf("presetn alone, %0d posted writes, then rst_n and presetn low together", 3 + 2 * i));
+      apb_reset(2);
+      while (prst_high < 2)
+        @(apb_sample);
+      for (int k = 0; k < 3 + 2 * i; k++)
+        apb_write(FIRST_42, 32'(500 + k));
+      flush();
+      apb_check(FIRST_42, 32'(502 + 2 * i), "PORT_INTERVAL 42 before both resets");
+
+      // Drop both reset pins at one pclk edge
+      @(negedge pclk);
+      presetn = 0;
+      rst_n = 0;
+      repeat (4 + i) @(negedge pclk);
+      presetn = 1;
+      rst_n = 1;
+      while (prst_high < 2 || rst_high < 3)
+        @(core_sample);
+      wait_ready();
+
+      // Check that the queue comes back empty and that later writes land once
+      pclks(20);
+      apb_check(BRIDGE_STATUS, 3, "BRIDGE_STATUS after both resets");
+      apb_check(FIRST_42, 1, "PORT_INTERVAL 42 after both resets");
+      apb_write(TABLE_ADDR, 1900);
+      table_next = -1;
+      mark_send(1, 8, 200 + i);
+      flush();
+      mark_check(1900, 200 + i, 8, 8, reset_state, "markers after both resets");
+    end
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT after both resets");
   endtask
 
   // APB reset alone in the middle of traffic
