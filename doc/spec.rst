@@ -766,9 +766,20 @@ Throughput
      - 0.04 a cycle (6%)
      - Derived
    * - Credits measured
-     - 0.69 a cycle
-     - 692 credits in 1,000 cycles with all 2,048 flows active at two
+     - 0.68 a cycle
+     - 681 credits in 1,000 cycles with all 2,048 flows active at two
        weights, testbench run ``test=workload``
+   * - The same, activated in order of ``flow[2:0]``
+     - 0.64 a cycle
+     - 638 credits in 1,000 cycles, tests/throughput
+   * - Retries of refused flows
+     - at most 2 a slot
+     - 2,048 / (``SLOTS`` - 1) once the backoff has reached ``SLOTS`` - 1,
+       derived
+   * - Open ports with half of the ports under ``fc_xoff``
+     - 0.31 a cycle, 101% of their demand
+     - 24 of 48 ports held for the whole window, status at its budget,
+       tests/throughput
    * - One port
      - about 0.42 a cycle
      - Grant-to-queue loop, testbench run ``test=pacing``
