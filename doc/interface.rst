@@ -225,7 +225,9 @@ nonzero balance is ever starved while its port is open.
 The sustained rate is at least 0.6 credits per cycle with all 2,048 flows
 active, ``TICK`` at 4 and ports whose intervals allow it. The testbench's
 workload run (``test=workload``) measured 0.68, and 0.64 with the flows
-activated in order of ``flow[2:0]``. The rate can never exceed
+activated in order of ``flow[2:0]``. Flows that all map to one flow bank
+and fall due together get at most 0.5 credits a cycle (*Egress credit
+scheduler specification*, section "Flow banks"). The rate can never exceed
 ``4 / TICK`` credits per cycle, since one slot holds four flows.
 
 A flow that is activated with nothing else queued has its wheel slot marked
