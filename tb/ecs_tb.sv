@@ -958,6 +958,39 @@ module ecs_tb;
         fail($sformatf("flow %0d re-activated at step %0d slots got its credits %0d cycles apart",
                        flow, 60 + 8 * i, flow_min_gap[flow]));
     end
+
+    // Shaped to 20 slots, the same flows come back eligible long before their finish
+    // times, so each is inserted at its own finish slot and none of them may spill.
+    note("eight flows shaped to 20 slots re-activated ahead of both tags, TICK 6");
+    for (int i = 0; i < 8; i++)
+      configure(130 + i, 8 * (60 + 8 * i), 20, 21 + i);
+    flush();
+    clear_stats();
+    for (int i = 0; i < 8; i++)
+      send(130 + i, ACTIVE, 1);
+    wait_sent(100);
+    for (int waited = 0; waited < 400; waited++) begin
+      bit all_in;
+      all_in = 1;
+      for (int i = 0; i < 8; i++)
+        all_in &= flow_credits[130 + i] == 1;
+      if (all_in)
+        break;
+      cycles(1);
+    end
+    apb_read(SPILL_COUNT, word1);
+    for (int i = 0; i < 8; i++)
+      send(130 + i, ACTIVE, 1);
+    drain(4000);
+    apb_check(SPILL_COUNT, word1, "SPILL_COUNT after the shaped re-activations");
+    for (int i = 0; i < 8; i++) begin
+      int flow;
+      flow = 130 + i;
+      check_count(flow, 2, "shaped re-activation");
+      if (flow_min_gap[flow] < 6 * (60 + 8 * i) - 12 || flow_min_gap[flow] > 6 * (60 + 8 * i + 2) + 24)
+        fail($sformatf("flow %0d shaped to 20 slots at step %0d slots got its credits %0d cycles apart",
+                       flow, 60 + 8 * i, flow_min_gap[flow]));
+    end
   endtask
 
   // Oversubscribed port, shaped flow and the pacing of every port
@@ -1314,6 +1347,10 @@ module ecs_tb;
     logic [31:0] sp_value;
     logic [31:0] now_value;
     int lag;
+    logic [31:0] spills_start;
+    int worst_late;
+    int probe_worst;
+    int worst_early;
     load_figures("overload", 1);
     wait_ready();
     set_tick(1);
@@ -1376,6 +1413,83 @@ module ecs_tb;
       if (flow_max_gap[flow] > (flow < 530 ? 200 : 1500))
         fail($sformatf("flow %0d waited %0d cycles between credits", flow, flow_max_gap[flow]));
     end
+
+    // Sixteen flows at step 4 slots fill every slot to exactly four. Once the spills of
+    // their activation have settled no insert may spill again, and no flow may wait much
+    // over its step while they march round the wheel one and a quarter times.
+    note("16 flows at step 4 slots fill every slot to four for 1.25 turns, TICK 6");
+    set_interval(30, 1);
+    set_tick(6);
+    for (int i = 0; i < 16; i++)
+      configure(540 + i, 32, 0, 32 + i);
+    flush();
+    clear_stats();
+    for (int i = 0; i < 16; i++)
+      send(540 + i, ACTIVE, 320);
+    for (int waited = 0; waited < 2000 && flow_credits[555] < 4; waited += 8)
+      cycles(8);
+    apb_read(SPILL_COUNT, spills_start);
+    clear_stats();
+    drain(30000);
+    for (int i = 0; i < 16; i++)
+      if (flow_max_gap[540 + i] > 6 * (4 + 2) + 24)
+        fail($sformatf("flow %0d at step 4 slots waited %0d cycles between credits", 540 + i, flow_max_gap[540 + i]));
+    note($sformatf("flows 540 to 555: gaps %0d to %0d cycles", flow_min_gap[540], flow_max_gap[540]));
+    apb_check(SPILL_COUNT, spills_start, "SPILL_COUNT with every slot at four");
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
+
+    // A flow activated among them spills to the next slot with room, which is never
+    // more than a few slots past sp. Four flows take single credits in turn while the
+    // marching flows go round twice more.
+    note("single credits of four more flows in turn among the 16 flows, TICK 6");
+    for (int i = 0; i < 4; i++)
+      configure(560 + i, 8, 0, 28 + i);
+    flush();
+    clear_stats();
+    for (int i = 0; i < 16; i++)
+      send(540 + i, ACTIVE, 512);
+    probe_worst = 0;
+    for (int k = 0; k < 2400 && flow_credits[540] < 500; k++) begin
+      int flow;
+      flow = 560 + k % 4;
+      for (int waited = 0; waited < 2000 && flow_credits[flow] < k / 4; waited++)
+        cycles(1);
+      if (k >= 4)
+        probe_worst = max_int(probe_worst, int'(flow_last[flow] - flow_accept[flow]));
+      send(flow, ACTIVE, 1);
+      cycles(8 + random32() % 8);
+    end
+    drain(12000);
+    note($sformatf("flows 560 to 563 took %0d credits, the slowest %0d cycles after its message",
+                   flow_credits[560] + flow_credits[561] + flow_credits[562] + flow_credits[563], probe_worst));
+    if (probe_worst > 10 + 6 * 8 + ACTIVATION_PIPE)
+      fail($sformatf("a flow activated among full slots waited %0d cycles for its credit", probe_worst));
+
+    // Flows at steps of 100 to 599 slots spread over the whole wheel at about 1.8 a
+    // slot. Spills and the lag of sp move a credit by far less than a quarter turn, and
+    // a flow that is lost or left behind sp waits a whole turn.
+    note("512 flows at steps of 100 to 599 slots for 1.5 turns, TICK 4");
+    set_tick(4);
+    for (int i = 0; i < 512; i++)
+      configure(600 + i, 8 * (100 + i * 37 % 500), 0, i % PORTS);
+    flush();
+    clear_stats();
+    for (int i = 0; i < 512; i++) begin
+      send(600 + i, ACTIVE, 1 + 1536 / (100 + i * 37 % 500));
+      cycles(4);
+    end
+    drain(12000);
+    worst_late = -1000;
+    worst_early = -1000;
+    for (int i = 0; i < 512; i++) begin
+      int step_cycles;
+      step_cycles = 4 * (100 + i * 37 % 500);
+      worst_late = max_int(worst_late, flow_max_gap[600 + i] - step_cycles);
+      worst_early = max_int(worst_early, step_cycles - flow_min_gap[600 + i]);
+    end
+    note($sformatf("credit gaps from %0d cycles under to %0d cycles over the step", worst_early, worst_late));
+    if (worst_late > 4 * 256)
+      fail($sformatf("a flow with spread steps waited %0d cycles over its step, beyond a quarter turn", worst_late));
   endtask
 
   // Status changes, illegal messages and re-activation
@@ -2359,6 +2473,12 @@ module ecs_tb;
       note($sformatf("class %0d: mean credit gap %0d cycles, longest %0d", c, mean_gap[c], longest));
       if (gaps == 0 || longest > 2 * mean_gap[c] + 1000)
         fail($sformatf("class %0d: a flow waited %0d cycles between credits, the mean is %0d", c, longest, mean_gap[c]));
+      for (int f = 1024 * c; f < 1024 * (c + 1); f++)
+        if (cycle - flow_last[f] > 2 * mean_gap[c] + 1000) begin
+          fail($sformatf("class %0d: flow %0d has had no credit for %0d cycles, the mean gap is %0d",
+                         c, f, cycle - flow_last[f], mean_gap[c]));
+          break;
+        end
     end
     $display("FIGURE credits_per_kcycle%s %0d", order == "bank" ? "_bank_order" : "", rate);
     note($sformatf("%0d credits in 4,096 cycles; class at step 480 has %0d per mille (model %0d); fewest credits of a flow %0d (model %0d)",
@@ -2565,6 +2685,7 @@ module ecs_tb;
       "workload": limit_ns = 200000;
       "blocked": limit_ns = 300000;
       "core_reset", "apb_reset": limit_ns = 400000;
+      "overload": limit_ns = 100000;
       default: limit_ns = 60000;
     endcase
 
