@@ -129,3 +129,23 @@ beside this table.
      - 0
      - 9,807; 54.7% utilisation
      - `One make signoff from a clean checkout <08_make_signoff.rst>`_
+   * - default ABC script, RTL after the second review
+     - ``ad495fe``
+     - global route (stopped in repair)
+     - -177.2
+     - -265.7
+     - -25.1
+     - 0
+     -
+     - 52.7% utilisation placed
+     - `Routed pass of the RTL after the second review <09_routed_after_review.rst>`_
+   * - ``ABC_AREA = 1``, make signoff from a clean checkout
+     - ``925e97b``
+     - sign-off (FAIL on two stale pending rows; slack open on hold)
+     - +6.0
+     - 0
+     - -6.7
+     - 0
+     - 0
+     - 9,710; 54.4% utilisation
+     - `Routed pass of the RTL after the second review <09_routed_after_review.rst>`_
