@@ -59,10 +59,10 @@ $(BUILD)/platform/asap7/config.mk: $(STAMPS)/platform
 
 platform: $(BUILD)/platform/asap7/config.mk
 
-# Synthesise with ORFS, rerun only when the RTL or the design and synthesis settings change
+# Synthesise with ORFS, rerun only when the RTL or the design and synthesis settings change, comments aside
 $(STAMPS)/synth_settings.mk: flow/config.mk
 	@mkdir -p $(@D)
-	@sed '/^# Floorplan/,$$d' $< > $@
+	@sed -e '/^# Floorplan/,$$d' -e '/^#/d' $< > $@
 $(eval $(call stamp,synth,$(RTL) design.json $(STAMPS)/synth_settings.mk $(BUILD)/platform/asap7/config.mk))
 $(ECS)/results/1_synth.v: $(STAMPS)/synth
 	@echo "flow: synthesis, log in $(ECS)/logs"
