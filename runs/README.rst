@@ -149,3 +149,13 @@ beside this table.
      - 0
      - 9,710; 54.4% utilisation
      - `Routed pass of the RTL after the second review <09_routed_after_review.rst>`_
+   * - ECO round after fill
+     - ``34f6a49``
+     - ECO (flow's extraction)
+     - +5.9
+     - 0
+     - -3.3 (FF, one endpoint)
+     -
+     - 0
+     - 72,079 cells
+     - `ECO round on the routed database <10_eco_round.rst>`_
