@@ -36,9 +36,9 @@ $(eval $(call settings,route_settings,$(ROUTE_SETTINGS)))
 
 # Run one back-end session: script, input, output, log name and extra environment
 BACKEND = @set -o pipefail; mkdir -p $(ECS)/logs; echo "backend: $(4) from $(2)"; start=$$(date +%s); \
-  FLOW_VARS=$(ECS)/objects/vars.tcl STAGE_IN=$(2) STAGE_OUT=$(3) ECS_BUILD=$(ECS) \
+  $(5) FLOW_VARS=$(ECS)/objects/vars.tcl STAGE_IN=$(2) STAGE_OUT=$(3) ECS_BUILD=$(ECS) \
   BACKEND_THREADS=$(BACKEND_THREADS) VIEWS_DIR=$(VIEWS_DIR) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) \
-  $(5) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit flow/$(1).tcl > $(ECS)/logs/$(4).log 2>&1 \
+  openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit flow/$(1).tcl > $(ECS)/logs/$(4).log 2>&1 \
   || { tail -20 $(ECS)/logs/$(4).log; echo "backend: $(4) failed, see $(ECS)/logs/$(4).log"; exit 1; }; \
   grep -h "^$(1):" $(ECS)/logs/$(4).log || true; \
   echo "backend: $(4) done in $$(( $$(date +%s) - start )) s"
@@ -58,7 +58,7 @@ define stream
 @mv $(ECS)/$(1).part.gds $(ECS)/$(1).gds
 endef
 
-.PHONY: cts grt route finish gds views
+.PHONY: cts grt route finish gds views eco eco-gds
 
 # Clock tree and repair
 $(eval $(call stamp,cts,$(PLACED_DB) flow/cts.tcl $(BACKEND_COMMON) $(STAMPS)/repair_settings.txt))
@@ -85,25 +85,10 @@ $(ECS)/5_route.odb: $(STAMPS)/route
 
 route: $(ECS)/5_route.odb
 
-# Fill, then an ECO round for what the routed database still misses
+# Fill and the final database, DEF and netlist
 $(eval $(call stamp,finish,$(ECS)/5_route.odb flow/finish.tcl $(BACKEND_COMMON)))
-$(ECS)/6_1_fill.odb: $(STAMPS)/finish
-	$(call BACKEND,finish,$(ECS)/5_route.odb,$(ECS)/6_1_fill.odb,finish)
-
-# Extract the filled database at each corner for the ECO, a session a corner
-ECO_DIR := $(ECS)/eco
-ECO_SPEF := $(ECO_DIR)/$(DESIGN_TOP)_SS.spef $(ECO_DIR)/$(DESIGN_TOP)_FF.spef
-$(eval $(call stamp,eco_spef,$(ECS)/6_1_fill.odb flow/views.tcl $(BACKEND_COMMON)))
-$(ECO_SPEF) &: $(STAMPS)/eco_spef
-	$(call BACKEND,views,$(ECS)/6_1_fill.odb,,eco_spef_SS,VIEW=SS VIEWS_SDC=$(VIEWS_SDC) VIEWS_DIR=$(ECO_DIR))
-	$(call BACKEND,views,$(ECS)/6_1_fill.odb,,eco_spef_FF,VIEW=FF VIEWS_SDC=$(VIEWS_SDC) VIEWS_DIR=$(ECO_DIR))
-
-# Repair on those parasitics, with a hold margin for the difference to sign-off's extraction, and
-# write the final database, DEF and netlist
-ECO_HOLD_MARGIN ?= 10
-$(eval $(call stamp,eco,$(ECS)/6_1_fill.odb flow/eco.tcl $(BACKEND_COMMON) $(STAMPS)/repair_settings.txt $(ECO_SPEF)))
-$(ECS)/6_final.odb $(ECS)/6_final.def $(ECS)/6_final.v &: $(STAMPS)/eco
-	$(call BACKEND,eco,$(ECS)/6_1_fill.odb,$(ECS)/6_final.odb,eco,VIEWS_DIR=$(ECO_DIR) SIGNOFF_DIR=$(ECO_DIR)/none HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+$(ECS)/6_final.odb $(ECS)/6_final.def $(ECS)/6_final.v &: $(STAMPS)/finish
+	$(call BACKEND,finish,$(ECS)/5_route.odb,$(ECS)/6_final.odb,finish)
 
 finish: $(ECS)/6_final.odb
 
@@ -124,3 +109,16 @@ $(VIEW_FILES) &: $(STAMPS)/views
 	@$(PYTHON_EXE) flow/check_layers.py $(VIEWS_DIR)/$(DESIGN_TOP).lef
 
 views: $(ECS)/6_final.gds $(VIEW_FILES)
+
+# ECO round on the final database, with sign-off's parasitics where a run has left them
+$(eval $(call stamp,eco,$(ECS)/6_final.odb flow/eco.tcl $(BACKEND_COMMON) $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)))
+$(ECS)/7_eco.odb $(ECS)/7_eco.def $(ECS)/7_eco.v &: $(STAMPS)/eco $(VIEW_FILES)
+	$(call BACKEND,eco,$(ECS)/6_final.odb,$(ECS)/7_eco.odb,eco,SIGNOFF_DIR=$(SIGNOFF_DIR))
+
+eco: $(ECS)/7_eco.odb
+
+$(eval $(call stamp,eco_gds,$(ECS)/7_eco.def flow/check_layers.py))
+$(ECS)/7_eco.gds: $(STAMPS)/eco_gds
+	$(call stream,7_eco)
+
+eco-gds: $(ECS)/7_eco.gds

@@ -1,4 +1,4 @@
-# Timing and routing ECO on the filled database
+# Timing and routing ECO on the final database
 
 source [file join [file dirname [info script]] corners.tcl]
 read_corners {slow fast}
@@ -9,8 +9,7 @@ set top [$block getName]
 set reports $::env(ECS_BUILD)/reports
 file mkdir $reports
 
-# Read sign-off's parasitics of each corner where SIGNOFF_DIR holds them, or else the extraction in VIEWS_DIR
-# The make flow points VIEWS_DIR at the filled database's own extraction and SIGNOFF_DIR at nothing.
+# Read sign-off's parasitics of each corner, or else those of the views
 # Nothing is extracted here, because extraction drops the router's patches from a database that is written later.
 foreach {corner names} {slow {SS WC} fast {FF BC}} {
     set spef ""
