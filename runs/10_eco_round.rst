@@ -28,4 +28,23 @@ Two copies of this stage ran at once in the same build folder, because the own c
 previous run started it after the back-end script had changed under them. One was stopped,
 and the other finished and wrote the final database. The stage log holds lines of both.
 
-Sign-off of the final database was started after this record was written.
+Sign-off of the final database
+------------------------------
+
+``signoff run`` on the database that the round wrote found it broken, although the router
+had reported no marker:
+
+::
+
+    FAIL  lvs          6 of 7 items passed, 318 s
+            fail opens: 611 of 72467 nets open: scan_in[8] (hold16279/A on M1 at 119.916 2.358 um does not reach port scan_in[8]), apb_pwdata[15] (hold16712/A ...
+    FAIL  parasitics   0 of 3 items passed, 517 s
+    OPEN  slack        34 of 36 items passed, 519 s
+            fail hold/func/FF: -0.003284 ns (at least 0), u_pipe.write_data[29]$_SDFF_PN0_/QN to u_regs.rsp_rdata[29]$_DFFE_PP_/D; 1 of 21945 endpoints miss
+
+The 611 open nets are the inputs of new hold buffers, which the reroute left unconnected to
+their drivers, so the slack figures of this database mean little. The cause was not found in
+this session. Whether the two ECO sessions that ran at once had a part in it was not checked.
+The round is therefore out of the make flow again, which ends at the filled database of run
+"Routed pass of the RTL after the second review", and ``flow/eco.tcl`` stays a separate
+stage (``make eco``, writing ``7_eco.odb``). The hold misses of that run stay open.

@@ -151,11 +151,11 @@ beside this table.
      - `Routed pass of the RTL after the second review <09_routed_after_review.rst>`_
    * - ECO round after fill
      - ``34f6a49``
-     - ECO (flow's extraction)
-     - +5.9
+     - sign-off (FAIL: 611 open nets)
+     - +5.9 (flow's extraction)
      - 0
      - -3.3 (FF, one endpoint)
      -
-     - 0
+     - 0 router markers
      - 72,079 cells
      - `ECO round on the routed database <10_eco_round.rst>`_

@@ -40,7 +40,7 @@ What closed setup: ABC's script that maps, buffers and sizes for the period (`AB
 
 Open:
 
-- Hold: 6 to 18 scan-in pins of slot-map fill flops miss by up to 6.7 ps in the sign-off run. The make flow now ends with an ECO round after fill; on the same database it left one endpoint at -3.3 ps at FF by the flow's own extraction (run "ECO round on the routed database"), not yet judged by sign-off.
+- Hold: 6 to 18 scan-in pins of slot-map fill flops miss by up to 6.7 ps. An ECO round after fill (`flow/eco.tcl`) took hold to -3.3 ps on one endpoint by the flow's extraction, but sign-off found 611 nets open in its result (run "ECO round on the routed database"), so the round is not part of `make signoff` and the cause is open.
 - Mutants: seed 3 catches 25 of 30, one below the bar; the survivors left are slot-map and spill-search internals that need a nearly full wheel, and mutants judged invisible at the ports (listed in the run records). Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
 - A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
 - `fs_ready`, `cr_valid` and `apb_pready` are each ANDed with the inverse of their domain's synchronised reset, so that no port accepts a transfer in reset. That gate is the only logic between an output flop and its pin.
