@@ -929,67 +929,46 @@ module ecs_tb;
     // unshaped flows at steps 8 slots apart therefore land in eight slots of their own,
     // and none of them may spill.
     note("eight flows re-activated ahead of their finish times, TICK 6");
-    for (int i = 0; i < 8; i++)
-      configure(120 + i, 8 * (60 + 8 * i), 0, 13 + i);
-    flush();
-    clear_stats();
-    for (int i = 0; i < 8; i++)
-      send(120 + i, ACTIVE, 1);
-    wait_sent(100);
-    for (int waited = 0; waited < 400; waited++) begin
-      bit all_in;
-      all_in = 1;
-      for (int i = 0; i < 8; i++)
-        all_in &= flow_credits[120 + i] == 1;
-      if (all_in)
-        break;
-      cycles(1);
-    end
-    apb_read(SPILL_COUNT, word1);
-    for (int i = 0; i < 8; i++)
-      send(120 + i, ACTIVE, 1);
-    drain(4000);
-    apb_check(SPILL_COUNT, word1, "SPILL_COUNT after the re-activations");
-    for (int i = 0; i < 8; i++) begin
-      int flow;
-      flow = 120 + i;
-      check_count(flow, 2, "re-activation");
-      if (flow_min_gap[flow] < 6 * (60 + 8 * i) - 12 || flow_min_gap[flow] > 6 * (60 + 8 * i + 2) + 24)
-        fail($sformatf("flow %0d re-activated at step %0d slots got its credits %0d cycles apart",
-                       flow, 60 + 8 * i, flow_min_gap[flow]));
-    end
+    reactivate_ahead(120, 0, 13, "re-activation");
 
     // Shaped to 20 slots, the same flows come back eligible long before their finish
     // times, so each is inserted at its own finish slot and none of them may spill.
     note("eight flows shaped to 20 slots re-activated ahead of both tags, TICK 6");
+    reactivate_ahead(130, 20, 21, "shaped re-activation");
+  endtask
+
+  // Give eight flows one credit each, activate them again at once, and check that none
+  // spills and each gets its second credit one step later
+  task automatic reactivate_ahead(int first, int shaper, int first_port, string label);
+    logic [31:0] spills;
     for (int i = 0; i < 8; i++)
-      configure(130 + i, 8 * (60 + 8 * i), 20, 21 + i);
+      configure(first + i, 8 * (60 + 8 * i), shaper, first_port + i);
     flush();
     clear_stats();
     for (int i = 0; i < 8; i++)
-      send(130 + i, ACTIVE, 1);
+      send(first + i, ACTIVE, 1);
     wait_sent(100);
     for (int waited = 0; waited < 400; waited++) begin
       bit all_in;
       all_in = 1;
       for (int i = 0; i < 8; i++)
-        all_in &= flow_credits[130 + i] == 1;
+        all_in &= flow_credits[first + i] == 1;
       if (all_in)
         break;
       cycles(1);
     end
-    apb_read(SPILL_COUNT, word1);
+    apb_read(SPILL_COUNT, spills);
     for (int i = 0; i < 8; i++)
-      send(130 + i, ACTIVE, 1);
+      send(first + i, ACTIVE, 1);
     drain(4000);
-    apb_check(SPILL_COUNT, word1, "SPILL_COUNT after the shaped re-activations");
+    apb_check(SPILL_COUNT, spills, $sformatf("SPILL_COUNT after the %s", label));
     for (int i = 0; i < 8; i++) begin
       int flow;
-      flow = 130 + i;
-      check_count(flow, 2, "shaped re-activation");
+      flow = first + i;
+      check_count(flow, 2, label);
       if (flow_min_gap[flow] < 6 * (60 + 8 * i) - 12 || flow_min_gap[flow] > 6 * (60 + 8 * i + 2) + 24)
-        fail($sformatf("flow %0d shaped to 20 slots at step %0d slots got its credits %0d cycles apart",
-                       flow, 60 + 8 * i, flow_min_gap[flow]));
+        fail($sformatf("flow %0d (%s, shaper %0d) at step %0d slots got its credits %0d cycles apart",
+                       flow, label, shaper, 60 + 8 * i, flow_min_gap[flow]));
     end
   endtask
 
