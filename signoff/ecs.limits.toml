@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_credits_per_kcycle"
 min = 600
+
+# Outline fixed at RTL freeze: die 183.978 x 220.590 um (1.2:1, 56% planned utilisation)
+[[goal]]
+figure = "die_area_um2"
+max = 40584
