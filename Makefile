@@ -79,7 +79,7 @@ synth: $(ECS)/results/1_synth.v
 $(ECS)/objects/vars.tcl: flow/config.mk $(ECS)/results/1_synth.v
 	@$(ORFS) vars >/dev/null
 	@touch $@
-FLOW_COMMON := flow/load.tcl flow/ecs_func.sdc flow/ecs_flow.sdc $(ECS)/objects/vars.tcl
+FLOW_COMMON := flow/load.tcl flow/ecs_func.sdc flow/ecs_drivers.sdc flow/ecs_flow.sdc $(ECS)/objects/vars.tcl
 
 # Floorplan, pins, power grid, taps and scan swap
 $(eval $(call stamp,floorplan,$(ECS)/results/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)))

@@ -60,7 +60,7 @@
   "model": "model/ecs_model.py",
   "macros": ["fakeram7_256x32", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/ecs_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/ecs_func.sdc", "flow/ecs_drivers.sdc"]},
   "goal": {"figure": "bench_credits_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Understanding crossbar fabrics and the iSLIP algorithm", "What is VOQ and why you should care? Part 3"]}
 }

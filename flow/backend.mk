@@ -17,7 +17,7 @@ VIEWS_DIR := $(ECS)/views
 SIGNOFF_DIR ?= $(BUILD)/signoff/ecs
 DESIGN_TOP ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 DESIGN_TOP := $(DESIGN_TOP)
-BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_flow.sdc
+BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_drivers.sdc flow/ecs_flow.sdc
 
 # Keep the command-line settings in files that change only with their values, so that a new
 # value reruns the stages that read it: repair margins from the clock tree on, routing settings

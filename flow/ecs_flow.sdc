@@ -1,7 +1,8 @@
 # Implementation constraints
 
-# Read the functional constraints from the flow folder, because ORFS reads a copy of this file
+# Read the functional constraints and the boundary drivers from the flow folder, because ORFS reads a copy of this file
 source [file join $::env(ECS_FLOW_DIR) ecs_func.sdc]
+source [file join $::env(ECS_FLOW_DIR) ecs_drivers.sdc]
 
 # Free the test enables
 # Placement, the clock tree and repair then also see the scan_en tree and the shift paths from QN to SI,

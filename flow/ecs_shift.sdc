@@ -12,8 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Loads
 set_load 10 [all_outputs]
 set_max_transition 250 [current_design]
 set_max_fanout 32 [current_design]

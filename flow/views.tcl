@@ -46,10 +46,8 @@ if {$view eq "abstract"} {
     write_spef $views/${top}_$view.spef
     read_spef $views/${top}_$view.spef
 
-    # Read the constraints without drivers
+    # Read the constraints without the boundary drivers
     # A driving cell would be counted into every arc of the model, and again by the parent's own driver.
-    proc ::set_driving_cell {args} {}
-    proc ::sta::set_driving_cell {args} {}
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
