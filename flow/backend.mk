@@ -1,6 +1,6 @@
 # Back end from placement to the hand-off views
 
-BACKEND_THREADS ?= 4
+BACKEND_THREADS ?= 8
 # Route the design through to sign-off even while setup misses. Repair on global-route parasitics
 # is bounded in passes, since its first unbounded setup pass did not end in 16 minutes.
 ROUTE_SLACK_LIMIT ?= 400
