@@ -6,15 +6,20 @@ BACKEND_THREADS ?= 8
 ROUTE_SLACK_LIMIT ?= 400
 ROUTE_REPAIR ?= 1
 ROUTE_REPAIR_PASSES ?= 5
-# Hold margin 0: with 15 ps, repair stalled on SRAM pins whose late clock leaves no room between setup and hold
-HOLD_MARGIN ?= 0
+# Hold margin of the repairs at the clock tree and at global route: the largest amount by which the
+# global-route estimate exceeded sign-off's slack on an endpoint within 30 ps of zero (20.8 ps at SS,
+# 15.5 ps at FF on the routed design of 925e97b)
+HOLD_MARGIN ?= 20
 SETUP_REPAIR_TNS ?= 10
+# Repair what global-route repair left, on the routed design's own extraction, which gave sign-off's
+# hold slack to the picosecond on that design; the margin covers the rerouted nets
+ECO_ROUND ?= 1
+ECO_HOLD_MARGIN ?= 5
 VIEWS_SDC ?= $(CURDIR)/flow/ecs_func.sdc
 SHIFT_SDC ?= $(CURDIR)/flow/ecs_shift.sdc
 ECS ?= $(BUILD)/ecs
 PLACED_DB ?= $(ECS)/3_place.odb
 VIEWS_DIR := $(ECS)/views
-SIGNOFF_DIR ?= $(BUILD)/signoff/ecs
 DESIGN_TOP ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 DESIGN_TOP := $(DESIGN_TOP)
 BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_drivers.sdc flow/ecs_flow.sdc
@@ -22,7 +27,7 @@ BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flo
 # Keep the command-line settings in files that change only with their values, so that a new
 # value reruns the stages that read it: repair margins from the clock tree on, routing settings
 # from global routing on
-REPAIR_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS)
+REPAIR_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ROUTE_SETTINGS := ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) \
   ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)
 define settings
@@ -34,11 +39,11 @@ endef
 $(eval $(call settings,repair_settings,$(REPAIR_SETTINGS)))
 $(eval $(call settings,route_settings,$(ROUTE_SETTINGS)))
 
-# Run one back-end session: script, input, output, log name and extra environment
+# Run one back-end session: script, input, output, log name, extra environment and a command that wraps it
 BACKEND = @set -o pipefail; mkdir -p $(ECS)/logs; echo "backend: $(4) from $(2)"; start=$$(date +%s); \
   $(5) FLOW_VARS=$(ECS)/objects/vars.tcl STAGE_IN=$(2) STAGE_OUT=$(3) ECS_BUILD=$(ECS) \
   BACKEND_THREADS=$(BACKEND_THREADS) VIEWS_DIR=$(VIEWS_DIR) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) \
-  openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit flow/$(1).tcl > $(ECS)/logs/$(4).log 2>&1 \
+  $(6) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit flow/$(1).tcl > $(ECS)/logs/$(4).log 2>&1 \
   || { tail -20 $(ECS)/logs/$(4).log; echo "backend: $(4) failed, see $(ECS)/logs/$(4).log"; exit 1; }; \
   grep -h "^$(1):" $(ECS)/logs/$(4).log || true; \
   echo "backend: $(4) done in $$(( $$(date +%s) - start )) s"
@@ -58,7 +63,7 @@ define stream
 @mv $(ECS)/$(1).part.gds $(ECS)/$(1).gds
 endef
 
-.PHONY: cts grt route finish gds views eco eco-gds
+.PHONY: cts grt route eco finish gds views
 
 # Clock tree and repair
 $(eval $(call stamp,cts,$(PLACED_DB) flow/cts.tcl $(BACKEND_COMMON) $(STAMPS)/repair_settings.txt))
@@ -85,10 +90,24 @@ $(ECS)/5_route.odb: $(STAMPS)/route
 
 route: $(ECS)/5_route.odb
 
+# Extract the routed design for the ECO round
+$(eval $(call stamp,extract,$(ECS)/5_route.odb flow/extract.tcl $(BACKEND_COMMON)))
+$(ECS)/5_route.spef: $(STAMPS)/extract
+	$(call BACKEND,extract,$(ECS)/5_route.odb,$@,extract)
+
+# Repair what is left on the routed design and route the changed nets again
+# flock refuses a second copy of the round in the same build folder.
+$(eval $(call stamp,eco,$(ECS)/5_route.odb $(ECS)/5_route.spef flow/eco.tcl $(BACKEND_COMMON) $(STAMPS)/repair_settings.txt))
+$(ECS)/5_3_eco.odb: $(STAMPS)/eco
+	$(call BACKEND,eco,$(ECS)/5_route.odb,$@,eco,ECO_SPEF=$(ECS)/5_route.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),flock --nonblock --conflict-exit-code 75 $(ECS)/eco.lock)
+
+eco: $(ECS)/5_3_eco.odb
+
 # Fill and the final database, DEF and netlist
-$(eval $(call stamp,finish,$(ECS)/5_route.odb flow/finish.tcl $(BACKEND_COMMON)))
+FINISH_IN := $(if $(filter 1,$(ECO_ROUND)),$(ECS)/5_3_eco.odb,$(ECS)/5_route.odb)
+$(eval $(call stamp,finish,$(FINISH_IN) flow/finish.tcl $(BACKEND_COMMON)))
 $(ECS)/6_final.odb $(ECS)/6_final.def $(ECS)/6_final.v &: $(STAMPS)/finish
-	$(call BACKEND,finish,$(ECS)/5_route.odb,$(ECS)/6_final.odb,finish)
+	$(call BACKEND,finish,$(FINISH_IN),$(ECS)/6_final.odb,finish)
 
 finish: $(ECS)/6_final.odb
 
@@ -109,16 +128,3 @@ $(VIEW_FILES) &: $(STAMPS)/views
 	@$(PYTHON_EXE) flow/check_layers.py $(VIEWS_DIR)/$(DESIGN_TOP).lef
 
 views: $(ECS)/6_final.gds $(VIEW_FILES)
-
-# ECO round on the final database, with sign-off's parasitics where a run has left them
-$(eval $(call stamp,eco,$(ECS)/6_final.odb flow/eco.tcl $(BACKEND_COMMON) $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)))
-$(ECS)/7_eco.odb $(ECS)/7_eco.def $(ECS)/7_eco.v &: $(STAMPS)/eco $(VIEW_FILES)
-	$(call BACKEND,eco,$(ECS)/6_final.odb,$(ECS)/7_eco.odb,eco,SIGNOFF_DIR=$(SIGNOFF_DIR))
-
-eco: $(ECS)/7_eco.odb
-
-$(eval $(call stamp,eco_gds,$(ECS)/7_eco.def flow/check_layers.py))
-$(ECS)/7_eco.gds: $(STAMPS)/eco_gds
-	$(call stream,7_eco)
-
-eco-gds: $(ECS)/7_eco.gds

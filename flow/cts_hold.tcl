@@ -7,11 +7,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_corner_slack "cts_hold: before repair"
 
-# Delay each scan-in pin that misses hold, up to three cells deep
-# Before each SRAM clock pin had a buffer of its own, scan-in pins of the bank row registers sat on
-# leaves that the SRAM clock pins made 135 ps late, and repair_timing stalled on them for thousands
-# of buffers, so they get delay cells of their own before the general repair. The HB delay cells are freed for hold alone, because they give the
-# most delay per site.
+# Delay each scan-in pin below the hold margin, up to three cells deep
+# Shift paths run from QN straight to the next flop's SI, and chain neighbours often sit on different
+# clock leaves, so at FF over a thousand of them miss hold by up to the skew. One HB delay cell on each pin
+# mends them in bulk, where repair_timing alone took over six minutes for 1,600 buffers and stalled
+# on a bank row register. The HB cells are freed for hold alone, because they give the most delay
+# per site.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 set delay_cell HB4xp67_ASAP7_75t_R
@@ -20,11 +21,11 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set late {}
     foreach pin $scan_inputs {
-        if {[get_property $pin slack_min] < 5.0} {
+        if {[get_property $pin slack_min] < $::env(HOLD_MARGIN)} {
             lappend late $pin
         }
     }
-    puts "cts_hold: round $round, [llength $late] scan-in pins below 5 ps of hold slack"
+    puts "cts_hold: round $round, [llength $late] scan-in pins below the hold margin of $::env(HOLD_MARGIN) ps"
     foreach pin $late {
         set net [get_nets -of_objects $pin]
         insert_buffer -buffer_cell $delay_cell -net [get_full_name $net] -load_pins $pin \
