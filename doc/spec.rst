@@ -105,8 +105,9 @@ under rule 1 if the message made it idle or paused.
 Limits of weighted sharing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Shares follow ``1/weight_step`` only while both of these limits hold. They are
-part of this specification.
+Shares follow ``1/weight_step`` only while both of these limits hold, and only
+on ports whose credit queues are not full while the wheel keeps up with
+``now``. These limits are part of this specification.
 
 - The active flows' demand, the sum of ``1/weight_step`` in credits per slot,
   fits the wheel's four entries per slot.
@@ -114,13 +115,33 @@ part of this specification.
   because a later insert is clamped and the flow would be served too often.
 
 Beyond the first limit, full slots spill their flows forward in arrival order
-and shares tend toward equal. Within a port whose credit queue is full, shares
-are approximate, since a refused flow returns after a backoff that depends on
-how often it was refused. No active flow with a balance is starved while its
-port is open. You set each ``weight_step`` from the port's rate and the flow's
-share, and choose ``TICK`` so that the slowest step stays under the limit
-(*Integration notes*, section "Choosing the rates"). With 2,048 flows at equal
-weights and 0.6 credits a cycle, the step is 853 slots at ``TICK`` 4 (derived).
+and shares tend toward equal.
+
+Within a port whose credit queue is full, the weights do not set the shares,
+and the heaviest flow can get the least. Rule 3 does not advance a refused
+flow's ``F``, and it doubles the flow's own backoff on each refusal in a row
+until a grant returns it to 4 slots. The flow with the shortest step is due
+again soonest after its grant, finds the queue still full and backs off
+longest, while flows that come back as an entry frees take the port's tokens.
+In the testbench run ``test=pacing`` at commit ``9fdf188``, port 7 gets a token
+every 16 cycles and is asked for twice that rate by flows 20, 21 and 22 at
+weights 2:1:1 (steps of 4, 8 and 8 slots at ``TICK`` 4). Of the port's 300
+credits in 4,800 cycles they got 34, 133 and 133. The bench fails the run only
+if a flow gets less than a tenth of the port's credits.
+
+Under overload the wheel lags behind ``now`` (section "Slip under overload"),
+and flows are served after their finish times. Each service then replaces ``F``
+by ``sp``, so every flow loses the slots by which it was late, and a short step
+loses a larger part of its rate than a long one. In the testbench run
+``test=overload`` at commit ``9fdf188`` (``TICK`` 1, ten flows at a step of 10
+slots and ten at 20 slots), the class at step 10 got 610 per mille of 2,588
+credits against 667 for its weight. The bench accepts 600 to 680 per mille.
+
+No active flow with a balance is starved while its port is open. You set each
+``weight_step`` from the port's rate and the flow's share, and choose ``TICK``
+so that the slowest step stays under the limit (*Integration notes*, section
+"Choosing the rates"). With 2,048 flows at equal weights and 0.6 credits a
+cycle, the step is 853 slots at ``TICK`` 4 (derived).
 
 Rate bound
 ~~~~~~~~~~
@@ -351,8 +372,9 @@ Slip under overload
 ~~~~~~~~~~~~~~~~~~~
 
 ``now`` stops advancing while ``now - sp`` equals ``SLOTS/2`` (512 slots). Under
-overload the wheel slips against real time instead of wrapping, and the
-weighted order is kept because the wheel position never depends on ``now``.
+overload the wheel slips against real time instead of wrapping. The wheel
+position never depends on ``now``, but shares still erode, as given in "Limits
+of weighted sharing".
 
 Credit emitter
 --------------
