@@ -218,9 +218,29 @@ Weighted sharing holds while the active flows' demand, the sum of
 ``1 / weight_step`` in credits per slot, stays within four per slot and every
 step is below ``SLOTS - 1`` slots (1,023 with 1,024 slots). Beyond that demand
 slots fill up, the block places flows in the next slot with room, and shares
-tend toward equal. Within a port whose credit queue is full, shares are
-approximate, since refused flows retry after a backoff. No active flow with a
-nonzero balance is ever starved while its port is open.
+tend toward equal. No active flow with a nonzero balance is ever starved while
+its port is open.
+
+The weights set the shares within a port only while its flows ask for no more
+than the port gives, that is while the sum of ``1 / weight_step`` of its flows
+stays within ``TICK / port_interval`` credits per slot and one port's limit of
+about 0.42 credits a cycle. Beyond that the port's queue fills, and a heavier
+flow can get less than a lighter one. A refused flow retries after a backoff
+that doubles with each of its own refusals in a row. The flow with the
+shortest step is due again soonest after each grant, finds the queue still
+full and backs off longest. For weights 2:1:1 on a port asked for twice its
+rate, the testbench run ``test=pacing`` at commit ``9fdf188`` gave the three
+flows 34, 133 and 133 of the port's 300 credits. Set the steps and intervals as
+given in *Integration notes*, section "Choosing the rates", so that the pacer
+is a little faster than its flows.
+
+Weights also erode when the block is asked for more credits than it can serve
+and the wheel lags behind ``now``. A flow that is served late has its finish
+time moved up to ``sp`` and loses the slots by which it was late, which costs a
+short step more of its rate than a long one. With ``TICK`` 1, ten flows at a
+step of 10 slots and ten at 20 slots, the class at step 10 got 610 per mille of
+the credits instead of 667 (testbench run ``test=overload`` at commit
+``9fdf188``).
 
 The sustained rate is at least 0.6 credits per cycle with all 2,048 flows
 active, ``TICK`` at 4 and ports whose intervals allow it. The testbench's
