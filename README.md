@@ -41,7 +41,9 @@ What closed setup: ABC's script that maps, buffers and sizes for the period (`AB
 Open:
 
 - Hold: 6 to 18 scan-in pins of slot-map fill flops miss by up to 6.7 ps. An ECO round after fill (`flow/eco.tcl`) took hold to -3.3 ps on one endpoint by the flow's extraction, but sign-off found 611 nets open in its result (run "ECO round on the routed database"), so the round is not part of `make signoff` and the cause is open.
-- Mutants: seed 3 catches 25 of 30, one below the bar; the survivors left are slot-map and spill-search internals that need a nearly full wheel, and mutants judged invisible at the ports (listed in the run records). Shares within an oversubscribed port are uneven (41, 131 and 128 of 300 for weights 2:1:1, no flow starved), and weights erode under overload (613 per mille against 667).
+- Mutants: seed 3 catches 25 of 30, one below the bar; the survivors left are slot-map and spill-search internals that need a nearly full wheel, and mutants judged invisible at the ports (listed in the run records).
+- Shares within a port whose credit queue is full are inverted. For weights 2:1:1 on a port asked for twice its rate, the flows got 34, 133 and 133 of 300 credits (bench `test=pacing` at `9fdf188`), against 41, 131 and 128 at the RTL freeze. A refused flow's backoff doubles with each of its own refusals in a row, and the flow with the shortest step, due again soonest after each grant, backs off longest. No flow was starved, but the heaviest is close to the bench's floor of a tenth of the port's credits.
+- Weights erode under overload. The class at twice the weight got 610 per mille of the credits against 667 (bench `test=overload` at `9fdf188`, 613 at the RTL freeze), because a flow served late has its finish time moved up to `sp` and loses the slots by which it was late. This and the inversion are stated as limits in the specification, section "Limits of weighted sharing".
 - A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
 - `fs_ready`, `cr_valid` and `apb_pready` are each ANDed with the inverse of their domain's synchronised reset, so that no port accepts a transfer in reset. That gate is the only logic between an output flop and its pin.
 
