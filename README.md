@@ -2,11 +2,11 @@
 
 The egress credit scheduler (`ecs_top`) of a VOQ fabric switch chip turns flow-status messages from ingress virtual output queues into paced credits, each of which lets one of 2,048 flows send 2 KB toward one of 48 egress ports. Each active flow is scheduled on a timing wheel of 1,024 slots at the later of its weighted finish time and its shaper eligible time, and the credits leave through 48 port pacers under `fc_xoff` and `cr_ready` backpressure. The block runs at 850 MHz, holds 20 SRAM macros, and is laid out flat on ASAP7 with a seven-layer stack (M1 to M7).
 
+The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synthesises to about 67,000 (67,218 in `make signoff` of `925e97b`), and that is its planned size. A wheel of 768 slots would come nearer the estimate, but with half of the flows at twice the weight of the others it would need at least 4.005 entries a slot against the four that a slot holds. The wheel therefore has 1,024 slots, and the slot map, which keeps the fill count of every slot in flops, is the largest unit (run "Trial synthesis and wheel size").
+
 ![Routed design, run "Routed pass of the RTL after the second review"](doc/layout.png)
 
-## Status
-
-The design is **not signed off**. The latest `make signoff` went from a clean checkout of `925e97b` to a GDS, the hand-off views and a whole `signoff run signoff/ecs.toml --record`: **SIGNOFF FAIL**, with 26 checks passing, slack open on hold alone (-6.7 ps on 6 endpoints at SS, -5.9 ps on 18 at FF) and electrical and record failing only on pending rows that no longer had anything to cover; those rows are removed (run "Routed pass of the RTL after the second review" in [runs/](runs/README.rst)). Setup is met at SS (+6.0 ps). The RTL was frozen at `e065e81` and changed after the freeze at `8c5775d`, for the faults that a second review of the plan found and for the slot map's search depth. The open item stands in [signoff/pending](signoff/pending), and the own checks are listed in [doc/checks.rst](doc/checks.rst) with the bad input that fails each.
+## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -20,10 +20,14 @@ The design is **not signed off**. The latest `make signoff` went from a clean ch
 | Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40) | `tests/activation`, `8c5775d` |
 | SLVT share | <= 35% of cells | 8.2% after global route | route stage log, `925e97b` |
 | Static IR drop per rail | <= 3% | 2.40% (16.8 mV) at 106.5 mW, an estimate on the typical-only SRAM models | sign-off `ir`, `925e97b` |
-| Cells | about 50,000; limit 100,000 | 67,218 synthesised; 71,466 placed | sign-off `size`, `placement`, `925e97b` |
+| Cells | about 67,000 planned (estimate 50,000); at most 100,000 | 67,218 synthesised; 71,466 placed | sign-off `size`, `placement`, `925e97b` |
 | Utilisation, outline | 56%, 1.2:1 | 54.4%; core 179.658 x 216.270 um, die 183.978 x 220.590 um (40,584 um2), fixed since RTL freeze | sign-off `placement`, `925e97b` |
 | No shape on M8, M9 or their vias | none | none in the GDS, no pin or obstruction in the abstract | `flow/check_layers.py`, make signoff, `925e97b` |
 | DRC, LVS, routing, power grid, crossings | clean | pass | sign-off, `925e97b` |
+
+## Status
+
+The design is **not signed off**. The latest `make signoff` went from a clean checkout of `925e97b` to a GDS, the hand-off views and a whole `signoff run signoff/ecs.toml --record`: **SIGNOFF FAIL**, with 26 checks passing, slack open on hold alone (-6.7 ps on 6 endpoints at SS, -5.9 ps on 18 at FF) and electrical and record failing only on pending rows that no longer had anything to cover; those rows are removed (run "Routed pass of the RTL after the second review" in [runs/](runs/README.rst)). Setup is met at SS (+6.0 ps). The RTL was frozen at `e065e81` and changed after the freeze at `8c5775d`, for the faults that a second review of the plan found and for the slot map's search depth. The open item stands in [signoff/pending](signoff/pending), and the own checks are listed in [doc/checks.rst](doc/checks.rst) with the bad input that fails each.
 
 Passing in that run: lock, design, bench, coverage (100% of lines and branches), mutants (default draw, 26 of 30), crossings, gatesim, size, structure, equiv, rtl, placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions and goals. The bench has since been given better tests for survivors (default draw 27 of 30 with one proven equivalent, seed 1 28, seed 2 26, seed 3 25, one below the bar of 26).
 
