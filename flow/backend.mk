@@ -98,17 +98,39 @@ $(ECS)/6_final.gds: $(STAMPS)/gds
 
 gds: $(ECS)/6_final.gds
 
+# Name the last commit of the design inputs in every view, marked when the work tree differs from it
+# A commit that changes only documents or sign-off settings leaves the name, and so the views, as they were.
+DESIGN_INPUTS := rtl flow scripts design.json Makefile
+DESIGN_COMMIT := $(shell git log -1 --format=%H -- $(DESIGN_INPUTS) | cut -c1-12)$(if $(shell git status --porcelain -- $(DESIGN_INPUTS)),-modified)
+$(eval $(call settings,views_commit,$(DESIGN_COMMIT)))
+
 # Hand-off views, each corner's model in a session of its own
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .sdc _shift.sdc _SS.lib _FF.lib _SS.spef _FF.spef)
-$(eval $(call stamp,views,$(ECS)/6_final.odb flow/views.tcl flow/check_layers.py flow/ecs_shift.sdc $(BACKEND_COMMON)))
+$(eval $(call stamp,views,$(ECS)/6_final.odb flow/views.tcl flow/check_layers.py flow/corners.tcl \
+  $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_shift.sdc $(STAMPS)/views_commit.txt))
 $(VIEW_FILES) &: $(STAMPS)/views
-	$(call BACKEND,views,$(ECS)/6_final.odb,,views_abstract,VIEW=abstract VIEWS_SDC=$(VIEWS_SDC))
-	$(call BACKEND,views,$(ECS)/6_final.odb,,views_shift,VIEW=shift VIEWS_SDC=$(SHIFT_SDC))
-	$(call BACKEND,views,$(ECS)/6_final.odb,,views_SS,VIEW=SS VIEWS_SDC=$(VIEWS_SDC))
-	$(call BACKEND,views,$(ECS)/6_final.odb,,views_FF,VIEW=FF VIEWS_SDC=$(VIEWS_SDC))
+	@test -n "$(DESIGN_COMMIT)" || { echo "backend: no commit of the design inputs found"; exit 1; }
+	$(call BACKEND,views,$(ECS)/6_final.odb,,views_abstract,VIEW=abstract VIEWS_SDC=$(VIEWS_SDC) DESIGN_COMMIT=$(DESIGN_COMMIT))
+	$(call BACKEND,views,$(ECS)/6_final.odb,,views_shift,VIEW=shift VIEWS_SDC=$(SHIFT_SDC) DESIGN_COMMIT=$(DESIGN_COMMIT))
+	$(call BACKEND,views,$(ECS)/6_final.odb,,views_SS,VIEW=SS VIEWS_SDC=$(VIEWS_SDC) DESIGN_COMMIT=$(DESIGN_COMMIT))
+	$(call BACKEND,views,$(ECS)/6_final.odb,,views_FF,VIEW=FF VIEWS_SDC=$(VIEWS_SDC) DESIGN_COMMIT=$(DESIGN_COMMIT))
 	@$(PYTHON_EXE) flow/check_layers.py $(VIEWS_DIR)/$(DESIGN_TOP).lef
 
 views: $(ECS)/6_final.gds $(VIEW_FILES)
+
+# Copy the views that chip integration takes into the committed folder, which sign-off holds equal
+# to the views of the next make signoff. GDS, SPEF, netlist and logs stay in the build folder.
+HANDOFF_DIR := views
+HANDOFF_FILES := $(addprefix $(DESIGN_TOP),.lef _SS.lib _FF.lib .sdc _shift.sdc)
+.PHONY: handoff
+handoff: $(VIEW_FILES)
+	@case "$(DESIGN_COMMIT)" in *-modified) \
+	  echo "handoff: the design inputs differ from commit $(DESIGN_COMMIT:-modified=); commit them first"; exit 1;; esac
+	@mkdir -p $(HANDOFF_DIR)
+	@for file in $(HANDOFF_FILES); do \
+	  cp $(VIEWS_DIR)/$$file $(HANDOFF_DIR)/$$file && echo "handoff: $(HANDOFF_DIR)/$$file"; done
+	@$(PYTHON_EXE) flow/check_layers.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+	@echo "handoff: views of design commit $(DESIGN_COMMIT) in $(HANDOFF_DIR)/"
 
 # ECO round on the final database, with sign-off's parasitics where a run has left them
 $(eval $(call stamp,eco,$(ECS)/6_final.odb flow/eco.tcl $(BACKEND_COMMON) $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)))

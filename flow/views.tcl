@@ -4,6 +4,24 @@ source [file join [file dirname [info script]] corners.tcl]
 set views $::env(VIEWS_DIR)
 file mkdir $views
 set view $::env(VIEW)
+set commit $::env(DESIGN_COMMIT)
+if {$commit eq ""} { error "views: no design commit given" }
+
+# Put the generator and the design commit in the first lines of a view
+proc label_view {path title open {close ""}} {
+    set lines [list $title \
+        "Written by flow/views.tcl in OpenROAD [ord::openroad_version]" \
+        "Design commit $::commit"]
+    set labelled [open $path.labelled w]
+    foreach line $lines { puts $labelled [string trimright "$open $line $close"] }
+    set body [open $path r]
+    fconfigure $body -translation binary
+    fconfigure $labelled -translation binary
+    fcopy $body $labelled
+    close $body
+    close $labelled
+    file rename -force $path.labelled $path
+}
 
 if {$view eq "abstract"} {
     read_corners {slow}
@@ -13,15 +31,18 @@ if {$view eq "abstract"} {
 
     # Write the abstract with every occupied layer blocked
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
+    label_view $views/$top.lef "LEF abstract of $top" "#"
 
     # Write the netlist without physical cells
     write_verilog -remove_cells [physical_masters] $views/$top.v
+    label_view $views/$top.v "Netlist of $top" "//"
 
     # Write the boundary constraints with ideal clocks, because the model carries the latency inside the block
     set ::clock_tree_built 0
     read_sdc $::env(VIEWS_SDC)
     write_sdc -no_timestamp $views/$top.sdc
-    puts "views: wrote $top.lef, $top.v and $top.sdc"
+    label_view $views/$top.sdc "Functional-mode constraints of $top" "#"
+    puts "views: wrote $top.lef, $top.v and $top.sdc for design commit $commit"
 } elseif {$view eq "shift"} {
     read_corners {slow}
     read_db $::env(STAGE_IN)
@@ -31,7 +52,8 @@ if {$view eq "abstract"} {
     set ::clock_tree_built 0
     read_sdc $::env(VIEWS_SDC)
     write_sdc -no_timestamp $views/${top}_shift.sdc
-    puts "views: wrote ${top}_shift.sdc"
+    label_view $views/${top}_shift.sdc "Shift-mode constraints of $top" "#"
+    puts "views: wrote ${top}_shift.sdc for design commit $commit"
 } else {
     # Load one corner only, or the model would mix the corners' clock-to-output times
     set corner [dict get {SS slow FF fast} $view]
@@ -44,6 +66,7 @@ if {$view eq "abstract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $views/${top}_$view.spef
+    label_view $views/${top}_$view.spef "Parasitics of $top for the $view model" "//"
     read_spef $views/${top}_$view.spef
 
     # Read the constraints without the boundary drivers
@@ -52,9 +75,14 @@ if {$view eq "abstract"} {
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
+    if {[llength [sta::scenes]] != 1} { error "views: $view model with [llength [sta::scenes]] corners loaded" }
     report_corner_slack "views: $view"
+    foreach clock {clk pclk} {
+        puts [format "views: %s %s mean arrival at the registers %.1f ps" $view $clock [mean_clock_arrival $clock]]
+    }
 
     # Write the timing model
     write_timing_model -library_name ${top}_$view $views/${top}_$view.lib
-    puts "views: wrote ${top}_$view.spef and ${top}_$view.lib"
+    label_view $views/${top}_$view.lib "Timing model of $top at $view" "/*" "*/"
+    puts "views: wrote ${top}_$view.spef and ${top}_$view.lib for design commit $commit"
 }
