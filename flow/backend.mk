@@ -122,10 +122,12 @@ views: $(ECS)/6_final.gds $(VIEW_FILES)
 # to the views of the next make signoff. GDS, SPEF, netlist and logs stay in the build folder.
 HANDOFF_DIR := views
 HANDOFF_FILES := $(addprefix $(DESIGN_TOP),.lef _SS.lib _FF.lib .sdc _shift.sdc)
-.PHONY: handoff
-handoff: $(VIEW_FILES)
+.PHONY: handoff handoff-commit
+handoff-commit:
 	@case "$(DESIGN_COMMIT)" in *-modified) \
 	  echo "handoff: the design inputs differ from commit $(DESIGN_COMMIT:-modified=); commit them first"; exit 1;; esac
+
+handoff: handoff-commit $(VIEW_FILES)
 	@mkdir -p $(HANDOFF_DIR)
 	@for file in $(HANDOFF_FILES); do \
 	  cp $(VIEWS_DIR)/$$file $(HANDOFF_DIR)/$$file && echo "handoff: $(HANDOFF_DIR)/$$file"; done
