@@ -1,53 +1,373 @@
 Integration notes
 =================
 
-The egress credit scheduler is delivered as a hard block for the seven-layer
-stack (M1 to M7). Its die is 184.086 um wide and 220.860 um tall, around a
-core of 179.766 x 216.540 um (run "First placement"), with the fabric
-interface on the north edge, port flow control on the east and APB, test,
-clocks and resets on the south. The ports, messages, registers and reset
-behaviour are specified in *Egress credit scheduler interface*. This page
-covers what you need to place the block in the chip and bring it up. A figure
-that a run or test measured names it. The others are marked as planned,
-derived or estimated.
+The egress credit scheduler (``ecs_top``) is delivered as a hard block for a
+seven-layer stack (M1 to M7). It holds 20 SRAM macros and runs its core at
+850 MHz. Its die is 183.978 um wide and 220.590 um tall, around a core of
+179.658 x 216.270 um (run "Routed pass of the RTL after the second review"),
+with the fabric interface on the north edge, port flow control on the east edge
+and APB, test, clocks and resets on the south edge. The ports, messages,
+registers and the visible effect of each reset are specified in *Egress credit
+scheduler interface*, and this page does not repeat them. It gives what you need
+to place the block in the chip, connect it, time it and bring it up.
+
+The block is not signed off yet. Sign-off of the routed design found hold misses
+of up to 6.7 ps at SS and 5.9 ps at FF on internal scan-in pins, with setup met
+(+6.0 ps at SS) and DRC, LVS and the power grid clean (run "Routed pass of the
+RTL after the second review").
+
+Every figure names its source. Sign-off figures come from the run "Routed pass
+of the RTL after the second review", the ``make signoff`` of ``925e97b``.
+Figures marked *views of 925e97b* were measured on the hand-off views that
+``make views`` wrote from the routed and filled database of that run, and on
+the files of that build (``scan_chains.txt`` and the feed points of
+``flow/feed_points.tcl``). The views in ``views/`` are these. All of them will
+be renewed from the closing run.
+
+Hand-off views
+--------------
+
+The views that you use to place and time the block are committed in
+``views/``. ``make handoff`` copies them there from the build, and sign-off
+holds them equal to the views of the next ``make signoff``. The first three
+lines of every view name its generator (``flow/views.tcl``), the OpenROAD
+version and the last commit that changed the design inputs (``rtl``,
+``flow``, ``scripts``, ``design.json`` and the ``Makefile``). A later commit
+that changes only documents leaves the views unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``views/ecs_top.lef``
+     - LEF abstract: outline, signal pins, VDD and VSS pins on their M7
+       straps, and obstructions on M1 to M7
+   * - ``views/ecs_top_SS.lib``
+     - Timing model at SS (0.63 V, 100 C), functional mode
+   * - ``views/ecs_top_FF.lib``
+     - Timing model at FF (0.77 V, 0 C), functional mode
+   * - ``views/ecs_top.sdc``
+     - Functional-mode constraints that the block was closed against,
+       without the boundary drivers and with ideal clocks
+   * - ``views/ecs_top_shift.sdc``
+     - Shift-mode constraints, with ideal clocks
+
+``make views`` also writes the GDS (``build/ecs/6_final.gds``), the gate-level
+netlist with scan inserted (``build/ecs/views/ecs_top.v``) and the extracted
+parasitics for each model (``ecs_top_SS.spef``, ``ecs_top_FF.spef``). These
+are built from the final database and are not committed.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.024 x 0.084 um on the die edge. The
+abstract obstructs M1 to M7 over the whole die except a strip 2.16 um wide
+along the west edge, so you reach the pins from outside the die and route
+nothing across the block. Each pin's exact place is
+in the LEF abstract. ``flow/check_layers.py`` fails the views when a pin leaves
+the edge and layer of its interface in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 8 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position (um from the die's lower-left corner)
+   * - North
+     - ``fs_valid``, ``fs_data``, ``fs_ready``
+     - 34
+     - M5
+     - x 88.752 to 91.944
+   * - North
+     - ``cr_valid``, ``cr_data``, ``cr_ready``
+     - 34
+     - M5
+     - x 92.976 to 96.168
+   * - East
+     - ``fc_xoff``
+     - 48
+     - M4
+     - y 120.432 to 124.968
+   * - South
+     - ``apb_*``, ``pclk``, ``presetn``
+     - 83
+     - M5
+     - x 74.640 to 82.536
+   * - South
+     - ``clk``, ``rst_n``
+     - 2
+     - M5
+     - x 91.920 and 92.016
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 20
+     - M5
+     - x 118.032 to 119.880
+
+The positions are those of the views of 925e97b. The floorplan allows each
+group a wider span (*Egress credit scheduler specification*, section "Pins"),
+so they can move within it in a later layout. The ``fc_xoff`` pins enter
+between flow banks 5 and 6 of the east macro column.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 12 20 20 48
 
    * - Clock
      - Period
+     - Uncertainty
      - Notes
    * - ``clk``
      - 1.176 ns (850 MHz)
+     - 35 ps setup, 8 ps hold
      - Core. Every fabric and flow-control port is timed against it.
    * - ``pclk``
      - 10 ns (100 MHz)
-     - APB. Asynchronous to ``clk``, so no phase or frequency relation is
-       needed. Every crossing inside the block is synchronised.
+     - 35 ps setup, 8 ps hold
+     - APB. Asynchronous to ``clk``. Every crossing inside the block is
+       synchronised, so no phase or frequency relation is needed.
 
-In ``shift`` mode both clocks run at 10 ns. Keep both clocks running while
-either reset is asserted, because every flop has a synchronous reset and each
-reset also clears the far side of the APB bridge through a synchroniser.
+The block assumed these uncertainties in its own closure, so the jitter of your
+clocks at the pins must stay within them. Both clocks have their own tree
+inside the block, driven from their pins on the south edge. The insertion delay
+from the pin to the block's registers is in the models as the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Balance your clock
+tree against these, so that the registers that talk to the block see the clock
+at about the block's mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 26 26
+
+   * - Clock
+     - Corner
+     - Insertion delay, rising edge (min to max)
+     - Mean arrival at the registers
+     - Source
+   * - ``clk``
+     - SS
+     - 218.2 to 290.0 ps
+     - 256.0 ps
+     - Views of 925e97b
+   * - ``clk``
+     - FF
+     - 149.6 to 206.5 ps
+     - 176.5 ps
+     - Views of 925e97b
+   * - ``pclk``
+     - SS
+     - 70.7 to 77.2 ps
+     - 73.6 ps
+     - Views of 925e97b
+   * - ``pclk``
+     - FF
+     - 48.9 to 54.6 ps
+     - 51.4 ps
+     - Views of 925e97b
+
+Sign-off measured a core clock latency of 289 ps and a skew of 55 ps, 21 ps of
+skew among the port flops and a clock-pin slew of 49 ps at TT (run "Routed pass
+of the RTL after the second review").
+
+Port timing
+-----------
+
+The block was closed against the budgets below, with a ``BUFx4_ASAP7_75t_R``
+driving each input and 10 fF on each output. Each budget is counted from the
+clock edge at the block's registers, that is, from the clock at the pin plus
+the mean arrival above. The minimum input and output delays are 0 ns. The
+timing models give the resulting limits counted from the clock pin, and they
+are what you time the parent against (see "Timing models").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 25 35
+
+   * - Ports
+     - Dir
+     - Budget, functional mode
+     - Inside the block
+   * - ``fs_valid``, ``fs_data``
+     - in
+     - 470 ps input delay
+     - Flop at the pin
+   * - ``cr_ready``
+     - in
+     - 470 ps input delay
+     - Pops the two-entry output register
+   * - ``fs_ready``, ``cr_valid``
+     - out
+     - 530 ps output delay
+     - Flop, then one AND with the core reset
+   * - ``cr_data``
+     - out
+     - 530 ps output delay
+     - Straight from a flop
+   * - ``fc_xoff``
+     - in
+     - 590 ps input delay
+     - Flop at the pin
+   * - ``apb_*`` inputs
+     - in
+     - 4.0 ns input delay
+     - APB decode in ``pclk``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 4.0 ns output delay
+     - APB slave in ``pclk``, ``apb_pready`` through one AND with the APB
+       reset
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 470 ps and 530 ps
+     - Chain ends on ``clk``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - 4.0 ns
+     - Chain ends on ``pclk``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held at 0
+     - Clock-gate test enables and scan shift
+   * - ``rst_n``, ``presetn``
+     - in
+     - one period of their clock to the synchroniser, no hold
+     - Two-flop reset synchroniser
+
+``fc_xoff`` stops a port's queue two cycles after its bit rises at the pin.
+Counting the two credits that can already be in the output register, at most
+four credits of that port leave after the bit rises (derived). When you set the
+egress traffic manager's threshold, leave room for 8 KB beyond the fabric round
+trip.
+
+Timing models
+-------------
+
+``write_timing_model`` of OpenROAD wrote each model from the routed database
+with its own extracted parasitics and propagated clocks, in a session that had
+only that corner loaded. The models are written without a driving cell on the
+inputs, because your own driver is timed by the parent. The table gives the
+worst figure of each group (views of 925e97b). Constraints are counted from the
+rising edge at the clock pin. Clock to output is given at 11.52 fF at SS and at
+1.44 fF at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 24
+
+   * - Ports
+     - Setup, SS
+     - Setup, FF
+     - Hold, SS
+     - Hold, FF
+     - Clock to output, SS max and FF min
+   * - ``fs_valid``, ``fs_data``
+     - 3.6 ps
+     - -61.4 ps
+     - 87.7 ps
+     - 97.9 ps
+     -
+   * - ``cr_ready``
+     - 167.4 ps
+     - 55.2 ps
+     - 121.5 ps
+     - 111.4 ps
+     -
+   * - ``fc_xoff``
+     - 14.3 ps
+     - -57.9 ps
+     - 139.4 ps
+     - 125.8 ps
+     -
+   * - ``scan_in[7:0]``
+     - 28.9 ps
+     - -41.7 ps
+     - 136.6 ps
+     - 120.7 ps
+     -
+   * - ``fs_ready``, ``cr_valid``
+     -
+     -
+     -
+     -
+     - 658.3 ps, 379.7 ps
+   * - ``cr_data``
+     -
+     -
+     -
+     -
+     - 447.4 ps, 251.8 ps
+   * - ``scan_out[7:0]``
+     -
+     -
+     -
+     -
+     - 509.7 ps, 243.8 ps
+   * - APB inputs, ``scan_in[8]``
+     - 683.1 ps
+     - 342.8 ps
+     - 37.8 ps
+     - 33.4 ps
+     -
+   * - APB outputs, ``scan_out[8]``
+     -
+     -
+     -
+     -
+     - 271.2 ps, 120.5 ps
+
+Note that the inputs on ``clk`` need up to 139 ps of hold after the edge at the
+clock pin (``fc_xoff`` at SS), because the insertion delay inside the block is
+longer than the delay that hold repair put in front of the pin flops. Your
+launching flops and wires must cover it, or your hold repair must. Know these
+limits of the models:
+
+- They are functional-mode models. ``scan_en`` and ``test_mode`` have no arcs,
+  because they are held at 0. Shift mode is given by
+  ``views/ecs_top_shift.sdc`` alone.
+- Input constraints are single values for an ideal edge at the pin. A slow
+  input edge needs more setup than the model gives, so drive each input at
+  least as strongly as the ``BUFx4_ASAP7_75t_R`` that the block assumed.
+  Clock to output is a table over load from 1.44 fF to 92.16 fF.
+- ``rst_n`` and ``presetn`` have setup arcs only. They enter two-flop
+  synchronisers, and hold is not checked on them.
+- The kit gives the SRAM macros a typical timing view only. Both models time
+  the macros with that view and a 10% derate, so the block's own closure on
+  every path into or out of a macro is an estimate. Every port is registered
+  inside the block, so no port path passes through a macro.
+- The kit has one extraction rule set, so both models rest on the same
+  parasitics.
+- There is no model at TT, and none of the block's internal paths is in the
+  models. The hold misses that sign-off found inside the block (run "Routed
+  pass of the RTL after the second review") are not visible in them.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are active low and asynchronous at the pins. They may
-be asserted and released in any order. Hold each one low for at least four
-``pclk`` cycles (40 ns), so that the reset reaches both sides of the bridge
-through its two-flop synchronisers (derived).
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
+pins. Each is synchronised in its own clock domain, takes effect two edges of
+its clock after the pin falls and ends two edges after it rises. They may be
+asserted and released in any order. Keep both clocks running while either reset
+is asserted, because every flop has a synchronous reset and each reset also
+clears the far side of the APB bridge through a synchroniser. Hold each reset
+low for at least four ``pclk`` cycles (40 ns), so that it reaches both sides of
+the bridge through their two-flop synchronisers (derived).
 
-A core reset alone stops credits and clears the scheduler, its registers and
-every flow-table word. Credits in flight inside the block are lost, and the
-credit sequence number restarts at 0, which the receiver must accept. You must
-repeat the whole bring-up below after it. An APB reset alone leaves the
+A core reset alone stops credits and clears the scheduler, its registers and,
+after it ends, every flow-table word. Credits in flight inside the block are
+lost, and the credit sequence number restarts at 0, which the receiver must
+accept. Repeat the whole bring-up below after it. An APB reset alone leaves the
 scheduler running with its configuration. Only the ``pclk`` registers and the
-bridge are cleared, and posted writes that had not reached the core are lost. Repeat any
-configuration write that may have been in flight when it was asserted.
+bridge are cleared, and posted writes that had not reached the core are lost.
+Repeat any configuration write that may have been in flight when it was
+asserted.
 
 Bring-up
 --------
@@ -71,8 +391,11 @@ completed, because a flow that is activated before its configuration word is
 written has a step of zero and port 0. Steps 3 to 6 are about 2,100 posted
 writes, about 4,200 ``pclk`` cycles or 42 us at two cycles a transfer
 (derived). This assumes that the bridge's four-entry write queue never fills,
-which holds while the core finishes each write within a few ``pclk``
-cycles.
+which holds while the core finishes each write within a few ``pclk`` cycles.
+
+The register map, the message and credit formats and the flow-table words are
+given in *Egress credit scheduler interface*, sections "Registers" and "Flow
+table words".
 
 Choosing the rates
 ------------------
@@ -136,155 +459,115 @@ active at equal weights. 32 ports have 43 flows each and 16 ports have 42.
 With two weights the window narrows. If 22 of a port's 43 flows have weight 2
 and 21 have weight 1, then *W* is 65 and the light flows need 80 x 65 / 4 =
 1,300 slots at ``TICK`` 4, which is beyond the limit. At ``TICK`` 6 the steps
-are 433.375 and 866.625 slots (rounded to 1/8 slot), and the wheel holds 3.6 entries a slot (90%).
-``TICK`` 6 is the largest value that still allows 0.6 credits a cycle (0.67).
-
-Port timing
------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 20 10 30
-
-   * - Ports
-     - Dir
-     - Budget (func)
-     - Edge
-     - Inside the block
-   * - ``fs_valid``, ``fs_data``
-     - in
-     - 470 ps input delay
-     - north
-     - Flop at the pin
-   * - ``cr_ready``
-     - in
-     - 470 ps input delay
-     - north
-     - Pops the two-entry output register
-   * - ``fs_ready``, ``cr_valid``
-     - out
-     - 530 ps output delay
-     - north
-     - Flop, then one AND with the core reset
-   * - ``cr_data``
-     - out
-     - 530 ps output delay
-     - north
-     - Straight from a flop
-   * - ``fc_xoff``
-     - in
-     - 590 ps input delay
-     - east
-     - Flop at the pin
-   * - ``apb_*`` inputs
-     - in
-     - 4.0 ns input delay
-     - south
-     - APB decode in ``pclk``
-   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
-     - out
-     - 4.0 ns output delay
-     - south
-     - APB slave in ``pclk``, ``apb_pready`` through one AND with the APB
-       reset
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - in, out
-     - 470 ps and 530 ps in func, 3.0 ns in shift
-     - south
-     - Chain ends on ``clk``
-   * - ``scan_in[8]``, ``scan_out[8]``
-     - in, out
-     - 4.0 ns in func, 3.0 ns in shift
-     - south
-     - Chain ends on ``pclk``
-   * - ``scan_en``, ``test_mode``
-     - in
-     - held at 0 in func, 3.0 ns in shift
-     - south
-     -
-
-The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each
-output. The fabric interface is registered at the edge, with no logic between
-pin and flop, except ``cr_ready`` and the reset AND on ``fs_ready`` and
-``cr_valid``. That gate keeps both low from the first cycle of a core reset.
-Inside the block an input has about 640 ps after its budget (1,176 - 470 - 35
-ps uncertainty - 32 ps setup, derived), and an output about 540 ps less the
-clock insertion delay and, on ``fs_ready`` and ``cr_valid``, the AND gate
-(1,176 - 530 - 35 - 74 ps clock to output, derived). The minimum input delay is 0 ns, so hold repair adds
-delay on every input path about equal to the clock insertion delay at its flop.
-
-``fc_xoff`` stops a port's queue two cycles after its bit rises at the pin.
-Counting the two credits that can already be in the output register, at most
-four credits of that port leave after the bit rises (derived). When you set the
-egress traffic manager's threshold, leave room for 8 KB beyond the fabric round
-trip.
-
-Scan
-----
-
-The block has nine scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk``
-and ``scan_in[8]`` to ``scan_out[8]`` on ``pclk``. Shift runs at 100 MHz on both
-clocks with ``scan_en`` and ``test_mode`` high. Hold both low in functional
-mode. The placed design has 10,288 scan flops (run "First placement"). Chains 0
-to 7 hold 1,255 or 1,256 flops each, about 12.6 us of shift per load, and chain
-8 holds 242. Every stage inverts, because the kit's ``SDFH`` scan flop has only
-a ``QN`` output, so your patterns must allow for the inversion on each chain of
-odd length. The SRAM macros are not on the chains. The final chain order comes
-with the netlist.
+are 433.375 and 866.625 slots (rounded to 1/8 slot), and the wheel holds 3.6
+entries a slot (90%). ``TICK`` 6 is the largest value that still allows 0.6
+credits a cycle (0.67).
 
 Power
 -----
 
-The supply is VDD and VSS at 0.7 V nominal, with 0.63 V at the slow sign-off
-corner. The block takes its supply only at bump feed points on M7, each rail on
-a 40 um grid, with VSS offset from VDD by 20 um in both directions. Counted from
-the die's lower-left corner, the 30 VDD points are at (8.976 + 40 *i*, 10.430 +
-40 *j*) um and the 20 VSS points at (28.976 + 40 *i*, 30.430 + 40 *j*) um. The
-LEF abstract will give the final positions.
+The supply is VDD and VSS at 0.7 V nominal, with 0.63 V at the slow corner.
+The block takes its supply only at feed points on its M7 straps, each rail on a
+40 um grid, with VSS offset from VDD by 20 um in both directions. In the LEF
+abstract VDD and VSS are pins on those straps (0.544 um wide, two per rail
+every 8 um), and every feed point lies on a strap of its own net.
 
-The planned power is 62 mW (42 mW of macros and an allowance of 20 mW for logic
-and clock). That is about 89 mA, or about 3.0 mA a VDD point and 4.5 mA a VSS
-point. The block's own static drop from its feed points to its cells is at most
-3% per rail (21 mV). At placement it was estimated at 2.21% on VDD and 2.50% on
-VSS, with OpenROAD at an input activity of 0.2 rather than the workload's (run
-"First placement"). Sign-off's IR check has not been run. The chip's drop up to
-the feed points adds to the block's own and must fit the chip's budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 48 30
+
+   * - Rail
+     - Points
+     - Position (um from the die's lower-left corner)
+     - Source
+   * - VDD
+     - 30
+     - (8.976 + 40 *i*, 10.295 + 40 *j*), *i* = 0 to 4, *j* = 0 to 5
+     - ``flow/feed_points.tcl``, views of 925e97b
+   * - VSS
+     - 20
+     - (28.976 + 40 *i*, 30.295 + 40 *j*), *i* = 0 to 3, *j* = 0 to 4
+     - ``flow/feed_points.tcl``, views of 925e97b
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Figure
+     - Value
+     - Source
+   * - Block power with the workload's activity
+     - 106.5 mW, about 152 mA at 0.7 V
+     - Run "Routed pass of the RTL after the second review"
+   * - Static drop from the feed points to the cells, worst rail
+     - 2.40% (16.8 mV)
+     - Run "Routed pass of the RTL after the second review"
+   * - The specification's limit for that drop
+     - 3% per rail (21 mV)
+     -
+   * - Macro power assumed in the drop
+     - 2.5 mW per 256x64 macro (12), 1.5 mW per 256x32 macro (8), 42 mW in all
+     - The specification's figures
+
+Shared evenly, 152 mA is about 5.1 mA a VDD point and 7.6 mA a VSS point
+(derived). The drop and the power rest on the typical-only SRAM models and the
+macro powers above, so both are estimates. The chip's drop up to the feed
+points adds to the block's own and must fit the chip's budget.
+
+Scan
+----
+
+In functional mode hold ``scan_en`` and ``test_mode`` low. In shift mode both
+are high, every clock gate is open, and both clocks run at 10 ns (100 MHz).
+``views/ecs_top_shift.sdc`` gives every port 3.0 ns each way against the clock
+of its domain, with the same uncertainties as in functional mode. Each chain
+stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Chains
+     - Clock
+     - Length
+     - Output
+   * - 0, 1, 3, 4, 6
+     - ``clk``
+     - 1,258 flops
+     - as shifted in
+   * - 2, 5, 7
+     - ``clk``
+     - 1,259 flops
+     - inverted
+   * - 8
+     - ``pclk``
+     - 249 flops
+     - inverted
+
+The lengths are those of the views of 925e97b (10,316 scan flops in all). A
+load of the longest chain takes 1,259 cycles, 12.6 us. Every stage inverts,
+because the kit's ``SDFH`` scan flop has only a ``QN`` output, so a chain of
+odd length delivers its input inverted. Chain *n* runs from ``scan_in[n]`` to
+``scan_out[n]``, and its order is in the netlist (``ecs_top.v``). The SRAM
+macros are not on the chains, and no chain ends on the first stage of a
+synchroniser.
 
 Layer stack
 -----------
 
-The block uses M1 to M7 only. A build-time script derives this stack from the
-installed kit by deleting M8, M9 and their vias from the technology and routing
-set-up, so the kit's DRC and LVS decks apply unchanged. Signals and the power
-grid share M1 to M7, and the block's own straps run on M6 and M7, so the chip
-cannot route over it. The pins are on M4 on the east edge and on M5 on the north
-and south edges, in the spans given in *Egress credit scheduler
-specification*, section "Pins".
+The block uses M1 to M7 only. Signals and the power grid share these layers,
+and the block's own straps run on M6 and M7. ``scripts/make_platform.tcl``
+derives the stack from the installed kit, and the flow uses nothing else:
 
-Hand-off views
---------------
+- In the technology LEF it deletes the layers V7, M8, V8, M9, V9 and Pad, the
+  vias ``VIA78``, ``VIA89`` and ``VIA9Pad`` and the via rules ``M8_M7``,
+  ``M9_M8`` and ``Pad_M9``.
+- It deletes the M8, M9 and Pad routing tracks and the resistances of V7 and
+  V8 from the RC set-up.
+- It sets ``MAX_ROUTING_LAYER`` to M7.
+- It links every other file of the kit unchanged, so the kit's DRC and LVS
+  decks apply as they are.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - View
-     - Contents
-   * - GDS
-     - Routed layout, with no shape on M8, M9 or their vias
-   * - LEF abstract
-     - Outline, pins, M7 feed points and obstructions on M1 to M7, with no M8
-       or M9 pin or obstruction
-   * - Liberty
-     - Timing model of the block at the sign-off corners
-   * - Netlist
-     - Gate-level Verilog with scan inserted
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
-   * - Stack script
-     - The script that derives the seven-layer stack from the kit
-
-``make views`` builds these views from the routed database. No run has routed
-the block yet, so none of them exists.
+``flow/check_layers.py`` finds no shape on V7, M8, V8, M9 or V9 in the GDS and
+no pin or obstruction on them in the LEF abstract (run "Routed pass of the RTL
+after the second review" and the views of 925e97b).
