@@ -40,11 +40,14 @@ plusargs, or one of the project's own checks.
        7 of 11 tokens, because the flow served more often backs off further.
      - High
      - A four-entry credit queue per port, so a grant is refused only when it
-       is full. Steps are set from the port's rate, and shares within a full
-       port are stated as approximate. A per-port virtual time was not taken,
-       since it costs about 43 refusals a grant on a loaded port.
+       is full. Steps are set from the port's rate. Within a full port the
+       shares can invert (34, 133 and 133 of 300 for weights 2:1:1 at
+       ``9fdf188``), a limit stated in the specification. A per-port virtual
+       time was not taken, since it costs about 43 refusals a grant on a
+       loaded port.
      - ``test=pacing``, with one port oversubscribed 2:1, bounds each flow's
-       share and shows that no flow starves.
+       share and shows that no flow starves. The bound is a tenth of the
+       port's credits, and the heaviest flow gets 34 of 300.
    * - O4
      - A flow with a 1,000-slot shaper interval and a backlog of 1, activated
        again every 500 slots, gets ``E = now`` each time and twice its shaped

@@ -423,7 +423,10 @@ Four settings decide the credit rates. Wheel time is counted in slots of
 Set the flows' steps for exactly the rate that you want, and the pacer a little
 faster. The weights then set the rate and the port queues stay short. If the
 flows of a port ask for more than its pacer gives, its queue fills and the
-shares within the port become approximate.
+shares within the port no longer follow the weights. The flow with the shortest
+step can then get the least (34, 133 and 133 of 300 credits for weights 2:1:1,
+bench ``test=pacing`` at ``9fdf188``), as the specification states under
+"Limits of weighted sharing".
 
 Worked example
 ~~~~~~~~~~~~~~
