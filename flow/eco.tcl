@@ -103,22 +103,35 @@ if {$unguided ne {}} {
 }
 
 # Route in detail, and route again with the wires of any net without pin access removed
-# The router can stop with DRT-1231 on a net next to the new cells that was not touched.
+# The router can stop with DRT-1231 on a pin next to the new cells whose net was not touched.
 set routing_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
-for {set attempt 1} {[catch {detailed_route {*}$routing_options} message]} {incr attempt} {
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$routing_options} message]
+    set routing_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
     set stalled {}
-    foreach word [regexp -all -inline {[^\s,;']+} $message] {
-        set net [$block findNet $word]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $routing_log] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for pin $pin of DRT-1231"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             lappend stalled $net
         }
     }
-    if {![string match *DRT-1231* $message] || $stalled eq {} || $attempt >= 3} {
+    if {$stalled eq {} || $attempt >= 3} {
         error "eco: detailed routing stopped: $message"
     }
-    puts "eco: detailed routing stopped on [llength $stalled] nets without pin access, routing them again"
-    foreach net $stalled {
-        odb::dbWire_destroy [$net getWire]
+    puts "eco: detailed routing stopped on [llength $stalled] pins without access, routing [join [lsort -unique [lmap net $stalled { $net getName }]]] again"
+    foreach net [lsort -unique $stalled] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 check_antennas -report_file $reports/eco_antenna.rpt
