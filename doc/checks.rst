@@ -73,3 +73,9 @@ the bad input in the last column.
      - ``flow/check_layers.py GDS`` (run by ``make gds``)
      - No shape on M8, M9, V7 or V8 in the GDS
      - A GDS with one M8 shape added
+   * - Abstract layers and pin edges
+     - ``flow/check_layers.py LEF`` (run by ``make views`` and ``make handoff``)
+     - No pin or obstruction on M8, M9, V7 or V8; every signal pin on its interface's
+       edge and layer (``fs_`` and ``cr_`` north on M5, ``fc_xoff`` east on M4, APB, scan,
+       ``test_mode``, clocks and resets south on M5)
+     - A copy of the abstract with ``fc_xoff[5]`` moved to the north edge

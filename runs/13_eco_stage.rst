@@ -1,0 +1,59 @@
+ECO stage on the incremental router path
+========================================
+
+The ECO round of run "ECO round on the routed database" left 611 nets open. Its database
+(``6_final.odb`` of that round) was read again in OpenROAD and the nets that sign-off had found
+without parasitics were listed with their wires, guides and pins:
+
+::
+
+    _000021_ wire=NULL guides=0 pins={hold16325 A HB4xp67_ASAP7_75t_R} {place13351 A BUFx2_ASAP7_75t_SL} {{u_wheel.u_map.group\[1\]$_SDFFE_PN0P_} QN SDFHx1_ASAP7_75t_L} ...
+    old nets: wire=1 guides=1: 62274
+    old nets: wire=0 guides=0: 613
+    new nets: wire=1 guides=1: 9578
+
+Every open net is an existing driver's net that had gained the input of a new hold buffer, and
+each has neither wires nor guides. All new nets were routed. The round ran a full
+``global_route`` while those nets still had their old wires, so the global router treated them as
+routed and gave them no guides; their wires were removed only afterwards, and the detailed router
+skips a net without guides. The cause is the order of the steps, not the second copy of the stage
+that ran at the same time.
+
+The stage
+---------
+
+``flow/eco.tcl`` now follows the tool's incremental path and renames no tool procedure:
+
+1. ``flow/extract.tcl`` extracts the routed database with the platform's rules and cut
+   resistances, and the round reads that SPEF at both corners. On the routed design of
+   ``925e97b`` it gave sign-off's hold figures exactly (-6.7 ps, TNS -22.5 ps at SS; -5.9 ps,
+   TNS -32.9 ps at FF).
+2. ``global_route -start_incremental``, then setup and hold repair (hold margin 5 ps, see run
+   "Hold margin from global-route estimates").
+3. Only new and resized cells are legalised. Every other placed cell is locked around
+   ``detailed_placement``.
+4. ``odb::dbWire_destroy`` on every net whose pins changed or moved, then
+   ``global_route -end_incremental``. A touched net left without guides stops the stage.
+5. ``detailed_route``. If it stops with DRT-1231, the pin is read from the router's log, its
+   net's wires are removed and the router runs again, up to three times.
+6. A net with two or more pins and no wires stops the stage.
+
+The round runs on the routed database before fill (``5_route.odb`` to ``5_3_eco.odb``), and
+fill follows as before. A round that changes nothing writes the routed database unchanged. The
+make rule runs it under ``flock --nonblock``, so a second copy in the same build folder exits at
+once with code 75 (seen while the test below ran).
+
+Test on the routed design of ``925e97b``
+-----------------------------------------
+
+The first run of the new stage, alone on the routed database of ``925e97b`` at a 10 ps hold
+margin and four threads, added 614 cells, removed the wires of 1,225 nets, and gave every one
+of them guides. The detailed router then stopped in its second optimisation iteration, about
+40 minutes in:
+
+::
+
+    [ERROR DRT-1231] Pin u_emitter.g_port\[32\].entry\[0\]\[0\]$_DFFE_PP_/SE does not have access point
+
+The catch in that version did not see the pin in the error text, so the stage stopped. It now
+reads the pin from the log.
