@@ -4,7 +4,8 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=build/reset_x
 mkdir -p "$out"
-make -s models
+models=${MODELS:-build/models/models.v}
+[ -n "${MODELS:-}" ] || make -s models
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # take the RTL from another folder, to try the check on a changed copy
@@ -13,7 +14,7 @@ if [ -n "${RTL:-}" ]; then
 fi
 
 echo "reset_x: compiling RTL with Icarus"
-iverilog -g2012 -o "$out/ecs_reset_x" -s ecs_reset_x_tb tests/reset_x/ecs_reset_x_tb.sv $rtl build/models/models.v
+iverilog -g2012 -o "$out/ecs_reset_x" -s ecs_reset_x_tb tests/reset_x/ecs_reset_x_tb.sv $rtl "$models"
 
 echo "reset_x: simulating"
 vvp -n "$out/ecs_reset_x" | tee "$out/reset_x.log"

@@ -34,23 +34,36 @@ if ! verilator --binary --timing -j "$threads" -Wno-fatal --timescale 1ns/1ps --
 fi
 echo "sync_jitter: compiled in $(( $(date +%s) - start )) s"
 
-# Run both reset tests for each seed
+# Run both reset tests for each seed, as many at a time as there are threads
+run_one() {
+  local test=$1 seed=$2
+  local log=$out/$test.seed$seed.log
+  "$out/obj/Vecs_tb" +test=$test +jitter_seed=$seed +period_ns=1.176 > "$log" 2>&1
+  if grep -qx "BENCH PASS" "$log"; then
+    echo "sync_jitter: $test seed $seed passed"
+  else
+    grep -h "^ERROR\|^%Error" "$log" | head -5
+    echo "sync_jitter: $test seed $seed failed, see $log"
+  fi
+}
 seeds=${SEEDS:-$(seq 1 60)}
-runs=0
-failed=0
 sim_start=$(date +%s)
 for seed in $seeds; do
   for test in apb_reset core_reset; do
-    log=$out/$test.seed$seed.log
+    rm -f "$out/$test.seed$seed.log"
+    while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do wait -n; done
+    run_one $test $seed &
+  done
+done
+wait
+
+# Count the failed runs by their logs
+runs=0
+failed=0
+for seed in $seeds; do
+  for test in apb_reset core_reset; do
     runs=$(( runs + 1 ))
-    "$out/obj/Vecs_tb" +test=$test +jitter_seed=$seed +period_ns=1.176 > "$log" 2>&1
-    if grep -qx "BENCH PASS" "$log"; then
-      echo "sync_jitter: $test seed $seed passed"
-    else
-      grep -h "^ERROR\|^%Error" "$log" | head -5
-      echo "sync_jitter: $test seed $seed failed, see $log"
-      failed=$(( failed + 1 ))
-    fi
+    grep -qx "BENCH PASS" "$out/$test.seed$seed.log" 2>/dev/null || failed=$(( failed + 1 ))
   done
 done
 
