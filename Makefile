@@ -142,14 +142,32 @@ $(ECS)/3_place.odb: $(ECS)/detail_place.odb
 
 # Own checks that sign-off does not make
 CHECKS_DB ?= $(ECS)/6_final.odb
-.PHONY: unit-tests own-checks ci signoff
-unit-tests: models $(BUILD)/sim/Vecs_tb
-	tests/unit/run_slot_map.sh
-	tests/activation/run.sh
-	tests/tags/run.sh
-	tests/reset_x/run.sh
+.PHONY: own-checks signoff
+
+# Own unit tests, one target each so that make -j runs them side by side. The longest come first.
+# Each is given the models, so that no test starts a make of its own in this build folder.
+MODELS_FILE := $(CURDIR)/$(BUILD)/models/models.v
+UNIT_TESTS := unit-sync-jitter unit-throughput unit-slot-map unit-activation unit-tags unit-reset-x
+.PHONY: unit-tests $(UNIT_TESTS)
+unit-tests: $(UNIT_TESTS)
+
+unit-sync-jitter: models
+	MODELS=$(MODELS_FILE) THREADS=$(THREADS) tests/sync_jitter/run.sh
+
+unit-throughput: $(BUILD)/sim/Vecs_tb
 	BENCH=$(BUILD)/sim/Vecs_tb tests/throughput/run.sh
-	THREADS=$(THREADS) tests/sync_jitter/run.sh
+
+unit-slot-map: models
+	MODELS=$(MODELS_FILE) THREADS=$(THREADS) tests/unit/run_slot_map.sh
+
+unit-activation: models
+	MODELS=$(MODELS_FILE) THREADS=$(THREADS) tests/activation/run.sh
+
+unit-tags: models
+	MODELS=$(MODELS_FILE) tests/tags/run.sh
+
+unit-reset-x: models
+	MODELS=$(MODELS_FILE) tests/reset_x/run.sh
 
 own-checks: unit-tests $(ECS)/6_final.gds
 	tests/scan/run.sh $(CHECKS_DB) $(ECS)/scan_chains.txt
@@ -157,16 +175,47 @@ own-checks: unit-tests $(ECS)/6_final.gds
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CHECKS_DB)
 
 # Landing checks: sign-off's function group, the own unit tests, the flow through global placement
-# with its gates, and the early sign-off of the placed database
+# with its gates and the floorplan check, then the early sign-off of the placed database
+# The three parts run side by side on 4 + 3 + 8 threads, which the CI machine's 15 cores hold. The
+# unit tests take one thread each, three at a time. The flow keeps the 8 threads of make place, so
+# that CI gates the same placement as the back end.
+CI_FUNCTION_THREADS ?= 4
+CI_UNIT_JOBS ?= 3
+CI_FLOW_THREADS ?= 8
+CI_LOGS := $(BUILD)/ci/logs
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+.PHONY: ci ci-function ci-units ci-early
+
+# Run a part into its log, then show the whole log and the verdict
+define ci_part
+@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/$(1).result; echo "ci: $(1) started, log in $(CI_LOGS)/$(1).log"
+@start=$$(date +%s); $(2) > $(CI_LOGS)/$(1).log 2>&1; echo "$$? $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$(1).result
+@cat $(CI_LOGS)/$(1).log; read status seconds < $(CI_LOGS)/$(1).result; \
+  if [ "$$status" = 0 ]; then echo "ci: $(1) passed in $$seconds s"; else echo "ci: $(1) FAILED in $$seconds s"; exit 1; fi
+endef
+
+# Keep going after a failed part, so that every part reports, and sync the output by line so that
+# the flow's progress shows while the other parts run
 ci:
-	@echo "ci: sign-off function checks"
-	signoff run signoff/ecs.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/function
-	@echo "ci: own unit tests"
-	$(MAKE) --no-print-directory unit-tests
-	@echo "ci: flow through global placement"
-	$(MAKE) --no-print-directory ci-flow FLOW_THREADS=$(THREADS)
-	@echo "ci: early sign-off of the placed database"
-	signoff run signoff/ecs.toml --early $(ECS)/scan_stitch.odb -j $(THREADS) --out $(BUILD)/ci/early
+	@start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -j 3 --output-sync=line --keep-going ci-function ci-units ci-early \
+	    FLOW_THREADS=$(CI_FLOW_THREADS); then \
+	    echo "ci: PASS in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "ci: FAIL in $$(( $$(date +%s) - start )) s"; exit 1; \
+	  fi
+
+ci-function:
+	$(call ci_part,function,signoff run signoff/ecs.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_THREADS) --out $(BUILD)/ci/function)
+
+# Name make through a variable of its own, since make does not sync the output of a recipe line
+# that names $(MAKE)
+CI_UNITS = $(MAKE) --no-print-directory -j $(CI_UNIT_JOBS) --output-sync=target unit-tests THREADS=1
+ci-units: models
+	$(call ci_part,units,$(CI_UNITS))
+
+ci-early: ci-flow
+	$(call ci_part,early,signoff run signoff/ecs.toml --early $(ECS)/scan_stitch.odb -j $(FLOW_THREADS) --out $(BUILD)/ci/early)
 
 # Whole rebuild to GDS and the views, then sign-off and the own checks
 # The own checks run whatever the verdict; SIGNOFF_ARGS=--record writes runs/signoff.csv
