@@ -210,7 +210,7 @@ ci-function:
 
 # Name make through a variable of its own, since make does not sync the output of a recipe line
 # that names $(MAKE)
-CI_UNITS = $(MAKE) --no-print-directory -j $(CI_UNIT_JOBS) --output-sync=target unit-tests THREADS=1
+CI_UNITS = $(MAKE) --no-print-directory -j $(CI_UNIT_JOBS) --output-sync=target --keep-going unit-tests THREADS=1
 ci-units: models
 	$(call ci_part,units,$(CI_UNITS))
 
