@@ -53,7 +53,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: sign-off's lock, design, bench, coverage and mutants; the own unit tests; the flow through global placement with its gates and the floorplan check; the early sign-off of the placed database. `.ci/run` calls it. |
+| `make ci` | The landing checks: sign-off's lock, design, bench, coverage and mutants; the own unit tests; the flow through global placement with its gates and the floorplan check; the early sign-off of the placed database. The first three run side by side on 4, 3 and 8 threads of the CI machine's 15 cores, the early sign-off follows the flow, and each part's log is kept in `build/ci/logs`. `.ci/run` calls it. From a clean clone of `0fc8b66` it took 29 minutes (1,766 s) while other runs kept the machine's load at 12 to 20; the flow sets that time, with global placement alone at 18 minutes. |
 | `make sim TEST="test=workload"` | One run of the testbench in Verilator |
 | `make place` | Synthesis (ORFS) and the own stages through detailed placement |
 | `make route`, `make finish`, `make views` | Clock tree, routing, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
