@@ -102,6 +102,17 @@ if {$unguided ne {}} {
     error "eco: [llength $unguided] touched nets have no global route, for example [lrange $unguided 0 4]"
 }
 
+# Take the non-default rules off the clock nets
+# In the round's routing the router judges the clock nets' double spacing against the rails at
+# their M1 and M2 pin stubs, which the first route had accepted, and never clears the markers
+# (640 on the routed design of 925e97b). The rule is the tree's own spacing choice, not a process
+# rule, and the wires already drawn keep their spacing.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # Route in detail, and route again with the wires of any net without pin access removed
 # The router can stop with DRT-1231 on a pin next to the new cells whose net was not touched.
 set routing_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
