@@ -57,3 +57,21 @@ of them guides. The detailed router then stopped in its second optimisation iter
 
 The catch in that version did not see the pin in the error text, so the stage stopped. It now
 reads the pin from the log.
+
+The second run, with the sign-off margin of 5 ps, added 107 cells and removed the wires of 214
+nets. The router stopped on the same pin, and the stage removed the wires of its net
+(``net13847``, a branch of the scan-enable tree) and routed again:
+
+::
+
+    eco: detailed routing stopped on 1 pins without access, routing net13847 again
+    [INFO DRT-0199]   Number of violations = 640.
+    eco: 640 detailed-route violations, 0 antenna violations
+    Error: eco.tcl, 156 eco: 0 nets without wires (), 640 routing violations
+
+No net was left open, but 640 spacing markers (635 metal spacing on M1 and M2) stayed through
+all 64 iterations. Every one involves a clock net, a tree buffer's or a clock gate's output, and
+415 of them lie against a rail. Those nets carry the tree's double-spacing rule, which the
+first route had met or accepted there (it ended with no marker), and the round's routing never
+cleared them. The stage now takes the clock nets' non-default rules off before its routing, as the
+earlier round did.
