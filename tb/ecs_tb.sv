@@ -935,6 +935,25 @@ module ecs_tb;
     // times, so each is inserted at its own finish slot and none of them may spill.
     note("eight flows shaped to 20 slots re-activated ahead of both tags, TICK 6");
     reactivate_ahead(130, 20, 21, "shaped re-activation");
+
+    // A flow re-activated ahead of both tags is inserted at the later one, its finish
+    // slot 120 slots on, and not at its eligible slot 30 slots on. Paused right after,
+    // it must still be in the wheel between the two and leave only at its finish slot.
+    note("flow re-activated ahead of both tags and paused stays in the wheel until its finish slot, TICK 6");
+    configure(140, 8 * 120, 30, 30);
+    flush();
+    clear_stats();
+    send(140, ACTIVE, 1);
+    for (int waited = 0; waited < 400 && flow_credits[140] < 1; waited++)
+      cycles(1);
+    send(140, ACTIVE, 1);
+    send(140, PAUSED, 0);
+    wait_sent(100);
+    cycles(6 * 60);
+    check_state(140, PAUSED, 1, 1, "paused between its eligible and finish slots");
+    cycles(6 * 100);
+    check_state(140, PAUSED, 1, 0, "paused past its finish slot");
+    check_count(140, 1, "paused after re-activation");
   endtask
 
   // Give eight flows one credit each, activate them again at once, and check that none
