@@ -1488,6 +1488,70 @@ module ecs_tb;
     note($sformatf("credit gaps from %0d cycles under to %0d cycles over the step", worst_early, worst_late));
     if (worst_late > 4 * 256)
       fail($sformatf("a flow with spread steps waited %0d cycles over its step, beyond a quarter turn", worst_late));
+
+    full_window_end();
+  endtask
+
+  // Flows at a step of 1,022 slots, served four a slot, go back as a band of full slots
+  // that reaches the end of the window, three whole groups of it once the band is served.
+  // Shaped flows put back inside the band spill through it across group boundaries, and
+  // once the window end is full the search wraps to sp + 1. Such a flow is served there
+  // early, held and put back again. A flow that the search loses or places behind sp
+  // waits a whole turn.
+  task automatic full_window_end();
+    int worst_band;
+    int worst_shaped;
+    int short_shaped;
+    logic [31:0] spills_start;
+    logic [31:0] spills;
+    note("512 flows at step 1,022 slots fill the window end to four a slot, 32 flows shaped to 986 to 1,010 slots spill through them, TICK 6");
+    set_tick(6);
+    for (int i = 0; i < 512; i++)
+      configure(1200 + i, 8 * 1022, 0, i % PORTS);
+    for (int i = 0; i < 32; i++)
+      configure(1800 + i, 8, 1010 - 8 * (i % 4), i % PORTS);
+    flush();
+    clear_stats();
+    apb_read(SPILL_COUNT, spills_start);
+    for (int i = 0; i < 512; i++)
+      send(1200 + i, ACTIVE, 2);
+
+    // Start the shaped flows once 200 flows of the band are back in the wheel
+    for (int waited = 0; waited < 4000; waited += 4) begin
+      int served;
+      served = 0;
+      for (int i = 0; i < 512; i++)
+        served += flow_credits[1200 + i];
+      if (served >= 200)
+        break;
+      cycles(4);
+    end
+    for (int i = 0; i < 32; i++)
+      send(1800 + i, ACTIVE, 3);
+    drain(6 * 2 * 1300);
+    apb_read(SPILL_COUNT, spills);
+
+    // The band's first credits came late while sp lagged, so only its longest gap is bound
+    worst_band = 0;
+    worst_shaped = 0;
+    short_shaped = 0;
+    for (int i = 0; i < 512; i++)
+      worst_band = max_int(worst_band, flow_max_gap[1200 + i] - 6 * 1022);
+    for (int i = 0; i < 32; i++) begin
+      worst_shaped = max_int(worst_shaped, flow_max_gap[1800 + i] - 6 * (1010 - 8 * (i % 4)));
+      short_shaped = max_int(short_shaped, 6 * (1010 - 8 * (i % 4)) - flow_min_gap[1800 + i]);
+    end
+    note($sformatf("band gaps up to %0d cycles over its step, shaped flows from %0d under to %0d over their shaper, %0d spills",
+                   worst_band, short_shaped, worst_shaped, spills - spills_start));
+    if (worst_band > 6 * 256)
+      fail($sformatf("a flow of the band waited %0d cycles over its step, beyond a quarter turn", worst_band));
+    if (worst_shaped > 6 * 256)
+      fail($sformatf("a shaped flow waited %0d cycles over its shaper, beyond a quarter turn", worst_shaped));
+    if (short_shaped > 16)
+      fail($sformatf("a shaped flow got credits %0d cycles inside its shaper", short_shaped));
+    if (spills - spills_start < 32)
+      fail($sformatf("SPILL_COUNT rose by %0d, fewer than the 32 shaped flows put back inside the band", spills - spills_start));
+    apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
   endtask
 
   // Status changes, illegal messages and re-activation
@@ -2683,7 +2747,7 @@ module ecs_tb;
       "workload": limit_ns = 200000;
       "blocked": limit_ns = 300000;
       "core_reset", "apb_reset": limit_ns = 400000;
-      "overload": limit_ns = 100000;
+      "overload": limit_ns = 120000;
       default: limit_ns = 60000;
     endcase
 
