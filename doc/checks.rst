@@ -73,3 +73,46 @@ the bad input in the last column.
      - ``flow/check_layers.py GDS`` (run by ``make gds``)
      - No shape on M8, M9, V7 or V8 in the GDS
      - A GDS with one M8 shape added
+
+Mutants
+-------
+
+Sign-off's mutant check is run at its default draw and at seeds 1, 2 and 3, each into an
+output folder of its own (``signoff run signoff/ecs.toml --only mutants -j 3 --seed N
+--out build/mut_sN``). Every draw must catch 26 of its 30 mutants. A survivor is answered
+with a testbench step that shows it at the ports, or it is listed in the run record
+"Mutant draws of the testbench" with the reason why no port shows it. The steps below were
+added for survivors, and each was seen to fail on a copy of the RTL with the change in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (run)
+     - What it holds
+     - RTL change that fails it
+   * - Re-activation ahead of both tags, then paused (``test=activation``)
+     - The flow is inserted at its finish slot, 120 slots on, not at its eligible slot 30
+       slots on, so it reads ``in_wheel`` 1 between the two
+     - ``finish_later`` in the finish-time pipeline compared the other way round
+   * -
+     - It leaves the wheel at its finish slot with its balance kept: ``in_wheel`` 0,
+       balance 1
+     - A closed flow keeps ``in_wheel`` (``state_next[60]`` not cleared)
+   * -
+     - A paused flow gets no credit there
+     - ``closed`` taken from the idle state only
+   * - Full window end (``test=overload``)
+     - 512 flows at step 1,022 slots and 32 flows shaped to 986 to 1,010 slots: every
+       flow gets all its credits within 15,600 cycles
+     - A slot reserved in sp's own group not added to the working copy of the due search
+   * -
+     - No flow waits over a quarter turn (256 slots) past its step or its shaper
+     - Every insert placed 300 slots past its clamped time
+   * -
+     - No shaped flow gets a credit more than 16 cycles inside its shaper, although the
+       wrapped ones are served early
+     - ``held`` without the eligibility term
+   * -
+     - ``SPILL_COUNT`` rises by at least 32
+     - ``reserve_spill`` tied to 0
