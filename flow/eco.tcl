@@ -25,9 +25,12 @@ foreach net [$block getNets] {
     dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
 
-# Repair setup, then hold, with incremental global routes for the changed nets
+# Repair slew, capacitance and fanout, then setup and hold, with incremental global routes for
+# the changed nets
+# The slew margin keeps a repaired pin under the limit once its net is routed again.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 2 -cap_margin 2
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
