@@ -1,6 +1,6 @@
 # Functional-mode constraints of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit 526b6d6e0887
+# Design commit 1c378245bdb7
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
