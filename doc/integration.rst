@@ -2,27 +2,31 @@ Integration notes
 =================
 
 The egress credit scheduler (``ecs_top``) is delivered as a hard block for a
-seven-layer stack (M1 to M7). It holds 20 SRAM macros and runs its core at
-850 MHz. Its die is 183.978 um wide and 220.590 um tall, around a core of
-179.658 x 216.270 um (run "Routed pass of the RTL after the second review"),
-with the fabric interface on the north edge, port flow control on the east edge
-and APB, test, clocks and resets on the south edge. The ports, messages,
-registers and the visible effect of each reset are specified in *Egress credit
-scheduler interface*, and this page does not repeat them. It gives what you need
-to place the block in the chip, connect it, time it and bring it up.
+seven-layer stack (M1 to M7). It holds 20 SRAM macros and 79,126 standard
+cells besides taps and fill, among them 10,316 scan flops, at a utilisation of
+56.4%, and runs its core at 850 MHz. Its die is 183.978 um wide and 220.590 um
+tall, around a core of 179.658 x 216.270 um (run "Closing run with the 20 ps
+hold margin"), with the fabric interface on the north edge, port flow control on
+the east edge and APB, test, clocks and resets on the south edge. The ports,
+messages, registers and the visible effect of each reset are specified in
+*Egress credit scheduler interface*, and this page does not repeat them. It
+gives what you need to place the block in the chip, connect it, time it and
+bring it up.
 
-The block is not signed off yet. Sign-off of the routed design found hold misses
-of up to 6.7 ps at SS and 5.9 ps at FF on internal scan-in pins, with setup met
-(+6.0 ps at SS) and DRC, LVS and the power grid clean (run "Routed pass of the
-RTL after the second review").
+The block is not signed off yet. Sign-off of the routed design failed on one
+pin over the slew limit at SS, the D pin of ``u_pipe.g_bank[3].u_bank.row[4]``
+at 251.5 ps against 250 ps in both modes. Setup is met (+1.3 ps at SS), hold is
+met at every corner (+19.7 ps at SS, +15.4 ps at TT, +9.7 ps at FF), and DRC,
+LVS and the power grid are clean (run "Closing run with the 20 ps hold
+margin").
 
-Every figure names its source. Sign-off figures come from the run "Routed pass
-of the RTL after the second review", the ``make signoff`` of ``925e97b``.
-Figures marked *views of 925e97b* were measured on the hand-off views that
-``make views`` wrote from the routed and filled database of that run, and on
-the files of that build (``scan_chains.txt`` and the feed points of
-``flow/feed_points.tcl``). The views in ``views/`` are these. All of them will
-be renewed from the closing run.
+Every figure names its source. Sign-off figures come from the run "Closing run
+with the 20 ps hold margin", the ``make signoff`` of ``4b5e695`` with the ECO
+stage of ``fa6877e``, which ran before fill and changed no cell. Figures marked
+*the committed views* were measured on the views in ``views/``, which ``make
+handoff`` wrote at design commit ``526b6d6`` from the final database of that
+run, on the netlist written with them, and on the files of that build
+(``scan_chains.txt`` and the feed points of ``flow/feed_points.tcl``).
 
 Hand-off views
 --------------
@@ -33,7 +37,12 @@ holds them equal to the views of the next ``make signoff``. The first three
 lines of every view name its generator (``flow/views.tcl``), the OpenROAD
 version and the last commit that changed the design inputs (``rtl``,
 ``flow``, ``scripts``, ``design.json`` and the ``Makefile``). A later commit
-that changes only documents leaves the views unchanged.
+that changes only documents leaves the views unchanged. The committed views
+name OpenROAD 26Q2 and design commit ``526b6d6``. Apart from those lines they
+are equal to the views that the run "Closing run with the 20 ps hold margin"
+wrote itself. The sign-off of that run had no such comparison yet, so sign-off
+has not compared them. The ECO stage has changed since (``b93ca2e``), so the
+views of a later ``make signoff`` name that commit.
 
 .. list-table::
    :header-rows: 1
@@ -62,11 +71,11 @@ are built from the final database and are not committed.
 Pins
 ----
 
-Every signal pin is a rectangle of 0.024 x 0.084 um on the die edge. The
-abstract obstructs M1 to M7 over the whole die except a strip 2.16 um wide
-along the west edge, so you reach the pins from outside the die and route
-nothing across the block. Each pin's exact place is
-in the LEF abstract. ``flow/check_layers.py`` fails the views when a pin leaves
+Every signal pin is a rectangle on the die edge, 0.024 um along the edge and
+0.084 um deep. The abstract obstructs M1 to M7 over the whole die except a strip
+2.16 um wide along the west edge, so you reach the pins from outside the die and
+route nothing across the block. Each pin's exact place is in the LEF
+abstract. ``flow/check_layers.py`` fails the views when a pin leaves
 the edge and layer of its interface in this table.
 
 .. list-table::
@@ -109,7 +118,8 @@ the edge and layer of its interface in this table.
      - M5
      - x 118.032 to 119.880
 
-The positions are those of the views of 925e97b. The floorplan allows each
+The positions and layers are those of the committed views, and
+``flow/check_layers.py`` passes on their abstract. The floorplan allows each
 group a wider span (*Egress credit scheduler specification*, section "Pins"),
 so they can move within it in a later layout. The ``fc_xoff`` pins enter
 between flow banks 5 and 6 of the east macro column.
@@ -154,28 +164,29 @@ at about the block's mean arrival.
      - Source
    * - ``clk``
      - SS
-     - 218.2 to 290.0 ps
-     - 256.0 ps
-     - Views of 925e97b
+     - 215.3 to 294.3 ps
+     - 254.3 ps
+     - The committed views
    * - ``clk``
      - FF
-     - 149.6 to 206.5 ps
-     - 176.5 ps
-     - Views of 925e97b
+     - 148.7 to 210.6 ps
+     - 175.5 ps
+     - The committed views
    * - ``pclk``
      - SS
-     - 70.7 to 77.2 ps
-     - 73.6 ps
-     - Views of 925e97b
+     - 70.5 to 77.2 ps
+     - 73.8 ps
+     - The committed views
    * - ``pclk``
      - FF
-     - 48.9 to 54.6 ps
-     - 51.4 ps
-     - Views of 925e97b
+     - 49.0 to 54.7 ps
+     - 51.7 ps
+     - The committed views
 
-Sign-off measured a core clock latency of 289 ps and a skew of 55 ps, 21 ps of
-skew among the port flops and a clock-pin slew of 49 ps at TT (run "Routed pass
-of the RTL after the second review").
+Sign-off measured a core clock latency of 287 ps (the mean arrival at the port
+registers at SS) and a skew of 56 ps, 20 ps of skew among the port flops at SS
+and a clock-pin slew of 49 ps at TT (run "Closing run with the 20 ps hold
+margin").
 
 Port timing
 -----------
@@ -252,11 +263,11 @@ Timing models
 
 ``write_timing_model`` of OpenROAD wrote each model from the routed database
 with its own extracted parasitics and propagated clocks, in a session that had
-only that corner loaded. The models are written without a driving cell on the
-inputs, because your own driver is timed by the parent. The table gives the
-worst figure of each group (views of 925e97b). Constraints are counted from the
-rising edge at the clock pin. Clock to output is given at 11.52 fF at SS and at
-1.44 fF at FF.
+only that corner loaded. The models and ``views/ecs_top.sdc`` are written
+without the boundary drivers of ``flow/ecs_drivers.sdc``, because your own
+driver is timed by the parent. The table gives the worst figure of each group
+(the committed views). Constraints are counted from the rising edge at the clock
+pin. Clock to output is given at 11.52 fF at SS and at 1.44 fF at FF.
 
 .. list-table::
    :header-rows: 1
@@ -269,62 +280,62 @@ rising edge at the clock pin. Clock to output is given at 11.52 fF at SS and at
      - Hold, FF
      - Clock to output, SS max and FF min
    * - ``fs_valid``, ``fs_data``
-     - 3.6 ps
-     - -61.4 ps
-     - 87.7 ps
-     - 97.9 ps
+     - 109.4 ps
+     - -15.4 ps
+     - 87.3 ps
+     - 97.6 ps
      -
    * - ``cr_ready``
-     - 167.4 ps
-     - 55.2 ps
-     - 121.5 ps
-     - 111.4 ps
+     - 174.0 ps
+     - 63.1 ps
+     - 120.2 ps
+     - 110.0 ps
      -
    * - ``fc_xoff``
-     - 14.3 ps
-     - -57.9 ps
-     - 139.4 ps
-     - 125.8 ps
+     - 16.3 ps
+     - -56.7 ps
+     - 79.4 ps
+     - 94.3 ps
      -
    * - ``scan_in[7:0]``
-     - 28.9 ps
-     - -41.7 ps
-     - 136.6 ps
-     - 120.7 ps
+     - 21.3 ps
+     - -42.0 ps
+     - 100.1 ps
+     - 93.1 ps
      -
    * - ``fs_ready``, ``cr_valid``
      -
      -
      -
      -
-     - 658.3 ps, 379.7 ps
+     - 660.8 ps, 373.1 ps
    * - ``cr_data``
      -
      -
      -
      -
-     - 447.4 ps, 251.8 ps
+     - 448.5 ps, 251.3 ps
    * - ``scan_out[7:0]``
      -
      -
      -
      -
-     - 509.7 ps, 243.8 ps
+     - 505.0 ps, 243.5 ps
    * - APB inputs, ``scan_in[8]``
-     - 683.1 ps
-     - 342.8 ps
-     - 37.8 ps
-     - 33.4 ps
+     - 793.5 ps
+     - 392.1 ps
+     - 0.6 ps
+     - 16.8 ps
      -
    * - APB outputs, ``scan_out[8]``
      -
      -
      -
      -
-     - 271.2 ps, 120.5 ps
+     - 273.2 ps, 120.3 ps
 
-Note that the inputs on ``clk`` need up to 139 ps of hold after the edge at the
-clock pin (``fc_xoff`` at SS), because the insertion delay inside the block is
+Note that the inputs on ``clk`` need up to 120 ps of hold after the edge at the
+clock pin (``cr_ready`` at SS), because the insertion delay inside the block is
 longer than the delay that hold repair put in front of the pin flops. Your
 launching flops and wires must cover it, or your hold repair must. Know these
 limits of the models:
@@ -345,8 +356,8 @@ limits of the models:
 - The kit has one extraction rule set, so both models rest on the same
   parasitics.
 - There is no model at TT, and none of the block's internal paths is in the
-  models. The hold misses that sign-off found inside the block (run "Routed
-  pass of the RTL after the second review") are not visible in them.
+  models. The pin over the slew limit that sign-off found inside the block (run
+  "Closing run with the 20 ps hold margin") is not visible in them.
 
 Resets
 ------
@@ -486,11 +497,11 @@ every 8 um), and every feed point lies on a strap of its own net.
    * - VDD
      - 30
      - (8.976 + 40 *i*, 10.295 + 40 *j*), *i* = 0 to 4, *j* = 0 to 5
-     - ``flow/feed_points.tcl``, views of 925e97b
+     - ``flow/feed_points.tcl``, the committed views
    * - VSS
      - 20
      - (28.976 + 40 *i*, 30.295 + 40 *j*), *i* = 0 to 3, *j* = 0 to 4
-     - ``flow/feed_points.tcl``, views of 925e97b
+     - ``flow/feed_points.tcl``, the committed views
 
 .. list-table::
    :header-rows: 1
@@ -499,23 +510,31 @@ every 8 um), and every feed point lies on a strap of its own net.
    * - Figure
      - Value
      - Source
-   * - Block power with the workload's activity
-     - 106.5 mW, about 152 mA at 0.7 V
-     - Run "Routed pass of the RTL after the second review"
-   * - Static drop from the feed points to the cells, worst rail
-     - 2.40% (16.8 mV)
-     - Run "Routed pass of the RTL after the second review"
-   * - The specification's limit for that drop
+   * - Block power with the workload's activity, TT
+     - 106.6 mW, about 152 mA at 0.7 V
+     - Run "Closing run with the 20 ps hold margin"
+   * - Static drop from the feed points to the cells, VDD
+     - 1.32% (9.2 mV)
+     - Run "Closing run with the 20 ps hold margin"
+   * - Static drop from the feed points to the cells, VSS
+     - 2.40% (16.8 mV), at a flow-bank macro in the north-east corner
+     - Run "Closing run with the 20 ps hold margin"
+   * - The specification's limit for the drop
      - 3% per rail (21 mV)
      -
-   * - Macro power assumed in the drop
+   * - Macro power assumed in the specification
      - 2.5 mW per 256x64 macro (12), 1.5 mW per 256x32 macro (8), 42 mW in all
      - The specification's figures
+   * - Macro power in the block power and the drop
+     - 4.92 mW per 256x64 macro and 3.92 mW per 256x32 macro, 90.4 mW in all
+     - Run "Closing run with the 20 ps hold margin"
 
 Shared evenly, 152 mA is about 5.1 mA a VDD point and 7.6 mA a VSS point
-(derived). The drop and the power rest on the typical-only SRAM models and the
-macro powers above, so both are estimates. The chip's drop up to the feed
-points adds to the block's own and must fit the chip's budget.
+(derived). Sign-off counted each macro at the specification's figure plus the
+power of its typical-only Liberty model, so the drop and the power are
+estimates. It fed the rails at the points of its own configuration, 0.135 um
+higher on the same straps. The chip's drop up to the feed points adds to the
+block's own and must fit the chip's budget.
 
 Scan
 ----
@@ -547,8 +566,10 @@ stays in one clock domain.
      - 249 flops
      - inverted
 
-The lengths are those of the views of 925e97b (10,316 scan flops in all). A
-load of the longest chain takes 1,259 cycles, 12.6 us. Every stage inverts,
+The lengths are those of ``scan_chains.txt`` of run "Closing run with the 20
+ps hold margin", and the netlist of the committed views has the same chains
+(10,316 scan flops in all). A load of the longest chain takes 1,259 cycles,
+12.6 us. Every stage inverts,
 because the kit's ``SDFH`` scan flop has only a ``QN`` output, so a chain of
 odd length delivers its input inverted. Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``, and its order is in the netlist (``ecs_top.v``). The SRAM
@@ -572,5 +593,5 @@ derives the stack from the installed kit, and the flow uses nothing else:
   decks apply as they are.
 
 ``flow/check_layers.py`` finds no shape on V7, M8, V8, M9 or V9 in the GDS and
-no pin or obstruction on them in the LEF abstract (run "Routed pass of the RTL
-after the second review" and the views of 925e97b).
+no pin or obstruction on them in the LEF abstract (run "Closing run with the
+20 ps hold margin" and the committed views).
