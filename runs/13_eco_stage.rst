@@ -39,7 +39,7 @@ The stage
 6. A net with two or more pins and no wires stops the stage.
 
 The round runs on the routed database before fill (``5_route.odb`` to ``5_3_eco.odb``), and
-fill follows as before. A round that changes nothing writes the routed database unchanged. The
+fill follows as before. A round that changes nothing writes the routed design back without routing. The
 make rule runs it under ``flock --nonblock``, so a second copy in the same build folder exits at
 once with code 75 (seen while the test below ran).
 

@@ -159,3 +159,33 @@ beside this table.
      - 0 router markers
      - 72,079 cells
      - `ECO round on the routed database <10_eco_round.rst>`_
+   * - hold margin from global-route estimates (measurement)
+     - ``ffc8d00``
+     - sign-off parasitics and slack of ``925e97b``
+     - +6.0
+     - 0
+     - -6.7 (estimate +8.9 on that endpoint)
+     -
+     -
+     -
+     - `Hold margin from global-route estimates <12_hold_margin.rst>`_
+   * - ECO stage on the incremental router path, routed design of ``925e97b``
+     - ``fa6877e``
+     - ECO routing (stopped: 640 clock-net spacing markers)
+     - +6.0 (before)
+     - 0
+     - -6.7 (before)
+     -
+     - 640
+     - 107 cells added
+     - `ECO stage on the incremental router path <13_eco_stage.rst>`_
+   * - 20 ps hold margin, make signoff from a clean checkout
+     - ``4b5e695``
+     - sign-off (FAIL: one slew pin at 251.5 ps)
+     - +1.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 10,490; 56.4% utilisation
+     - `Closing run with the 20 ps hold margin <14_closing_run.rst>`_
