@@ -24,7 +24,7 @@ Every figure names its source. Sign-off figures come from the run "Closing run
 with the 20 ps hold margin", the ``make signoff`` of ``4b5e695`` with the ECO
 stage of ``fa6877e``, which ran before fill and changed no cell. Figures marked
 *the committed views* were measured on the views in ``views/``, which ``make
-handoff`` wrote at design commit ``526b6d6`` from the final database of that
+handoff`` wrote at design commit ``1c37824`` from the final database of that
 run, on the netlist written with them, and on the files of that build
 (``scan_chains.txt`` and the feed points of ``flow/feed_points.tcl``).
 
@@ -38,11 +38,12 @@ lines of every view name its generator (``flow/views.tcl``), the OpenROAD
 version and the last commit that changed the design inputs (``rtl``,
 ``flow``, ``scripts``, ``design.json`` and the ``Makefile``). A later commit
 that changes only documents leaves the views unchanged. The committed views
-name OpenROAD 26Q2 and design commit ``526b6d6``. Apart from those lines they
+name OpenROAD 26Q2 and design commit ``1c37824``. Apart from those lines they
 are equal to the views that the run "Closing run with the 20 ps hold margin"
 wrote itself. The sign-off of that run had no such comparison yet, so sign-off
-has not compared them. The ECO stage has changed since (``b93ca2e``), so the
-views of a later ``make signoff`` name that commit.
+has not compared them. From ``1c37824`` the ECO round repairs slew before
+timing, which buffers two nets inside the block and leaves the boundary as it
+is.
 
 .. list-table::
    :header-rows: 1
