@@ -42,8 +42,8 @@ name OpenROAD 26Q2 and design commit ``1c37824``. Apart from those lines they
 are equal to the views that the run "Closing run with the 20 ps hold margin"
 wrote itself. The sign-off of that run had no such comparison yet, so sign-off
 has not compared them. From ``1c37824`` the ECO round repairs slew before
-timing, which buffers two nets inside the block and leaves the boundary as it
-is.
+timing, which buffered two nets inside the block on a copy of that run's
+routed database.
 
 .. list-table::
    :header-rows: 1
