@@ -94,5 +94,5 @@ result passed every check it ran:
     PASS  slack        36 of 36 items passed, 364 s
 
 The DRT-1231 path was exercised only on the design of ``925e97b``, and the spacing-rule
-removal only on this design, where no clock net was next to a touched one. Neither has been
-seen in a whole ``make signoff`` yet.
+removal only on this design, with four touched nets. Neither has been seen in a whole
+``make signoff`` yet.
