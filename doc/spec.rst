@@ -708,7 +708,10 @@ and each of the 48 port intervals, and on the 12 pipeline registers named in
 of its own in the south strip. The port flops under the north pins are among
 the last sinks of the core tree, and their insertion delay comes out of the
 port budgets. In the first clock tree the SRAM clock pins arrived 165 ps later
-than the nearest flops, which is still to be fixed (run "First clock tree").
+than the nearest flops (run "First clock tree"). Each SRAM clock pin now hangs
+on a buffer of its own next to a register leaf, and the routed tree has 287 ps
+of mean insertion delay at SS, 56 ps of skew and 49 ps of clock-pin slew at TT
+(run "Closing run with the 20 ps hold margin").
 
 Budgets
 -------
@@ -859,10 +862,30 @@ are from the kit's SS library for the LVT scan flop at small load.
 Both SRAM paths rest on the typical-only SRAM model and are estimates. At
 placement the tightest paths were the emitter's round robin, P3 into the write
 data and the insert time, and the slot map's gate enables, which have since
-been moved off the critical paths. The first clock tree read -261.4 ps of setup
-slack before repair, on the slot-map gate enables of the earlier RTL, and no
-clock tree has been built since (run "First clock tree"). Port budgets are
-given in *Integration notes*, section "Port timing".
+been moved off the critical paths. In the routed design the worst setup path
+runs from a bank's read data into the insert time, at +1.3 ps (run "Closing
+run with the 20 ps hold margin"). Port budgets are given in *Integration
+notes*, section "Port timing".
+
+The repairs keep these margins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Repair
+     - Margin
+   * - Hold, after the clock tree and at global route
+     - 20 ps, the largest amount by which the global-route estimate exceeded
+       sign-off's slack on an endpoint near zero (20.8 ps at SS, 15.5 ps at FF,
+       run "Hold margin from global-route estimates")
+   * - Hold, in the ECO round on the routed design
+     - 5 ps, for the nets that the round routes again, since the round's own
+       extraction gave sign-off's slack exactly
+   * - Slew and capacitance, in the ECO round
+     - 2% of the limit, for the same reason
+   * - Setup
+     - 0 ps at every stage
 
 IR drop
 ~~~~~~~
