@@ -92,6 +92,12 @@ result passed every check it ran:
     PASS  electrical   19 of 19 items passed, 361 s
     PASS  parasitics   3 of 3 items passed, 364 s
     PASS  slack        36 of 36 items passed, 364 s
+    PASS  routing      7 of 7 items passed, 889 s
+    PASS  drc          3 of 3 items passed, 1826 s
+    figures: wire_length_um=5.8917e+05 period_ns=1.176 setup_slack_ns=0.001296 hold_slack_ns=0.00973
+    SIGNOFF PARTIAL ecs (not signed off): 6 passed; not run: ...
+
+Setup at SS moved from +1.32 to +1.30 ps and hold from +9.75 to +9.73 ps.
 
 The DRT-1231 path was exercised only on the design of ``925e97b``, and the spacing-rule
 removal only on this design, with four touched nets. Neither has been seen in a whole
