@@ -189,3 +189,13 @@ beside this table.
      - 0
      - 10,490; 56.4% utilisation
      - `Closing run with the 20 ps hold margin <14_closing_run.rst>`_
+   * - release run, make signoff from a clean checkout and sign-off with ``--release``
+     - ``ee482f4``
+     - sign-off (PASS)
+     - +1.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 10,490; 56.4% utilisation
+     - `Release run <15_release_run.rst>`_

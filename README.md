@@ -8,29 +8,32 @@ The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synth
 
 ## Targets
 
-Figures come from the `make signoff` of `4b5e695` (run "Closing run with the 20 ps hold margin" in [runs/](runs/README.rst)) unless the last column names another run.
+Sign-off figures come from the release run: `make signoff` from a clean clone of `ee482f4` and `signoff run signoff/ecs.toml --release` on its build (run "Release run" in [runs/](runs/README.rst)), unless the last column names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.3 ps | make signoff, `4b5e695` |
-| Hold at SS, TT and FF | slack >= 0 | +19.7, +15.4, +9.7 ps | make signoff, `4b5e695` |
-| Slew, capacitance, fanout | Liberty and SDC limits | **one pin over**: 251.5 ps of slew against 250 ps at SS | make signoff, `4b5e695` |
-| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | make signoff, `4b5e695` |
-| Sustained credits with all flows active | >= 600 per 1,000 cycles | 681 | bench `test=workload`, sign-off goal, `4b5e695` |
+| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.3 ps | release run, `ee482f4` |
+| Hold at SS, TT and FF | slack >= 0 | +19.7, +15.4, +9.7 ps | release run, `ee482f4` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (one at 251.5 ps in the run of `4b5e695`, before the ECO round repaired slew) | release run, `ee482f4` |
+| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | release run, `ee482f4` |
+| Sustained credits with all flows active | >= 600 per 1,000 cycles | 681 | bench `test=workload`, sign-off goal, `ee482f4` |
 | The same, flows activated in order of `flow[2:0]` | >= 600 per 1,000 cycles | 638 (392 at `ca4d495`) | `tests/throughput`, `8c5775d` |
 | Open ports with half of the ports under `fc_xoff` | >= 97% of their demand | 101.3% (69.0% at `ca4d495`) | `tests/throughput`, `8c5775d` |
 | Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40) | `tests/activation`, `8c5775d` |
-| SLVT share | <= 35% of cells | 7.4% after global route | route stage log, `4b5e695` |
-| Static IR drop per rail | <= 3% | VSS 2.40% (16.8 mV), VDD 1.32% at 106.6 mW, an estimate on the typical-only SRAM models | sign-off `ir`, `4b5e695` |
-| Cells | about 67,000 planned (estimate 50,000); at most 100,000 | 67,218 synthesised; 79,126 after global route | sign-off `size`, route stage log, `4b5e695` |
-| Utilisation, outline | 56%, 1.2:1 | 56.4%; core 179.658 x 216.270 um, die 183.978 x 220.590 um (40,584 um2), fixed since RTL freeze | sign-off `placement`, `4b5e695` |
-| No shape on M8, M9 or their vias | none | none in the GDS, no pin or obstruction in the abstract | `flow/check_layers.py`, make signoff, `4b5e695` |
-| DRC, LVS, routing, power grid, crossings | clean | pass | sign-off, `4b5e695` |
-| Mutants caught | 26 of 30 | default draw 27 (make signoff, `4b5e695`); seeds 1, 2, 3: 28, 26, 26 | run "Mutant draws of the testbench", `b2b8bff` |
+| SLVT share | <= 35% of cells | 7.41% of the final netlist | own check `vt_share`, release run, `ee482f4` |
+| Static IR drop per rail | <= 3% | VSS 2.64% (18.5 mV), VDD 1.35% (9.5 mV) at 106.6 mW, an estimate on the typical-only SRAM models | sign-off `ir`, release run, `ee482f4` |
+| Cells | about 67,000 planned (estimate 50,000); at most 100,000 | 67,218 synthesised; 79,128 in the final netlist | sign-off `size`, own check `vt_share`, `ee482f4` |
+| Utilisation, outline | 56%, 1.2:1 | 56.4%; core 179.658 x 216.270 um, die 183.978 x 220.590 um (40,584 um2), fixed since RTL freeze | sign-off `placement`, run of `4b5e695` |
+| No shape on M8, M9 or their vias | none | none in the GDS, no pin or obstruction in the abstract, every pin on its edge | `flow/check_layers.py`, release run, `ee482f4` |
+| DRC, LVS, routing, power grid, crossings | clean | pass | release run, `ee482f4` |
+| Committed views equal the rebuilt ones | LEF and SDC equal, Liberty within 1% | 5 of 5 | sign-off `rebuilt`, release run |
+| Mutants caught | 26 of 30 | default draw 27 (release run); seeds 1, 2, 3: 28, 26, 26 | run "Mutant draws of the testbench", `b2b8bff` |
 
 ## Status
 
-The design is **not signed off**. The last complete `make signoff` ran from a clean clone of `4b5e695` and gave **SIGNOFF FAIL** with 27 checks passing and one failing: electrical, because the D pin of one flow-bank row register (`u_pipe.g_bank[3].u_bank.row[4]`) has 251.5 ps of slew against the 250 ps limit at SS. Setup (+1.3 ps at SS) and hold (+9.7 ps at FF) are met at every corner with extracted parasitics, and DRC, LVS, routing, the power grid, IR drop, crossings, equivalence, gate simulation, coverage and mutants pass. Two files of that run's work tree were changed while it ran, neither ahead of the ECO stage, as its record says. The ECO round on the routed design (`flow/eco.tcl`) now repairs slew before timing, and on a copy of that run's routed database it buffered the pin and routed the touched nets with no marker (`1c37824`).
+**Release 1.0 is signed off.** `make signoff` ran from a clean clone of `ee482f4` through the ECO round, fill, GDS and the hand-off views, and `signoff run signoff/ecs.toml --release` on that build gave **SIGNOFF PASS** (run "Release run"). Sign-off stopped in the `make signoff` itself, because it refuses `--release` together with `--record`, so the release sign-off was run again in the same clone on the same build with the work tree at `f4c370e`, which differs from `ee482f4` only in documents and run records. Setup at SS is +1.3 ps and hold at FF +9.7 ps with extracted parasitics, no pin is over a slew, capacitance or fanout limit, and the committed views in [views/](views) equal the ones that run rebuilt. [signoff/pending](signoff/pending) is empty.
+
+The run before it, from a clean clone of `4b5e695` (run "Closing run with the 20 ps hold margin"), failed on one D pin at 251.5 ps of slew against 250 ps at SS; the ECO round now repairs slew before timing, and the release run's round buffered that pin and one other.
 
 Closed since the run "Routed pass of the RTL after the second review" (`925e97b`):
 
@@ -41,9 +44,9 @@ Closed since the run "Routed pass of the RTL after the second review" (`925e97b`
 
 Open:
 
-- The slew pin above. The ECO round's repair is in the flow from `1c37824`, and the `make signoff` that would show it at sign-off was started from a clean clone of `ee482f4` and had not ended when this README was written.
-- Release 1.0 is not made, since no run has passed.
-- CI takes about 29 minutes against an aim of 20 (global placement alone 18 minutes), measured under a load of 12 to 20.
+- CI takes about 29 minutes against an aim of 20 (global placement alone 16 to 18 minutes), measured from a clean clone of `0fc8b66` under a load of 12 to 20. `.ci/run` passed from a clean clone of `ee482f4` with an empty HOME in 2,268 s, with its parts held to 2, 2 and 3 threads beside a layout run.
+- The ECO round's reroute after DRT-1231 was seen only on the design of `925e97b`, not in a whole `make signoff`.
+- The static drop of VSS is 2.64% against the 3% limit, on macro power that rests on the typical-only SRAM views.
 - Shares within a port whose credit queue is full are inverted. For weights 2:1:1 on a port asked for twice its rate, the flows got 34, 133 and 133 of 300 credits (bench `test=pacing` at `9fdf188`), against 41, 131 and 128 at the RTL freeze. A refused flow's backoff doubles with each of its own refusals in a row, and the flow with the shortest step, due again soonest after each grant, backs off longest. No flow was starved, but the heaviest is close to the bench's floor of a tenth of the port's credits. The reference model predicts 500, 500 and 0 per mille for this case, and the bench does not compare per-flow shares with the model.
 - Weights erode under overload. The class at twice the weight got 610 per mille of the credits against 667 (bench `test=overload` at `9fdf188`, 613 at the RTL freeze), because a flow served late has its finish time moved up to `sp` and loses the slots by which it was late. This and the inversion are stated as limits in the specification, section "Limits of weighted sharing".
 - A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
