@@ -13,12 +13,16 @@ messages, registers and the visible effect of each reset are specified in
 gives what you need to place the block in the chip, connect it, time it and
 bring it up.
 
-The block is not signed off yet. Sign-off of the routed design failed on one
-pin over the slew limit at SS, the D pin of ``u_pipe.g_bank[3].u_bank.row[4]``
-at 251.5 ps against 250 ps in both modes. Setup is met (+1.3 ps at SS), hold is
-met at every corner (+19.7 ps at SS, +15.4 ps at TT, +9.7 ps at FF), and DRC,
-LVS and the power grid are clean (run "Closing run with the 20 ps hold
-margin").
+The block is signed off at release 1.0. ``signoff run signoff/ecs.toml
+--release`` gave SIGNOFF PASS on the build of a ``make signoff`` from a clean
+clone of ``ee482f4`` (run "Release run"), with setup +1.3 ps at SS, hold +9.7 ps
+at FF, no slew, capacitance or fanout pin over its limit, a static drop of 2.64%
+on VSS and 1.35% on VDD, and the committed views equal to the rebuilt ones. The
+run before it (run "Closing run with the 20 ps hold margin") failed on one D pin
+at 251.5 ps of slew, which the ECO round of the release run buffered. The
+figures below come from that earlier run where they name it; the release run
+differs from it by those two buffers and by the feed points of the drop
+analysis.
 
 Every figure names its source. Sign-off figures come from the run "Closing run
 with the 20 ps hold margin", the ``make signoff`` of ``4b5e695`` with the ECO

@@ -21,7 +21,7 @@ The flow repeated that run's layout up to the ECO round, figure for figure:
     eco: 4 nets to route again
     eco: 0 detailed-route violations, 0 antenna violations
 
-The round took about 19 minutes and met no DRT-1231. The flow took 2 hours 27 minutes to the
+The round took about 19 minutes and met no DRT-1231. The flow took about two and a half hours to the
 views.
 
 Sign-off
