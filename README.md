@@ -46,6 +46,7 @@ Open:
 
 - CI takes about 29 minutes against an aim of 20 (global placement alone 16 to 18 minutes), measured from a clean clone of `0fc8b66` under a load of 12 to 20. `.ci/run` passed from a clean clone of `ee482f4` with an empty HOME in 2,268 s, with its parts held to 2, 2 and 3 threads beside a layout run.
 - The ECO round's reroute after DRT-1231 was seen only on the design of `925e97b`, not in a whole `make signoff`.
+- The cut resistances of the extraction are typed into both `flow/extract.tcl` and `flow/views.tcl`, a copy of the platform's RC set-up that belongs in the technology LEF written by `scripts/make_platform.tcl`. The ECO round's hold margin is kept with the clock-tree settings, so a new value reruns the clock tree. `make signoff SIGNOFF_ARGS="--release --record"` stops in sign-off, which takes the two flags only in separate runs. Each mend changes `flow/` and so the design commit that the committed views name.
 - The static drop of VSS is 2.64% against the 3% limit, on macro power that rests on the typical-only SRAM views.
 - Shares within a port whose credit queue is full are inverted. For weights 2:1:1 on a port asked for twice its rate, the flows got 34, 133 and 133 of 300 credits (bench `test=pacing` at `9fdf188`), against 41, 131 and 128 at the RTL freeze. A refused flow's backoff doubles with each of its own refusals in a row, and the flow with the shortest step, due again soonest after each grant, backs off longest. No flow was starved, but the heaviest is close to the bench's floor of a tenth of the port's credits. The reference model predicts 500, 500 and 0 per mille for this case, and the bench does not compare per-flow shares with the model.
 - Weights erode under overload. The class at twice the weight got 610 per mille of the credits against 667 (bench `test=overload` at `9fdf188`, 613 at the RTL freeze), because a flow served late has its finish time moved up to `sp` and loses the slots by which it was late. This and the inversion are stated as limits in the specification, section "Limits of weighted sharing".
