@@ -33,6 +33,8 @@ Sign-off figures come from the release run: `make signoff` from a clean clone of
 
 **Release 1.0 is signed off.** `make signoff` ran from a clean clone of `ee482f4` through the ECO round, fill, GDS and the hand-off views, and `signoff run signoff/ecs.toml --release` on that build gave **SIGNOFF PASS** (run "Release run"). Sign-off stopped in the `make signoff` itself, because it refuses `--release` together with `--record`, so the release sign-off was run again in the same clone on the same build with the work tree at `f4c370e`, which differs from `ee482f4` only in documents and run records. Setup at SS is +1.3 ps and hold at FF +9.7 ps with extracted parasitics, no pin is over a slew, capacitance or fanout limit, and the committed views in [views/](views) equal the ones that run rebuilt. [signoff/pending](signoff/pending) is empty.
 
+**That sign-off stands for one build.** A `make signoff` from a clean clone of `9a89abb` (its `rtl/`, `flow/`, `scripts/`, `tb/`, `signoff/` and `design.json` equal to `ee482f4`), on another machine of the same kind with the Makefile's defaults and an empty HOME, repeated the release run through global route figure for figure but not in detailed routing: 589,225 um of wire and 829,383 vias against 589,211 um and 829,696, and slack before the ECO round of +0.2 ps setup at SS and +19.4 / +6.8 ps hold at SS / FF against +1.3, +19.7 and +9.7. Its ECO round inserted 3 slew buffers, stopped once with DRT-1231 on the SE pin of a flop beside a new buffer, rerouted that pin's net (27 loads) and ended after 64 iterations with 9 routing violations (five M2 shorts of the new buffer's output net along y = 114.70 um, one M6 short, two corner spacings), so it stopped the make after 203 minutes and no sign-off ran. Release 1.0.1 makes the rebuild repeatable where it can and the ECO round convergent.
+
 The run before it, from a clean clone of `4b5e695` (run "Closing run with the 20 ps hold margin"), failed on one D pin at 251.5 ps of slew against 250 ps at SS; the ECO round now repairs slew before timing, and the release run's round buffered that pin and one other.
 
 Closed since the run "Routed pass of the RTL after the second review" (`925e97b`):
