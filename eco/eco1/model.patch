@@ -1,0 +1,203 @@
+diff --git a/model/ecs_model.py b/model/ecs_model.py
+index bc17ec6..d2d26be 100644
+--- a/model/ecs_model.py
++++ b/model/ecs_model.py
+@@ -43,7 +43,7 @@ class Scheduler:
+     grant_delay cycles after it is made and counts against the queue at once.
+     """
+ 
+-    def __init__(self, tick=4, ops_per_cycle=0.85, grant_delay=7):
++    def __init__(self, tick=4, ops_per_cycle=0.85, grant_delay=7, phase=0):
+         self.tick = tick
+         self.ops_per_cycle = ops_per_cycle
+         self.grant_delay = grant_delay
+@@ -58,7 +58,8 @@ class Scheduler:
+         self.schedule_ops = deque()
+         self.interval = [1] * PORTS
+         self.tokens = [TOKENS] * PORTS
+-        self.timer = [0] * PORTS
++        self.timer = [phase] * PORTS
++        self.polls = [0] * PORTS
+         self.queues = [deque() for _ in range(PORTS)]
+         self.in_flight = deque()
+         self.held = [0] * PORTS
+@@ -121,6 +122,8 @@ class Scheduler:
+         elif flow.port >= PORTS or self.held[flow.port] >= QUEUE:
+             # backoff code 7 waits SLOTS - 1 slots
+             self.refusals += 1
++            if flow.port < PORTS and not self.xoff[flow.port]:
++                self.polls[flow.port] += 1
+             wait = SLOTS - 1 if flow.backoff == BACKOFF_MAX else 4 << flow.backoff
+             self.insert(number, self.sp + wait)
+             flow.backoff = min(flow.backoff + 1, BACKOFF_MAX)
+@@ -220,6 +223,13 @@ class Scheduler:
+         return [b - a for a, b in zip(times, times[1:])]
+ 
+ 
++PHASE = [0]
++
++
++def scheduler(tick):
++    return Scheduler(tick=tick, phase=PHASE[0])
++
++
+ def per_mille(part, whole):
+     return (1000 * part + whole // 2) // whole if whole else 0
+ 
+@@ -250,7 +260,7 @@ def stream(model, order):
+ 
+ 
+ def case_workload(order=lambda index: index):
+-    model = Scheduler(tick=4)
++    model = scheduler(4)
+     for flow in range(FLOWS):
+         model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
+     for port in range(PORTS):
+@@ -278,14 +288,21 @@ def case_workload_bank():
+ 
+ def case_blocked():
+     step, settle, window = 850, 24000, 3 * 850 * 4
+-    model = Scheduler(tick=4)
++    model = scheduler(4)
+     for flow in range(FLOWS):
+         model.configure(flow, 8 * step, 0, flow % PORTS)
++    short = [0, 48, 96, 144]
++    for flow in short:
++        model.configure(flow, 32, 0, 0)
++    model.interval[0] = 64
+     model.xoff = [port % 2 == 1 for port in range(PORTS)]
+     done, feed = stream(model, lambda index: index)
+     start = done + settle
++    polls = model.polls[0]
+     model.run(start + window - model.cycle, feed)
+-    open_flows = [flow for flow in range(FLOWS) if flow % PORTS % 2 == 0]
++    polls = model.polls[0] - polls
++    open_flows = [flow for flow in range(FLOWS) if flow % PORTS % 2 == 0 and flow not in short]
++    short_credits = [model.count([flow], start) for flow in short]
+     return [
+         ("credits of the flows on open ports per 1,000 cycles in the window",
+          model.count(open_flows, start) * 1000 // window),
+@@ -293,11 +310,13 @@ def case_blocked():
+         ("weight step of every flow, slots", step),
+         ("cycles from the last activation to the window", settle),
+         ("cycles in the window", window),
+-    ]
++        ("polls of full port 0 in the window", polls),
++        ("credits of port 0 in the window", sum(short_credits)),
++    ] + [("credits of flow %d on port 0 in the window" % flow, count) for flow, count in zip(short, short_credits)]
+ 
+ 
+ def case_overload():
+-    model = Scheduler(tick=1)
++    model = scheduler(1)
+     for index in range(20):
+         model.configure(500 + index, 80 if index < 10 else 160, 0, index)
+         model.send(message(500 + index, ACTIVE, 4000))
+@@ -320,7 +339,7 @@ def case_overload():
+ 
+ 
+ def case_pacing():
+-    model = Scheduler(tick=4)
++    model = scheduler(4)
+     model.interval[7] = 16
+     for flow, step in [(20, 32), (21, 64), (22, 64)]:
+         model.configure(flow, step, 0, 7)
+@@ -352,8 +371,43 @@ def case_pacing():
+     return figures
+ 
+ 
++def case_shares():
++    # weights 4:2:1 at steps of 4, 8 and 16 slots on port 12, which gets a token every 8 cycles
++    flows = [(60 + index, step, 0) for index, step in enumerate([32, 32, 32, 64, 64, 64, 128, 128])]
++    flows += [(68, 32, 200), (69, 64, 150)]
++    model = scheduler(4)
++    model.interval[12] = 8
++    for flow, step, shaper in flows:
++        model.configure(flow, step, shaper, 12)
++        model.send(message(flow, ACTIVE, 60000))
++    for index in range(8):
++        model.configure(80 + index, 128, 0, 13 + index)
++        model.send(message(80 + index, ACTIVE, 60000))
++    warm, window = 400, 16000
++    model.run(warm)
++    polls = model.polls[12]
++    model.run(window)
++    polls = model.polls[12] - polls
++    counts = [model.count([flow], warm) for flow, _, _ in flows]
++    total = sum(counts)
++
++    # count a shaped flow at its shaper rate and share the rest by weight
++    shaped = sum(window // (4 * shaper) for _, _, shaper in flows if shaper)
++    units = sum(256 // step for _, step, shaper in flows if not shaper)
++    figures = [("credits of port 12 in the window", total),
++               ("polls of port 12 in the window", polls),
++               ("credits of the flows on open ports 13 to 20", model.count(range(80, 88), warm))]
++    for (flow, step, shaper), count in zip(flows, counts):
++        if shaper:
++            share = window // (4 * shaper)
++        else:
++            share = (total - shaped) * (256 // step) // units
++        figures += [("credits of flow %d" % flow, count), ("weighted share of flow %d" % flow, share)]
++    return figures
++
++
+ def case_activation():
+-    model = Scheduler(tick=4)
++    model = scheduler(4)
+     model.run(40)
+     model.configure(100, 256, 0, 5)
+     sp = model.sp
+@@ -370,7 +424,7 @@ def case_activation():
+ 
+ 
+ def case_spill():
+-    model = Scheduler(tick=1)
++    model = scheduler(1)
+     for index in range(12):
+         model.configure(450 + index, 8, 2047, 20 + index % 4)
+         model.send(message(450 + index, ACTIVE, 1))
+@@ -399,7 +453,7 @@ def case_spill():
+ 
+ 
+ def case_xoff():
+-    model = Scheduler(tick=4)
++    model = scheduler(4)
+     for port in range(PORTS):
+         model.configure(200 + port, 128, 0, port)
+         model.send(message(200 + port, ACTIVE, 40))
+@@ -435,7 +489,7 @@ def case_xoff():
+ 
+ 
+ def case_backpressure():
+-    model = Scheduler(tick=4)
++    model = scheduler(4)
+     for index in range(96):
+         model.configure(300 + index, 256, 0, index % PORTS)
+         model.send(message(300 + index, ACTIVE, 30))
+@@ -448,7 +502,7 @@ def case_backpressure():
+ 
+ 
+ def case_status():
+-    model = Scheduler(tick=4)
++    model = scheduler(4)
+     for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
+         model.configure(flow, 8, 40 if flow == 340 else 0, port)
+     model.configure(330, 0, 0, 7)
+@@ -487,6 +541,7 @@ CASES = {
+     "status": case_status,
+     "workload_bank": case_workload_bank,
+     "blocked": case_blocked,
++    "shares": case_shares,
+ }
+ 
+ 
+@@ -504,7 +559,9 @@ def main():
+     parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
+     parser.add_argument("--case", choices=list(CASES), action="append")
+     parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")
++    parser.add_argument("--phase", type=int, default=0, help="start value of every port pacer's timer, cycles")
+     args = parser.parse_args()
++    PHASE[0] = args.phase
+     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+     for name in args.case or list(CASES):
+         figures = CASES[name]()
