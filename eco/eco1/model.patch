@@ -1,20 +1,16 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index bc17ec6..aae13ec 100644
+index bc17ec6..27e7abd 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
-@@ -13,6 +13,11 @@ QUEUE = 4
+@@ -13,6 +13,7 @@ QUEUE = 4
  TOKENS = 4
  BALANCE_MAX = 65535
  BACKOFF_MAX = 7
-+SCALE_MAX = 5
-+LAG_RAISE = 64
-+LAG_KEEP = 64
-+IDLE_FLOOR = 512
-+LAG_BACKOFF = 2
++EXPONENT_MAX = 7
  IDLE, ACTIVE, PAUSED = 0, 1, 2
  
  
-@@ -43,7 +48,7 @@ class Scheduler:
+@@ -43,7 +44,7 @@ class Scheduler:
      grant_delay cycles after it is made and counts against the queue at once.
      """
  
@@ -23,42 +19,20 @@ index bc17ec6..aae13ec 100644
          self.tick = tick
          self.ops_per_cycle = ops_per_cycle
          self.grant_delay = grant_delay
-@@ -58,7 +63,10 @@ class Scheduler:
+@@ -58,7 +59,11 @@ class Scheduler:
          self.schedule_ops = deque()
          self.interval = [1] * PORTS
          self.tokens = [TOKENS] * PORTS
 -        self.timer = [0] * PORTS
 +        self.timer = [phase] * PORTS
 +        self.polls = [0] * PORTS
-+        self.virtual = [0] * PORTS     # start of the port's last grant, sixteenths of a slot
-+        self.scale = [0] * PORTS       # steps are stretched by 2 ** scale while the pacer limits the port
++        self.mantissa = [0] * PORTS     # port scale (8 + m) << e / 8
++        self.exponent = [0] * PORTS
++        self.raised = [False] * PORTS   # scale raised since the port's last credit
          self.queues = [deque() for _ in range(PORTS)]
          self.in_flight = deque()
          self.held = [0] * PORTS
-@@ -83,12 +91,20 @@ class Scheduler:
-             self.intake.append((word & 0x7FF, (word >> 11) & 3, (word >> 13) & 0xFFFF))
- 
-     # tag rules
-+    def floor(self, flow):
-+        # a flow on a paced port keeps up to LAG_KEEP slots of lag behind the port
-+        port = flow.port
-+        if port < PORTS and self.scale[port]:
-+            return max(self.virtual[port] - (LAG_KEEP << 4), (self.sp - IDLE_FLOOR) << 4)
-+        return self.sp << 4
-+
-     def refresh(self, flow):
-+        floor = self.floor(flow)
-         if flow.finish > (self.sp + SLOTS) << 4:
--            flow.finish = self.sp << 4
-+            flow.finish = floor
-         if flow.eligible > self.now + flow.shaper:
-             flow.eligible = self.now
--        flow.finish = max(flow.finish, self.sp << 4)
-+        flow.finish = max(flow.finish, floor)
-         flow.eligible = max(flow.eligible, self.now)
- 
-     def insert(self, number, target):
-@@ -118,23 +134,61 @@ class Scheduler:
+@@ -118,23 +123,65 @@ class Scheduler:
              flow.in_wheel = False
          elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
              self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
@@ -69,8 +43,8 @@ index bc17ec6..aae13ec 100644
              wait = SLOTS - 1 if flow.backoff == BACKOFF_MAX else 4 << flow.backoff
              self.insert(number, self.sp + wait)
              flow.backoff = min(flow.backoff + 1, BACKOFF_MAX)
-+        elif self.admit(flow):
-+            self.grant(number, flow)
++        elif self.held[flow.port] >= QUEUE:
++            self.refuse(number, flow)
          else:
 -            flow.balance -= 1
 -            self.held[flow.port] += 1
@@ -82,67 +56,79 @@ index bc17ec6..aae13ec 100644
 -                self.insert(number, max(flow.finish >> 4, self.sp + flow.shaper))
 -            else:
 -                flow.in_wheel = False
-+            self.refuse(number, flow)
++            self.grant(number, flow)
 +
-+    def admit(self, flow):
++    def scaled(self, flow):
++        # weight step times (8 + m) << e / 8, at most one turn of the wheel
 +        port = flow.port
-+        if self.held[port] >= QUEUE:
-+            return False
-+        if self.scale[port] == 0 or self.held[port] == 0:
-+            return True
-+        return flow.finish <= self.virtual[port] + (flow.step << 1)
++        step = (flow.step << 1) * (8 + self.mantissa[port]) << self.exponent[port] >> 3
++        return min(step, (SLOTS - 1) << 4)
 +
 +    def refuse(self, number, flow):
 +        port = flow.port
 +        self.refusals += 1
 +        self.polls[port] += 1
++        # a port that holds a token drains within the grant delay, so the flow retries in the next slot
++        if self.tokens[port]:
++            self.insert(number, self.sp + 1)
++            return
 +
-+        # raise the scale only on the pacer's evidence
-+        if self.ready and self.tokens[port] == 0:
-+            if self.scale[port] == 0 and self.held[port] >= QUEUE:
-+                self.scale[port] = 1
-+            elif self.scale[port] and (self.sp << 4) - self.virtual[port] > LAG_RAISE << 4:
-+                self.scale[port] = min(self.scale[port] + 1, SCALE_MAX)
-+                self.virtual[port] = max(self.virtual[port], (self.sp - LAG_RAISE // 2) << 4)
-+
-+        # a flow ahead of the port waits for it, a lagging one for the next token
-+        ahead = (flow.finish - self.virtual[port]) >> 4
-+        if self.scale[port] and ahead > 0:
-+            wait = ahead
-+        else:
-+            wait = max(1, self.interval[port] // self.tick) << min(flow.backoff, LAG_BACKOFF)
-+            flow.backoff = min(flow.backoff + 1, BACKOFF_MAX)
-+        self.insert(number, self.sp + wait)
++        # the pacer limits the port: raise its scale once per credit sent and wait one scaled step
++        if self.ready and not self.raised[port]:
++            self.raise_scale(port)
++        self.insert(number, self.sp + (self.scaled(flow) >> 4))
 +
 +    def grant(self, number, flow):
 +        port = flow.port
 +        flow.balance -= 1
 +        self.held[port] += 1
 +        self.in_flight.append((self.cycle + self.grant_delay, (number, port, flow.balance == 0)))
-+        start = flow.finish if self.scale[port] else max(flow.finish, self.sp << 4)
-+        self.virtual[port] = max(self.virtual[port], start)
-+        flow.finish = min(start + (flow.step << 1 << self.scale[port]), (self.sp + SLOTS - 1) << 4)
++        flow.finish = max(flow.finish, self.sp << 4) + self.scaled(flow)
 +        flow.eligible = self.now + flow.shaper
 +        flow.backoff = 0
 +        if flow.balance:
 +            self.insert(number, max(flow.finish >> 4, self.sp + flow.shaper))
 +        else:
 +            flow.in_wheel = False
++
++    # port scale
++    def raise_scale(self, port):
++        self.raised[port] = True
++        if self.mantissa[port] < 7:
++            self.mantissa[port] += 1
++        elif self.exponent[port] < EXPONENT_MAX:
++            self.mantissa[port] = 0
++            self.exponent[port] += 1
++
++    def lower_scale(self, port):
++        if self.mantissa[port]:
++            self.mantissa[port] -= 1
++        elif self.exponent[port]:
++            self.mantissa[port] = 7
++            self.exponent[port] -= 1
  
      # one core cycle
      def step(self):
-@@ -181,6 +235,10 @@ class Scheduler:
+@@ -181,6 +228,10 @@ class Scheduler:
                  self.timer[port] += 1
                  if self.timer[port] >= self.interval[port]:
                      self.timer[port] = 0
 +
-+                    # a token lost to the cap with nothing queued lowers the scale
-+                    if self.tokens[port] == TOKENS and self.held[port] == 0 and self.scale[port]:
-+                        self.scale[port] -= 1
++                    # a token lost at the cap while the queue had room lowers the scale
++                    if self.tokens[port] == TOKENS and self.held[port] < QUEUE and not self.xoff[port]:
++                        self.lower_scale(port)
                      self.tokens[port] = min(self.tokens[port] + 1, TOKENS)
          if self.output and self.ready:
              self.credits.append((self.cycle,) + self.output.popleft())
-@@ -220,6 +278,13 @@ class Scheduler:
+@@ -191,6 +242,7 @@ class Scheduler:
+                     self.output.append(self.queues[port].popleft())
+                     self.held[port] -= 1
+                     self.tokens[port] -= 1
++                    self.raised[port] = False
+                     self.round_robin = (port + 1) % PORTS
+                     break
+ 
+@@ -220,6 +272,13 @@ class Scheduler:
          return [b - a for a, b in zip(times, times[1:])]
  
  
@@ -156,7 +142,7 @@ index bc17ec6..aae13ec 100644
  def per_mille(part, whole):
      return (1000 * part + whole // 2) // whole if whole else 0
  
-@@ -250,7 +315,7 @@ def stream(model, order):
+@@ -250,7 +309,7 @@ def stream(model, order):
  
  
  def case_workload(order=lambda index: index):
@@ -165,7 +151,7 @@ index bc17ec6..aae13ec 100644
      for flow in range(FLOWS):
          model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
      for port in range(PORTS):
-@@ -278,14 +343,21 @@ def case_workload_bank():
+@@ -278,26 +337,41 @@ def case_workload_bank():
  
  def case_blocked():
      step, settle, window = 850, 24000, 3 * 850 * 4
@@ -184,20 +170,26 @@ index bc17ec6..aae13ec 100644
      model.run(start + window - model.cycle, feed)
 -    open_flows = [flow for flow in range(FLOWS) if flow % PORTS % 2 == 0]
 +    polls = model.polls[0] - polls
++
++    # count the flows of port 0 over four windows, so that each gets some 60 credits
++    model.run(3 * window, feed)
 +    open_flows = [flow for flow in range(FLOWS) if flow % PORTS % 2 == 0 and flow not in short]
 +    short_credits = [model.count([flow], start) for flow in short]
      return [
          ("credits of the flows on open ports per 1,000 cycles in the window",
-          model.count(open_flows, start) * 1000 // window),
-@@ -293,11 +365,14 @@ def case_blocked():
+-         model.count(open_flows, start) * 1000 // window),
++         model.count(open_flows, start, start + window) * 1000 // window),
+         ("their demand per 1,000 cycles", len(open_flows) * 1000 // (4 * step)),
          ("weight step of every flow, slots", step),
          ("cycles from the last activation to the window", settle),
          ("cycles in the window", window),
 -    ]
 +        ("polls of full port 0 in the window", polls),
-+        ("credits of port 0 in the window", model.count(range(0, FLOWS, PORTS), start)),
-+        ("credits of the four short-step flows in the window", sum(short_credits)),
-+    ] + [("credits of flow %d on port 0 in the window" % flow, count) for flow, count in zip(short, short_credits)]
++        ("credits of port 0 in the window", model.count(range(0, FLOWS, PORTS), start, start + window)),
++        ("credits of the four short-step flows in four windows", sum(short_credits)),
++        ("credits of the long-step flows of port 0 in four windows",
++         model.count(range(192, FLOWS, PORTS), start)),
++    ] + [("credits of flow %d in four windows" % flow, count) for flow, count in zip(short, short_credits)]
  
  
  def case_overload():
@@ -206,7 +198,7 @@ index bc17ec6..aae13ec 100644
      for index in range(20):
          model.configure(500 + index, 80 if index < 10 else 160, 0, index)
          model.send(message(500 + index, ACTIVE, 4000))
-@@ -320,20 +395,24 @@ def case_overload():
+@@ -320,20 +394,24 @@ def case_overload():
  
  
  def case_pacing():
@@ -233,7 +225,7 @@ index bc17ec6..aae13ec 100644
                  ("shortest credit gap of shaped flow 30, cycles", min(spacing)),
                  ("mean credit gap of shaped flow 30, cycles", sum(spacing) // len(spacing))]
      for flow in (20, 21, 22):
-@@ -352,8 +431,43 @@ def case_pacing():
+@@ -352,8 +430,43 @@ def case_pacing():
      return figures
  
  
@@ -249,7 +241,7 @@ index bc17ec6..aae13ec 100644
 +    for index in range(8):
 +        model.configure(80 + index, 128, 0, 13 + index)
 +        model.send(message(80 + index, ACTIVE, 60000))
-+    warm, window = 400, 16000
++    warm, window = 400, 40000
 +    model.run(warm)
 +    polls = model.polls[12]
 +    model.run(window)
@@ -278,7 +270,7 @@ index bc17ec6..aae13ec 100644
      model.run(40)
      model.configure(100, 256, 0, 5)
      sp = model.sp
-@@ -370,7 +484,7 @@ def case_activation():
+@@ -370,7 +483,7 @@ def case_activation():
  
  
  def case_spill():
@@ -287,7 +279,7 @@ index bc17ec6..aae13ec 100644
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -399,7 +513,7 @@ def case_spill():
+@@ -399,7 +512,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -296,7 +288,7 @@ index bc17ec6..aae13ec 100644
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -435,7 +549,7 @@ def case_xoff():
+@@ -435,7 +548,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -305,7 +297,7 @@ index bc17ec6..aae13ec 100644
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -448,7 +562,7 @@ def case_backpressure():
+@@ -448,7 +561,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -314,7 +306,7 @@ index bc17ec6..aae13ec 100644
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -487,6 +601,7 @@ CASES = {
+@@ -487,6 +600,7 @@ CASES = {
      "status": case_status,
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
@@ -322,7 +314,7 @@ index bc17ec6..aae13ec 100644
  }
  
  
-@@ -504,7 +619,9 @@ def main():
+@@ -504,7 +618,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")
