@@ -1,5 +1,5 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index bc17ec6..27e7abd 100644
+index bc17ec6..3df8fac 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
 @@ -13,6 +13,7 @@ QUEUE = 4
@@ -59,10 +59,10 @@ index bc17ec6..27e7abd 100644
 +            self.grant(number, flow)
 +
 +    def scaled(self, flow):
-+        # weight step times (8 + m) << e / 8, at most one turn of the wheel
++        # weight step times (8 + m) << e / 8, saturated at 14 bits
 +        port = flow.port
 +        step = (flow.step << 1) * (8 + self.mantissa[port]) << self.exponent[port] >> 3
-+        return min(step, (SLOTS - 1) << 4)
++        return min(step, (SLOTS << 4) - 1)
 +
 +    def refuse(self, number, flow):
 +        port = flow.port
