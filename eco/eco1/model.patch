@@ -1,5 +1,5 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index bc17ec6..3df8fac 100644
+index bc17ec6..cae79f0 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
 @@ -13,6 +13,7 @@ QUEUE = 4
@@ -198,7 +198,7 @@ index bc17ec6..3df8fac 100644
      for index in range(20):
          model.configure(500 + index, 80 if index < 10 else 160, 0, index)
          model.send(message(500 + index, ACTIVE, 4000))
-@@ -320,20 +394,24 @@ def case_overload():
+@@ -320,14 +394,17 @@ def case_overload():
  
  
  def case_pacing():
@@ -218,17 +218,15 @@ index bc17ec6..3df8fac 100644
      shares = [model.count([f], 400, 5200) for f in (20, 21, 22)]
      port_total = sum(shares)
      spacing = model.gaps(30)
-     figures = [("flow %d share of port 7, per mille" % f, per_mille(s, port_total))
-                for f, s in zip((20, 21, 22), shares)]
-     figures += [("port 7 credits in 4,800 cycles", port_total),
-+                ("polls of port 7 in 4,800 cycles", polls),
-                 ("shortest credit gap of shaped flow 30, cycles", min(spacing)),
-                 ("mean credit gap of shaped flow 30, cycles", sum(spacing) // len(spacing))]
-     for flow in (20, 21, 22):
-@@ -352,8 +430,43 @@ def case_pacing():
-     return figures
- 
- 
+@@ -349,11 +426,48 @@ def case_pacing():
+         times = [c for c, f, _, _ in model.credits if c >= begin]
+         figures.append(("port %d credits per 1,000 cycles" % port,
+                         len(times) * 1000 // (times[-1] - times[0] + 1)))
++    figures.append(("polls of port 7 in 4,800 cycles", polls))
++    figures += [("polls of port %d" % port, model.polls[port]) for port in (9, 10, 11)]
++    return figures
++
++
 +def case_shares():
 +    # weights 4:2:1 at steps of 4, 8 and 16 slots on port 12, which gets a token every 8 cycles
 +    flows = [(60 + index, step, 0) for index, step in enumerate([32, 32, 32, 64, 64, 64, 128, 128])]
@@ -261,16 +259,16 @@ index bc17ec6..3df8fac 100644
 +        else:
 +            share = (total - shaped) * (256 // step) // units
 +        figures += [("credits of flow %d" % flow, count), ("weighted share of flow %d" % flow, share)]
-+    return figures
-+
-+
+     return figures
+ 
+ 
  def case_activation():
 -    model = Scheduler(tick=4)
 +    model = scheduler(4)
      model.run(40)
      model.configure(100, 256, 0, 5)
      sp = model.sp
-@@ -370,7 +483,7 @@ def case_activation():
+@@ -370,7 +484,7 @@ def case_activation():
  
  
  def case_spill():
@@ -279,7 +277,7 @@ index bc17ec6..3df8fac 100644
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -399,7 +512,7 @@ def case_spill():
+@@ -399,7 +513,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -288,7 +286,7 @@ index bc17ec6..3df8fac 100644
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -435,7 +548,7 @@ def case_xoff():
+@@ -435,7 +549,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -297,7 +295,7 @@ index bc17ec6..3df8fac 100644
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -448,7 +561,7 @@ def case_backpressure():
+@@ -448,7 +562,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -306,7 +304,7 @@ index bc17ec6..3df8fac 100644
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -487,6 +600,7 @@ CASES = {
+@@ -487,6 +601,7 @@ CASES = {
      "status": case_status,
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
@@ -314,7 +312,7 @@ index bc17ec6..3df8fac 100644
  }
  
  
-@@ -504,7 +618,9 @@ def main():
+@@ -504,7 +619,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")
