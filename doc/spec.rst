@@ -68,15 +68,31 @@ that matches.
    ``F`` is later than ``sp``. It gets no credit and is put back at
    ``max(F, sp + (E - now))``.
 3. Its port's credit queue is full, counting grants still in flight. It gets no
-   credit and is put back at ``sp`` plus a backoff of 4 slots, which doubles on
-   each refusal in a row up to 256 slots. After that the flow retries once
-   every ``SLOTS - 1`` slots (1,023) while it is still refused. A grant returns
-   the backoff to 4 slots.
+   credit, and ``F`` and ``E`` are kept. Where it is put back depends on why
+   the port is full.
+
+   - The port's registered ``fc_xoff`` bit is set. The flow is put back at
+     ``sp`` plus a backoff of 4 slots, which doubles on each such refusal in a
+     row up to 256 slots. After that the flow retries once every
+     ``SLOTS - 1`` slots (1,023) while it is still refused.
+   - The port holds a token. The flow is put back at ``sp + 1``, because the
+     queue drains within the grant delay.
+   - The port holds no token, so its pacer is the limit. The flow is put back
+     at ``sp`` plus the whole slots of its scaled step, and the port's scale
+     is raised (see "Port scale").
+
+   The backoff changes only in the first case, and a grant returns it to 4
+   slots.
 4. Otherwise the flow gets a credit. The credit enters the port's queue, the
-   balance drops by one, ``F`` becomes ``max(F, sp) + weight_step`` and ``E``
-   becomes ``now + shaper_interval``. A flow with balance left is put back at
-   ``max(F, sp + shaper_interval)``. A flow whose balance reached zero leaves
-   the wheel, and ``in_wheel`` is cleared in the same write.
+   balance drops by one, ``F`` becomes ``max(F, sp)`` plus the scaled step and
+   ``E`` becomes ``now + shaper_interval``. A flow with balance left is put
+   back at ``max(F, sp + shaper_interval)``. A flow whose balance reached zero
+   leaves the wheel, and ``in_wheel`` is cleared in the same write.
+
+These are the rules of release 1.1. Release 1.0 has no port scale, so its
+scaled step is ``weight_step``, and its rule 3 treats every full port as the
+first case above. A flow refused by a port that is full for any reason is put
+back at ``sp`` plus the doubling backoff.
 
 Real time decides eligibility but never the wheel position, so a wheel that
 lags behind ``now`` keeps the weighted order. Every service writes back
@@ -86,6 +102,38 @@ more than ``SLOTS`` (for ``F``) or its own ``shaper_interval`` (for ``E``) ahead
 of the current time can only be left over from before a wrap, and is replaced
 by the current time. This bounds the error of an idle flow's old tags to one
 interval, without a scrub of the tables.
+
+Port scale
+~~~~~~~~~~
+
+Each port has a scale ``s = (8 + m) x 2^e / 8`` with a 3-bit mantissa ``m``
+and a 3-bit exponent ``e``, so ``s`` runs from 1 to 240 in steps of 1/8 to
+1/15 of its value. A flow's scaled step is ``weight_step x s``, saturated at
+14 bits in sixteenths of a slot (1,023.94 slots). At ``s`` = 1 it equals
+``weight_step``. The scale slows every flow of a paced port by the same factor
+until their demand meets the port's rate. The wheel then serves them in order
+of ``F``, which sets the weighted shares, and rule 3 is rarely reached.
+
+The scale moves by one mantissa step at a time and saturates at both ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Change
+     - When
+   * - Raise (``m + 1``, or ``m = 0`` and ``e + 1`` after ``m`` = 7)
+     - A rule 3 refusal while the port holds no token, ``cr_ready`` is high
+       and ``fc_xoff`` is clear. At most one raise between two credits that
+       the port sends.
+   * - Lower (``m - 1``, or ``m`` = 7 and ``e - 1`` after ``m`` = 0)
+     - The pacer's token would be the fifth and is dropped, the port's
+       occupancy is below four and ``fc_xoff`` is clear.
+
+Resets clear ``m``, ``e`` and the raise flag. A port whose pacer never limits
+it stays at ``s`` = 1, and only rule 3's put-back differs from release 1.0 on
+it. A port that is open (``port_interval`` of 0 or 1) always holds a token and
+keeps ``s`` = 1.
 
 Status and activation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -105,29 +153,125 @@ under rule 1 if the message made it idle or paused.
 Limits of weighted sharing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Shares follow ``1/weight_step`` only while both of these limits hold, and only
-on ports whose credit queues are not full while the wheel keeps up with
-``now``. These limits are part of this specification.
+Shares follow ``1/weight_step`` only while these limits hold and the wheel
+keeps up with ``now``. These limits are part of this specification.
 
 - The active flows' demand, the sum of ``1/weight_step`` in credits per slot,
   fits the wheel's four entries per slot.
-- The slowest active flow's step stays under ``SLOTS - 1`` (1,023 slots),
-  because a later insert is clamped and the flow would be served too often.
+- The slowest active flow's scaled step stays under ``SLOTS - 1`` (1,023
+  slots), because a later insert is clamped and the flow would be served too
+  often. On a port at a high scale, a flow with a long ``weight_step`` passes
+  this limit first. It then gets about one credit a turn of the wheel, more
+  than its weight gives, and the other flows of the port share the rest by
+  weight.
+- The port is full because of its pacer. Flows on a port stopped by
+  ``fc_xoff`` retry on their own backoff, and their shares follow the order of
+  their retries.
 
 Beyond the first limit, full slots spill their flows forward in arrival order
 and shares tend toward equal.
 
-Within a port whose credit queue is full, the weights do not set the shares,
-and the heaviest flow can get the least. Rule 3 does not advance a refused
-flow's ``F``, and it doubles the flow's own backoff on each refusal in a row
-until a grant returns it to 4 slots. The flow with the shortest step is due
-again soonest after its grant, finds the queue still full and backs off
-longest, while flows that come back as an entry frees take the port's tokens.
-In the testbench run ``test=pacing`` at commit ``9fdf188``, port 7 gets a token
-every 16 cycles and is asked for twice that rate by flows 20, 21 and 22 at
-weights 2:1:1 (steps of 4, 8 and 8 slots at ``TICK`` 4). Of the port's 300
-credits in 4,800 cycles they got 34, 133 and 133. The bench fails the run only
-if a flow gets less than a tenth of the port's credits.
+Within a port that its pacer limits, the port scale brings the flows' demand
+down to the port's rate and the shares follow the weights. The scale keeps
+moving by one step around the matching value, so the port sends 91% to 100%
+of its tokens. A refused flow waits one scaled step, so a full port is polled
+at most 1.2 times per credit that it sends. The figures below are
+from the release 1.1 model, run as ``python3 model/ecs_model.py --phase P
+--case pacing --case shares --case blocked`` on a copy of commit ``343bb0f``
+with ``eco/eco1/model.patch`` applied (``patch -p1``). ``--phase`` starts
+every pacer's timer at ``P`` cycles, and each row gives the lowest and highest
+value over ``P`` = 0, 3, 5, 8, 11 and 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Run
+     - Figure
+     - Required
+     - Model
+   * - pacing
+     - Flows 20, 21 and 22 (weights 2:1:1), per mille of port 7's credits
+     - 500, 250, 250, each within 15%
+     - 497 to 500, 250 to 253, 247 to 250
+   * - pacing
+     - Port 7 credits in 4,800 cycles (300 tokens)
+     -
+     - 300
+   * - pacing
+     - Polls of port 7 in 4,800 cycles
+     -
+     - 1
+   * - shares
+     - Largest deviation of a flow on port 12 from its share
+     - 15%
+     - 1.2% to 1.5%
+   * - shares
+     - Port 12 credits in 40,000 cycles (5,000 tokens)
+     -
+     - 4,947 to 4,969
+   * - shares
+     - Polls of port 12 in 40,000 cycles
+     -
+     - 41 to 62
+   * - shares
+     - Credits of the flows on open ports 13 to 20 (demand 5,000)
+     -
+     - 5,000
+   * - blocked
+     - Credits of the flows on open ports per 1,000 cycles (demand 300)
+     - at least 97% of demand
+     - 296 to 297
+   * - blocked
+     - Port 0 credits in the window of 10,200 cycles (159 tokens)
+     -
+     - 145 to 153
+   * - blocked
+     - Polls of port 0 in the window
+     -
+     - 158 to 172
+   * - blocked
+     - Credits of each of flows 0, 48, 96 and 144 in 40,800 cycles
+     - within 15% of their mean
+     - 56 to 69, at most 6.7% from their mean
+   * - blocked
+     - Credits of the 39 long-step flows of port 0 in 40,800 cycles
+     -
+     - 308 to 348
+
+The ``shares`` run puts ten flows on port 12, which gets a token every 8
+cycles. Eight are unshaped at steps of 4, 8 and 16 slots (weights 4:2:1,
+three, three and two flows). Flow 68 (step 4 slots) is shaped to 200 slots and
+flow 69 (step 8 slots) to 150 slots. A shaped flow's share is its shaper rate,
+the window divided by ``TICK x shaper_interval``, because that is below its
+weighted share. The port's other credits are shared among the unshaped flows
+in proportion to ``1/weight_step``. Eight flows at a step of 16 slots on open
+ports 13 to 20 run beside it. In the ``blocked`` run, port 0 gets a token every
+64 cycles and carries four flows at a step of 4 slots beside 39 flows at 850
+slots. Those 39 flows pass the second limit, so the four short-step flows are
+compared with their own mean. Their counts are taken over four windows so that
+each flow has about 60 credits and one credit is below 2%.
+
+On open ports the queue can be full while the port holds a token, for
+example when the grant-to-queue loop limits the port. Each refused flow then
+retries in the next slot. In the ``pacing`` run, eight flows at a step of 1/8
+slot on ports 9, 10 and 11 give 699, 72 to 77 and 346 polls for 960, 480 and
+480 credits. On port 9 that is about 0.36 polls a cycle (960 credits at 489 a
+1,000 cycles), far above the 0.04 a cycle that the engine leaves for holds and
+refusals (section "Throughput"). Such a port must not be combined with a full
+workload.
+
+Release 1.0 has no port scale, and within a port whose credit queue is full
+the weights do not set the shares. The heaviest flow can get the least. Rule 3
+does not advance a refused flow's ``F``, and it doubles the flow's own backoff
+on each refusal in a row until a grant returns it to 4 slots. The flow with the
+shortest step is due again soonest after its grant, finds the queue still full
+and backs off longest, while flows that come back as an entry frees take the
+port's tokens. In the testbench run ``test=pacing`` at commit ``9fdf188``, port
+7 gets a token every 16 cycles and is asked for twice that rate by flows 20, 21
+and 22 at weights 2:1:1 (steps of 4, 8 and 8 slots at ``TICK`` 4). Of the
+port's 300 credits in 4,800 cycles they got 34, 133 and 133. The bench fails
+the run only if a flow gets less than a tenth of the port's credits.
 
 Under overload the wheel lags behind ``now`` (section "Slip under overload"),
 and flows are served after their finish times. Each service then replaces ``F``
@@ -136,12 +280,54 @@ loses a larger part of its rate than a long one. In the testbench run
 ``test=overload`` at commit ``9fdf188`` (``TICK`` 1, ten flows at a step of 10
 slots and ten at 20 slots), the class at step 10 got 610 per mille of 2,588
 credits against 667 for its weight. The bench accepts 600 to 680 per mille.
+Release 1.1 does not move this share, because these ports are open and stay at
+``s`` = 1. The model gives 640 per mille for both releases
+(``python3 model/ecs_model.py --case overload`` at commit ``343bb0f``, with
+and without the patch).
 
 No active flow with a balance is starved while its port is open. You set each
 ``weight_step`` from the port's rate and the flow's share, and choose ``TICK``
 so that the slowest step stays under the limit (*Integration notes*, section
 "Choosing the rates"). With 2,048 flows at equal weights and 0.6 credits a
 cycle, the step is 853 slots at ``TICK`` 4 (derived).
+
+Comparing the bench with the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model is slot-level and not cycle-exact. It has a fixed grant delay of 7
+cycles, a dispatch budget in place of P0's arbitration and a scale that P3
+sees without delay, whereas P2 reads it one operation ahead. Each of these
+shifts the time at which a grant meets the pacer by a few cycles, which acts
+like another pacer phase. The model's spread over six phases is therefore the
+measure of how far the bench may move. The bounds below allow about twice that
+spread and at least two credits for the window's ends. Where the requirement
+itself is tighter, the bench checks the requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Count
+     - Spread of the model over six phases
+     - Bench must match the model within
+   * - Per mille of port 7's credits, flows 20 to 22 (``pacing``)
+     - 3
+     - 15 per mille
+   * - Credits of each flow on port 12 (``shares``)
+     - at most 2.5% (12 of 480)
+     - 5% or 3 credits, whichever is larger
+   * - Credits of flows 0, 48, 96 and 144 against their mean (``blocked``)
+     - 6.7% from the mean at worst
+     - each within 15% of the four's mean (the requirement)
+   * - Credits of port 0 in the window (``blocked``)
+     - 145 to 153
+     - 12%
+   * - Polls of a full port in a window
+     - 41 to 62 (port 12), 158 to 172 (port 0)
+     - at most 2 per credit of the port
+
+The absolute counts of flows 0, 48, 96 and 144 are not compared, because the
+share of the 39 long-step flows beside them moves by 12% with the phase.
 
 Rate bound
 ~~~~~~~~~~
@@ -401,6 +587,64 @@ The loop from a grant through the port's queue back to the port check limits
 one port to about 0.42 credits a cycle, whatever its interval (testbench run
 ``test=pacing``). The emitter is about 22,000 cells, and 2,304 of its flops
 are the port queues (run "Trial synthesis and wheel size").
+
+Port scale hardware
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the port scale (section "Port scale") as registers beside
+``port_full`` and gates at the final selects of P3. Release 1.0's logic keeps
+its sizing, and no compare is added. The emitter holds these registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Register
+     - Bits
+     - Use
+   * - ``scale_m``
+     - 3 x 48
+     - Mantissa. Raised on a request from P3 while ``scale_raised`` is clear,
+       lowered at the pacer's reload when the port holds four tokens, its
+       occupancy is below four and its registered ``fc_xoff`` bit is clear
+   * - ``scale_e``
+     - 3 x 48
+     - Exponent, carried from and into ``scale_m``
+   * - ``scale_raised``
+     - 1 x 48
+     - Set by a raise, cleared when the port sends a credit
+   * - ``port_no_token``
+     - 1 x 48
+     - Registered "no token" of each port, read by P3 like ``port_full``
+
+That is 384 flops. P3 also reads the registered ``fc_xoff`` vector by port.
+
+P2 reads ``scale_m`` and ``scale_e`` of the configuration word's port and forms
+the scaled step ``(weight_step x (8 + m)) << e >> 2`` in sixteenths of a slot.
+The product is ``weight_step << 3`` plus up to three shifted copies of
+``weight_step``, 17 bits wide, then a shift of 0 to 7 and a saturation to 14
+bits (``14'h3FFF``). The 14-bit result is registered into P3 in place of
+``{weight_step, 1'b0}``, and ``step_later`` compares its bits ``[13:4]`` with
+``shaper_interval``. A scale that changes while an operation is in P2 is seen
+one operation late, which the adaptation absorbs.
+
+P3 changes in three places.
+
+- The refusal leg of the final ``insert_time`` select chooses among
+  ``time_backoff`` (port's ``fc_xoff`` bit set), ``sp + 1`` (port holds a
+  token) and ``sp`` plus bits ``[13:4]`` of the scaled step (no token). The
+  two new times depend on no flow-bank data, so choose between them ahead of
+  the final select. The bank's backoff field then meets one more 2:1 select,
+  controlled by the port's ``fc_xoff`` bit.
+- The backoff write-back increments only on a refusal with the port's
+  ``fc_xoff`` bit set. A grant still clears it, and any other refusal keeps it.
+- A refusal with ``fc_xoff`` clear, no token and ``cr_ready`` high sends a
+  registered raise request with the port number to the emitter.
+
+The path from a flow bank's read data through P3 into ``ins_time`` gains only
+that 2:1 select, because ``refuse`` and the tag tests are release 1.0's. The
+change has not been synthesized, and neither the P3 margin nor P2's slack with
+the product has been checked.
 
 Memories
 --------
@@ -797,10 +1041,18 @@ Throughput
    * - The same, activated in order of ``flow[2:0]``
      - 0.64 a cycle
      - 638 credits in 1,000 cycles, tests/throughput
-   * - Retries of refused flows
+   * - Retries of flows refused under ``fc_xoff``
      - at most 2 a slot
      - 2,048 / (``SLOTS`` - 1) once the backoff has reached ``SLOTS`` - 1,
        derived
+   * - Refusals at a port that its pacer limits (release 1.1)
+     - at most 1.2 per credit of the port, 0.017 a cycle
+     - 158 to 172 polls for 145 to 153 credits of port 0 in 10,200 cycles,
+       release 1.1 model at ``343bb0f``, run ``blocked`` at six pacer phases
+   * - Refusals at a full port that holds a token (release 1.1)
+     - one per flow and slot, 0.73 per credit of the port
+     - 699 polls for 960 credits of port 9 (eight flows at 1/8 slot),
+       release 1.1 model at ``343bb0f``, run ``pacing``
    * - Open ports with half of the ports under ``fc_xoff``
      - 0.31 a cycle, 101% of their demand
      - 24 of 48 ports held for the whole window, status at its budget,
