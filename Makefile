@@ -198,7 +198,7 @@ endef
 # the flow's progress shows while the other parts run
 ci:
 	@start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -j 3 --output-sync=line --keep-going ci-function ci-units ci-early \
+	  if $(MAKE) --no-print-directory -j 3 --output-sync=line --keep-going ci-function ci-units ci-early $(CI_ECO_PARTS) \
 	    FLOW_THREADS=$(CI_FLOW_THREADS); then \
 	    echo "ci: PASS in $$(( $$(date +%s) - start )) s"; \
 	  else \
@@ -225,6 +225,27 @@ signoff: $(ECS)/6_final.gds views
 	  signoff run signoff/ecs.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ecs || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status
+
+# Release: the whole rebuild, each configuration's sign-off with --release, and the own checks
+# signoff takes --release and --record only in separate runs, and a release compares its figures
+# with the committed record, so the record is written by make record in a run of its own.
+RELEASE_CONFIGS ?= ecs
+.PHONY: release record
+release: $(ECS)/6_final.gds views
+	@status=0; \
+	  for config in $(RELEASE_CONFIGS); do \
+	    signoff run signoff/$$config.toml --release -j $(THREADS) --out $(BUILD)/signoff/$$config || status=1; \
+	  done; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status
+
+record: $(ECS)/6_final.gds views
+	signoff run signoff/ecs.toml --record -j $(THREADS) --out $(BUILD)/signoff/record
+
+# Changes made as ECOs on the routed design, each with a make file of its own, which may add
+# parts to CI in CI_ECO_PARTS
+CI_ECO_PARTS :=
+-include $(sort $(wildcard eco/*.mk))
 
 # Layout picture of a database for the README
 PICTURE_DB ?= $(ECS)/detail_place.odb

@@ -70,8 +70,9 @@ routed database.
 
 ``make views`` also writes the GDS (``build/ecs/6_final.gds``), the gate-level
 netlist with scan inserted (``build/ecs/views/ecs_top.v``) and the extracted
-parasitics for each model (``ecs_top_SS.spef``, ``ecs_top_FF.spef``). These
-are built from the final database and are not committed.
+parasitics (``build/ecs/views/ecs_top.spef``), from which both models are
+written, since the kit has one rule set for every corner. These are built from
+the final database and are not committed.
 
 Pins
 ----

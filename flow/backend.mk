@@ -15,6 +15,15 @@ SETUP_REPAIR_TNS ?= 10
 # hold slack to the picosecond on that design; the margin covers the rerouted nets
 ECO_ROUND ?= 1
 ECO_HOLD_MARGIN ?= 5
+# Free sites on each side of a new cell, so that no old neighbour loses pin access, and the rounds
+# of routing again the nets of leftover markers before the round fails
+ECO_PADDING ?= 2
+ECO_MARKER_ROUNDS ?= 3
+# Edits of a functional change or of a test case, sourced after the repairs, and the iterations
+# of the round's first routing pass, which a test of the marker rounds cuts short (empty: the
+# router's own)
+ECO_EDIT_TCL ?=
+ECO_ROUTE_ITERATIONS ?=
 VIEWS_SDC ?= $(CURDIR)/flow/ecs_func.sdc
 SHIFT_SDC ?= $(CURDIR)/flow/ecs_shift.sdc
 ECS ?= $(BUILD)/ecs
@@ -27,7 +36,9 @@ BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flo
 # Keep the command-line settings in files that change only with their values, so that a new
 # value reruns the stages that read it: repair margins from the clock tree on, routing settings
 # from global routing on
-REPAIR_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+REPAIR_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS)
+ECO_SETTINGS := ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PADDING=$(ECO_PADDING) ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) \
+  ECO_EDIT_TCL=$(ECO_EDIT_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 ROUTE_SETTINGS := ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) \
   ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)
 define settings
@@ -38,6 +49,7 @@ $(STAMPS)/$(1).txt: FORCE
 endef
 $(eval $(call settings,repair_settings,$(REPAIR_SETTINGS)))
 $(eval $(call settings,route_settings,$(ROUTE_SETTINGS)))
+$(eval $(call settings,eco_settings,$(ECO_SETTINGS)))
 
 # Run one back-end session: script, input, output, log name, extra environment and a command that wraps it
 BACKEND = @set -o pipefail; mkdir -p $(ECS)/logs; echo "backend: $(4) from $(2)"; start=$$(date +%s); \
@@ -97,9 +109,10 @@ $(ECS)/5_route.spef: $(STAMPS)/extract
 
 # Repair what is left on the routed design and route the changed nets again
 # flock refuses a second copy of the round in the same build folder.
-$(eval $(call stamp,eco,$(ECS)/5_route.odb $(ECS)/5_route.spef flow/eco.tcl $(BACKEND_COMMON) $(STAMPS)/repair_settings.txt))
+$(eval $(call stamp,eco,$(ECS)/5_route.odb $(ECS)/5_route.spef flow/eco.tcl $(BACKEND_COMMON) $(STAMPS)/eco_settings.txt \
+  $(ECO_EDIT_TCL)))
 $(ECS)/5_3_eco.odb: $(STAMPS)/eco
-	$(call BACKEND,eco,$(ECS)/5_route.odb,$@,eco,ECO_SPEF=$(ECS)/5_route.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),flock --nonblock --conflict-exit-code 75 $(ECS)/eco.lock)
+	$(call BACKEND,eco,$(ECS)/5_route.odb,$@,eco,ECO_SPEF=$(ECS)/5_route.spef $(ECO_SETTINGS),flock --nonblock --conflict-exit-code 75 $(ECS)/eco.lock)
 
 eco: $(ECS)/5_3_eco.odb
 
@@ -124,11 +137,12 @@ DESIGN_COMMIT := $(shell git log -1 --format=%H -- $(DESIGN_INPUTS) | cut -c1-12
 $(eval $(call settings,views_commit,$(DESIGN_COMMIT)))
 
 # Hand-off views, each corner's model in a session of its own
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .sdc _shift.sdc _SS.lib _FF.lib _SS.spef _FF.spef)
-$(eval $(call stamp,views,$(ECS)/6_final.odb flow/views.tcl flow/check_layers.py flow/corners.tcl \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .sdc _shift.sdc _SS.lib _FF.lib .spef)
+$(eval $(call stamp,views,$(ECS)/6_final.odb flow/views.tcl flow/extract.tcl flow/check_layers.py flow/corners.tcl \
   $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_shift.sdc $(STAMPS)/views_commit.txt))
 $(VIEW_FILES) &: $(STAMPS)/views
 	@test -n "$(DESIGN_COMMIT)" || { echo "backend: no commit of the design inputs found"; exit 1; }
+	$(call BACKEND,extract,$(ECS)/6_final.odb,$(VIEWS_DIR)/$(DESIGN_TOP).spef,views_extract)
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_abstract,VIEW=abstract VIEWS_SDC=$(VIEWS_SDC) DESIGN_COMMIT=$(DESIGN_COMMIT))
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_shift,VIEW=shift VIEWS_SDC=$(SHIFT_SDC) DESIGN_COMMIT=$(DESIGN_COMMIT))
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_SS,VIEW=SS VIEWS_SDC=$(VIEWS_SDC) DESIGN_COMMIT=$(DESIGN_COMMIT))

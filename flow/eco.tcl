@@ -8,6 +8,8 @@ set block [ord::get_db_block]
 set reports $::env(ECS_BUILD)/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
+set padding $::env(ECO_PADDING)
+set marker_rounds $::env(ECO_MARKER_ROUNDS)
 
 # Read the routed design's own extraction at both corners
 foreach corner {slow fast} {
@@ -36,30 +38,61 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 
-# Legalise new and resized cells only
-set changed 0
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-        incr changed
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Apply the edits of a functional change or of a test case
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+    puts "eco: edits from $::env(ECO_EDIT_TCL)"
+    source $::env(ECO_EDIT_TCL)
+}
+
+# List the cells that are new, resized or moved since the routed database
+proc changed_cells {} {
+    set changed {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells $name] ||
+                [dict get $::cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend changed $inst
+        }
     }
+    return $changed
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+# Legalise the given cells, the new ones with the given free sites on each side, and no other cell
+proc legalise {insts sites} {
+    set moving [dict create]
+    foreach inst $insts {
+        dict set moving $inst 1
+    }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst $insts {
+        if {![dict exists $::cells [$inst getName]]} {
+            dpl::set_padding_inst $inst $sites $sites
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-check_placement -verbose
-puts "eco: $changed new or resized cells"
+
+# Legalise new and resized cells only, keeping free sites beside the new ones
+# A rebuild's round stopped with DRT-1231 (a pin without access point) on a flop beside a new
+# buffer, so new cells keep a gap to their old neighbours' pins.
+set changed [changed_cells]
+legalise $changed $padding
+puts "eco: [llength $changed] new or resized cells, the new ones legalised with $padding free sites on each side"
 
 # Remove the wires of every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+proc touched_nets {} {
+    set touched {}
+    foreach inst [changed_cells] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -67,21 +100,27 @@ foreach inst [$block getInsts] {
             }
         }
     }
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $::pins $name] ||
+                [dict get $::pins $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]])} {
+            lappend touched $name
+        }
+    }
+    return [lsort -unique $touched]
 }
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $pins $name] ||
-            [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]])} {
-        lappend touched $name
+
+proc destroy_wires {names} {
+    foreach name $names {
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
-set touched [lsort -unique $touched]
-foreach name $touched {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+
+set touched [touched_nets]
+destroy_wires $touched
 puts "eco: [llength $touched] nets to route again"
 
 # Keep the routed design as it is if the repair changed nothing
@@ -92,61 +131,142 @@ if {$touched eq {}} {
     exit
 }
 
-# Route the touched nets globally, then in detail
+# Route the touched nets globally
 # Each touched net must leave global routing with guides, or the detailed router skips it and leaves it open.
-global_route -end_incremental
-set unguided {}
-foreach name $touched {
-    if {[llength [[$block findNet $name] getGuides]] == 0} {
-        lappend unguided $name
+proc check_guides {names} {
+    set unguided {}
+    foreach name $names {
+        if {[llength [[$::block findNet $name] getGuides]] == 0} {
+            lappend unguided $name
+        }
+    }
+    if {$unguided ne {}} {
+        error "eco: [llength $unguided] nets to route have no global route, for example [lrange $unguided 0 4]"
     }
 }
-if {$unguided ne {}} {
-    error "eco: [llength $unguided] touched nets have no global route, for example [lrange $unguided 0 4]"
-}
 
-# Take the non-default rules off the clock nets
-# In the round's routing the router judges the clock nets' double spacing against the rails at
-# their M1 and M2 pin stubs, which the first route had accepted, and never clears the markers
-# (640 on the routed design of 925e97b). The rule is the tree's own spacing choice, not a process
-# rule, and the wires already drawn keep their spacing.
+global_route -end_incremental
+check_guides $touched
+
+# Take the non-default rules off every clock net, not only the rerouted ones
+# With the rules kept, the round on the routed design of 925e97b ended with 640 spacing markers on
+# 165 clock nets, 415 of them against a rail at M1 and M2 pin stubs that the first route had
+# accepted, while the round had touched 214 nets, mostly its hold buffers' data nets. The rule is
+# the tree's own spacing choice, not a process rule, and the wires already drawn keep their spacing.
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
     }
 }
 
-# Route in detail, and route again with the wires of any net without pin access removed
-# The router can stop with DRT-1231 on a pin next to the new cells whose net was not touched.
-set routing_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$routing_options} message]
-    set routing_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set stalled {}
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $routing_log] {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no instance for pin $pin of DRT-1231"
-        }
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            lappend stalled $net
+# Read the nets of each marker in the router's report, leaving out the supplies
+proc marker_nets {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$::block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$::block findNet [string map {\\ ""} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "eco: marker net $name is not in the design"
+            }
+            if {![$net isSpecial]} {
+                lappend nets [$net getName]
+            }
         }
     }
-    if {$stalled eq {} || $attempt >= 3} {
-        error "eco: detailed routing stopped: $message"
-    }
-    puts "eco: detailed routing stopped on [llength $stalled] pins without access, routing [join [lsort -unique [lmap net $stalled { $net getName }]]] again"
-    foreach net [lsort -unique $stalled] {
+    return [lsort -unique $nets]
+}
+
+# Give nets new global routes, with their wires removed
+proc route_globally_again {names} {
+    global_route -start_incremental
+    foreach name $names {
+        set net [$::block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        grt::add_net_to_route $net
     }
+    global_route -end_incremental
+    check_guides $names
+}
+
+# Route in detail
+# On DRT-1231, the new cells near the pin are legalised again with twice the free sites, and only
+# when none is near is the pin's own net routed again. After routing, the nets of any marker get
+# new global routes and are routed again, a bounded number of times.
+set routing_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
+set first_pass {}
+if {$::env(ECO_ROUTE_ITERATIONS) ne ""} {
+    set first_pass [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+}
+set access_moves 0
+set marker_round 0
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$routing_options {*}$first_pass} message]
+    set first_pass {}
+    set routing_log [utl::teeStringEnd]
+    if {$failed} {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $routing_log line pin]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        if {[incr access_moves] > 3} {
+            error "eco: detailed routing stopped on DRT-1231 after $access_moves moves: $line"
+        }
+        set split [string last / $pin]
+        set victim [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$victim eq "NULL"} {
+            error "eco: no instance for pin $pin of DRT-1231"
+        }
+        set box [$victim getBBox]
+        set reach [ord::microns_to_dbu 2.0]
+        set near {}
+        foreach inst [changed_cells] {
+            set other [$inst getBBox]
+            set row [[$victim getMaster] getHeight]
+            if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach &&
+                    [$other yMax] >= [$box yMin] - $row && [$other yMin] <= [$box yMax] + $row} {
+                lappend near $inst
+            }
+        }
+        if {$near ne {}} {
+            puts "eco: pin $pin has no access point, legalising [join [lmap inst $near { $inst getName }]] with [expr {2 * $padding + 1}] free sites"
+            set padding [expr {2 * $padding + 1}]
+            global_route -start_incremental
+            legalise $near $padding
+            set moved [touched_nets]
+            destroy_wires $moved
+            global_route -end_incremental
+            check_guides $moved
+        } else {
+            set net [[$victim findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {$net eq "NULL"} {
+                error "eco: pin $pin of DRT-1231 has no net"
+            }
+            puts "eco: pin $pin has no access point and no new cell is near it, routing [$net getName] again"
+            route_globally_again [list [$net getName]]
+        }
+        continue
+    }
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations == 0 || $marker_round >= $marker_rounds} {
+        break
+    }
+    incr marker_round
+    set again [marker_nets $reports/eco_drc.rpt]
+    if {$again eq {}} {
+        puts "eco: $violations routing violations between supplies and fixed shapes only"
+        break
+    }
+    puts "eco: $violations routing violations, round $marker_round of $marker_rounds routes [llength $again] nets again: [lrange $again 0 9]"
+    file copy -force $reports/eco_drc.rpt $reports/eco_drc_$marker_round.rpt
+    route_globally_again $again
 }
 check_antennas -report_file $reports/eco_antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
@@ -164,6 +284,7 @@ foreach net [$block getNets] {
         lappend open [$net getName]
     }
 }
+puts "eco: [llength $open] nets without wires"
 if {$open ne {} || $violations > 0} {
     write_db [file rootname $::env(STAGE_OUT)]_failed.odb
     error "eco: [llength $open] nets without wires ([lrange $open 0 4]), $violations routing violations"

@@ -4,8 +4,15 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(STAGE_IN)
 
 # Give the cuts the resistance of the platform's RC set-up, which the technology LEF leaves out
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# The set-up gives kilohms per cut, and the extractor reads ohms from the technology.
+set channel [open $::env(SET_RC_TCL)]
+set cuts [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)$} [read $channel]]
+close $channel
+if {[llength $cuts] != 18} {
+    error "extract: [expr {[llength $cuts] / 3}] cut resistances in $::env(SET_RC_TCL), expected V1 to V6"
+}
+foreach {line layer kilohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
 }
 
 # Extract with the platform's rules

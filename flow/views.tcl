@@ -61,18 +61,8 @@ if {$view eq "abstract"} {
     read_db $::env(STAGE_IN)
     set top [[ord::get_db_block] getName]
 
-    # Give the cuts the resistance of the platform's RC set-up, which the technology LEF leaves out
-    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-
-    # Extract with the platform's rules
-    # Both corners use the one rule set that the kit has.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $views/${top}_$view.spef
-    label_view $views/${top}_$view.spef "Parasitics of $top for the $view model" "//"
-    read_spef $views/${top}_$view.spef
+    # Read the extraction of the final database, which serves both corners' models
+    read_spef $views/$top.spef
 
     # Read the constraints without the boundary drivers
     # A driving cell would be counted into every arc of the model, and again by the parent's own driver.
@@ -89,5 +79,5 @@ if {$view eq "abstract"} {
     # Write the timing model
     write_timing_model -library_name ${top}_$view $views/${top}_$view.lib
     label_view $views/${top}_$view.lib "Timing model of $top at $view" "/*" "*/"
-    puts "views: wrote ${top}_$view.spef and ${top}_$view.lib for design commit $commit"
+    puts "views: wrote ${top}_$view.lib for design commit $commit"
 }

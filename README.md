@@ -72,6 +72,8 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 | `make route`, `make eco`, `make finish`, `make views` | Clock tree, routing, the ECO round on the routed design, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make handoff` | Copies the LEF abstract, both models and both SDCs into `views/`, which is committed and which sign-off holds equal to the next rebuild |
 | `make signoff` | Everything from a clean checkout to GDS and views, then `signoff run signoff/ecs.toml` and the own checks |
+| `make release THREADS=8` | The release: everything from a clean checkout to GDS and views, then `signoff run --release` on each configuration in `RELEASE_CONFIGS` and the own checks |
+| `make record THREADS=8` | `signoff run signoff/ecs.toml --record` on the build, in a run of its own, which rewrites `runs/signoff.csv` for a commit; a release compares its figures with that file, and `signoff` takes the two flags only in separate runs |
 
 ## Repository
 
