@@ -1,6 +1,6 @@
 # LEF abstract of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit 1c378245bdb7
+# Design commit 809ba7d3c94d
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
