@@ -1,0 +1,307 @@
+diff --git a/rtl/ecs_credit_emitter.sv b/rtl/ecs_credit_emitter.sv
+index 788976c..4548837 100644
+--- a/rtl/ecs_credit_emitter.sv
++++ b/rtl/ecs_credit_emitter.sv
+@@ -14,6 +14,11 @@ module ecs_credit_emitter (
+   input  logic [10:0]       credit_flow,
+   input  logic              credit_last,
+   output logic [47:0]       port_full,
++  output logic [47:0]       port_no_token,
++
++  input  logic              scale_raise,
++  output logic [47:0][2:0]  scale_m,
++  output logic [47:0][2:0]  scale_e,
+ 
+   input  logic [47:0][11:0] port_interval,
+ 
+@@ -36,6 +41,7 @@ module ecs_credit_emitter (
+   logic [PORTS-1:0] pick;
+   logic             pick_valid;
+   logic [11:0]      head [PORTS];
++  logic [PORTS-1:0] scale_raised;
+ 
+   // Port pacers and credit queues
+   for (genvar p = 0; p < PORTS; p++) begin : g_port
+@@ -91,6 +97,7 @@ module ecs_credit_emitter (
+         read_pointer  <= '0;
+         ready[p]      <= 1'b0;
+         port_full[p]  <= 1'b0;
++        port_no_token[p] <= 1'b1;
+       end else begin
+         tokens        <= tokens_next;
+         occupancy     <= occupancy_next;
+@@ -98,6 +105,42 @@ module ecs_credit_emitter (
+         read_pointer  <= read_pointer_next;
+         ready[p]      <= (write_pointer_next != read_pointer_next) & (tokens_next != 3'd0) & ~xoff[p];
+         port_full[p]  <= full_next;
++        port_no_token[p] <= tokens_next == 3'd0;
++      end
++    end
++
++    // Port scale
++    // P3 asks for a raise when it refuses a flow while the port holds no token. Only the first
++    // request between two credits of the port counts, and a credit sent in the same cycle still
++    // clears the flag after the raise.
++    logic raise_hit;
++    logic lower_hit;
++
++    assign raise_hit = scale_raise & (credit_port == 6'(p)) & ~scale_raised[p];
++    assign lower_hit = tick & tokens[2] & ~occupancy[2] & ~xoff[p];
++
++    always_ff @(posedge clk) begin
++      if (rst) begin
++        scale_m[p]      <= '0;
++        scale_e[p]      <= '0;
++        scale_raised[p] <= 1'b0;
++      end else begin
++        if (raise_hit) begin
++          if (scale_m[p] != 3'd7) begin
++            scale_m[p] <= scale_m[p] + 3'd1;
++          end else if (scale_e[p] != 3'd7) begin
++            scale_m[p] <= 3'd0;
++            scale_e[p] <= scale_e[p] + 3'd1;
++          end
++        end else if (lower_hit) begin
++          if (scale_m[p] != 3'd0) begin
++            scale_m[p] <= scale_m[p] - 3'd1;
++          end else if (scale_e[p] != 3'd0) begin
++            scale_m[p] <= 3'd7;
++            scale_e[p] <= scale_e[p] - 3'd1;
++          end
++        end
++        scale_raised[p] <= (scale_raised[p] | raise_hit) & ~pick[p];
+       end
+     end
+ 
+diff --git a/rtl/ecs_finish_pipe.sv b/rtl/ecs_finish_pipe.sv
+index f14fd27..bc0dbab 100644
+--- a/rtl/ecs_finish_pipe.sv
++++ b/rtl/ecs_finish_pipe.sv
+@@ -31,6 +31,12 @@ module ecs_finish_pipe #(
+   output logic [10:0] credit_flow,
+   output logic        credit_last,
+   input  logic [47:0] port_full,
++  input  logic [47:0] xoff,
++  input  logic [47:0] port_no_token,
++  input  logic [47:0][2:0] scale_m,
++  input  logic [47:0][2:0] scale_e,
++  input  logic        cr_ready,
++  output logic        scale_raise,
+   output logic        refusal_pulse,
+ 
+   input  logic        tbl_valid,
+@@ -258,6 +264,7 @@ module ecs_finish_pipe #(
+   // Flow banks
+   logic [95:0]      write_data;
+   logic [7:0][95:0] bank_data;
++  logic [7:0][31:0] bank_config;
+   logic             write_config;
+   logic             write_state;
+   logic [7:0]       write_row;
+@@ -277,10 +284,53 @@ module ecs_finish_pipe #(
+       .write_state  (write_state & (~run | (p3_bank == 3'(b)))),
+       .write_row    (write_row),
+       .write_data   (write_data),
+-      .read_data    (bank_data[b])
++      .read_data    (bank_data[b]),
++      .config_early (bank_config[b])
+     );
+   end
+ 
++  // P2 scaled step
++  // Form weight_step x (8 + m) << e / 8 in sixteenths of a slot from the macro's configuration
++  // word, so that P3 takes it from a register. A scale change after P2 reaches only the next
++  // operation of the port.
++  logic [63:0][2:0] port_mantissa;
++  logic [63:0][2:0] port_exponent;
++  logic [31:0]      early_config;
++  logic [12:0]      early_weight_step;
++  logic [5:0]       early_port;
++  logic [2:0]       mantissa;
++  logic [2:0]       exponent;
++  logic [16:0]      scale_product;
++  logic [23:0]      scale_shifted;
++  logic [13:0]      scaled_step;
++  logic [13:0]      p3_step;
++
++  assign early_config      = bank_config[p2_bank];
++  assign early_weight_step = early_config[12:0];
++  assign early_port        = early_config[29:24];
++
++  // Read the port scale, s = 1 for ports 48 to 63
++  assign port_mantissa = {48'd0, scale_m};
++  assign port_exponent = {48'd0, scale_e};
++  assign mantissa      = port_mantissa[early_port];
++  assign exponent      = port_exponent[early_port];
++
++  // Multiply by 8 + m with three shifted copies, then shift by e and saturate at 14 bits
++  assign scale_product = (17'(early_weight_step) << 3)
++                       + (mantissa[2] ? 17'(early_weight_step) << 2 : 17'd0)
++                       + (mantissa[1] ? 17'(early_weight_step) << 1 : 17'd0)
++                       + (mantissa[0] ? 17'(early_weight_step) : 17'd0);
++  assign scale_shifted = 24'(scale_product) << exponent;
++  assign scaled_step   = (scale_shifted[23:16] != 8'd0) ? 14'h3FFF : scale_shifted[15:2];
++
++  always_ff @(posedge p3_clk) begin
++    if (rst) begin
++      p3_step <= '0;
++    end else begin
++      p3_step <= scaled_step;
++    end
++  end
++
+   // P3 flow words
+   logic [95:0] flow_data;
+ 
+@@ -392,7 +442,7 @@ module ecs_finish_pipe #(
+   logic [23:0] finish_granted;
+   logic [19:0] eligible_granted;
+ 
+-  assign step             = {weight_step, 1'b0};
++  assign step             = p3_step;
+   assign finish_stepped   = finish + 24'(step);
+   assign reset_stepped    = {sp, 4'd0} + 24'(step);
+   assign finish_granted   = keep_finish ? finish_stepped : reset_stepped;
+@@ -428,12 +478,30 @@ module ecs_finish_pipe #(
+   assign step_whole     = 11'((15'(finish[3:0]) + 15'(step)) >> 4);
+   assign granted_margin = 13'(finish_ahead[10:0]) + 13'(step_whole) - 13'(shaper_interval) - 13'd1;
+   assign granted_later  = granted_margin >= 13'sd0;
+-  assign step_later     = 11'(weight_step[12:3]) > shaper_interval;
++  assign step_later     = 11'(step[13:4]) > shaper_interval;
+   assign finish_later   = finish_ahead[10:0] > eligible_ahead;
+ 
++  // Choose the put-back of a refusal that fc_xoff did not cause ahead of the final select,
++  // because it depends on no flow-bank field except the port
++  logic [63:0] stopped_ports;
++  logic [63:0] empty_ports;
++  logic        port_stopped;
++  logic        port_empty;
++  logic [19:0] time_next_slot;
++  logic [19:0] time_step;
++  logic [19:0] time_refused;
++
++  assign stopped_ports  = {16'd0, xoff};
++  assign empty_ports    = {16'd0, port_no_token};
++  assign port_stopped   = stopped_ports[port];
++  assign port_empty     = empty_ports[port];
++  assign time_next_slot = sp + 20'd1;
++  assign time_step      = sp + 20'(step[13:4]);
++  assign time_refused   = port_empty ? time_step : time_next_slot;
++
+   always_comb begin
+     if (p3_kind == OP_SCHEDULE && refuse) begin
+-      insert_time = time_backoff;
++      insert_time = port_stopped ? time_backoff : time_refused;
+     end else if (p3_kind == OP_SCHEDULE && grant) begin
+       if (keep_finish ? granted_later : step_later) begin
+         insert_time = finish_granted[23:4];
+@@ -467,7 +535,9 @@ module ecs_finish_pipe #(
+         end else if (held) begin
+           insert = 1'b1;
+         end else if (refuse) begin
+-          state_next[63:61] = (backoff == 3'd7) ? backoff : backoff + 3'd1;
++          if (port_stopped) begin
++            state_next[63:61] = (backoff == 3'd7) ? backoff : backoff + 3'd1;
++          end
+           insert = 1'b1;
+         end else begin
+           state_next[23:0]  = finish_granted;
+@@ -507,6 +577,12 @@ module ecs_finish_pipe #(
+   assign grant_valid = p3_valid & (p3_kind == OP_SCHEDULE) & grant;
+   assign grant_port  = port;
+ 
++  // Raise the scale of a port that its pacer limits
++  // The emitter takes the port from credit_port, which carries the refused flow's port in P4.
++  logic raise_request;
++
++  assign raise_request = p3_valid & (p3_kind == OP_SCHEDULE) & refuse & ~port_stopped & port_empty & cr_ready;
++
+   // P4 write-back, credit and insert
+   logic        p4_clk;
+   logic [10:0] p4_flow;
+@@ -535,11 +611,13 @@ module ecs_finish_pipe #(
+       ins_valid     <= 1'b0;
+       credit_valid  <= 1'b0;
+       refusal_pulse <= 1'b0;
++      scale_raise   <= 1'b0;
+       tbl_done      <= 1'b0;
+     end else begin
+       ins_valid     <= p3_valid & insert;
+       credit_valid  <= grant_valid;
+       refusal_pulse <= p3_valid & (p3_kind == OP_SCHEDULE) & refuse;
++      scale_raise   <= raise_request;
+       tbl_done      <= p3_valid & p3_kind[1];
+     end
+   end
+diff --git a/rtl/ecs_flow_bank.sv b/rtl/ecs_flow_bank.sv
+index 7ce649c..6136d46 100644
+--- a/rtl/ecs_flow_bank.sv
++++ b/rtl/ecs_flow_bank.sv
+@@ -13,7 +13,8 @@ module ecs_flow_bank (
+   input  logic [7:0]  write_row,
+   input  logic [95:0] write_data,
+ 
+-  output logic [95:0] read_data
++  output logic [95:0] read_data,
++  output logic [31:0] config_early
+ );
+ 
+   logic        ce_config;
+@@ -66,6 +67,9 @@ module ecs_flow_bank (
+     .rdata (state_word)
+   );
+ 
++  // Pass the configuration word on a cycle ahead of read_data, for P2
++  assign config_early = config_word;
++
+   // Capture read data the cycle after the read, and clear it a cycle later.
+   // Only the bank read for the operation in P3 then holds a nonzero word, so the
+   // pipeline merges the eight banks with a plain OR and needs no bank select.
+diff --git a/rtl/ecs_top.sv b/rtl/ecs_top.sv
+index 6cfb3ed..d72085d 100644
+--- a/rtl/ecs_top.sv
++++ b/rtl/ecs_top.sv
+@@ -101,6 +101,11 @@ module ecs_top #(
+   logic [10:0] credit_flow;
+   logic        credit_last;
+   logic [47:0] port_full;
++  logic [47:0] xoff;
++  logic [47:0] port_no_token;
++  logic [47:0][2:0] scale_m;
++  logic [47:0][2:0] scale_e;
++  logic        scale_raise;
+   logic        refusal_pulse;
+   logic        tbl_valid;
+   logic        tbl_write;
+@@ -139,6 +144,12 @@ module ecs_top #(
+     .credit_flow   (credit_flow),
+     .credit_last   (credit_last),
+     .port_full     (port_full),
++    .xoff          (xoff),
++    .port_no_token (port_no_token),
++    .scale_m       (scale_m),
++    .scale_e       (scale_e),
++    .cr_ready      (cr_ready),
++    .scale_raise   (scale_raise),
+     .refusal_pulse (refusal_pulse),
+     .tbl_valid     (tbl_valid),
+     .tbl_write     (tbl_write),
+@@ -175,7 +186,6 @@ module ecs_top #(
+   );
+ 
+   // Credit emitter
+-  logic [47:0]       xoff;
+   logic [47:0][11:0] port_interval;
+   logic              credit_sent_pulse;
+ 
+@@ -191,6 +201,10 @@ module ecs_top #(
+     .credit_flow       (credit_flow),
+     .credit_last       (credit_last),
+     .port_full         (port_full),
++    .port_no_token     (port_no_token),
++    .scale_raise       (scale_raise),
++    .scale_m           (scale_m),
++    .scale_e           (scale_e),
+     .port_interval     (port_interval),
+     .cr_valid          (cr_valid),
+     .cr_data           (cr_data),
