@@ -1,0 +1,343 @@
+diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
+index 7ae80fa..29e52d9 100644
+--- a/tb/ecs_tb.sv
++++ b/tb/ecs_tb.sv
+@@ -40,6 +40,13 @@ module ecs_tb;
+   // stop takes hold and two in the output register.
+   localparam int XOFF_CREDITS = 4;
+   localparam int XOFF_CYCLES = 8;
++  // Bench against model at full ports
++  localparam int SHARE_PER_MILLE = 15;
++  localparam int SHARE_PERCENT = 5;
++  localparam int SHARE_CREDITS = 3;
++  localparam int MEAN_PERCENT = 15;
++  localparam int PORT_PERCENT = 12;
++  localparam int POLLS_PER_CREDIT = 2;
+   localparam int INIT_CYCLES = 256;
+   localparam int INIT_EARLY = 6;
+   localparam int INIT_LATE = 40;
+@@ -807,13 +814,16 @@ module ecs_tb;
+       fail($sformatf("%s: flow %0d got %0d credits, expected %0d", name, flow, flow_credits[flow], expected));
+   endtask
+ 
+-  // Read an expected-figure file of the reference model
++  // Read an expected-figure file of the reference model from +cases (tests/cases/ by default)
+   task automatic load_figures(input string name, input int tag);
++    string folder;
++    folder = "tests/cases/";
++    void'($value$plusargs("cases=%s", folder));
+     for (int i = 0; i < 128; i++)
+       figure[i] = 32'hFFFF_FFFF;
+-    $readmemh({"tests/cases/", name, ".mem"}, figure);
++    $readmemh({folder, name, ".mem"}, figure);
+     if (figure[0] !== 32'hEC5C_0000 + 32'(tag))
+-      fail($sformatf("tests/cases/%s.mem missing or stale (tag %h)", name, figure[0]));
++      fail($sformatf("%s%s.mem missing or stale (tag %h)", folder, name, figure[0]));
+   endtask
+ 
+   // Reset sequence of the APB domain
+@@ -997,8 +1007,12 @@ module ecs_tb;
+     int total;
+     int mean_gap;
+     int rates[3];
++    int shares[3];
+     int longest;
++    longint warm_start;
++    int port_start;
+     logic [31:0] data;
++    logic [31:0] refusals;
+     load_figures("pacing", 2);
+     wait_ready();
+     set_interval(7, 16);
+@@ -1012,7 +1026,12 @@ module ecs_tb;
+     send(21, ACTIVE, 3000);
+     send(22, ACTIVE, 3000);
+     send(30, ACTIVE, 30);
+-    cycles(400);
++
++    // Read REFUSAL_COUNT inside the warm-up, so that the ports tested later keep their timing
++    warm_start = cycle;
++    port_start = port_credits[7];
++    apb_read(REFUSAL_COUNT, refusals);
++    cycles(400 - int'(cycle - warm_start));
+     for (int i = 0; i < 3; i++)
+       window[i] = flow_credits[20 + i];
+     cycles(4800);
+@@ -1021,14 +1040,24 @@ module ecs_tb;
+       window[i] = flow_credits[20 + i] - window[i];
+       total += window[i];
+     end
++    for (int i = 0; i < 3; i++)
++      shares[i] = total > 0 ? (1000 * window[i] + total / 2) / total : 0;
+     note($sformatf("port 7 sent %0d credits in 4,800 cycles: flows 20, 21, 22 got %0d, %0d, %0d (model %0d, %0d, %0d per mille)",
+                    total, window[0], window[1], window[2], figure[1], figure[2], figure[3]));
++    note($sformatf("port 7 shares %0d, %0d, %0d per mille", shares[0], shares[1], shares[2]));
+     if (total * 10 < int'(figure[4]) * 9)
+       fail($sformatf("port 7 sent %0d credits, below 90%% of its %0d tokens", total, figure[4]));
+     for (int i = 0; i < 3; i++)
+       if (window[i] * 10 < total)
+         fail($sformatf("flow %0d starves on its oversubscribed port: %0d of %0d credits", 20 + i, window[i], total));
+ 
++    // Compare the weighted shares with the model
++    for (int i = 0; i < 3; i++)
++      if (shares[i] < int'(figure[1 + i]) - SHARE_PER_MILLE || shares[i] > int'(figure[1 + i]) + SHARE_PER_MILLE)
++        fail($sformatf("flow %0d has %0d per mille of port 7, model %0d", 20 + i, shares[i], figure[1 + i]));
++    if (window[0] <= window[1] || window[0] <= window[2])
++      fail($sformatf("flow 20 at twice the weight got %0d credits against %0d and %0d", window[0], window[1], window[2]));
++
+     // Shaped flow
+     check_count(30, 30, "shaped flow");
+     mean_gap = int'(flow_last[30] - flow_first[30]) / 29;
+@@ -1037,8 +1066,12 @@ module ecs_tb;
+     if (flow_min_gap[30] < int'(figure[5]) - 4 || mean_gap < int'(figure[6]) - 2 || mean_gap > int'(figure[6]) + 4)
+       fail("shaped flow 30 does not keep its shaper interval");
+     apb_read(REFUSAL_COUNT, data);
++    note($sformatf("port 7 refused %0d services for %0d credits from the warm-up to the end of the window (model %0d polls in the window)",
++                   data - refusals, port_credits[7] - port_start, figure[10]));
+     if (data == 0)
+       fail("REFUSAL_COUNT is zero with port 7 oversubscribed");
++    if (data - refusals > 32'(POLLS_PER_CREDIT * (port_credits[7] - port_start)))
++      fail($sformatf("port 7 refused %0d services for %0d credits", data - refusals, port_credits[7] - port_start));
+     for (int i = 0; i < 3; i++)
+       send(20 + i, IDLE, 0);
+     drain(4000);
+@@ -1143,6 +1176,103 @@ module ecs_tb;
+       if (span < 7 * (256 + 7 * p) - 10 || span > 12 * (256 + 7 * p))
+         fail($sformatf("port %0d at interval %0d sent 12 credits over %0d cycles", p, 256 + 7 * p, span));
+     end
++
++    test_shares();
++  endtask
++
++  // Ten flows at weights 4:2:1 on port 12, paced to a token every 8 cycles, two of them
++  // shaped, beside eight flows on open ports 13 to 20
++  task automatic test_shares();
++    int flows[10] = '{60, 61, 62, 63, 64, 65, 66, 67, 68, 69};
++    int steps[10] = '{4, 4, 4, 8, 8, 8, 16, 16, 4, 8};
++    int shapers[10] = '{0, 0, 0, 0, 0, 0, 0, 0, 200, 150};
++    int window_cycles;
++    int counts[10];
++    int open_start;
++    int open_credits;
++    int total;
++    int shaped;
++    int units;
++    int worst;
++    logic [31:0] refusals[2];
++    load_figures("shares", 10);
++    window_cycles = 40000;
++    note("ten flows at weights 4:2:1 on port 12 at an interval of 8 cycles, eight flows on open ports 13 to 20");
++    set_interval(12, 8);
++    for (int p = 13; p <= 20; p++)
++      set_interval(p, 1);
++    for (int i = 0; i < 10; i++)
++      configure(flows[i], 8 * steps[i], shapers[i], 12);
++    for (int i = 0; i < 8; i++)
++      configure(80 + i, 8 * 16, 0, 13 + i);
++    flush();
++    for (int i = 0; i < 10; i++)
++      send(flows[i], ACTIVE, 60000);
++    for (int i = 0; i < 8; i++)
++      send(80 + i, ACTIVE, 60000);
++    cycles(400);
++
++    // Count over the window
++    for (int i = 0; i < 10; i++)
++      counts[i] = -flow_credits[flows[i]];
++    open_start = 0;
++    for (int i = 0; i < 8; i++)
++      open_start += flow_credits[80 + i];
++    apb_read(REFUSAL_COUNT, refusals[0]);
++    cycles(window_cycles);
++    apb_read(REFUSAL_COUNT, refusals[1]);
++    total = 0;
++    for (int i = 0; i < 10; i++) begin
++      counts[i] += flow_credits[flows[i]];
++      total += counts[i];
++    end
++    open_credits = -open_start;
++    for (int i = 0; i < 8; i++)
++      open_credits += flow_credits[80 + i];
++    note($sformatf("port 12 sent %0d credits in %0d cycles with %0d refusals (model %0d credits, %0d polls)",
++                   total, window_cycles, refusals[1] - refusals[0], figure[1], figure[2]));
++    note($sformatf("flows on ports 13 to 20 got %0d credits (model %0d)", open_credits, figure[3]));
++
++    // Compare each flow with the model
++    for (int i = 0; i < 10; i++) begin
++      int expected;
++      int allowed;
++      expected = int'(figure[4 + 2 * i]);
++      allowed = max_int(SHARE_CREDITS, expected * SHARE_PERCENT / 100);
++      note($sformatf("flow %0d (step %0d slots, shaper %0d): %0d credits (model %0d)",
++                     flows[i], steps[i], shapers[i], counts[i], expected));
++      if (counts[i] < expected - allowed || counts[i] > expected + allowed)
++        fail($sformatf("flow %0d got %0d credits on port 12, model %0d", flows[i], counts[i], expected));
++    end
++
++    // A shaped flow gets its shaper rate, the others share the rest by weight
++    shaped = 0;
++    units = 0;
++    for (int i = 0; i < 10; i++)
++      if (shapers[i] > 0)
++        shaped += window_cycles / (4 * shapers[i]);
++      else
++        units += 16 / steps[i];
++    worst = 0;
++    for (int i = 0; i < 10; i++) begin
++      int share;
++      share = shapers[i] > 0 ? window_cycles / (4 * shapers[i]) : (total - shaped) * (16 / steps[i]) / units;
++      if (share > 0)
++        worst = max_int(worst, (counts[i] > share ? counts[i] - share : share - counts[i]) * 1000 / share);
++      if (share <= 0 || (counts[i] - share) * 100 > 15 * share || (share - counts[i]) * 100 > 15 * share)
++        fail($sformatf("flow %0d got %0d credits against its weighted share of %0d", flows[i], counts[i], share));
++    end
++    note($sformatf("largest deviation of a flow on port 12 from its share %0d per mille", worst));
++    if (refusals[1] - refusals[0] > 32'(POLLS_PER_CREDIT * total))
++      fail($sformatf("port 12 refused %0d services for %0d credits", refusals[1] - refusals[0], total));
++    if (open_credits * 100 < 97 * 8 * window_cycles / (4 * 16))
++      fail($sformatf("flows on open ports 13 to 20 got %0d credits, below 97%% of their demand", open_credits));
++
++    for (int i = 0; i < 10; i++)
++      send(flows[i], IDLE, 0);
++    for (int i = 0; i < 8; i++)
++      send(80 + i, IDLE, 0);
++    drain(4000);
+   endtask
+ 
+   // fc_xoff on groups of ports
+@@ -2557,16 +2687,27 @@ module ecs_tb;
+       fail($sformatf("ILLEGAL_COUNT %0d, bench accepted %0d illegal messages", data, illegal_total));
+   endtask
+ 
+-  // Every flow active while fc_xoff holds half of the ports for the whole window
++  // Every flow active while fc_xoff holds half of the ports for the whole window, and open
++  // port 0 made full by four flows at a step of 4 slots
+   task automatic test_blocked();
++    int short_flows[4] = '{0, 48, 96, 144};
+     int settle_cycles;
+     int window_cycles;
++    int turn_cycles;
+     int step;
+     int open_flows;
+     int received;
+     int expected;
+     int share;
+-    logic [31:0] refusals[2];
++    int port_start;
++    int port_window;
++    int port_turns;
++    int counts[4];
++    int mean;
++    int xoff_flows;
++    int polls;
++    longint refusal_start;
++    logic [31:0] refusals[5];
+     logic [31:0] spills[2];
+     load_figures("blocked", 9);
+     step = int'(figure[3]);
+@@ -2581,6 +2722,10 @@ module ecs_tb;
+     end
+     table_next = 0;
+     flush();
++    note("flows 0, 48, 96 and 144 at step 4 slots on port 0 at an interval of 64 cycles");
++    for (int i = 0; i < 4; i++)
++      configure(short_flows[i], 32, 0, 0);
++    set_interval(0, 64);
+ 
+     note("hold the 24 odd ports in fc_xoff, activate every flow, then keep the intake busy");
+     xoff_request = 48'hAAAA_AAAA_AAAA;
+@@ -2592,20 +2737,26 @@ module ecs_tb;
+     note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
+     cycles(settle_cycles);
+ 
+-    // Count the credits of the flows on open ports over the window
++    // Count the credits of the long-step flows on open ports over the window
+     open_flows = 0;
+     received = 0;
+     for (int f = 0; f < FLOWS; f++)
+-      if (flow_port[f] % 2 == 0) begin
++      if (flow_port[f] % 2 == 0 && !(f % PORTS == 0 && f < 4 * PORTS)) begin
+         open_flows++;
+         received -= flow_credits[f];
+       end
++    for (int i = 0; i < 4; i++)
++      counts[i] = -flow_credits[short_flows[i]];
++    port_start = port_credits[0];
++    port_turns = port_credits[0];
+     apb_read(REFUSAL_COUNT, refusals[0]);
++    refusal_start = apb_setup_cycle;
+     apb_read(SPILL_COUNT, spills[0]);
+     cycles(window_cycles);
+     for (int f = 0; f < FLOWS; f++)
+-      if (flow_port[f] % 2 == 0)
++      if (flow_port[f] % 2 == 0 && !(f % PORTS == 0 && f < 4 * PORTS))
+         received += flow_credits[f];
++    port_window = port_credits[0] - port_start;
+     apb_read(REFUSAL_COUNT, refusals[1]);
+     apb_read(SPILL_COUNT, spills[1]);
+ 
+@@ -2619,8 +2770,56 @@ module ecs_tb;
+     note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles)",
+                    open_flows, received, window_cycles, expected, figure[1]));
+     note($sformatf("%0d refusals and %0d spills in the window", refusals[1] - refusals[0], spills[1] - spills[0]));
++    note($sformatf("port 0 sent %0d credits in the window (model %0d)", port_window, figure[7]));
+     if (share < 970)
+       fail($sformatf("flows of the open ports got %0d per mille of their demand, below 970", share));
++    if (port_window * 100 < int'(figure[7]) * (100 - PORT_PERCENT) || port_window * 100 > int'(figure[7]) * (100 + PORT_PERCENT))
++      fail($sformatf("port 0 sent %0d credits in the window, model %0d", port_window, figure[7]));
++
++    // Count the four short-step flows over four windows
++    cycles(3 * window_cycles);
++    mean = 0;
++    for (int i = 0; i < 4; i++) begin
++      counts[i] += flow_credits[short_flows[i]];
++      mean += counts[i];
++    end
++    mean /= 4;
++    note($sformatf("flows 0, 48, 96, 144 got %0d, %0d, %0d, %0d credits in %0d cycles (model %0d, %0d, %0d, %0d)",
++                   counts[0], counts[1], counts[2], counts[3], 4 * window_cycles, figure[10], figure[11], figure[12], figure[13]));
++    for (int i = 0; i < 4; i++)
++      if (mean == 0 || (counts[i] - mean) * 100 > MEAN_PERCENT * mean || (mean - counts[i]) * 100 > MEAN_PERCENT * mean)
++        fail($sformatf("flow %0d got %0d credits on port 0, the mean of the four is %0d", short_flows[i], counts[i], mean));
++
++    // REFUSAL_COUNT also counts the retries of the 1,024 flows held by fc_xoff, about one a slot.
++    // Take both counts over exactly ten turns of 1,023 slots, first with port 0 full and then with
++    // the four flows at the long step, which leaves port 0 below its rate, and take the difference
++    // as the polls of port 0.
++    turn_cycles = 10 * 1023 * 4;
++    while (cycle < refusal_start + turn_cycles)
++      cycles(1);
++    port_turns = port_credits[0] - port_turns;
++    apb_read(REFUSAL_COUNT, refusals[2]);
++    note("flows 0, 48, 96 and 144 back at the long step, so that only the fc_xoff retries are refused");
++    for (int i = 0; i < 4; i++)
++      configure(short_flows[i], 8 * step, 0, 0);
++    flush();
++    cycles(2 * 1023 * 4);
++    apb_read(REFUSAL_COUNT, refusals[3]);
++    refusal_start = apb_setup_cycle;
++    while (cycle < refusal_start + turn_cycles)
++      cycles(1);
++    apb_read(REFUSAL_COUNT, refusals[4]);
++    xoff_flows = 0;
++    for (int f = 0; f < FLOWS; f++)
++      if (flow_port[f] % 2 == 1)
++        xoff_flows++;
++    polls = int'(refusals[2] - refusals[0]) - int'(refusals[4] - refusals[3]);
++    $display("FIGURE blocked_port0_polls_per_kcredit %0d", port_turns > 0 ? polls * 1000 / port_turns : -1);
++    note($sformatf("%0d refusals in %0d cycles with port 0 full, %0d without (%0d flows held by fc_xoff)",
++                   refusals[2] - refusals[0], turn_cycles, refusals[4] - refusals[3], xoff_flows));
++    note($sformatf("port 0 polled %0d times for %0d credits", polls, port_turns));
++    if (port_turns == 0 || polls > POLLS_PER_CREDIT * port_turns)
++      fail($sformatf("port 0 refused %0d services for %0d credits", polls, port_turns));
+   endtask
+ 
+   // Unshaped flows at step 1,023 slots served among shaped flows that fill the wheel end. An
+@@ -2746,6 +2945,7 @@ module ecs_tb;
+     case (test_name)
+       "workload": limit_ns = 200000;
+       "blocked": limit_ns = 300000;
++      "pacing": limit_ns = 150000;
+       "core_reset", "apb_reset": limit_ns = 400000;
+       "overload": limit_ns = 120000;
+       default: limit_ns = 60000;
