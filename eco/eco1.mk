@@ -20,3 +20,24 @@ $(ECO1)/design.json: design.json eco/eco1/design.py $(ECO1_PATCHES) $(RTL) $(BEN
 
 .PHONY: eco1-src
 eco1-src: $(ECO1)/design.json
+
+# Sign-off's function checks of the patched copy, beside 1.0's in CI
+CI_ECO_PARTS += ci-eco1
+.PHONY: ci-eco1
+ci-eco1: $(ECO1)/design.json
+	$(call ci_part,eco1,signoff run signoff/ecs_eco1.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_THREADS) --out $(BUILD)/ci/eco1)
+
+# The patched copy's bench and its sustained-throughput runs (blocked ports and the bank order)
+ECO1_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/design.json'))['files']))")
+$(ECO1)/sim/Vecs_tb: $(ECO1)/design.json $(BUILD)/models/models.v
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module ecs_tb \
+	  -Mdir $(ECO1)/sim $(ECO1_RTL) $(ECO1)/tb/ecs_tb.sv $(BUILD)/models/models.v > $(ECO1)/sim.log 2>&1 \
+	  || { tail -20 $(ECO1)/sim.log; exit 1; }
+
+.PHONY: eco1-throughput ci-eco1-units
+eco1-throughput: $(ECO1)/sim/Vecs_tb
+	BENCH=$(ECO1)/sim/Vecs_tb ARGS="+cases=$(ECO1)/tests/cases/" tests/throughput/run.sh $(ECO1)/checks/throughput
+
+CI_ECO_PARTS += ci-eco1-units
+ci-eco1-units: $(ECO1)/design.json models
+	$(call ci_part,eco1-units,$(MAKE) --no-print-directory eco1-throughput THREADS=$(CI_FUNCTION_THREADS))

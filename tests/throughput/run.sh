@@ -6,6 +6,7 @@
 #   MODELS   kit models to use instead of building build/models/models.v
 #   BENCH    a bench binary built from tb/ecs_tb.sv, to use instead of building one
 #   THREADS  build threads (default 2)
+#   ARGS     plusargs added to every run, such as +cases= for a patched copy's figures
 # Prints the FIGURE lines of each run, then PASS or FAIL, and exits nonzero on any failure.
 set -uo pipefail
 
@@ -48,7 +49,7 @@ for run in "blocked:+test=blocked" "bank_order:+test=workload +order=bank"; do
   args=${run#*:}
   echo "throughput: $name ($args)"
   start=$(date +%s)
-  "$bench" $args +period_ns=1.176 2>&1 | grep -v "^- " | tee "$out/$name.log"
+  "$bench" $args ${ARGS:-} +period_ns=1.176 2>&1 | grep -v "^- " | tee "$out/$name.log"
   echo "throughput: $name simulated in $(( $(date +%s) - start )) s"
   if ! grep -qx "BENCH PASS" "$out/$name.log"; then
     echo "throughput: $name failed"
