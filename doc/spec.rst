@@ -75,11 +75,12 @@ that matches.
      ``sp`` plus a backoff of 4 slots, which doubles on each such refusal in a
      row up to 256 slots. After that the flow retries once every
      ``SLOTS - 1`` slots (1,023) while it is still refused.
-   - The port holds a token. The flow is put back at ``sp + 1``, because the
-     queue drains within the grant delay.
-   - The port holds no token, so its pacer is the limit. The flow is put back
-     at ``sp`` plus the whole slots of its scaled step, and the port's scale
-     is raised (see "Port scale").
+   - The port holds two tokens or more. The flow is put back at ``sp + 1``,
+     because the queue drains within the grant delay.
+   - The port holds one token or none, so its pacer is the limit. The flow is
+     put back at ``sp`` plus the whole slots of its scaled step, and the
+     port's scale is raised (see "Port scale"). One token counts as none
+     because a grant still in flight to the queue will take it.
 
    The backoff changes only in the first case, and a grant returns it to 4
    slots.
@@ -123,8 +124,8 @@ The scale moves by one mantissa step at a time and saturates at both ends.
    * - Change
      - When
    * - Raise (``m + 1``, or ``m = 0`` and ``e + 1`` after ``m`` = 7)
-     - A rule 3 refusal while the port holds no token, ``cr_ready`` is high
-       and ``fc_xoff`` is clear. At most one raise between two credits that
+     - A rule 3 refusal while the port holds one token or none, ``cr_ready``
+       is high and ``fc_xoff`` is clear. At most one raise between two credits that
        the port sends.
    * - Lower (``m - 1``, or ``m`` = 7 and ``e - 1`` after ``m`` = 0)
      - The pacer's token would be the fifth and is dropped, the port's
@@ -132,8 +133,8 @@ The scale moves by one mantissa step at a time and saturates at both ends.
 
 Resets clear ``m``, ``e`` and the raise flag. A port whose pacer never limits
 it stays at ``s`` = 1, and only rule 3's put-back differs from release 1.0 on
-it. A port that is open (``port_interval`` of 0 or 1) always holds a token and
-keeps ``s`` = 1.
+it. A port that is open (``port_interval`` of 0 or 1) always holds three
+tokens or more and keeps ``s`` = 1.
 
 Status and activation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -173,14 +174,16 @@ and shares tend toward equal.
 
 Within a port that its pacer limits, the port scale brings the flows' demand
 down to the port's rate and the shares follow the weights. The scale keeps
-moving by one step around the matching value, so the port sends 91% to 100%
-of its tokens. A refused flow waits one scaled step, so a full port is polled
-at most 1.2 times per credit that it sends. The figures below are
-from the release 1.1 model, run as ``python3 model/ecs_model.py --phase P
---case pacing --case shares --case blocked`` on a copy of commit ``343bb0f``
-with ``eco/eco1/model.patch`` applied (``patch -p1``). ``--phase`` starts
-every pacer's timer at ``P`` cycles, and each row gives the lowest and highest
-value over ``P`` = 0, 3, 5, 8, 11 and 15.
+moving by one step around the matching value, so the port sends 90% to 100%
+of its tokens (144 of port 0's 159 tokens at worst in the model, and 304 credits
+per 1,000 cycles on port 10 at interval 3 in the testbench run ``test=pacing``
+of the release 1.1 RTL at commit ``3b9e07d``). A refused flow waits one
+scaled step, so a full port is polled at most 1.25 times per credit that it
+sends. The figures below are from the release 1.1 model, run as ``python3
+model/ecs_model.py --phase P --case pacing --case shares --case blocked`` on
+the copy that ``make eco1-src`` writes at commit ``3b9e07d``. ``--phase``
+starts every pacer's timer at ``P`` cycles, and each row gives the lowest and
+highest value over ``P`` = 0, 3, 5, 8, 11 and 15.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +196,7 @@ value over ``P`` = 0, 3, 5, 8, 11 and 15.
    * - pacing
      - Flows 20, 21 and 22 (weights 2:1:1), per mille of port 7's credits
      - 500, 250, 250, each within 15%
-     - 497 to 500, 250 to 253, 247 to 250
+     - 497 to 503, 250 to 253, 243 to 250
    * - pacing
      - Port 7 credits in 4,800 cycles (300 tokens)
      -
@@ -201,43 +204,43 @@ value over ``P`` = 0, 3, 5, 8, 11 and 15.
    * - pacing
      - Polls of port 7 in 4,800 cycles
      -
-     - 1
+     - 1 to 2
    * - shares
      - Largest deviation of a flow on port 12 from its share
      - 15%
-     - 1.2% to 1.5%
+     - 7.1% to 7.9%
    * - shares
      - Port 12 credits in 40,000 cycles (5,000 tokens)
      -
-     - 4,947 to 4,969
+     - 4,945 to 4,952
    * - shares
      - Polls of port 12 in 40,000 cycles
      -
-     - 41 to 62
+     - 48 to 59
    * - shares
      - Credits of the flows on open ports 13 to 20 (demand 5,000)
      -
-     - 5,000
+     - 4,693 to 4,699
    * - blocked
      - Credits of the flows on open ports per 1,000 cycles (demand 300)
      - at least 97% of demand
-     - 296 to 297
+     - 295 to 296
    * - blocked
      - Port 0 credits in the window of 10,200 cycles (159 tokens)
      -
-     - 145 to 153
+     - 144 to 150
    * - blocked
      - Polls of port 0 in the window
      -
-     - 158 to 172
+     - 168 to 180
    * - blocked
      - Credits of each of flows 0, 48, 96 and 144 in 40,800 cycles
      - within 15% of their mean
-     - 56 to 69, at most 6.7% from their mean
+     - 62 to 70, at most 6.2% from their mean
    * - blocked
      - Credits of the 39 long-step flows of port 0 in 40,800 cycles
      -
-     - 308 to 348
+     - 296 to 310
 
 The ``shares`` run puts ten flows on port 12, which gets a token every 8
 cycles. Eight are unshaped at steps of 4, 8 and 16 slots (weights 4:2:1,
@@ -252,14 +255,30 @@ slots. Those 39 flows pass the second limit, so the four short-step flows are
 compared with their own mean. Their counts are taken over four windows so that
 each flow has about 60 credits and one credit is below 2%.
 
-On open ports the queue can be full while the port holds a token, for
-example when the grant-to-queue loop limits the port. Each refused flow then
-retries in the next slot. In the ``pacing`` run, eight flows at a step of 1/8
-slot on ports 9, 10 and 11 give 699, 72 to 77 and 346 polls for 960, 480 and
-480 credits. On port 9 that is about 0.36 polls a cycle (960 credits at 489 a
-1,000 cycles), far above the 0.04 a cycle that the engine leaves for holds and
-refusals (section "Throughput"). Such a port must not be combined with a full
-workload.
+A flow loses up to one slot per credit when the wheel keeps up with ``now``.
+P3 serves a flow about 7 cycles after its slot is chosen, and at ``TICK`` 4
+``sp`` has then usually moved on by one slot, so ``max(F, sp)`` drops the slot.
+A flow at a step of 16 slots on an open port therefore gets a credit every 17
+slots, and the eight flows on ports 13 to 20 get about 94% of their demand.
+Release 1.0 loses the same slot, because the tag logic of P3 is unchanged.
+On port 12 the lost slot weighs more on the short steps, which is most of the
+7% by which those flows miss their weighted shares. This specification sets no rate for flows on open ports, and
+the 97% that the testbench asks of ports 13 to 20 is not one of its limits.
+
+A flow whose scaled step is below one slot is put back at ``sp + 1`` after
+each service and comes round through the wheel's insert and dequeue about 19
+cycles later. Eight such flows on one port therefore get about 0.42 credits a
+cycle, whatever the port's interval. In the testbench run ``test=pacing`` of
+the release 1.1 RTL, ports 9 and 11 (intervals 0 and 1) send 422 and 424
+credits per 1,000 cycles and refuse no service, because that loop limits them
+before their queues fill. On port 10 (interval 3) the pacer limits the port,
+but the scale slows the flows only once their scaled step exceeds the loop,
+near ``s`` = 40. Until then the flows at the end of each round are the ones
+refused, and they finish last. The model has no insert latency and gives 832
+credits per 1,000 cycles on ports 9 and 11 and 325 to 334 on port 10. If the
+queue of an open port is full while it holds two tokens or more, each refused
+flow retries in the next slot, which is at most one refusal per flow and
+slot.
 
 Release 1.0 has no port scale, and within a port whose credit queue is full
 the weights do not set the shares. The heaviest flow can get the least. Rule 3
@@ -281,9 +300,10 @@ loses a larger part of its rate than a long one. In the testbench run
 slots and ten at 20 slots), the class at step 10 got 610 per mille of 2,588
 credits against 667 for its weight. The bench accepts 600 to 680 per mille.
 Release 1.1 does not move this share, because these ports are open and stay at
-``s`` = 1. The model gives 640 per mille for both releases
-(``python3 model/ecs_model.py --case overload`` at commit ``343bb0f``, with
-and without the patch).
+``s`` = 1. The release 1.0 model gives 640 per mille and the release 1.1
+model 590, because the latter serves each flow in P3 against a later ``sp``
+(``python3 model/ecs_model.py --case overload`` at commit ``3b9e07d``, without
+and with the patch).
 
 No active flow with a balance is starved while its port is open. You set each
 ``weight_step`` from the port's rate and the flow's share, and choose ``TICK``
@@ -294,11 +314,14 @@ cycle, the step is 853 slots at ``TICK`` 4 (derived).
 Comparing the bench with the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model is slot-level and not cycle-exact. It has a fixed grant delay of 7
-cycles, a dispatch budget in place of P0's arbitration and a scale that P3
-sees without delay, whereas P2 reads it one operation ahead. Each of these
-shifts the time at which a grant meets the pacer by a few cycles, which acts
-like another pacer phase. The model's spread over six phases is therefore the
+The model is slot-level and not cycle-exact. It serves a flow 6 cycles after
+it takes the flow's slot (3 for the wheel read and 3 from P0 to P3), against
+the ``sp`` and ``now`` of that cycle, with the scale of the cycle before. A
+grant reaches the port's queue 2 cycles after P3, and a raise takes effect 2
+cycles after P3. The model has a dispatch budget in place of P0's arbitration
+and no insert latency or wheel bank queues. Each of these shifts the time at
+which a grant meets the pacer by a few cycles, which acts like another pacer
+phase. The model's spread over six phases is therefore the
 measure of how far the bench may move. The bounds below allow about twice that
 spread and at least two credits for the window's ends. Where the requirement
 itself is tighter, the bench checks the requirement.
@@ -314,16 +337,16 @@ itself is tighter, the bench checks the requirement.
      - 3
      - 15 per mille
    * - Credits of each flow on port 12 (``shares``)
-     - at most 2.5% (12 of 480)
+     - at most 1.6% (4 of 258)
      - 5% or 3 credits, whichever is larger
    * - Credits of flows 0, 48, 96 and 144 against their mean (``blocked``)
-     - 6.7% from the mean at worst
+     - 6.2% from the mean at worst
      - each within 15% of the four's mean (the requirement)
    * - Credits of port 0 in the window (``blocked``)
-     - 145 to 153
+     - 144 to 150
      - 12%
    * - Polls of a full port in a window
-     - 41 to 62 (port 12), 158 to 172 (port 0)
+     - 48 to 59 (port 12), 168 to 180 (port 0)
      - at most 2 per credit of the port
 
 The absolute counts of flows 0, 48, 96 and 144 are not compared, because the
@@ -583,9 +606,9 @@ itself arrives from P4. A credit that arrives in cycle *c* can be picked in
 cycle *c* + 1 and appears on ``cr_valid`` after edge *c* + 2. ``fc_xoff`` stops
 a port two edges after its pin rises.
 
-The loop from a grant through the port's queue back to the port check limits
-one port to about 0.42 credits a cycle, whatever its interval (testbench run
-``test=pacing``). The emitter is about 22,000 cells, and 2,304 of its flops
+Flows whose step is below one slot come back through the wheel about 19
+cycles after each service, which limits eight of them on one port to about
+0.42 credits a cycle, whatever its interval (testbench run ``test=pacing``). The emitter is about 22,000 cells, and 2,304 of its flops
 are the port queues (run "Trial synthesis and wheel size").
 
 Port scale hardware
@@ -613,9 +636,10 @@ its sizing, and no compare is added. The emitter holds these registers.
    * - ``scale_raised``
      - 1 x 48
      - Set by a raise, cleared when the port sends a credit
-   * - ``port_no_token``
+   * - ``port_paced``
      - 1 x 48
-     - Registered "no token" of each port, read by P3 like ``port_full``
+     - Registered "one token or none" of each port, read by P3 like
+       ``port_full``
 
 That is 384 flops. P3 also reads the registered ``fc_xoff`` vector by port.
 
@@ -631,15 +655,16 @@ one operation late, which the adaptation absorbs.
 P3 changes in three places.
 
 - The refusal leg of the final ``insert_time`` select chooses among
-  ``time_backoff`` (port's ``fc_xoff`` bit set), ``sp + 1`` (port holds a
-  token) and ``sp`` plus bits ``[13:4]`` of the scaled step (no token). The
+  ``time_backoff`` (port's ``fc_xoff`` bit set), ``sp + 1`` (port holds two
+  tokens or more) and ``sp`` plus bits ``[13:4]`` of the scaled step
+  (``port_paced``). The
   two new times depend on no flow-bank data, so choose between them ahead of
   the final select. The bank's backoff field then meets one more 2:1 select,
   controlled by the port's ``fc_xoff`` bit.
 - The backoff write-back increments only on a refusal with the port's
   ``fc_xoff`` bit set. A grant still clears it, and any other refusal keeps it.
-- A refusal with ``fc_xoff`` clear, no token and ``cr_ready`` high sends a
-  registered raise request with the port number to the emitter.
+- A refusal with ``fc_xoff`` clear, ``port_paced`` set and ``cr_ready`` high
+  sends a registered raise request with the port number to the emitter.
 
 The path from a flow bank's read data through P3 into ``ins_time`` gains only
 that 2:1 select, because ``refuse`` and the tag tests are release 1.0's. The
@@ -1046,20 +1071,21 @@ Throughput
      - 2,048 / (``SLOTS`` - 1) once the backoff has reached ``SLOTS`` - 1,
        derived
    * - Refusals at a port that its pacer limits (release 1.1)
-     - at most 1.2 per credit of the port, 0.017 a cycle
-     - 158 to 172 polls for 145 to 153 credits of port 0 in 10,200 cycles,
-       release 1.1 model at ``343bb0f``, run ``blocked`` at six pacer phases
-   * - Refusals at a full port that holds a token (release 1.1)
-     - one per flow and slot, 0.73 per credit of the port
-     - 699 polls for 960 credits of port 9 (eight flows at 1/8 slot),
-       release 1.1 model at ``343bb0f``, run ``pacing``
+     - at most 1.25 per credit of the port, 0.018 a cycle
+     - 168 to 180 polls for 144 to 150 credits of port 0 in 10,200 cycles,
+       release 1.1 model at ``3b9e07d``, run ``blocked`` at six pacer phases
+   * - Refusals at a full port that holds two tokens or more (release 1.1)
+     - at most one per flow and slot
+     - None at ports 9 and 11 (eight flows at 1/8 slot each) in the
+       testbench run ``test=pacing``, which the wheel loop limits first
    * - Open ports with half of the ports under ``fc_xoff``
      - 0.31 a cycle, 101% of their demand
      - 24 of 48 ports held for the whole window, status at its budget,
        tests/throughput
    * - One port
      - about 0.42 a cycle
-     - Grant-to-queue loop, testbench run ``test=pacing``
+     - Eight flows at a step below one slot, wheel loop of about 19 cycles,
+       testbench run ``test=pacing``
    * - Wheel bank load
      - 1.7 bank cycles a cycle, 43% of four banks
      - 0.6 inserts and 0.25 slot reads (2.4 flows a slot at ``TICK`` 4), two

@@ -1,5 +1,5 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index bc17ec6..cae79f0 100644
+index bc17ec6..3117b26 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
 @@ -13,6 +13,7 @@ QUEUE = 4
@@ -10,16 +10,38 @@ index bc17ec6..cae79f0 100644
  IDLE, ACTIVE, PAUSED = 0, 1, 2
  
  
-@@ -43,7 +44,7 @@ class Scheduler:
-     grant_delay cycles after it is made and counts against the queue at once.
+@@ -36,17 +37,24 @@ class Flow:
+ class Scheduler:
+     """Slot-level model of the wheel with simple pipeline and emitter timing.
+ 
+-    Times are unbounded integers (no 20-bit wrap). An operation takes effect
+-    in the cycle that it enters the pipeline, so the model has no pipeline
+-    hazards. Operations enter at ops_per_cycle on average, status at most one
+-    in four while schedule operations wait. A grant reaches its port queue
+-    grant_delay cycles after it is made and counts against the queue at once.
++    Times are unbounded integers (no 20-bit wrap). A dequeued slot's flows
++    reach P0 wheel_read cycles after the slot is taken, and every operation
++    takes effect pipe_depth cycles after P0, in P3, against the sp and now of
++    that cycle. Operations run in order, so the model has no pipeline hazards.
++    They enter at ops_per_cycle on average, status at most one in four while
++    schedule operations wait. A grant counts against its port queue at once
++    and reaches it grant_delay cycles later. P3 sees the port scale of the
++    cycle before (P2), and a raise takes effect two cycles after P3.
      """
  
 -    def __init__(self, tick=4, ops_per_cycle=0.85, grant_delay=7):
-+    def __init__(self, tick=4, ops_per_cycle=0.85, grant_delay=7, phase=0):
++    def __init__(self, tick=4, ops_per_cycle=0.85, grant_delay=2, phase=0, wheel_read=3, pipe_depth=3):
          self.tick = tick
          self.ops_per_cycle = ops_per_cycle
          self.grant_delay = grant_delay
-@@ -58,7 +59,11 @@ class Scheduler:
++        self.wheel_read = wheel_read
++        self.pipe_depth = pipe_depth
++        self.pipe = deque()             # operations from P0 to P3
++        self.raises = deque()           # raise requests from P3 to the emitter
+         self.flows = [Flow() for _ in range(FLOWS)]
+         self.wheel = [[] for _ in range(SLOTS)]
+         self.now = 0
+@@ -58,7 +66,13 @@ class Scheduler:
          self.schedule_ops = deque()
          self.interval = [1] * PORTS
          self.tokens = [TOKENS] * PORTS
@@ -29,10 +51,12 @@ index bc17ec6..cae79f0 100644
 +        self.mantissa = [0] * PORTS     # port scale (8 + m) << e / 8
 +        self.exponent = [0] * PORTS
 +        self.raised = [False] * PORTS   # scale raised since the port's last credit
++        self.scale_seen = [(0, 0)] * PORTS     # port scale as P2 read it
++        self.scale_last = [(0, 0)] * PORTS
          self.queues = [deque() for _ in range(PORTS)]
          self.in_flight = deque()
          self.held = [0] * PORTS
-@@ -118,23 +123,65 @@ class Scheduler:
+@@ -118,31 +132,87 @@ class Scheduler:
              flow.in_wheel = False
          elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
              self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
@@ -60,22 +84,24 @@ index bc17ec6..cae79f0 100644
 +
 +    def scaled(self, flow):
 +        # weight step times (8 + m) << e / 8, saturated at 14 bits
-+        port = flow.port
-+        step = (flow.step << 1) * (8 + self.mantissa[port]) << self.exponent[port] >> 3
++        mantissa, exponent = self.scale_seen[flow.port]
++        step = (flow.step << 1) * (8 + mantissa) << exponent >> 3
 +        return min(step, (SLOTS << 4) - 1)
 +
 +    def refuse(self, number, flow):
 +        port = flow.port
 +        self.refusals += 1
 +        self.polls[port] += 1
-+        # a port that holds a token drains within the grant delay, so the flow retries in the next slot
-+        if self.tokens[port]:
++        # a port that holds two tokens or more drains within the grant delay, so the flow retries in
++        # the next slot
++        if self.tokens[port] > 1:
 +            self.insert(number, self.sp + 1)
 +            return
 +
-+        # the pacer limits the port: raise its scale once per credit sent and wait one scaled step
-+        if self.ready and not self.raised[port]:
-+            self.raise_scale(port)
++        # the pacer limits the port: ask for a raise, which counts once per credit sent, and wait one
++        # scaled step at the scale that P2 read
++        if self.ready:
++            self.raises.append((self.cycle + 2, port))
 +        self.insert(number, self.sp + (self.scaled(flow) >> 4))
 +
 +    def grant(self, number, flow):
@@ -109,7 +135,53 @@ index bc17ec6..cae79f0 100644
  
      # one core cycle
      def step(self):
-@@ -181,6 +228,10 @@ class Scheduler:
++        # P2 reads the scale a cycle ahead of P3, and a raise requested in P3 lands two cycles later
++        self.scale_seen = self.scale_last
++        self.scale_last = list(zip(self.mantissa, self.exponent))
++        while self.raises and self.raises[0][0] <= self.cycle:
++            port = self.raises.popleft()[1]
++            if not self.raised[port]:
++                self.raise_scale(port)
+         if self.cycle % self.tick == self.tick - 1 and self.now - self.sp < SLOTS // 2:
+             self.now += 1
+         if len(self.schedule_ops) < ENTRIES:
+             self.dequeue()
+         self.dispatch()
++
++        # P3: rules and tags against the current sp and now
++        while self.pipe and self.pipe[0][0] <= self.cycle:
++            _, work, args = self.pipe.popleft()
++            work(*args)
+         self.emit()
+         self.cycle += 1
+ 
+@@ -151,7 +221,7 @@ class Scheduler:
+             entries = self.wheel[slot % SLOTS]
+             if entries:
+                 self.sp = slot
+-                self.schedule_ops.extend(entries)
++                self.schedule_ops.extend((self.cycle + self.wheel_read, number) for number in entries)
+                 self.wheel[slot % SLOTS] = []
+                 return
+         self.sp = self.now
+@@ -160,11 +230,12 @@ class Scheduler:
+         self.budget = min(self.budget + self.ops_per_cycle, 2.0)
+         if self.budget < 1.0:
+             return
+-        if self.intake and (not self.schedule_ops or self.since_status >= 3):
+-            self.status(*self.intake.popleft())
++        waiting = self.schedule_ops and self.schedule_ops[0][0] <= self.cycle
++        if self.intake and (not waiting or self.since_status >= 3):
++            self.pipe.append((self.cycle + self.pipe_depth, self.status, self.intake.popleft()))
+             self.since_status = 0
+-        elif self.schedule_ops:
+-            self.serve(self.schedule_ops.popleft())
++        elif waiting:
++            self.pipe.append((self.cycle + self.pipe_depth, self.serve, (self.schedule_ops.popleft()[1],)))
+             self.since_status += 1
+         else:
+             return
+@@ -181,6 +252,10 @@ class Scheduler:
                  self.timer[port] += 1
                  if self.timer[port] >= self.interval[port]:
                      self.timer[port] = 0
@@ -120,7 +192,7 @@ index bc17ec6..cae79f0 100644
                      self.tokens[port] = min(self.tokens[port] + 1, TOKENS)
          if self.output and self.ready:
              self.credits.append((self.cycle,) + self.output.popleft())
-@@ -191,6 +242,7 @@ class Scheduler:
+@@ -191,6 +266,7 @@ class Scheduler:
                      self.output.append(self.queues[port].popleft())
                      self.held[port] -= 1
                      self.tokens[port] -= 1
@@ -128,7 +200,16 @@ index bc17ec6..cae79f0 100644
                      self.round_robin = (port + 1) % PORTS
                      break
  
-@@ -220,6 +272,13 @@ class Scheduler:
+@@ -206,7 +282,7 @@ class Scheduler:
+             if hook:
+                 hook(self)
+             self.step()
+-            busy = self.intake or self.schedule_ops or self.output or self.in_flight or any(self.queues)
++            busy = self.intake or self.schedule_ops or self.pipe or self.output or self.in_flight or any(self.queues)
+             if not busy and not any(f.in_wheel for f in self.flows):
+                 return
+         raise AssertionError("model did not drain in %d cycles" % limit)
+@@ -220,6 +296,13 @@ class Scheduler:
          return [b - a for a, b in zip(times, times[1:])]
  
  
@@ -142,7 +223,7 @@ index bc17ec6..cae79f0 100644
  def per_mille(part, whole):
      return (1000 * part + whole // 2) // whole if whole else 0
  
-@@ -250,7 +309,7 @@ def stream(model, order):
+@@ -250,7 +333,7 @@ def stream(model, order):
  
  
  def case_workload(order=lambda index: index):
@@ -151,7 +232,7 @@ index bc17ec6..cae79f0 100644
      for flow in range(FLOWS):
          model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
      for port in range(PORTS):
-@@ -278,26 +337,41 @@ def case_workload_bank():
+@@ -278,26 +361,41 @@ def case_workload_bank():
  
  def case_blocked():
      step, settle, window = 850, 24000, 3 * 850 * 4
@@ -198,7 +279,7 @@ index bc17ec6..cae79f0 100644
      for index in range(20):
          model.configure(500 + index, 80 if index < 10 else 160, 0, index)
          model.send(message(500 + index, ACTIVE, 4000))
-@@ -320,14 +394,17 @@ def case_overload():
+@@ -320,14 +418,17 @@ def case_overload():
  
  
  def case_pacing():
@@ -218,7 +299,7 @@ index bc17ec6..cae79f0 100644
      shares = [model.count([f], 400, 5200) for f in (20, 21, 22)]
      port_total = sum(shares)
      spacing = model.gaps(30)
-@@ -349,11 +426,48 @@ def case_pacing():
+@@ -349,16 +450,53 @@ def case_pacing():
          times = [c for c, f, _, _ in model.credits if c >= begin]
          figures.append(("port %d credits per 1,000 cycles" % port,
                          len(times) * 1000 // (times[-1] - times[0] + 1)))
@@ -268,7 +349,13 @@ index bc17ec6..cae79f0 100644
      model.run(40)
      model.configure(100, 256, 0, 5)
      sp = model.sp
-@@ -370,7 +484,7 @@ def case_activation():
+     model.send(message(100, ACTIVE, 3))
+-    model.run(2)
++    model.run(2 + model.pipe_depth)
+     slot = next(s for s in range(SLOTS) if 100 in model.wheel[(sp + s) % SLOTS])
+     model.run_until_idle(1000)
+     gaps = model.gaps(100)
+@@ -370,7 +508,7 @@ def case_activation():
  
  
  def case_spill():
@@ -277,7 +364,7 @@ index bc17ec6..cae79f0 100644
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -399,7 +513,7 @@ def case_spill():
+@@ -399,7 +537,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -286,7 +373,7 @@ index bc17ec6..cae79f0 100644
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -435,7 +549,7 @@ def case_xoff():
+@@ -435,7 +573,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -295,7 +382,7 @@ index bc17ec6..cae79f0 100644
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -448,7 +562,7 @@ def case_backpressure():
+@@ -448,7 +586,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -304,7 +391,7 @@ index bc17ec6..cae79f0 100644
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -487,6 +601,7 @@ CASES = {
+@@ -487,6 +625,7 @@ CASES = {
      "status": case_status,
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
@@ -312,7 +399,7 @@ index bc17ec6..cae79f0 100644
  }
  
  
-@@ -504,7 +619,9 @@ def main():
+@@ -504,7 +643,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")

@@ -1,12 +1,12 @@
 diff --git a/rtl/ecs_credit_emitter.sv b/rtl/ecs_credit_emitter.sv
-index 788976c..4548837 100644
+index 788976c..fbdf190 100644
 --- a/rtl/ecs_credit_emitter.sv
 +++ b/rtl/ecs_credit_emitter.sv
 @@ -14,6 +14,11 @@ module ecs_credit_emitter (
    input  logic [10:0]       credit_flow,
    input  logic              credit_last,
    output logic [47:0]       port_full,
-+  output logic [47:0]       port_no_token,
++  output logic [47:0]       port_paced,
 +
 +  input  logic              scale_raise,
 +  output logic [47:0][2:0]  scale_m,
@@ -26,22 +26,24 @@ index 788976c..4548837 100644
          read_pointer  <= '0;
          ready[p]      <= 1'b0;
          port_full[p]  <= 1'b0;
-+        port_no_token[p] <= 1'b1;
++        port_paced[p] <= 1'b1;
        end else begin
          tokens        <= tokens_next;
          occupancy     <= occupancy_next;
-@@ -98,6 +105,42 @@ module ecs_credit_emitter (
+@@ -98,6 +105,44 @@ module ecs_credit_emitter (
          read_pointer  <= read_pointer_next;
          ready[p]      <= (write_pointer_next != read_pointer_next) & (tokens_next != 3'd0) & ~xoff[p];
          port_full[p]  <= full_next;
-+        port_no_token[p] <= tokens_next == 3'd0;
++        // Treat one token as none, because a credit already in flight to a full queue takes it.
++        // A port at interval 0 or 1 never falls below three tokens.
++        port_paced[p] <= tokens_next <= 3'd1;
 +      end
 +    end
 +
 +    // Port scale
-+    // P3 asks for a raise when it refuses a flow while the port holds no token. Only the first
-+    // request between two credits of the port counts, and a credit sent in the same cycle still
-+    // clears the flag after the raise.
++    // P3 asks for a raise when it refuses a flow while the port holds one token or none. Only
++    // the first request between two credits of the port counts, and a credit sent in the same
++    // cycle still clears the flag after the raise.
 +    logic raise_hit;
 +    logic lower_hit;
 +
@@ -74,7 +76,7 @@ index 788976c..4548837 100644
      end
  
 diff --git a/rtl/ecs_finish_pipe.sv b/rtl/ecs_finish_pipe.sv
-index f14fd27..bc0dbab 100644
+index f14fd27..b521e8e 100644
 --- a/rtl/ecs_finish_pipe.sv
 +++ b/rtl/ecs_finish_pipe.sv
 @@ -31,6 +31,12 @@ module ecs_finish_pipe #(
@@ -82,7 +84,7 @@ index f14fd27..bc0dbab 100644
    output logic        credit_last,
    input  logic [47:0] port_full,
 +  input  logic [47:0] xoff,
-+  input  logic [47:0] port_no_token,
++  input  logic [47:0] port_paced,
 +  input  logic [47:0][2:0] scale_m,
 +  input  logic [47:0][2:0] scale_e,
 +  input  logic        cr_ready,
@@ -173,20 +175,20 @@ index f14fd27..bc0dbab 100644
 +  // Choose the put-back of a refusal that fc_xoff did not cause ahead of the final select,
 +  // because it depends on no flow-bank field except the port
 +  logic [63:0] stopped_ports;
-+  logic [63:0] empty_ports;
++  logic [63:0] paced_ports;
 +  logic        port_stopped;
-+  logic        port_empty;
++  logic        port_limited;
 +  logic [19:0] time_next_slot;
 +  logic [19:0] time_step;
 +  logic [19:0] time_refused;
 +
 +  assign stopped_ports  = {16'd0, xoff};
-+  assign empty_ports    = {16'd0, port_no_token};
++  assign paced_ports    = {16'd0, port_paced};
 +  assign port_stopped   = stopped_ports[port];
-+  assign port_empty     = empty_ports[port];
++  assign port_limited   = paced_ports[port];
 +  assign time_next_slot = sp + 20'd1;
 +  assign time_step      = sp + 20'(step[13:4]);
-+  assign time_refused   = port_empty ? time_step : time_next_slot;
++  assign time_refused   = port_limited ? time_step : time_next_slot;
 +
    always_comb begin
      if (p3_kind == OP_SCHEDULE && refuse) begin
@@ -214,7 +216,7 @@ index f14fd27..bc0dbab 100644
 +  // The emitter takes the port from credit_port, which carries the refused flow's port in P4.
 +  logic raise_request;
 +
-+  assign raise_request = p3_valid & (p3_kind == OP_SCHEDULE) & refuse & ~port_stopped & port_empty & cr_ready;
++  assign raise_request = p3_valid & (p3_kind == OP_SCHEDULE) & refuse & ~port_stopped & port_limited & cr_ready;
 +
    // P4 write-back, credit and insert
    logic        p4_clk;
@@ -258,7 +260,7 @@ index 7ce649c..6136d46 100644
    // Only the bank read for the operation in P3 then holds a nonzero word, so the
    // pipeline merges the eight banks with a plain OR and needs no bank select.
 diff --git a/rtl/ecs_top.sv b/rtl/ecs_top.sv
-index 6cfb3ed..d72085d 100644
+index 6cfb3ed..60672e1 100644
 --- a/rtl/ecs_top.sv
 +++ b/rtl/ecs_top.sv
 @@ -101,6 +101,11 @@ module ecs_top #(
@@ -266,7 +268,7 @@ index 6cfb3ed..d72085d 100644
    logic        credit_last;
    logic [47:0] port_full;
 +  logic [47:0] xoff;
-+  logic [47:0] port_no_token;
++  logic [47:0] port_paced;
 +  logic [47:0][2:0] scale_m;
 +  logic [47:0][2:0] scale_e;
 +  logic        scale_raise;
@@ -278,7 +280,7 @@ index 6cfb3ed..d72085d 100644
      .credit_last   (credit_last),
      .port_full     (port_full),
 +    .xoff          (xoff),
-+    .port_no_token (port_no_token),
++    .port_paced    (port_paced),
 +    .scale_m       (scale_m),
 +    .scale_e       (scale_e),
 +    .cr_ready      (cr_ready),
@@ -298,7 +300,7 @@ index 6cfb3ed..d72085d 100644
      .credit_flow       (credit_flow),
      .credit_last       (credit_last),
      .port_full         (port_full),
-+    .port_no_token     (port_no_token),
++    .port_paced        (port_paced),
 +    .scale_raise       (scale_raise),
 +    .scale_m           (scale_m),
 +    .scale_e           (scale_e),
