@@ -142,6 +142,7 @@ $(eval $(call stamp,views,$(ECS)/6_final.odb flow/views.tcl flow/extract.tcl flo
   $(ECS)/objects/vars.tcl flow/ecs_func.sdc flow/ecs_shift.sdc $(STAMPS)/views_commit.txt))
 $(VIEW_FILES) &: $(STAMPS)/views
 	@test -n "$(DESIGN_COMMIT)" || { echo "backend: no commit of the design inputs found"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
 	$(call BACKEND,extract,$(ECS)/6_final.odb,$(VIEWS_DIR)/$(DESIGN_TOP).spef,views_extract)
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_abstract,VIEW=abstract VIEWS_SDC=$(VIEWS_SDC) DESIGN_COMMIT=$(DESIGN_COMMIT))
 	$(call BACKEND,views,$(ECS)/6_final.odb,,views_shift,VIEW=shift VIEWS_SDC=$(SHIFT_SDC) DESIGN_COMMIT=$(DESIGN_COMMIT))

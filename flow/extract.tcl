@@ -19,5 +19,12 @@ foreach {line layer kilohms} $cuts {
 # Both corners use the one rule set that the kit has.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Write the parasitics and check the file, since the extractor only warns when it cannot write it
+file mkdir [file dirname $::env(STAGE_OUT)]
+file delete $::env(STAGE_OUT)
 write_spef $::env(STAGE_OUT)
+if {![file exists $::env(STAGE_OUT)] || [file size $::env(STAGE_OUT)] == 0} {
+    error "extract: no parasitics written to $::env(STAGE_OUT)"
+}
 puts "extract: wrote $::env(STAGE_OUT)"
