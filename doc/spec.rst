@@ -78,9 +78,12 @@ that matches.
    - The port holds two tokens or more. The flow is put back at ``sp + 1``,
      because the queue drains within the grant delay.
    - The port holds one token or none, so its pacer is the limit. The flow is
-     put back at ``sp`` plus the whole slots of its scaled step, and the
-     port's scale is raised (see "Port scale"). One token counts as none
-     because a grant still in flight to the queue will take it.
+     put back at ``sp`` plus the whole slots of its scaled step, at most 256
+     slots, and the port's scale is raised (see "Port scale"). One token
+     counts as none because a grant still in flight to the queue will take
+     it. The wait is capped because a raised scale can saturate a slow flow's
+     step near 1,023 slots, and each refusal would then cost that flow a whole
+     turn of the wheel.
 
    The backoff changes only in the first case, and a grant returns it to 4
    slots.
@@ -165,6 +168,13 @@ keeps up with ``now``. These limits are part of this specification.
   this limit first. It then gets about one credit a turn of the wheel, more
   than its weight gives, and the other flows of the port share the rest by
   weight.
+- On a port that its pacer keeps full, no flow's scaled step is longer
+  than 256 slots. A refused flow waits at most 256 slots, so a flow with a
+  longer scaled step retries sooner than its step, is polled more often and
+  gets more than its weighted share, while the port's other flows get less.
+  In the testbench run ``test=blocked``, port 0 (four flows at 4 slots and
+  39 at 850 slots) is polled 1,020 times for 610 credits in 40,920 cycles,
+  against 293 times for 616 credits without the cap.
 - The port is full because of its pacer. Flows on a port stopped by
   ``fc_xoff`` retry on their own backoff, and their shares follow the order of
   their retries.
@@ -175,15 +185,16 @@ and shares tend toward equal.
 Within a port that its pacer limits, the port scale brings the flows' demand
 down to the port's rate and the shares follow the weights. The scale keeps
 moving by one step around the matching value, so the port sends 90% to 100%
-of its tokens (144 of port 0's 159 tokens at worst in the model, and 304 credits
+of its tokens (150 of port 0's 159 tokens at worst in the model, and 304 credits
 per 1,000 cycles on port 10 at interval 3 in the testbench run ``test=pacing``
-of the release 1.1 RTL at commit ``3b9e07d``). A refused flow waits one
-scaled step, so a full port is polled at most 1.25 times per credit that it
-sends. The figures below are from the release 1.1 model, run as ``python3
-model/ecs_model.py --phase P --case pacing --case shares --case blocked`` on
-the copy that ``make eco1-src`` writes at commit ``3b9e07d``. ``--phase``
-starts every pacer's timer at ``P`` cycles, and each row gives the lowest and
-highest value over ``P`` = 0, 3, 5, 8, 11 and 15.
+of the release 1.1 RTL at commit ``d53ba5e``). A refused flow waits one
+scaled step, at most 256 slots. In the model a full port is polled at most
+1.06 times per credit that it sends. The figures below are from the release
+1.1 model, run as ``python3 model/ecs_model.py --phase P --case pacing --case
+shares --case blocked --case workload_bank`` on the copy that ``make
+eco1-src`` writes at commit ``d53ba5e``. ``--phase`` starts every pacer's
+timer at ``P`` cycles, and each row gives the lowest and highest value over
+``P`` = 0, 3, 5, 8, 11 and 15.
 
 .. list-table::
    :header-rows: 1
@@ -224,23 +235,35 @@ highest value over ``P`` = 0, 3, 5, 8, 11 and 15.
    * - blocked
      - Credits of the flows on open ports per 1,000 cycles (demand 300)
      - at least 97% of demand
-     - 295 to 296
+     - 296 to 297
    * - blocked
      - Port 0 credits in the window of 10,200 cycles (159 tokens)
      -
-     - 144 to 150
+     - 150 to 158
    * - blocked
      - Polls of port 0 in the window
      -
-     - 168 to 180
+     - 143 to 159
    * - blocked
      - Credits of each of flows 0, 48, 96 and 144 in 40,800 cycles
      - within 15% of their mean
-     - 62 to 70, at most 6.2% from their mean
+     - 58 to 62, at most 3.0% from their mean
    * - blocked
      - Credits of the 39 long-step flows of port 0 in 40,800 cycles
      -
-     - 296 to 310
+     - 386 to 389
+   * - workload_bank
+     - Credits per 1,000 cycles in the window of 4,096 cycles
+     -
+     - 637 to 638
+   * - workload_bank
+     - Per mille of the credits that go to the flows at 480 slots
+     -
+     - 669 to 675
+   * - workload_bank
+     - Fewest credits of a flow after activation
+     -
+     - 1
 
 The ``shares`` run puts ten flows on port 12, which gets a token every 8
 cycles. Eight are unshaped at steps of 4, 8 and 16 slots (weights 4:2:1,
@@ -251,9 +274,59 @@ weighted share. The port's other credits are shared among the unshaped flows
 in proportion to ``1/weight_step``. Eight flows at a step of 16 slots on open
 ports 13 to 20 run beside it. In the ``blocked`` run, port 0 gets a token every
 64 cycles and carries four flows at a step of 4 slots beside 39 flows at 850
-slots. Those 39 flows pass the second limit, so the four short-step flows are
-compared with their own mean. Their counts are taken over four windows so that
-each flow has about 60 credits and one credit is below 2%.
+slots. Those 39 flows pass the second and third limits, so the four
+short-step flows are compared with their own mean. Their counts are taken over
+four windows so that each flow has about 60 credits and one credit is below
+2%. The ``workload_bank`` run activates all 2,048 flows in order of
+``flow[2:0]``, flows 0 to 1023 at a step of 480 slots and the rest at 960
+slots, with every port at an interval of 24 cycles. Its demand of 0.8 credits a
+cycle exceeds the engine, so the wheel slips. A port fills when more than four
+of its flows fall due close together, and a single raise of its scale then
+saturates the step of a flow at 960 slots (960 x 9/8 is above 1,023).
+
+The cap on rule 3's wait is what keeps the slow flows of ``workload_bank``
+served. The table below gives the testbench run ``test=workload +order=bank``
+(``make eco1-throughput THREADS=4``) and the model's ``workload_bank`` run at
+six phases, at commit ``d53ba5e`` and for the release 1.1 sources without the
+cap at commit ``bd80d3f``. The testbench fails a flow whose credits are further
+apart than twice its class's mean gap plus 1,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Without the cap
+     - With the cap
+   * - Bench credits per 1,000 cycles
+     - 634
+     - 670
+   * - Bench flows without a credit after activation
+     - 2 (flows 707 and 1073)
+     - none
+   * - Bench longest credit gap at 480 slots (mean), cycles
+     - 5,975 (2,371)
+     - 3,944 (2,380)
+   * - Bench longest credit gap at 960 slots (mean), cycles
+     - 5,233 (4,835)
+     - 5,216 (4,817)
+   * - Bench result
+     - fails
+     - passes
+   * - Model fewest credits of a flow, six phases
+     - 0
+     - 1
+   * - Model per mille of the credits at 480 slots, six phases
+     - 680 to 689
+     - 669 to 675
+
+The cap moves none of the ``pacing`` and ``shares`` figures of the model at any
+phase. In ``blocked`` it moves credits from the four short-step flows of port 0
+(256 to 267 in four windows without the cap) to its 39 long-step flows (296 to
+310 without the cap), and port 0 is polled less (168 to 180 without the cap).
+The testbench moves the other way on polls. Its port 0 is polled 3.5 times as
+often with the cap, 1.67 times per credit against the model's 0.92 to 1.06,
+and the model does not explain the difference.
 
 A flow loses up to one slot per credit when the wheel keeps up with ``now``.
 P3 serves a flow about 7 cycles after its slot is chosen, and at ``TICK`` 4
@@ -340,17 +413,19 @@ itself is tighter, the bench checks the requirement.
      - at most 1.6% (4 of 258)
      - 5% or 3 credits, whichever is larger
    * - Credits of flows 0, 48, 96 and 144 against their mean (``blocked``)
-     - 6.2% from the mean at worst
+     - 3.0% from the mean at worst
      - each within 15% of the four's mean (the requirement)
    * - Credits of port 0 in the window (``blocked``)
-     - 144 to 150
+     - 150 to 158
      - 12%
    * - Polls of a full port in a window
-     - 48 to 59 (port 12), 168 to 180 (port 0)
+     - 48 to 59 (port 12), 143 to 159 (port 0)
      - at most 2 per credit of the port
 
-The absolute counts of flows 0, 48, 96 and 144 are not compared, because the
-share of the 39 long-step flows beside them moves by 12% with the phase.
+The absolute counts of flows 0, 48, 96 and 144 are not compared. In the
+testbench run ``test=blocked`` of the release 1.1 RTL at commit ``d53ba5e``
+(``make eco1-throughput``) they got 57, 52, 49 and 52 credits, against 58 to
+62 for each in the model.
 
 Rate bound
 ~~~~~~~~~~
@@ -657,10 +732,11 @@ P3 changes in three places.
 - The refusal leg of the final ``insert_time`` select chooses among
   ``time_backoff`` (port's ``fc_xoff`` bit set), ``sp + 1`` (port holds two
   tokens or more) and ``sp`` plus bits ``[13:4]`` of the scaled step
-  (``port_paced``). The
-  two new times depend on no flow-bank data, so choose between them ahead of
-  the final select. The bank's backoff field then meets one more 2:1 select,
-  controlled by the port's ``fc_xoff`` bit.
+  (``port_paced``). That wait is 256 when bit 13 or 12 of the step is set,
+  which adds an OR of two bits and a 2:1 select behind the registered step.
+  The two new times depend on no flow-bank data, so the choice between them
+  is made ahead of the final select. The bank's backoff field then meets one
+  more 2:1 select, controlled by the port's ``fc_xoff`` bit.
 - The backoff write-back increments only on a refusal with the port's
   ``fc_xoff`` bit set. A grant still clears it, and any other refusal keeps it.
 - A refusal with ``fc_xoff`` clear, ``port_paced`` set and ``cr_ready`` high
@@ -1066,14 +1142,19 @@ Throughput
    * - The same, activated in order of ``flow[2:0]``
      - 0.64 a cycle
      - 638 credits in 1,000 cycles, tests/throughput
+   * - The same in release 1.1
+     - 0.67 a cycle
+     - 670 credits in 1,000 cycles, ``make eco1-throughput`` at ``d53ba5e``
    * - Retries of flows refused under ``fc_xoff``
      - at most 2 a slot
      - 2,048 / (``SLOTS`` - 1) once the backoff has reached ``SLOTS`` - 1,
        derived
    * - Refusals at a port that its pacer limits (release 1.1)
-     - at most 1.25 per credit of the port, 0.018 a cycle
-     - 168 to 180 polls for 144 to 150 credits of port 0 in 10,200 cycles,
-       release 1.1 model at ``3b9e07d``, run ``blocked`` at six pacer phases
+     - at most 1.7 per credit of the port, 0.025 a cycle
+     - 1,020 polls for 610 credits of port 0 in 40,920 cycles, testbench
+       run ``test=blocked`` at ``d53ba5e``. The model's ``blocked`` run gives
+       143 to 159 polls for 150 to 158 credits in 10,200 cycles at six pacer
+       phases
    * - Refusals at a full port that holds two tokens or more (release 1.1)
      - at most one per flow and slot
      - None at ports 9 and 11 (eight flows at 1/8 slot each) in the

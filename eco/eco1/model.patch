@@ -1,16 +1,17 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index bc17ec6..3117b26 100644
+index bc17ec6..c16303f 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
-@@ -13,6 +13,7 @@ QUEUE = 4
+@@ -13,6 +13,8 @@ QUEUE = 4
  TOKENS = 4
  BALANCE_MAX = 65535
  BACKOFF_MAX = 7
 +EXPONENT_MAX = 7
++WAIT_MAX = 256
  IDLE, ACTIVE, PAUSED = 0, 1, 2
  
  
-@@ -36,17 +37,24 @@ class Flow:
+@@ -36,17 +38,24 @@ class Flow:
  class Scheduler:
      """Slot-level model of the wheel with simple pipeline and emitter timing.
  
@@ -41,7 +42,7 @@ index bc17ec6..3117b26 100644
          self.flows = [Flow() for _ in range(FLOWS)]
          self.wheel = [[] for _ in range(SLOTS)]
          self.now = 0
-@@ -58,7 +66,13 @@ class Scheduler:
+@@ -58,7 +67,13 @@ class Scheduler:
          self.schedule_ops = deque()
          self.interval = [1] * PORTS
          self.tokens = [TOKENS] * PORTS
@@ -56,7 +57,7 @@ index bc17ec6..3117b26 100644
          self.queues = [deque() for _ in range(PORTS)]
          self.in_flight = deque()
          self.held = [0] * PORTS
-@@ -118,31 +132,87 @@ class Scheduler:
+@@ -118,31 +133,87 @@ class Scheduler:
              flow.in_wheel = False
          elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
              self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
@@ -99,10 +100,10 @@ index bc17ec6..3117b26 100644
 +            return
 +
 +        # the pacer limits the port: ask for a raise, which counts once per credit sent, and wait one
-+        # scaled step at the scale that P2 read
++        # scaled step at the scale that P2 read, at most 256 slots like the longest backoff
 +        if self.ready:
 +            self.raises.append((self.cycle + 2, port))
-+        self.insert(number, self.sp + (self.scaled(flow) >> 4))
++        self.insert(number, self.sp + min(self.scaled(flow) >> 4, WAIT_MAX))
 +
 +    def grant(self, number, flow):
 +        port = flow.port
@@ -155,7 +156,7 @@ index bc17ec6..3117b26 100644
          self.emit()
          self.cycle += 1
  
-@@ -151,7 +221,7 @@ class Scheduler:
+@@ -151,7 +222,7 @@ class Scheduler:
              entries = self.wheel[slot % SLOTS]
              if entries:
                  self.sp = slot
@@ -164,7 +165,7 @@ index bc17ec6..3117b26 100644
                  self.wheel[slot % SLOTS] = []
                  return
          self.sp = self.now
-@@ -160,11 +230,12 @@ class Scheduler:
+@@ -160,11 +231,12 @@ class Scheduler:
          self.budget = min(self.budget + self.ops_per_cycle, 2.0)
          if self.budget < 1.0:
              return
@@ -181,7 +182,7 @@ index bc17ec6..3117b26 100644
              self.since_status += 1
          else:
              return
-@@ -181,6 +252,10 @@ class Scheduler:
+@@ -181,6 +253,10 @@ class Scheduler:
                  self.timer[port] += 1
                  if self.timer[port] >= self.interval[port]:
                      self.timer[port] = 0
@@ -192,7 +193,7 @@ index bc17ec6..3117b26 100644
                      self.tokens[port] = min(self.tokens[port] + 1, TOKENS)
          if self.output and self.ready:
              self.credits.append((self.cycle,) + self.output.popleft())
-@@ -191,6 +266,7 @@ class Scheduler:
+@@ -191,6 +267,7 @@ class Scheduler:
                      self.output.append(self.queues[port].popleft())
                      self.held[port] -= 1
                      self.tokens[port] -= 1
@@ -200,7 +201,7 @@ index bc17ec6..3117b26 100644
                      self.round_robin = (port + 1) % PORTS
                      break
  
-@@ -206,7 +282,7 @@ class Scheduler:
+@@ -206,7 +283,7 @@ class Scheduler:
              if hook:
                  hook(self)
              self.step()
@@ -209,7 +210,7 @@ index bc17ec6..3117b26 100644
              if not busy and not any(f.in_wheel for f in self.flows):
                  return
          raise AssertionError("model did not drain in %d cycles" % limit)
-@@ -220,6 +296,13 @@ class Scheduler:
+@@ -220,6 +297,13 @@ class Scheduler:
          return [b - a for a, b in zip(times, times[1:])]
  
  
@@ -223,7 +224,7 @@ index bc17ec6..3117b26 100644
  def per_mille(part, whole):
      return (1000 * part + whole // 2) // whole if whole else 0
  
-@@ -250,7 +333,7 @@ def stream(model, order):
+@@ -250,7 +334,7 @@ def stream(model, order):
  
  
  def case_workload(order=lambda index: index):
@@ -232,7 +233,7 @@ index bc17ec6..3117b26 100644
      for flow in range(FLOWS):
          model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
      for port in range(PORTS):
-@@ -278,26 +361,41 @@ def case_workload_bank():
+@@ -278,26 +362,41 @@ def case_workload_bank():
  
  def case_blocked():
      step, settle, window = 850, 24000, 3 * 850 * 4
@@ -279,7 +280,7 @@ index bc17ec6..3117b26 100644
      for index in range(20):
          model.configure(500 + index, 80 if index < 10 else 160, 0, index)
          model.send(message(500 + index, ACTIVE, 4000))
-@@ -320,14 +418,17 @@ def case_overload():
+@@ -320,14 +419,17 @@ def case_overload():
  
  
  def case_pacing():
@@ -299,7 +300,7 @@ index bc17ec6..3117b26 100644
      shares = [model.count([f], 400, 5200) for f in (20, 21, 22)]
      port_total = sum(shares)
      spacing = model.gaps(30)
-@@ -349,16 +450,53 @@ def case_pacing():
+@@ -349,16 +451,53 @@ def case_pacing():
          times = [c for c, f, _, _ in model.credits if c >= begin]
          figures.append(("port %d credits per 1,000 cycles" % port,
                          len(times) * 1000 // (times[-1] - times[0] + 1)))
@@ -355,7 +356,7 @@ index bc17ec6..3117b26 100644
      slot = next(s for s in range(SLOTS) if 100 in model.wheel[(sp + s) % SLOTS])
      model.run_until_idle(1000)
      gaps = model.gaps(100)
-@@ -370,7 +508,7 @@ def case_activation():
+@@ -370,7 +509,7 @@ def case_activation():
  
  
  def case_spill():
@@ -364,7 +365,7 @@ index bc17ec6..3117b26 100644
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -399,7 +537,7 @@ def case_spill():
+@@ -399,7 +538,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -373,7 +374,7 @@ index bc17ec6..3117b26 100644
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -435,7 +573,7 @@ def case_xoff():
+@@ -435,7 +574,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -382,7 +383,7 @@ index bc17ec6..3117b26 100644
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -448,7 +586,7 @@ def case_backpressure():
+@@ -448,7 +587,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -391,7 +392,7 @@ index bc17ec6..3117b26 100644
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -487,6 +625,7 @@ CASES = {
+@@ -487,6 +626,7 @@ CASES = {
      "status": case_status,
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
@@ -399,7 +400,7 @@ index bc17ec6..3117b26 100644
  }
  
  
-@@ -504,7 +643,9 @@ def main():
+@@ -504,7 +644,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")

@@ -76,7 +76,7 @@ index 788976c..fbdf190 100644
      end
  
 diff --git a/rtl/ecs_finish_pipe.sv b/rtl/ecs_finish_pipe.sv
-index f14fd27..b521e8e 100644
+index f14fd27..6eb74c1 100644
 --- a/rtl/ecs_finish_pipe.sv
 +++ b/rtl/ecs_finish_pipe.sv
 @@ -31,6 +31,12 @@ module ecs_finish_pipe #(
@@ -164,7 +164,7 @@ index f14fd27..b521e8e 100644
    assign finish_stepped   = finish + 24'(step);
    assign reset_stepped    = {sp, 4'd0} + 24'(step);
    assign finish_granted   = keep_finish ? finish_stepped : reset_stepped;
-@@ -428,12 +478,30 @@ module ecs_finish_pipe #(
+@@ -428,12 +478,33 @@ module ecs_finish_pipe #(
    assign step_whole     = 11'((15'(finish[3:0]) + 15'(step)) >> 4);
    assign granted_margin = 13'(finish_ahead[10:0]) + 13'(step_whole) - 13'(shaper_interval) - 13'd1;
    assign granted_later  = granted_margin >= 13'sd0;
@@ -187,7 +187,10 @@ index f14fd27..b521e8e 100644
 +  assign port_stopped   = stopped_ports[port];
 +  assign port_limited   = paced_ports[port];
 +  assign time_next_slot = sp + 20'd1;
-+  assign time_step      = sp + 20'(step[13:4]);
++
++  // Cap the paced wait at 256 slots, the longest doubling backoff. A step that the scale has
++  // saturated near 1,023 slots would otherwise cost each refusal a whole turn of the wheel.
++  assign time_step      = sp + ((step[13:12] != 2'b00) ? 20'd256 : 20'(step[11:4]));
 +  assign time_refused   = port_limited ? time_step : time_next_slot;
 +
    always_comb begin
@@ -197,7 +200,7 @@ index f14fd27..b521e8e 100644
      end else if (p3_kind == OP_SCHEDULE && grant) begin
        if (keep_finish ? granted_later : step_later) begin
          insert_time = finish_granted[23:4];
-@@ -467,7 +535,9 @@ module ecs_finish_pipe #(
+@@ -467,7 +538,9 @@ module ecs_finish_pipe #(
          end else if (held) begin
            insert = 1'b1;
          end else if (refuse) begin
@@ -208,7 +211,7 @@ index f14fd27..b521e8e 100644
            insert = 1'b1;
          end else begin
            state_next[23:0]  = finish_granted;
-@@ -507,6 +577,12 @@ module ecs_finish_pipe #(
+@@ -507,6 +580,12 @@ module ecs_finish_pipe #(
    assign grant_valid = p3_valid & (p3_kind == OP_SCHEDULE) & grant;
    assign grant_port  = port;
  
@@ -221,7 +224,7 @@ index f14fd27..b521e8e 100644
    // P4 write-back, credit and insert
    logic        p4_clk;
    logic [10:0] p4_flow;
-@@ -535,11 +611,13 @@ module ecs_finish_pipe #(
+@@ -535,11 +614,13 @@ module ecs_finish_pipe #(
        ins_valid     <= 1'b0;
        credit_valid  <= 1'b0;
        refusal_pulse <= 1'b0;
