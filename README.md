@@ -8,34 +8,34 @@ The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synth
 
 ## Targets
 
-Sign-off figures come from the release run: `make signoff` from a clean clone of `ee482f4` and `signoff run signoff/ecs.toml --release` on its build (run "Release run" in [runs/](runs/README.rst)), unless the last column names another run.
+Sign-off figures come from the release builds of release 1.0.1: `make release` in two clones of `054e0c7`, each giving SIGNOFF PASS with `--release` (run "Release 1.0.1" in [runs/](runs/README.rst)); the two builds are equal net for net, and the last column names any other run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.3 ps | release run, `ee482f4` |
-| Hold at SS, TT and FF | slack >= 0 | +19.7, +15.4, +9.7 ps | release run, `ee482f4` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (one at 251.5 ps in the run of `4b5e695`, before the ECO round repaired slew) | release run, `ee482f4` |
-| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | release run, `ee482f4` |
-| Sustained credits with all flows active | >= 600 per 1,000 cycles | 681 | bench `test=workload`, sign-off goal, `ee482f4` |
+| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.26 ps (release run of `ee482f4`: +1.30) | release 1.0.1, `054e0c7` |
+| Hold at SS, TT and FF | slack >= 0 | +19.4, +15.4, +9.7 ps | release 1.0.1, `054e0c7` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 240.9 ps at SS | release 1.0.1, `054e0c7` |
+| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | release 1.0.1, `054e0c7` |
+| Sustained credits with all flows active | >= 600 per 1,000 cycles | 681 | bench `test=workload`, sign-off goal, `054e0c7` |
 | The same, flows activated in order of `flow[2:0]` | >= 600 per 1,000 cycles | 638 (392 at `ca4d495`) | `tests/throughput`, `8c5775d` |
 | Open ports with half of the ports under `fc_xoff` | >= 97% of their demand | 101.3% (69.0% at `ca4d495`) | `tests/throughput`, `8c5775d` |
 | Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40) | `tests/activation`, `8c5775d` |
-| SLVT share | <= 35% of cells | 7.41% of the final netlist | own check `vt_share`, release run, `ee482f4` |
-| Static IR drop per rail | <= 3% | VSS 2.64% (18.5 mV), VDD 1.35% (9.5 mV) at 106.6 mW, an estimate on the typical-only SRAM models | sign-off `ir`, release run, `ee482f4` |
-| Cells | about 67,000 planned (estimate 50,000); at most 100,000 | 67,218 synthesised; 79,128 in the final netlist | sign-off `size`, own check `vt_share`, `ee482f4` |
+| SLVT share | <= 35% of cells | 7.41% of the final netlist | own check `vt_share`, release 1.0.1, `054e0c7` |
+| Static IR drop per rail | <= 3% | VSS 2.64% (18.5 mV), VDD 1.35% (9.5 mV) at 106.6 mW, an estimate on the typical-only SRAM models | sign-off `ir`, release 1.0.1, `054e0c7` |
+| Cells | about 67,000 planned (estimate 50,000); at most 100,000 | 67,218 synthesised; 79,128 in the final netlist | sign-off `size`, own check `vt_share`, `054e0c7` |
 | Utilisation, outline | 56%, 1.2:1 | 56.4%; core 179.658 x 216.270 um, die 183.978 x 220.590 um (40,584 um2), fixed since RTL freeze | sign-off `placement`, run of `4b5e695` |
-| No shape on M8, M9 or their vias | none | none in the GDS, no pin or obstruction in the abstract, every pin on its edge | `flow/check_layers.py`, release run, `ee482f4` |
-| DRC, LVS, routing, power grid, crossings | clean | pass | release run, `ee482f4` |
-| Committed views equal the rebuilt ones | LEF and SDC equal, Liberty within 1% | 5 of 5 | sign-off `rebuilt`, release run |
-| Mutants caught | 26 of 30 | default draw 27 (release run); seeds 1, 2, 3: 28, 26, 26 | run "Mutant draws of the testbench", `b2b8bff` |
+| No shape on M8, M9 or their vias | none | none in the GDS, no pin or obstruction in the abstract, every pin on its edge | `flow/check_layers.py`, release 1.0.1, `054e0c7` |
+| DRC, LVS, routing, power grid, crossings | clean | pass | release 1.0.1, `054e0c7` |
+| Committed views equal the rebuilt ones | LEF and SDC equal, Liberty within 1% | 5 of 5 | sign-off `rebuilt`, release 1.0.1, `054e0c7` |
+| Mutants caught | 26 of 30 | default draw 27 (release 1.0.1); seeds 1, 2, 3: 28, 26, 26 | run "Mutant draws of the testbench", `b2b8bff` |
 
 ## Status
 
-**Release 1.0 is signed off.** `make signoff` ran from a clean clone of `ee482f4` through the ECO round, fill, GDS and the hand-off views, and `signoff run signoff/ecs.toml --release` on that build gave **SIGNOFF PASS** (run "Release run"). Sign-off stopped in the `make signoff` itself, because it refuses `--release` together with `--record`, so the release sign-off was run again in the same clone on the same build with the work tree at `f4c370e`, which differs from `ee482f4` only in documents and run records. Setup at SS is +1.3 ps and hold at FF +9.7 ps with extracted parasitics, no pin is over a slew, capacitance or fanout limit, and the committed views in [views/](views) equal the ones that run rebuilt. [signoff/pending](signoff/pending) is empty.
+**Release 1.0 is signed off; release 1.0.1 (`054e0c7`) rebuilds it.** `make release THREADS=8` in two clones of `054e0c7` built everything from synthesis to GDS and views and gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` in both (30 checks), with the own checks passing; the two final databases are equal net for net and cell for cell. Setup at SS is +1.26 ps and hold at FF +9.7 ps, no pin is over a slew, capacitance or fanout limit, the committed views in [views/](views) equal the rebuilt ones, and every figure lies within 2% of `runs/signoff.csv`. The two clones were made at `e915206`, stopped when the views' extraction could not write its file, and were moved to `054e0c7` (the fix and the views renamed for it) and built on from the extraction; two clones made at `054e0c7` itself are building from scratch and are not part of this record. [signoff/pending](signoff/pending) is empty.
 
-**That sign-off stands for one build.** A `make signoff` from a clean clone of `9a89abb` (its `rtl/`, `flow/`, `scripts/`, `tb/`, `signoff/` and `design.json` equal to `ee482f4`), on another machine of the same kind with the Makefile's defaults and an empty HOME, repeated the release run through global route figure for figure but not in detailed routing: 589,225 um of wire and 829,383 vias against 589,211 um and 829,696, and slack before the ECO round of +0.2 ps setup at SS and +19.4 / +6.8 ps hold at SS / FF against +1.3, +19.7 and +9.7. Its ECO round inserted 3 slew buffers, stopped once with DRT-1231 on the SE pin of a flop beside a new buffer, rerouted that pin's net (27 loads) and ended after 64 iterations with 9 routing violations (five M2 shorts of the new buffer's output net along y = 114.70 um, one M6 short, two corner spacings), so it stopped the make after 203 minutes and no sign-off ran. Release 1.0.1 makes the rebuild repeatable where it can and the ECO round convergent.
+Release 1.0 was signed off on one build: `make signoff` from a clean clone of `ee482f4` and `signoff run signoff/ecs.toml --release` on that build gave **SIGNOFF PASS** (run "Release run"), with the release sign-off run again by hand because sign-off refuses `--release` together with `--record`. A `make signoff` from a clean clone of `9a89abb` (its `rtl/`, `flow/`, `scripts/`, `tb/`, `signoff/` and `design.json` equal to `ee482f4`), on another machine of the same kind with the Makefile's defaults and an empty HOME, then repeated the release run through global route figure for figure but not in detailed routing: 589,225 um of wire and 829,383 vias against 589,211 um and 829,696, and slack before the ECO round of +0.2 ps setup at SS and +19.4 / +6.8 ps hold at SS / FF against +1.3, +19.7 and +9.7. Its ECO round inserted 3 slew buffers, stopped once with DRT-1231 on the SE pin of a flop beside a new buffer, rerouted that pin's net (27 loads) and ended after 64 iterations with 9 routing violations, so it stopped the make after 203 minutes and no sign-off ran.
 
-The run before it, from a clean clone of `4b5e695` (run "Closing run with the 20 ps hold margin"), failed on one D pin at 251.5 ps of slew against 250 ps at SS; the ECO round now repairs slew before timing, and the release run's round buffered that pin and one other.
+On this machine detailed routing repeats exactly: the release run's global-route database routed twice at the pinned eight threads, and the release builds' own routing, gave the same routing net for net (589,211 um, 829,696 vias), as `scripts/compare_routes.py` shows (run "Release 1.0.1"). The cause of the other machine's difference was not found, so **the layout repeats only on a machine like this one**, and the flow is made to close on any routing the router gives: the ECO round now pads its new cells, moves them away from a pin that loses its access point (DRT-1231) before it reroutes any old net, and gives the nets of leftover markers new global routes and routes them again, up to three times, before it fails.
 
 Closed since the run "Routed pass of the RTL after the second review" (`925e97b`):
 
@@ -47,10 +47,10 @@ Closed since the run "Routed pass of the RTL after the second review" (`925e97b`
 Open:
 
 - CI takes about 29 minutes against an aim of 20 (global placement alone 16 to 18 minutes), measured from a clean clone of `0fc8b66` under a load of 12 to 20. `.ci/run` passed from a clean clone of `ee482f4` with an empty HOME in 2,268 s, with its parts held to 2, 2 and 3 threads beside a layout run.
-- The ECO round's reroute after DRT-1231 was seen only on the design of `925e97b`, not in a whole `make signoff`.
-- The cut resistances of the extraction are typed into both `flow/extract.tcl` and `flow/views.tcl`, a copy of the platform's RC set-up that belongs in the technology LEF written by `scripts/make_platform.tcl`. The ECO round's hold margin is kept with the clock-tree settings, so a new value reruns the clock tree. `make signoff SIGNOFF_ARGS="--release --record"` stops in sign-off, which takes the two flags only in separate runs. Each mend changes `flow/` and so the design commit that the committed views name.
+- The ECO round's handling of DRT-1231 (moving new cells away, else rerouting the pin's net) has not been seen to act: a scripted case that places a new buffer beside a flop did not make the router stop with DRT-1231 in any placement tried (a few hundred on a scratch design, one on the routed design), and the binary places that message in the router's set-up of a net's terminals, not in pin access. The marker rounds are tested by cutting the first routing pass short (run "Release 1.0.1").
+- Detailed routing repeats on this machine but did not on another machine of the same kind, for a cause not found (run "Release 1.0.1").
 - The static drop of VSS is 2.64% against the 3% limit, on macro power that rests on the typical-only SRAM views.
-- Shares within a port whose credit queue is full are inverted. For weights 2:1:1 on a port asked for twice its rate, the flows got 34, 133 and 133 of 300 credits (bench `test=pacing` at `9fdf188`), against 41, 131 and 128 at the RTL freeze. A refused flow's backoff doubles with each of its own refusals in a row, and the flow with the shortest step, due again soonest after each grant, backs off longest. No flow was starved, but the heaviest is close to the bench's floor of a tenth of the port's credits. The reference model predicts 500, 500 and 0 per mille for this case, and the bench does not compare per-flow shares with the model.
+- Shares within a port whose credit queue is full are inverted in release 1.0. For weights 2:1:1 on a port asked for twice its rate, the flows got 34, 133 and 133 of 300 credits (bench `test=pacing` at `9fdf188`). Release 1.1 corrects it with a per-port scale on the weight step (specification, sections "Scheduling rule" and "Port scale"), as patches in `eco/eco1/` that `make eco1-src` applies to a copy: the same case gives 149, 76 and 75 on the patched RTL. Its layout ECO is not done yet, and its sign-off configuration `signoff/ecs_eco1.toml` has so far run only its function checks (see "Release 1.1" below).
 - Weights erode under overload. The class at twice the weight got 610 per mille of the credits against 667 (bench `test=overload` at `9fdf188`, 613 at the RTL freeze), because a flow served late has its finish time moved up to `sp` and loses the slots by which it was late. This and the inversion are stated as limits in the specification, section "Limits of weighted sharing".
 - A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
 - No testbench step shows that the slot map's holds of `sp` during the spill search are needed. Copies of the RTL without them passed the overload run, so their mutants survive (run "Mutant draws of the testbench").
