@@ -1,5 +1,5 @@
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index 7ae80fa..f1b3745 100644
+index 7ae80fa..17ff954 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
 @@ -40,6 +40,17 @@ module ecs_tb;
@@ -105,12 +105,13 @@ index 7ae80fa..f1b3745 100644
      for (int i = 0; i < 3; i++)
        send(20 + i, IDLE, 0);
      drain(4000);
-@@ -1143,6 +1180,108 @@ module ecs_tb;
+@@ -1143,6 +1180,192 @@ module ecs_tb;
        if (span < 7 * (256 + 7 * p) - 10 || span > 12 * (256 + 7 * p))
          fail($sformatf("port %0d at interval %0d sent 12 credits over %0d cycles", p, 256 + 7 * p, span));
      end
 +
 +    test_shares();
++    test_scale();
 +  endtask
 +
 +  // Ten flows at weights 4:2:1 on port 12, paced to a token every 8 cycles, two of them
@@ -211,10 +212,93 @@ index 7ae80fa..f1b3745 100644
 +    for (int i = 0; i < 8; i++)
 +      send(80 + i, IDLE, 0);
 +    drain(4000);
++  endtask
++
++  // Raise each port's scale with sixteen flows, then leave one of them and watch the scale come
++  // back down. One port at a time, because REFUSAL_COUNT counts the refusals of every port.
++  task automatic test_scale();
++    int keeper;
++    int count;
++    int port_start;
++    int port_sent;
++    int polls;
++    int slowest;
++    int late;
++    int worst_polls;
++    int fewest_late;
++    int shortest_slow;
++    longint idle_cycle;
++    longint last_stamp;
++    logic [31:0] refusals[2];
++    keeper = 1100;
++    worst_polls = 0;
++    fewest_late = 1000;
++    shortest_slow = 1000000;
++    note("every port in turn: sixteen flows at 16 slots against a token every 32 cycles, then one");
++    for (int p = 0; p < PORTS; p++) begin
++      set_interval(p, 32);
++      for (int f = 0; f < 16; f++)
++        configure(keeper + f, 8 * 16, 0, p);
++      flush();
++      for (int f = 0; f < 16; f++)
++        send(keeper + f, ACTIVE, f == 0 ? 200 : 60);
++
++      // Count polls per credit once the scale has climbed near 8
++      cycles(1000);
++      port_start = port_credits[p];
++      apb_read(REFUSAL_COUNT, refusals[0]);
++      cycles(1024);
++      apb_read(REFUSAL_COUNT, refusals[1]);
++      port_sent = port_credits[p] - port_start;
++      polls = int'(refusals[1] - refusals[0]);
++      worst_polls = max_int(worst_polls, port_sent > 0 ? 100 * polls / port_sent : 100000);
++      if (port_sent * 10 < 9 * 32)
++        fail($sformatf("port %0d sent %0d credits for 32 tokens with sixteen flows", p, port_sent));
++      if (polls > POLLS_PER_CREDIT * port_sent)
++        fail($sformatf("port %0d refused %0d services for %0d credits with sixteen flows", p, polls, port_sent));
++
++      // Leave the keeper alone and time its credits
++      for (int f = 1; f < 16; f++)
++        send(keeper + f, IDLE, 0);
++      wait_sent(200);
++      idle_cycle = cycle;
++      count = flow_credits[keeper];
++      last_stamp = idle_cycle + 256;
++      slowest = 0;
++      late = 0;
++      while (cycle < idle_cycle + 3072) begin
++        cycles(1);
++        if (flow_credits[keeper] != count) begin
++          count = flow_credits[keeper];
++          if (cycle > idle_cycle + 256 && cycle <= idle_cycle + 1024) begin
++            slowest = max_int(slowest, int'(cycle - last_stamp));
++            last_stamp = cycle;
++          end
++          if (cycle > idle_cycle + 2048)
++            late++;
++        end
++      end
++      shortest_slow = min_int(shortest_slow, slowest);
++      fewest_late = min_int(fewest_late, late);
++      // Expect one wait of more than two steps, because the scale comes down one step a token
++      if (slowest < 128)
++        fail($sformatf("port %0d: flow %0d waited at most %0d cycles between credits after the others left, so its scale was never raised",
++                       p, keeper, slowest));
++      // Allow two of the sixteen steps for the phase of the window and the wheel
++      if (late < 14)
++        fail($sformatf("port %0d: flow %0d got %0d credits in 1,024 cycles at a step of 64 cycles, so its scale stayed raised",
++                       p, keeper, late));
++      note($sformatf("port %0d: %0d refusals for %0d credits, longest wait %0d cycles, %0d credits at the end",
++                     p, polls, port_sent, slowest, late));
++      send(keeper, IDLE, 0);
++      drain(4000);
++    end
++    note($sformatf("most polls per 100 credits %0d, shortest slow wait %0d cycles, fewest late credits %0d",
++                   worst_polls, shortest_slow, fewest_late));
    endtask
  
    // fc_xoff on groups of ports
-@@ -1374,8 +1513,8 @@ module ecs_tb;
+@@ -1374,8 +1597,8 @@ module ecs_tb;
        window[i / 10] += flow_credits[500 + i];
      share = window[0] * 1000 / (window[0] + window[1]);
      note($sformatf("step 10 class share %0d per mille of %0d credits (model %0d)", share, window[0] + window[1], figure[1]));
@@ -225,7 +309,7 @@ index 7ae80fa..f1b3745 100644
      for (int i = 0; i < 20; i++) begin
        if (flow_max_gap[500 + i] > 300)
          fail($sformatf("flow %0d waited %0d cycles between credits under overload", 500 + i, flow_max_gap[500 + i]));
-@@ -2557,16 +2696,27 @@ module ecs_tb;
+@@ -2557,16 +2780,27 @@ module ecs_tb;
        fail($sformatf("ILLEGAL_COUNT %0d, bench accepted %0d illegal messages", data, illegal_total));
    endtask
  
@@ -255,7 +339,7 @@ index 7ae80fa..f1b3745 100644
      logic [31:0] spills[2];
      load_figures("blocked", 9);
      step = int'(figure[3]);
-@@ -2581,6 +2731,10 @@ module ecs_tb;
+@@ -2581,6 +2815,10 @@ module ecs_tb;
      end
      table_next = 0;
      flush();
@@ -266,7 +350,7 @@ index 7ae80fa..f1b3745 100644
  
      note("hold the 24 odd ports in fc_xoff, activate every flow, then keep the intake busy");
      xoff_request = 48'hAAAA_AAAA_AAAA;
-@@ -2592,20 +2746,26 @@ module ecs_tb;
+@@ -2592,20 +2830,26 @@ module ecs_tb;
      note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
      cycles(settle_cycles);
  
@@ -296,7 +380,7 @@ index 7ae80fa..f1b3745 100644
      apb_read(REFUSAL_COUNT, refusals[1]);
      apb_read(SPILL_COUNT, spills[1]);
  
-@@ -2619,8 +2779,56 @@ module ecs_tb;
+@@ -2619,8 +2863,56 @@ module ecs_tb;
      note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles)",
                     open_flows, received, window_cycles, expected, figure[1]));
      note($sformatf("%0d refusals and %0d spills in the window", refusals[1] - refusals[0], spills[1] - spills[0]));
@@ -353,11 +437,11 @@ index 7ae80fa..f1b3745 100644
    endtask
  
    // Unshaped flows at step 1,023 slots served among shaped flows that fill the wheel end. An
-@@ -2746,6 +2954,7 @@ module ecs_tb;
+@@ -2746,6 +3038,7 @@ module ecs_tb;
      case (test_name)
        "workload": limit_ns = 200000;
        "blocked": limit_ns = 300000;
-+      "pacing": limit_ns = 150000;
++      "pacing": limit_ns = 600000;
        "core_reset", "apb_reset": limit_ns = 400000;
        "overload": limit_ns = 120000;
        default: limit_ns = 60000;
