@@ -202,15 +202,19 @@ proc route_globally_again {names} {
 # new global routes and are routed again, a bounded number of times.
 set routing_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
 set first_pass {}
+set later_passes {}
 if {$::env(ECO_ROUTE_ITERATIONS) ne ""} {
     set first_pass [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+
+    # Give later passes the router's usual 64 iterations back, since it keeps the cut between calls
+    set later_passes [list -droute_end_iter 64]
 }
 set access_moves 0
 set marker_round 0
 while {1} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$routing_options {*}$first_pass} message]
-    set first_pass {}
+    set first_pass $later_passes
     set routing_log [utl::teeStringEnd]
     if {$failed} {
         if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $routing_log line pin]} {
@@ -271,7 +275,7 @@ while {1} {
 check_antennas -report_file $reports/eco_antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
     repair_antennas -iterations 5 -ratio_margin 20
-    detailed_route {*}$routing_options
+    detailed_route {*}$routing_options {*}$later_passes
     check_antennas -report_file $reports/eco_antenna.rpt
 }
 set violations [drt::detailed_route_num_drvs]
