@@ -1,6 +1,6 @@
 # Functional-mode constraints of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit c43e05f60e98
+# Design commit f737d60bc4fd
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
