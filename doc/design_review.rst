@@ -233,3 +233,59 @@ The reset case found three other faults, which were fixed.
        put back at ``F`` without a credit.
      - ``test=early``: the second credit of each unshaped flow comes no earlier
        than its finish time.
+
+Release 1.1
+-----------
+
+The plan for release 1.1 (weighted shares within a full port, as an ECO on the
+routed design of release 1.0) had the same review. Its findings are E1 to E3.
+Release 1.1's sources are the patches in ``eco/eco1``, and its covers run on
+the patched copy that ``make eco1-src`` writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - In ``test=pacing`` (port 7 freed every 4 slots, flows 20, 21 and 22 at
+       steps of 4, 8 and 8 slots), a refused flow put back at its own step
+       with ``F`` advanced keeps its phase against the pacer, so each flow
+       wins all or none of its windows: about 150, 150 and 0 of 300 against
+       150, 75 and 75.
+     - Critical
+     - ``F`` advances only on a grant. Each port scales its flows' steps
+       until their demand meets its rate, so the wheel serves them in order
+       of ``F`` (specification, section "Port scale").
+     - ``test=pacing`` on the patched copy: flows 20 to 22 within 15 per mille
+       of the model (149, 76 and 75 credits), and the shares case at its end,
+       ten flows at weights 4:2:1 with two shapers, each against the model
+       and its weighted share.
+   * - E2
+     - With the blocked run's 0.76 operations a cycle in use, four flows at a
+       step of 4 slots polling an open port paced at 64 cycles add 0.25
+       operations a cycle for 0.016 credits a cycle, and the other open ports
+       fall to about 80% of their demand.
+     - Major
+     - A refused flow on a paced port waits its scaled step, at most 256
+       slots; only a port stopped by ``fc_xoff`` keeps the doubling backoff.
+       Refusals and polls are in the specification's throughput table.
+     - tests/throughput, ``test=blocked`` on the patched copy: port 0 carries
+       those four flows, the open ports get at least 97% of their demand, and
+       port 0 is polled at most twice per credit.
+   * - E3
+     - The worst setup path of release 1.0 (+1.3 ps at SS) runs from
+       ``u_pipe.g_bank[0].u_bank.read_data[35]`` to ``u_pipe.ins_time[1]``.
+       Copying the resynthesised cones of ``ins_time`` and the state
+       write-back would replace over a thousand sized cells of P3.
+     - Major
+     - The RTL patch adds the per-port scale beside ``port_full`` and forms
+       the scaled step in P2 into a register of its own, so P3's path from the
+       flow-bank read data to the insert time gains one 2:1 select. The
+       layout ECO is to keep 1.0's logic and sizing.
+     - Not covered yet: the layout ECO, its setup on the patched endpoints,
+       the ``[frozen]`` figures and ``equiv`` have not been run.

@@ -199,3 +199,23 @@ beside this table.
      - 0
      - 10,490; 56.4% utilisation
      - `Release run <15_release_run.rst>`_
+   * - detailed routing of the release run's global route, twice at eight threads
+     - ``ee482f4``
+     - detailed route (equal to the release run net for net)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - `Release 1.0.1 <16_release_1_0_1.rst>`_
+   * - release 1.0.1, make release in two clones (built from ``e915206``, moved to ``054e0c7`` at the views)
+     - ``054e0c7``
+     - sign-off with ``--release`` (PASS in both)
+     - +1.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 10,490; 56.4% utilisation
+     - `Release 1.0.1 <16_release_1_0_1.rst>`_

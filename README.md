@@ -4,7 +4,7 @@ The egress credit scheduler (`ecs_top`) of a VOQ fabric switch chip turns flow-s
 
 The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synthesises to about 67,000 (67,218 in `make signoff` of `925e97b`), and that is its planned size. A wheel of 768 slots would come nearer the estimate, but with half of the flows at twice the weight of the others it would need at least 4.005 entries a slot against the four that a slot holds. The wheel therefore has 1,024 slots, and the slot map, which keeps the fill count of every slot in flops, is the largest unit (run "Trial synthesis and wheel size").
 
-![Routed design, run "Closing run with the 20 ps hold margin"](doc/layout.png)
+![Routed design, run "Release 1.0.1"](doc/layout.png)
 
 ## Targets
 
@@ -56,9 +56,23 @@ Open:
 - No testbench step shows that the slot map's holds of `sp` during the spill search are needed. Copies of the RTL without them passed the overload run, so their mutants survive (run "Mutant draws of the testbench").
 - `fs_ready`, `cr_valid` and `apb_pready` are each ANDed with the inverse of their domain's synchronised reset, so that no port accepts a transfer in reset. That gate is the only logic between an output flop and its pin.
 
+### Release 1.1, in progress
+
+Release 1.1 corrects the shares within a full port. Its rule was chosen in the model first, after two other mechanisms had missed the figures (a per-port virtual time with a gate on the finish time, and a virtual time with a power-of-two scale): each port now scales its flows' steps by `(8 + m) x 2^e / 8` until their demand meets its rate, so the wheel serves them in order of `F`, and a flow refused by a paced port waits its scaled step, at most 256 slots (specification, sections "Scheduling rule" and "Port scale"). The model, RTL and testbench changes are patches in `eco/eco1/`; `make eco1-src` applies them to a copy in `build/eco1/`, and `rtl/`, `tb/` and `model/` stay 1.0's. `signoff/ecs_eco1.toml` includes the locked `signoff/ecs_eco1.limits.toml` and points at the copy, and `make ci` runs its function checks (`ci-eco1`) and the copy's throughput runs (`ci-eco1-units`) beside 1.0's.
+
+| Figure on the patched copy | Limit | Measured | Run, commit |
+|---|---|---|---|
+| `test=pacing`, flows 20, 21, 22 of port 7 (weights 2:1:1) | each within 15% of 150, 75, 75, the heaviest the most | 149, 76, 75 | bench, `bd80d3f` |
+| Shares case, ten flows at 4:2:1 with two shapers on port 12 | each within 15% of its weighted share | worst 7.8% | bench, `bd80d3f` |
+| Blocked case, open ports with half the ports under `fc_xoff`, port 0 full under four short steps | >= 97% of demand | 101% (303 per 1,000 cycles); port 0 polled 1.67 times per credit | `make eco1-throughput`, `0431228` |
+| Workload activated in bank order | >= 600 per 1,000 cycles | 670 (634 before the 256-slot cap, with two flows starved) | `make eco1-throughput`, `0431228` |
+| Function checks | lock, design, bench, coverage, mutants | pass; mutants 27 of 30, control 20 of 20 | `signoff run signoff/ecs_eco1.toml --only ...`, `0431228` and `e801e65` |
+
+Not done for 1.1: the layout ECO on the routed database of 1.0.1, its `[frozen]` table, `equiv` against the resynthesised patched RTL, setup on the patched endpoints (finding E3), the 1.1 views and its release. The RTL change is untimed; a generic Yosys synthesis put it at about 3,700 cells and 399 flops over 1.0, most of them in the P2 scaled-step product and the port-scale lookup, which is more than an ECO of gates at the final selects and may not fit the routed design. Port 10 at interval 3 reaches 304 credits per 1,000 cycles against the bench's floor of 300, and the bench sees port 0 polled 1.67 times per credit where the model predicts 0.92 to 1.06, for a reason not found.
+
 Changed after the RTL freeze (`e065e81`), each for a failing test (*Design review*, findings R1 to R6): additive status requests (R3), the refusal backoff to `SLOTS - 1` slots (R4), the XOR flow-bank map (R5), rule 2 for a flow whose finish time is ahead of `sp` (R6), the four-phase clear of the APB bridge and the reset of the intake's ready flop (R2), and the slot map's prefix-OR searches, proven equivalent.
 
-The layout picture is the routed design of `4b5e695`, written with `scripts/layout_picture.tcl` in OpenROAD's GUI (`make picture PICTURE_DB=build/ecs/6_final.odb`) and reduced with ImageMagick. Supply nets are hidden.
+The layout picture is the final design of release build A of `054e0c7`, written with `scripts/layout_picture.tcl` in OpenROAD's GUI (`make picture PICTURE_DB=build/ecs/6_final.odb`) and reduced with ImageMagick. Supply nets are hidden.
 
 ## Building
 
