@@ -87,6 +87,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 | `make handoff` | Copies the LEF abstract, both models and both SDCs into `views/`, which is committed and which sign-off holds equal to the next rebuild |
 | `make signoff` | Everything from a clean checkout to GDS and views, then `signoff run signoff/ecs.toml` and the own checks |
 | `make release THREADS=8` | The release: everything from a clean checkout to GDS and views, then `signoff run --release` on each configuration in `RELEASE_CONFIGS` and the own checks |
+| `make eco1-src`, `make eco1-throughput` | The release 1.1 copy: the 1.0 RTL, testbench, model and tests with the patches in `eco/eco1/` applied in `build/eco1/`, the patched model's expected figures, and that copy's throughput runs |
 | `make record THREADS=8` | `signoff run signoff/ecs.toml --record` on the build, in a run of its own, which rewrites `runs/signoff.csv` for a commit; a release compares its figures with that file, and `signoff` takes the two flags only in separate runs |
 
 ## Repository
