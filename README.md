@@ -46,7 +46,7 @@ Closed since the run "Routed pass of the RTL after the second review" (`925e97b`
 
 Open:
 
-- CI takes about 29 minutes against an aim of 20 (global placement alone 16 to 18 minutes), measured from a clean clone of `0fc8b66` under a load of 12 to 20. `.ci/run` passed from a clean clone of `ee482f4` with an empty HOME in 2,268 s, with its parts held to 2, 2 and 3 threads beside a layout run.
+- CI takes about 26 minutes against an aim of 20: `.ci/run` passed from a clean clone of `f58463c` with an empty HOME in 1,542 s, with release 1.1's function checks and throughput runs as parts of their own, while a release build routed and an ECO round ran on the same machine. The flow through global placement sets that time (global placement alone 16 to 18 minutes).
 - The ECO round's handling of DRT-1231 (moving new cells away, else rerouting the pin's net) has not been seen to act: a scripted case that places a new buffer beside a flop did not make the router stop with DRT-1231 in any placement tried (a few hundred on a scratch design, one on the routed design), and the binary places that message in the router's set-up of a net's terminals, not in pin access. The marker rounds are tested by cutting the first routing pass short (run "Release 1.0.1").
 - Detailed routing repeats on this machine but did not on another machine of the same kind, for a cause not found (run "Release 1.0.1").
 - The static drop of VSS is 2.64% against the 3% limit, on macro power that rests on the typical-only SRAM views.
@@ -64,9 +64,9 @@ Release 1.1 corrects the shares within a full port. Its rule was chosen in the m
 |---|---|---|---|
 | `test=pacing`, flows 20, 21, 22 of port 7 (weights 2:1:1) | each within 15% of 150, 75, 75, the heaviest the most | 149, 76, 75 | bench, `bd80d3f` |
 | Shares case, ten flows at 4:2:1 with two shapers on port 12 | each within 15% of its weighted share | worst 7.8% | bench, `bd80d3f` |
-| Blocked case, open ports with half the ports under `fc_xoff`, port 0 full under four short steps | >= 97% of demand | 101% (303 per 1,000 cycles); port 0 polled 1.67 times per credit | `make eco1-throughput`, `0431228` |
-| Workload activated in bank order | >= 600 per 1,000 cycles | 670 (634 before the 256-slot cap, with two flows starved) | `make eco1-throughput`, `0431228` |
-| Function checks | lock, design, bench, coverage, mutants | pass; mutants 27 of 30, control 20 of 20 | `signoff run signoff/ecs_eco1.toml --only ...`, `0431228` and `e801e65` |
+| Blocked case, open ports with half the ports under `fc_xoff`, port 0 full under four short steps | >= 97% of demand | 101% (303 per 1,000 cycles); port 0 polled 1.67 times per credit | `make ci` part `ci-eco1-units`, `f58463c` |
+| Workload activated in bank order | >= 600 per 1,000 cycles | 670 (634 before the 256-slot cap, with two flows starved) | `make ci` part `ci-eco1-units`, `f58463c` |
+| Function checks | lock, design, bench, coverage, mutants | pass; mutants 27 of 30, control 20 of 20 | `make ci` part `ci-eco1` in `.ci/run`, `f58463c` |
 
 Not done for 1.1: the layout ECO on the routed database of 1.0.1, its `[frozen]` table, `equiv` against the resynthesised patched RTL, setup on the patched endpoints (finding E3), the 1.1 views and its release. The RTL change is untimed; a generic Yosys synthesis put it at about 3,700 cells and 399 flops over 1.0, most of them in the P2 scaled-step product and the port-scale lookup, which is more than an ECO of gates at the final selects and may not fit the routed design. Port 10 at interval 3 reaches 304 credits per 1,000 cycles against the bench's floor of 300, and the bench sees port 0 polled 1.67 times per credit where the model predicts 0.92 to 1.06, for a reason not found.
 
@@ -80,7 +80,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: sign-off's lock, design, bench, coverage and mutants; the own unit tests; the flow through global placement with its gates and the floorplan check; the early sign-off of the placed database. The first three run side by side on 4, 3 and 8 threads of the CI machine's 15 cores, the early sign-off follows the flow, and each part's log is kept in `build/ci/logs`. `.ci/run` calls it. From a clean clone of `0fc8b66` it took 29 minutes (1,766 s) while other runs kept the machine's load at 12 to 20; the flow sets that time, with global placement alone at 18 minutes. |
+| `make ci` | The landing checks: sign-off's lock, design, bench, coverage and mutants; the own unit tests; the flow through global placement with its gates and the floorplan check; the early sign-off of the placed database; and the same function checks and throughput runs on the release 1.1 copy. Three parts run at a time, and each part's log is kept in `build/ci/logs`. `.ci/run` calls it. From a clean clone of `f58463c` it took 1,542 s beside a layout run; the flow sets that time, with global placement alone at 16 to 18 minutes. |
 | `make sim TEST="test=workload"` | One run of the testbench in Verilator |
 | `make place` | Synthesis (ORFS) and the own stages through detailed placement |
 | `make route`, `make eco`, `make finish`, `make views` | Clock tree, routing, the ECO round on the routed design, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
