@@ -35,7 +35,7 @@ Sign-off figures come from the release builds of release 1.0.1: `make release` i
 
 Release 1.0 was signed off on one build: `make signoff` from a clean clone of `ee482f4` and `signoff run signoff/ecs.toml --release` on that build gave **SIGNOFF PASS** (run "Release run"), with the release sign-off run again by hand because sign-off refuses `--release` together with `--record`. A `make signoff` from a clean clone of `9a89abb` (its `rtl/`, `flow/`, `scripts/`, `tb/`, `signoff/` and `design.json` equal to `ee482f4`), on another machine of the same kind with the Makefile's defaults and an empty HOME, then repeated the release run through global route figure for figure but not in detailed routing: 589,225 um of wire and 829,383 vias against 589,211 um and 829,696, and slack before the ECO round of +0.2 ps setup at SS and +19.4 / +6.8 ps hold at SS / FF against +1.3, +19.7 and +9.7. Its ECO round inserted 3 slew buffers, stopped once with DRT-1231 on the SE pin of a flop beside a new buffer, rerouted that pin's net (27 loads) and ended after 64 iterations with 9 routing violations, so it stopped the make after 203 minutes and no sign-off ran.
 
-On this machine detailed routing repeats exactly: the release run's global-route database routed twice at the pinned eight threads, and the release builds' own routing, gave the same routing net for net (589,211 um, 829,696 vias), as `scripts/compare_routes.py` shows (run "Release 1.0.1"). The cause of the other machine's difference was not found, so **the layout repeats only on a machine like this one**, and the flow is made to close on any routing the router gives: the ECO round now pads its new cells, moves them away from a pin that loses its access point (DRT-1231) before it reroutes any old net, and gives the nets of leftover markers new global routes and routes them again, up to three times, before it fails.
+On this machine detailed routing repeats exactly: the release run's global-route database routed twice at the pinned eight threads, and the release builds' own routing, gave the same routing net for net (589,211 um, 829,696 vias), as `scripts/compare_routes.py` shows (run "Release 1.0.1"). The cause of the other machine's difference was not found, so **the layout repeats only on a machine like this one**, and the ECO round was changed to close on any routing the router gives: it pads its new cells, moves them away from a pin that loses its access point (DRT-1231) before it reroutes any old net, and gives the nets of leftover markers new global routes and routes them again, up to three times, before it fails. **The round is not yet convergent**: a test that cuts its first routing pass short left 54 markers, and the marker rounds kept exactly those 54 through 64 iterations, the same signature as the rebuild's failure (a second `detailed_route` in one session stuck on shorts of a new buffer's output net along a row), while every first routing pass has converged. Each pass after the first needs a session of its own (run "Release 1.0.1").
 
 Closed since the run "Routed pass of the RTL after the second review" (`925e97b`):
 
@@ -47,6 +47,7 @@ Closed since the run "Routed pass of the RTL after the second review" (`925e97b`
 Open:
 
 - CI takes about 26 minutes against an aim of 20: `.ci/run` passed from a clean clone of `f58463c` with an empty HOME in 1,542 s, with release 1.1's function checks and throughput runs as parts of their own, while a release build routed and an ECO round ran on the same machine. The flow through global placement sets that time (global placement alone 16 to 18 minutes).
+- The ECO round's routing passes after the first run in the same session and did not converge in the test of the marker rounds (54 markers kept through 64 iterations); a round whose first pass leaves markers or stops with DRT-1231 still fails, as the rebuild on the other machine did.
 - The ECO round's handling of DRT-1231 (moving new cells away, else rerouting the pin's net) has not been seen to act: a scripted case that places a new buffer beside a flop did not make the router stop with DRT-1231 in any placement tried (a few hundred on a scratch design, one on the routed design), and the binary places that message in the router's set-up of a net's terminals, not in pin access. The marker rounds are tested by cutting the first routing pass short (run "Release 1.0.1").
 - Detailed routing repeats on this machine but did not on another machine of the same kind, for a cause not found (run "Release 1.0.1").
 - The static drop of VSS is 2.64% against the 3% limit, on macro power that rests on the typical-only SRAM views.
