@@ -15,8 +15,8 @@ SETUP_REPAIR_TNS ?= 10
 # hold slack to the picosecond on that design; the margin covers the rerouted nets
 ECO_ROUND ?= 1
 ECO_HOLD_MARGIN ?= 5
-# Free sites on each side of a new cell, so that no old neighbour loses pin access, and the rounds
-# of routing again the nets of leftover markers before the round fails
+# Free sites on each side of a new cell, so that no old neighbour loses pin access, and the routing
+# passes after the first, each in a session of its own, before the round fails
 ECO_PADDING ?= 2
 ECO_MARKER_ROUNDS ?= 3
 # Edits of a functional change or of a test case, sourced after the repairs, and the iterations
@@ -109,10 +109,13 @@ $(ECS)/5_route.spef: $(STAMPS)/extract
 
 # Repair what is left on the routed design and route the changed nets again
 # flock refuses a second copy of the round in the same build folder.
-$(eval $(call stamp,eco,$(ECS)/5_route.odb $(ECS)/5_route.spef flow/eco.tcl $(BACKEND_COMMON) $(STAMPS)/eco_settings.txt \
-  $(ECO_EDIT_TCL)))
+$(eval $(call stamp,eco,$(ECS)/5_route.odb $(ECS)/5_route.spef flow/eco.tcl flow/eco_route.tcl flow/eco_passes.sh \
+  $(BACKEND_COMMON) $(STAMPS)/eco_settings.txt $(ECO_EDIT_TCL)))
 $(ECS)/5_3_eco.odb: $(STAMPS)/eco
-	$(call BACKEND,eco,$(ECS)/5_route.odb,$@,eco,ECO_SPEF=$(ECS)/5_route.spef $(ECO_SETTINGS),flock --nonblock --conflict-exit-code 75 $(ECS)/eco.lock)
+	$(call BACKEND,eco,$(ECS)/5_route.odb,$(ECS)/5_2_eco.odb,eco,ECO_SPEF=$(ECS)/5_route.spef $(ECO_SETTINGS),flock --nonblock --conflict-exit-code 75 $(ECS)/eco.lock)
+	@FLOW_VARS=$(ECS)/objects/vars.tcl ECS_BUILD=$(ECS) BACKEND_THREADS=$(BACKEND_THREADS) $(ECO_SETTINGS) \
+	  flock --nonblock --conflict-exit-code 75 $(ECS)/eco.lock \
+	  flow/eco_passes.sh $(ECS)/5_2_eco.odb $@ $$(( $(ECO_MARKER_ROUNDS) + 1 )) $(ECS)/logs
 
 eco: $(ECS)/5_3_eco.odb
 

@@ -9,7 +9,6 @@ set reports $::env(ECS_BUILD)/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set padding $::env(ECO_PADDING)
-set marker_rounds $::env(ECO_MARKER_ROUNDS)
 
 # Read the routed design's own extraction at both corners
 foreach corner {slow fast} {
@@ -128,6 +127,11 @@ if {$touched eq {}} {
     global_route -end_incremental
     report_slvt_share "eco"
     write_db $::env(STAGE_OUT)
+    close [open [file rootname $::env(STAGE_OUT)].cells w]
+    set channel [open [file rootname $::env(STAGE_OUT)].state w]
+    puts $channel "done"
+    close $channel
+    puts "eco: nothing to route"
     exit
 }
 
@@ -159,141 +163,18 @@ foreach net [$block getNets] {
     }
 }
 
-# Read the nets of each marker in the router's report, leaving out the supplies
-proc marker_nets {report} {
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set nets {}
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-            set net [$::block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$::block findNet [string map {\\ ""} $name]]
-            }
-            if {$net eq "NULL"} {
-                error "eco: marker net $name is not in the design"
-            }
-            if {![$net isSpecial]} {
-                lappend nets [$net getName]
-            }
-        }
-    }
-    return [lsort -unique $nets]
-}
-
-# Give nets new global routes, with their wires removed
-proc route_globally_again {names} {
-    global_route -start_incremental
-    foreach name $names {
-        set net [$::block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        grt::add_net_to_route $net
-    }
-    global_route -end_incremental
-    check_guides $names
-}
-
-# Route in detail
-# On DRT-1231, the new cells near the pin are legalised again with twice the free sites, and only
-# when none is near is the pin's own net routed again. After routing, the nets of any marker get
-# new global routes and are routed again, a bounded number of times.
-set routing_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
-set first_pass {}
-set later_passes {}
-if {$::env(ECO_ROUTE_ITERATIONS) ne ""} {
-    set first_pass [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-
-    # Give later passes the router's usual 64 iterations back, since it keeps the cut between calls
-    set later_passes [list -droute_end_iter 64]
-}
-set access_moves 0
-set marker_round 0
-while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$routing_options {*}$first_pass} message]
-    set first_pass $later_passes
-    set routing_log [utl::teeStringEnd]
-    if {$failed} {
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $routing_log line pin]} {
-            error "eco: detailed routing stopped: $message"
-        }
-        if {[incr access_moves] > 3} {
-            error "eco: detailed routing stopped on DRT-1231 after $access_moves moves: $line"
-        }
-        set split [string last / $pin]
-        set victim [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$victim eq "NULL"} {
-            error "eco: no instance for pin $pin of DRT-1231"
-        }
-        set box [$victim getBBox]
-        set reach [ord::microns_to_dbu 2.0]
-        set near {}
-        foreach inst [changed_cells] {
-            set other [$inst getBBox]
-            set row [[$victim getMaster] getHeight]
-            if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach &&
-                    [$other yMax] >= [$box yMin] - $row && [$other yMin] <= [$box yMax] + $row} {
-                lappend near $inst
-            }
-        }
-        if {$near ne {}} {
-            puts "eco: pin $pin has no access point, legalising [join [lmap inst $near { $inst getName }]] with [expr {2 * $padding + 1}] free sites"
-            set padding [expr {2 * $padding + 1}]
-            global_route -start_incremental
-            legalise $near $padding
-            set moved [touched_nets]
-            destroy_wires $moved
-            global_route -end_incremental
-            check_guides $moved
-        } else {
-            set net [[$victim findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            if {$net eq "NULL"} {
-                error "eco: pin $pin of DRT-1231 has no net"
-            }
-            puts "eco: pin $pin has no access point and no new cell is near it, routing [$net getName] again"
-            route_globally_again [list [$net getName]]
-        }
-        continue
-    }
-    set violations [drt::detailed_route_num_drvs]
-    if {$violations == 0 || $marker_round >= $marker_rounds} {
-        break
-    }
-    incr marker_round
-    set again [marker_nets $reports/eco_drc.rpt]
-    if {$again eq {}} {
-        puts "eco: $violations routing violations between supplies and fixed shapes only"
-        break
-    }
-    puts "eco: $violations routing violations, round $marker_round of $marker_rounds routes [llength $again] nets again: [lrange $again 0 9]"
-    file copy -force $reports/eco_drc.rpt $reports/eco_drc_$marker_round.rpt
-    route_globally_again $again
-}
-check_antennas -report_file $reports/eco_antenna.rpt
-if {[ant::antenna_violation_count] > 0} {
-    repair_antennas -iterations 5 -ratio_margin 20
-    detailed_route {*}$routing_options {*}$later_passes
-    check_antennas -report_file $reports/eco_antenna.rpt
-}
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations detailed-route violations, [ant::antenna_violation_count] antenna violations"
-
-# Check that every signal net with two or more pins has wires
-set open {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        lappend open [$net getName]
+# Write the placed and globally routed round, with the names of its new cells, for the routing passes
+# Each routing pass runs in a session of its own (flow/eco_route.tcl): a second detailed_route in
+# one session kept its markers through 64 iterations, where a first one cleared them.
+set names [open [file rootname $::env(STAGE_OUT)].cells w]
+foreach inst [changed_cells] {
+    if {![dict exists $cells [$inst getName]]} {
+        puts $names [$inst getName]
     }
 }
-puts "eco: [llength $open] nets without wires"
-if {$open ne {} || $violations > 0} {
-    write_db [file rootname $::env(STAGE_OUT)]_failed.odb
-    error "eco: [llength $open] nets without wires ([lrange $open 0 4]), $violations routing violations"
-}
-
-report_design_area
-report_slvt_share "eco"
+close $names
+set channel [open [file rootname $::env(STAGE_OUT)].state w]
+puts $channel "route"
+close $channel
 write_db $::env(STAGE_OUT)
+puts "eco: placed and globally routed, [llength $touched] nets to route in detail"
