@@ -1,6 +1,6 @@
 # Functional-mode constraints of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit f737d60bc4fd
+# Design commit 801d55885eb0
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
