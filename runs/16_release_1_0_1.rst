@@ -128,6 +128,33 @@ buffer's output net along one row, while every first call has converged. Every r
 the round after the first therefore needs a session of its own, which the round does not have
 yet; it is listed as open.
 
+Routing passes in sessions of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``801d558`` splits the round: ``flow/eco.tcl`` repairs, legalises, routes globally and writes the
+database with the names of its new cells; ``flow/eco_passes.sh`` then runs ``flow/eco_route.tcl``,
+one detailed-routing pass per OpenROAD session, up to ``ECO_MARKER_ROUNDS + 1`` passes. A pass
+that ends with markers, that stops on DRT-1231 (after moving the new cells near the pin, or giving
+the pin's net a new global route) or that repairs antennas writes its database and leaves the
+routing to the next session; the round fails when the last pass is not clean. The same test, with
+the first pass cut to one iteration, on the release run's routed database:
+
+::
+
+    eco: pass 1, 54 detailed-route violations
+    eco: pass 1 ends: markers 54
+    eco: routing pass 2 from /var/cache/det/m2/5_2_eco_pass1.odb
+    [INFO DRT-0199]   Number of violations = 54.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: pass 2, 0 detailed-route violations
+    eco: 0 nets without wires
+    eco: pass 2 ends: done
+
+The second session cleared in one iteration the 54 markers that a second call in the first
+session had kept through 64, as the first call of the round as ``make`` runs it does. With one
+pass allowed the round fails (NEGATIVE_RESULT). The release builds above ran ``054e0c7``'s round,
+whose first pass was clean; the round of ``801d558`` has not yet run in a whole ``make release``.
+
 A first test of the marker rounds had let the router keep the first pass's cut of iterations in
 its later calls, which ran one iteration each; ``f737d60`` gives the later passes 64 iterations
 again.
@@ -249,5 +276,9 @@ The ECO round's two slew buffers now keep two free sites on each side, which mov
 places that the release run gave them, and setup changed by 0.04 ps; the worst setup path is the
 same, from ``u_pipe.g_bank[0].u_bank.read_data[35]`` to ``u_pipe.ins_time[1]``.
 
-Two clones made at ``054e0c7`` itself were started with ``make release THREADS=8`` from scratch
-(builds C and D); their result is not part of this record.
+Two clones made at ``054e0c7`` itself then ran ``make release THREADS=8`` from scratch (builds C
+and D, side by side with other runs; both were paused for a while with SIGSTOP to keep the
+machine's memory for CI and the ECO tests). Build C gave SIGNOFF PASS with ``--release`` and
+passed the own checks (``release_build: exit 0 after 9716 s``), with every figure of the table
+above equal to builds A and B, and its final database equal to build A's net for net
+(``compare_routes.py``). Build D had routed in detail (0 markers) when this record was written.
