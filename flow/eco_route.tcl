@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 set reports $::env(ECS_BUILD)/reports
+file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set pass $::env(ECO_PASS)
 set padding $::env(ECO_PADDING)
