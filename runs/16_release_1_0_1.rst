@@ -131,7 +131,7 @@ yet; it is listed as open.
 Routing passes in sessions of their own
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``801d558`` splits the round: ``flow/eco.tcl`` repairs, legalises, routes globally and writes the
+``801d558`` (with ``461e0b1``, which lets a pass make its reports folder) splits the round: ``flow/eco.tcl`` repairs, legalises, routes globally and writes the
 database with the names of its new cells; ``flow/eco_passes.sh`` then runs ``flow/eco_route.tcl``,
 one detailed-routing pass per OpenROAD session, up to ``ECO_MARKER_ROUNDS + 1`` passes. A pass
 that ends with markers, that stops on DRT-1231 (after moving the new cells near the pin, or giving
@@ -152,7 +152,8 @@ the first pass cut to one iteration, on the release run's routed database:
 
 The second session cleared in one iteration the 54 markers that a second call in the first
 session had kept through 64, as the first call of the round as ``make`` runs it does. With one
-pass allowed the round fails (NEGATIVE_RESULT). The release builds above ran ``054e0c7``'s round,
+pass allowed the round fails (``eco: pass 1 ends: markers 54``, then
+``eco: markers 54 after 1 routing passes`` and exit status 1). The release builds above ran ``054e0c7``'s round,
 whose first pass was clean; the round of ``801d558`` has not yet run in a whole ``make release``.
 
 A first test of the marker rounds had let the router keep the first pass's cut of iterations in
