@@ -13,24 +13,21 @@ messages, registers and the visible effect of each reset are specified in
 gives what you need to place the block in the chip, connect it, time it and
 bring it up.
 
-The block is signed off at release 1.0. ``signoff run signoff/ecs.toml
---release`` gave SIGNOFF PASS on the build of a ``make signoff`` from a clean
-clone of ``ee482f4`` (run "Release run"), with setup +1.3 ps at SS, hold +9.7 ps
-at FF, no slew, capacitance or fanout pin over its limit, a static drop of 2.64%
-on VSS and 1.35% on VDD, and the committed views equal to the rebuilt ones. The
-run before it (run "Closing run with the 20 ps hold margin") failed on one D pin
-at 251.5 ps of slew, which the ECO round of the release run buffered. The
-figures below come from that earlier run where they name it; the release run
-differs from it by those two buffers and by the feed points of the drop
-analysis.
+The block is signed off at release 1.0.1. ``make release`` at ``054e0c7``
+gave SIGNOFF PASS with ``signoff run signoff/ecs.toml --release`` in four
+builds (two from scratch, two moved there from ``e915206`` at the views), with
+final databases equal net for net (run "Release 1.0.1"): setup
++1.26 ps at SS, hold +9.7 ps at FF, no slew, capacitance or fanout pin over its
+limit, a static drop of 2.64% on VSS and 1.35% on VDD, and the committed views
+equal to the rebuilt ones. Release 1.0 (``ee482f4``, run "Release run") has the
+same layout apart from the places of the ECO round's two slew buffers.
 
-Every figure names its source. Sign-off figures come from the run "Closing run
-with the 20 ps hold margin", the ``make signoff`` of ``4b5e695`` with the ECO
-stage of ``fa6877e``, which ran before fill and changed no cell. Figures marked
-*the committed views* were measured on the views in ``views/``, which ``make
-handoff`` wrote at design commit ``1c37824`` from the final database of that
-run, on the netlist written with them, and on the files of that build
-(``scan_chains.txt`` and the feed points of ``flow/feed_points.tcl``).
+Every figure names its source. Figures from the run "Closing run with the
+20 ps hold margin" (``4b5e695``) are from before the ECO round buffered two
+slew pins, and its feed points for the drop analysis differ. Figures marked
+*the committed views* were measured on the views in ``views/`` and on the files
+of the build that wrote them (``scan_chains.txt`` and the feed points of
+``flow/feed_points.tcl``).
 
 Hand-off views
 --------------
@@ -42,12 +39,10 @@ lines of every view name its generator (``flow/views.tcl``), the OpenROAD
 version and the last commit that changed the design inputs (``rtl``,
 ``flow``, ``scripts``, ``design.json`` and the ``Makefile``). A later commit
 that changes only documents leaves the views unchanged. The committed views
-name OpenROAD 26Q2 and design commit ``1c37824``. Apart from those lines they
-are equal to the views that the run "Closing run with the 20 ps hold margin"
-wrote itself. The sign-off of that run had no such comparison yet, so sign-off
-has not compared them. From ``1c37824`` the ECO round repairs slew before
-timing, which buffered two nets inside the block on a copy of that run's
-routed database.
+name OpenROAD 26Q2 and the design commit of the flow they belong to. They were
+written by that flow's ``flow/views.tcl`` from the final database of the
+release run of ``ee482f4``, and the release 1.0.1 builds rebuilt them equal
+(LEF and SDC equal, Liberty within 1%).
 
 .. list-table::
    :header-rows: 1
