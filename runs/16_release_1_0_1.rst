@@ -35,7 +35,7 @@ Detailed routing on this machine
 
 The global-route database of the release run (``5_1_grt.odb`` of the clean clone of ``ee482f4``)
 was routed in detail again with ``flow/route.tcl`` of that commit, eight threads as the Makefile
-pins them, twice side by side (runs A and B), and the results were compared with
+pins them, twice (routing runs 1 and 2), and the results were compared with
 ``scripts/compare_routes.py``, which writes each database's DEF and compares components and nets
 statement by statement.
 
@@ -50,7 +50,7 @@ every iteration of the router's log (25,449 after the first, 0 after the last):
     compare_routes: signal wire length in DEF units 589211213 and 589211213, via statements 829696 and 829696
     compare_routes: same routing
 
-(A against B; B against the release run's ``5_route.odb`` gave the same four lines.) Detailed
+(Run 1 against run 2; run 2 against the release run's ``5_route.odb`` gave the same four lines.) Detailed
 routing therefore repeats on this machine at the pinned eight threads, across sessions and with
 other runs beside it. The cause of the other machine's difference was not found: thread count,
 ``FLOW_THREADS`` and ``BACKEND_THREADS`` are pinned by the Makefile on both, memory and CPU time are
@@ -63,14 +63,17 @@ converges on its own, and sign-off's ``rebuilt`` and ``record`` checks allow a L
 and a slack 2% of the period from the committed ones.
 
 The machine: 15 cores of an Intel Xeon (family 6, model 207, AVX-512 with FP16), 47 GB, Debian 13,
-OpenROAD 26Q2, no limit on memory or CPU time (``ulimit -a``). Run A was first killed by the kernel
+OpenROAD 26Q2, no limit on memory or CPU time (``ulimit -a``). Run 1 was first killed by the kernel
 when four routing sessions of about 14 GB each were started side by side (``Out of memory: Killed
 process ... (openroad.bin)``); it was started again alone.
 
 ECO round
 ---------
 
-The round was rewritten so that it closes on whatever the router gives:
+The round was rewritten so that it closes on whatever the router gives. This is the round of
+``054e0c7``, which the release builds below ran; since ``801d558`` its routing passes run in sessions
+of their own (see "Routing passes in sessions of their own").
+
 
 - New cells are legalised with two free sites on each side (``ECO_PADDING``), so that they do not
   abut an old cell. Resized cells keep their place.
