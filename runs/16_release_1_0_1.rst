@@ -285,5 +285,6 @@ and D, side by side with other runs; both were paused for a while with SIGSTOP t
 machine's memory for CI and the ECO tests). Build C gave SIGNOFF PASS with ``--release`` and
 passed the own checks (``release_build: exit 0 after 9716 s``), with every figure of the table
 above equal to builds A and B, and its final database equal to build A's net for net
-(``compare_routes.py``). Build D also gave SIGNOFF PASS with ``--release``, with the same figures and its final database
-equal to build A's net for net; its own checks were running when this record was written.
+(``compare_routes.py``). Build D also gave SIGNOFF PASS with ``--release`` and passed the own checks
+(``release_build: exit 0 after 12726 s``, with pauses), with the same figures and its final
+database equal to build A's net for net.

@@ -31,7 +31,7 @@ Sign-off figures come from the release builds of release 1.0.1: `make release` i
 
 ## Status
 
-**Release 1.0 is signed off; release 1.0.1 (`054e0c7`) rebuilds it.** `make release THREADS=8` in two clones of `054e0c7` built everything from synthesis to GDS and views and gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` in both (30 checks), with the own checks passing; the two final databases are equal net for net and cell for cell. Setup at SS is +1.26 ps and hold at FF +9.7 ps, no pin is over a slew, capacitance or fanout limit, the committed views in [views/](views) equal the rebuilt ones, and every figure lies within 2% of `runs/signoff.csv`. Those two clones were made at `e915206`, stopped when the views' extraction could not write its file, and were moved to `054e0c7` (the fix and the views renamed for it) and built on from the extraction. Two more clones made at `054e0c7` itself then ran `make release` from scratch and also gave SIGNOFF PASS with `--release`, with the same figures and final databases equal net for net; the first also passed the own checks, and the second's own checks were running when this was written. [signoff/pending](signoff/pending) is empty.
+**Release 1.0 is signed off; release 1.0.1 (`054e0c7`) rebuilds it.** `make release THREADS=8` in two clones of `054e0c7` built everything from synthesis to GDS and views and gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` in both (30 checks), with the own checks passing; the two final databases are equal net for net and cell for cell. Setup at SS is +1.26 ps and hold at FF +9.7 ps, no pin is over a slew, capacitance or fanout limit, the committed views in [views/](views) equal the rebuilt ones, and every figure lies within 2% of `runs/signoff.csv`. Those two clones were made at `e915206`, stopped when the views' extraction could not write its file, and were moved to `054e0c7` (the fix and the views renamed for it) and built on from the extraction. Two more clones made at `054e0c7` itself then ran `make release` from scratch and also gave SIGNOFF PASS with `--release`, with the same figures and final databases equal net for net; both also passed the own checks. [signoff/pending](signoff/pending) is empty.
 
 Release 1.0 was signed off on one build: `make signoff` from a clean clone of `ee482f4` and `signoff run signoff/ecs.toml --release` on that build gave **SIGNOFF PASS** (run "Release run"), with the release sign-off run again by hand because sign-off refuses `--release` together with `--record`. A `make signoff` from a clean clone of `9a89abb` (its `rtl/`, `flow/`, `scripts/`, `tb/`, `signoff/` and `design.json` equal to `ee482f4`), on another machine of the same kind with the Makefile's defaults and an empty HOME, then repeated the release run through global route figure for figure but not in detailed routing: 589,225 um of wire and 829,383 vias against 589,211 um and 829,696, and slack before the ECO round of +0.2 ps setup at SS and +19.4 / +6.8 ps hold at SS / FF against +1.3, +19.7 and +9.7. Its ECO round inserted 3 slew buffers, stopped once with DRT-1231 on the SE pin of a flop beside a new buffer, rerouted that pin's net (27 loads) and ended after 64 iterations with 9 routing violations, so it stopped the make after 203 minutes and no sign-off ran.
 
