@@ -146,7 +146,7 @@ the first pass cut to one iteration, on the release run's routed database:
 
     eco: pass 1, 54 detailed-route violations
     eco: pass 1 ends: markers 54
-    eco: routing pass 2 from /var/cache/det/m2/5_2_eco_pass1.odb
+    eco: routing pass 2 from .../5_2_eco_pass1.odb
     [INFO DRT-0199]   Number of violations = 54.
     [INFO DRT-0199]   Number of violations = 0.
     eco: pass 2, 0 detailed-route violations
