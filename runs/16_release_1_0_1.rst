@@ -137,7 +137,8 @@ Routing passes in sessions of their own
 ``801d558`` (with ``461e0b1``, which lets a pass make its reports folder) splits the round: ``flow/eco.tcl`` repairs, legalises, routes globally and writes the
 database with the names of its new cells; ``flow/eco_passes.sh`` then runs ``flow/eco_route.tcl``,
 one detailed-routing pass per OpenROAD session, up to ``ECO_MARKER_ROUNDS + 1`` passes. A pass
-that ends with markers, that stops on DRT-1231 (after moving the new cells near the pin, or giving
+that ends with markers leaves them, with their wires, to the next session (the marker nets
+no longer get new global routes); a pass that stops on DRT-1231 (after moving the new cells near the pin, or giving
 the pin's net a new global route) or that repairs antennas writes its database and leaves the
 routing to the next session; the round fails when the last pass is not clean. The same test, with
 the first pass cut to one iteration, on the release run's routed database:

@@ -35,7 +35,7 @@ Sign-off figures come from the release builds of release 1.0.1: `make release` i
 
 Release 1.0 was signed off on one build: `make signoff` from a clean clone of `ee482f4` and `signoff run signoff/ecs.toml --release` on that build gave **SIGNOFF PASS** (run "Release run"), with the release sign-off run again by hand because sign-off refuses `--release` together with `--record`. A `make signoff` from a clean clone of `9a89abb` (its `rtl/`, `flow/`, `scripts/`, `tb/`, `signoff/` and `design.json` equal to `ee482f4`), on another machine of the same kind with the Makefile's defaults and an empty HOME, then repeated the release run through global route figure for figure but not in detailed routing: 589,225 um of wire and 829,383 vias against 589,211 um and 829,696, and slack before the ECO round of +0.2 ps setup at SS and +19.4 / +6.8 ps hold at SS / FF against +1.3, +19.7 and +9.7. Its ECO round inserted 3 slew buffers, stopped once with DRT-1231 on the SE pin of a flop beside a new buffer, rerouted that pin's net (27 loads) and ended after 64 iterations with 9 routing violations, so it stopped the make after 203 minutes and no sign-off ran.
 
-On this machine detailed routing repeats exactly: the release run's global-route database routed twice at the pinned eight threads, and the release builds' own routing, gave the same routing net for net (589,211 um, 829,696 vias), as `scripts/compare_routes.py` shows (run "Release 1.0.1"). The cause of the other machine's difference was not found, so **the layout repeats only on a machine like this one**, and the ECO round was changed to close on any routing the router gives: it pads its new cells, moves them away from a pin that loses its access point (DRT-1231) before it reroutes any old net, and gives the nets of leftover markers new global routes and routes them again, up to three times, before it fails. A test that cut the first routing pass short left 54 markers, and a second `detailed_route` in the same session kept exactly those 54 through 64 iterations, the signature of the rebuild's failure (shorts of a new buffer's output net along a row), while every first routing pass has converged. Since `801d558` each routing pass of the round runs in an OpenROAD session of its own, and in the same test the second session cleared the 54 markers in one iteration (run "Release 1.0.1"). The release builds ran the round of `054e0c7`; the round of `801d558` has not yet run in a whole `make release`.
+On this machine detailed routing repeats exactly: the release run's global-route database routed twice at the pinned eight threads, and the release builds' own routing, gave the same routing net for net (589,211 um, 829,696 vias), as `scripts/compare_routes.py` shows (run "Release 1.0.1"). The cause of the other machine's difference was not found, so **the layout repeats only on a machine like this one**, and the ECO round was changed to close on any routing the router gives: it pads its new cells, moves them away from a pin that loses its access point (DRT-1231) before it reroutes any old net, and routes again, up to three times, what a pass leaves with markers, before it fails. A test that cut the first routing pass short left 54 markers, and a second `detailed_route` in the same session kept exactly those 54 through 64 iterations, the signature of the rebuild's failure (shorts of a new buffer's output net along a row), while every first routing pass has converged. Since `801d558` each routing pass of the round runs in an OpenROAD session of its own, which continues from the markers of the pass before it (the new global routes of the marker nets are dropped), and in the same test the second session cleared the 54 markers in one iteration (run "Release 1.0.1"). The release builds ran the round of `054e0c7`; the round of `801d558` has not yet run in a whole `make release`.
 
 Closed since the run "Routed pass of the RTL after the second review" (`925e97b`):
 
