@@ -56,70 +56,55 @@ proc changed_cells {} {
     return $changed
 }
 
-# Legalise the given cells, the new ones with the given free sites on each side, and no other cell
-proc legalise {insts sites} {
-    set moving [dict create]
-    foreach inst $insts {
-        dict set moving $inst 1
-    }
-    set locked {}
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    foreach inst $insts {
-        if {![dict exists $::cells [$inst getName]]} {
-            dpl::set_padding_inst $inst $sites $sites
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
-
 # Legalise new and resized cells only, keeping free sites beside the new ones
 # A rebuild's round stopped with DRT-1231 (a pin without access point) on a flop beside a new
 # buffer, so new cells keep a gap to their old neighbours' pins.
 set changed [changed_cells]
-legalise $changed $padding
+set moving [dict create]
+foreach inst $changed {
+    dict set moving $inst 1
+    if {![dict exists $cells [$inst getName]]} {
+        dpl::set_padding_inst $inst $padding $padding
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 puts "eco: [llength $changed] new or resized cells, the new ones legalised with $padding free sites on each side"
 
 # Remove the wires of every net whose pins changed or moved
-proc touched_nets {} {
-    set touched {}
-    foreach inst [changed_cells] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend touched [$net getName]
-            }
-        }
-    }
-    foreach net [$::block getNets] {
-        set name [$net getName]
-        if {![$net isSpecial] && (![dict exists $::pins $name] ||
-                [dict get $::pins $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]])} {
-            lappend touched $name
-        }
-    }
-    return [lsort -unique $touched]
-}
-
-proc destroy_wires {names} {
-    foreach name $names {
-        set wire [[$::block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+set touched {}
+foreach inst [changed_cells] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched [$net getName]
         }
     }
 }
-
-set touched [touched_nets]
-destroy_wires $touched
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins $name] ||
+            [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]])} {
+        lappend touched $name
+    }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 puts "eco: [llength $touched] nets to route again"
 
 # Keep the routed design as it is if the repair changed nothing
@@ -137,20 +122,16 @@ if {$touched eq {}} {
 
 # Route the touched nets globally
 # Each touched net must leave global routing with guides, or the detailed router skips it and leaves it open.
-proc check_guides {names} {
-    set unguided {}
-    foreach name $names {
-        if {[llength [[$::block findNet $name] getGuides]] == 0} {
-            lappend unguided $name
-        }
-    }
-    if {$unguided ne {}} {
-        error "eco: [llength $unguided] nets to route have no global route, for example [lrange $unguided 0 4]"
+global_route -end_incremental
+set unguided {}
+foreach name $touched {
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+        lappend unguided $name
     }
 }
-
-global_route -end_incremental
-check_guides $touched
+if {$unguided ne {}} {
+    error "eco: [llength $unguided] nets to route have no global route, for example [lrange $unguided 0 4]"
+}
 
 # Take the non-default rules off every clock net, not only the rerouted ones
 # With the rules kept, the round on the routed design of 925e97b ended with 640 spacing markers on
