@@ -1,6 +1,6 @@
 # Shift-mode constraints of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit 461e0b1f1333
+# Design commit af7c9719c3ae
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
