@@ -137,6 +137,14 @@ ir: $(ECS)/detail_place.odb
 # Back end, from the placed database to the hand-off views
 include flow/backend.mk
 
+# Changes made as ECOs on the routed design, each with a make file of its own, which may add
+# parts to CI, configurations to sign off, and their builds and own checks
+CI_ECO_PARTS :=
+RELEASE_CONFIGS := ecs
+RELEASE_DEPS :=
+RELEASE_CHECKS :=
+-include $(sort $(wildcard eco/*.mk))
+
 $(ECS)/3_place.odb: $(ECS)/detail_place.odb
 	@cp $< $@
 
@@ -220,32 +228,29 @@ ci-early: ci-flow
 # Whole rebuild to GDS and the views, then sign-off and the own checks
 # The own checks run whatever the verdict; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(ECS)/6_final.gds views
+signoff: $(ECS)/6_final.gds views $(RELEASE_DEPS)
 	@status=0; \
-	  signoff run signoff/ecs.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ecs || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  for config in $(RELEASE_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config || status=1; \
+	  done; \
+	  $(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || status=1; \
 	  exit $$status
 
 # Release: the whole rebuild, each configuration's sign-off with --release, and the own checks
 # signoff takes --release and --record only in separate runs, and a release compares its figures
 # with the committed record, so the record is written by make record in a run of its own.
-RELEASE_CONFIGS ?= ecs
 .PHONY: release record
-release: $(ECS)/6_final.gds views
+release: $(ECS)/6_final.gds views $(RELEASE_DEPS)
 	@status=0; \
 	  for config in $(RELEASE_CONFIGS); do \
 	    signoff run signoff/$$config.toml --release -j $(THREADS) --out $(BUILD)/signoff/$$config || status=1; \
 	  done; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || status=1; \
 	  exit $$status
 
 record: $(ECS)/6_final.gds views
 	signoff run signoff/ecs.toml --record -j $(THREADS) --out $(BUILD)/signoff/record
 
-# Changes made as ECOs on the routed design, each with a make file of its own, which may add
-# parts to CI in CI_ECO_PARTS
-CI_ECO_PARTS :=
--include $(sort $(wildcard eco/*.mk))
 
 # Layout picture of a database for the README
 PICTURE_DB ?= $(ECS)/detail_place.odb

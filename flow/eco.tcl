@@ -31,6 +31,12 @@ foreach net [$block getNets] {
 # The slew margin keeps a repaired pin under the limit once its net is routed again.
 remove_fillers
 global_route -start_incremental
+
+# Apply the netlist edits of a functional change ahead of the repairs
+if {[info exists ::env(ECO_PATCH_TCL)] && $::env(ECO_PATCH_TCL) ne ""} {
+    puts "eco: netlist edits from $::env(ECO_PATCH_TCL)"
+    source $::env(ECO_PATCH_TCL)
+}
 repair_design -slew_margin 2 -cap_margin 2
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
