@@ -1,6 +1,6 @@
 # LEF abstract of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit af7c9719c3ae
+# Design commit b9de81479bcf
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
