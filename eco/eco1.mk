@@ -72,11 +72,11 @@ $(ECO1_LAYOUT)/start.spef: $(STAMPS)/eco1_extract $(ECO1_LAYOUT)/objects/vars.tc
 	$(call BACKEND,extract,$(ECO1_START),$@,extract)
 
 # Apply the patch inside the ECO round, which repairs, legalises and routes as in 1.0
-ECO1_SETTINGS := $(ECO_SETTINGS) ECO_PATCH_TCL=$(CURDIR)/$(ECO1_PATCH)/apply_patch.tcl \
+ECO1_SETTINGS := $(ECO_SETTINGS) ECO_ROUTE_ALL=1 ECO_PATCH_TCL=$(CURDIR)/$(ECO1_PATCH)/apply_patch.tcl \
   ECO1_EDITS=$(ECO1_LAYOUT)/patch_edits.tcl ECO1_SCAN_CHAINS=$(ECS)/scan_chains.txt \
   ECO1_SCAN_OUT=$(ECO1_LAYOUT)/scan_chains.txt
 $(eval $(call stamp,eco1_round,$(ECO1_START) $(ECO1_LAYOUT)/start.spef $(ECO1_LAYOUT)/patch_edits.tcl \
-  $(ECO1_PATCH)/apply_patch.tcl $(ECS)/scan_chains.txt flow/eco.tcl flow/eco_route.tcl flow/eco_passes.sh \
+  $(ECO1_PATCH)/apply_patch.tcl eco/eco1.mk $(ECS)/scan_chains.txt flow/eco.tcl flow/eco_route.tcl flow/eco_passes.sh \
   $(BACKEND_COMMON) $(STAMPS)/eco_settings.txt))
 $(ECO1_LAYOUT)/5_3_eco.odb: private ECS := $(ECO1_LAYOUT)
 $(ECO1_LAYOUT)/5_3_eco.odb: $(STAMPS)/eco1_round $(ECO1_LAYOUT)/objects/vars.tcl
@@ -84,11 +84,26 @@ $(ECO1_LAYOUT)/5_3_eco.odb: $(STAMPS)/eco1_round $(ECO1_LAYOUT)/objects/vars.tcl
 	@FLOW_VARS=$(ECO1_LAYOUT)/objects/vars.tcl ECS_BUILD=$(ECO1_LAYOUT) BACKEND_THREADS=$(BACKEND_THREADS) $(ECO_SETTINGS) \
 	  flow/eco_passes.sh $(ECO1_LAYOUT)/5_2_eco.odb $@ $$(( $(ECO_MARKER_ROUNDS) + 1 )) $(ECO1_LAYOUT)/logs
 
+# Repair the routed patch on its own extraction, in a second round on the incremental path
+$(eval $(call stamp,eco1_extract_patch,$(ECO1_LAYOUT)/5_3_eco.odb flow/extract.tcl $(BACKEND_COMMON)))
+$(ECO1_LAYOUT)/5_3_eco.spef: private ECS := $(ECO1_LAYOUT)
+$(ECO1_LAYOUT)/5_3_eco.spef: $(STAMPS)/eco1_extract_patch
+	$(call BACKEND,extract,$(ECO1_LAYOUT)/5_3_eco.odb,$@,extract_patch)
+
+$(eval $(call stamp,eco1_repair,$(ECO1_LAYOUT)/5_3_eco.odb $(ECO1_LAYOUT)/5_3_eco.spef flow/eco.tcl flow/eco_route.tcl \
+  flow/eco_passes.sh $(BACKEND_COMMON) $(STAMPS)/eco_settings.txt))
+$(ECO1_LAYOUT)/5_5_repair.odb: private ECS := $(ECO1_LAYOUT)
+$(ECO1_LAYOUT)/5_5_repair.odb: $(STAMPS)/eco1_repair
+	@mkdir -p $(ECO1_LAYOUT)/logs/repair
+	$(call BACKEND,eco,$(ECO1_LAYOUT)/5_3_eco.odb,$(ECO1_LAYOUT)/5_4_repair.odb,repair,ECO_SPEF=$(ECO1_LAYOUT)/5_3_eco.spef $(ECO_SETTINGS))
+	@FLOW_VARS=$(ECO1_LAYOUT)/objects/vars.tcl ECS_BUILD=$(ECO1_LAYOUT) BACKEND_THREADS=$(BACKEND_THREADS) $(ECO_SETTINGS) \
+	  flow/eco_passes.sh $(ECO1_LAYOUT)/5_4_repair.odb $@ $$(( $(ECO_MARKER_ROUNDS) + 1 )) $(ECO1_LAYOUT)/logs/repair
+
 # Fill, GDS and the final netlist
-$(eval $(call stamp,eco1_finish,$(ECO1_LAYOUT)/5_3_eco.odb flow/finish.tcl $(BACKEND_COMMON)))
+$(eval $(call stamp,eco1_finish,$(ECO1_LAYOUT)/5_5_repair.odb flow/finish.tcl $(BACKEND_COMMON)))
 $(ECO1_LAYOUT)/6_final.odb $(ECO1_LAYOUT)/6_final.def $(ECO1_LAYOUT)/6_final.v &: private ECS := $(ECO1_LAYOUT)
 $(ECO1_LAYOUT)/6_final.odb $(ECO1_LAYOUT)/6_final.def $(ECO1_LAYOUT)/6_final.v &: $(STAMPS)/eco1_finish
-	$(call BACKEND,finish,$(ECO1_LAYOUT)/5_3_eco.odb,$(ECO1_LAYOUT)/6_final.odb,finish)
+	$(call BACKEND,finish,$(ECO1_LAYOUT)/5_5_repair.odb,$(ECO1_LAYOUT)/6_final.odb,finish)
 
 $(eval $(call stamp,eco1_gds,$(ECO1_LAYOUT)/6_final.def flow/check_layers.py))
 $(ECO1_LAYOUT)/6_final.gds: private ECS := $(ECO1_LAYOUT)
