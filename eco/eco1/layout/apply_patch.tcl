@@ -257,6 +257,32 @@ foreach inst $patch_new {
 if {$unplaced > 0} {
     puts "eco1: $unplaced cells with no placed neighbour start at u_pipe.credit_valid"
 }
+
+# Spread the new cells by global placement from those places, with every 1.0 cell fixed
+# Measured on 1.0.1's placed database, each placement followed by a global route of every net
+# with flow/route.tcl's layer adjustments and ten extra iterations: the mean places alone left the
+# patch's nets at 184,468 um of half-perimeter, moved cells up to 25 um in legalisation, and the
+# global route ended with 7,319 overflow at a demand of 1,542,629 and 1,073,547 um; spread by
+# global placement they came to 89,974 um, moved at most 3 um, and the route had no overflow at a
+# demand of 1,129,997 and 797,980 um (the placed database without the patch: 960,963 and
+# 683,793 um). ECO1_PLACE=mean keeps the mean places.
+if {![info exists ::env(ECO1_PLACE)] || $::env(ECO1_PLACE) ne "mean"} {
+    set patch_firm {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $patch_place $inst]} {
+            $inst setPlacementStatus FIRM
+            lappend patch_firm $inst
+        }
+    }
+    global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+    foreach inst $patch_firm {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $patch_new {
+        dict set patch_place $inst [$inst getLocation]
+    }
+    puts "eco1: new cells spread by global placement around [llength $patch_firm] fixed cells"
+}
 set patch_locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $patch_place $inst]} {

@@ -14,7 +14,7 @@ set marked 0
 foreach name [split [string trim [read $channel]] "\n"] {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
-        gui::select Inst $inst 0
+        gui::highlight_inst [$inst getName] 0
         incr marked
     }
 }
