@@ -1,6 +1,6 @@
 # LEF abstract of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit b9de81479bcf
+# Design commit bb319737961f
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

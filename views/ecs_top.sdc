@@ -1,6 +1,6 @@
 # Functional-mode constraints of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit b9de81479bcf
+# Design commit bb319737961f
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
