@@ -72,7 +72,7 @@ $(ECO1_LAYOUT)/start.spef: $(STAMPS)/eco1_extract $(ECO1_LAYOUT)/objects/vars.tc
 	$(call BACKEND,extract,$(ECO1_START),$@,extract)
 
 # Apply the patch inside the ECO round, which repairs, legalises and routes as in 1.0
-ECO1_SETTINGS := $(ECO_SETTINGS) ECO_ROUTE_ALL=1 ECO_PATCH_TCL=$(CURDIR)/$(ECO1_PATCH)/apply_patch.tcl \
+ECO1_SETTINGS := $(ECO_SETTINGS) ECO_PATCH_TCL=$(CURDIR)/$(ECO1_PATCH)/apply_patch.tcl \
   ECO1_EDITS=$(ECO1_LAYOUT)/patch_edits.tcl ECO1_SCAN_CHAINS=$(ECS)/scan_chains.txt \
   ECO1_SCAN_OUT=$(ECO1_LAYOUT)/scan_chains.txt
 $(eval $(call stamp,eco1_round,$(ECO1_START) $(ECO1_LAYOUT)/start.spef $(ECO1_LAYOUT)/patch_edits.tcl \
@@ -169,3 +169,14 @@ eco1-own-checks: $(ECO1_LAYOUT)/6_final.gds
 RELEASE_CONFIGS += ecs_eco1
 RELEASE_DEPS += eco1-views $(ECO1_LAYOUT)/synth.v $(ECO1)/design.json
 RELEASE_CHECKS += eco1-own-checks
+
+# Layout picture of the patched design with the cells of both ECO rounds marked
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_LAYOUT)/6_final.odb
+	@cat $(ECO1_LAYOUT)/5_2_eco.cells $(ECO1_LAYOUT)/5_4_repair.cells > $(ECO1_LAYOUT)/picture_cells.txt
+	LAYOUT_DB=$(ECO1_LAYOUT)/6_final.odb LAYOUT_MARK=$(ECO1_LAYOUT)/picture_cells.txt \
+	  LAYOUT_PNG=$(CURDIR)/$(ECO1_LAYOUT)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash $(ECO1_PATCH)/picture.tcl > $(ECO1_LAYOUT)/picture.log 2>&1
+	@grep "^picture:" $(ECO1_LAYOUT)/picture.log
+	convert $(ECO1_LAYOUT)/layout_full.png -resize 420x -colors 64 -strip doc/eco1_layout.png
+	@echo "eco1-picture: wrote doc/eco1_layout.png from $(ECO1_LAYOUT)/6_final.odb"

@@ -29,14 +29,8 @@ foreach net [$block getNets] {
 # Repair slew, capacitance and fanout, then setup and hold, with incremental global routes for
 # the changed nets
 # The slew margin keeps a repaired pin under the limit once its net is routed again.
-# A change that touches thousands of nets routes every signal net again instead (ECO_ROUTE_ALL),
-# because the incremental global router takes the routed wires as blockages: with the 7,567 nets of
-# release 1.1's patch it had not ended after an hour, where a whole global route takes minutes.
-set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"}]
 remove_fillers
-if {!$route_all} {
-    global_route -start_incremental
-}
+global_route -start_incremental
 
 # Apply the netlist edits of a functional change ahead of the repairs
 if {[info exists ::env(ECO_PATCH_TCL)] && $::env(ECO_PATCH_TCL) ne ""} {
@@ -121,9 +115,7 @@ puts "eco: [llength $touched] nets to route again"
 
 # Keep the routed design as it is if the repair changed nothing
 if {$touched eq {}} {
-    if {!$route_all} {
-        global_route -end_incremental
-    }
+    global_route -end_incremental
     report_slvt_share "eco"
     write_db $::env(STAGE_OUT)
     close [open [file rootname $::env(STAGE_OUT)].cells w]
@@ -134,34 +126,9 @@ if {$touched eq {}} {
     exit
 }
 
-# Route the touched nets globally, or every signal net with the layer adjustments of flow/route.tcl
+# Route the touched nets globally
 # Each touched net must leave global routing with guides, or the detailed router skips it and leaves it open.
-if {$route_all} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            lappend touched [$net getName]
-        }
-    }
-    set touched [lsort -unique $touched]
-    foreach {layer adjustment} {M2 0.40 M3 0.30 M4 0.25 M5 0.25 M6 0.20 M7 0.20} {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    file delete $reports/eco_congestion.rpt
-    pin_access
-    global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
-    if {[file exists $reports/eco_congestion.rpt]} {
-        set channel [open $reports/eco_congestion.rpt]
-        set overflow [regexp -all -line {^violation type} [read $channel]]
-        close $channel
-        if {$overflow > 0} {
-            error "eco: $overflow congested global-route cells after routing every net again"
-        }
-    }
-    puts "eco: every signal net routed again globally, [llength $touched] nets"
-} else {
-    global_route -end_incremental
-}
+global_route -end_incremental
 set unguided {}
 foreach name $touched {
     if {[llength [[$block findNet $name] getGuides]] == 0} {
@@ -172,17 +139,14 @@ if {$unguided ne {}} {
     error "eco: [llength $unguided] nets to route have no global route, for example [lrange $unguided 0 4]"
 }
 
-# Take the non-default rules off every clock net, not only the rerouted ones, unless every net is
-# routed again, which keeps them as flow/route.tcl does
+# Take the non-default rules off every clock net, not only the rerouted ones
 # With the rules kept, the round on the routed design of 925e97b ended with 640 spacing markers on
 # 165 clock nets, 415 of them against a rail at M1 and M2 pin stubs that the first route had
 # accepted, while the round had touched 214 nets, mostly its hold buffers' data nets. The rule is
 # the tree's own spacing choice, not a process rule, and the wires already drawn keep their spacing.
-if {!$route_all} {
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-        }
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
     }
 }
 
