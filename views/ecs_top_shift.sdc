@@ -1,6 +1,6 @@
 # Shift-mode constraints of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit bb319737961f
+# Design commit 055048d8461f
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
