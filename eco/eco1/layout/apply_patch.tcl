@@ -186,7 +186,7 @@ set body {}
 foreach line [concat $chains [list "chain end"]] {
     if {[string match "chain *" $line]} {
         if {$header ne ""} {
-            puts $chain_out [lreplace $header 5 5 [llength $body]]
+            puts $chain_out [regsub {\d+$} $header [llength $body]]
             puts $chain_out [join $body "\n"]
         }
         set header $line
