@@ -180,3 +180,16 @@ eco1-picture: $(ECO1_LAYOUT)/6_final.odb
 	@grep "^picture:" $(ECO1_LAYOUT)/picture.log
 	convert $(ECO1_LAYOUT)/layout_full.png -resize 420x -colors 64 -strip doc/eco1_layout.png
 	@echo "eco1-picture: wrote doc/eco1_layout.png from $(ECO1_LAYOUT)/6_final.odb"
+
+# Timing of the patched endpoints and the worst paths, one corner a session, on the final database
+# and its extraction
+.PHONY: eco1-report
+eco1-report: $(ECO1_VIEW_FILES)
+	@mkdir -p $(ECO1_LAYOUT)/reports
+	@for corner in slow fast; do \
+	  FLOW_VARS=$(ECS)/objects/vars.tcl BACKEND_THREADS=$(BACKEND_THREADS) PATCH_CORNER=$$corner \
+	    LAYOUT_DB=$(ECO1_LAYOUT)/6_final.odb LAYOUT_SPEF=$(ECO1_VIEWS)/$(DESIGN_TOP).spef ECO1_EDITS=$(ECO1_LAYOUT)/patch_edits.tcl \
+	    openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit $(ECO1_PATCH)/report_patch.tcl \
+	    > $(ECO1_LAYOUT)/reports/patch_timing_$$corner.txt 2>&1 \
+	    || { tail -5 $(ECO1_LAYOUT)/reports/patch_timing_$$corner.txt; exit 1; }; \
+	  grep "^report_patch:" $(ECO1_LAYOUT)/reports/patch_timing_$$corner.txt; done
