@@ -303,3 +303,12 @@ foreach inst $patch_new {
     }
 }
 puts "eco1: new cells legalised, largest move [format %.1f [expr {$patch_moved / [$block getDbUnitsPerMicron]}]] um"
+
+# Time the round's repairs on placement estimates of every net
+# The extraction that flow/eco.tcl reads has no parasitics for the patch's nets, so its repairs saw
+# them without wires: on 1.0.1's database they left the placed patch at +0.6 ps, and the routed
+# patch's own extraction then gave -508.6 ps at SS (TNS -44.7 ns), the worst path from
+# u_pipe.p2_bank[0] through the patch's fanout buffers and the configuration select, on wires
+# of 15 to 57 fF, into u_pipe.p3_step[3].
+estimate_parasitics -placement
+puts "eco1: the round's repairs are timed on placement estimates"
