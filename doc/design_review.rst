@@ -287,5 +287,10 @@ the patched copy that ``make eco1-src`` writes.
        the scaled step in P2 into a register of its own, so P3's path from the
        flow-bank read data to the insert time gains one 2:1 select. The
        layout ECO is to keep 1.0's logic and sizing.
-     - Not covered yet: the layout ECO, its setup on the patched endpoints,
-       the ``[frozen]`` figures and ``equiv`` have not been run.
+     - Open. The layout ECO ran to a routed database (run "Release 1.1
+       layout ECO"): the patch leaves P3's 1.0 cells in place, but its own
+       P2 scaled step into ``u_pipe.p3_step`` misses setup at SS by
+       508.6 ps on the routed extraction and by 122.4 ps at best after the
+       round's repairs on placement estimates, with ``u_pipe.ins_time``
+       behind it. No ``ecs_eco1`` sign-off ran, so the ``[frozen]`` figures
+       and ``equiv`` are not measured.

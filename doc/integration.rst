@@ -596,3 +596,24 @@ derives the stack from the installed kit, and the flow uses nothing else:
 ``flow/check_layers.py`` finds no shape on V7, M8, V8, M9 or V9 in the GDS and
 no pin or obstruction on them in the LEF abstract (run "Closing run with the
 20 ps hold margin" and the committed views).
+
+Release 1.1
+-----------
+
+Release 1.1 (weighted shares within a full port, as an ECO on the routed
+database of release 1.0.1) is not delivered: its layout ECO routes but misses
+setup (run "Release 1.1 layout ECO"), so there are no 1.1 views, and the views
+above are release 1.0.1's. What 1.1 is to change for you, as built so far:
+
+- The LEF abstract is to stay byte for byte that of ``views/ecs_top.lef``: the
+  ECO keeps the ports, their pins and order, and the outline, and sign-off is
+  to compare 1.1's abstract with the committed one. The 1.1 timing models and
+  constraints are to come in ``views/eco1/``.
+- The 399 new registers join the scan chains after registers of the emitter
+  and P3. In the routed run the chains had 1,258, 1,258, 1,259, 1,258, 1,296,
+  1,372, 1,410, 1,355 and 249 flops (chains 0 to 8), so a load of the longest
+  chain would take 1,410 cycles instead of 1,259. The final lengths will be
+  those of 1.1's ``scan_chains.txt``.
+- The ports, the register map and the formats do not change. The scheduling
+  rule within a full port changes as the specification's section "Port scale"
+  gives; its figures are in the README's section "Release 1.1".

@@ -219,3 +219,13 @@ beside this table.
      - 0
      - 10,490; 56.4% utilisation
      - `Release 1.0.1 <16_release_1_0_1.rst>`_
+   * - release 1.1 layout ECO on the rebuilt 1.0.1 database: patch routed, then repairs
+     - ``e28e4e3`` to ``2d24406``
+     - ECO round routed (0 violations); no sign-off
+     - -508.6 on the routed extraction; -122.4 after repairs on placement estimates
+     - -44.7; -1.7
+     - +7.3 (FF, routed)
+     - 0 (placed patch, global placement)
+     - 0 router markers
+     - 641 patch (Yosys), 5,960 cells
+     - `Release 1.1 layout ECO <17_release_1_1_layout_eco.rst>`_

@@ -48,16 +48,16 @@ Open:
 
 - CI takes 21 to 26 minutes against an aim of 20: `.ci/run` passed from clean clones of `f58463c`, `088f631` and `4c1dc95` with an empty HOME in 1,542 s, 1,574 s and 1,242 s, with release 1.1's function checks and throughput runs as parts of their own; the first two ran while release builds and ECO rounds shared the machine. The flow through global placement sets that time (global placement alone 16 to 18 minutes).
 - The ECO round's routing passes in sessions of their own (`801d558`) were tested on the release run's routed database with a cut first pass, not in a whole `make release`, and not on the rebuild that failed on the other machine, whose database is not here.
-- The ECO round's handling of DRT-1231 (moving new cells away, else rerouting the pin's net) has not been seen to act: a scripted case that places a new buffer beside a flop did not make the router stop with DRT-1231 in any placement tried (a few hundred on a scratch design, one on the routed design), and the binary places that message in the router's set-up of a net's terminals, not in pin access. The marker rounds are tested by cutting the first routing pass short (run "Release 1.0.1").
+- The ECO round's handling of DRT-1231 (moving new cells away, else rerouting the pin's net) acted once, in the routed run of release 1.1's patch: the router stopped on the scan-in pin of `u_emitter.g_port[29].timer[5]` beside two new cells, the round moved them by at most 1.7 um with five free sites each, and the next routing session ended with 0 violations (run "Release 1.1 layout ECO"). No scripted case makes the router stop with it (run "Release 1.0.1"); the marker rounds are tested by cutting the first routing pass short.
 - Detailed routing repeats on this machine but did not on another machine of the same kind, for a cause not found (run "Release 1.0.1").
 - The static drop of VSS is 2.64% against the 3% limit, on macro power that rests on the typical-only SRAM views.
-- Shares within a port whose credit queue is full are inverted in release 1.0. For weights 2:1:1 on a port asked for twice its rate, the flows got 34, 133 and 133 of 300 credits (bench `test=pacing` at `9fdf188`). Release 1.1 corrects it with a per-port scale on the weight step (specification, sections "Scheduling rule" and "Port scale"), as patches in `eco/eco1/` that `make eco1-src` applies to a copy: the same case gives 149, 76 and 75 on the patched RTL. Its layout ECO is not done yet, and its sign-off configuration `signoff/ecs_eco1.toml` has so far run only its function checks (see "Release 1.1" below).
+- Shares within a port whose credit queue is full are inverted in release 1.0. For weights 2:1:1 on a port asked for twice its rate, the flows got 34, 133 and 133 of 300 credits (bench `test=pacing` at `9fdf188`). Release 1.1 corrects it with a per-port scale on the weight step (specification, sections "Scheduling rule" and "Port scale"), as patches in `eco/eco1/` that `make eco1-src` applies to a copy: the same case gives 149, 76 and 75 on the patched RTL. Its layout ECO routes but misses setup by 122 to 509 ps in the P2 scaled step, so 1.1 has no sign-off or views and the inversion stays in the delivered 1.0 (see "Release 1.1" below).
 - Weights erode under overload. The class at twice the weight got 610 per mille of the credits against 667 (bench `test=overload` at `9fdf188`, 613 at the RTL freeze), because a flow served late has its finish time moved up to `sp` and loses the slots by which it was late. This and the inversion are stated as limits in the specification, section "Limits of weighted sharing".
 - A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
 - No testbench step shows that the slot map's holds of `sp` during the spill search are needed. Copies of the RTL without them passed the overload run, so their mutants survive (run "Mutant draws of the testbench").
 - `fs_ready`, `cr_valid` and `apb_pready` are each ANDed with the inverse of their domain's synchronised reset, so that no port accepts a transfer in reset. That gate is the only logic between an output flop and its pin.
 
-### Release 1.1, in progress
+### Release 1.1, in progress (layout ECO not closed)
 
 Release 1.1 corrects the shares within a full port. Its rule was chosen in the model first, after two other mechanisms had missed the figures (a per-port virtual time with a gate on the finish time, and a virtual time with a power-of-two scale): each port now scales its flows' steps by `(8 + m) x 2^e / 8` until their demand meets its rate, so the wheel serves them in order of `F`, and a flow refused by a paced port waits its scaled step, at most 256 slots (specification, sections "Scheduling rule" and "Port scale"). The model, RTL and testbench changes are patches in `eco/eco1/`; `make eco1-src` applies them to a copy in `build/eco1/`, and `rtl/`, `tb/` and `model/` stay 1.0's. `signoff/ecs_eco1.toml` includes the locked `signoff/ecs_eco1.limits.toml` and points at the copy, and `make ci` runs its function checks (`ci-eco1`) and the copy's throughput runs (`ci-eco1-units`) beside 1.0's.
 
@@ -69,7 +69,7 @@ Release 1.1 corrects the shares within a full port. Its rule was chosen in the m
 | Workload activated in bank order | >= 600 per 1,000 cycles | 670 (634 before the 256-slot cap, with two flows starved) | `make ci` part `ci-eco1-units`, `f58463c` |
 | Function checks | lock, design, bench, coverage, mutants | pass; mutants 27 of 30, control 20 of 20 | `make ci` part `ci-eco1` in `.ci/run`, `f58463c` |
 
-Not done for 1.1: the layout ECO on the routed database of 1.0.1, its `[frozen]` table, `equiv` against the resynthesised patched RTL, setup on the patched endpoints (finding E3), the 1.1 views and its release. The RTL change is untimed; a generic Yosys synthesis put it at about 3,700 cells and 399 flops over 1.0, most of them in the P2 scaled-step product and the port-scale lookup, which is more than an ECO of gates at the final selects and may not fit the routed design. Port 10 at interval 3 reaches 304 credits per 1,000 cycles against the bench's floor of 300, and the bench sees port 0 polled 1.67 times per credit where the model predicts 0.92 to 1.06, for a reason not found.
+Layout ECO, not closed (run "Release 1.1 layout ECO" in [runs/](runs/README.rst), commits `e28e4e3` to `2d24406`, on a rebuild of 1.0.1 made this way from `bb31973`): the patch of `eco/eco1/layout/` adds 5,960 cells to the routed 1.0.1 database (5,561 gates and 399 registers, 641 um2 by Yosys, 47 moved D pins, 50 scan insertion points). Spread by global placement around the fixed 1.0 cells, it routes on the round's incremental path to 0 violations (7,674 nets; the round's DRT-1231 handling acted once and the second routing pass ended clean), but its setup fails: the routed patch's extraction gives -508.6 ps at SS (TNS -44.7 ns; hold +16.7 ps at SS, +7.3 ps at FF), because the round's repairs had timed the new nets without wires. Timed on placement estimates, the repairs reach -122.4 ps at best, and inside the round they stop with `GRT-0703` from the incremental global route; repaired on the routed extraction, -159.2 ps with 895 cells resized. The worst endpoints are always the P2 scaled step (`u_pipe.p3_step`): one cycle carries the configuration select of the eight banks, the 48-port scale lookup, the product and the shift, between macros and registers up to the die's width apart. So no `ecs_eco1` sign-off, no `[frozen]` or `equiv` figures and no 1.1 views exist yet; closing 1.1 needs that path split in the RTL patch (the model, bench and mutant figures above are for the unsplit RTL) and the round's repairs timed with wires. The RTL change was untimed before this run, and a probe build of the patched RTL through 1.0's whole flow also missed setup at `u_pipe.p3_step` (-33.9 ps placed, -117.0 ps after the clock tree). Port 10 at interval 3 reaches 304 credits per 1,000 cycles against the bench's floor of 300, and the bench sees port 0 polled 1.67 times per credit where the model predicts 0.92 to 1.06, for a reason not found.
 
 Changed after the RTL freeze (`e065e81`), each for a failing test (*Design review*, findings R1 to R6): additive status requests (R3), the refusal backoff to `SLOTS - 1` slots (R4), the XOR flow-bank map (R5), rule 2 for a flow whose finish time is ahead of `sp` (R6), the four-phase clear of the APB bridge and the reset of the intake's ready flop (R2), and the slot map's prefix-OR searches, proven equivalent.
 
