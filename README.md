@@ -87,7 +87,9 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 | `make route`, `make eco`, `make finish`, `make views` | Clock tree, routing, the ECO round on the routed design, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make handoff` | Copies the LEF abstract, both models and both SDCs into `views/`, which is committed and which sign-off holds equal to the next rebuild |
 | `make signoff` | Everything from a clean checkout to GDS and views, then `signoff run signoff/ecs.toml` and the own checks |
-| `make release THREADS=8` | The release: everything from a clean checkout to GDS and views, then `signoff run --release` on each configuration in `RELEASE_CONFIGS` and the own checks |
+| `make release THREADS=8` | The release: everything from a clean checkout to GDS and views, then `signoff run --release` on each configuration in `RELEASE_CONFIGS` (`ecs` and `ecs_eco1`) and the own checks. It stops in release 1.1's ECO round (`GRT-0703`, see "Release 1.1"), so it cannot pass yet |
+| `make release RELEASE_CONFIGS=ecs RELEASE_DEPS= RELEASE_CHECKS= THREADS=8` | Release 1.0.1 alone: the same rebuild, `signoff run signoff/ecs.toml --release` and 1.0's own checks |
+| `make eco1-layout`, `make eco1-views`, `make eco1-handoff`, `make eco1-report`, `make eco1-picture`, `make eco1-own-checks` | Release 1.1's layout ECO on the routed 1.0 database (`eco/eco1.mk`): the patch's synthesis and edit records, the ECO round with the patch, a second repair round on the routed patch's extraction, fill, GDS, the resynthesised patched RTL for `equiv`, the 1.1 views in `build/eco1/layout/views` and their copy into `views/eco1/`, the patched endpoints' slack at each corner, a layout picture with the ECO's cells marked, and the scan, threshold-share and floorplan checks of the patched layout. None has run past the round as committed |
 | `make eco1-src`, `make eco1-throughput` | The release 1.1 copy: the 1.0 RTL, testbench, model and tests with the patches in `eco/eco1/` applied in `build/eco1/`, the patched model's expected figures, and that copy's throughput runs |
 | `make record THREADS=8` | `signoff run signoff/ecs.toml --record` on the build, in a run of its own, which rewrites `runs/signoff.csv` for a commit; a release compares its figures with that file, and `signoff` takes the two flags only in separate runs |
 
