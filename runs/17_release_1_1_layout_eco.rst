@@ -119,6 +119,15 @@ sit after 50 registers of the emitter and P3 on chains 4 to 7. The file's header
 Tcl lists (``{scan_in[4]}``), which the scan test's reader refuses; ``c979edd`` writes them as
 text.
 
+.. image:: ../doc/eco1_layout.png
+
+The picture is the routed run's database after its round (``5_3_eco.odb``, before fill), with
+the round's 5,988 new cells (the patch and its repair buffers, from ``5_2_eco.cells``)
+highlighted. It was written by ``eco/eco1/layout/picture.tcl`` in OpenROAD's GUI, the commands of
+``make eco1-picture`` pointed at that database, and reduced with ImageMagick; signal and supply
+nets are hidden. The patch gathers between the emitter's port logic on the east side and P3 in
+the middle, at x = 95 to 145 um and y = 60 to 140 um.
+
 The patch's setup
 -----------------
 
