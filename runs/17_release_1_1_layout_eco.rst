@@ -126,7 +126,7 @@ the round's 5,988 new cells (the patch and its repair buffers, from ``5_2_eco.ce
 highlighted. It was written by ``eco/eco1/layout/picture.tcl`` in OpenROAD's GUI, the commands of
 ``make eco1-picture`` pointed at that database, and reduced with ImageMagick; signal and supply
 nets are hidden. The patch gathers between the emitter's port logic on the east side and P3 in
-the middle, at x = 95 to 145 um and y = 60 to 140 um.
+the middle, at about x = 95 to 150 um and y = 75 to 155 um.
 
 The patch's setup
 -----------------
