@@ -74,9 +74,9 @@ $(ECO1_LAYOUT)/start.spef: $(STAMPS)/eco1_extract $(ECO1_LAYOUT)/objects/vars.tc
 # Apply the patch inside the ECO round, which repairs, legalises and routes as in 1.0
 ECO1_SETTINGS := $(ECO_SETTINGS) ECO_PATCH_TCL=$(CURDIR)/$(ECO1_PATCH)/apply_patch.tcl \
   ECO1_EDITS=$(ECO1_LAYOUT)/patch_edits.tcl ECO1_SCAN_CHAINS=$(ECS)/scan_chains.txt \
-  ECO1_SCAN_OUT=$(ECO1_LAYOUT)/scan_chains.txt
+  ECO1_SCAN_OUT=$(ECO1_LAYOUT)/scan_chains.txt ECO_EDIT_TCL=$(CURDIR)/$(ECO1_PATCH)/release_hold.tcl
 $(eval $(call stamp,eco1_round,$(ECO1_START) $(ECO1_LAYOUT)/start.spef $(ECO1_LAYOUT)/patch_edits.tcl \
-  $(ECO1_PATCH)/apply_patch.tcl eco/eco1.mk $(ECS)/scan_chains.txt flow/eco.tcl flow/eco_route.tcl flow/eco_passes.sh \
+  $(ECO1_PATCH)/apply_patch.tcl $(ECO1_PATCH)/release_hold.tcl eco/eco1.mk $(ECS)/scan_chains.txt flow/eco.tcl flow/eco_route.tcl flow/eco_passes.sh \
   $(BACKEND_COMMON) $(STAMPS)/eco_settings.txt))
 $(ECO1_LAYOUT)/5_3_eco.odb: private ECS := $(ECO1_LAYOUT)
 $(ECO1_LAYOUT)/5_3_eco.odb: $(STAMPS)/eco1_round $(ECO1_LAYOUT)/objects/vars.tcl

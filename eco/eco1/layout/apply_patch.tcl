@@ -1,7 +1,15 @@
 # Release 1.1 netlist edits
 
-# Sourced by flow/eco.tcl inside its incremental global route, so that every new or moved net
-# gets a route. The edit records come from eco/eco1/layout/patch_netlist.py.
+# Sourced by flow/eco.tcl inside its incremental global route. The edit records come from
+# eco/eco1/layout/patch_netlist.py.
+#
+# The patch is repaired here, on placement estimates, with the incremental global route closed:
+# with it open, repair_timing on estimates stopped after 480 iterations with GRT-0703 ("No segment
+# was found in the routing that connects to the pin position"). The route is opened again at the
+# end, every net that the patch and its repairs touched is marked for it, and the round's own
+# repairs, which follow, find every cell and net held (eco/eco1/layout/release_hold.tcl frees
+# them after those repairs).
+global_route -end_incremental
 set patch_records {}
 set channel [open $::env(ECO1_EDITS)]
 foreach line [split [read $channel] "\n"] {
@@ -206,6 +214,7 @@ close $chain_out
 # Place each new cell at the mean of the cells it connects to, old ones fixed, then legalise
 # the new cells alone beside the locked 1.0 cells
 set patch_place [dict create]
+set patch_dirty [dict create]
 foreach inst $patch_new {
     dict set patch_place $inst {}
 }
@@ -311,4 +320,66 @@ puts "eco1: new cells legalised, largest move [format %.1f [expr {$patch_moved /
 # u_pipe.p2_bank[0] through the patch's fanout buffers and the configuration select, on wires
 # of 15 to 57 fF, into u_pipe.p3_step[3].
 estimate_parasitics -placement
-puts "eco1: the round's repairs are timed on placement estimates"
+puts "eco1: the patch's repairs are timed on placement estimates"
+repair_design -slew_margin 2 -cap_margin 2
+repair_timing -setup -setup_margin 0 -verbose
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+report_worst_slack -max
+report_worst_slack -min
+
+# Open the incremental global route again and mark for it every net that changed since the
+# routed database: the nets of new, resized or moved cells and the nets whose pins changed
+global_route -start_incremental
+set patch_marked 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] ||
+            [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set patch_dirty [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins $name] ||
+            [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]])} {
+        dict set patch_dirty $name $net
+    }
+}
+# A net made while the route was closed stays unknown to it, however its pins are touched (3,119
+# of 8,464 nets had no guides), so each changed net is made again under its own name.
+# A net with a port keeps its port, and only its pins are connected again.
+dict for {name net} $patch_dirty {
+    set iterms [$net getITerms]
+    if {[llength [$net getBTerms]] > 0} {
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr patch_marked
+        continue
+    }
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    odb::dbNet_destroy $net
+    set fresh [odb::dbNet_create $block $name]
+    $fresh setSigType $type
+    if {$rule ne "NULL"} {
+        $fresh setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+        $iterm connect $fresh
+    }
+    incr patch_marked
+}
+puts "eco1: $patch_marked nets made again for the incremental global route"
+
+# Hold every cell and net through the round's own repairs
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
