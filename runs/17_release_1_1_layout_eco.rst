@@ -22,6 +22,26 @@ a few values (``215.32433`` against ``215.32530`` ps), as in the release 1.0.1 b
 database (``build/ecs/5_3_eco.odb``, before fill) is the start of every ECO run below; the
 runs used copies of it in build folders of their own.
 
+Release 1.0.1 from a clean clone
+--------------------------------
+
+A clone of ``5114dbc``, moved to ``e3f4a90`` after global placement and to ``2d24406`` after global
+routing (only ``eco/`` files changed between these commits, so no 1.0 stage ran again for the
+moves), built 1.0.1 and ran ``make release RELEASE_CONFIGS=ecs RELEASE_DEPS= RELEASE_CHECKS=
+THREADS=8``, the release of 1.0.1 alone at design commit ``055048d``. Sign-off:
+
+::
+
+    SIGNOFF PASS ecs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with setup +1.257 ps at SS, hold +19.39, +15.37 and +9.73 ps at SS, TT and FF, 79,128 placed
+cells, 589,168 um of wire, 106.6 mW and an IR drop of 2.64%, as in the release 1.0.1 builds.
+The ECO round of ``801d558`` (routing passes in sessions of their own) ran in this whole
+``make release`` for the first time, with one pass: 2 new cells and 4 nets routed again.
+The own checks then passed: the unit tests, the scan test of all nine chains (0 mismatches), the
+SLVT share (7.41% of 79,128 cells against 35%) and the floorplan check, and make ended with
+status 0.
+
 The patch
 ---------
 
@@ -255,16 +275,32 @@ on the new RTL), then the layout patch written again from it. Two faults of the 
 mending before a final run:
 
 - The round's repairs timed the patch's nets without wires, so the round reported +0.6 ps for a
-  patch that routed at -508.6 ps. ``2d24406`` times them on placement estimates, but inside the
-  round that stops ``repair_timing`` with ``[ERROR GRT-0703] No segment was found in the routing
+  patch that routed at -508.6 ps. ``2d24406`` timed them on placement estimates, but inside the
+  round that stopped ``repair_timing`` with ``[ERROR GRT-0703] No segment was found in the routing
   that connects to the pin position`` after 480 iterations, from the incremental global route
-  that the round opens before the patch, so ``make eco1-layout`` fails at the round as committed.
-  With ``global_placement -timing_driven`` for the new cells in the same round, the resizer
-  stopped earlier with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
-  'place7403/Y'``. Outside the round the same repairs run to the end.
+  that the round opens before the patch. With ``global_placement -timing_driven`` for the new
+  cells in the same round, the resizer stopped earlier with ``[ERROR RSZ-0074] Failed to build
+  tree from global routes for pin 'place7403/Y'``. Outside the round the same repairs run to the
+  end. ``421d79e`` mends it (run "round with the hook's repairs" below): the hook closes the
+  incremental route, applies and repairs the patch on placement estimates (setup -132.7 ps at SS,
+  14 endpoints, all ``u_pipe.p3_step``; hold +8.9 ps), opens the route again and makes each of
+  the 8,464 changed nets again under its name, since a first try that only reconnected their pins
+  left 3,119 of them without guides (``eco: 3119 nets to route have no global route, for example
+  eco1_net_1452 ...``: nets made while the route was closed stay unknown to it). Every cell and
+  net is held through the round's own repairs, which changed nothing; after the route was opened
+  again their timing saw no setup violation and 14 hold violations down to -31.1 ps at
+  ``u_pipe.scale_raise``, against the hook's +8.9 ps, so the timing basis after the reopening is
+  not the estimates', and which it is was not found. The round then ended with all 8,464 nets
+  globally routed (1,865 s, of which about 15 minutes of repairs).
 - The repairs resize and move 1.0 cells: 43 resized and 7 moved in the routed run's round, 683
   resized in the estimated repairs. ``[frozen]`` keeps ``placement``, so moved 1.0 cells must be
   listed or kept in place.
+
+- ``make eco1-own-checks`` runs the floorplan check on the patched layout, whose rule "core chains
+  balanced within 2 flops" the routed run's chains (1,258 to 1,410 flops) would fail: the patch
+  puts its 399 registers behind emitter and P3 registers of chains 4 to 7 only. The new registers
+  need to be spread over the eight core chains, or the rule stated for 1.1 with its reason.
+  This was found by reading the check, not by running it.
 
 No ``signoff run signoff/ecs_eco1.toml`` ran on a layout, so ``[frozen]``, ``equiv``, the 1.1
 views, the scan test of the new chains and the layout picture of the patched design do not
@@ -286,3 +322,6 @@ All runs started from the 1.0.1 database of the first section, with eight thread
   new cells, stopped by RSZ-0074.
 - "estimated repairs outside the round" and the skew table: scratch scripts on that tree's patch,
   four and two threads.
+- "round with the hook's repairs": ``421d79e``'s ``apply_patch.tcl``, ``release_hold.tcl`` and
+  ``eco/eco1.mk`` on the same tree, ``make build/eco1/layout/5_3_eco.odb``; its routing passes
+  were still running when this record was written.

@@ -8,7 +8,7 @@ The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synth
 
 ## Targets
 
-Sign-off figures come from the release builds of release 1.0.1: `make release` in two clones of `054e0c7`, each giving SIGNOFF PASS with `--release` (run "Release 1.0.1" in [runs/](runs/README.rst)); the two builds are equal net for net, and the last column names any other run.
+Sign-off figures come from the release builds of release 1.0.1: `make release` in two clones of `054e0c7`, each giving SIGNOFF PASS with `--release` (run "Release 1.0.1" in [runs/](runs/README.rst)); the two builds are equal net for net, and the last column names any other run. Release 1.0.1 stays buildable at the current design commit `055048d`: `make release RELEASE_CONFIGS=ecs RELEASE_DEPS= RELEASE_CHECKS= THREADS=8` from a clean clone of `2d24406` gave SIGNOFF PASS with `--release` for `ecs` (30 checks; frozen, antenna, levels and faults not applicable) with the same figures: setup +1.257 ps at SS, hold +19.39, +15.37 and +9.73 ps at SS, TT and FF, 79,128 placed cells, 589,168 um of wire, IR drop 2.64% (run "Release 1.1 layout ECO").
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -69,7 +69,7 @@ Release 1.1 corrects the shares within a full port. Its rule was chosen in the m
 | Workload activated in bank order | >= 600 per 1,000 cycles | 670 (634 before the 256-slot cap, with two flows starved) | `make ci` part `ci-eco1-units`, `f58463c` |
 | Function checks | lock, design, bench, coverage, mutants | pass; mutants 27 of 30, control 20 of 20 | `make ci` part `ci-eco1` in `.ci/run`, `f58463c` |
 
-Layout ECO, not closed (run "Release 1.1 layout ECO" in [runs/](runs/README.rst), commits `e28e4e3` to `2d24406`, on a rebuild of 1.0.1 made this way from `bb31973`): the patch of `eco/eco1/layout/` adds 5,960 cells to the routed 1.0.1 database (5,561 gates and 399 registers, 641 um2 by Yosys, 47 moved D pins, 50 scan insertion points). Spread by global placement around the fixed 1.0 cells, it routes on the round's incremental path to 0 violations (7,674 nets; the round's DRT-1231 handling acted once and the second routing pass ended clean), but its setup fails: the routed patch's extraction gives -508.6 ps at SS (TNS -44.7 ns; hold +16.7 ps at SS, +7.3 ps at FF), because the round's repairs had timed the new nets without wires. Timed on placement estimates, the repairs reach -122.4 ps at best, and inside the round they stop with `GRT-0703` from the incremental global route; repaired on the routed extraction, -159.2 ps with 895 cells resized. The worst endpoints are always the P2 scaled step (`u_pipe.p3_step`): one cycle carries the configuration select of the eight banks, the 48-port scale lookup, the product and the shift, between macros and registers up to the die's width apart. So no `ecs_eco1` sign-off, no `[frozen]` or `equiv` figures and no 1.1 views exist yet; closing 1.1 needs that path split in the RTL patch (the model, bench and mutant figures above are for the unsplit RTL) and the round's repairs timed with wires. The RTL change was untimed before this run, and a probe build of the patched RTL through 1.0's whole flow also missed setup at `u_pipe.p3_step` (-33.9 ps placed, -117.0 ps after the clock tree). Port 10 at interval 3 reaches 304 credits per 1,000 cycles against the bench's floor of 300, and the bench sees port 0 polled 1.67 times per credit where the model predicts 0.92 to 1.06, for a reason not found.
+Layout ECO, not closed (run "Release 1.1 layout ECO" in [runs/](runs/README.rst), commits `e28e4e3` to `421d79e`, on a rebuild of 1.0.1 made this way from `bb31973`): the patch of `eco/eco1/layout/` adds 5,960 cells to the routed 1.0.1 database (5,561 gates and 399 registers, 641 um2 by Yosys, 47 moved D pins, 50 scan insertion points). Spread by global placement around the fixed 1.0 cells, it routes on the round's incremental path to 0 violations (7,674 nets; the round's DRT-1231 handling acted once and the second routing pass ended clean), but its setup fails: the routed patch's extraction gives -508.6 ps at SS (TNS -44.7 ns; hold +16.7 ps at SS, +7.3 ps at FF), because the round's repairs had timed the new nets without wires. Timed on placement estimates, the repairs reach -122.4 ps at best (-132.7 ps with both corners loaded); inside the round they stopped with `GRT-0703` from the incremental global route until `421d79e`, which repairs the patch in its hook with that route closed, after which the round ends with all 8,464 touched nets globally routed. Repaired on the routed extraction instead, the patch reached -159.2 ps with 895 cells resized. The worst endpoints are always the P2 scaled step (`u_pipe.p3_step`): one cycle carries the configuration select of the eight banks, the 48-port scale lookup, the product and the shift, between macros and registers up to the die's width apart. So no `ecs_eco1` sign-off, no `[frozen]` or `equiv` figures and no 1.1 views exist yet; closing 1.1 needs that path split in the RTL patch (the model, bench and mutant figures above are for the unsplit RTL), then the round run through routing, its second repair, fill, views and sign-off. The RTL change was untimed before this run, and a probe build of the patched RTL through 1.0's whole flow also missed setup at `u_pipe.p3_step` (-33.9 ps placed, -117.0 ps after the clock tree). Port 10 at interval 3 reaches 304 credits per 1,000 cycles against the bench's floor of 300, and the bench sees port 0 polled 1.67 times per credit where the model predicts 0.92 to 1.06, for a reason not found.
 
 Changed after the RTL freeze (`e065e81`), each for a failing test (*Design review*, findings R1 to R6): additive status requests (R3), the refusal backoff to `SLOTS - 1` slots (R4), the XOR flow-bank map (R5), rule 2 for a flow whose finish time is ahead of `sp` (R6), the four-phase clear of the APB bridge and the reset of the intake's ready flop (R2), and the slot map's prefix-OR searches, proven equivalent.
 
@@ -87,9 +87,9 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 | `make route`, `make eco`, `make finish`, `make views` | Clock tree, routing, the ECO round on the routed design, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make handoff` | Copies the LEF abstract, both models and both SDCs into `views/`, which is committed and which sign-off holds equal to the next rebuild |
 | `make signoff` | Everything from a clean checkout to GDS and views, then `signoff run signoff/ecs.toml` and the own checks |
-| `make release THREADS=8` | The release: everything from a clean checkout to GDS and views, then `signoff run --release` on each configuration in `RELEASE_CONFIGS` (`ecs` and `ecs_eco1`) and the own checks. It stops in release 1.1's ECO round (`GRT-0703`, see "Release 1.1"), so it cannot pass yet |
+| `make release THREADS=8` | The release: everything from a clean checkout to GDS and views, then `signoff run --release` on each configuration in `RELEASE_CONFIGS` (`ecs` and `ecs_eco1`) and the own checks. It cannot pass until release 1.1 meets setup (see "Release 1.1"); since `421d79e` its ECO round ends globally routed, and the stages after it have not run on that round |
 | `make release RELEASE_CONFIGS=ecs RELEASE_DEPS= RELEASE_CHECKS= THREADS=8` | Release 1.0.1 alone: the same rebuild, `signoff run signoff/ecs.toml --release` and 1.0's own checks |
-| `make eco1-layout`, `make eco1-views`, `make eco1-handoff`, `make eco1-report`, `make eco1-picture`, `make eco1-own-checks` | Release 1.1's layout ECO on the routed 1.0 database (`eco/eco1.mk`): the patch's synthesis and edit records, the ECO round with the patch, a second repair round on the routed patch's extraction, fill, GDS, the resynthesised patched RTL for `equiv`, the 1.1 views in `build/eco1/layout/views` and their copy into `views/eco1/`, the patched endpoints' slack at each corner, a layout picture with the ECO's cells marked, and the scan, threshold-share and floorplan checks of the patched layout. None has run past the round as committed |
+| `make eco1-layout`, `make eco1-views`, `make eco1-handoff`, `make eco1-report`, `make eco1-picture`, `make eco1-own-checks` | Release 1.1's layout ECO on the routed 1.0 database (`eco/eco1.mk`): the patch's synthesis and edit records, the ECO round with the patch, a second repair round on the routed patch's extraction, fill, GDS, the resynthesised patched RTL for `equiv`, the 1.1 views in `build/eco1/layout/views` and their copy into `views/eco1/`, the patched endpoints' slack at each corner, a layout picture with the ECO's cells marked, and the scan, threshold-share and floorplan checks of the patched layout. None has run past the round's routing at `421d79e` |
 | `make eco1-src`, `make eco1-throughput` | The release 1.1 copy: the 1.0 RTL, testbench, model and tests with the patches in `eco/eco1/` applied in `build/eco1/`, the patched model's expected figures, and that copy's throughput runs |
 | `make record THREADS=8` | `signoff run signoff/ecs.toml --record` on the build, in a run of its own, which rewrites `runs/signoff.csv` for a commit; a release compares its figures with that file, and `signoff` takes the two flags only in separate runs |
 
