@@ -220,7 +220,7 @@ beside this table.
      - 10,490; 56.4% utilisation
      - `Release 1.0.1 <16_release_1_0_1.rst>`_
    * - release 1.1 layout ECO on the rebuilt 1.0.1 database: patch routed, then repairs
-     - ``e28e4e3`` to ``2d24406``
+     - ``e28e4e3`` to ``421d79e``
      - ECO round routed (0 violations); no sign-off
      - -508.6 on the routed extraction; -122.4 after repairs on placement estimates
      - -44.7; -1.7
@@ -228,4 +228,14 @@ beside this table.
      - 0 (placed patch, global placement)
      - 0 router markers
      - 641 patch (Yosys), 5,960 cells
+     - `Release 1.1 layout ECO <17_release_1_1_layout_eco.rst>`_
+   * - release 1.0.1 alone from a clean clone, make release for ``ecs``
+     - ``2d24406`` (design commit ``055048d``)
+     - sign-off with ``--release`` (PASS)
+     - +1.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 79,128 placed cells
      - `Release 1.1 layout ECO <17_release_1_1_layout_eco.rst>`_
