@@ -63,7 +63,7 @@ round, which takes the routed wires as blockages, had not ended after an hour (r
 same kind of database before ``e28e4e3``, not kept).
 To see why, the patch was applied to 1.0.1's placed database (``detail_place.odb``) with two
 placements of the new cells, and every net was routed globally with ``flow/route.tcl``'s layer
-adjustments and ten extra iterations (scratch scripts, not committed):
+adjustments and ten extra iterations (``eco/eco1/layout/probes/place_compare.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,8 @@ Three repairs of that were tried:
      - the round stopped: ``[ERROR GRT-0703] No segment was found in the routing that connects
        to the pin position`` inside ``repair_timing``, from the incremental global route that
        the round keeps open
-   * - the same repairs outside the round (scratch script: the patch, its placement and
+   * - the same repairs outside the round (``eco/eco1/layout/probes/repair_estimated.tcl``: the
+       patch, its placement and
        ``estimate_parasitics -placement``, then ``repair_design`` and ``repair_timing -setup``
        as in ``flow/eco.tcl``, without the incremental global route), SS corner only
      - placement estimates
@@ -222,7 +223,7 @@ RTL patch applied to ``0b01e99``, stopped after the clock tree's hold repair, no
 -33.9 ps at placement (14 endpoints, all ``u_pipe.p3_step``) and -117.0 ps, TNS -2.2 ns,
 after the clock tree.
 
-Useful skew was tried on the database of the last run (scratch script): the 14
+Useful skew was tried on the database of the last run (``eco/eco1/layout/probes/p3_step_skew.tcl``): the 14
 ``u_pipe.p3_step`` registers moved behind a chain of delay cells on their leaf clock net, timed
 on placement estimates, one corner a session:
 
@@ -305,7 +306,7 @@ mending before a final run:
 No ``signoff run signoff/ecs_eco1.toml`` ran on a layout, so ``[frozen]``, ``equiv``, the 1.1
 views, the scan test of the new chains and the layout picture of the patched design do not
 exist yet. The scan chain, DRT-1231 and placement figures above come from the routed run's
-database, which is in a scratch build folder and not committed.
+database, which is in a build folder outside the repository and not committed.
 
 Runs
 ----
@@ -313,14 +314,15 @@ Runs
 All runs started from the 1.0.1 database of the first section, with eight threads for routing:
 
 - "placement comparison": ``e28e4e3``'s ``apply_patch.tcl`` with and without its global
-  placement, on ``detail_place.odb``, scratch script, two threads each.
+  placement, on ``detail_place.odb``, ``probes/place_compare.tcl``, two threads each.
 - "routed patch": a work tree of ``e28e4e3`` with ``ECO_ROUTE_ALL`` off in ``eco/eco1.mk``,
   equal in effect to ``055048d`` before the scan-file fix: ``make build/eco1/layout/5_3_eco.odb``,
   then the second repair round of ``eco/eco1.mk``, stopped before its routing.
 - "estimated repairs in the round": ``2d24406``'s ``apply_patch.tcl`` and ``eco/eco1.mk`` on the
   same tree, ``make eco1-views``, stopped by GRT-0703; a copy with timing-driven placement of the
   new cells, stopped by RSZ-0074.
-- "estimated repairs outside the round" and the skew table: scratch scripts on that tree's patch,
+- "estimated repairs outside the round" and the skew table: ``probes/repair_estimated.tcl`` and
+  ``probes/p3_step_skew.tcl`` on that tree's patch,
   four and two threads.
 - "round with the hook's repairs": ``421d79e``'s ``apply_patch.tcl``, ``release_hold.tcl`` and
   ``eco/eco1.mk`` on the same tree, ``make build/eco1/layout/5_3_eco.odb``; its routing passes
