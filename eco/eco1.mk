@@ -71,7 +71,8 @@ $(ECO1_LAYOUT)/start.spef: private ECS := $(ECO1_LAYOUT)
 $(ECO1_LAYOUT)/start.spef: $(STAMPS)/eco1_extract $(ECO1_LAYOUT)/objects/vars.tcl
 	$(call BACKEND,extract,$(ECO1_START),$@,extract)
 
-# Apply the patch inside the ECO round, which repairs, legalises and routes as in 1.0
+# Apply and repair the patch inside the ECO round (eco/eco1/layout/apply_patch.tcl), which then
+# legalises and routes as in 1.0; the round's own repairs find the design held
 ECO1_SETTINGS := $(ECO_SETTINGS) ECO_PATCH_TCL=$(CURDIR)/$(ECO1_PATCH)/apply_patch.tcl \
   ECO1_EDITS=$(ECO1_LAYOUT)/patch_edits.tcl ECO1_SCAN_CHAINS=$(ECS)/scan_chains.txt \
   ECO1_SCAN_OUT=$(ECO1_LAYOUT)/scan_chains.txt ECO_EDIT_TCL=$(CURDIR)/$(ECO1_PATCH)/release_hold.tcl

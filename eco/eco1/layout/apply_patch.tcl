@@ -214,7 +214,6 @@ close $chain_out
 # Place each new cell at the mean of the cells it connects to, old ones fixed, then legalise
 # the new cells alone beside the locked 1.0 cells
 set patch_place [dict create]
-set patch_dirty [dict create]
 foreach inst $patch_new {
     dict set patch_place $inst {}
 }
@@ -332,6 +331,7 @@ report_worst_slack -min
 # Open the incremental global route again and mark for it every net that changed since the
 # routed database: the nets of new, resized or moved cells and the nets whose pins changed
 global_route -start_incremental
+set patch_dirty [dict create]
 set patch_marked 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -40,11 +40,11 @@ if {[llength $endpoints] == 0} {
 }
 
 # Worst slack over the patched endpoints
-foreach {check flag} {setup -max hold -min} {
+foreach {check property} {setup slack_max hold slack_min} {
     set worst ""
     set worst_pin ""
     foreach pin $endpoints {
-        set slack [get_property $pin [expr {$check eq "setup" ? "slack_max" : "slack_min"}]]
+        set slack [get_property $pin $property]
         if {$slack eq "INF" || $slack eq ""} {
             continue
         }
