@@ -167,6 +167,12 @@ patch's own fanout buffers (``BUFx4f``, ``BUFx3``, ``BUFx2`` driving 45 to 56 fF
 17.7 fF, 318 and 190 ps), then 25 cells of the product and shift, to ``u_pipe.p3_step[3]``:
 arrival 1,943.1 ps against 1,434.5 ps required.
 
+``report_patch.tcl`` at ``12521f5`` gave the same figures on that database and extraction
+(``report_patch: slow setup on 446 patched endpoints, worst -508.6 ps at
+u_pipe.p3_step[3]$_SDFF_PP0_/D``; hold +80.6 ps at SS on those endpoints), and with an edit record
+naming a register that the database lacks it stopped with ``report_patch: register
+u_pipe.no_such_register[0] not in the database`` and status 1.
+
 Three repairs of that were tried:
 
 .. list-table::
