@@ -331,5 +331,7 @@ All runs started from the 1.0.1 database of the first section, with eight thread
   ``probes/p3_step_skew.tcl`` on that tree's patch,
   four and two threads.
 - "round with the hook's repairs": ``421d79e``'s ``apply_patch.tcl``, ``release_hold.tcl`` and
-  ``eco/eco1.mk`` on the same tree, ``make build/eco1/layout/5_3_eco.odb``; its routing passes
-  were still running when this record was written.
+  ``eco/eco1.mk`` on the same tree, ``make build/eco1/layout/5_3_eco.odb``. Its first routing
+  pass stopped on DRT-1231 at the same pin as the routed run's, after iterations at 24,233 and
+  4,961 markers (876 s); its second pass was at 7,056 markers after three iterations when it was
+  stopped to free the machine, so its routed timing was not measured.

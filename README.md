@@ -48,7 +48,7 @@ Open:
 
 - CI takes 21 to 26 minutes against an aim of 20: `.ci/run` passed from clean clones of `f58463c`, `088f631` and `4c1dc95` with an empty HOME in 1,542 s, 1,574 s and 1,242 s, with release 1.1's function checks and throughput runs as parts of their own; the first two ran while release builds and ECO rounds shared the machine. The flow through global placement sets that time (global placement alone 16 to 18 minutes).
 - The ECO round's routing passes in sessions of their own (`801d558`) were tested on the release run's routed database with a cut first pass, not in a whole `make release`, and not on the rebuild that failed on the other machine, whose database is not here.
-- The ECO round's handling of DRT-1231 (moving new cells away, else rerouting the pin's net) acted once, in the routed run of release 1.1's patch: the router stopped on the scan-in pin of `u_emitter.g_port[29].timer[5]` beside two new cells, the round moved them by at most 1.7 um with five free sites each, and the next routing session ended with 0 violations (run "Release 1.1 layout ECO"). No scripted case makes the router stop with it (run "Release 1.0.1"); the marker rounds are tested by cutting the first routing pass short.
+- The ECO round's handling of DRT-1231 (moving new cells away, else rerouting the pin's net) acted in both routed runs of release 1.1's patch, on the same pin: the router stopped on the scan-in pin of `u_emitter.g_port[29].timer[5]` beside two new cells, the round moved them by at most 1.7 um with five free sites each, and the next routing session ended with 0 violations (run "Release 1.1 layout ECO"). No scripted case makes the router stop with it (run "Release 1.0.1"); the marker rounds are tested by cutting the first routing pass short.
 - Detailed routing repeats on this machine but did not on another machine of the same kind, for a cause not found (run "Release 1.0.1").
 - The static drop of VSS is 2.64% against the 3% limit, on macro power that rests on the typical-only SRAM views.
 - Shares within a port whose credit queue is full are inverted in release 1.0. For weights 2:1:1 on a port asked for twice its rate, the flows got 34, 133 and 133 of 300 credits (bench `test=pacing` at `9fdf188`). Release 1.1 corrects it with a per-port scale on the weight step (specification, sections "Scheduling rule" and "Port scale"), as patches in `eco/eco1/` that `make eco1-src` applies to a copy: the same case gives 149, 76 and 75 on the patched RTL. Its layout ECO routes but misses setup by 122 to 509 ps in the P2 scaled step, so 1.1 has no sign-off or views and the inversion stays in the delivered 1.0 (see "Release 1.1" below).
@@ -69,7 +69,7 @@ Release 1.1 corrects the shares within a full port. Its rule was chosen in the m
 | Workload activated in bank order | >= 600 per 1,000 cycles | 670 (634 before the 256-slot cap, with two flows starved) | `make ci` part `ci-eco1-units`, `f58463c` |
 | Function checks | lock, design, bench, coverage, mutants | pass; mutants 27 of 30, control 20 of 20 | `make ci` part `ci-eco1` in `.ci/run`, `f58463c` |
 
-Layout ECO, not closed (run "Release 1.1 layout ECO" in [runs/](runs/README.rst), commits `e28e4e3` to `421d79e`, on a rebuild of 1.0.1 made this way from `bb31973`): the patch of `eco/eco1/layout/` adds 5,960 cells to the routed 1.0.1 database (5,561 gates and 399 registers, 641 um2 by Yosys, 47 moved D pins, 50 scan insertion points). Spread by global placement around the fixed 1.0 cells, it routes on the round's incremental path to 0 violations (7,674 nets; the round's DRT-1231 handling acted once and the second routing pass ended clean), but its setup fails: the routed patch's extraction gives -508.6 ps at SS (TNS -44.7 ns; hold +16.7 ps at SS, +7.3 ps at FF), because the round's repairs had timed the new nets without wires. Timed on placement estimates, the repairs reach -122.4 ps at best (-132.7 ps with both corners loaded); inside the round they stopped with `GRT-0703` from the incremental global route until `421d79e`, which repairs the patch in its hook with that route closed, after which the round ends with all 8,464 touched nets globally routed. Repaired on the routed extraction instead, the patch reached -159.2 ps with 895 cells resized. The worst endpoints are always the P2 scaled step (`u_pipe.p3_step`): one cycle carries the configuration select of the eight banks, the 48-port scale lookup, the product and the shift, between macros and registers up to the die's width apart. So no `ecs_eco1` sign-off, no `[frozen]` or `equiv` figures and no 1.1 views exist yet; closing 1.1 needs that path split in the RTL patch (the model, bench and mutant figures above are for the unsplit RTL), then the round run through routing, its second repair, fill, views and sign-off. The RTL change was untimed before this run, and a probe build of the patched RTL through 1.0's whole flow also missed setup at `u_pipe.p3_step` (-33.9 ps placed, -117.0 ps after the clock tree). Port 10 at interval 3 reaches 304 credits per 1,000 cycles against the bench's floor of 300, and the bench sees port 0 polled 1.67 times per credit where the model predicts 0.92 to 1.06, for a reason not found.
+Layout ECO, not closed (run "Release 1.1 layout ECO" in [runs/](runs/README.rst), commits `e28e4e3` to `421d79e`, on a rebuild of 1.0.1 made this way from `bb31973`): the patch of `eco/eco1/layout/` adds 5,960 cells to the routed 1.0.1 database (5,561 gates and 399 registers, 641 um2 by Yosys, 47 moved D pins, 50 scan insertion points). Spread by global placement around the fixed 1.0 cells, it routes on the round's incremental path to 0 violations (7,674 nets; the round's DRT-1231 handling acted and the second routing pass ended clean), but its setup fails: the routed patch's extraction gives -508.6 ps at SS (TNS -44.7 ns; hold +16.7 ps at SS, +7.3 ps at FF), because the round's repairs had timed the new nets without wires. Timed on placement estimates, the repairs reach -122.4 ps at best (-132.7 ps with both corners loaded); inside the round they stopped with `GRT-0703` from the incremental global route until `421d79e`, which repairs the patch in its hook with that route closed, after which the round ends with all 8,464 touched nets globally routed. Repaired on the routed extraction instead, the patch reached -159.2 ps with 895 cells resized. The worst endpoints are always the P2 scaled step (`u_pipe.p3_step`): one cycle carries the configuration select of the eight banks, the 48-port scale lookup, the product and the shift, between macros and registers up to the die's width apart. So no `ecs_eco1` sign-off, no `[frozen]` or `equiv` figures and no 1.1 views exist yet; closing 1.1 needs that path split in the RTL patch (the model, bench and mutant figures above are for the unsplit RTL), then the round run through routing, its second repair, fill, views and sign-off. The RTL change was untimed before this run, and a probe build of the patched RTL through 1.0's whole flow also missed setup at `u_pipe.p3_step` (-33.9 ps placed, -117.0 ps after the clock tree). Port 10 at interval 3 reaches 304 credits per 1,000 cycles against the bench's floor of 300, and the bench sees port 0 polled 1.67 times per credit where the model predicts 0.92 to 1.06, for a reason not found.
 
 Changed after the RTL freeze (`e065e81`), each for a failing test (*Design review*, findings R1 to R6): additive status requests (R3), the refusal backoff to `SLOTS - 1` slots (R4), the XOR flow-bank map (R5), rule 2 for a flow whose finish time is ahead of `sp` (R6), the four-phase clear of the APB bridge and the reset of the intake's ready flop (R2), and the slot map's prefix-OR searches, proven equivalent.
 
