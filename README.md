@@ -46,7 +46,7 @@ Closed since the run "Routed pass of the RTL after the second review" (`925e97b`
 
 Open:
 
-- CI takes 21 to 38 minutes against an aim of 20: `.ci/run` passed from clean clones of `f58463c`, `088f631`, `4c1dc95` and `12521f5` with an empty HOME in 1,542 s, 1,574 s, 1,242 s and 2,286 s (the last with its parts at 488 s for function, 556 s for eco1, 673 s for units, 655 s for eco1-units and 76 s for early, after the flow through placement), with release 1.1's function checks and throughput runs as parts of their own; the first two ran while release builds and ECO rounds shared the machine. The flow through global placement sets that time (global placement alone 16 to 18 minutes).
+- CI takes 21 to 38 minutes against an aim of 20: `.ci/run` passed from clean clones of `f58463c`, `088f631`, `4c1dc95` and `12521f5` with an empty HOME in 1,542 s, 1,574 s, 1,242 s and 2,286 s (in the last, the flow set the time: synthesis 316 s and global placement 1,126 s beside the other parts, function 488 s, eco1 556 s, units 673 s and eco1-units 655 s, then early 76 s), with release 1.1's function checks and throughput runs as parts of their own; the first two ran while release builds and ECO rounds shared the machine. The flow through global placement sets that time (global placement alone 16 to 18 minutes).
 - The ECO round's routing passes in sessions of their own (`801d558`) were tested on the release run's routed database with a cut first pass, not in a whole `make release`, and not on the rebuild that failed on the other machine, whose database is not here.
 - The ECO round's handling of DRT-1231 (moving new cells away, else rerouting the pin's net) acted in both routed runs of release 1.1's patch, on the same pin: the router stopped on the scan-in pin of `u_emitter.g_port[29].timer[5]` beside two new cells, the round moved them by at most 1.7 um with five free sites each, and the next routing session ended with 0 violations (run "Release 1.1 layout ECO"). No scripted case makes the router stop with it (run "Release 1.0.1"); the marker rounds are tested by cutting the first routing pass short.
 - Detailed routing repeats on this machine but did not on another machine of the same kind, for a cause not found (run "Release 1.0.1").
