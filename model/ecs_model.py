@@ -119,9 +119,10 @@ class Scheduler:
         elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
             self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
         elif flow.port >= PORTS or self.held[flow.port] >= QUEUE:
-            # backoff code 7 waits SLOTS - 1 slots
+            # ports 48 to 63 refuse like a full queue; backoff code 7 waits SLOTS - 256 slots
+            # plus the low byte of the flow number
             self.refusals += 1
-            wait = SLOTS - 1 if flow.backoff == BACKOFF_MAX else 4 << flow.backoff
+            wait = SLOTS - 256 + number % 256 if flow.backoff == BACKOFF_MAX else 4 << flow.backoff
             self.insert(number, self.sp + wait)
             flow.backoff = min(flow.backoff + 1, BACKOFF_MAX)
         else:

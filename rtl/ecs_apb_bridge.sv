@@ -263,7 +263,6 @@ module ecs_apb_bridge (
   logic       outstanding;
   logic       core_hold;
   logic       core_reset_clear;
-  logic [2:0] reset_age;
   logic [2:0] reset_point;
   logic [1:0] release_age;
   logic [2:0] read_target;
@@ -301,18 +300,11 @@ module ecs_apb_bridge (
                               write_gray_seen[2] ^ write_gray_seen[1],
                               write_gray_seen[2] ^ write_gray_seen[1] ^ write_gray_seen[0]};
 
-  // Note the queue end four cycles after a core reset, when the write pointer has crossed again
-  // Writes up to it were accepted before the reset ended and are dropped. Later ones are kept.
+  // Note the queue end as seen in the last cycle before a core reset takes effect, and hold it
+  // until the read side is lined up. Writes up to it had reached this side and are dropped. Later
+  // ones were accepted before the APB side learnt of the reset, and are kept.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_age <= '0;
-    end else if (reset_age != 3'd4) begin
-      reset_age <= reset_age + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_age != 3'd4) begin
+    if (~rst & ~core_reset_clear) begin
       reset_point <= write_binary_seen;
     end
   end
@@ -344,7 +336,7 @@ module ecs_apb_bridge (
   // Line the read side up with the queue once the request has fallen
   // Drop every queued write after an APB reset, and those up to the noted end after a core reset.
   assign core_align  = clear_acknowledge & ~clear_request_seen & (release_age == 2'd3);
-  assign read_target = (apb_reset_seen | ~core_reset_clear | (reset_age != 3'd4)) ? write_binary_seen : reset_point;
+  assign read_target = (apb_reset_seen | ~core_reset_clear) ? write_binary_seen : reset_point;
 
   always_ff @(posedge clk) begin
     core_ready <= run;

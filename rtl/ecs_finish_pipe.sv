@@ -368,10 +368,12 @@ module ecs_finish_pipe #(
   logic        last_credit;
   logic        activate;
 
-  assign full_ports    = {16'd0, port_full};
+  // Ports 48 to 63 do not exist: a flow there is refused like one whose port queue is full, so it
+  // stays in the wheel on the backoff and is granted from its next service after a move
+  assign full_ports    = {16'hFFFF, port_full};
   assign port_busy     = full_ports[port];
   assign balance_empty = balance == 16'd0;
-  assign closed        = (flow_state != STATE_ACTIVE) | balance_empty | (port[5:4] == 2'b11);
+  assign closed        = (flow_state != STATE_ACTIVE) | balance_empty;
   assign held          = waiting | finish_waiting;
   assign refuse        = ~closed & ~held & port_busy;
   assign grant         = ~closed & ~held & ~port_busy;
@@ -411,13 +413,14 @@ module ecs_finish_pipe #(
   logic               finish_later;
   logic [19:0]        insert_time;
 
-  // Add every backoff to sp ahead of the code. Codes 0 to 6 wait 4 << code slots, and code 7
-  // waits the longest put-back that the wheel takes.
+  // Add every backoff to sp ahead of the code. Codes 0 to 6 wait 4 << code slots. Code 7 waits
+  // SLOTS - 256 slots plus the low byte of the flow number, which spreads the retries of many
+  // refused flows over the last 256 slots of the window instead of its last slot.
   for (genvar code = 0; code < 8; code++) begin : g_backoff
     if (code < 7) begin : g_double
       assign backoff_times[code] = sp + (20'd4 << code);
     end else begin : g_longest
-      assign backoff_times[code] = sp + 20'(SLOTS - 1);
+      assign backoff_times[code] = sp + 20'(SLOTS - 256) + 20'(p3_flow[7:0]);
     end
   end
 
