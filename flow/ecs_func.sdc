@@ -25,9 +25,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so their arcs take twice the cell derate
+# The SRAMs have a typical view only, so their arcs take twice the cell derate and their setup
+# and hold checks grow by 10%. OpenSTA derates setup checks by -late and hold checks by -early.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 
 source /opt/signoff/sdc.tcl
 

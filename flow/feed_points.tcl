@@ -1,6 +1,7 @@
 # Supply feed points
 
-# Place each rail's M7 feed points on a 40 um grid, VSS 20 um from VDD in both directions
+# Place the bumps on a 40 um grid with VDD and VSS alternating in both directions, and feed
+# each rail at its M7 strap nearest to the bump's centre
 set pitch 40.0
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -30,30 +31,46 @@ proc on_strap {straps x y} {
 set vdd_straps [m7_straps VDD]
 set vss_straps [m7_straps VSS]
 
-# Centre the pattern of both rails on the core, then move it onto the nearest VDD strap
+# Centre the bump grid on the core, then move it onto the nearest VDD strap
 set left [expr {[$core xMin] / double($dbu)}]
 set bottom [expr {[$core yMin] / double($dbu)}]
 set right [expr {[$core xMax] / double($dbu)}]
 set top [expr {[$core yMax] / double($dbu)}]
-set half [expr {$pitch / 2}]
-set wanted_x [expr {($left + $right - $half * floor(($right - $left) / $half)) / 2}]
-set y0 [expr {($bottom + $top - $half * floor(($top - $bottom) / $half)) / 2}]
-set x0 ""
-foreach strap $vdd_straps {
-    set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2.0}]
-    if {$x0 eq "" || abs($centre - $wanted_x) < abs($x0 - $wanted_x)} { set x0 $centre }
+set wanted_x [expr {($left + $right - $pitch * floor(($right - $left) / $pitch)) / 2}]
+set y0 [expr {($bottom + $top - $pitch * floor(($top - $bottom) / $pitch)) / 2}]
+
+proc nearest_strap {straps x} {
+    set best ""
+    foreach strap $straps {
+        set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2.0}]
+        if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+    }
+    return $best
 }
 
+set x0 [nearest_strap $vdd_straps $wanted_x]
+
+# Give each bump to VDD or VSS like a checkerboard
 set points [dict create VDD {} VSS {}]
-foreach {net offset straps} [list VDD 0.0 $vdd_straps VSS [expr {$pitch / 2}] $vss_straps] {
-    for {set x [expr {$x0 + $offset}]} {$x < $right} {set x [expr {$x + $pitch}]} {
-        for {set y [expr {$y0 + $offset}]} {$y < $top} {set y [expr {$y + $pitch}]} {
-            if {![on_strap $straps $x $y]} {
-                error [format "feed_points: (%.3f, %.3f) is not on an M7 strap of %s" $x $y $net]
-            }
-            dict lappend points $net [list [format %.3f $x] [format %.3f $y]]
+set column 0
+for {set bump_x $x0} {$bump_x < $right} {set bump_x [expr {$bump_x + $pitch}]} {
+    set row 0
+    for {set y $y0} {$y < $top} {set y [expr {$y + $pitch}]} {
+        if {($column + $row) % 2 == 0} {
+            set net VDD
+            set straps $vdd_straps
+        } else {
+            set net VSS
+            set straps $vss_straps
         }
+        set x [nearest_strap $straps $bump_x]
+        if {abs($x - $bump_x) > $pitch / 8 || ![on_strap $straps $x $y]} {
+            error [format "feed_points: no M7 strap of %s under the bump at (%.3f, %.3f)" $net $bump_x $y]
+        }
+        dict lappend points $net [list [format %.3f $x] [format %.3f $y]]
+        incr row
     }
+    incr column
 }
 
 # Write the sign-off sources and the voltage-source files for the drop estimate
