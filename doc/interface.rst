@@ -388,7 +388,8 @@ domain, an access to a core register waits with ``apb_pready`` low.
      - ``REFUSAL_COUNT``
      - RO
      - 0
-     - Services refused because the port's queue was full
+     - Services refused because the port's queue was full or the port is 48
+       to 63
    * - 0x124
      - ``SPILL_COUNT``
      - RO
@@ -427,7 +428,9 @@ Flow table words
      - ``shaper_interval``, slots, 0 for an unshaped flow
    * -
      - [29:24]
-     - ``port``; 48 to 63 are not ports, and such a flow is never granted a credit
+     - ``port``; 48 to 63 are not ports. Such a flow is never granted a credit.
+       It stays in the wheel and is refused with the backoff, as on a port
+       held by ``fc_xoff``, and each such service counts in ``REFUSAL_COUNT``
    * -
      - [31:30]
      - ``state`` as set by the last message (read only through the table)
@@ -446,7 +449,8 @@ Flow table words
    * -
      - [63:61]
      - backoff code, 0 to 7: the next retry after a refusal is 4, 8, ... 256
-       slots later for codes 0 to 6, and ``SLOTS - 1`` slots for code 7
+       slots later for codes 0 to 6, and ``SLOTS - 256 + (f mod 256)`` slots
+       (768 to 1,023) for code 7, where *f* is the flow number
 
 After a core reset every word of every flow reads as zero, so every flow is
 idle, unshaped, on port 0 and with a weight step of zero. Load each flow's
@@ -466,7 +470,9 @@ register and every granted credit in the port queues is lost. After the reset
 ends the block writes zero to every flow-table row and wheel row, which takes
 256 cycles, and then raises ``fs_ready``. The sequence number of credits
 starts again at 0. Registers in the ``pclk`` domain keep their values. Posted
-writes that were queued before the reset ended are dropped. The APB side
+writes that had reached the core side of the bridge when the reset took effect
+are dropped. A write reaches it two or three ``clk`` edges after the ``pclk``
+edge that ends its setup phase. The APB side
 learns of a core reset two or three ``pclk`` edges late, so it can accept a
 write in that time. Such a write is kept and performed once, after
 initialisation. A read that is waiting for the core completes with

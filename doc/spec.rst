@@ -67,14 +67,18 @@ that matches.
 2. The flow is not yet eligible (``E > now``), or the whole part of a valid
    ``F`` is later than ``sp``. It gets no credit and is put back at
    ``max(F, sp + (E - now))``.
-3. Its port's credit queue is full, counting grants still in flight. It gets no
-   credit, and ``F`` and ``E`` are kept. Where it is put back depends on why
-   the port is full.
+3. Its port's credit queue is full, counting grants still in flight, or its
+   port is 48 to 63, which are not ports. It gets no credit, and ``F`` and
+   ``E`` are kept. Where it is put back depends on why the port is full.
 
-   - The port's registered ``fc_xoff`` bit is set. The flow is put back at
-     ``sp`` plus a backoff of 4 slots, which doubles on each such refusal in a
-     row up to 256 slots. After that the flow retries once every
-     ``SLOTS - 1`` slots (1,023) while it is still refused.
+   - The port's registered ``fc_xoff`` bit is set, or the port is 48 to 63.
+     The flow is put back at ``sp`` plus a backoff of 4 slots, which doubles
+     on each such refusal in a row up to 256 slots. After that flow *f*
+     retries every ``SLOTS - 256 + (f mod 256)`` slots (768 to 1,023) while
+     it is still refused. The flow number spreads the retries of many refused
+     flows over the last 256 slots of the window, because its last slot holds
+     only four entries and the spill search would place the rest near
+     ``sp``.
    - The port holds two tokens or more. The flow is put back at ``sp + 1``,
      because the queue drains within the grant delay.
    - The port holds one token or none, so its pacer is the limit. The flow is
@@ -815,8 +819,8 @@ request falls it waits three cycles, so that the pointers have crossed, and
 moves its read pointer past the writes that it drops before it starts again.
 After an APB reset, a flag that crosses with the request tells the core side
 to drop every queued write. After a core reset alone, the core side notes
-the queue end four cycles after its reset and drops only the writes up to that
-point. The APB side learns of a core reset two or three ``pclk`` edges late and
+the queue end that it saw in the last cycle before its reset took effect,
+holds it through the reset and drops only the writes up to that point. The APB side learns of a core reset two or three ``pclk`` edges late and
 can accept a write in that time. That write is kept and performed once, after
 initialisation. A core reset alone clears all core state and stops credits,
 while the ``pclk`` registers keep their values. An APB reset alone leaves the
@@ -1146,9 +1150,11 @@ Throughput
      - 0.67 a cycle
      - 670 credits in 1,000 cycles, ``make eco1-throughput`` at ``d53ba5e``
    * - Retries of flows refused under ``fc_xoff``
-     - at most 2 a slot
-     - 2,048 / (``SLOTS`` - 1) once the backoff has reached ``SLOTS`` - 1,
-       derived
+     - at most 2.3 a slot
+     - The sum of 1 / (``SLOTS`` - 256 + (*f* mod 256)) over 2,048 flows once
+       every backoff has reached code 7, derived. With 1,536 flows refused,
+       1.7 a slot, which with the open ports' flows needs about 0.58 schedule
+       operations a cycle at ``TICK`` 4
    * - Refusals at a port that its pacer limits (release 1.1)
      - at most 1.7 per credit of the port, 0.025 a cycle
      - 1,020 polls for 610 credits of port 0 in 40,920 cycles, testbench
