@@ -1209,7 +1209,8 @@ are from the kit's SS library for the LVT scan flop at small load.
    * - OCV derate, cells and nets
      - 5% early and late, so about 1,087 ps of derated path delay
    * - Derate on the typical-only SRAMs
-     - 10%, so clock to output 218 ps becomes 240 ps and setup 50 ps 55 ps
+     - 10% on arcs and checks, so clock to output 218 ps becomes 240 ps, and
+       setup and hold 50 ps become 55 ps
    * - Scan flop clock to output, setup
      - about 70 ps and 30 ps, 74 ps and 32 ps derated
    * - SRAM read into a bank's read-data register
