@@ -63,6 +63,33 @@ foreach net {VDD VSS} {
 }
 verdict "supply connections" $problems
 
+# Fail on an SRAM setup or hold check that misses the 10% derate of the typical-only views
+set derated {}
+foreach master {fakeram_256x64 fakeram7_256x32} {
+    set ram [lindex [get_cells -hierarchical -filter "ref_name == $master"] 0]
+    set pin [lindex [get_pins -of_objects $ram -filter "direction == input && name =~ addr_in*"] 0]
+    foreach kind {max min} {
+        set path [lindex [find_timing_paths -to $pin -path_delay $kind] 0]
+        if {$path eq ""} {
+            error "ci_checks: no $kind path to [get_full_name $pin]"
+        }
+        lappend derated [list $pin $kind [$path margin]]
+    }
+}
+set rams [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -late 1.0 -cell_check $rams
+set_timing_derate -early 1.0 -cell_check $rams
+set problems {}
+foreach entry $derated {
+    lassign $entry pin kind margin
+    set raw [[lindex [find_timing_paths -to $pin -path_delay $kind] 0] margin]
+    if {abs($margin - 1.10 * $raw) > 1e-15} {
+        lappend problems [format "%s %s check %.1f ps against %.1f ps in Liberty" [get_full_name $pin] \
+            [expr {$kind eq "max" ? "setup" : "hold"}] [expr {$margin * 1e12}] [expr {$raw * 1e12}]]
+    }
+}
+verdict "SRAM checks derated by 10%" $problems
+
 if {$failures} {
     puts "ci_checks: $failures check(s) failed"
     exit 1

@@ -186,6 +186,50 @@ foreach bterm [$block getBTerms] {
 }
 check "pins: fabric north, flow control east, rest south" [expr {![llength $problems]}] [join [lrange $problems 0 4] "; "]
 
+# Feed points: sign-off's sources, on M7 straps of their own net and 40 um apart for both rails
+# together. A point may sit up to half the 8 um M7 strap pitch from its bump's centre, so two
+# points stand at least 36 um apart.
+set power_file [expr {[info exists ::env(CHECK_POWER)] ? $::env(CHECK_POWER) : "signoff/ecs.toml"}]
+set channel [open $power_file r]
+set power_text [read $channel]
+close $channel
+set feed_points {}
+foreach net {VDD VSS} {
+    if {![regexp -line "^sources\\.$net = \\\[(.*)\\\]\\s*\$" $power_text -> list]} {
+        error "check_floorplan: no sources.$net in $power_file"
+    }
+    foreach {-> layer x y} [regexp -all -inline {\["(\w+)", ([-0-9.]+), ([-0-9.]+)\]} $list] {
+        lappend feed_points [list $net $layer $x $y]
+    }
+}
+set off_strap {}
+foreach point $feed_points {
+    lassign $point net layer x y
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+            if {$x >= [um [$wire xMin]] && $x <= [um [$wire xMax]] && $y >= [um [$wire yMin]] && $y <= [um [$wire yMax]]} {
+                set found 1
+            }
+        }
+    }
+    if {$layer ne "M7" || !$found} { lappend off_strap "$net ($x, $y)" }
+}
+set closest ""
+foreach first $feed_points {
+    foreach second $feed_points {
+        if {$first eq $second} continue
+        set distance [expr {hypot([lindex $first 2] - [lindex $second 2], [lindex $first 3] - [lindex $second 3])}]
+        if {$closest eq "" || $distance < $closest} { set closest $distance }
+    }
+}
+set rails [lsort -unique [lmap point $feed_points { lindex $point 0 }]]
+check "feed points on M7 straps of their net" [expr {[llength $rails] == 2 && ![llength $off_strap]}] \
+    "[llength $feed_points] points in $power_file [join [lrange $off_strap 0 3] {; }]"
+check "feed points of both rails 36 um apart or more" [expr {$closest ne "" && $closest >= 36.0}] \
+    [format "closest %.1f um" $closest]
+
 # Scan chains: follow each from scan_in to scan_out
 # Nets reached from a net through buffers and delay cells, as repair may have split it
 proc through_buffers {net} {
