@@ -62,9 +62,17 @@ the bad input in the last column.
    * - Floorplan and settings
      - ``make check-floorplan``
      - Utilisation, aspect ratio, macro rows, orientations and keep-outs, pin sides, nine
-       chains, routing layers up to M7
+       chains, routing layers up to M7, and sign-off's feed points (``CHECK_POWER``,
+       default ``signoff/ecs.toml``) on M7 straps of their net and at least 36 um apart
+       for both rails together
      - ``CHECK_SETTINGS=tests/cases/floorplan_top_m9.mk``; a database with one state
-       macro turned to R0
+       macro turned to R0; the feed points of ``ca31bdd`` (each rail on its own 40 um
+       grid, closest 28.3 um)
+   * - Placement gate
+     - ``make ci-flow`` (``flow/ci_checks.tcl``)
+     - Constraints that match nothing, untimed endpoints, macro placement, supply
+       connections, and the 10% derate on the SRAMs' setup and hold checks
+     - The functional SDC of ``9416e44``, whose SRAM checks equal Liberty's (50.0 ps)
    * - SLVT share
      - ``scripts/check_vt_share.py NETLIST``
      - SLVT cells at most 35% of all cells
