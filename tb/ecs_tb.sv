@@ -2099,6 +2099,7 @@ module ecs_tb;
           fail($sformatf("flow %0d word %0d reads %h after core reset", f, w, word));
       end
     check_state(5, ACTIVE, 0, 0, "flow 5 after its three credits");
+    late_write_resets();
     short_core_resets();
     both_resets();
   endtask
@@ -2278,6 +2279,112 @@ module ecs_tb;
     rst_n = 1;
   endtask
 
+  // Posted writes around the fall of a 100 ns core reset. The APB side hears of the reset two or
+  // three pclk edges late, and a core-register write that it completes without pslverr in that
+  // time must be performed exactly once after initialisation. A write with pslverr is never
+  // performed. The setup of write late 0 is sampled before the fall and its access phase after
+  // it, so it may be kept or dropped. Table writes go to TABLE_ADDR 0 after the reset, so one
+  // performed twice moves TABLE_ADDR to 2.
+  task automatic late_write_resets();
+    localparam logic [11:0] INTERVAL_5 = PORT_INTERVAL + 12'h014;
+    localparam logic [11:0] INTERVAL_6 = PORT_INTERVAL + 12'h018;
+    logic [31:0] data;
+    logic [31:0] interval;
+    logic [31:0] address_after;
+    logic [31:0] flow_words[2];
+    bit error;
+    int waits;
+    int kept_late;
+    int refused;
+    int polls;
+    kept_late = 0;
+    refused = 0;
+    for (int late = 0; late < 5; late++)
+      for (int phase = 0; phase < 9; phase++) begin
+        bit table_write;
+        bit dropped;
+        bit once;
+        logic [11:0] address;
+        logic [31:0] value;
+        realtime fall_time;
+        realtime done_time;
+        table_write = (late + phase) % 2 == 1;
+        address = table_write ? TABLE_DATA : INTERVAL_5;
+        value = table_write ? config_word(8 * (100 + 9 * late + phase), 0, 5) : 32'(1000 + 9 * late + phase);
+
+        // Queue a write well ahead of the reset, then wait for an idle bridge
+        apb_write(INTERVAL_6, 32'(500 + 9 * late + phase));
+        polls = 0;
+        do begin
+          apb_read(BRIDGE_STATUS, data);
+          polls++;
+        end while (data != 3 && polls < 40);
+        if (data != 3)
+          fail($sformatf("BRIDGE_STATUS reads %h, not idle, ahead of the core reset", data));
+
+        // Drop rst_n phase + 1 clk falling edges after pclk edge 0, and sample the write's setup
+        // at edge late
+        fork
+          begin
+            @(apb_sample);
+            @(apb_sample);
+            repeat (phase + 1) @(negedge clk);
+            rst_n = 0;
+            fall_time = $realtime;
+            repeat (85) @(negedge clk);
+            rst_n = 1;
+          end
+          begin
+            @(apb_sample);
+            repeat (late) @(apb_sample);
+            apb_access(1, address, value, data, error, waits);
+            done_time = $realtime;
+          end
+        join
+        while (rst_high < 3)
+          @(core_sample);
+        wait_ready();
+
+        // Read the register, TABLE_ADDR and flows 0 and 1
+        apb_read(INTERVAL_5, interval);
+        apb_read(TABLE_ADDR, address_after);
+        apb_write(TABLE_ADDR, 0);
+        apb_read(TABLE_DATA, flow_words[0]);
+        apb_read(TABLE_DATA, flow_words[1]);
+        table_next = -1;
+        dropped = interval == 1 && address_after == 0 && flow_words[0] == 0;
+        if (table_write)
+          once = interval == 1 && address_after == 1 && flow_words[0] == value;
+        else
+          once = interval == value && address_after == 0 && flow_words[0] == 0;
+        once &= flow_words[1] == 0;
+        dropped &= flow_words[1] == 0;
+        note($sformatf("write of %h to %h set up at pclk edge %0d after rst_n fell, completed %.1f ns after the fall with pslverr %0d: %s",
+                       value, address, late, done_time - fall_time, error, dropped ? "dropped" : once ? "performed once" : "neither"));
+        if (error && !dropped)
+          fail($sformatf("write completed with pslverr %.1f ns after the fall of rst_n, but PORT_INTERVAL 5 reads %0d, TABLE_ADDR %0d, flows 0 and 1 hold %h %h",
+                         done_time - fall_time, interval, address_after, flow_words[0], flow_words[1]));
+        else if (!error && late > 0 && !once)
+          fail($sformatf("write of %h to %h completed without pslverr %.1f ns after the fall of rst_n, but PORT_INTERVAL 5 reads %0d, TABLE_ADDR %0d, flows 0 and 1 hold %h %h",
+                         value, address, done_time - fall_time, interval, address_after, flow_words[0], flow_words[1]));
+        else if (!error && !once && !dropped)
+          fail($sformatf("write of %h to %h at the fall of rst_n neither dropped nor performed once: PORT_INTERVAL 5 reads %0d, TABLE_ADDR %0d, flows 0 and 1 hold %h %h",
+                         value, address, interval, address_after, flow_words[0], flow_words[1]));
+        apb_check(INTERVAL_6, 1, "PORT_INTERVAL 6, written well before the core reset");
+        if (!error && late > 0)
+          kept_late++;
+        refused += error;
+      end
+
+    // The sweep must reach both sides of the window
+    note($sformatf("%0d writes set up after the fall completed without pslverr, %0d with it", kept_late, refused));
+    if (kept_late == 0)
+      fail("no write set up after the fall of rst_n completed without pslverr, so the sweep missed the window");
+    if (refused == 0)
+      fail("every write of the sweep completed without pslverr, so the sweep never passed the window");
+    apb_check(BRIDGE_STATUS, 3, "BRIDGE_STATUS after the writes around core resets");
+  endtask
+
   // Short core resets with the posted writes drained and with one in flight
   task automatic short_core_resets();
     int phases[15] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 2, 5, 8, 0, 4, 7};
@@ -2286,6 +2393,8 @@ module ecs_tb;
     logic [31:0] state[8];
     logic [31:0] data;
     bit error;
+    bit dropped;
+    bit kept;
     int waits;
     for (int i = 0; i < 30; i++) begin
       int phase;
@@ -2338,11 +2447,24 @@ module ecs_tb;
       end
       wait_ready();
 
-      // Nothing written before the reset survives it or is written again
+      // Nothing written before the reset survives it or is written again. The write whose setup
+      // came just before the fall completes after it, so it may be kept and performed once after
+      // initialisation, at TABLE_ADDR 0 if it is a table write.
       mark_read(flow, state);
-      if (state[0] != 1 || state[1] != 1 || state[2] != 0 || state[3] != 0 || state[4] != 0)
-        fail($sformatf("after the core reset intervals 40 and 41 read %0d and %0d, TABLE_ADDR %0d, flows %0d and %0d hold %h %h",
-                       state[0], state[1], state[2], flow, flow + 1, state[3], state[4]));
+      table_read(0, 0, data);
+      dropped = state[0] == 1 && state[1] == 1 && state[2] == 0 && state[3] == 0 && state[4] == 0 && data == 0;
+      kept = 0;
+      if (i >= 15 && !error && state[3] == 0 && state[4] == 0) begin
+        if (step % 2 == 0)
+          kept = state[0] == 1 && state[1] == 1 && state[2] == 1 && data == mark_data(step, tag);
+        else
+          kept = state[2] == 0 && data == 0 && state[step < 5 ? 1 : 0] == 1 && state[step < 5 ? 0 : 1] == mark_data(step, tag);
+      end
+      if (!dropped && !kept)
+        fail($sformatf("after the core reset intervals 40 and 41 read %0d and %0d, TABLE_ADDR %0d, flows 0, %0d and %0d hold %h %h %h",
+                       state[0], state[1], state[2], flow, flow + 1, data, state[3], state[4]));
+      if (kept)
+        note($sformatf("write %0d, in flight at the fall, kept and performed once", step));
       apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT after a short core reset");
 
       // Writes after the reset take effect once
