@@ -1737,7 +1737,117 @@ module ecs_tb;
     for (int i = 0; i < 9; i++)
       check_count(flows[i], int'(figure[3 + i]), "status");
     apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
+    port_moves();
     apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
+  endtask
+
+  // Move an active flow to another port through the table and read the word back. The
+  // scoreboard follows a move to a real port before the write, because the first credit there
+  // can come before the read, and a move to ports 48 to 63 after the read, because credits of
+  // the old port can come until the write lands.
+  task automatic move_flow(input int flow, input int step, input int port);
+    logic [31:0] word;
+    if (port < PORTS)
+      follow_move(flow, port);
+    apb_write(TABLE_ADDR, flow);
+    apb_write(TABLE_DATA, config_word(8 * step, 0, port));
+    table_read(flow, 0, word);
+    if (word !== (32'h4000_0000 | config_word(8 * step, 0, port)))
+      fail($sformatf("flow %0d configuration reads %h after its move to port %0d", flow, word, port));
+    if (port >= PORTS)
+      follow_move(flow, port);
+  endtask
+
+  function automatic void follow_move(input int flow, input int port);
+    outstanding -= remaining(flow);
+    flow_port[flow] = port;
+    if (port < PORTS)
+      flow_open[flow] = 1;
+    else if (flow_open[flow]) begin
+      flow_open[flow] = 0;
+      flow_stop[flow] = flow_seen[flow] + INFLIGHT;
+    end
+    outstanding += remaining(flow);
+  endfunction
+
+  // Wait up to limit cycles for the next credit of a flow, and return the cycles waited
+  task automatic wait_credit(input int flow, input int limit, output int waited);
+    int seen;
+    seen = flow_credits[flow];
+    waited = 0;
+    while (flow_credits[flow] == seen && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  // Flows on ports 48 to 63 get no credit but stay in the wheel, and a move to a real port
+  // takes effect from their next service. Each waits at most a 256-slot backoff there.
+  task automatic port_moves();
+    logic [31:0] word;
+    logic [31:0] refusals[2];
+    int waited;
+    int held;
+    set_interval(4, 1);
+    set_interval(9, 1);
+    configure(1220, 20 * 8, 0, 4);
+    configure(1230, 4 * 8, 0, 49);
+    flush();
+
+    // Flow 1220 moved to port 55 after two credits
+    note("flow 1220 at step 20 slots on port 4, moved to port 55 after two credits");
+    send(1220, ACTIVE, 40);
+    waited = 0;
+    while (flow_credits[1220] < 2 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (flow_credits[1220] != 2)
+      fail($sformatf("flow 1220 got %0d credits on port 4, expected 2", flow_credits[1220]));
+    move_flow(1220, 20, 55);
+    held = flow_credits[1220];
+    apb_read(REFUSAL_COUNT, refusals[0]);
+    cycles(4 * 60);
+    apb_read(REFUSAL_COUNT, refusals[1]);
+    table_read(1220, 2, word);
+    note($sformatf("flow 1220 on port 55: in_wheel %0d, balance %0d, backoff code %0d; REFUSAL_COUNT rose by %0d",
+                   word[28], word[27:12], word[31:29], refusals[1] - refusals[0]));
+    if (word[28] !== 1'b1 || int'(word[27:12]) != 40 - held)
+      fail($sformatf("flow 1220 after 60 slots on port 55: in_wheel %0d, balance %0d, expected 1 and %0d",
+                     word[28], word[27:12], 40 - held));
+    if (flow_credits[1220] != held)
+      fail($sformatf("flow 1220 got %0d credits on port 55", flow_credits[1220] - held));
+
+    // Back to port 4, where it must be granted from its next service
+    note("flow 1220 moved back to port 4");
+    move_flow(1220, 20, 4);
+    wait_credit(1220, 4 * 300, waited);
+    note($sformatf("first credit of flow 1220 %0d cycles after its move back to port 4", waited));
+    if (flow_credits[1220] == held)
+      fail($sformatf("flow 1220 got no credit in %0d slots after its move back to port 4", 300));
+
+    // Flow 1230 activated on port 49, then moved to port 9
+    note("flow 1230 at step 4 slots activated on port 49");
+    send(1230, ACTIVE, 50);
+    wait_sent(100);
+    apb_read(REFUSAL_COUNT, refusals[0]);
+    cycles(4 * 60);
+    apb_read(REFUSAL_COUNT, refusals[1]);
+    table_read(1230, 2, word);
+    note($sformatf("flow 1230 on port 49: in_wheel %0d, balance %0d, backoff code %0d; REFUSAL_COUNT rose by %0d",
+                   word[28], word[27:12], word[31:29], refusals[1] - refusals[0]));
+    if (word[28] !== 1'b1 || int'(word[27:12]) != 50)
+      fail($sformatf("flow 1230 after 60 slots on port 49: in_wheel %0d, balance %0d, expected 1 and 50",
+                     word[28], word[27:12]));
+    note("flow 1230 moved to port 9");
+    move_flow(1230, 4, 9);
+    wait_credit(1230, 4 * 300, waited);
+    note($sformatf("first credit of flow 1230 %0d cycles after its move to port 9", waited));
+    if (flow_credits[1230] == 0)
+      fail($sformatf("flow 1230 got no credit in %0d slots after its move to port 9", 300));
+    drain(8000);
+    check_count(1220, 40, "moved to port 55 and back");
+    check_count(1230, 50, "activated on port 49, then moved to port 9");
   endtask
 
   // Registers, errors and the flow table
