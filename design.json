@@ -37,7 +37,8 @@
       "tests/cases/overload.mem",
       "tests/cases/status.mem",
       "tests/cases/workload_bank.mem",
-      "tests/cases/blocked.mem"
+      "tests/cases/blocked.mem",
+      "tests/cases/retries.mem"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

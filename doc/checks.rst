@@ -35,10 +35,14 @@ the bad input in the last column.
    * - Throughput
      - ``tests/throughput/run.sh``
      - Half of the ports held by ``fc_xoff``: the open ports' flows get at least 97% of
-       their demand. All flows activated in order of ``flow[2:0]``: at least 600
-       credits per 1,000 cycles
+       their demand. Three ports in four held, with requests of 1 at the status budget
+       (``test=retries``): the open ports' flows get at least 97% of their demand and
+       ``now - sp`` stays at 64 slots or below. All flows activated in order of ``flow[2:0]``:
+       at least 600 credits per 1,000 cycles
      - The RTL of ``ca4d495`` (backoff up to 256 slots, bank ``flow[2:0]``): 690 per
-       mille and 392 credits per 1,000 cycles
+       mille and 392 credits per 1,000 cycles. The RTL of ``dcf7662`` (every retry at
+       the longest backoff waits ``SLOTS - 1`` slots): ``test=retries`` gives 772 per
+       mille and ``now - sp`` of 520 slots
    * - Activation bound
      - ``tests/activation/run.sh``
      - Handshake to slot bit within 10 cycles, on every flow bank and wheel bank

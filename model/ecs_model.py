@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 from collections import deque
 
 SLOTS = 1024
@@ -477,6 +478,48 @@ def case_status():
         [("credits of flow %d" % f, model.count([f])) for f in flows]
 
 
+def case_retries():
+    step, settle, window = 860, 45000, 15000
+    model = Scheduler(tick=4)
+    for flow in range(FLOWS):
+        model.configure(flow, 8 * step, 0, flow % PORTS)
+    model.xoff = [port % 4 < 3 for port in range(PORTS)]
+    chooser = random.Random(7)
+    order = list(range(FLOWS))
+    chooser.shuffle(order)
+
+    # activate in random order, then keep the intake full of requests of 1 to random flows
+    state = {"next": 0}
+
+    def feed(m):
+        while len(m.intake) < 4:
+            if state["next"] < FLOWS:
+                m.send(message(order[state["next"]], ACTIVE, 0xFFFF))
+            else:
+                m.send(message(chooser.randrange(FLOWS), ACTIVE, 1))
+            state["next"] += 1
+
+    model.run(settle, feed)
+    refusals = model.refusals
+    lag = 0
+    for _ in range(window // 100):
+        model.run(100, feed)
+        lag = max(lag, model.now - model.sp)
+    open_flows = [flow for flow in range(FLOWS) if flow % PORTS % 4 == 3]
+    received = model.count(open_flows, settle)
+    demand = len(open_flows) * window // (4 * step)
+    return [
+        ("credits of the flows on open ports per 1,000 cycles in the window", received * 1000 // window),
+        ("their demand per 1,000 cycles", len(open_flows) * 1000 // (4 * step)),
+        ("their credits per mille of demand", per_mille(received, demand)),
+        ("refusals per 1,000 slots in the window", (model.refusals - refusals) * 4000 // window),
+        ("largest now - sp in the window, slots", lag),
+        ("weight step of every flow, slots", step),
+        ("cycles from the first activation to the window", settle),
+        ("cycles in the window", window),
+    ]
+
+
 CASES = {
     "workload": case_workload,
     "overload": case_overload,
@@ -488,6 +531,7 @@ CASES = {
     "status": case_status,
     "workload_bank": case_workload_bank,
     "blocked": case_blocked,
+    "retries": case_retries,
 }
 
 

@@ -160,6 +160,7 @@ module ecs_tb;
   int stream_index;
   longint stream_activated;
   bit stream_bank_order = 0;
+  bit chatter_on = 0;
 
   // APB state
   bit apb_busy;
@@ -561,6 +562,9 @@ module ecs_tb;
         message_queue.push_back(message(stream_flow(stream_index), ACTIVE, 16'hF000));
       stream_index++;
     end
+    // Requests of 1 to random flows behind whatever is queued
+    if (chatter_on && message_queue.size() < 2)
+      message_queue.push_back(message(int'(random32() % FLOWS), ACTIVE, 1));
     if (stream_on && stream_activated < 0 && taken && int'(fs_data[10:0]) == stream_flow(FLOWS - 1) && stream_index >= FLOWS)
       stream_activated = cycle;
 
@@ -2855,6 +2859,105 @@ module ecs_tb;
       fail($sformatf("flows of the open ports got %0d per mille of their demand, below 970", share));
   endtask
 
+  // Every flow active while fc_xoff holds three ports in four, with status traffic at its budget.
+  // The 1,536 held flows settle on the longest backoff, and their retries must leave the wheel
+  // room to serve the 512 flows of the 12 open ports.
+  task automatic test_retries();
+    int step;
+    int settle_cycles;
+    int window_cycles;
+    int order[FLOWS];
+    longint start_cycle;
+    int open_flows;
+    int received;
+    int expected;
+    int share;
+    int lag;
+    int most_lag;
+    int refusal_rate;
+    logic [31:0] refusals[2];
+    logic [31:0] now_value;
+    logic [31:0] sp_value;
+    load_figures("retries", 10);
+    step = int'(figure[6]);
+    settle_cycles = int'(figure[7]);
+    window_cycles = int'(figure[8]);
+    wait_ready();
+    note($sformatf("load 2,048 flows at step %0d slots, flow f on port f mod 48", step));
+    apb_write(TABLE_ADDR, 0);
+    for (int f = 0; f < FLOWS; f++) begin
+      apb_write(TABLE_DATA, config_word(8 * step, 0, f % PORTS));
+      flow_port[f] = f % PORTS;
+    end
+    table_next = 0;
+    flush();
+
+    // Shuffle the activation order
+    for (int f = 0; f < FLOWS; f++)
+      order[f] = f;
+    for (int f = FLOWS - 1; f > 0; f--) begin
+      int other;
+      int swap;
+      other = int'(random32() % (f + 1));
+      swap = order[f];
+      order[f] = order[other];
+      order[other] = swap;
+    end
+
+    note("hold the 36 ports with p mod 4 below 3 in fc_xoff, activate every flow in random order, then requests of 1 to random flows");
+    xoff_request = 48'h7777_7777_7777;
+    start_cycle = cycle;
+    for (int f = 0; f < FLOWS; f++)
+      send(order[f], ACTIVE, 16'hFFFF);
+    chatter_on = 1;
+    cycles(settle_cycles);
+    note($sformatf("measuring from %0d cycles after the first activation", settle_cycles));
+
+    // Count the open flows' credits and the refusals over the window, and sample now - sp
+    open_flows = 0;
+    received = 0;
+    for (int f = 0; f < FLOWS; f++)
+      if (flow_port[f] % 4 == 3) begin
+        open_flows++;
+        received -= flow_credits[f];
+      end
+    apb_read(REFUSAL_COUNT, refusals[0]);
+    most_lag = 0;
+    while (cycle < start_cycle + settle_cycles + window_cycles) begin
+      cycles(1000);
+      apb_read(SP, sp_value);
+      apb_read(NOW, now_value);
+      lag = int'(20'(now_value[19:0] - sp_value[19:0]));
+      most_lag = max_int(most_lag, lag);
+    end
+    for (int f = 0; f < FLOWS; f++)
+      if (flow_port[f] % 4 == 3)
+        received += flow_credits[f];
+    apb_read(REFUSAL_COUNT, refusals[1]);
+
+    // Demand is one credit per step for each open flow, in slots of TICK 4 cycles
+    expected = open_flows * window_cycles / (4 * step);
+    share = received * 1000 / expected;
+    refusal_rate = int'(longint'(refusals[1] - refusals[0]) * 4000 / window_cycles);
+    $display("FIGURE retries_open_demand_per_kcycle %0d", open_flows * 1000 / (4 * step));
+    $display("FIGURE retries_open_credits_per_kcycle %0d", received * 1000 / window_cycles);
+    $display("FIGURE retries_open_share_per_mille %0d", share);
+    $display("FIGURE retries_refusals_per_kslot %0d", refusal_rate);
+    $display("FIGURE retries_most_lag_slots %0d", most_lag);
+    note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles, %0d per mille)",
+                   open_flows, received, window_cycles, expected, figure[1], figure[3]));
+    note($sformatf("%0d refusals per 1,000 slots (model %0d), now - sp at most %0d slots (model %0d)",
+                   refusal_rate, figure[4], most_lag, figure[5]));
+    if (share < 970)
+      fail($sformatf("flows of the open ports got %0d per mille of their demand, below 970", share));
+
+    // SP and NOW are read about 13 slots apart, so a wheel that keeps up reads a few tens of
+    // slots at most. A wheel swamped by retries stays near the slip limit of 512 slots.
+    if (most_lag > 64)
+      fail($sformatf("now - sp reached %0d slots in the window, so retries swamp the wheel", most_lag));
+    chatter_on = 0;
+  endtask
+
   // Unshaped flows at step 1,023 slots served among shaped flows that fill the wheel end. An
   // insert at the end of the window that finds its slot full goes to the second spill pass and
   // lands near sp, and a flow whose finish time is still ahead must get no credit there.
@@ -2978,6 +3081,7 @@ module ecs_tb;
     case (test_name)
       "workload": limit_ns = 200000;
       "blocked": limit_ns = 300000;
+      "retries": limit_ns = 300000;
       "core_reset", "apb_reset": limit_ns = 400000;
       "overload": limit_ns = 120000;
       default: limit_ns = 60000;
@@ -3016,6 +3120,7 @@ module ecs_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "blocked": test_blocked();
+      "retries": test_retries();
       "early": test_early();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -44,7 +44,7 @@ fi
 
 # Run each case, with its progress on the screen
 failed=0
-for run in "blocked:+test=blocked" "bank_order:+test=workload +order=bank"; do
+for run in "blocked:+test=blocked" "retries:+test=retries" "bank_order:+test=workload +order=bank"; do
   name=${run%%:*}
   args=${run#*:}
   echo "throughput: $name ($args)"
@@ -59,7 +59,7 @@ done
 
 # Collect the figures
 echo "throughput: figures"
-grep -h "^FIGURE" "$out/blocked.log" "$out/bank_order.log"
+grep -h "^FIGURE" "$out/blocked.log" "$out/retries.log" "$out/bank_order.log"
 if [ "$failed" -ne 0 ]; then
   echo "FAIL"
   exit 1
