@@ -160,6 +160,7 @@ module ecs_tb;
   int stream_index;
   longint stream_activated;
   bit stream_bank_order = 0;
+  bit chatter_on = 0;
 
   // APB state
   bit apb_busy;
@@ -561,6 +562,9 @@ module ecs_tb;
         message_queue.push_back(message(stream_flow(stream_index), ACTIVE, 16'hF000));
       stream_index++;
     end
+    // Requests of 1 to random flows behind whatever is queued
+    if (chatter_on && message_queue.size() < 2)
+      message_queue.push_back(message(int'(random32() % FLOWS), ACTIVE, 1));
     if (stream_on && stream_activated < 0 && taken && int'(fs_data[10:0]) == stream_flow(FLOWS - 1) && stream_index >= FLOWS)
       stream_activated = cycle;
 
@@ -1737,7 +1741,117 @@ module ecs_tb;
     for (int i = 0; i < 9; i++)
       check_count(flows[i], int'(figure[3 + i]), "status");
     apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
+    port_moves();
     apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT");
+  endtask
+
+  // Move an active flow to another port through the table and read the word back. The
+  // scoreboard follows a move to a real port before the write, because the first credit there
+  // can come before the read, and a move to ports 48 to 63 after the read, because credits of
+  // the old port can come until the write lands.
+  task automatic move_flow(input int flow, input int step, input int port);
+    logic [31:0] word;
+    if (port < PORTS)
+      follow_move(flow, port);
+    apb_write(TABLE_ADDR, flow);
+    apb_write(TABLE_DATA, config_word(8 * step, 0, port));
+    table_read(flow, 0, word);
+    if (word !== (32'h4000_0000 | config_word(8 * step, 0, port)))
+      fail($sformatf("flow %0d configuration reads %h after its move to port %0d", flow, word, port));
+    if (port >= PORTS)
+      follow_move(flow, port);
+  endtask
+
+  function automatic void follow_move(input int flow, input int port);
+    outstanding -= remaining(flow);
+    flow_port[flow] = port;
+    if (port < PORTS)
+      flow_open[flow] = 1;
+    else if (flow_open[flow]) begin
+      flow_open[flow] = 0;
+      flow_stop[flow] = flow_seen[flow] + INFLIGHT;
+    end
+    outstanding += remaining(flow);
+  endfunction
+
+  // Wait up to limit cycles for the next credit of a flow, and return the cycles waited
+  task automatic wait_credit(input int flow, input int limit, output int waited);
+    int seen;
+    seen = flow_credits[flow];
+    waited = 0;
+    while (flow_credits[flow] == seen && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  // Flows on ports 48 to 63 get no credit but stay in the wheel, and a move to a real port
+  // takes effect from their next service. Each waits at most a 256-slot backoff there.
+  task automatic port_moves();
+    logic [31:0] word;
+    logic [31:0] refusals[2];
+    int waited;
+    int held;
+    set_interval(4, 1);
+    set_interval(9, 1);
+    configure(1220, 20 * 8, 0, 4);
+    configure(1230, 4 * 8, 0, 49);
+    flush();
+
+    // Flow 1220 moved to port 55 after two credits
+    note("flow 1220 at step 20 slots on port 4, moved to port 55 after two credits");
+    send(1220, ACTIVE, 40);
+    waited = 0;
+    while (flow_credits[1220] < 2 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (flow_credits[1220] != 2)
+      fail($sformatf("flow 1220 got %0d credits on port 4, expected 2", flow_credits[1220]));
+    move_flow(1220, 20, 55);
+    held = flow_credits[1220];
+    apb_read(REFUSAL_COUNT, refusals[0]);
+    cycles(4 * 60);
+    apb_read(REFUSAL_COUNT, refusals[1]);
+    table_read(1220, 2, word);
+    note($sformatf("flow 1220 on port 55: in_wheel %0d, balance %0d, backoff code %0d; REFUSAL_COUNT rose by %0d",
+                   word[28], word[27:12], word[31:29], refusals[1] - refusals[0]));
+    if (word[28] !== 1'b1 || int'(word[27:12]) != 40 - held)
+      fail($sformatf("flow 1220 after 60 slots on port 55: in_wheel %0d, balance %0d, expected 1 and %0d",
+                     word[28], word[27:12], 40 - held));
+    if (flow_credits[1220] != held)
+      fail($sformatf("flow 1220 got %0d credits on port 55", flow_credits[1220] - held));
+
+    // Back to port 4, where it must be granted from its next service
+    note("flow 1220 moved back to port 4");
+    move_flow(1220, 20, 4);
+    wait_credit(1220, 4 * 300, waited);
+    note($sformatf("first credit of flow 1220 %0d cycles after its move back to port 4", waited));
+    if (flow_credits[1220] == held)
+      fail($sformatf("flow 1220 got no credit in %0d slots after its move back to port 4", 300));
+
+    // Flow 1230 activated on port 49, then moved to port 9
+    note("flow 1230 at step 4 slots activated on port 49");
+    send(1230, ACTIVE, 50);
+    wait_sent(100);
+    apb_read(REFUSAL_COUNT, refusals[0]);
+    cycles(4 * 60);
+    apb_read(REFUSAL_COUNT, refusals[1]);
+    table_read(1230, 2, word);
+    note($sformatf("flow 1230 on port 49: in_wheel %0d, balance %0d, backoff code %0d; REFUSAL_COUNT rose by %0d",
+                   word[28], word[27:12], word[31:29], refusals[1] - refusals[0]));
+    if (word[28] !== 1'b1 || int'(word[27:12]) != 50)
+      fail($sformatf("flow 1230 after 60 slots on port 49: in_wheel %0d, balance %0d, expected 1 and 50",
+                     word[28], word[27:12]));
+    note("flow 1230 moved to port 9");
+    move_flow(1230, 4, 9);
+    wait_credit(1230, 4 * 300, waited);
+    note($sformatf("first credit of flow 1230 %0d cycles after its move to port 9", waited));
+    if (flow_credits[1230] == 0)
+      fail($sformatf("flow 1230 got no credit in %0d slots after its move to port 9", 300));
+    drain(8000);
+    check_count(1220, 40, "moved to port 55 and back");
+    check_count(1230, 50, "activated on port 49, then moved to port 9");
   endtask
 
   // Registers, errors and the flow table
@@ -2099,6 +2213,7 @@ module ecs_tb;
           fail($sformatf("flow %0d word %0d reads %h after core reset", f, w, word));
       end
     check_state(5, ACTIVE, 0, 0, "flow 5 after its three credits");
+    late_write_resets();
     short_core_resets();
     both_resets();
   endtask
@@ -2278,6 +2393,112 @@ module ecs_tb;
     rst_n = 1;
   endtask
 
+  // Posted writes around the fall of a 100 ns core reset. The APB side hears of the reset two or
+  // three pclk edges late, and a core-register write that it completes without pslverr in that
+  // time must be performed exactly once after initialisation. A write with pslverr is never
+  // performed. The setup of write late 0 is sampled before the fall and its access phase after
+  // it, so it may be kept or dropped. Table writes go to TABLE_ADDR 0 after the reset, so one
+  // performed twice moves TABLE_ADDR to 2.
+  task automatic late_write_resets();
+    localparam logic [11:0] INTERVAL_5 = PORT_INTERVAL + 12'h014;
+    localparam logic [11:0] INTERVAL_6 = PORT_INTERVAL + 12'h018;
+    logic [31:0] data;
+    logic [31:0] interval;
+    logic [31:0] address_after;
+    logic [31:0] flow_words[2];
+    bit error;
+    int waits;
+    int kept_late;
+    int refused;
+    int polls;
+    kept_late = 0;
+    refused = 0;
+    for (int late = 0; late < 5; late++)
+      for (int phase = 0; phase < 9; phase++) begin
+        bit table_write;
+        bit dropped;
+        bit once;
+        logic [11:0] address;
+        logic [31:0] value;
+        realtime fall_time;
+        realtime done_time;
+        table_write = (late + phase) % 2 == 1;
+        address = table_write ? TABLE_DATA : INTERVAL_5;
+        value = table_write ? config_word(8 * (100 + 9 * late + phase), 0, 5) : 32'(1000 + 9 * late + phase);
+
+        // Queue a write well ahead of the reset, then wait for an idle bridge
+        apb_write(INTERVAL_6, 32'(500 + 9 * late + phase));
+        polls = 0;
+        do begin
+          apb_read(BRIDGE_STATUS, data);
+          polls++;
+        end while (data != 3 && polls < 40);
+        if (data != 3)
+          fail($sformatf("BRIDGE_STATUS reads %h, not idle, ahead of the core reset", data));
+
+        // Drop rst_n phase + 1 clk falling edges after pclk edge 0, and sample the write's setup
+        // at edge late
+        fork
+          begin
+            @(apb_sample);
+            @(apb_sample);
+            repeat (phase + 1) @(negedge clk);
+            rst_n = 0;
+            fall_time = $realtime;
+            repeat (85) @(negedge clk);
+            rst_n = 1;
+          end
+          begin
+            @(apb_sample);
+            repeat (late) @(apb_sample);
+            apb_access(1, address, value, data, error, waits);
+            done_time = $realtime;
+          end
+        join
+        while (rst_high < 3)
+          @(core_sample);
+        wait_ready();
+
+        // Read the register, TABLE_ADDR and flows 0 and 1
+        apb_read(INTERVAL_5, interval);
+        apb_read(TABLE_ADDR, address_after);
+        apb_write(TABLE_ADDR, 0);
+        apb_read(TABLE_DATA, flow_words[0]);
+        apb_read(TABLE_DATA, flow_words[1]);
+        table_next = -1;
+        dropped = interval == 1 && address_after == 0 && flow_words[0] == 0;
+        if (table_write)
+          once = interval == 1 && address_after == 1 && flow_words[0] == value;
+        else
+          once = interval == value && address_after == 0 && flow_words[0] == 0;
+        once &= flow_words[1] == 0;
+        dropped &= flow_words[1] == 0;
+        note($sformatf("write of %h to %h set up at pclk edge %0d after rst_n fell, completed %.1f ns after the fall with pslverr %0d: %s",
+                       value, address, late, done_time - fall_time, error, dropped ? "dropped" : once ? "performed once" : "neither"));
+        if (error && !dropped)
+          fail($sformatf("write completed with pslverr %.1f ns after the fall of rst_n, but PORT_INTERVAL 5 reads %0d, TABLE_ADDR %0d, flows 0 and 1 hold %h %h",
+                         done_time - fall_time, interval, address_after, flow_words[0], flow_words[1]));
+        else if (!error && late > 0 && !once)
+          fail($sformatf("write of %h to %h completed without pslverr %.1f ns after the fall of rst_n, but PORT_INTERVAL 5 reads %0d, TABLE_ADDR %0d, flows 0 and 1 hold %h %h",
+                         value, address, done_time - fall_time, interval, address_after, flow_words[0], flow_words[1]));
+        else if (!error && !once && !dropped)
+          fail($sformatf("write of %h to %h at the fall of rst_n neither dropped nor performed once: PORT_INTERVAL 5 reads %0d, TABLE_ADDR %0d, flows 0 and 1 hold %h %h",
+                         value, address, interval, address_after, flow_words[0], flow_words[1]));
+        apb_check(INTERVAL_6, 1, "PORT_INTERVAL 6, written well before the core reset");
+        if (!error && late > 0)
+          kept_late++;
+        refused += error;
+      end
+
+    // The sweep must reach both sides of the window
+    note($sformatf("%0d writes set up after the fall completed without pslverr, %0d with it", kept_late, refused));
+    if (kept_late == 0)
+      fail("no write set up after the fall of rst_n completed without pslverr, so the sweep missed the window");
+    if (refused == 0)
+      fail("every write of the sweep completed without pslverr, so the sweep never passed the window");
+    apb_check(BRIDGE_STATUS, 3, "BRIDGE_STATUS after the writes around core resets");
+  endtask
+
   // Short core resets with the posted writes drained and with one in flight
   task automatic short_core_resets();
     int phases[15] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 2, 5, 8, 0, 4, 7};
@@ -2286,6 +2507,8 @@ module ecs_tb;
     logic [31:0] state[8];
     logic [31:0] data;
     bit error;
+    bit dropped;
+    bit kept;
     int waits;
     for (int i = 0; i < 30; i++) begin
       int phase;
@@ -2338,11 +2561,24 @@ module ecs_tb;
       end
       wait_ready();
 
-      // Nothing written before the reset survives it or is written again
+      // Nothing written before the reset survives it or is written again. The write whose setup
+      // came just before the fall completes after it, so it may be kept and performed once after
+      // initialisation, at TABLE_ADDR 0 if it is a table write.
       mark_read(flow, state);
-      if (state[0] != 1 || state[1] != 1 || state[2] != 0 || state[3] != 0 || state[4] != 0)
-        fail($sformatf("after the core reset intervals 40 and 41 read %0d and %0d, TABLE_ADDR %0d, flows %0d and %0d hold %h %h",
-                       state[0], state[1], state[2], flow, flow + 1, state[3], state[4]));
+      table_read(0, 0, data);
+      dropped = state[0] == 1 && state[1] == 1 && state[2] == 0 && state[3] == 0 && state[4] == 0 && data == 0;
+      kept = 0;
+      if (i >= 15 && !error && state[3] == 0 && state[4] == 0) begin
+        if (step % 2 == 0)
+          kept = state[0] == 1 && state[1] == 1 && state[2] == 1 && data == mark_data(step, tag);
+        else
+          kept = state[2] == 0 && data == 0 && state[step < 5 ? 1 : 0] == 1 && state[step < 5 ? 0 : 1] == mark_data(step, tag);
+      end
+      if (!dropped && !kept)
+        fail($sformatf("after the core reset intervals 40 and 41 read %0d and %0d, TABLE_ADDR %0d, flows 0, %0d and %0d hold %h %h %h",
+                       state[0], state[1], state[2], flow, flow + 1, data, state[3], state[4]));
+      if (kept)
+        note($sformatf("write %0d, in flight at the fall, kept and performed once", step));
       apb_check(CREDIT_COUNT, 32'(credit_total), "CREDIT_COUNT after a short core reset");
 
       // Writes after the reset take effect once
@@ -2623,6 +2859,105 @@ module ecs_tb;
       fail($sformatf("flows of the open ports got %0d per mille of their demand, below 970", share));
   endtask
 
+  // Every flow active while fc_xoff holds three ports in four, with status traffic at its budget.
+  // The 1,536 held flows settle on the longest backoff, and their retries must leave the wheel
+  // room to serve the 512 flows of the 12 open ports.
+  task automatic test_retries();
+    int step;
+    int settle_cycles;
+    int window_cycles;
+    int order[FLOWS];
+    longint start_cycle;
+    int open_flows;
+    int received;
+    int expected;
+    int share;
+    int lag;
+    int most_lag;
+    int refusal_rate;
+    logic [31:0] refusals[2];
+    logic [31:0] now_value;
+    logic [31:0] sp_value;
+    load_figures("retries", 10);
+    step = int'(figure[6]);
+    settle_cycles = int'(figure[7]);
+    window_cycles = int'(figure[8]);
+    wait_ready();
+    note($sformatf("load 2,048 flows at step %0d slots, flow f on port f mod 48", step));
+    apb_write(TABLE_ADDR, 0);
+    for (int f = 0; f < FLOWS; f++) begin
+      apb_write(TABLE_DATA, config_word(8 * step, 0, f % PORTS));
+      flow_port[f] = f % PORTS;
+    end
+    table_next = 0;
+    flush();
+
+    // Shuffle the activation order
+    for (int f = 0; f < FLOWS; f++)
+      order[f] = f;
+    for (int f = FLOWS - 1; f > 0; f--) begin
+      int other;
+      int swap;
+      other = int'(random32() % (f + 1));
+      swap = order[f];
+      order[f] = order[other];
+      order[other] = swap;
+    end
+
+    note("hold the 36 ports with p mod 4 below 3 in fc_xoff, activate every flow in random order, then requests of 1 to random flows");
+    xoff_request = 48'h7777_7777_7777;
+    start_cycle = cycle;
+    for (int f = 0; f < FLOWS; f++)
+      send(order[f], ACTIVE, 16'hFFFF);
+    chatter_on = 1;
+    cycles(settle_cycles);
+    note($sformatf("measuring from %0d cycles after the first activation", settle_cycles));
+
+    // Count the open flows' credits and the refusals over the window, and sample now - sp
+    open_flows = 0;
+    received = 0;
+    for (int f = 0; f < FLOWS; f++)
+      if (flow_port[f] % 4 == 3) begin
+        open_flows++;
+        received -= flow_credits[f];
+      end
+    apb_read(REFUSAL_COUNT, refusals[0]);
+    most_lag = 0;
+    while (cycle < start_cycle + settle_cycles + window_cycles) begin
+      cycles(1000);
+      apb_read(SP, sp_value);
+      apb_read(NOW, now_value);
+      lag = int'(20'(now_value[19:0] - sp_value[19:0]));
+      most_lag = max_int(most_lag, lag);
+    end
+    for (int f = 0; f < FLOWS; f++)
+      if (flow_port[f] % 4 == 3)
+        received += flow_credits[f];
+    apb_read(REFUSAL_COUNT, refusals[1]);
+
+    // Demand is one credit per step for each open flow, in slots of TICK 4 cycles
+    expected = open_flows * window_cycles / (4 * step);
+    share = received * 1000 / expected;
+    refusal_rate = int'(longint'(refusals[1] - refusals[0]) * 4000 / window_cycles);
+    $display("FIGURE retries_open_demand_per_kcycle %0d", open_flows * 1000 / (4 * step));
+    $display("FIGURE retries_open_credits_per_kcycle %0d", received * 1000 / window_cycles);
+    $display("FIGURE retries_open_share_per_mille %0d", share);
+    $display("FIGURE retries_refusals_per_kslot %0d", refusal_rate);
+    $display("FIGURE retries_most_lag_slots %0d", most_lag);
+    note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles, %0d per mille)",
+                   open_flows, received, window_cycles, expected, figure[1], figure[3]));
+    note($sformatf("%0d refusals per 1,000 slots (model %0d), now - sp at most %0d slots (model %0d)",
+                   refusal_rate, figure[4], most_lag, figure[5]));
+    if (share < 970)
+      fail($sformatf("flows of the open ports got %0d per mille of their demand, below 970", share));
+
+    // SP and NOW are read about 13 slots apart, so a wheel that keeps up reads a few tens of
+    // slots at most. A wheel swamped by retries stays near the slip limit of 512 slots.
+    if (most_lag > 64)
+      fail($sformatf("now - sp reached %0d slots in the window, so retries swamp the wheel", most_lag));
+    chatter_on = 0;
+  endtask
+
   // Unshaped flows at step 1,023 slots served among shaped flows that fill the wheel end. An
   // insert at the end of the window that finds its slot full goes to the second spill pass and
   // lands near sp, and a flow whose finish time is still ahead must get no credit there.
@@ -2746,6 +3081,7 @@ module ecs_tb;
     case (test_name)
       "workload": limit_ns = 200000;
       "blocked": limit_ns = 300000;
+      "retries": limit_ns = 300000;
       "core_reset", "apb_reset": limit_ns = 400000;
       "overload": limit_ns = 120000;
       default: limit_ns = 60000;
@@ -2784,6 +3120,7 @@ module ecs_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "blocked": test_blocked();
+      "retries": test_retries();
       "early": test_early();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
