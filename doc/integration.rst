@@ -368,9 +368,14 @@ pins. Each is synchronised in its own clock domain, takes effect two edges of
 its clock after the pin falls and ends two edges after it rises. They may be
 asserted and released in any order. Keep both clocks running while either reset
 is asserted, because every flop has a synchronous reset and each reset also
-clears the far side of the APB bridge through a synchroniser. Hold each reset
-low for at least four ``pclk`` cycles (40 ns), so that it reaches both sides of
-the bridge through their two-flop synchronisers (derived).
+clears the far side of the APB bridge through a synchroniser. At other times
+either clock may stop. Credits continue while ``pclk`` is stopped. While
+``clk`` is stopped, writes to core registers complete until the bridge holds
+four and take effect once ``clk`` runs again, and any further core-register
+access waits with ``apb_pready`` low. Hold each reset low for at least the
+time given in *Egress credit scheduler interface*, section "Resets". Each side
+of the bridge holds its request to the other until it is answered, so a pulse
+that its own synchroniser takes reaches both sides.
 
 A core reset alone stops credits and clears the scheduler, its registers and,
 after it ends, every flow-table word. Credits in flight inside the block are

@@ -166,7 +166,17 @@ when the next message is sent is never granted twice.
   wheel without a credit the next time that it is served.
 - A message that makes a flow idle or paused stops its credits, apart from
   credits already granted (at most the ones in its port's queue and the output
-  register).
+  register). It takes effect within 25 cycles of its handshake, and the flow
+  is granted no credit after that. The 25 cycles are one into the intake,
+  four for each of the five messages that the intake can hold, because status
+  operations get one dispatch slot in four while schedule operations wait,
+  and four to the stage that writes the state. Each cycle in which dispatch
+  waits for room in the wheel, for an APB table access or for an earlier
+  operation on the same flow or bank adds at most one. With status traffic at
+  its budget, in the testbench run ``test=workload`` on the RTL of
+  ``9416e44`` with a scratch monitor added, the longest time was 38 cycles
+  over 4,275 messages (35 with ``+order=bank``), and no message took more
+  than 22 cycles beyond such waits.
 
 Credit
 ------
@@ -185,13 +195,15 @@ Credit
      - Egress port of the flow, 0 to 47
    * - [17]
      - ``last``
-     - This credit took the flow's balance to zero. No further credit follows until a new message activates the flow.
+     - This credit took the flow's balance to zero. The flow is granted no further credit until a new message activates it.
    * - [31:18]
      - ``seq``
      - Credit sequence number, modulo 16,384. It is 0 for the first credit after a core reset and rises by one with every credit, so the receiver can detect a lost credit.
 
-Credits of one flow leave in the order in which they were granted. Credits of
-different ports may leave in any order.
+Credits of one flow on one port leave in the order in which they were granted.
+After a flow's port changes, credits already granted on the old port leave
+through that port's queue and may follow later credits of the new port, even
+the one with ``last`` set. Credits of different ports may leave in any order.
 
 Scheduling
 ----------
@@ -205,7 +217,9 @@ time to ``now`` plus its shaper interval. A flow is served at the later of its
 finish time and its eligible time, so over a long window:
 
 - an unshaped flow whose port is not congested receives credits in proportion
-  to ``1 / weight_step``, relative to the other active flows;
+  to ``1 / weight_step``, relative to the other active flows, with each step
+  lengthened by the slots lost per credit (*Egress credit scheduler
+  specification*, section "Limits of weighted sharing");
 - a shaped flow receives at most one credit per ``shaper_interval`` slots;
 - a port never emits more than one credit per ``port_interval`` cycles on
   average, with a burst of at most four, and never while its ``fc_xoff`` bit
@@ -252,8 +266,13 @@ scheduler specification*, section "Flow banks"). The rate can never exceed
 
 A flow that is activated with nothing else queued has its wheel slot marked
 within 10 cycles of the handshake on ``fs_``. The activation check
-(tests/activation) measured 8 cycles at worst. The first credit appears once
-the slot is due, the port has a token and the output register has room.
+(tests/activation) measured 8 cycles at worst. The first credit follows once
+the slot is due, the port has a token and the output register has room. A
+flow whose finish and eligible times are not ahead of ``now`` is due at once,
+and ``cr_valid`` then rises with its credit at the 19th or 20th edge after the
+handshake, whatever the ``TICK``. A scratch testbench on the RTL of ``9416e44``
+measured this over 24 activations of one flow (step of one slot, open port) at
+successive cycle phases for each ``TICK`` from 1 to 6.
 
 Concurrent requests
 -------------------
@@ -294,8 +313,10 @@ Concurrent requests
      - The credit in the output register is not recalled. ``fc_xoff`` stops the
        port's queue two cycles after the bit rises at the pin.
    * - APB writes and reads
-     - Executed in the order issued. A read returns after every earlier write
-       has taken effect.
+     - Executed in the order issued. A read of a core register returns after
+       every earlier write has taken effect. A read of a register at 0x000 to
+       0x0FF completes at once, and ``BRIDGE_STATUS`` [1] shows whether writes
+       are still pending.
 
 Registers
 ---------
@@ -308,11 +329,13 @@ is ignored without an error.
 Registers at 0x000 to 0x0FF are in the ``pclk`` domain and complete in the
 access phase. The others are in the core domain. Writes to them are posted,
 and the bridge holds up to four. A write completes at once while there is
-room, and otherwise waits with ``apb_pready`` low. A read waits until the core
-answers, which takes about six ``pclk`` cycles. While the core is in reset or
-initialising, an access to a core register completes with ``apb_pslverr`` and
-no effect. While the bridge clears its two sides after a reset of either
-domain, an access to a core register waits with ``apb_pready`` low.
+room, and otherwise waits with ``apb_pready`` low. A write enters the queue in
+its setup phase and can take effect before its access phase completes. A read
+waits until the core answers, which takes about six ``pclk`` cycles. While the
+core is in reset or initialising, an access to a core register completes with
+``apb_pslverr`` and no effect. While the bridge clears its two sides after a
+reset of either domain, an access to a core register waits with ``apb_pready``
+low.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +480,10 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous inputs, each synchronised in its
 own clock domain. A reset takes effect two edges of its clock after the pin
-falls, and ends two edges after it rises.
+falls, and ends two edges after it rises. Hold each pin low for at least two
+cycles of its own clock (2.4 ns for ``rst_n``, 20 ns for ``presetn``), so that
+one edge of that clock samples the pulse at least half a cycle from either end
+of it (derived). A shorter pulse can be missed.
 
 A core reset (``rst_n`` alone) stops the scheduler and clears every core
 register, counter, port queue and the wheel. ``fs_ready`` and ``cr_valid`` are

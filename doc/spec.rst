@@ -328,15 +328,25 @@ The testbench moves the other way on polls. Its port 0 is polled 3.5 times as
 often with the cap, 1.67 times per credit against the model's 0.92 to 1.06,
 and the model does not explain the difference.
 
-A flow loses up to one slot per credit when the wheel keeps up with ``now``.
-P3 serves a flow about 7 cycles after its slot is chosen, and at ``TICK`` 4
-``sp`` has then usually moved on by one slot, so ``max(F, sp)`` drops the slot.
-A flow at a step of 16 slots on an open port therefore gets a credit every 17
-slots, and the eight flows on ports 13 to 20 get about 94% of their demand.
-Release 1.0 loses the same slot, because the tag logic of P3 is unchanged.
-On port 12 the lost slot weighs more on the short steps, which is most of the
-7% by which those flows miss their weighted shares. This specification sets no rate for flows on open ports, and
-the 97% that the testbench asks of ports 13 to 20 is not one of its limits.
+A flow loses slots on every credit, even when the wheel keeps up with
+``now``. The wheel read and P0 to P2 take about six cycles, so when P3 serves
+a flow, ``sp`` has moved on from the flow's slot by 6 / ``TICK`` slots,
+rounded down. ``max(F, sp)`` drops these slots together with the fraction of
+``F``. A flow alone in its slots on an open port therefore gets a credit every
+``weight_step`` slots, rounded down, plus 6 at ``TICK`` 1, 3 at ``TICK`` 2, 2
+at ``TICK`` 3 and 1 at ``TICK`` 4 to 6. A flow that shares its slots with
+others is served later and loses more. These figures come from a scratch
+testbench on the RTL of ``9416e44``, which ran one unshaped flow at a time on
+an open port at steps of 8, 8.5, 12.375, 16, 16.75 and 33 slots for 61 credits
+at every ``TICK`` from 1 to 6. Three such flows together at ``TICK`` 1 got a
+credit every 14.17 to 14.22 slots at steps of 8 and 8.5 slots. At ``TICK`` 4 a
+flow at a step of 16 slots gets a credit every 17 slots, and the eight flows on
+ports 13 to 20 get about 94% of their demand. Release 1.1 loses the same
+slots, because its patch leaves the tag logic of P3 unchanged. On port 12 the
+lost slot weighs more on the short steps, which is most of the 7% by which
+those flows miss their weighted shares. This specification sets no rate for
+flows on open ports, and the 97% that the testbench asks of ports 13 to 20 is
+not one of its limits.
 
 A flow whose scaled step is below one slot is put back at ``sp + 1`` after
 each service and comes round through the wheel's insert and dequeue about 19
@@ -804,9 +814,10 @@ gate's enable includes its domain's reset, so gated flops reset like all
 others.
 
 The two sides of the bridge are cleared by a four-phase handshake through
-``ecs_sync``, so no FIFO pointer is ever left half reset, whatever the length
-of either reset pulse. A core reset makes the core side stop at once and raise
-a reset request toward ``pclk``. An APB reset, or that request once it has
+``ecs_sync``, so no FIFO pointer is ever left half reset by a pulse of the
+length that *Egress credit scheduler interface*, section "Resets", asks for, or
+longer. A core reset makes the core side stop at once and raise a reset
+request toward ``pclk``. An APB reset, or that request once it has
 crossed, makes the APB side raise a clear request, but only while it sees the
 acknowledge low, through a synchroniser that ``presetn`` does not reset. An
 acknowledge that it sees then always answers the current request. The core
