@@ -190,8 +190,10 @@ The reset case found three other faults, which were fixed.
      - ``test=core_reset`` and ``test=apb_reset``, with pulses of one to four
        cycles of each reset at many phases of the other clock, after the writes
        drained and while a write crossed, and a write in the first cycle after
-       each reset. tests/sync_jitter runs both with synchronisers that pass a
-       changing bit one cycle late at random.
+       each reset. ``test=core_reset`` also sweeps a write over the first five
+       ``pclk`` edges of a 100 ns core reset: each write that completes without
+       ``apb_pslverr`` is performed once. tests/sync_jitter runs both with
+       synchronisers that pass a changing bit one cycle late at random.
    * - R3
      - A flow on a port under ``fc_xoff`` has four credits queued and reports a
        backlog of 5 after 2 KB more arrive. Writing 5 to the balance grants
@@ -208,10 +210,12 @@ The reset case found three other faults, which were fixed.
        a cycle instead of 0.30. The test measured 690 per mille of the open
        flows' demand.
      - High
-     - After doubling to 256 slots the backoff goes to ``SLOTS - 1`` slots, so
-       2,048 refused flows add at most two operations a slot.
-     - tests/throughput, run ``test=blocked``: at least 97% of the open flows'
-       demand.
+     - After doubling to 256 slots the backoff goes to ``SLOTS - 256 + (f mod
+       256)`` slots for flow *f*, so 2,048 refused flows add at most 2.3
+       operations a slot, spread over the last 256 slots of the window.
+     - tests/throughput, runs ``test=blocked`` and ``test=retries`` (three ports
+       in four held): at least 97% of the open flows' demand, and in
+       ``test=retries`` the wheel at most 64 slots behind ``now``.
    * - R5
      - All flows active at step 850, activated so that each eighth of the wheel
        holds the flows of one bank. Each credit reads and writes that bank's
