@@ -1165,7 +1165,9 @@ Throughput
      - The sum of 1 / (``SLOTS`` - 256 + (*f* mod 256)) over 2,048 flows once
        every backoff has reached code 7, derived. With 1,536 flows refused,
        1.7 a slot, which with the open ports' flows needs about 0.58 schedule
-       operations a cycle at ``TICK`` 4
+       operations a cycle at ``TICK`` 4. The testbench run ``test=retries`` at
+       ``8225297`` (36 of 48 ports held) measured 1.75 a slot, and the open
+       ports got 101.5% of their demand
    * - Refusals at a port that its pacer limits (release 1.1)
      - at most 1.7 per credit of the port, 0.025 a cycle
      - 1,020 polls for 610 credits of port 0 in 40,920 cycles, testbench
