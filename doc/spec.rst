@@ -1025,8 +1025,9 @@ Power grid
 
 M1 and M2 carry the cell rails. M5 straps run over the rows and form the macro
 grid over the SRAMs' M4 supply bars. M6 and M7 straps lie on top. The supply
-enters at feed points on M7, each rail on a 40 um grid, with VSS offset from
-VDD by 20 um in both directions.
+enters at bumps on a 40 um grid, with VDD and VSS alternating in both
+directions like a checkerboard, and each bump feeds its rail's M7 strap nearest
+to its centre.
 
 .. list-table::
    :header-rows: 1
@@ -1037,24 +1038,27 @@ VDD by 20 um in both directions.
    * - M1, M2
      - Followpins on the cell rails
    * - M5
-     - 0.12 um every 2.688 um per rail
+     - 0.216 um every 2.688 um per rail
    * - M5 over the macros
      - 0.12 um every 1.728 um per rail, across the macros' M4 supply bars
    * - M6
-     - 0.544 um every 3.072 um per rail
+     - 1.088 um every 3.072 um per rail
    * - M7
-     - Two 0.544 um straps per rail every 8 um
+     - Two 1.088 um straps per rail every 8 um
    * - Feed points on M7
-     - 30 VDD at x = 8.976 + 40 *i*, y = 10.430 + 40 *j*, and 20 VSS at
-       (28.976 + 40 *i*, 30.430 + 40 *j*), in um from the die's lower-left
-       corner
+     - 15 VDD and 15 VSS, at x = 9.520 + 40 *i* (VDD) or 12.240 + 40 *i*
+       (VSS) and y = 10.295 + 40 *j*, in um from the die's lower-left corner,
+       VDD where *i* + *j* is even
 
-The 8 um M7 pitch puts a VDD strap under every VDD feed point and a VSS strap
-under every VSS point. The M6 to M7 vias use a cut pitch of 0.078 um, because
-the default via array breaks the V6 spacing rule. The stock widths (M6 0.288
-um every 4.096 um, one M7 strap per rail) gave an estimated 4.34% VDD and 5.75%
-VSS drop, and this grid costs about half the M6 tracks and a third of the M7
-tracks (run "First placement").
+The 8 um M7 pitch puts straps of both rails under every bump. The M6 to M7
+vias use a cut pitch of 0.078 um, because the default via array breaks the V6
+spacing rule. With each rail's feed points 57 um apart, the die centre, where
+the slot map draws most current, is farthest from them. On the placed design of
+``9d258b3`` the drop estimate at 120 mW was 4.07% (VDD) and 4.00% (VSS) with
+straps of 0.12 um on M5 and 0.544 um on M6 and M7, and 2.34% and 2.44% with the
+widths above. M6 and M7 carry few signals (global routing used 14% and 8% of
+their tracks). These estimates are ``flow/ir.tcl`` on that placement with
+each grid rebuilt in turn (run "Release 1.0.2").
 
 Clock structure
 ---------------
