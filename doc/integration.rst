@@ -487,10 +487,11 @@ Power
 -----
 
 The supply is VDD and VSS at 0.7 V nominal, with 0.63 V at the slow corner.
-The block takes its supply only at feed points on its M7 straps, each rail on a
-40 um grid, with VSS offset from VDD by 20 um in both directions. In the LEF
-abstract VDD and VSS are pins on those straps (0.544 um wide, two per rail
-every 8 um), and every feed point lies on a strap of its own net.
+The block takes its supply only at feed points on its M7 straps, under bumps on
+a 40 um grid on which VDD and VSS alternate in both directions. Each bump feeds
+its rail's strap nearest to its centre, 2.72 um east of the centre for VSS. In
+the LEF abstract VDD and VSS are pins on those straps (1.088 um wide, two per
+rail every 8 um), and every feed point lies on a strap of its own net.
 
 .. list-table::
    :header-rows: 1
@@ -501,12 +502,14 @@ every 8 um), and every feed point lies on a strap of its own net.
      - Position (um from the die's lower-left corner)
      - Source
    * - VDD
-     - 30
-     - (8.976 + 40 *i*, 10.295 + 40 *j*), *i* = 0 to 4, *j* = 0 to 5
+     - 15
+     - (9.520 + 40 *i*, 10.295 + 40 *j*), *i* = 0 to 4, *j* = 0 to 5, *i* + *j*
+       even
      - ``flow/feed_points.tcl``, the committed views
    * - VSS
-     - 20
-     - (28.976 + 40 *i*, 30.295 + 40 *j*), *i* = 0 to 3, *j* = 0 to 4
+     - 15
+     - (12.240 + 40 *i*, 10.295 + 40 *j*), *i* = 0 to 4, *j* = 0 to 5, *i* +
+       *j* odd
      - ``flow/feed_points.tcl``, the committed views
 
 .. list-table::
@@ -535,12 +538,11 @@ every 8 um), and every feed point lies on a strap of its own net.
      - 4.92 mW per 256x64 macro and 3.92 mW per 256x32 macro, 90.4 mW in all
      - Run "Closing run with the 20 ps hold margin"
 
-Shared evenly, 152 mA is about 5.1 mA a VDD point and 7.6 mA a VSS point
+Shared evenly, 152 mA is about 10.1 mA a feed point of either rail
 (derived). Sign-off counted each macro at the specification's figure plus the
 power of its typical-only Liberty model, so the drop and the power are
-estimates. It fed the rails at the points of its own configuration, 0.135 um
-higher on the same straps. The chip's drop up to the feed points adds to the
-block's own and must fit the chip's budget.
+estimates. The chip's drop up to the feed points adds to the block's own and
+must fit the chip's budget.
 
 Scan
 ----
