@@ -146,12 +146,12 @@ module ecs_tags_tb;
     end
   endtask
 
-  // Wait 4 << code slots, or SLOTS - 1 at the last code
-  function automatic int backoff_slots(input int code);
-    return code < MAX_BACKOFF ? 4 << code : SLOTS - 1;
+  // Wait 4 << code slots, or SLOTS - 256 + (flow mod 256) at the last code
+  function automatic int backoff_slots(input int code, input int flow);
+    return code < MAX_BACKOFF ? 4 << code : SLOTS - 256 + flow % 256;
   endfunction
 
-  task automatic model_service(input bit full);
+  task automatic model_service(input bit full, input int flow);
     int finish_distance;
     int eligible_distance;
     expect_insert = 0;
@@ -179,7 +179,7 @@ module ecs_tags_tb;
       if (backoff == MAX_BACKOFF) begin
         refused_longest++;
       end
-      expect_time   = wrap(sp + backoff_slots(backoff));
+      expect_time   = wrap(sp + backoff_slots(backoff, flow));
       backoff       = backoff < MAX_BACKOFF ? backoff + 1 : MAX_BACKOFF;
     end else begin
       expect_rule     = GRANTED;
@@ -454,7 +454,7 @@ module ecs_tags_tb;
   // Run one schedule operation from the wheel
   task automatic service(input string name, input int flow);
     bit full;
-    full = port < 48 ? port_full[port] : 1'b0;
+    full = port < 48 ? port_full[port] : 1'b1;
     @(negedge clk);
     deq_valid = 1'b1;
     deq_flow  = 11'(flow);
@@ -466,7 +466,7 @@ module ecs_tags_tb;
     @(negedge clk);
     deq_valid = 1'b0;
     collect(flow);
-    model_service(full);
+    model_service(full, flow);
     compare(name, flow);
   endtask
 
@@ -773,9 +773,9 @@ module ecs_tags_tb;
       int code;
       code = refusal < MAX_BACKOFF ? refusal : MAX_BACKOFF;
       service($sformatf("refusal %0d at code %0d", refusal, code), 60);
-      if (!seen_insert || ahead(seen_time, sp) != backoff_slots(code)) begin
+      if (!seen_insert || ahead(seen_time, sp) != backoff_slots(code, 60)) begin
         fail($sformatf("code %0d put back %0d slots after sp %0d (expected %0d)", code, ahead(seen_time, sp), sp,
-                       backoff_slots(code)));
+                       backoff_slots(code, 60)));
       end
       set_time(seen_time, 0);
     end
