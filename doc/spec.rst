@@ -139,6 +139,12 @@ it stays at ``s`` = 1, and only rule 3's put-back differs from release 1.0 on
 it. A port that is open (``port_interval`` of 0 or 1) always holds three
 tokens or more and keeps ``s`` = 1.
 
+A flow whose port field is 48 to 63 has no port. Rule 3 refuses it at every
+service as if its port were held by ``fc_xoff``, so it is put back at ``sp``
+plus the doubling backoff and raises no scale. Each such service counts in
+``REFUSAL_COUNT``, and the flow is granted credits from its first service
+after its port field is corrected.
+
 Status and activation
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,5 +1,5 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index bc17ec6..c16303f 100644
+index 9a2ef54..3724bfa 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
 @@ -13,6 +13,8 @@ QUEUE = 4
@@ -57,15 +57,18 @@ index bc17ec6..c16303f 100644
          self.queues = [deque() for _ in range(PORTS)]
          self.in_flight = deque()
          self.held = [0] * PORTS
-@@ -118,31 +133,87 @@ class Scheduler:
+@@ -118,32 +133,88 @@ class Scheduler:
              flow.in_wheel = False
          elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
              self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
 -        elif flow.port >= PORTS or self.held[flow.port] >= QUEUE:
+-            # ports 48 to 63 refuse like a full queue; backoff code 7 waits SLOTS - 256 slots
+-            # plus the low byte of the flow number
 +        elif flow.port >= PORTS or self.xoff[flow.port] and self.held[flow.port] >= QUEUE:
-             # backoff code 7 waits SLOTS - 1 slots
++            # ports 48 to 63 refuse like a port under fc_xoff; backoff code 7 waits SLOTS - 256
++            # slots plus the low byte of the flow number
              self.refusals += 1
-             wait = SLOTS - 1 if flow.backoff == BACKOFF_MAX else 4 << flow.backoff
+             wait = SLOTS - 256 + number % 256 if flow.backoff == BACKOFF_MAX else 4 << flow.backoff
              self.insert(number, self.sp + wait)
              flow.backoff = min(flow.backoff + 1, BACKOFF_MAX)
 +        elif self.held[flow.port] >= QUEUE:
@@ -156,7 +159,7 @@ index bc17ec6..c16303f 100644
          self.emit()
          self.cycle += 1
  
-@@ -151,7 +222,7 @@ class Scheduler:
+@@ -152,7 +223,7 @@ class Scheduler:
              entries = self.wheel[slot % SLOTS]
              if entries:
                  self.sp = slot
@@ -165,7 +168,7 @@ index bc17ec6..c16303f 100644
                  self.wheel[slot % SLOTS] = []
                  return
          self.sp = self.now
-@@ -160,11 +231,12 @@ class Scheduler:
+@@ -161,11 +232,12 @@ class Scheduler:
          self.budget = min(self.budget + self.ops_per_cycle, 2.0)
          if self.budget < 1.0:
              return
@@ -182,7 +185,7 @@ index bc17ec6..c16303f 100644
              self.since_status += 1
          else:
              return
-@@ -181,6 +253,10 @@ class Scheduler:
+@@ -182,6 +254,10 @@ class Scheduler:
                  self.timer[port] += 1
                  if self.timer[port] >= self.interval[port]:
                      self.timer[port] = 0
@@ -193,7 +196,7 @@ index bc17ec6..c16303f 100644
                      self.tokens[port] = min(self.tokens[port] + 1, TOKENS)
          if self.output and self.ready:
              self.credits.append((self.cycle,) + self.output.popleft())
-@@ -191,6 +267,7 @@ class Scheduler:
+@@ -192,6 +268,7 @@ class Scheduler:
                      self.output.append(self.queues[port].popleft())
                      self.held[port] -= 1
                      self.tokens[port] -= 1
@@ -201,7 +204,7 @@ index bc17ec6..c16303f 100644
                      self.round_robin = (port + 1) % PORTS
                      break
  
-@@ -206,7 +283,7 @@ class Scheduler:
+@@ -207,7 +284,7 @@ class Scheduler:
              if hook:
                  hook(self)
              self.step()
@@ -210,7 +213,7 @@ index bc17ec6..c16303f 100644
              if not busy and not any(f.in_wheel for f in self.flows):
                  return
          raise AssertionError("model did not drain in %d cycles" % limit)
-@@ -220,6 +297,13 @@ class Scheduler:
+@@ -221,6 +298,13 @@ class Scheduler:
          return [b - a for a, b in zip(times, times[1:])]
  
  
@@ -224,7 +227,7 @@ index bc17ec6..c16303f 100644
  def per_mille(part, whole):
      return (1000 * part + whole // 2) // whole if whole else 0
  
-@@ -250,7 +334,7 @@ def stream(model, order):
+@@ -251,7 +335,7 @@ def stream(model, order):
  
  
  def case_workload(order=lambda index: index):
@@ -233,7 +236,7 @@ index bc17ec6..c16303f 100644
      for flow in range(FLOWS):
          model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
      for port in range(PORTS):
-@@ -278,26 +362,41 @@ def case_workload_bank():
+@@ -279,26 +363,41 @@ def case_workload_bank():
  
  def case_blocked():
      step, settle, window = 850, 24000, 3 * 850 * 4
@@ -280,7 +283,7 @@ index bc17ec6..c16303f 100644
      for index in range(20):
          model.configure(500 + index, 80 if index < 10 else 160, 0, index)
          model.send(message(500 + index, ACTIVE, 4000))
-@@ -320,14 +419,17 @@ def case_overload():
+@@ -321,14 +420,17 @@ def case_overload():
  
  
  def case_pacing():
@@ -300,7 +303,7 @@ index bc17ec6..c16303f 100644
      shares = [model.count([f], 400, 5200) for f in (20, 21, 22)]
      port_total = sum(shares)
      spacing = model.gaps(30)
-@@ -349,16 +451,53 @@ def case_pacing():
+@@ -350,16 +452,53 @@ def case_pacing():
          times = [c for c, f, _, _ in model.credits if c >= begin]
          figures.append(("port %d credits per 1,000 cycles" % port,
                          len(times) * 1000 // (times[-1] - times[0] + 1)))
@@ -356,7 +359,7 @@ index bc17ec6..c16303f 100644
      slot = next(s for s in range(SLOTS) if 100 in model.wheel[(sp + s) % SLOTS])
      model.run_until_idle(1000)
      gaps = model.gaps(100)
-@@ -370,7 +509,7 @@ def case_activation():
+@@ -371,7 +510,7 @@ def case_activation():
  
  
  def case_spill():
@@ -365,7 +368,7 @@ index bc17ec6..c16303f 100644
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -399,7 +538,7 @@ def case_spill():
+@@ -400,7 +539,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -374,7 +377,7 @@ index bc17ec6..c16303f 100644
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -435,7 +574,7 @@ def case_xoff():
+@@ -436,7 +575,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -383,7 +386,7 @@ index bc17ec6..c16303f 100644
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -448,7 +587,7 @@ def case_backpressure():
+@@ -449,7 +588,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -392,7 +395,7 @@ index bc17ec6..c16303f 100644
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -487,6 +626,7 @@ CASES = {
+@@ -488,6 +627,7 @@ CASES = {
      "status": case_status,
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
@@ -400,7 +403,7 @@ index bc17ec6..c16303f 100644
  }
  
  
-@@ -504,7 +644,9 @@ def main():
+@@ -505,7 +645,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")

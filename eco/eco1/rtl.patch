@@ -76,7 +76,7 @@ index 788976c..fbdf190 100644
      end
  
 diff --git a/rtl/ecs_finish_pipe.sv b/rtl/ecs_finish_pipe.sv
-index f14fd27..6eb74c1 100644
+index 35f0c50..961715c 100644
 --- a/rtl/ecs_finish_pipe.sv
 +++ b/rtl/ecs_finish_pipe.sv
 @@ -31,6 +31,12 @@ module ecs_finish_pipe #(
@@ -155,7 +155,7 @@ index f14fd27..6eb74c1 100644
    // P3 flow words
    logic [95:0] flow_data;
  
-@@ -392,7 +442,7 @@ module ecs_finish_pipe #(
+@@ -394,7 +444,7 @@ module ecs_finish_pipe #(
    logic [23:0] finish_granted;
    logic [19:0] eligible_granted;
  
@@ -164,7 +164,7 @@ index f14fd27..6eb74c1 100644
    assign finish_stepped   = finish + 24'(step);
    assign reset_stepped    = {sp, 4'd0} + 24'(step);
    assign finish_granted   = keep_finish ? finish_stepped : reset_stepped;
-@@ -428,12 +478,33 @@ module ecs_finish_pipe #(
+@@ -431,12 +481,34 @@ module ecs_finish_pipe #(
    assign step_whole     = 11'((15'(finish[3:0]) + 15'(step)) >> 4);
    assign granted_margin = 13'(finish_ahead[10:0]) + 13'(step_whole) - 13'(shaper_interval) - 13'd1;
    assign granted_later  = granted_margin >= 13'sd0;
@@ -173,7 +173,8 @@ index f14fd27..6eb74c1 100644
    assign finish_later   = finish_ahead[10:0] > eligible_ahead;
  
 +  // Choose the put-back of a refusal that fc_xoff did not cause ahead of the final select,
-+  // because it depends on no flow-bank field except the port
++  // because it depends on no flow-bank field except the port. Ports 48 to 63 count as stopped,
++  // so their flows take the doubling backoff and raise no scale.
 +  logic [63:0] stopped_ports;
 +  logic [63:0] paced_ports;
 +  logic        port_stopped;
@@ -182,7 +183,7 @@ index f14fd27..6eb74c1 100644
 +  logic [19:0] time_step;
 +  logic [19:0] time_refused;
 +
-+  assign stopped_ports  = {16'd0, xoff};
++  assign stopped_ports  = {16'hFFFF, xoff};
 +  assign paced_ports    = {16'd0, port_paced};
 +  assign port_stopped   = stopped_ports[port];
 +  assign port_limited   = paced_ports[port];
@@ -200,7 +201,7 @@ index f14fd27..6eb74c1 100644
      end else if (p3_kind == OP_SCHEDULE && grant) begin
        if (keep_finish ? granted_later : step_later) begin
          insert_time = finish_granted[23:4];
-@@ -467,7 +538,9 @@ module ecs_finish_pipe #(
+@@ -470,7 +542,9 @@ module ecs_finish_pipe #(
          end else if (held) begin
            insert = 1'b1;
          end else if (refuse) begin
@@ -211,7 +212,7 @@ index f14fd27..6eb74c1 100644
            insert = 1'b1;
          end else begin
            state_next[23:0]  = finish_granted;
-@@ -507,6 +580,12 @@ module ecs_finish_pipe #(
+@@ -510,6 +584,12 @@ module ecs_finish_pipe #(
    assign grant_valid = p3_valid & (p3_kind == OP_SCHEDULE) & grant;
    assign grant_port  = port;
  
@@ -224,7 +225,7 @@ index f14fd27..6eb74c1 100644
    // P4 write-back, credit and insert
    logic        p4_clk;
    logic [10:0] p4_flow;
-@@ -535,11 +614,13 @@ module ecs_finish_pipe #(
+@@ -538,11 +618,13 @@ module ecs_finish_pipe #(
        ins_valid     <= 1'b0;
        credit_valid  <= 1'b0;
        refusal_pulse <= 1'b0;
