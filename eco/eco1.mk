@@ -27,7 +27,8 @@ CI_ECO_PARTS += ci-eco1
 ci-eco1: $(ECO1)/design.json
 	$(call ci_part,eco1,signoff run signoff/ecs_eco1.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_THREADS) --out $(BUILD)/ci/eco1)
 
-# The patched copy's bench and its sustained-throughput runs (blocked ports and the bank order)
+# The patched copy's bench and its sustained-throughput runs (blocked ports, the bank order, the
+# integration notes' worked example and flows below one slot), from the copy's own run list
 ECO1_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/design.json'))['files']))")
 $(ECO1)/sim/Vecs_tb: $(ECO1)/design.json $(BUILD)/models/models.v
 	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module ecs_tb \
@@ -36,7 +37,8 @@ $(ECO1)/sim/Vecs_tb: $(ECO1)/design.json $(BUILD)/models/models.v
 
 .PHONY: eco1-throughput ci-eco1-units
 eco1-throughput: $(ECO1)/sim/Vecs_tb
-	BENCH=$(ECO1)/sim/Vecs_tb ARGS="+cases=$(ECO1)/tests/cases/" tests/throughput/run.sh $(ECO1)/checks/throughput
+	BENCH=$(CURDIR)/$(ECO1)/sim/Vecs_tb ARGS="+cases=$(CURDIR)/$(ECO1)/tests/cases/" \
+	  $(ECO1)/tests/throughput/run.sh $(CURDIR)/$(ECO1)/checks/throughput
 
 CI_ECO_PARTS += ci-eco1-units
 ci-eco1-units: $(ECO1)/design.json models

@@ -1,5 +1,5 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index 9a2ef54..3724bfa 100644
+index 9a2ef54..928f119 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
 @@ -13,6 +13,8 @@ QUEUE = 4
@@ -57,7 +57,7 @@ index 9a2ef54..3724bfa 100644
          self.queues = [deque() for _ in range(PORTS)]
          self.in_flight = deque()
          self.held = [0] * PORTS
-@@ -118,32 +133,88 @@ class Scheduler:
+@@ -118,32 +133,99 @@ class Scheduler:
              flow.in_wheel = False
          elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
              self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
@@ -96,17 +96,28 @@ index 9a2ef54..3724bfa 100644
 +        port = flow.port
 +        self.refusals += 1
 +        self.polls[port] += 1
++        code = flow.backoff
++        flow.backoff = min(flow.backoff + 1, BACKOFF_MAX)
++
 +        # a port that holds two tokens or more drains within the grant delay, so the flow retries in
 +        # the next slot
 +        if self.tokens[port] > 1:
 +            self.insert(number, self.sp + 1)
 +            return
 +
-+        # the pacer limits the port: ask for a raise, which counts once per credit sent, and wait one
-+        # scaled step at the scale that P2 read, at most 256 slots like the longest backoff
-+        if self.ready:
++        # the pacer limits the port: at s = 1 only a flow refused twice in a row before asks for a
++        # raise, which counts once per credit sent
++        scaled = self.scale_seen[port] != (0, 0)
++        if self.ready and (scaled or code >= 2):
 +            self.raises.append((self.cycle + 2, port))
-+        self.insert(number, self.sp + min(self.scaled(flow) >> 4, WAIT_MAX))
++
++        # back off as under fc_xoff at s = 1 or with a step below one slot, else wait one scaled
++        # step at the scale that P2 read, at most 256 slots like the longest backoff
++        if not scaled or flow.step < 8:
++            wait = SLOTS - 256 + number % 256 if code == BACKOFF_MAX else 4 << code
++        else:
++            wait = min(self.scaled(flow) >> 4, WAIT_MAX)
++        self.insert(number, self.sp + wait)
 +
 +    def grant(self, number, flow):
 +        port = flow.port
@@ -159,7 +170,7 @@ index 9a2ef54..3724bfa 100644
          self.emit()
          self.cycle += 1
  
-@@ -152,7 +223,7 @@ class Scheduler:
+@@ -152,7 +234,7 @@ class Scheduler:
              entries = self.wheel[slot % SLOTS]
              if entries:
                  self.sp = slot
@@ -168,7 +179,7 @@ index 9a2ef54..3724bfa 100644
                  self.wheel[slot % SLOTS] = []
                  return
          self.sp = self.now
-@@ -161,11 +232,12 @@ class Scheduler:
+@@ -161,11 +243,12 @@ class Scheduler:
          self.budget = min(self.budget + self.ops_per_cycle, 2.0)
          if self.budget < 1.0:
              return
@@ -185,18 +196,19 @@ index 9a2ef54..3724bfa 100644
              self.since_status += 1
          else:
              return
-@@ -182,6 +254,10 @@ class Scheduler:
+@@ -182,6 +265,11 @@ class Scheduler:
                  self.timer[port] += 1
                  if self.timer[port] >= self.interval[port]:
                      self.timer[port] = 0
 +
-+                    # a token lost at the cap while the queue had room lowers the scale
-+                    if self.tokens[port] == TOKENS and self.held[port] < QUEUE and not self.xoff[port]:
++                    # a token that finds another token unused and no credit queued or in flight
++                    # lowers the scale
++                    if self.tokens[port] and self.held[port] == 0 and not self.xoff[port]:
 +                        self.lower_scale(port)
                      self.tokens[port] = min(self.tokens[port] + 1, TOKENS)
          if self.output and self.ready:
              self.credits.append((self.cycle,) + self.output.popleft())
-@@ -192,6 +268,7 @@ class Scheduler:
+@@ -192,6 +280,7 @@ class Scheduler:
                      self.output.append(self.queues[port].popleft())
                      self.held[port] -= 1
                      self.tokens[port] -= 1
@@ -204,7 +216,7 @@ index 9a2ef54..3724bfa 100644
                      self.round_robin = (port + 1) % PORTS
                      break
  
-@@ -207,7 +284,7 @@ class Scheduler:
+@@ -207,7 +296,7 @@ class Scheduler:
              if hook:
                  hook(self)
              self.step()
@@ -213,7 +225,7 @@ index 9a2ef54..3724bfa 100644
              if not busy and not any(f.in_wheel for f in self.flows):
                  return
          raise AssertionError("model did not drain in %d cycles" % limit)
-@@ -221,6 +298,13 @@ class Scheduler:
+@@ -221,6 +310,13 @@ class Scheduler:
          return [b - a for a, b in zip(times, times[1:])]
  
  
@@ -227,7 +239,7 @@ index 9a2ef54..3724bfa 100644
  def per_mille(part, whole):
      return (1000 * part + whole // 2) // whole if whole else 0
  
-@@ -251,7 +335,7 @@ def stream(model, order):
+@@ -251,7 +347,7 @@ def stream(model, order):
  
  
  def case_workload(order=lambda index: index):
@@ -236,7 +248,7 @@ index 9a2ef54..3724bfa 100644
      for flow in range(FLOWS):
          model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
      for port in range(PORTS):
-@@ -279,26 +363,41 @@ def case_workload_bank():
+@@ -279,26 +375,41 @@ def case_workload_bank():
  
  def case_blocked():
      step, settle, window = 850, 24000, 3 * 850 * 4
@@ -283,7 +295,7 @@ index 9a2ef54..3724bfa 100644
      for index in range(20):
          model.configure(500 + index, 80 if index < 10 else 160, 0, index)
          model.send(message(500 + index, ACTIVE, 4000))
-@@ -321,14 +420,17 @@ def case_overload():
+@@ -321,14 +432,17 @@ def case_overload():
  
  
  def case_pacing():
@@ -303,15 +315,15 @@ index 9a2ef54..3724bfa 100644
      shares = [model.count([f], 400, 5200) for f in (20, 21, 22)]
      port_total = sum(shares)
      spacing = model.gaps(30)
-@@ -350,16 +452,53 @@ def case_pacing():
+@@ -350,16 +464,139 @@ def case_pacing():
          times = [c for c, f, _, _ in model.credits if c >= begin]
          figures.append(("port %d credits per 1,000 cycles" % port,
                          len(times) * 1000 // (times[-1] - times[0] + 1)))
 +    figures.append(("polls of port 7 in 4,800 cycles", polls))
 +    figures += [("polls of port %d" % port, model.polls[port]) for port in (9, 10, 11)]
-+    return figures
-+
-+
+     return figures
+ 
+ 
 +def case_shares():
 +    # weights 4:2:1 at steps of 4, 8 and 16 slots on port 12, which gets a token every 8 cycles
 +    flows = [(60 + index, step, 0) for index, step in enumerate([32, 32, 32, 64, 64, 64, 128, 128])]
@@ -344,9 +356,95 @@ index 9a2ef54..3724bfa 100644
 +        else:
 +            share = (total - shaped) * (256 // step) // units
 +        figures += [("credits of flow %d" % flow, count), ("weighted share of flow %d" % flow, share)]
-     return figures
- 
- 
++    return figures
++
++
++def worked_example(held):
++    # integration notes' worked example: 43 flows at 860 slots on ports 0 to 31, 42 at 840 on the rest
++    settle, window = 20000, 50000
++    model = scheduler(4)
++    for flow in range(FLOWS):
++        model.configure(flow, 0x1AE0 if flow % PORTS < 32 else 0x1A40, 0, flow % PORTS)
++    model.interval = [78] * PORTS
++    model.xoff = [held and port % 2 == 0 for port in range(PORTS)]
++    done, feed = stream(model, lambda index: index)
++    start = done + settle
++    model.run(start - model.cycle, feed)
++    refusals = model.refusals
++    model.run(window, feed)
++    counted = set(flow for flow in range(FLOWS) if not model.xoff[flow % PORTS])
++    return [
++        ("credits of the flows on open ports per 1,000 cycles in the window",
++         model.count(counted, start) * 1000 // window),
++        ("their demand per 1,000 cycles", round(sum(2000 / model.flows[flow].step for flow in counted))),
++        ("cycles from the last activation to the window", settle),
++        ("cycles in the window", window),
++        ("refusals in the window", model.refusals - refusals),
++    ]
++
++
++def case_worked():
++    return worked_example(False)
++
++
++def case_worked_xoff():
++    return worked_example(True)
++
++
++def case_worked_port():
++    # 43 flows of the worked example alone on port 0, counted from their activation
++    model = scheduler(4)
++    model.interval[0] = 78
++    flows = range(0, 43 * PORTS, PORTS)
++    for flow in flows:
++        model.configure(flow, 0x1AE0, 0, 0)
++        model.send(message(flow, ACTIVE, 65535))
++    model.run(100000)
++    return [
++        ("credits of the 43 flows in 100,000 cycles", model.count(flows)),
++        ("their rate in 100,000 cycles", 43 * 100000 // (4 * 860)),
++        ("refusals", model.refusals),
++    ]
++
++
++def case_subslot():
++    # the blocked run with 57 flows of the held ports moved to port 0 at steps of 0 to 7/8 slot
++    step, settle, window = 850, 24000, 3 * 850 * 4
++    model = scheduler(4)
++    for flow in range(FLOWS):
++        model.configure(flow, 8 * step, 0, flow % PORTS)
++    short = [0, 48, 96, 144]
++    for flow in short:
++        model.configure(flow, 32, 0, 0)
++    moved = [flow for flow in range(FLOWS) if flow % PORTS % 2 == 1][:57]
++    for index, flow in enumerate(moved):
++        model.configure(flow, index % 8, 0, 0)
++    model.interval[0] = 64
++    model.xoff = [port % 2 == 1 for port in range(PORTS)]
++    done, feed = stream(model, lambda index: index)
++    start = done + settle
++    model.run(start - model.cycle, feed)
++    behind = []
++
++    def watch(m):
++        feed(m)
++        behind.append(m.now - m.sp)
++
++    model.run(window, watch)
++    open_flows = set(flow for flow in range(FLOWS) if flow % PORTS % 2 == 0) - set(short)
++    return [
++        ("credits of the flows on open ports per 1,000 cycles in the window",
++         model.count(open_flows, start, start + window) * 1000 // window),
++        ("their demand per 1,000 cycles", len(open_flows) * 1000 // (4 * step)),
++        ("weight step of every flow, slots", step),
++        ("cycles from the last activation to the window", settle),
++        ("cycles in the window", window),
++        ("credits of port 0 in the window", model.count(range(0, FLOWS, PORTS), start, start + window)
++         + model.count(moved, start, start + window)),
++        ("mean of now - sp in the window, slots", sum(behind) // len(behind)),
++    ]
++
++
  def case_activation():
 -    model = Scheduler(tick=4)
 +    model = scheduler(4)
@@ -359,7 +457,7 @@ index 9a2ef54..3724bfa 100644
      slot = next(s for s in range(SLOTS) if 100 in model.wheel[(sp + s) % SLOTS])
      model.run_until_idle(1000)
      gaps = model.gaps(100)
-@@ -371,7 +510,7 @@ def case_activation():
+@@ -371,7 +608,7 @@ def case_activation():
  
  
  def case_spill():
@@ -368,7 +466,7 @@ index 9a2ef54..3724bfa 100644
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -400,7 +539,7 @@ def case_spill():
+@@ -400,7 +637,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -377,7 +475,7 @@ index 9a2ef54..3724bfa 100644
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -436,7 +575,7 @@ def case_xoff():
+@@ -436,7 +673,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -386,7 +484,7 @@ index 9a2ef54..3724bfa 100644
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -449,7 +588,7 @@ def case_backpressure():
+@@ -449,7 +686,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -395,15 +493,19 @@ index 9a2ef54..3724bfa 100644
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -488,6 +627,7 @@ CASES = {
+@@ -488,6 +725,11 @@ CASES = {
      "status": case_status,
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
 +    "shares": case_shares,
++    "worked": case_worked,
++    "worked_xoff": case_worked_xoff,
++    "worked_port": case_worked_port,
++    "subslot": case_subslot,
  }
  
  
-@@ -505,7 +645,9 @@ def main():
+@@ -505,7 +747,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")

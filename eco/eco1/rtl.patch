@@ -1,5 +1,5 @@
 diff --git a/rtl/ecs_credit_emitter.sv b/rtl/ecs_credit_emitter.sv
-index 788976c..fbdf190 100644
+index 788976c..e6f9ecd 100644
 --- a/rtl/ecs_credit_emitter.sv
 +++ b/rtl/ecs_credit_emitter.sv
 @@ -14,6 +14,11 @@ module ecs_credit_emitter (
@@ -30,7 +30,7 @@ index 788976c..fbdf190 100644
        end else begin
          tokens        <= tokens_next;
          occupancy     <= occupancy_next;
-@@ -98,6 +105,44 @@ module ecs_credit_emitter (
+@@ -98,6 +105,45 @@ module ecs_credit_emitter (
          read_pointer  <= read_pointer_next;
          ready[p]      <= (write_pointer_next != read_pointer_next) & (tokens_next != 3'd0) & ~xoff[p];
          port_full[p]  <= full_next;
@@ -43,12 +43,13 @@ index 788976c..fbdf190 100644
 +    // Port scale
 +    // P3 asks for a raise when it refuses a flow while the port holds one token or none. Only
 +    // the first request between two credits of the port counts, and a credit sent in the same
-+    // cycle still clears the flag after the raise.
++    // cycle still clears the flag after the raise. A token that finds another token unused and
++    // no credit queued or in flight lowers the scale.
 +    logic raise_hit;
 +    logic lower_hit;
 +
 +    assign raise_hit = scale_raise & (credit_port == 6'(p)) & ~scale_raised[p];
-+    assign lower_hit = tick & tokens[2] & ~occupancy[2] & ~xoff[p];
++    assign lower_hit = tick & (tokens != 3'd0) & (occupancy == 3'd0) & ~xoff[p];
 +
 +    always_ff @(posedge clk) begin
 +      if (rst) begin
@@ -76,7 +77,7 @@ index 788976c..fbdf190 100644
      end
  
 diff --git a/rtl/ecs_finish_pipe.sv b/rtl/ecs_finish_pipe.sv
-index 35f0c50..961715c 100644
+index 35f0c50..c3e2b97 100644
 --- a/rtl/ecs_finish_pipe.sv
 +++ b/rtl/ecs_finish_pipe.sv
 @@ -31,6 +31,12 @@ module ecs_finish_pipe #(
@@ -100,7 +101,7 @@ index 35f0c50..961715c 100644
    logic             write_config;
    logic             write_state;
    logic [7:0]       write_row;
-@@ -277,10 +284,53 @@ module ecs_finish_pipe #(
+@@ -277,10 +284,60 @@ module ecs_finish_pipe #(
        .write_state  (write_state & (~run | (p3_bank == 3'(b)))),
        .write_row    (write_row),
        .write_data   (write_data),
@@ -125,6 +126,8 @@ index 35f0c50..961715c 100644
 +  logic [23:0]      scale_shifted;
 +  logic [13:0]      scaled_step;
 +  logic [13:0]      p3_step;
++  logic             p3_scaled;
++  logic             p3_below_slot;
 +
 +  assign early_config      = bank_config[p2_bank];
 +  assign early_weight_step = early_config[12:0];
@@ -144,18 +147,23 @@ index 35f0c50..961715c 100644
 +  assign scale_shifted = 24'(scale_product) << exponent;
 +  assign scaled_step   = (scale_shifted[23:16] != 8'd0) ? 14'h3FFF : scale_shifted[15:2];
 +
++  // Note s above 1 and a weight step below one slot beside it, for the refusal's put-back
 +  always_ff @(posedge p3_clk) begin
 +    if (rst) begin
-+      p3_step <= '0;
++      p3_step       <= '0;
++      p3_scaled     <= 1'b0;
++      p3_below_slot <= 1'b0;
 +    end else begin
-+      p3_step <= scaled_step;
++      p3_step       <= scaled_step;
++      p3_scaled     <= (mantissa != 3'd0) | (exponent != 3'd0);
++      p3_below_slot <= early_weight_step[12:3] == 10'd0;
 +    end
 +  end
 +
    // P3 flow words
    logic [95:0] flow_data;
  
-@@ -394,7 +444,7 @@ module ecs_finish_pipe #(
+@@ -394,7 +451,7 @@ module ecs_finish_pipe #(
    logic [23:0] finish_granted;
    logic [19:0] eligible_granted;
  
@@ -164,7 +172,7 @@ index 35f0c50..961715c 100644
    assign finish_stepped   = finish + 24'(step);
    assign reset_stepped    = {sp, 4'd0} + 24'(step);
    assign finish_granted   = keep_finish ? finish_stepped : reset_stepped;
-@@ -431,12 +481,34 @@ module ecs_finish_pipe #(
+@@ -431,12 +488,39 @@ module ecs_finish_pipe #(
    assign step_whole     = 11'((15'(finish[3:0]) + 15'(step)) >> 4);
    assign granted_margin = 13'(finish_ahead[10:0]) + 13'(step_whole) - 13'(shaper_interval) - 13'd1;
    assign granted_later  = granted_margin >= 13'sd0;
@@ -172,21 +180,26 @@ index 35f0c50..961715c 100644
 +  assign step_later     = 11'(step[13:4]) > shaper_interval;
    assign finish_later   = finish_ahead[10:0] > eligible_ahead;
  
-+  // Choose the put-back of a refusal that fc_xoff did not cause ahead of the final select,
-+  // because it depends on no flow-bank field except the port. Ports 48 to 63 count as stopped,
-+  // so their flows take the doubling backoff and raise no scale.
++  // Choose the put-back of a refusal ahead of the final select, because it depends on no
++  // flow-bank field except the port. Ports 48 to 63 count as stopped, so their flows take the
++  // doubling backoff and raise no scale. A paced port at s = 1, or a step below one slot, also
++  // takes the doubling backoff.
 +  logic [63:0] stopped_ports;
 +  logic [63:0] paced_ports;
++  logic [63:0] backoff_ports;
 +  logic        port_stopped;
 +  logic        port_limited;
++  logic        port_backoff;
 +  logic [19:0] time_next_slot;
 +  logic [19:0] time_step;
 +  logic [19:0] time_refused;
 +
 +  assign stopped_ports  = {16'hFFFF, xoff};
 +  assign paced_ports    = {16'd0, port_paced};
++  assign backoff_ports  = stopped_ports | (paced_ports & {64{~p3_scaled | p3_below_slot}});
 +  assign port_stopped   = stopped_ports[port];
 +  assign port_limited   = paced_ports[port];
++  assign port_backoff   = backoff_ports[port];
 +  assign time_next_slot = sp + 20'd1;
 +
 +  // Cap the paced wait at 256 slots, the longest doubling backoff. A step that the scale has
@@ -197,35 +210,27 @@ index 35f0c50..961715c 100644
    always_comb begin
      if (p3_kind == OP_SCHEDULE && refuse) begin
 -      insert_time = time_backoff;
-+      insert_time = port_stopped ? time_backoff : time_refused;
++      insert_time = port_backoff ? time_backoff : time_refused;
      end else if (p3_kind == OP_SCHEDULE && grant) begin
        if (keep_finish ? granted_later : step_later) begin
          insert_time = finish_granted[23:4];
-@@ -470,7 +542,9 @@ module ecs_finish_pipe #(
-         end else if (held) begin
-           insert = 1'b1;
-         end else if (refuse) begin
--          state_next[63:61] = (backoff == 3'd7) ? backoff : backoff + 3'd1;
-+          if (port_stopped) begin
-+            state_next[63:61] = (backoff == 3'd7) ? backoff : backoff + 3'd1;
-+          end
-           insert = 1'b1;
-         end else begin
-           state_next[23:0]  = finish_granted;
-@@ -510,6 +584,12 @@ module ecs_finish_pipe #(
+@@ -510,6 +594,15 @@ module ecs_finish_pipe #(
    assign grant_valid = p3_valid & (p3_kind == OP_SCHEDULE) & grant;
    assign grant_port  = port;
  
 +  // Raise the scale of a port that its pacer limits
-+  // The emitter takes the port from credit_port, which carries the refused flow's port in P4.
++  // The emitter takes the port from credit_port, which carries the refused flow's port in P4. At
++  // s = 1 only a flow refused twice in a row before asks, so that a few flows falling due
++  // together leave the scale alone.
 +  logic raise_request;
 +
-+  assign raise_request = p3_valid & (p3_kind == OP_SCHEDULE) & refuse & ~port_stopped & port_limited & cr_ready;
++  assign raise_request = p3_valid & (p3_kind == OP_SCHEDULE) & refuse & ~port_stopped & port_limited & cr_ready
++                       & (p3_scaled | backoff[2] | backoff[1]);
 +
    // P4 write-back, credit and insert
    logic        p4_clk;
    logic [10:0] p4_flow;
-@@ -538,11 +618,13 @@ module ecs_finish_pipe #(
+@@ -538,11 +631,13 @@ module ecs_finish_pipe #(
        ins_valid     <= 1'b0;
        credit_valid  <= 1'b0;
        refusal_pulse <= 1'b0;

@@ -1,8 +1,8 @@
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index 7ae80fa..17ff954 100644
+index 7ae80fa..e78eb1d 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
-@@ -40,6 +40,17 @@ module ecs_tb;
+@@ -40,6 +40,21 @@ module ecs_tb;
    // stop takes hold and two in the output register.
    localparam int XOFF_CREDITS = 4;
    localparam int XOFF_CYCLES = 8;
@@ -13,6 +13,10 @@ index 7ae80fa..17ff954 100644
 +  localparam int MEAN_PERCENT = 15;
 +  localparam int PORT_PERCENT = 12;
 +  localparam int POLLS_PER_CREDIT = 2;
++  // Worked example: 0.6 credits a cycle less one slot per credit (steps of 861 and 841 slots give
++  // 599.3 per 1,000 cycles), less one for the window's ends
++  localparam int WORKED_PER_KCYCLE = 598;
++  localparam int DEMAND_PER_MILLE = 970;
 +  // Step 10 class under overload, per mille. The window is fixed because the model serves
 +  // against a later sp than the RTL and sits about 20 per mille below it.
 +  localparam int OVERLOAD_LOW = 600;
@@ -20,7 +24,7 @@ index 7ae80fa..17ff954 100644
    localparam int INIT_CYCLES = 256;
    localparam int INIT_EARLY = 6;
    localparam int INIT_LATE = 40;
-@@ -807,13 +818,16 @@ module ecs_tb;
+@@ -807,13 +822,16 @@ module ecs_tb;
        fail($sformatf("%s: flow %0d got %0d credits, expected %0d", name, flow, flow_credits[flow], expected));
    endtask
  
@@ -40,7 +44,7 @@ index 7ae80fa..17ff954 100644
    endtask
  
    // Reset sequence of the APB domain
-@@ -997,8 +1011,12 @@ module ecs_tb;
+@@ -997,8 +1015,12 @@ module ecs_tb;
      int total;
      int mean_gap;
      int rates[3];
@@ -53,7 +57,7 @@ index 7ae80fa..17ff954 100644
      load_figures("pacing", 2);
      wait_ready();
      set_interval(7, 16);
-@@ -1012,7 +1030,12 @@ module ecs_tb;
+@@ -1012,7 +1034,12 @@ module ecs_tb;
      send(21, ACTIVE, 3000);
      send(22, ACTIVE, 3000);
      send(30, ACTIVE, 30);
@@ -67,7 +71,7 @@ index 7ae80fa..17ff954 100644
      for (int i = 0; i < 3; i++)
        window[i] = flow_credits[20 + i];
      cycles(4800);
-@@ -1021,14 +1044,24 @@ module ecs_tb;
+@@ -1021,14 +1048,24 @@ module ecs_tb;
        window[i] = flow_credits[20 + i] - window[i];
        total += window[i];
      end
@@ -92,7 +96,7 @@ index 7ae80fa..17ff954 100644
      // Shaped flow
      check_count(30, 30, "shaped flow");
      mean_gap = int'(flow_last[30] - flow_first[30]) / 29;
-@@ -1037,8 +1070,12 @@ module ecs_tb;
+@@ -1037,8 +1074,12 @@ module ecs_tb;
      if (flow_min_gap[30] < int'(figure[5]) - 4 || mean_gap < int'(figure[6]) - 2 || mean_gap > int'(figure[6]) + 4)
        fail("shaped flow 30 does not keep its shaper interval");
      apb_read(REFUSAL_COUNT, data);
@@ -105,7 +109,7 @@ index 7ae80fa..17ff954 100644
      for (int i = 0; i < 3; i++)
        send(20 + i, IDLE, 0);
      drain(4000);
-@@ -1143,6 +1180,192 @@ module ecs_tb;
+@@ -1143,6 +1184,192 @@ module ecs_tb;
        if (span < 7 * (256 + 7 * p) - 10 || span > 12 * (256 + 7 * p))
          fail($sformatf("port %0d at interval %0d sent 12 credits over %0d cycles", p, 256 + 7 * p, span));
      end
@@ -298,7 +302,7 @@ index 7ae80fa..17ff954 100644
    endtask
  
    // fc_xoff on groups of ports
-@@ -1374,8 +1597,8 @@ module ecs_tb;
+@@ -1374,8 +1601,8 @@ module ecs_tb;
        window[i / 10] += flow_credits[500 + i];
      share = window[0] * 1000 / (window[0] + window[1]);
      note($sformatf("step 10 class share %0d per mille of %0d credits (model %0d)", share, window[0] + window[1], figure[1]));
@@ -309,7 +313,32 @@ index 7ae80fa..17ff954 100644
      for (int i = 0; i < 20; i++) begin
        if (flow_max_gap[500 + i] > 300)
          fail($sformatf("flow %0d waited %0d cycles between credits under overload", 500 + i, flow_max_gap[500 + i]));
-@@ -2557,16 +2780,27 @@ module ecs_tb;
+@@ -1558,6 +1785,7 @@ module ecs_tb;
+   task automatic test_status();
+     int flows[9] = '{350, 351, 352, 353, 354, 355, 356, 330, 340};
+     int paused_at[4];
++    logic [31:0] refusals[2];
+     load_figures("status", 7);
+     wait_ready();
+     for (int i = 0; i < 4; i++)
+@@ -1591,6 +1819,16 @@ module ecs_tb;
+     check_state(356, ACTIVE, 5, -1, "port 50");
+     apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
+ 
++    // Count the retries of the flow on port 50, the only flow left in the wheel. Its backoff has
++    // passed 256 slots, so it is refused at most once in 250 slots.
++    apb_read(REFUSAL_COUNT, refusals[0]);
++    cycles(1000);
++    apb_read(REFUSAL_COUNT, refusals[1]);
++    note($sformatf("flow 356 on port 50 refused %0d times in 1,000 cycles", refusals[1] - refusals[0]));
++    if (refusals[1] - refusals[0] > 2)
++      fail($sformatf("flow 356 on port 50 refused %0d times in 1,000 cycles, not on the doubling backoff",
++                     refusals[1] - refusals[0]));
++
+     // A second request while credits of the first wait in a held port queue
+     note("second request while fc_xoff holds four credits of flow 370 in its port queue");
+     configure(370, 8, 0, 24);
+@@ -2557,16 +2795,27 @@ module ecs_tb;
        fail($sformatf("ILLEGAL_COUNT %0d, bench accepted %0d illegal messages", data, illegal_total));
    endtask
  
@@ -339,7 +368,7 @@ index 7ae80fa..17ff954 100644
      logic [31:0] spills[2];
      load_figures("blocked", 9);
      step = int'(figure[3]);
-@@ -2581,6 +2815,10 @@ module ecs_tb;
+@@ -2581,6 +2830,10 @@ module ecs_tb;
      end
      table_next = 0;
      flush();
@@ -350,7 +379,7 @@ index 7ae80fa..17ff954 100644
  
      note("hold the 24 odd ports in fc_xoff, activate every flow, then keep the intake busy");
      xoff_request = 48'hAAAA_AAAA_AAAA;
-@@ -2592,20 +2830,26 @@ module ecs_tb;
+@@ -2592,20 +2845,26 @@ module ecs_tb;
      note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
      cycles(settle_cycles);
  
@@ -380,7 +409,7 @@ index 7ae80fa..17ff954 100644
      apb_read(REFUSAL_COUNT, refusals[1]);
      apb_read(SPILL_COUNT, spills[1]);
  
-@@ -2619,8 +2863,56 @@ module ecs_tb;
+@@ -2619,8 +2878,183 @@ module ecs_tb;
      note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles)",
                     open_flows, received, window_cycles, expected, figure[1]));
      note($sformatf("%0d refusals and %0d spills in the window", refusals[1] - refusals[0], spills[1] - spills[0]));
@@ -434,14 +463,154 @@ index 7ae80fa..17ff954 100644
 +    note($sformatf("port 0 polled %0d times for %0d credits", polls, port_turns));
 +    if (port_turns == 0 || polls > POLLS_PER_CREDIT * port_turns)
 +      fail($sformatf("port 0 refused %0d services for %0d credits", polls, port_turns));
++  endtask
++
++  // Worked example of the integration notes: every port at interval 78, 43 flows at 860 slots on
++  // ports 0 to 31 and 42 at 840 slots on the rest, all active, with the even ports held or not
++  task automatic test_worked(input bit held);
++    int settle_cycles;
++    int window_cycles;
++    int received;
++    int rate;
++    int share;
++    logic [31:0] refusals[2];
++    load_figures(held ? "worked_xoff" : "worked", held ? 12 : 11);
++    settle_cycles = int'(figure[3]);
++    window_cycles = int'(figure[4]);
++    wait_ready();
++    note("worked example: every port at interval 78, flows at 860 slots on ports 0 to 31 and 840 on 32 to 47");
++    for (int p = 0; p < PORTS; p++)
++      set_interval(p, 78);
++    apb_write(TABLE_ADDR, 0);
++    for (int f = 0; f < FLOWS; f++) begin
++      apb_write(TABLE_DATA, config_word(f % PORTS < 32 ? 16'h1AE0 : 16'h1A40, 0, f % PORTS));
++      flow_port[f] = f % PORTS;
++    end
++    table_next = 0;
++    flush();
++    if (held)
++      xoff_request = 48'h5555_5555_5555;
++    stream_activated = -1;
++    stream_index = 0;
++    stream_on = 1;
++    while (stream_activated < 0)
++      cycles(1);
++    note($sformatf("all flows active%s; measuring after %0d cycles", held ? " with the even ports held" : "", settle_cycles));
++    cycles(settle_cycles);
++
++    // Count the flows of the open ports over the window
++    received = 0;
++    for (int f = 0; f < FLOWS; f++)
++      if (!held || f % 2 == 1)
++        received -= flow_credits[f];
++    apb_read(REFUSAL_COUNT, refusals[0]);
++    cycles(window_cycles);
++    apb_read(REFUSAL_COUNT, refusals[1]);
++    for (int f = 0; f < FLOWS; f++)
++      if (!held || f % 2 == 1)
++        received += flow_credits[f];
++    rate = received * 1000 / window_cycles;
++    share = rate * 1000 / int'(figure[2]);
++    $display("FIGURE %s_credits_per_kcycle %0d", held ? "worked_xoff" : "worked", rate);
++    note($sformatf("%0d credits per 1,000 cycles against a demand of %0d (model %0d), %0d refusals in %0d cycles (model %0d)",
++                   rate, figure[2], figure[1], refusals[1] - refusals[0], window_cycles, figure[5]));
++    if (!held && rate < WORKED_PER_KCYCLE)
++      fail($sformatf("worked example sustains %0d credits per 1,000 cycles, below %0d", rate, WORKED_PER_KCYCLE));
++    if (held && share < DEMAND_PER_MILLE)
++      fail($sformatf("open ports got %0d per mille of their demand, below %0d", share, DEMAND_PER_MILLE));
++  endtask
++
++  // The 43 flows of a port of the worked example alone on port 0, from their activation
++  task automatic test_worked_port();
++    int received;
++    load_figures("worked_port", 13);
++    wait_ready();
++    note("43 flows at 860 slots on port 0 at interval 78");
++    set_interval(0, 78);
++    for (int i = 0; i < 43; i++)
++      configure(PORTS * i, 16'h1AE0, 0, 0);
++    flush();
++    for (int i = 0; i < 43; i++)
++      send(PORTS * i, ACTIVE, 65535);
++    wait_sent(200);
++    cycles(100000);
++    received = port_credits[0];
++    $display("FIGURE worked_port_per_mille %0d", received * 1000 / int'(figure[2]));
++    note($sformatf("port 0 sent %0d credits in 100,000 cycles against a rate of %0d (model %0d)", received, figure[2], figure[1]));
++    if (received * 1000 < int'(figure[2]) * DEMAND_PER_MILLE)
++      fail($sformatf("43 flows got %0d credits of their rate of %0d", received, figure[2]));
++  endtask
++
++  // The blocked run's ports with 57 flows of the held ports moved to port 0 at steps below one slot
++  task automatic test_subslot();
++    int moved;
++    int received;
++    int open_flows;
++    int share;
++    load_figures("subslot", 14);
++    wait_ready();
++    note("blocked run with 57 flows at steps of 0 to 7/8 slot on port 0");
++    apb_write(TABLE_ADDR, 0);
++    moved = 0;
++    for (int f = 0; f < FLOWS; f++) begin
++      flow_port[f] = (f % PORTS % 2 == 1 && moved < 57) || (f % PORTS == 0) ? 0 : f % PORTS;
++      if (f % PORTS % 2 == 1 && moved < 57) begin
++        apb_write(TABLE_DATA, config_word(moved % 8, 0, 0));
++        moved++;
++      end
++      else
++        apb_write(TABLE_DATA, config_word(f % PORTS == 0 && f < 4 * PORTS ? 32 : 8 * int'(figure[3]), 0, f % PORTS));
++    end
++    table_next = 0;
++    flush();
++    set_interval(0, 64);
++    xoff_request = 48'hAAAA_AAAA_AAAA;
++    stream_activated = -1;
++    stream_index = 0;
++    stream_on = 1;
++    while (stream_activated < 0)
++      cycles(1);
++    cycles(int'(figure[4]));
++
++    // Count the long-step flows on open ports
++    open_flows = 0;
++    received = 0;
++    for (int f = 0; f < FLOWS; f++)
++      if (f % PORTS % 2 == 0 && !(f % PORTS == 0 && f < 4 * PORTS)) begin
++        open_flows++;
++        received -= flow_credits[f];
++      end
++    cycles(int'(figure[5]));
++    for (int f = 0; f < FLOWS; f++)
++      if (f % PORTS % 2 == 0 && !(f % PORTS == 0 && f < 4 * PORTS))
++        received += flow_credits[f];
++    share = received * 1000 / (open_flows * int'(figure[5]) / (4 * int'(figure[3])));
++    $display("FIGURE subslot_open_share_per_mille %0d", share);
++    note($sformatf("%0d open flows got %0d credits in %0d cycles, %0d per mille of their demand (model %0d per 1,000 cycles against %0d)",
++                   open_flows, received, figure[5], share, figure[1], figure[2]));
++    if (share < DEMAND_PER_MILLE)
++      fail($sformatf("open ports got %0d per mille of their demand beside flows below one slot, below %0d", share, DEMAND_PER_MILLE));
    endtask
  
    // Unshaped flows at step 1,023 slots served among shaped flows that fill the wheel end. An
-@@ -2746,6 +3038,7 @@ module ecs_tb;
+@@ -2745,7 +3179,9 @@ module ecs_tb;
+     void'($value$plusargs("max_errors=%d", max_errors));
      case (test_name)
        "workload": limit_ns = 200000;
-       "blocked": limit_ns = 300000;
+-      "blocked": limit_ns = 300000;
++      "blocked", "worked", "worked_xoff", "subslot": limit_ns = 300000;
++      "worked_port": limit_ns = 200000;
 +      "pacing": limit_ns = 600000;
        "core_reset", "apb_reset": limit_ns = 400000;
        "overload": limit_ns = 120000;
        default: limit_ns = 60000;
+@@ -2784,6 +3220,9 @@ module ecs_tb;
+       "core_reset": test_core_reset();
+       "apb_reset": test_apb_reset();
+       "blocked": test_blocked();
++      "worked", "worked_xoff": test_worked(test_name == "worked_xoff");
++      "worked_port": test_worked_port();
++      "subslot": test_subslot();
+       "early": test_early();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
