@@ -77,16 +77,19 @@ that matches.
      ``SLOTS - 1`` slots (1,023) while it is still refused.
    - The port holds two tokens or more. The flow is put back at ``sp + 1``,
      because the queue drains within the grant delay.
-   - The port holds one token or none, so its pacer is the limit. The flow is
-     put back at ``sp`` plus the whole slots of its scaled step, at most 256
-     slots, and the port's scale is raised (see "Port scale"). One token
+   - The port holds one token or none, so its pacer is the limit. One token
      counts as none because a grant still in flight to the queue will take
-     it. The wait is capped because a raised scale can saturate a slow flow's
-     step near 1,023 slots, and each refusal would then cost that flow a whole
-     turn of the wheel.
+     it. While the port's scale is above 1, the flow is put back at ``sp``
+     plus the whole slots of its scaled step, at most 256 slots. The wait is
+     capped because a raised scale can saturate a slow flow's step near 1,023
+     slots, and each refusal would then cost that flow a whole turn of the
+     wheel. At ``s`` = 1, and for a flow whose ``weight_step`` is below one
+     slot at any scale, the flow is put back at ``sp`` plus the doubling
+     backoff of the first case. The refusal can raise the port's scale (see
+     "Port scale").
 
-   The backoff changes only in the first case, and a grant returns it to 4
-   slots.
+   Every refusal under rule 3 advances the backoff, and a grant returns it to
+   4 slots.
 4. Otherwise the flow gets a credit. The credit enters the port's queue, the
    balance drops by one, ``F`` becomes ``max(F, sp)`` plus the scaled step and
    ``E`` becomes ``now + shaper_interval``. A flow with balance left is put
@@ -128,16 +131,34 @@ The scale moves by one mantissa step at a time and saturates at both ends.
      - When
    * - Raise (``m + 1``, or ``m = 0`` and ``e + 1`` after ``m`` = 7)
      - A rule 3 refusal while the port holds one token or none, ``cr_ready``
-       is high and ``fc_xoff`` is clear. At most one raise between two credits that
-       the port sends.
+       is high and ``fc_xoff`` is clear. At ``s`` = 1 the refused flow must
+       also have been refused twice or more in a row before (backoff code 2
+       or more). At most one raise between two credits that the port sends.
    * - Lower (``m - 1``, or ``m`` = 7 and ``e - 1`` after ``m`` = 0)
-     - The pacer's token would be the fifth and is dropped, the port's
-       occupancy is below four and ``fc_xoff`` is clear.
+     - A pacer token arrives while the port still holds a token, has no
+       credit queued or in flight and its ``fc_xoff`` bit is clear.
+
+A few flows that fall due together can fill a port's queue even though its
+flows ask for less than its rate. At ``s`` = 1 they back off as under
+``fc_xoff`` and leave the scale alone, and only a flow that was refused twice
+or more in a row before (after waits of 4 and 8 slots at a paced port) raises
+it. Once the demand falls below the rate,
+the port holds spare tokens with an empty queue at most of its pacer's ticks,
+so the scale comes back to 1 within a few ticks. In the example of
+*Integration notes*, section "Worked example", where every port is paced 2.5%
+above its flows, the testbench run ``test=worked`` sees 10 refusals in 50,000
+cycles and the flows keep their rate.
+
+A flow whose ``weight_step`` is below one slot takes the doubling backoff at
+every scale. Its scaled step stays below one slot until ``s`` is large, which
+would put it back at ``sp + 1`` after each refusal, and a ``weight_step`` of 0
+never grows.
 
 Resets clear ``m``, ``e`` and the raise flag. A port whose pacer never limits
-it stays at ``s`` = 1, and only rule 3's put-back differs from release 1.0 on
-it. A port that is open (``port_interval`` of 0 or 1) always holds three
-tokens or more and keeps ``s`` = 1.
+it stays at ``s`` = 1, and on it only the put-back of a refusal while the port
+holds two tokens or more differs from release 1.0. A port that is open
+(``port_interval`` of 0 or 1) always holds three tokens or more and keeps
+``s`` = 1.
 
 A flow whose port field is 48 to 63 has no port. Rule 3 refuses it at every
 service as if its port were held by ``fc_xoff``, so it is put back at ``sp``
@@ -178,9 +199,10 @@ keeps up with ``now``. These limits are part of this specification.
   than 256 slots. A refused flow waits at most 256 slots, so a flow with a
   longer scaled step retries sooner than its step, is polled more often and
   gets more than its weighted share, while the port's other flows get less.
-  In the testbench run ``test=blocked``, port 0 (four flows at 4 slots and
-  39 at 850 slots) is polled 1,020 times for 610 credits in 40,920 cycles,
-  against 293 times for 616 credits without the cap.
+  In the testbench run ``test=blocked`` at commit ``d53ba5e``, port 0 (four
+  flows at 4 slots and 39 at 850 slots) was polled 1,020 times for 610
+  credits in 40,920 cycles, against 293 times for 616 credits without the
+  cap.
 - The port is full because of its pacer. Flows on a port stopped by
   ``fc_xoff`` retry on their own backoff, and their shares follow the order of
   their retries.
@@ -191,14 +213,15 @@ and shares tend toward equal.
 Within a port that its pacer limits, the port scale brings the flows' demand
 down to the port's rate and the shares follow the weights. The scale keeps
 moving by one step around the matching value, so the port sends 90% to 100%
-of its tokens (150 of port 0's 159 tokens at worst in the model, and 304 credits
+of its tokens (158 of port 0's 159 tokens at worst in the model, and 317 credits
 per 1,000 cycles on port 10 at interval 3 in the testbench run ``test=pacing``
-of the release 1.1 RTL at commit ``d53ba5e``). A refused flow waits one
-scaled step, at most 256 slots. In the model a full port is polled at most
-1.06 times per credit that it sends. The figures below are from the release
-1.1 model, run as ``python3 model/ecs_model.py --phase P --case pacing --case
-shares --case blocked --case workload_bank`` on the copy that ``make
-eco1-src`` writes at commit ``d53ba5e``. ``--phase`` starts every pacer's
+of the release 1.1 RTL at commit ``174f7d3``). Once the scale is above 1, a
+refused flow waits one scaled step, at most 256 slots. In the model a full
+port is polled at most 1.33 times per credit that it sends. The figures below
+are from the release 1.1 model, run as ``python3 model/ecs_model.py --phase P
+--case pacing --case shares --case blocked --case workload_bank --case worked
+--case worked_xoff --case worked_port --case subslot`` on the copy that ``make
+eco1-src`` writes at commit ``174f7d3``. ``--phase`` starts every pacer's
 timer at ``P`` cycles, and each row gives the lowest and highest value over
 ``P`` = 0, 3, 5, 8, 11 and 15.
 
@@ -213,7 +236,7 @@ timer at ``P`` cycles, and each row gives the lowest and highest value over
    * - pacing
      - Flows 20, 21 and 22 (weights 2:1:1), per mille of port 7's credits
      - 500, 250, 250, each within 15%
-     - 497 to 503, 250 to 253, 243 to 250
+     - 497, 247 to 257, 247 to 257
    * - pacing
      - Port 7 credits in 4,800 cycles (300 tokens)
      -
@@ -221,55 +244,72 @@ timer at ``P`` cycles, and each row gives the lowest and highest value over
    * - pacing
      - Polls of port 7 in 4,800 cycles
      -
-     - 1 to 2
+     - 2 to 13
    * - shares
      - Largest deviation of a flow on port 12 from its share
      - 15%
-     - 7.1% to 7.9%
+     - 8.2% to 9.0%
    * - shares
      - Port 12 credits in 40,000 cycles (5,000 tokens)
      -
-     - 4,945 to 4,952
+     - 4,998 to 5,000
    * - shares
      - Polls of port 12 in 40,000 cycles
      -
-     - 48 to 59
+     - 231 to 360
    * - shares
      - Credits of the flows on open ports 13 to 20 (demand 5,000)
      -
-     - 4,693 to 4,699
+     - 4,697 to 4,700
    * - blocked
      - Credits of the flows on open ports per 1,000 cycles (demand 300)
      - at least 97% of demand
-     - 296 to 297
+     - 320 to 321
    * - blocked
      - Port 0 credits in the window of 10,200 cycles (159 tokens)
      -
-     - 150 to 158
+     - 158 to 160
    * - blocked
      - Polls of port 0 in the window
      -
-     - 143 to 159
+     - 164 to 212
    * - blocked
      - Credits of each of flows 0, 48, 96 and 144 in 40,800 cycles
      - within 15% of their mean
-     - 58 to 62, at most 3.0% from their mean
+     - 56 to 68, at most 11.3% from their mean
    * - blocked
      - Credits of the 39 long-step flows of port 0 in 40,800 cycles
      -
-     - 386 to 389
+     - 380 to 395
    * - workload_bank
      - Credits per 1,000 cycles in the window of 4,096 cycles
      -
-     - 637 to 638
+     - 638 to 639
    * - workload_bank
      - Per mille of the credits that go to the flows at 480 slots
      -
-     - 669 to 675
+     - 684 to 698
    * - workload_bank
      - Fewest credits of a flow after activation
      -
      - 1
+   * - worked
+     - Credits per 1,000 cycles in the window of 50,000 cycles (demand 600)
+     - 600 less one slot per credit
+     - 597
+   * - worked_xoff
+     - The same for the odd ports with the even ports held (demand 300)
+     - at least 97% of demand
+     - 307
+   * - worked_port
+     - Credits of 43 flows at 860 slots on port 0 in 100,000 cycles from
+       their activation (rate 1,250)
+     - at least 97% of the rate
+     - 1,229 to 1,241
+   * - subslot
+     - Credits of the flows on open ports per 1,000 cycles (demand 300)
+     - at least 97% of demand
+     - 284 to 291
 
 The ``shares`` run puts ten flows on port 12, which gets a token every 8
 cycles. Eight are unshaped at steps of 4, 8 and 16 slots (weights 4:2:1,
@@ -289,6 +329,22 @@ slots, with every port at an interval of 24 cycles. Its demand of 0.8 credits a
 cycle exceeds the engine, so the wheel slips. A port fills when more than four
 of its flows fall due close together, and a single raise of its scale then
 saturates the step of a flow at 960 slots (960 x 9/8 is above 1,023).
+
+The ``worked`` run is the example of *Integration notes*, section "Worked
+example": every port at an interval of 78 cycles, 43 flows at 860 slots on
+each of ports 0 to 31 and 42 flows at 840 slots on each of ports 32 to 47, all
+2,048 flows active with the intake kept busy, and the rate taken over 50,000
+cycles after 20,000 cycles of settling. A flow that loses one slot per credit
+gets 599.3 credits per 1,000 cycles in all, and the testbench asks for 598,
+which allows for the window's ends. The model loses 1.6 slots per credit at 860
+slots and 4 at 840, so it stays at 597. ``worked_xoff`` holds the even ports
+under ``fc_xoff``, and ``worked_port`` puts one port's 43 flows on port 0
+alone and counts them from their activation, when they all fall due together.
+``subslot`` is the ``blocked`` run with the first 57 flows of the held ports
+moved to port 0 at weight steps of 0 to 7/8 slot (flow *i* of them at *i* mod
+8 eighths). In the model its wheel stays about 505 slots behind ``now``, which
+the release 1.0 model with the same flows does too (943 per mille of demand),
+so the model does not reach the testbench's 97% in that run.
 
 The cap on rule 3's wait is what keeps the slow flows of ``workload_bank``
 served. The table below gives the testbench run ``test=workload +order=bank``
@@ -350,11 +406,11 @@ cycles later. Eight such flows on one port therefore get about 0.42 credits a
 cycle, whatever the port's interval. In the testbench run ``test=pacing`` of
 the release 1.1 RTL, ports 9 and 11 (intervals 0 and 1) send 422 and 424
 credits per 1,000 cycles and refuse no service, because that loop limits them
-before their queues fill. On port 10 (interval 3) the pacer limits the port,
-but the scale slows the flows only once their scaled step exceeds the loop,
-near ``s`` = 40. Until then the flows at the end of each round are the ones
-refused, and they finish last. The model has no insert latency and gives 832
-credits per 1,000 cycles on ports 9 and 11 and 325 to 334 on port 10. If the
+before their queues fill. On port 10 (interval 3) the pacer limits the port.
+Its flows' ``weight_step`` is below one slot, so a refused flow takes the
+doubling backoff, and the port sends 317 credits per 1,000 cycles (commit
+``174f7d3``). The model has no insert latency and gives 832 credits per 1,000
+cycles on ports 9 and 11 and 324 to 335 on port 10. If the
 queue of an open port is full while it holds two tokens or more, each refused
 flow retries in the next slot, which is at most one refusal per flow and
 slot.
@@ -401,9 +457,12 @@ cycles after P3. The model has a dispatch budget in place of P0's arbitration
 and no insert latency or wheel bank queues. Each of these shifts the time at
 which a grant meets the pacer by a few cycles, which acts like another pacer
 phase. The model's spread over six phases is therefore the
-measure of how far the bench may move. The bounds below allow about twice that
-spread and at least two credits for the window's ends. Where the requirement
-itself is tighter, the bench checks the requirement.
+measure of how far the bench may move. The bounds below allow at least 1.5
+times that spread and at least two credits for the window's ends. Where the
+requirement itself is tighter, the bench checks the requirement. The runs of
+the worked example and ``subslot`` check only the requirement, because the
+model misses it there for the reasons given in section "Limits of weighted
+sharing".
 
 .. list-table::
    :header-rows: 1
@@ -413,25 +472,25 @@ itself is tighter, the bench checks the requirement.
      - Spread of the model over six phases
      - Bench must match the model within
    * - Per mille of port 7's credits, flows 20 to 22 (``pacing``)
-     - 3
+     - 10
      - 15 per mille
    * - Credits of each flow on port 12 (``shares``)
-     - at most 1.6% (4 of 258)
+     - at most 4.2% (11 of 261)
      - 5% or 3 credits, whichever is larger
    * - Credits of flows 0, 48, 96 and 144 against their mean (``blocked``)
-     - 3.0% from the mean at worst
+     - 11.3% from the mean at worst
      - each within 15% of the four's mean (the requirement)
    * - Credits of port 0 in the window (``blocked``)
-     - 150 to 158
+     - 158 to 160
      - 12%
    * - Polls of a full port in a window
-     - 48 to 59 (port 12), 143 to 159 (port 0)
+     - 231 to 360 (port 12), 164 to 212 (port 0)
      - at most 2 per credit of the port
 
 The absolute counts of flows 0, 48, 96 and 144 are not compared. In the
-testbench run ``test=blocked`` of the release 1.1 RTL at commit ``d53ba5e``
-(``make eco1-throughput``) they got 57, 52, 49 and 52 credits, against 58 to
-62 for each in the model.
+testbench run ``test=blocked`` of the release 1.1 RTL at commit ``174f7d3``
+(``make eco1-throughput``) they got 58, 59, 66 and 66 credits, against 56 to
+68 for each in the model.
 
 Rate bound
 ~~~~~~~~~~
@@ -709,8 +768,8 @@ its sizing, and no compare is added. The emitter holds these registers.
    * - ``scale_m``
      - 3 x 48
      - Mantissa. Raised on a request from P3 while ``scale_raised`` is clear,
-       lowered at the pacer's reload when the port holds four tokens, its
-       occupancy is below four and its registered ``fc_xoff`` bit is clear
+       lowered at the pacer's reload when the port holds a token, its
+       occupancy is zero and its registered ``fc_xoff`` bit is clear
    * - ``scale_e``
      - 3 x 48
      - Exponent, carried from and into ``scale_m``
@@ -722,7 +781,10 @@ its sizing, and no compare is added. The emitter holds these registers.
      - Registered "one token or none" of each port, read by P3 like
        ``port_full``
 
-That is 384 flops. P3 also reads the registered ``fc_xoff`` vector by port.
+That is 384 flops. P2 registers two more beside ``p3_step``: ``p3_scaled``
+(the port's ``s`` is above 1) and ``p3_below_slot`` (``weight_step`` is below
+one slot), both from the values that it already reads for the scaled step. P3
+also reads the registered ``fc_xoff`` vector by port.
 
 P2 reads ``scale_m`` and ``scale_e`` of the configuration word's port and forms
 the scaled step ``(weight_step x (8 + m)) << e >> 2`` in sixteenths of a slot.
@@ -1149,17 +1211,34 @@ Throughput
      - 0.64 a cycle
      - 638 credits in 1,000 cycles, tests/throughput
    * - The same in release 1.1
-     - 0.67 a cycle
-     - 670 credits in 1,000 cycles, ``make eco1-throughput`` at ``d53ba5e``
+     - 0.62 a cycle
+     - 619 credits in 1,000 cycles, ``make eco1-throughput`` at ``174f7d3``
+   * - Worked example of *Integration notes* (release 1.1)
+     - 0.60 a cycle, at least 598 credits in 1,000 cycles
+     - 599 credits in 1,000 cycles and 10 refusals in 50,000 cycles, testbench
+       run ``test=worked`` at ``174f7d3``. Required is 0.6 less one slot per
+       credit (599.3), less one for the window's ends
+   * - The same with the even ports under ``fc_xoff`` (release 1.1)
+     - 0.30 a cycle, at least 97% of demand
+     - 299 credits in 1,000 cycles against a demand of 300, testbench run
+       ``test=worked_xoff`` at ``174f7d3``
+   * - One port of the worked example alone (release 1.1)
+     - at least 97% of its flows' rate
+     - 1,238 of 1,250 credits (99.0%) in 100,000 cycles from the activation
+       of 43 flows at 860 slots, testbench run ``test=worked_port`` at
+       ``174f7d3``
+   * - Open ports beside 57 flows below one slot on a paced port (release 1.1)
+     - at least 97% of demand
+     - 101.1% of demand, testbench run ``test=subslot`` at ``174f7d3``
    * - Retries of flows refused under ``fc_xoff``
      - at most 2 a slot
      - 2,048 / (``SLOTS`` - 1) once the backoff has reached ``SLOTS`` - 1,
        derived
    * - Refusals at a port that its pacer limits (release 1.1)
-     - at most 1.7 per credit of the port, 0.025 a cycle
-     - 1,020 polls for 610 credits of port 0 in 40,920 cycles, testbench
-       run ``test=blocked`` at ``d53ba5e``. The model's ``blocked`` run gives
-       143 to 159 polls for 150 to 158 credits in 10,200 cycles at six pacer
+     - at most 0.5 per credit of the port, 0.007 a cycle
+     - 269 polls for 634 credits of port 0 in 40,920 cycles, testbench run
+       ``test=blocked`` at ``174f7d3``. The model's ``blocked`` run gives 164
+       to 212 polls for 158 to 160 credits in 10,200 cycles at six pacer
        phases
    * - Refusals at a full port that holds two tokens or more (release 1.1)
      - at most one per flow and slot

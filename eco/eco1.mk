@@ -28,7 +28,7 @@ ci-eco1: $(ECO1)/design.json
 	$(call ci_part,eco1,signoff run signoff/ecs_eco1.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_THREADS) --out $(BUILD)/ci/eco1)
 
 # The patched copy's bench and its sustained-throughput runs (blocked ports, the bank order, the
-# integration notes' worked example and flows below one slot), from the copy's own run list
+# worked example of the integration notes and flows below one slot), from the copy's run list
 ECO1_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/design.json'))['files']))")
 $(ECO1)/sim/Vecs_tb: $(ECO1)/design.json $(BUILD)/models/models.v
 	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module ecs_tb \

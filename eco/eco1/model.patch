@@ -1,5 +1,5 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index 9a2ef54..928f119 100644
+index 9a2ef54..9398ee4 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
 @@ -13,6 +13,8 @@ QUEUE = 4
@@ -315,7 +315,7 @@ index 9a2ef54..928f119 100644
      shares = [model.count([f], 400, 5200) for f in (20, 21, 22)]
      port_total = sum(shares)
      spacing = model.gaps(30)
-@@ -350,16 +464,139 @@ def case_pacing():
+@@ -350,16 +464,140 @@ def case_pacing():
          times = [c for c, f, _, _ in model.credits if c >= begin]
          figures.append(("port %d credits per 1,000 cycles" % port,
                          len(times) * 1000 // (times[-1] - times[0] + 1)))
@@ -360,7 +360,8 @@ index 9a2ef54..928f119 100644
 +
 +
 +def worked_example(held):
-+    # integration notes' worked example: 43 flows at 860 slots on ports 0 to 31, 42 at 840 on the rest
++    # Integration notes, section "Worked example": 43 flows at 860 slots on ports 0 to 31, 42 at 840
++    # on the rest
 +    settle, window = 20000, 50000
 +    model = scheduler(4)
 +    for flow in range(FLOWS):
@@ -457,7 +458,7 @@ index 9a2ef54..928f119 100644
      slot = next(s for s in range(SLOTS) if 100 in model.wheel[(sp + s) % SLOTS])
      model.run_until_idle(1000)
      gaps = model.gaps(100)
-@@ -371,7 +608,7 @@ def case_activation():
+@@ -371,7 +609,7 @@ def case_activation():
  
  
  def case_spill():
@@ -466,7 +467,7 @@ index 9a2ef54..928f119 100644
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -400,7 +637,7 @@ def case_spill():
+@@ -400,7 +638,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -475,7 +476,7 @@ index 9a2ef54..928f119 100644
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -436,7 +673,7 @@ def case_xoff():
+@@ -436,7 +674,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -484,7 +485,7 @@ index 9a2ef54..928f119 100644
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -449,7 +686,7 @@ def case_backpressure():
+@@ -449,7 +687,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -493,7 +494,7 @@ index 9a2ef54..928f119 100644
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -488,6 +725,11 @@ CASES = {
+@@ -488,6 +726,11 @@ CASES = {
      "status": case_status,
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
@@ -505,7 +506,7 @@ index 9a2ef54..928f119 100644
  }
  
  
-@@ -505,7 +747,9 @@ def main():
+@@ -505,7 +748,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")

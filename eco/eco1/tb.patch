@@ -1,5 +1,5 @@
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index 7ae80fa..e78eb1d 100644
+index 7ae80fa..9190427 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
 @@ -40,6 +40,21 @@ module ecs_tb;
@@ -109,13 +109,14 @@ index 7ae80fa..e78eb1d 100644
      for (int i = 0; i < 3; i++)
        send(20 + i, IDLE, 0);
      drain(4000);
-@@ -1143,6 +1184,192 @@ module ecs_tb;
+@@ -1143,6 +1184,193 @@ module ecs_tb;
        if (span < 7 * (256 + 7 * p) - 10 || span > 12 * (256 + 7 * p))
          fail($sformatf("port %0d at interval %0d sent 12 credits over %0d cycles", p, 256 + 7 * p, span));
      end
 +
 +    test_shares();
 +    test_scale();
++    test_worked_port();
 +  endtask
 +
 +  // Ten flows at weights 4:2:1 on port 12, paced to a token every 8 cycles, two of them
@@ -302,7 +303,7 @@ index 7ae80fa..e78eb1d 100644
    endtask
  
    // fc_xoff on groups of ports
-@@ -1374,8 +1601,8 @@ module ecs_tb;
+@@ -1374,8 +1602,8 @@ module ecs_tb;
        window[i / 10] += flow_credits[500 + i];
      share = window[0] * 1000 / (window[0] + window[1]);
      note($sformatf("step 10 class share %0d per mille of %0d credits (model %0d)", share, window[0] + window[1], figure[1]));
@@ -313,7 +314,7 @@ index 7ae80fa..e78eb1d 100644
      for (int i = 0; i < 20; i++) begin
        if (flow_max_gap[500 + i] > 300)
          fail($sformatf("flow %0d waited %0d cycles between credits under overload", 500 + i, flow_max_gap[500 + i]));
-@@ -1558,6 +1785,7 @@ module ecs_tb;
+@@ -1558,6 +1786,7 @@ module ecs_tb;
    task automatic test_status();
      int flows[9] = '{350, 351, 352, 353, 354, 355, 356, 330, 340};
      int paused_at[4];
@@ -321,7 +322,7 @@ index 7ae80fa..e78eb1d 100644
      load_figures("status", 7);
      wait_ready();
      for (int i = 0; i < 4; i++)
-@@ -1591,6 +1819,16 @@ module ecs_tb;
+@@ -1591,6 +1820,16 @@ module ecs_tb;
      check_state(356, ACTIVE, 5, -1, "port 50");
      apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
  
@@ -338,7 +339,7 @@ index 7ae80fa..e78eb1d 100644
      // A second request while credits of the first wait in a held port queue
      note("second request while fc_xoff holds four credits of flow 370 in its port queue");
      configure(370, 8, 0, 24);
-@@ -2557,16 +2795,27 @@ module ecs_tb;
+@@ -2557,16 +2796,27 @@ module ecs_tb;
        fail($sformatf("ILLEGAL_COUNT %0d, bench accepted %0d illegal messages", data, illegal_total));
    endtask
  
@@ -368,7 +369,7 @@ index 7ae80fa..e78eb1d 100644
      logic [31:0] spills[2];
      load_figures("blocked", 9);
      step = int'(figure[3]);
-@@ -2581,6 +2830,10 @@ module ecs_tb;
+@@ -2581,6 +2831,10 @@ module ecs_tb;
      end
      table_next = 0;
      flush();
@@ -379,7 +380,7 @@ index 7ae80fa..e78eb1d 100644
  
      note("hold the 24 odd ports in fc_xoff, activate every flow, then keep the intake busy");
      xoff_request = 48'hAAAA_AAAA_AAAA;
-@@ -2592,20 +2845,26 @@ module ecs_tb;
+@@ -2592,20 +2846,26 @@ module ecs_tb;
      note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
      cycles(settle_cycles);
  
@@ -409,7 +410,7 @@ index 7ae80fa..e78eb1d 100644
      apb_read(REFUSAL_COUNT, refusals[1]);
      apb_read(SPILL_COUNT, spills[1]);
  
-@@ -2619,8 +2878,183 @@ module ecs_tb;
+@@ -2619,8 +2879,191 @@ module ecs_tb;
      note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles)",
                     open_flows, received, window_cycles, expected, figure[1]));
      note($sformatf("%0d refusals and %0d spills in the window", refusals[1] - refusals[0], spills[1] - spills[0]));
@@ -465,16 +466,20 @@ index 7ae80fa..e78eb1d 100644
 +      fail($sformatf("port 0 refused %0d services for %0d credits", polls, port_turns));
 +  endtask
 +
-+  // Worked example of the integration notes: every port at interval 78, 43 flows at 860 slots on
-+  // ports 0 to 31 and 42 at 840 slots on the rest, all active, with the even ports held or not
++  // Integration notes, section "Worked example": every port at interval 78, 43 flows at 860 slots
++  // on ports 0 to 31 and 42 at 840 slots on the rest, all active, with the even ports held or not
 +  task automatic test_worked(input bit held);
++    string name;
 +    int settle_cycles;
 +    int window_cycles;
 +    int received;
 +    int rate;
 +    int share;
 +    logic [31:0] refusals[2];
-+    load_figures(held ? "worked_xoff" : "worked", held ? 12 : 11);
++    name = "worked";
++    if (held)
++      name = "worked_xoff";
++    load_figures(name, held ? 12 : 11);
 +    settle_cycles = int'(figure[3]);
 +    window_cycles = int'(figure[4]);
 +    wait_ready();
@@ -488,14 +493,16 @@ index 7ae80fa..e78eb1d 100644
 +    end
 +    table_next = 0;
 +    flush();
-+    if (held)
++    if (held) begin
++      note("hold the 24 even ports in fc_xoff");
 +      xoff_request = 48'h5555_5555_5555;
++    end
 +    stream_activated = -1;
 +    stream_index = 0;
 +    stream_on = 1;
 +    while (stream_activated < 0)
 +      cycles(1);
-+    note($sformatf("all flows active%s; measuring after %0d cycles", held ? " with the even ports held" : "", settle_cycles));
++    note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
 +    cycles(settle_cycles);
 +
 +    // Count the flows of the open ports over the window
@@ -511,7 +518,7 @@ index 7ae80fa..e78eb1d 100644
 +        received += flow_credits[f];
 +    rate = received * 1000 / window_cycles;
 +    share = rate * 1000 / int'(figure[2]);
-+    $display("FIGURE %s_credits_per_kcycle %0d", held ? "worked_xoff" : "worked", rate);
++    $display("FIGURE %s_credits_per_kcycle %0d", name, rate);
 +    note($sformatf("%0d credits per 1,000 cycles against a demand of %0d (model %0d), %0d refusals in %0d cycles (model %0d)",
 +                   rate, figure[2], figure[1], refusals[1] - refusals[0], window_cycles, figure[5]));
 +    if (!held && rate < WORKED_PER_KCYCLE)
@@ -520,11 +527,13 @@ index 7ae80fa..e78eb1d 100644
 +      fail($sformatf("open ports got %0d per mille of their demand, below %0d", share, DEMAND_PER_MILLE));
 +  endtask
 +
-+  // The 43 flows of a port of the worked example alone on port 0, from their activation
++  // The 43 flows of a port of the worked example alone on port 0, from their activation. Also the
++  // last step of the pacing run.
 +  task automatic test_worked_port();
 +    int received;
 +    load_figures("worked_port", 13);
 +    wait_ready();
++    received = -port_credits[0];
 +    note("43 flows at 860 slots on port 0 at interval 78");
 +    set_interval(0, 78);
 +    for (int i = 0; i < 43; i++)
@@ -534,7 +543,7 @@ index 7ae80fa..e78eb1d 100644
 +      send(PORTS * i, ACTIVE, 65535);
 +    wait_sent(200);
 +    cycles(100000);
-+    received = port_credits[0];
++    received += port_credits[0];
 +    $display("FIGURE worked_port_per_mille %0d", received * 1000 / int'(figure[2]));
 +    note($sformatf("port 0 sent %0d credits in 100,000 cycles against a rate of %0d (model %0d)", received, figure[2], figure[1]));
 +    if (received * 1000 < int'(figure[2]) * DEMAND_PER_MILLE)
@@ -593,18 +602,18 @@ index 7ae80fa..e78eb1d 100644
    endtask
  
    // Unshaped flows at step 1,023 slots served among shaped flows that fill the wheel end. An
-@@ -2745,7 +3179,9 @@ module ecs_tb;
+@@ -2745,7 +3188,9 @@ module ecs_tb;
      void'($value$plusargs("max_errors=%d", max_errors));
      case (test_name)
        "workload": limit_ns = 200000;
 -      "blocked": limit_ns = 300000;
 +      "blocked", "worked", "worked_xoff", "subslot": limit_ns = 300000;
 +      "worked_port": limit_ns = 200000;
-+      "pacing": limit_ns = 600000;
++      "pacing": limit_ns = 720000;
        "core_reset", "apb_reset": limit_ns = 400000;
        "overload": limit_ns = 120000;
        default: limit_ns = 60000;
-@@ -2784,6 +3220,9 @@ module ecs_tb;
+@@ -2784,6 +3229,9 @@ module ecs_tb;
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
        "blocked": test_blocked();
