@@ -1,8 +1,7 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index 9a2ef54..9398ee4 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
-@@ -13,6 +13,8 @@ QUEUE = 4
+@@ -14,6 +14,8 @@ QUEUE = 4
  TOKENS = 4
  BALANCE_MAX = 65535
  BACKOFF_MAX = 7
@@ -11,7 +10,7 @@ index 9a2ef54..9398ee4 100644
  IDLE, ACTIVE, PAUSED = 0, 1, 2
  
  
-@@ -36,17 +38,24 @@ class Flow:
+@@ -37,17 +39,24 @@ class Flow:
  class Scheduler:
      """Slot-level model of the wheel with simple pipeline and emitter timing.
  
@@ -42,7 +41,7 @@ index 9a2ef54..9398ee4 100644
          self.flows = [Flow() for _ in range(FLOWS)]
          self.wheel = [[] for _ in range(SLOTS)]
          self.now = 0
-@@ -58,7 +67,13 @@ class Scheduler:
+@@ -59,7 +68,13 @@ class Scheduler:
          self.schedule_ops = deque()
          self.interval = [1] * PORTS
          self.tokens = [TOKENS] * PORTS
@@ -57,7 +56,7 @@ index 9a2ef54..9398ee4 100644
          self.queues = [deque() for _ in range(PORTS)]
          self.in_flight = deque()
          self.held = [0] * PORTS
-@@ -118,32 +133,99 @@ class Scheduler:
+@@ -119,32 +134,99 @@ class Scheduler:
              flow.in_wheel = False
          elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
              self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
@@ -170,7 +169,7 @@ index 9a2ef54..9398ee4 100644
          self.emit()
          self.cycle += 1
  
-@@ -152,7 +234,7 @@ class Scheduler:
+@@ -153,7 +235,7 @@ class Scheduler:
              entries = self.wheel[slot % SLOTS]
              if entries:
                  self.sp = slot
@@ -179,7 +178,7 @@ index 9a2ef54..9398ee4 100644
                  self.wheel[slot % SLOTS] = []
                  return
          self.sp = self.now
-@@ -161,11 +243,12 @@ class Scheduler:
+@@ -162,11 +244,12 @@ class Scheduler:
          self.budget = min(self.budget + self.ops_per_cycle, 2.0)
          if self.budget < 1.0:
              return
@@ -196,7 +195,7 @@ index 9a2ef54..9398ee4 100644
              self.since_status += 1
          else:
              return
-@@ -182,6 +265,11 @@ class Scheduler:
+@@ -183,6 +266,11 @@ class Scheduler:
                  self.timer[port] += 1
                  if self.timer[port] >= self.interval[port]:
                      self.timer[port] = 0
@@ -208,7 +207,7 @@ index 9a2ef54..9398ee4 100644
                      self.tokens[port] = min(self.tokens[port] + 1, TOKENS)
          if self.output and self.ready:
              self.credits.append((self.cycle,) + self.output.popleft())
-@@ -192,6 +280,7 @@ class Scheduler:
+@@ -193,6 +281,7 @@ class Scheduler:
                      self.output.append(self.queues[port].popleft())
                      self.held[port] -= 1
                      self.tokens[port] -= 1
@@ -216,7 +215,7 @@ index 9a2ef54..9398ee4 100644
                      self.round_robin = (port + 1) % PORTS
                      break
  
-@@ -207,7 +296,7 @@ class Scheduler:
+@@ -208,7 +297,7 @@ class Scheduler:
              if hook:
                  hook(self)
              self.step()
@@ -225,7 +224,7 @@ index 9a2ef54..9398ee4 100644
              if not busy and not any(f.in_wheel for f in self.flows):
                  return
          raise AssertionError("model did not drain in %d cycles" % limit)
-@@ -221,6 +310,13 @@ class Scheduler:
+@@ -222,6 +311,13 @@ class Scheduler:
          return [b - a for a, b in zip(times, times[1:])]
  
  
@@ -239,7 +238,7 @@ index 9a2ef54..9398ee4 100644
  def per_mille(part, whole):
      return (1000 * part + whole // 2) // whole if whole else 0
  
-@@ -251,7 +347,7 @@ def stream(model, order):
+@@ -252,7 +348,7 @@ def stream(model, order):
  
  
  def case_workload(order=lambda index: index):
@@ -248,7 +247,7 @@ index 9a2ef54..9398ee4 100644
      for flow in range(FLOWS):
          model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
      for port in range(PORTS):
-@@ -279,26 +375,41 @@ def case_workload_bank():
+@@ -280,26 +376,41 @@ def case_workload_bank():
  
  def case_blocked():
      step, settle, window = 850, 24000, 3 * 850 * 4
@@ -295,7 +294,7 @@ index 9a2ef54..9398ee4 100644
      for index in range(20):
          model.configure(500 + index, 80 if index < 10 else 160, 0, index)
          model.send(message(500 + index, ACTIVE, 4000))
-@@ -321,14 +432,17 @@ def case_overload():
+@@ -322,14 +433,17 @@ def case_overload():
  
  
  def case_pacing():
@@ -315,15 +314,15 @@ index 9a2ef54..9398ee4 100644
      shares = [model.count([f], 400, 5200) for f in (20, 21, 22)]
      port_total = sum(shares)
      spacing = model.gaps(30)
-@@ -350,16 +464,140 @@ def case_pacing():
+@@ -351,16 +465,140 @@ def case_pacing():
          times = [c for c, f, _, _ in model.credits if c >= begin]
          figures.append(("port %d credits per 1,000 cycles" % port,
                          len(times) * 1000 // (times[-1] - times[0] + 1)))
 +    figures.append(("polls of port 7 in 4,800 cycles", polls))
 +    figures += [("polls of port %d" % port, model.polls[port]) for port in (9, 10, 11)]
-     return figures
- 
- 
++    return figures
++
++
 +def case_shares():
 +    # weights 4:2:1 at steps of 4, 8 and 16 slots on port 12, which gets a token every 8 cycles
 +    flows = [(60 + index, step, 0) for index, step in enumerate([32, 32, 32, 64, 64, 64, 128, 128])]
@@ -356,9 +355,9 @@ index 9a2ef54..9398ee4 100644
 +        else:
 +            share = (total - shaped) * (256 // step) // units
 +        figures += [("credits of flow %d" % flow, count), ("weighted share of flow %d" % flow, share)]
-+    return figures
-+
-+
+     return figures
+ 
+ 
 +def worked_example(held):
 +    # Integration notes, section "Worked example": 43 flows at 860 slots on ports 0 to 31, 42 at 840
 +    # on the rest
@@ -458,7 +457,7 @@ index 9a2ef54..9398ee4 100644
      slot = next(s for s in range(SLOTS) if 100 in model.wheel[(sp + s) % SLOTS])
      model.run_until_idle(1000)
      gaps = model.gaps(100)
-@@ -371,7 +609,7 @@ def case_activation():
+@@ -372,7 +610,7 @@ def case_activation():
  
  
  def case_spill():
@@ -467,7 +466,7 @@ index 9a2ef54..9398ee4 100644
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -400,7 +638,7 @@ def case_spill():
+@@ -401,7 +639,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -476,7 +475,7 @@ index 9a2ef54..9398ee4 100644
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -436,7 +674,7 @@ def case_xoff():
+@@ -437,7 +675,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -485,7 +484,7 @@ index 9a2ef54..9398ee4 100644
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -449,7 +687,7 @@ def case_backpressure():
+@@ -450,7 +688,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -494,10 +493,10 @@ index 9a2ef54..9398ee4 100644
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -488,6 +726,11 @@ CASES = {
-     "status": case_status,
+@@ -532,6 +770,11 @@ CASES = {
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
+     "retries": case_retries,
 +    "shares": case_shares,
 +    "worked": case_worked,
 +    "worked_xoff": case_worked_xoff,
@@ -506,7 +505,7 @@ index 9a2ef54..9398ee4 100644
  }
  
  
-@@ -505,7 +748,9 @@ def main():
+@@ -549,7 +792,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")

@@ -1,5 +1,4 @@
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index 7ae80fa..9190427 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
 @@ -40,6 +40,21 @@ module ecs_tb;
@@ -24,7 +23,7 @@ index 7ae80fa..9190427 100644
    localparam int INIT_CYCLES = 256;
    localparam int INIT_EARLY = 6;
    localparam int INIT_LATE = 40;
-@@ -807,13 +822,16 @@ module ecs_tb;
+@@ -811,13 +826,16 @@ module ecs_tb;
        fail($sformatf("%s: flow %0d got %0d credits, expected %0d", name, flow, flow_credits[flow], expected));
    endtask
  
@@ -44,7 +43,7 @@ index 7ae80fa..9190427 100644
    endtask
  
    // Reset sequence of the APB domain
-@@ -997,8 +1015,12 @@ module ecs_tb;
+@@ -1001,8 +1019,12 @@ module ecs_tb;
      int total;
      int mean_gap;
      int rates[3];
@@ -57,7 +56,7 @@ index 7ae80fa..9190427 100644
      load_figures("pacing", 2);
      wait_ready();
      set_interval(7, 16);
-@@ -1012,7 +1034,12 @@ module ecs_tb;
+@@ -1016,7 +1038,12 @@ module ecs_tb;
      send(21, ACTIVE, 3000);
      send(22, ACTIVE, 3000);
      send(30, ACTIVE, 30);
@@ -71,7 +70,7 @@ index 7ae80fa..9190427 100644
      for (int i = 0; i < 3; i++)
        window[i] = flow_credits[20 + i];
      cycles(4800);
-@@ -1021,14 +1048,24 @@ module ecs_tb;
+@@ -1025,14 +1052,24 @@ module ecs_tb;
        window[i] = flow_credits[20 + i] - window[i];
        total += window[i];
      end
@@ -96,7 +95,7 @@ index 7ae80fa..9190427 100644
      // Shaped flow
      check_count(30, 30, "shaped flow");
      mean_gap = int'(flow_last[30] - flow_first[30]) / 29;
-@@ -1037,8 +1074,12 @@ module ecs_tb;
+@@ -1041,8 +1078,12 @@ module ecs_tb;
      if (flow_min_gap[30] < int'(figure[5]) - 4 || mean_gap < int'(figure[6]) - 2 || mean_gap > int'(figure[6]) + 4)
        fail("shaped flow 30 does not keep its shaper interval");
      apb_read(REFUSAL_COUNT, data);
@@ -109,7 +108,7 @@ index 7ae80fa..9190427 100644
      for (int i = 0; i < 3; i++)
        send(20 + i, IDLE, 0);
      drain(4000);
-@@ -1143,6 +1184,193 @@ module ecs_tb;
+@@ -1147,6 +1188,193 @@ module ecs_tb;
        if (span < 7 * (256 + 7 * p) - 10 || span > 12 * (256 + 7 * p))
          fail($sformatf("port %0d at interval %0d sent 12 credits over %0d cycles", p, 256 + 7 * p, span));
      end
@@ -135,7 +134,7 @@ index 7ae80fa..9190427 100644
 +    int units;
 +    int worst;
 +    logic [31:0] refusals[2];
-+    load_figures("shares", 10);
++    load_figures("shares", 11);
 +    window_cycles = 40000;
 +    note("ten flows at weights 4:2:1 on port 12 at an interval of 8 cycles, eight flows on open ports 13 to 20");
 +    set_interval(12, 8);
@@ -303,7 +302,7 @@ index 7ae80fa..9190427 100644
    endtask
  
    // fc_xoff on groups of ports
-@@ -1374,8 +1602,8 @@ module ecs_tb;
+@@ -1378,8 +1606,8 @@ module ecs_tb;
        window[i / 10] += flow_credits[500 + i];
      share = window[0] * 1000 / (window[0] + window[1]);
      note($sformatf("step 10 class share %0d per mille of %0d credits (model %0d)", share, window[0] + window[1], figure[1]));
@@ -314,7 +313,7 @@ index 7ae80fa..9190427 100644
      for (int i = 0; i < 20; i++) begin
        if (flow_max_gap[500 + i] > 300)
          fail($sformatf("flow %0d waited %0d cycles between credits under overload", 500 + i, flow_max_gap[500 + i]));
-@@ -1558,6 +1786,7 @@ module ecs_tb;
+@@ -1562,6 +1790,7 @@ module ecs_tb;
    task automatic test_status();
      int flows[9] = '{350, 351, 352, 353, 354, 355, 356, 330, 340};
      int paused_at[4];
@@ -322,7 +321,7 @@ index 7ae80fa..9190427 100644
      load_figures("status", 7);
      wait_ready();
      for (int i = 0; i < 4; i++)
-@@ -1591,6 +1820,16 @@ module ecs_tb;
+@@ -1595,6 +1824,16 @@ module ecs_tb;
      check_state(356, ACTIVE, 5, -1, "port 50");
      apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
  
@@ -339,7 +338,7 @@ index 7ae80fa..9190427 100644
      // A second request while credits of the first wait in a held port queue
      note("second request while fc_xoff holds four credits of flow 370 in its port queue");
      configure(370, 8, 0, 24);
-@@ -2557,16 +2796,27 @@ module ecs_tb;
+@@ -2793,16 +3032,27 @@ module ecs_tb;
        fail($sformatf("ILLEGAL_COUNT %0d, bench accepted %0d illegal messages", data, illegal_total));
    endtask
  
@@ -369,7 +368,7 @@ index 7ae80fa..9190427 100644
      logic [31:0] spills[2];
      load_figures("blocked", 9);
      step = int'(figure[3]);
-@@ -2581,6 +2831,10 @@ module ecs_tb;
+@@ -2817,6 +3067,10 @@ module ecs_tb;
      end
      table_next = 0;
      flush();
@@ -380,7 +379,7 @@ index 7ae80fa..9190427 100644
  
      note("hold the 24 odd ports in fc_xoff, activate every flow, then keep the intake busy");
      xoff_request = 48'hAAAA_AAAA_AAAA;
-@@ -2592,20 +2846,26 @@ module ecs_tb;
+@@ -2828,20 +3082,26 @@ module ecs_tb;
      note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
      cycles(settle_cycles);
  
@@ -410,7 +409,7 @@ index 7ae80fa..9190427 100644
      apb_read(REFUSAL_COUNT, refusals[1]);
      apb_read(SPILL_COUNT, spills[1]);
  
-@@ -2619,8 +2879,191 @@ module ecs_tb;
+@@ -2855,8 +3115,191 @@ module ecs_tb;
      note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles)",
                     open_flows, received, window_cycles, expected, figure[1]));
      note($sformatf("%0d refusals and %0d spills in the window", refusals[1] - refusals[0], spills[1] - spills[0]));
@@ -479,7 +478,7 @@ index 7ae80fa..9190427 100644
 +    name = "worked";
 +    if (held)
 +      name = "worked_xoff";
-+    load_figures(name, held ? 12 : 11);
++    load_figures(name, held ? 13 : 12);
 +    settle_cycles = int'(figure[3]);
 +    window_cycles = int'(figure[4]);
 +    wait_ready();
@@ -531,7 +530,7 @@ index 7ae80fa..9190427 100644
 +  // last step of the pacing run.
 +  task automatic test_worked_port();
 +    int received;
-+    load_figures("worked_port", 13);
++    load_figures("worked_port", 14);
 +    wait_ready();
 +    received = -port_credits[0];
 +    note("43 flows at 860 slots on port 0 at interval 78");
@@ -556,7 +555,7 @@ index 7ae80fa..9190427 100644
 +    int received;
 +    int open_flows;
 +    int share;
-+    load_figures("subslot", 14);
++    load_figures("subslot", 15);
 +    wait_ready();
 +    note("blocked run with 57 flows at steps of 0 to 7/8 slot on port 0");
 +    apb_write(TABLE_ADDR, 0);
@@ -601,22 +600,23 @@ index 7ae80fa..9190427 100644
 +      fail($sformatf("open ports got %0d per mille of their demand beside flows below one slot, below %0d", share, DEMAND_PER_MILLE));
    endtask
  
-   // Unshaped flows at step 1,023 slots served among shaped flows that fill the wheel end. An
-@@ -2745,7 +3188,9 @@ module ecs_tb;
+   // Every flow active while fc_xoff holds three ports in four, with status traffic at its budget.
+@@ -3080,8 +3523,9 @@ module ecs_tb;
      void'($value$plusargs("max_errors=%d", max_errors));
      case (test_name)
        "workload": limit_ns = 200000;
 -      "blocked": limit_ns = 300000;
-+      "blocked", "worked", "worked_xoff", "subslot": limit_ns = 300000;
+-      "retries": limit_ns = 300000;
++      "blocked", "retries", "worked", "worked_xoff", "subslot": limit_ns = 300000;
 +      "worked_port": limit_ns = 200000;
 +      "pacing": limit_ns = 720000;
        "core_reset", "apb_reset": limit_ns = 400000;
        "overload": limit_ns = 120000;
        default: limit_ns = 60000;
-@@ -2784,6 +3229,9 @@ module ecs_tb;
-       "core_reset": test_core_reset();
+@@ -3121,6 +3565,9 @@ module ecs_tb;
        "apb_reset": test_apb_reset();
        "blocked": test_blocked();
+       "retries": test_retries();
 +      "worked", "worked_xoff": test_worked(test_name == "worked_xoff");
 +      "worked_port": test_worked_port();
 +      "subslot": test_subslot();
