@@ -126,14 +126,20 @@ come from the RTL and were not simulated.
    * - seed 3, 28
      - ``finish_later`` inverted (finish-time pipeline)
      - Caught by ``test=activation``
-   * - default, 0; seed 2, control 108
-     - ``release_age == 2'd3`` compares with 2, and ``release_age[1]`` inverted (APB
-       bridge)
-     - Survivor. The core side ends the bridge clear one cycle earlier or later. No write
-       can move the write pointer in that time, because the APB side accepts writes only
-       after the acknowledge has fallen, so the only change is the end of an access that
-       waits for the clear, by one ``pclk`` edge at some phases. The interface gives that
-       time only as about 90 ns.
+   * - default, 0
+     - ``release_age == 2'd3`` compares with 2 (APB bridge)
+     - Survivor. The core side ends the bridge clear one cycle earlier. No write can move
+       the write pointer in that time, because the APB side accepts writes only after the
+       acknowledge has fallen, so the only change is the end of an access that waits for
+       the clear, by one ``pclk`` edge at some phases. The interface gives that time only
+       as about 90 ns.
+   * - seed 2, control 108
+     - ``release_age[1]`` inverted (APB bridge)
+     - Survivor. From its reset the count reads 2, 1, 0, 3 instead of 0, 1, 2, 3, so it
+       reaches 3 in the same cycle. It then runs on through 1, 0 and 3 instead of holding,
+       but the line-up also needs the clear acknowledge, which is set only while the
+       request is seen, and the request resets the count (by reading the mutated netlist).
+       No input can show it.
    * - default, 15
      - bit 31 of the fence of the slot reserved at the last edge stuck at 1 (slot map)
      - Survivor. ``sp`` can take slot 31 of its group while an insert reserved at the last
@@ -213,3 +219,97 @@ groups, wrapped picks, bank queue depth) come from a testbench copy that read si
 inside the design, built on an earlier version of the step that also activated eight
 single-credit flows, and no run checks them.
 The mutants were not run with the late-synchroniser model of ``ecs_sync``.
+
+Draws on the RTL of ``9416e44``
+-------------------------------
+
+The RTL of ``9416e44`` keeps the posted writes accepted after a core reset, refuses flows
+on ports 48 to 63 and spreads the code-7 backoff over the last 256 slots of the window. The
+mutant check was run again on ``c5a553f``, which holds that RTL and the testbench of
+``8225297``, at its default draw and at seeds 1, 2 and 3, with two threads and each draw
+into its own folder:
+
+::
+
+    signoff run signoff/ecs.toml --only mutants -j 2 --out build/mut_s0
+    signoff run signoff/ecs.toml --only mutants -j 2 --seed N --out build/mut_sN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught of 30
+     - Control, caught of 20
+     - Survivors
+   * - default
+     - 27 (1 proven equivalent)
+     - 20 (1 set aside)
+     - 0, 15, 17
+   * - seed 1
+     - 28
+     - 19
+     - 17, 23, control 98
+   * - seed 2
+     - 26
+     - 18
+     - 0, 6, 15, 19, control 107 and 108
+   * - seed 3
+     - 26 (1 proven equivalent, 1 set aside)
+     - 19 (1 proven equivalent)
+     - 3, 8, 10, 30, control 101
+
+Every draw reaches the bar of 26, with the same counts as the draws on the testbench of
+``b2b8bff``. Every survivor is the mutant listed for the same draw and number under
+"Survivors", and each keeps the reason given there. Of the two modules that ``9416e44``
+changed, the bridge keeps its two survivors in ``release_age``, which the commit did not
+touch, and no mutant in the finish-time pipeline survived. No testbench step was added.
+
+The three survivors of the default draw were checked again by simulation. Each change was
+made by hand in one copy of the RTL in the build folder, switched on by a plusarg of its
+own and not committed, and the testbench was built from it with Verilator at ``-O0``. The
+twelve runs of the design file and ``test=blocked`` and ``test=retries`` passed with no
+change on and with each change on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Runs on the copy
+     - Status
+   * - default, 0: ``release_age == 2'd3`` compares with 2
+     - All 14 runs pass, and their logs match those with no change line for line. The two
+       reset runs of ``tests/sync_jitter/run.sh`` with this copy pass at jitter seeds 1 to
+       30 (60 runs).
+     - Survivor, for the reason above. The APB side clears its write pointer, its read
+       request and its clear request at one ``pclk`` edge, so their copies arrive in one
+       ``clk`` cycle, or one cycle apart when a synchroniser settles late. The line-up
+       two cycles after the request has fallen reads the same pointer as at three. After
+       a core reset it reads the noted queue end instead, which ``9416e44`` holds until the
+       line-up, so the earlier line-up reads the same value there too.
+   * - default, 15: bit 31 of the fence of the slot reserved at the last edge stuck at 1
+     - All 14 runs pass. The overload run counts 1,075 spills against 1,092 and its shaped
+       flows end from 2 cycles under to 7 over their shapers, against 0 under and 8 over,
+       and ``test=blocked`` gives 316 open credits per 1,000 cycles against 318, so the
+       change is reached. The slot map's unit test, built
+       as in ``tests/unit/run_slot_map.sh`` for 1,024 slots from the same copy, fails with
+       the change on (``sp passes used slot 542 moving from 541 to 543``, then ``sp moves
+       past now``) and passes without it.
+     - Survivor. It is one of the holds of ``sp`` that no step shows to be needed, as
+       described under "Not checked". The step back of ``sp`` is seen only inside the
+       wheel, by the unit test.
+   * - default, 17: port-block bit stuck at 1 in the write enable of ``PORT_INTERVAL`` 13
+     - All 14 runs pass, with logs that match those with no change. ``test=apb`` writes
+       0x134, index 13 of the block at 0x100, and gets ``apb_pslverr``.
+     - Survivor. The bridge passes a core access in the block at 0x100 only for indices 0
+       to 11, so the core never sees a write with index 13 there (by reading).
+
+Two survivors of the seeded draws were also run on sign-off's own builds of the draw
+(``bench0`` in each folder). Seed 2's control 108 passes ``test=apb``, ``test=core_reset``
+and ``test=apb_reset`` with logs that match those of the same build with no mutant on, as
+its reason under "Survivors" expects. Seed 3's survivor 3 passes ``test=blocked`` and
+``test=retries``, the two runs that keep the most refused flows coming back through the
+wheel. The four draws took 873 s (default), 855 s, 1,006 s and 1,066 s by sign-off's
+figures.
+
+The draws did not run the late-synchroniser model, ``test=blocked`` or ``test=retries``,
+which are not among the twelve runs of the design file.
