@@ -9,19 +9,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
-# The straps carry about 120 mW from bumps 40 um apart with VDD and VSS alternating, so the
-# feed points of one rail stand 57 um apart. With M5 straps of 0.12 um and M6 and M7 straps of
-# 0.544 um the die centre, where the slot map draws most, dropped an estimated 4.1% per rail, and
-# the wider straps below bring that to 2.4%. M6 and M7 carry few signals (14% and 8% of their
-# tracks at global route with the narrow straps). The 8 um M7 pitch puts straps of both rails
-# under every bump.
+# The straps carry about 120 mW from bumps 40 um apart with VDD and VSS alternating, so the feed
+# points of one rail stand 57 um apart. They leave about half of the M6 tracks and two thirds of
+# the M7 tracks for the RAM buses. Straps of 0.216 um on M5 and 1.088 um on M6 and M7 lowered the
+# drop estimate but kept global routing from converging. The 8 um M7 pitch puts straps of both
+# rails under every bump.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 1.128 -pitch 2.688 -offset 1.212
-add_pdn_stripe -grid core -layer M6 -width 1.088 -spacing 0.448 -pitch 3.072 -offset 1.056
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 2.88 -pitch 8.0 -offset 2.08
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 2.88 -pitch 8.0 -offset 3.392
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.224 -pitch 2.688 -offset 1.212
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.992 -pitch 3.072 -offset 1.056
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.424 -pitch 8.0 -offset 2.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.424 -pitch 8.0 -offset 2.848
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
