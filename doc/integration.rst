@@ -494,9 +494,9 @@ Power
 The supply is VDD and VSS at 0.7 V nominal, with 0.63 V at the slow corner.
 The block takes its supply only at feed points on its M7 straps, under bumps on
 a 40 um grid on which VDD and VSS alternate in both directions. Each bump feeds
-its rail's strap nearest to its centre, 2.72 um east of the centre for VSS. In
-the LEF abstract VDD and VSS are pins on those straps (1.088 um wide, two per
-rail every 8 um), and every feed point lies on a strap of its own net.
+its rail's strap nearest to its centre, 3.264 um east of the centre for VSS.
+In the LEF abstract VDD and VSS are pins on those straps (0.544 um wide, two
+per rail every 8 um), and every feed point lies on a strap of its own net.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,7 @@ rail every 8 um), and every feed point lies on a strap of its own net.
      - Source
    * - VDD
      - 15
-     - (9.520 + 40 *i*, 10.295 + 40 *j*), *i* = 0 to 4, *j* = 0 to 5, *i* + *j*
+     - (8.976 + 40 *i*, 10.295 + 40 *j*), *i* = 0 to 4, *j* = 0 to 5, *i* + *j*
        even
      - ``flow/feed_points.tcl``, the committed views
    * - VSS
@@ -528,11 +528,14 @@ rail every 8 um), and every feed point lies on a strap of its own net.
      - 106.6 mW, about 152 mA at 0.7 V
      - Run "Closing run with the 20 ps hold margin"
    * - Static drop from the feed points to the cells, VDD
-     - 1.32% (9.2 mV)
-     - Run "Closing run with the 20 ps hold margin"
+     - Estimate 4.07% at 120 mW, at one spot at the die centre; not yet read
+       by sign-off
+     - ``flow/ir.tcl`` on the placed design of ``9d258b3``, run "Release
+       1.0.2"
    * - Static drop from the feed points to the cells, VSS
-     - 2.40% (16.8 mV), at a flow-bank macro in the north-east corner
-     - Run "Closing run with the 20 ps hold margin"
+     - Estimate 4.00% at 120 mW, at the same spot; not yet read by sign-off
+     - ``flow/ir.tcl`` on the placed design of ``9d258b3``, run "Release
+       1.0.2"
    * - The specification's limit for the drop
      - 3% per rail (21 mV)
      -

@@ -1106,27 +1106,31 @@ to its centre.
    * - M1, M2
      - Followpins on the cell rails
    * - M5
-     - 0.216 um every 2.688 um per rail
+     - 0.12 um every 2.688 um per rail
    * - M5 over the macros
      - 0.12 um every 1.728 um per rail, across the macros' M4 supply bars
    * - M6
-     - 1.088 um every 3.072 um per rail
+     - 0.544 um every 3.072 um per rail
    * - M7
-     - Two 1.088 um straps per rail every 8 um
+     - Two 0.544 um straps per rail every 8 um
    * - Feed points on M7
-     - 15 VDD and 15 VSS, at x = 9.520 + 40 *i* (VDD) or 12.240 + 40 *i*
+     - 15 VDD and 15 VSS, at x = 8.976 + 40 *i* (VDD) or 12.240 + 40 *i*
        (VSS) and y = 10.295 + 40 *j*, in um from the die's lower-left corner,
        VDD where *i* + *j* is even
 
 The 8 um M7 pitch puts straps of both rails under every bump. The M6 to M7
 vias use a cut pitch of 0.078 um, because the default via array breaks the V6
-spacing rule. With each rail's feed points 57 um apart, the die centre, where
-the slot map draws most current, is farthest from them. On the placed design of
-``9d258b3`` the drop estimate at 120 mW was 4.07% (VDD) and 4.00% (VSS) with
-straps of 0.12 um on M5 and 0.544 um on M6 and M7, and 2.34% and 2.44% with the
-widths above. M6 and M7 carry few signals (global routing used 14% and 8% of
-their tracks). These estimates are ``flow/ir.tcl`` on that placement with
-each grid rebuilt in turn (run "Release 1.0.2").
+spacing rule. The straps leave about half of the M6 tracks and two thirds of
+the M7 tracks for the RAM buses.
+
+With each rail's feed points 57 um apart, the drop estimate of ``flow/ir.tcl``
+(typical corner, 120 mW, a uniform activity of 0.2) on the placed design of
+``9d258b3`` was 4.07% (VDD) and 4.00% (VSS) at one spot of about 30 x 30 um
+at the die centre, which draws three times the average power density at that
+activity, and at most 2.8% over the outer half of the die. Straps of 0.216 um on
+M5 and 1.088 um on M6 and M7 brought the estimate to 2.34% and 2.44%, but global
+routing did not converge with them (run "Release 1.0.2"). Sign-off has not yet
+judged the drop of this grid.
 
 Clock structure
 ---------------
