@@ -494,16 +494,15 @@ register, counter, port queue and the wheel. ``fs_ready`` and ``cr_valid`` are
 low from the first cycle in which it takes effect. A credit in the output
 register and every granted credit in the port queues is lost. After the reset
 ends the block writes zero to every flow-table row and wheel row, which takes
-256 cycles, and then raises ``fs_ready``. The sequence number of credits
-starts again at 0. Registers in the ``pclk`` domain keep their values. Posted
-writes that had reached the core side of the bridge when the reset took effect
-are dropped. A write reaches it two or three ``clk`` edges after the ``pclk``
-edge that ends its setup phase. The APB side
-learns of a core reset two or three ``pclk`` edges late, so it can accept a
-write in that time. Such a write is kept and performed once, after
-initialisation. A read that is waiting for the core completes with
-``apb_pslverr``, unless the core has already answered it, in which case it
-returns the data without ``apb_pslverr``.
+256 cycles, and then raises ``fs_ready``. The sequence number of credits starts
+again at 0. Registers in the ``pclk`` domain keep their values. Posted writes
+that had reached the core side of the bridge when the reset took effect are
+dropped. A write reaches it two or three ``clk`` edges after the ``pclk`` edge
+that ends its setup phase. The APB side learns of a core reset two or three
+``pclk`` edges late, so it can accept a write in that time. Such a write is
+kept and performed once, after initialisation. A read that is waiting for the
+core completes with ``apb_pslverr``, unless the core has already answered it,
+in which case it returns the data without ``apb_pslverr``.
 
 An APB reset (``presetn`` alone) clears the ``pclk``-domain registers and the
 bridge. ``apb_pready`` is low from the first cycle in which it takes effect.
