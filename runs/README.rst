@@ -239,3 +239,23 @@ beside this table.
      - 0
      - 79,128 placed cells
      - `Release 1.1 layout ECO <17_release_1_1_layout_eco.rst>`_
+   * - release 1.0.2, mended RTL, derated SRAM checks, 40 um bump grid, straps of 1.0.1
+     - design inputs of ``dddcb6a``
+     - global route repaired; detailed routing under way, no sign-off
+     - +0.1 at global route (-96.4 before repair)
+     - 0
+     - +19.8 (FF, global route)
+     - 0
+     -
+     - 67,261 synthesised cells; 53.1% placed
+     - `Release 1.0.2 <18_release_1_0_2.rst>`_
+   * - release 1.0.2 with straps of 0.216 um on M5 and 1.088 um on M6 and M7
+     - ``1af42a3``
+     - global routing did not converge (85 extra iterations); stopped
+     - -19.0 after the clock tree
+     - -1.6
+     - +19.1 (FF, clock tree)
+     - not converged
+     -
+     - the same placement
+     - `Release 1.0.2 <18_release_1_0_2.rst>`_

@@ -1,0 +1,197 @@
+Release 1.0.2: scheduler and bridge mends, one bump grid, derated SRAM checks
+==============================================================================
+
+Release 1.0.2 mends three defects of release 1.0.1, feeds the power grid at the density that the
+requirements give, and derates the SRAMs' setup and hold checks as the specification's timing
+budget says. Each change touches RTL, constraints or the grid, so the block is laid out again from
+synthesis. Two such builds ran here; neither reached sign-off (section "Layout builds").
+
+RTL mends and their tests
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Defect
+     - Cause and mend (``9416e44``)
+     - Test, at ``dcf7662`` and after the mend
+   * - A posted write accepted just after ``rst_n`` falls completes without
+       ``apb_pslverr`` and is lost
+     - The core side took the queue end in the first four cycles after its
+       reset, when the pointer had crossed again with the writes accepted
+       during the reset. It now notes the end seen in the last cycle before the
+       reset takes effect and holds it until the read side is lined up.
+     - ``test=core_reset`` sweeps a write over the first five ``pclk`` edges of
+       a 100 ns core reset at nine phases (45 resets). Before: all 22 writes
+       that completed without ``apb_pslverr`` 10.6 to 33.1 ns after the fall
+       were lost. After: all 22 performed once, and the 14 that completed with
+       ``apb_pslverr`` 35.2 to 49.7 ns after the fall were not performed.
+   * - A flow served while its port is 48 to 63 leaves the wheel and is never
+       served after its port is corrected
+     - Rule 1 took ports 48 to 63 as closed and cleared ``in_wheel``. Such a
+       flow is now refused like one whose port queue is full, so it stays in
+       the wheel on the doubling backoff and counts in ``REFUSAL_COUNT``.
+     - ``test=status``, flows 1220 (port 4 to 55 and back) and 1230 (port 49 to
+       9). Before: ``in_wheel`` 0 after 60 slots on port 55, no credit in 300
+       slots after the move back, 2 of 40 and 0 of 50 credits. After:
+       ``in_wheel`` 1, balance 38 and 50, first credits 2 and 49 cycles after
+       the moves, all credits sent.
+   * - Flows held by ``fc_xoff`` retry far more often than once every 1,023
+       slots, and the open ports starve
+     - Every code-7 retry went to ``sp + SLOTS - 1``, the last slot of the
+       window, which holds four flows. The spill search put the rest near
+       ``sp``, where they were refused again. Code 7 now waits
+       ``SLOTS - 256 + (f mod 256)`` slots for flow *f*.
+     - ``test=retries`` in tests/throughput: 36 of 48 ports held, every flow
+       at 860 slots, status at its budget, cycles 45,000 to 60,000. Before:
+       open ports 77.2% of their demand, the wheel up to 520 slots behind.
+       After: 101.5%, at most 15 slots behind, 1.75 refusals a slot.
+
+The tag-rules test (tests/tags) had its own copy of rule 3 with the old code-7 wait and took ports
+48 to 63 as open; on ``9416e44`` it failed with 63 errors, all code-7 refusals, and it passes
+with the rule of the specification. The bench's short-core-reset step had expected the write in
+flight at the fall of ``rst_n`` to be lost. Its setup phase is sampled before the fall and its
+access phase completes after it, so the step now accepts it dropped or performed once, never
+twice or in part.
+
+Sign-off's function checks on ``c89c240`` (``make ci-function``): lock, design, bench (16 of 16
+items, 422 s), coverage and mutants passed, the mutants at 27 of 30 at the default draw with 20
+of 20 controls; ``figures: bench_credits_per_kcycle=681``. The own unit tests (``make ci-units``
+at ``c5a553f``) passed but for the tag-rules test, which passed after its mend. Their throughput
+figures::
+
+    FIGURE blocked_open_credits_per_kcycle 318
+    FIGURE blocked_open_demand_per_kcycle 301
+    FIGURE retries_open_share_per_mille 1015
+    FIGURE retries_refusals_per_kslot 1754
+    FIGURE retries_most_lag_slots 15
+    FIGURE credits_per_kcycle_bank_order 638
+
+The placement gate, the floorplan check and the early sign-off (lock, placement, exceptions,
+constrained, sdc) passed on the placed databases of both layout builds below.
+
+Release 1.1's copy carries the same mends through its patches, rebased onto these tests
+(``2d38e47``). ``make ci-eco1`` passed (bench 16 of 16, coverage, mutants 27 of 30 with 19 of 20
+controls), and ``make eco1-throughput`` passed with the worked example at 599 credits per 1,000
+cycles, its single port at 990 per mille, flows below one slot at 1,011 per mille of demand, the
+blocked case at 1,086, the retries case at 1,015 and the bank order at 619.
+
+Feed points and the power grid
+------------------------------
+
+The requirements give bump feed points on M7, 40 um apart. Release 1.0.1 put each rail on a
+40 um grid of its own, VSS offset by 20 um, so a point of one rail stood 28.3 um from a point
+of the other: one point per 812 um2 where a 40 um pitch gives one per 1,600 um2.
+``flow/feed_points.tcl`` now places the bumps on one 40 um grid with VDD and VSS alternating in
+both directions, 15 of each on this die, and feeds each rail at its M7 strap nearest to the
+bump's centre (2.72 um east of it for VSS). The floorplan check holds sign-off's sources to M7
+straps of their own net and at least 36 um apart; the sources of ``ca31bdd`` fail it with
+28.3 um.
+
+The estimate of ``flow/ir.tcl`` (typical corner, 120 mW) on the placed design of ``9d258b3``,
+with the grid rebuilt on that placement for each row, showed how far the drop rose and which
+straps bring it back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps (um, per rail)
+     - VDD
+     - VSS
+   * - M5 0.12, M6 0.544, M7 0.544 (release 1.0.1)
+     - 4.07%
+     - 4.00%
+   * - M5 0.216
+     - 3.70%
+     - 3.54%
+   * - M6 1.088
+     - 3.04%
+     - 3.24%
+   * - M7 1.088
+     - 3.31%
+     - 3.59%
+   * - M5 0.216, M6 1.088
+     - 2.74%
+     - 2.84%
+   * - M6 1.088, M7 1.088
+     - 2.60%
+     - 2.80%
+   * - M5 0.216, M6 1.088, M7 1.088
+     - 2.34%
+     - 2.44%
+
+The worst cells sit at one spot of about 30 x 30 um at the die centre (96, 116 um), between four
+bumps. At the estimate's uniform activity of 0.2 it draws 8.4 mW, three times the average power
+density, in ordinary logic (NAND2x2 drivers of 20 loads in SLVT, among others). Binned by 20 um,
+the estimate with the straps of release 1.0.1 reads at most 2.8% over the outer half of the die.
+Three trials with M7 straps of 0.8 um kept VSS at 3.6% to 4.0% while VDD fell, for a cause not
+found. Global routing of ``9d258b3`` had used 14% of the M6 tracks and 8% of the M7 tracks.
+
+The widest grid (``1af42a3``) did not route: its global routing (section "Layout builds") had not
+converged after 85 extra iterations. ``9826504`` therefore returns to the straps of release
+1.0.1 under the new bump grid, which route globally with 0 congested cells, and leaves the drop to
+sign-off, which reads it with the workload's activity.
+
+SRAM check derate
+-----------------
+
+The SDCs derated the SRAMs' arcs by 10% but not their setup and hold checks. Both modes now
+add ``-cell_check`` with ``-late 1.10`` (setup) and ``-early 1.10`` (hold, which OpenSTA derates
+by ``-early``): an ``addr_in`` pin's setup and hold went from 50.0 to 55.0 ps. The placement
+gate (``flow/ci_checks.tcl``) holds both checks at 1.10 times Liberty's and fails on the SDC of
+``9416e44``.
+
+Layout builds
+-------------
+
+Both builds ran ``make views THREADS=8`` from an empty build folder, side by side with the
+function checks, the unit tests and the other build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Straps of 1.0.1 (design inputs of ``dddcb6a``)
+     - Wider straps (``1af42a3``)
+   * - Synthesis
+     - 67,261 cells, 19,182 um2
+     - the same
+   * - Detailed placement
+     - 74,906 instances, 53.1% of the core
+     - the same
+   * - Clock tree, after its repairs (placement parasitics, SS / FF)
+     - setup -19.0 ps (TNS -1.6 ns), hold +32.4 / +19.1 ps
+     - the same
+   * - Global routing
+     - 0 congested cells after 9 extra iterations
+     - not converged after 85 extra iterations (about 80 minutes); the
+       non-default rule of ``clknet_0_u_pipe.g_bank[1].u_bank.data_clk`` was
+       dropped; stopped
+   * - Setup at global route before its repairs (SS)
+     - -96.4 ps, TNS -47.3 ns, 1,984 endpoints, worst at
+       ``u_pipe.write_data[54]`` (an SRAM input, now checked at 55 ps)
+     -
+   * - After the repairs at global route (SS / FF)
+     - setup +0.1 ps; hold +32.8 / +19.8 ps; 498 cells resized, 26 buffers
+       inserted; 79,263 cells, 9.0% SLVT
+     -
+
+The placement and the clock tree of both builds are the same instance for instance, because the
+straps above M4 do not enter placement. The build with the straps of 1.0.1 ran in a work tree at
+``dddcb6a``; the current design inputs differ from it only in a comment of ``flow/grid.tcl`` and in
+the bench's data list in ``design.json``, which the synthesis stamp hashes, so ``make`` at the
+current commit builds from synthesis again.
+
+Release 1.0.1's release run read -43.2 ps setup after the same repairs and +1.3 ps at sign-off
+(run "Release run"), so the mended design with the derated SRAM checks
+starts detailed routing with more margin than release 1.0.1 did. The build was in detailed routing
+when this record was written.
+
+Not run
+-------
+
+- No sign-off of release 1.0.2: its drop, timing, DRC, LVS and views are open, and the views,
+  ``runs/signoff.csv`` and the layout picture are release 1.0.1's.
+- The ``rebuilt`` and ``record`` figures, ``make handoff`` and ``make release`` wait for a layout
+  that meets the limits.
