@@ -75,7 +75,12 @@ Release 1.1's copy carries the same mends through its patches, rebased onto thes
 (``2d38e47``). ``make ci-eco1`` passed (bench 16 of 16, coverage, mutants 27 of 30 with 19 of 20
 controls), and ``make eco1-throughput`` passed with the worked example at 599 credits per 1,000
 cycles, its single port at 990 per mille, flows below one slot at 1,011 per mille of demand, the
-blocked case at 1,086, the retries case at 1,015 and the bank order at 619.
+blocked case at 1,086, the retries case at 1,015 and the bank order at 619. The same runs on the
+copy before its port-scale rule was mended (the patches of ``8a90a2e``) gave 587 credits per
+1,000 cycles with 379 refusals for the worked example, 1,146 of 1,250 credits for its single port
+and 65.5% for the flows below one slot, and a flow on port 50 was refused 86 times in 1,000
+cycles, where the mended copy allows at most 2. The bank order fell from 670 to 619 with the
+mended rule.
 
 Feed points and the power grid
 ------------------------------
