@@ -47,6 +47,17 @@ the bad input in the last column.
      - ``tests/activation/run.sh``
      - Handshake to slot bit within 10 cycles, on every flow bank and wheel bank
      - ``tests/activation/run.sh +bound=7``
+   * - Port timing and order
+     - ``tests/ports/run.sh``
+     - First credit at the 19th or 20th edge after activation at ``TICK`` 1 to 6, slots
+       lost per credit at each ``TICK`` (*Egress credit scheduler specification*, section
+       "Limits of weighted sharing"), old-port credits after the new port's last one on a
+       port change, posted writes taking effect before their access phase completes,
+       credits with ``pclk`` stopped, four posted writes with ``clk`` stopped and every
+       further core-register access waiting
+     - ``+first_high=19``, ``+loss=5,3,2,1,1,1``, ``+loss=6,3,2,2,1,1``,
+       ``+order_release_first=1`` (the old port released before the change),
+       ``+setup_lead=7`` and ``+stop_room=5``
    * - Tag rules
      - ``tests/tags/run.sh``
      - Tags across the 2^20 wrap, staleness, write-back on every service, release after

@@ -372,10 +372,11 @@ clears the far side of the APB bridge through a synchroniser. At other times
 either clock may stop. Credits continue while ``pclk`` is stopped. While
 ``clk`` is stopped, writes to core registers complete until the bridge holds
 four and take effect once ``clk`` runs again, and any further core-register
-access waits with ``apb_pready`` low. Hold each reset low for at least the
-time given in *Egress credit scheduler interface*, section "Resets". Each side
-of the bridge holds its request to the other until it is answered, so a pulse
-that its own synchroniser takes reaches both sides.
+access waits with ``apb_pready`` low. The ports check (tests/ports, cases
+``stop`` and ``stopread``) holds both on the RTL of ``9416e44``. Hold each
+reset low for at least the time given in *Egress credit scheduler interface*,
+section "Resets". Each side of the bridge holds its request to the other until
+it is answered, so a pulse that its own synchroniser takes reaches both sides.
 
 A core reset alone stops credits and clears the scheduler, its registers and,
 after it ends, every flow-table word. Credits in flight inside the block are

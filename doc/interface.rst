@@ -203,7 +203,10 @@ Credit
 Credits of one flow on one port leave in the order in which they were granted.
 After a flow's port changes, credits already granted on the old port leave
 through that port's queue and may follow later credits of the new port, even
-the one with ``last`` set. Credits of different ports may leave in any order.
+the one with ``last`` set. In the ports check (tests/ports, case ``order``) on
+the RTL of ``9416e44``, four credits held on the old port by ``fc_xoff`` leave
+after the new port's credit with ``last`` set. Credits of different ports may
+leave in any order.
 
 Scheduling
 ----------
@@ -270,9 +273,9 @@ within 10 cycles of the handshake on ``fs_``. The activation check
 the slot is due, the port has a token and the output register has room. A
 flow whose finish and eligible times are not ahead of ``now`` is due at once,
 and ``cr_valid`` then rises with its credit at the 19th or 20th edge after the
-handshake, whatever the ``TICK``. A scratch testbench on the RTL of ``9416e44``
-measured this over 24 activations of one flow (step of one slot, open port) at
-successive cycle phases for each ``TICK`` from 1 to 6.
+handshake, whatever the ``TICK``. The ports check (tests/ports, case ``first``)
+holds this on the RTL of ``9416e44`` over 24 activations of one flow (step of
+one slot, open port) at successive cycle phases for each ``TICK`` from 1 to 6.
 
 Concurrent requests
 -------------------
@@ -330,12 +333,14 @@ Registers at 0x000 to 0x0FF are in the ``pclk`` domain and complete in the
 access phase. The others are in the core domain. Writes to them are posted,
 and the bridge holds up to four. A write completes at once while there is
 room, and otherwise waits with ``apb_pready`` low. A write enters the queue in
-its setup phase and can take effect before its access phase completes. A read
-waits until the core answers, which takes about six ``pclk`` cycles. While the
-core is in reset or initialising, an access to a core register completes with
-``apb_pslverr`` and no effect. While the bridge clears its two sides after a
-reset of either domain, an access to a core register waits with ``apb_pready``
-low.
+its setup phase and can take effect before its access phase completes. In the
+ports check (tests/ports, case ``setup``) on the RTL of ``9416e44``, writes
+took effect 0.65 to 6.39 ns before their completing edge at a ``pclk`` period
+of 10 ns. A read waits until the core answers, which takes about six ``pclk``
+cycles. While the core is in reset or initialising, an access to a core
+register completes with ``apb_pslverr`` and no effect. While the bridge clears
+its two sides after a reset of either domain, an access to a core register
+waits with ``apb_pready`` low.
 
 .. list-table::
    :header-rows: 1

@@ -401,15 +401,18 @@ rounded down. ``max(F, sp)`` drops these slots together with the fraction of
 ``F``. A flow alone in its slots on an open port therefore gets a credit every
 ``weight_step`` slots, rounded down, plus 6 at ``TICK`` 1, 3 at ``TICK`` 2, 2
 at ``TICK`` 3 and 1 at ``TICK`` 4 to 6. A flow that shares its slots with
-others is served later and loses more. These figures come from a scratch
-testbench on the RTL of ``9416e44``, which ran one unshaped flow at a time on
-an open port at steps of 8, 8.5, 12.375, 16, 16.75 and 33 slots for 61 credits
-at every ``TICK`` from 1 to 6. Three such flows together at ``TICK`` 1 got a
-credit every 14.17 to 14.22 slots at steps of 8 and 8.5 slots. At ``TICK`` 4 a
-flow at a step of 16 slots gets a credit every 17 slots, and the eight flows on
-ports 13 to 20 get about 94% of their demand. Release 1.1 loses the same
-slots, because its patch leaves the tag logic of P3 unchanged. On port 12 the
-lost slot weighs more on the short steps, which is most of the 7% by which
+others is served later and loses more. The ports check (tests/ports, cases
+``loss`` and ``lossfrac``) holds these figures on the RTL of ``9416e44``. It
+runs one unshaped flow at a time on an open port at steps of 8, 8.5, 12.375,
+16, 16.75 and 33 slots for 61 credits at every ``TICK`` from 1 to 6, and asks
+that the most frequent spacing equal the figure and the mean lie within 0.15
+slots of it. The mean is 39.12 slots for the step of 33 slots at ``TICK`` 1,
+because that flow now and then loses a seventh slot. Three such flows together
+at ``TICK`` 1 get a credit every 14.17 to 14.22 slots at steps of 8 and 8.5
+slots, which the check also holds. At ``TICK`` 4 a flow at a step of 16
+slots gets a credit every 17 slots, and the eight flows on ports 13 to 20 get
+about 94% of their demand. Release 1.1 loses the same slots, because its
+patch leaves the tag logic of P3 unchanged. On port 12 the lost slot weighs more on the short steps, which is most of the 7% by which
 those flows miss their weighted shares. This specification sets no rate for
 flows on open ports, and the 97% that the testbench asks of ports 13 to 20 is
 not one of its limits.
