@@ -412,8 +412,9 @@ at ``TICK`` 1 get a credit every 14.17 to 14.22 slots at steps of 8 and 8.5
 slots, which the check also holds. At ``TICK`` 4 a flow at a step of 16
 slots gets a credit every 17 slots, and the eight flows on ports 13 to 20 get
 about 94% of their demand. Release 1.1 loses the same slots, because its
-patch leaves the tag logic of P3 unchanged. On port 12 the lost slot weighs more on the short steps, which is most of the 7% by which
-those flows miss their weighted shares. This specification sets no rate for
+patch leaves the tag logic of P3 unchanged. On port 12 the lost slot weighs
+more on the short steps, which is most of the 7% by which those flows miss
+their weighted shares. This specification sets no rate for
 flows on open ports, and the 97% that the testbench asks of ports 13 to 20 is
 not one of its limits.
 

@@ -38,6 +38,8 @@ if [ "$stale" -eq 1 ]; then
     echo "ports: FAIL (build, see $out/build.log)"
     exit 1
   fi
+  # Stamp the binary, since Verilator leaves it alone when the model is unchanged
+  touch "$binary"
   echo "$rtl $models" > "$out/sources"
   echo "ports: compiled in $(( $(date +%s) - start )) s"
 else
