@@ -155,7 +155,7 @@ CHECKS_DB ?= $(ECS)/6_final.odb
 # Own unit tests, one target each so that make -j runs them side by side. The longest come first.
 # Each is given the models, so that no test starts a make of its own in this build folder.
 MODELS_FILE := $(CURDIR)/$(BUILD)/models/models.v
-UNIT_TESTS := unit-sync-jitter unit-throughput unit-slot-map unit-activation unit-tags unit-reset-x
+UNIT_TESTS := unit-sync-jitter unit-throughput unit-slot-map unit-activation unit-ports unit-tags unit-reset-x
 .PHONY: unit-tests $(UNIT_TESTS)
 unit-tests: $(UNIT_TESTS)
 
@@ -170,6 +170,9 @@ unit-slot-map: models
 
 unit-activation: models
 	MODELS=$(MODELS_FILE) THREADS=$(THREADS) tests/activation/run.sh
+
+unit-ports: models
+	MODELS=$(MODELS_FILE) THREADS=$(THREADS) tests/ports/run.sh
 
 unit-tags: models
 	MODELS=$(MODELS_FILE) tests/tags/run.sh

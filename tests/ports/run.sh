@@ -19,13 +19,13 @@ if [ -z "${MODELS:-}" ]; then
   fi
 fi
 
-# Compile the bench with the RTL, unless the binary is newer than every source
+# Compile the bench with the RTL, unless the binary was built from sources of the same content
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 rtl=${rtl//rtl\//$rtl_dir/}
 binary=$out/Vecs_ports_tb
+sources=$(cat tests/ports/ecs_ports_tb.sv $rtl "$models" | sha256sum | cut -d' ' -f1)
 stale=1
-if [ -x "$binary" ] && [ "$(cat "$out/sources" 2>/dev/null)" = "$rtl $models" ] && \
-   [ -z "$(find tests/ports/ecs_ports_tb.sv $rtl "$models" -newer "$binary")" ]; then
+if [ -x "$binary" ] && [ "$(cat "$out/sources" 2>/dev/null)" = "$sources" ]; then
   stale=0
 fi
 if [ "$stale" -eq 1 ]; then
@@ -38,9 +38,7 @@ if [ "$stale" -eq 1 ]; then
     echo "ports: FAIL (build, see $out/build.log)"
     exit 1
   fi
-  # Stamp the binary, since Verilator leaves it alone when the model is unchanged
-  touch "$binary"
-  echo "$rtl $models" > "$out/sources"
+  echo "$sources" > "$out/sources"
   echo "ports: compiled in $(( $(date +%s) - start )) s"
 else
   echo "ports: reusing $binary"
