@@ -21,7 +21,7 @@ Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 
 
 Release 1.0.2 is not yet laid out to the end. Two builds of the mended design ran from empty build folders. With the wider straps (`1af42a3`) global routing did not converge after 85 extra iterations, and the build was stopped. With release 1.0.1's straps (the design inputs of `dddcb6a`, which differ from the current ones only in a comment and in the bench's data list) synthesis gave 67,261 cells, the clock tree and its repairs ended at -19.0 ps setup at SS and +19.1 ps hold at FF on placement parasitics, and global routing converged with 0 congested cells at -96.4 ps setup before its repairs (run "Release 1.0.2"). Its repairs at global route reached +0.1 ps setup at SS and +32.8 / +19.8 ps hold at SS / FF on global-route parasitics (release 1.0.1's release run: -43.2 ps setup there, +1.3 ps at sign-off), and the build was in detailed routing when this commit landed. No sign-off of release 1.0.2 has run, so its drop, timing and physical checks are open, and `make release` is the next step once it meets them.
 
-Sign-off's function checks (lock, design, bench, coverage, mutants) and the own unit tests pass on the mended RTL, and the placement gate, the floorplan check and the early sign-off pass on its placed database (`make ci` parts, run "Release 1.0.2"). The mutant draws catch 27, 28, 26 and 26 of 30 at the default draw and seeds 1 to 3 (run "Mutant draws of the testbench").
+Sign-off's function checks (lock, design, bench, coverage, mutants) and the own unit tests pass on the mended RTL, and the placement gate, the floorplan check and the early sign-off pass on its placed database (`make ci` parts, run "Release 1.0.2"). The mutant draws catch 27, 28, 26 and 26 of 30 at the default draw and seeds 1 to 3 (run "Mutant draws of the testbench"). The interface's figures for the first credit after activation, the slots lost per credit, the credit order after a port change, posted writes and stopped clocks are held by `tests/ports` (74 s).
 
 ### Release 1.1
 
@@ -100,7 +100,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/` | Testbench, reference model, own checks (slot-map unit test, activation bound, tag rules, four-state reset, throughput, resets with late synchronisers, scan shift) and their cases |
+| `tb/`, `model/`, `tests/` | Testbench, reference model, own checks (slot-map unit test, activation bound, port timing and order, tag rules, four-state reset, throughput, resets with late synchronisers, scan shift) and their cases |
 | `flow/`, `scripts/` | Constraints by mode, ORFS synthesis settings, the own Tcl stages, the seven-layer stack script, the floorplan and SLVT checks |
 | `signoff/` | The specification's limits, the sign-off configurations and the open items |
 | `eco/` | Release 1.1 as patches on a copy (`eco/eco1.mk`), and its layout ECO for the release 1.0.1 database (`eco/eco1/layout/`, outside the build) |
