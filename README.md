@@ -73,7 +73,7 @@ Sign-off figures are release 1.0.1's, from the release builds of `054e0c7` (run 
 - Weights erode under overload: the class at twice the weight got 610 per mille of the credits against 667 (`test=overload` at `9fdf188`), a limit stated in the specification ("Limits of weighted sharing").
 - A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
 - No testbench step at the ports shows that the slot map's holds of `sp` during the spill search are needed; the slot map's unit test catches the default draw's survivor there (run "Mutant draws of the testbench").
-- The interface bounds the credits that may follow an idle or paused message by the credits in its port's queue and the output register. Credits granted while the message waits in the intake (up to 38 cycles measured at status traffic at its budget) can follow it too; the testbench allows 8. That count was not measured.
+- The interface bounds the credits that may follow an idle or paused message by the credits in its port's queue and the output register. Credits granted while the message waits in the intake can follow it too; the testbench allows 8. That count was not measured, and the wait of up to 38 cycles that the interface gives was measured with a monitor added to `test=workload` that is not in the repository.
 - Release 1.1: its workload in bank order fell from 670 to 619 credits per 1,000 cycles with the mended rule, the worked example is one run at 599 against a floor of 598, and the blocked case's four short flows spread 11.3% from their mean in the model (15% allowed).
 - `fs_ready`, `cr_valid` and `apb_pready` are each ANDed with the inverse of their domain's synchronised reset, so that no port accepts a transfer in reset. That gate is the only logic between an output flop and its pin.
 - [signoff/pending](signoff/pending) is empty: no locked limit was found to misstate the requirements.
