@@ -190,8 +190,15 @@ current commit builds from synthesis again.
 
 Release 1.0.1's release run read -43.2 ps setup after the same repairs and +1.3 ps at sign-off
 (run "Release run"), so the mended design with the derated SRAM checks
-starts detailed routing with more margin than release 1.0.1 did. The build was in detailed routing
-when this record was written.
+starts detailed routing with more margin than release 1.0.1 did. Detailed routing ended with 0
+violations (26,254 after the first iteration, 5,218 after the second) and 0 antenna violations,
+and the ECO round read the routed design's extraction::
+
+    eco: before: slow setup WNS -5.8 ps TNS -11.4 ps, hold WNS 19.0 ps TNS 0.0 ps
+    eco: before: fast setup WNS 427.8 ps TNS 0.0 ps, hold WNS 13.0 ps TNS 0.0 ps
+
+Release 1.0.1's round began at +1.3 ps. The round, which repairs such misses on the routed
+design, was running when this record was written, so fill, views and sign-off did not run.
 
 Not run
 -------

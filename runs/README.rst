@@ -241,12 +241,12 @@ beside this table.
      - `Release 1.1 layout ECO <17_release_1_1_layout_eco.rst>`_
    * - release 1.0.2, mended RTL, derated SRAM checks, 40 um bump grid, straps of 1.0.1
      - design inputs of ``dddcb6a``
-     - global route repaired; detailed routing under way, no sign-off
-     - +0.1 at global route (-96.4 before repair)
+     - detailed routing (0 violations); ECO round under way, no sign-off
+     - -5.8 on the routed extraction (+0.1 at global route after repair)
+     - -0.011
+     - +13.0 (FF, routed extraction)
      - 0
-     - +19.8 (FF, global route)
-     - 0
-     -
+     - 0 router markers
      - 67,261 synthesised cells; 53.1% placed
      - `Release 1.0.2 <18_release_1_0_2.rst>`_
    * - release 1.0.2 with straps of 0.216 um on M5 and 1.088 um on M6 and M7

@@ -19,7 +19,7 @@ Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 
 - Power grid. The straps stay release 1.0.1's. With half the feed points, the drop estimate of `flow/ir.tcl` on the placed design reads 4.07% (VDD) and 4.00% (VSS) at one spot at the die centre, at a uniform activity of 0.2, and at most 2.8% over the outer half of the die. Straps of 0.216 um on M5 and 1.088 um on M6 and M7 brought the estimate to 2.4%, but global routing did not converge with them. Sign-off has not yet read the drop (specification, "Power grid").
 - SRAM checks. Both modes derate the SRAMs' setup and hold checks by 10%, and the placement gate fails on an SDC that does not.
 
-Release 1.0.2 is not yet laid out to the end. Two builds of the mended design ran from empty build folders. With the wider straps (`1af42a3`) global routing did not converge after 85 extra iterations, and the build was stopped. With release 1.0.1's straps (the design inputs of `dddcb6a`, which differ from the current ones only in a comment and in the bench's data list) synthesis gave 67,261 cells, the clock tree and its repairs ended at -19.0 ps setup at SS and +19.1 ps hold at FF on placement parasitics, and global routing converged with 0 congested cells at -96.4 ps setup before its repairs (run "Release 1.0.2"). Its repairs at global route reached +0.1 ps setup at SS and +32.8 / +19.8 ps hold at SS / FF on global-route parasitics (release 1.0.1's release run: -43.2 ps setup there, +1.3 ps at sign-off), and the build was in detailed routing when this commit landed. No sign-off of release 1.0.2 has run, so its drop, timing and physical checks are open, and `make release` is the next step once it meets them.
+Release 1.0.2 is not yet laid out to the end. Two builds of the mended design ran from empty build folders. With the wider straps (`1af42a3`) global routing did not converge after 85 extra iterations, and the build was stopped. With release 1.0.1's straps (the design inputs of `dddcb6a`, which differ from the current ones only in a comment and in the bench's data list) synthesis gave 67,261 cells, the clock tree and its repairs ended at -19.0 ps setup at SS and +19.1 ps hold at FF on placement parasitics, and global routing converged with 0 congested cells at -96.4 ps setup before its repairs (run "Release 1.0.2"). Its repairs at global route reached +0.1 ps setup at SS and +32.8 / +19.8 ps hold at SS / FF on global-route parasitics (release 1.0.1's release run: -43.2 ps setup there, +1.3 ps at sign-off), Detailed routing then ended with 0 violations, and the routed design's extraction read -5.8 ps setup at SS (TNS -11.4 ps) and +19.0 / +13.0 ps hold at SS / FF before the ECO round, which was running when this commit landed. No sign-off of release 1.0.2 has run, so its drop, timing and physical checks are open, and `make release` is the next step once it meets them.
 
 Sign-off's function checks (lock, design, bench, coverage, mutants) and the own unit tests pass on the mended RTL, and the placement gate, the floorplan check and the early sign-off pass on its placed database (`make ci` parts, run "Release 1.0.2"). The mutant draws catch 27, 28, 26 and 26 of 30 at the default draw and seeds 1 to 3 (run "Mutant draws of the testbench"). The interface's figures for the first credit after activation, the slots lost per credit, the credit order after a port change, posted writes and stopped clocks are held by `tests/ports` (74 s).
 
@@ -45,8 +45,8 @@ Sign-off figures are release 1.0.1's, from the release builds of `054e0c7` (run 
 
 | Target | Limit | Release 1.0.1, `054e0c7` | Release 1.0.2 |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.26 ps | not signed off; +0.1 ps at global route after repair (-96.4 ps before), build of `dddcb6a` |
-| Hold at SS, TT and FF | slack >= 0 | +19.4, +15.4, +9.7 ps | not signed off; +32.8 ps at SS and +19.8 ps at FF at global route after repair |
+| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.26 ps | not signed off; -5.8 ps (TNS -11.4 ps) on the routed extraction before the ECO round, +0.1 ps at global route after repair, build of `dddcb6a` |
+| Hold at SS, TT and FF | slack >= 0 | +19.4, +15.4, +9.7 ps | not signed off; +19.0 ps at SS and +13.0 ps at FF on the routed extraction before the ECO round |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 240.9 ps at SS | not measured |
 | Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | not measured |
 | Sustained credits with all flows active | >= 600 per 1,000 cycles | 681 (bench `test=workload`) | 681, sign-off `bench` at `c89c240` |
