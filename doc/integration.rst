@@ -529,14 +529,11 @@ per rail every 8 um), and every feed point lies on a strap of its own net.
      - 106.6 mW, about 152 mA at 0.7 V
      - Run "Closing run with the 20 ps hold margin"
    * - Static drop from the feed points to the cells, VDD
-     - Estimate 4.07% at 120 mW, at one spot at the die centre; not yet read
-       by sign-off
-     - ``flow/ir.tcl`` on the placed design of ``9d258b3``, run "Release
-       1.0.2"
+     - 2.78% (19.5 mV) at 106.6 mW
+     - Sign-off on the routed design of run "Release 1.0.2"
    * - Static drop from the feed points to the cells, VSS
-     - Estimate 4.00% at 120 mW, at the same spot; not yet read by sign-off
-     - ``flow/ir.tcl`` on the placed design of ``9d258b3``, run "Release
-       1.0.2"
+     - 2.62% at 106.6 mW
+     - Sign-off on the routed design of run "Release 1.0.2"
    * - The specification's limit for the drop
      - 3% per rail (21 mV)
      -

@@ -1133,8 +1133,9 @@ With each rail's feed points 57 um apart, the drop estimate of ``flow/ir.tcl``
 at the die centre, which draws three times the average power density at that
 activity, and at most 2.8% over the outer half of the die. Straps of 0.216 um on
 M5 and 1.088 um on M6 and M7 brought the estimate to 2.34% and 2.44%, but global
-routing did not converge with them (run "Release 1.0.2"). Sign-off has not yet
-judged the drop of this grid.
+routing did not converge with them (run "Release 1.0.2"). Sign-off, with the
+workload's activity (106.6 mW, 90.4 mW of it in the macros), read 2.78% (VDD)
+and 2.62% (VSS) on the routed design of that run.
 
 Clock structure
 ---------------

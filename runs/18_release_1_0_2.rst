@@ -197,13 +197,93 @@ and the ECO round read the routed design's extraction::
     eco: before: slow setup WNS -5.8 ps TNS -11.4 ps, hold WNS 19.0 ps TNS 0.0 ps
     eco: before: fast setup WNS 427.8 ps TNS 0.0 ps, hold WNS 13.0 ps TNS 0.0 ps
 
-Release 1.0.1's round began at +1.3 ps. The round, which repairs such misses on the routed
-design, was running when this record was written, so fill, views and sign-off did not run.
+Release 1.0.1's round began at +1.3 ps.
+
+That build was stopped inside its ECO round. The round ran again on the same routed database and
+its extraction, with ``make -o build/ecs/5_route.odb -o build/ecs/5_route.spef views THREADS=8``
+in the work tree at ``c8837e6``. The ``-o`` flags keep make from building the routed database
+again: in this work tree, synthesis ran again for the bench's data list and gave the same netlist
+(the same SHA-256), and the power grid ran again for the comment and gave a byte-identical
+database, but the regenerated ``vars.tcl`` hashed differently from the one the build had used,
+and no copy of the old file was kept to say which line changed. The routed database is therefore
+the build of ``dddcb6a``'s design inputs, and the ECO round, fill, GDS and views ran with the
+current ones. The views name design commit ``c0e28820221e``::
+
+    eco: 4 new or resized cells, the new ones legalised with 2 free sites on each side
+    eco: 9 nets to route again
+    eco: pin u_emitter.g_port\[45\].timer\[2\]$_DFF_P_/SE has no access point and no new cell is near it, routing net6081 again
+    eco: pass 2, 0 detailed-route violations
+    eco: 79266 logic cells, 7131 SLVT (9.0%)
+    views: SS: slow setup WNS 3.0 ps TNS 0.0 ps, hold WNS 4.6 ps TNS 0.0 ps
+    views: FF: fast setup WNS 413.2 ps TNS 0.0 ps, hold WNS 2.4 ps TNS 0.0 ps
+
+The round's own estimate after its repairs was +5.9 ps setup at SS. Its routing passes took 485
+and 2,338 s.
+
+Sign-off of that build
+----------------------
+
+``make record THREADS=8`` (``signoff run signoff/ecs.toml --record``) on that build, after
+``make handoff`` had copied its views into the work tree, gave **SIGNOFF FAIL**: 27 checks passed,
+``slack`` and ``electrical`` failed, and ``frozen``, ``antenna``, ``levels``, ``faults`` and
+``record`` were not applicable. Excerpt of its report::
+
+    FAIL  electrical   17 of 19 items passed, 1026 s
+            fail slew/func/SS: 5 pins over; worst place11811/A 0.2665 ns (at most 0.25), _103289_/B1 0.2635 ns (at most 0.25)
+            fail slew/shift/SS: 5 pins over; worst place11811/A 0.2665 ns (at most 0.25), _103289_/B1 0.2635 ns (at most 0.25)
+    FAIL  slack        35 of 36 items passed, 1037 s
+            fail setup/func/SS: -0.001686 ns (at least 0), u_wheel.u_map.pick_second_group[0]$_DFF_P_/QN to u_wheel.u_map.gen_group[4].gen_slot[14].fill[2]$_DFF_P_/D; 8 of 21943 endpoints miss, by 0.00493 ns in all
+    PASS  power        4 of 4 items passed, 1390 s
+    PASS  ir           2 of 2 items passed, 1928 s
+            note: static, with ideal supplies: VDD at the 15 points of power.sources; VSS at the 15 points of power.sources
+    PASS  drc          3 of 3 items passed, 2123 s
+    PASS  mutants      2 of 2 items passed, 2205 s
+    figures: bench_credits_per_kcycle=681 synth_cells=67241 die_area_um2=40584 core_area_um2=38855 cell_area_um2=10602 wire_length_um=6.0988e+05 power_mw=106.63 period_ns=1.176 setup_slack_ns=-0.001686 hold_slack_ns=0.003145 timed_endpoints=44040 exceptions=20 excepted_endpoints=336 max_delays_ns=11.176
+
+The other slew pins over 250 ps are ``_103112_/B1`` (262.4 ps), ``_103121_/B1`` (262.2 ps) and
+``_102426_/Y`` (259.9 ps). From ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Static drop, VDD / VSS (15 feed points each, 40 um bump grid)
+     - 2.78% (19.5 mV) / 2.62%
+   * - Power with the workload's activity, of which macros
+     - 106.63 mW, 90.40 mW
+   * - Setup slack at SS / TT / FF (func)
+     - -1.7 / +328.2 / +413.2 ps
+   * - Hold slack at SS / TT / FF (func)
+     - +5.4 / +6.5 / +3.1 ps
+   * - Clock skew, port skew, clock slew
+     - 65.8 ps, 25.7 ps, 57.0 ps
+   * - Cells placed, cell area, utilisation
+     - 79,266; 10,602 um2; 56.7%
+   * - Router violations, DRC violations
+     - 0, 0
+
+The drop passes with the straps of release 1.0.1: the macros take 90.4 mW of the 106.6 mW, and
+the logic at the die centre, where the estimate of ``flow/ir.tcl`` at a uniform activity of 0.2
+put 4.07%, draws far less with the workload's activity. An earlier ``signoff run --only
+power,ir`` on the routed database before the ECO round, with its supply pins connected by
+``global_connect`` in a scratch copy, read the same 2.78% and 2.62%.
+
+The flow's extraction read +3.0 ps setup at SS where sign-off reads -1.7 ps, and the ECO round
+repaired slew with a margin of 2%, while sign-off reads five pins 4% to 7% over 250 ps. The
+round's setup margin (0 ps) and slew margin (2%) are below that spread; the next round needs
+margins that cover it. ``make record`` wrote ``runs/signoff.csv`` from that failing run; the file
+and the views were put back to release 1.0.1's and not committed.
+
+A clean clone of ``c8837e6`` (``/var/cache/ecs-rel`` as its build folder) started ``make views
+THREADS=8`` from an empty build folder beside these runs; its repairs at global route took 1,971
+s, where the first build's took about three hours beside two other builds, and it was routing in
+detail when this record was written.
 
 Not run
 -------
 
-- No sign-off of release 1.0.2: its drop, timing, DRC, LVS and views are open, and the views,
-  ``runs/signoff.csv`` and the layout picture are release 1.0.1's.
-- The ``rebuilt`` and ``record`` figures, ``make handoff`` and ``make release`` wait for a layout
-  that meets the limits.
+- No SIGNOFF PASS for release 1.0.2: setup (-1.7 ps at SS, 8 endpoints) and slew (5 pins up to
+  266.5 ps) miss. The views and ``runs/signoff.csv`` are release 1.0.1's.
+- ``make release`` waits for a layout that passes; the ECO round of the next build needs a setup
+  and slew margin that covers the spread between the flow's extraction and sign-off's.
