@@ -15,6 +15,11 @@ SETUP_REPAIR_TNS ?= 10
 # hold slack to the picosecond on that design; the margin covers the rerouted nets
 ECO_ROUND ?= 1
 ECO_HOLD_MARGIN ?= 5
+# Setup margin (ps) and slew margin (%) of the round: on the routed design of dddcb6a's inputs the
+# flow's extraction read +3.0 ps setup at SS where sign-off read -1.7 ps, and pins the round had
+# left under 245 ps read up to 266.5 ps at sign-off, 6.6% over the limit of 250 ps
+ECO_SETUP_MARGIN ?= 8
+ECO_SLEW_MARGIN ?= 10
 # Free sites on each side of a new cell, so that no old neighbour loses pin access, and the routing
 # passes after the first, each in a session of its own, before the round fails
 ECO_PADDING ?= 2
@@ -37,7 +42,7 @@ BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flo
 # value reruns the stages that read it: repair margins from the clock tree on, routing settings
 # from global routing on
 REPAIR_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS)
-ECO_SETTINGS := ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PADDING=$(ECO_PADDING) ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) \
+ECO_SETTINGS := ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PADDING=$(ECO_PADDING) ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) \
   ECO_EDIT_TCL=$(ECO_EDIT_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 ROUTE_SETTINGS := ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) \
   ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)

@@ -28,7 +28,8 @@ foreach net [$block getNets] {
 
 # Repair slew, capacitance and fanout, then setup and hold, with incremental global routes for
 # the changed nets
-# The slew margin keeps a repaired pin under the limit once its net is routed again.
+# The margins keep a repaired pin and path within the limits once the nets are routed again and
+# sign-off extracts them.
 remove_fillers
 global_route -start_incremental
 
@@ -37,8 +38,8 @@ if {[info exists ::env(ECO_PATCH_TCL)] && $::env(ECO_PATCH_TCL) ne ""} {
     puts "eco: netlist edits from $::env(ECO_PATCH_TCL)"
     source $::env(ECO_PATCH_TCL)
 }
-repair_design -slew_margin 2 -cap_margin 2
-repair_timing -setup -setup_margin 0 -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 2
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
