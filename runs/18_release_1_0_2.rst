@@ -275,15 +275,26 @@ round's setup margin (0 ps) and slew margin (2%) are below that spread; the next
 margins that cover it. ``make record`` wrote ``runs/signoff.csv`` from that failing run; the file
 and the views were put back to release 1.0.1's and not committed.
 
-A clean clone of ``c8837e6`` (``/var/cache/ecs-rel`` as its build folder) started ``make views
-THREADS=8`` from an empty build folder beside these runs; its repairs at global route took 1,971
-s, where the first build's took about three hours beside two other builds, and it was routing in
-detail when this record was written.
+A clean clone of ``c8837e6`` ran ``make views THREADS=8`` from an empty build folder beside these
+runs. Its global routing and the repairs there gave the same figures as the first build (-96.4 ps
+before, +0.1 ps setup and +32.8 / +19.8 ps hold after, 79,263 cells) in 1,971 s, where the first
+build's took about three hours beside two other builds. Detailed routing (3,354 s, 0 violations)
+did not repeat the first build's: the ECO round read -7.5 ps setup (TNS -13.1 ps) and +20.1 /
++14.1 ps hold before its repairs, against -5.8 ps, and resized or added 3 cells. After fill, the
+views' extraction read +0.4 ps setup and +3.1 ps hold at SS and +2.4 ps hold at FF. No sign-off
+ran on that build.
+
+``b70cb3e`` gives the ECO round a setup margin of 8 ps and a slew margin of 10%
+(``ECO_SETUP_MARGIN``, ``ECO_SLEW_MARGIN``), which cover the spread seen above. The round ran again
+with them on the routed databases of both builds, and had not finished when this record was
+written.
 
 Not run
 -------
 
 - No SIGNOFF PASS for release 1.0.2: setup (-1.7 ps at SS, 8 endpoints) and slew (5 pins up to
   266.5 ps) miss. The views and ``runs/signoff.csv`` are release 1.0.1's.
-- ``make release`` waits for a layout that passes; the ECO round of the next build needs a setup
-  and slew margin that covers the spread between the flow's extraction and sign-off's.
+- ``make release`` waits for a layout that passes. The ECO round with the margins of ``b70cb3e``
+  has no sign-off yet.
+- Detailed routing did not repeat between the two builds of the same placement and global
+  route on this machine, with the thread count pinned at 8, for a cause not found.

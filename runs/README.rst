@@ -240,14 +240,14 @@ beside this table.
      - 79,128 placed cells
      - `Release 1.1 layout ECO <17_release_1_1_layout_eco.rst>`_
    * - release 1.0.2, mended RTL, derated SRAM checks, 40 um bump grid, straps of 1.0.1
-     - design inputs of ``dddcb6a``
-     - detailed routing (0 violations); ECO round under way, no sign-off
-     - -5.8 on the routed extraction (+0.1 at global route after repair)
-     - -0.011
-     - +13.0 (FF, routed extraction)
+     - routed from the design inputs of ``dddcb6a``; ECO round, fill and views at ``c8837e6``
+     - sign-off with ``--record`` (FAIL: slack, electrical)
+     - -1.7 (-5.8 on the routed extraction before the ECO round)
+     - -0.005
+     - +3.1
+     - 5 slew pins over 250 ps
      - 0
-     - 0 router markers
-     - 67,261 synthesised cells; 53.1% placed
+     - 79,266 placed cells; IR 2.78% / 2.62%
      - `Release 1.0.2 <18_release_1_0_2.rst>`_
    * - release 1.0.2 with straps of 0.216 um on M5 and 1.088 um on M6 and M7
      - ``1af42a3``
@@ -258,4 +258,14 @@ beside this table.
      - not converged
      -
      - the same placement
+     - `Release 1.0.2 <18_release_1_0_2.rst>`_
+   * - release 1.0.2 from a clean clone, ``make views``
+     - ``c8837e6``
+     - views (no sign-off); the ECO round then ran again at ``b70cb3e``
+     - +0.4 on the views' extraction (-7.5 before the ECO round)
+     - 0
+     - +3.1 (SS, views' extraction)
+     - not measured
+     - 0 router markers
+     - global route the same as the first build
      - `Release 1.0.2 <18_release_1_0_2.rst>`_
