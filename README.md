@@ -19,7 +19,7 @@ Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 
 - Power grid. The straps stay release 1.0.1's. Sign-off reads 2.78% (VDD) and 2.62% (VSS) of static drop from the 15 + 15 feed points, with the workload's activity at 106.6 mW, of which the macros take 90.4 mW (run "Release 1.0.2"). The estimate of `flow/ir.tcl` at a uniform activity of 0.2 had read 4.07% at the die centre; straps of 0.216 um on M5 and 1.088 um on M6 and M7 did not route.
 - SRAM checks. Both modes derate the SRAMs' setup and hold checks by 10%, and the placement gate fails on an SDC that does not.
 
-Release 1.0.2 is laid out once and not signed off. The build routed with release 1.0.1's straps from the design inputs of `dddcb6a` (which differ from the current ones only in a comment of `flow/grid.tcl` and the bench's data list in `design.json`), and its ECO round, fill, GDS and views ran at `c8837e6` (design commit `c0e28820221e`). `signoff run signoff/ecs.toml --record` on it gave **SIGNOFF FAIL**: 27 checks passed, and `slack` (setup -1.7 ps at SS, 8 endpoints in the slot map, TNS -4.9 ps) and `electrical` (five pins at 259.9 to 266.5 ps of slew against 250 ps at SS) failed. The drop, DRC, LVS, routing, power grid, crossings, hold (+3.1 ps at FF) and the views' comparison passed. The flow's own extraction read +3.0 ps setup there, and the ECO round repaired slew with 2% of margin, so the round's margins are below the spread to sign-off's extraction. A clean clone of `c8837e6` is building the layout again from an empty folder. The views and `runs/signoff.csv` stay release 1.0.1's until a build passes; `make release` comes after.
+Release 1.0.2 is laid out once and not signed off. The build routed with release 1.0.1's straps from the design inputs of `dddcb6a` (which differ from the current ones only in a comment of `flow/grid.tcl` and the bench's data list in `design.json`), and its ECO round, fill, GDS and views ran at `c8837e6` (design commit `c0e28820221e`). `signoff run signoff/ecs.toml --record` on it gave **SIGNOFF FAIL**: 27 checks passed, and `slack` (setup -1.7 ps at SS, 8 endpoints in the slot map, TNS -4.9 ps) and `electrical` (five pins at 259.9 to 266.5 ps of slew against 250 ps at SS) failed. The drop, DRC, LVS, routing, power grid, crossings, hold (+3.1 ps at FF) and the views' comparison passed. The flow's own extraction read +3.0 ps setup there, and the ECO round repaired slew with 2% of margin, so the round's margins are below the spread to sign-off's extraction. A clean clone of `c8837e6` rebuilt the layout from an empty folder with the same global route but a different detailed route (+0.4 ps setup at SS on the views' extraction; no sign-off). `b70cb3e` gives the ECO round 8 ps of setup margin and 10% of slew margin to cover that spread; the round is running again on both builds, with no sign-off yet. The views and `runs/signoff.csv` stay release 1.0.1's until a build passes; `make release` comes after.
 
 Sign-off's function checks (lock, design, bench, coverage, mutants) and the own unit tests pass on the mended RTL, and the placement gate, the floorplan check and the early sign-off pass on its placed database (`make ci` parts, run "Release 1.0.2"). The mutant draws catch 27, 28, 26 and 26 of 30 at the default draw and seeds 1 to 3 (run "Mutant draws of the testbench"). The interface's figures for the first credit after activation, the slots lost per credit, the credit order after a port change, posted writes and stopped clocks are held by `tests/ports` (74 s).
 
