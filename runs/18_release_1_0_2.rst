@@ -289,12 +289,25 @@ ran on that build.
 with them on the routed databases of both builds, and had not finished when this record was
 written.
 
+Sign-off with the margins of ``b70cb3e``
+----------------------------------------
+
+On the first build, the round with the margins resized 2 cells and added 11 slew buffers (15 new
+or resized cells), routed them in two passes with 0 violations, and the views' extraction read
++1.0 ps setup and +4.4 / +2.1 ps hold at SS / FF. ``make handoff`` copied its views, and ``make
+record THREADS=8`` (``signoff run signoff/ecs.toml --record``) on that build gave::
+
+    SIGNOFF PASS ecs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    figures: bench_credits_per_kcycle=681 synth_cells=67241 die_area_um2=40584 core_area_um2=38855 cell_area_um2=10603 wire_length_um=6.0959e+05 power_mw=106.63 period_ns=1.176 setup_slack_ns=0.000657 hold_slack_ns=0.002696 timed_endpoints=44040 exceptions=20 excepted_endpoints=336 max_delays_ns=11.176
+
+That is setup +0.7 / +330.4 / +415.6 ps and hold +5.2 / +6.2 / +2.7 ps at SS / TT / FF, drop VDD 2.78 % and VSS 2.62 % at 106.6 mW, 79,274 placed cells, clock skew 65.7 ps, port skew 25.4 ps. On the clean clone, the same round changed 38 cells, and its views' extraction
+read +4.9 ps setup and +5.5 / +3.1 ps hold at SS / FF; no sign-off ran on it.
+
 Not run
 -------
 
-- No SIGNOFF PASS for release 1.0.2: setup (-1.7 ps at SS, 8 endpoints) and slew (5 pins up to
-  266.5 ps) miss. The views and ``runs/signoff.csv`` are release 1.0.1's.
-- ``make release`` waits for a layout that passes. The ECO round with the margins of ``b70cb3e``
-  has no sign-off yet.
+- ``make release`` from a clean clone at the commit of these views, which compares its figures
+  with ``runs/signoff.csv``; the build that passed is the first build, whose routed database came
+  from ``dddcb6a``'s design inputs (section "Layout builds").
 - Detailed routing did not repeat between the two builds of the same placement and global
   route on this machine, with the thread count pinned at 8, for a cause not found.

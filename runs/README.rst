@@ -269,3 +269,13 @@ beside this table.
      - 0 router markers
      - global route the same as the first build
      - `Release 1.0.2 <18_release_1_0_2.rst>`_
+   * - release 1.0.2, ECO round again with 8 ps setup and 10% slew margin
+     - ``b70cb3e`` on the routed database of the first build
+     - sign-off with ``--record`` (PASS)
+     - +0.7
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 79,274 placed cells; IR 2.78%
+     - `Release 1.0.2 <18_release_1_0_2.rst>`_

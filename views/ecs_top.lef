@@ -1,6 +1,6 @@
 # LEF abstract of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit 055048d8461f
+# Design commit b70cb3e08860
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -8,7 +8,7 @@ The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synth
 
 ## Status
 
-**Release 1.0.1 (`054e0c7`) is the signed-off release. Release 1.0.2 is laid out and fails sign-off by 1.7 ps of setup and five slew pins.** The views in [views/](views) are 1.0.1's. `make release THREADS=8` in clean clones of `054e0c7` gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` (30 checks) and the own checks passed, and a clean clone of `2d24406` (design commit `055048d`) rebuilt it to the same figures (runs "Release 1.0.1" and "Release 1.1 layout ECO"). Release 1.0.1 has the defects that release 1.0.2 mends, and two of its sign-off settings were weaker than the requirements and the specification: its IR analysis fed each rail from a 40 um grid of its own, twice the density of bumps 40 um apart, and its SDCs derated the SRAMs' arcs but not their setup and hold checks.
+**Release 1.0.2's layout passes sign-off (SIGNOFF PASS in `make record` at `b70cb3e`); `make release` from a clean clone has not yet run for it. Release 1.0.1 (`054e0c7`) is the last release signed off with `--release`.** The views in [views/](views) are 1.0.1's. `make release THREADS=8` in clean clones of `054e0c7` gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` (30 checks) and the own checks passed, and a clean clone of `2d24406` (design commit `055048d`) rebuilt it to the same figures (runs "Release 1.0.1" and "Release 1.1 layout ECO"). Release 1.0.1 has the defects that release 1.0.2 mends, and two of its sign-off settings were weaker than the requirements and the specification: its IR analysis fed each rail from a 40 um grid of its own, twice the density of bumps 40 um apart, and its SDCs derated the SRAMs' arcs but not their setup and hold checks.
 
 Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 1.0.2"). Each mend has a test that failed before it and passes after it:
 
@@ -19,7 +19,7 @@ Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 
 - Power grid. The straps stay release 1.0.1's. Sign-off reads 2.78% (VDD) and 2.62% (VSS) of static drop from the 15 + 15 feed points, with the workload's activity at 106.6 mW, of which the macros take 90.4 mW (run "Release 1.0.2"). The estimate of `flow/ir.tcl` at a uniform activity of 0.2 had read 4.07% at the die centre; straps of 0.216 um on M5 and 1.088 um on M6 and M7 did not route.
 - SRAM checks. Both modes derate the SRAMs' setup and hold checks by 10%, and the placement gate fails on an SDC that does not.
 
-Release 1.0.2 is laid out once and not signed off. The build routed with release 1.0.1's straps from the design inputs of `dddcb6a` (which differ from the current ones only in a comment of `flow/grid.tcl` and the bench's data list in `design.json`), and its ECO round, fill, GDS and views ran at `c8837e6` (design commit `c0e28820221e`). `signoff run signoff/ecs.toml --record` on it gave **SIGNOFF FAIL**: 27 checks passed, and `slack` (setup -1.7 ps at SS, 8 endpoints in the slot map, TNS -4.9 ps) and `electrical` (five pins at 259.9 to 266.5 ps of slew against 250 ps at SS) failed. The drop, DRC, LVS, routing, power grid, crossings, hold (+3.1 ps at FF) and the views' comparison passed. The flow's own extraction read +3.0 ps setup there, and the ECO round repaired slew with 2% of margin, so the round's margins are below the spread to sign-off's extraction. A clean clone of `c8837e6` rebuilt the layout from an empty folder with the same global route but a different detailed route (+0.4 ps setup at SS on the views' extraction; no sign-off). `b70cb3e` gives the ECO round 8 ps of setup margin and 10% of slew margin to cover that spread; the round is running again on both builds, with no sign-off yet. The views and `runs/signoff.csv` stay release 1.0.1's until a build passes; `make release` comes after.
+Release 1.0.2 is laid out and passes sign-off. The build routed with release 1.0.1's straps from the design inputs of `dddcb6a` (which differ from the current ones only in a comment of `flow/grid.tcl` and the bench's data list in `design.json`). Its first ECO round (setup margin 0, slew margin 2%) failed sign-off by -1.7 ps of setup and five slew pins up to 266.5 ps. With the margins of `b70cb3e` (8 ps, 10%) the round ran again on the same routed database, and `signoff run signoff/ecs.toml --record` gave SIGNOFF PASS ecs: 29 passed; not applicable: frozen, antenna, levels, faults, record: setup +0.7 ps and hold +5.2 / +2.7 ps at SS / FF, drop 2.78% at 106.6 mW (run "Release 1.0.2"). The views in [views/](views) and `runs/signoff.csv` are that build's (design commit in the views). A clean clone rebuilt the layout with the same global route but a different detailed route; no sign-off ran on it. `make release` is the next step.
 
 Sign-off's function checks (lock, design, bench, coverage, mutants) and the own unit tests pass on the mended RTL, and the placement gate, the floorplan check and the early sign-off pass on its placed database (`make ci` parts, run "Release 1.0.2"). The mutant draws catch 27, 28, 26 and 26 of 30 at the default draw and seeds 1 to 3 (run "Mutant draws of the testbench"). The interface's figures for the first credit after activation, the slots lost per credit, the credit order after a port change, posted writes and stopped clocks are held by `tests/ports` (74 s).
 
@@ -41,31 +41,31 @@ Release 1.1 has no layout, sign-off or views. Its layout ECO in `eco/eco1/layout
 
 ## Targets
 
-Release 1.0.1's figures are from its release builds of `054e0c7` (run "Release 1.0.1"); its IR figure rests on twice the feed-point density that the requirements give, and its SRAM setup and hold checks are the typical view's. Release 1.0.2's are from `signoff run signoff/ecs.toml --record` on the build described under "Status", which failed (run "Release 1.0.2").
+Release 1.0.1's figures are from its release builds of `054e0c7` (run "Release 1.0.1"); its IR figure rests on twice the feed-point density that the requirements give, and its SRAM setup and hold checks are the typical view's. Release 1.0.2's are from `signoff run signoff/ecs.toml --record` on the build described under "Status", after the ECO round with the margins of `b70cb3e` (run "Release 1.0.2").
 
 | Target | Limit | Release 1.0.1, `054e0c7` | Release 1.0.2 |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.26 ps | **-1.69 ps** (8 endpoints, TNS -4.9 ps), `signoff run --record` at `c8837e6`, FAIL |
-| Hold at SS, TT and FF | slack >= 0 | +19.4, +15.4, +9.7 ps | +5.4, +6.5, +3.1 ps, the same run |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 240.9 ps at SS | **5 pins over 250 ps at SS**, worst 266.5 ps, the same run |
-| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | 57.0 ps; 25.7 ps, the same run |
+| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.26 ps | +0.7 ps, `make record` at `b70cb3e` |
+| Hold at SS, TT and FF | slack >= 0 | +19.4, +15.4, +9.7 ps | +5.2, +6.2, +2.7 ps, the same run |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 240.9 ps at SS | no pin over, the same run |
+| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | 56.9 ps; 25.4 ps, the same run |
 | Sustained credits with all flows active | >= 600 per 1,000 cycles | 681 (bench `test=workload`) | 681, sign-off `bench` at `c89c240` |
 | The same, flows activated in order of `flow[2:0]` | >= 600 per 1,000 cycles | 638 (`tests/throughput`, `8c5775d`) | 638, `tests/throughput` at `c5a553f` |
 | Open ports with half of the ports under `fc_xoff` | >= 97% of their demand | 101.3% (`tests/throughput`, `8c5775d`) | 105.5% (318 per 1,000 cycles for 301), `tests/throughput` at `c5a553f` |
 | Open ports with 36 of 48 ports under `fc_xoff` | >= 97% of their demand | 77.2% (`test=retries` on `dcf7662`) | 101.5%, `tests/throughput` at `c5a553f` |
 | Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40, `tests/activation`) | passes, `tests/activation` at `c5a553f` |
 | SLVT share | <= 35% of cells | 7.41% of the final netlist | not measured |
-| Static IR drop per rail | <= 3% | VSS 2.64%, VDD 1.35% at 106.6 mW, from 50 feed points | VDD 2.78%, VSS 2.62% at 106.6 mW, from 30 feed points on one 40 um bump grid, the same run |
-| Cells | about 67,000 planned; at most 100,000 | 67,218 synthesised; 79,128 in the final netlist | 67,241 synthesised; 79,266 placed, the same run |
+| Static IR drop per rail | <= 3% | VSS 2.64%, VDD 1.35% at 106.6 mW, from 50 feed points | worst rail 2.78% at 106.6 mW, from 30 feed points on one 40 um bump grid, the same run |
+| Cells | about 67,000 planned; at most 100,000 | 67,218 synthesised; 79,128 in the final netlist | 67,241 synthesised; 79,274 placed, the same run |
 | Utilisation, outline | 56%, 1.2:1 | 56.4%; die 183.978 x 220.590 um | 56.7%; the same outline, the same run |
 | No shape on M8, M9 or their vias | none | none | not measured |
 | DRC, LVS, routing, power grid, crossings | clean | pass | pass, the same run |
-| Committed views equal the rebuilt ones | LEF and SDC equal, Liberty within 1% | 5 of 5 | not run; the views are 1.0.1's |
+| Committed views equal the rebuilt ones | LEF and SDC equal, Liberty within 1% | 5 of 5 | 5 of 5 on the build that made them, the same run |
 | Mutants caught | 26 of 30 | default draw 27; seeds 1, 2, 3: 28, 26, 26 | the same counts, run "Mutant draws of the testbench" |
 
 ## Open
 
-- Release 1.0.2's sign-off: setup -1.7 ps at SS and five slew pins over 250 ps (see "Status"). The views and `runs/signoff.csv` are still 1.0.1's, and `make release` has not run for 1.0.2.
+- Release 1.0.2: `make release` from a clean clone has not run; its layout passed sign-off in `make record` on a build whose routed database came from `dddcb6a`'s design inputs, and a clean rebuild's detailed route differed from it.
 - The drop passes at 2.78% with the workload's activity, but only with 0.2 points to spare on VDD; the estimate of `flow/ir.tcl` at a uniform activity of 0.2 reads 4.07% at one 30 x 30 um spot at the die centre, so a workload with much more logic activity there than the bench's could pass 3%.
 - CI took 21 to 38 minutes against an aim of 20 (`.ci/run` from clean clones with an empty HOME, last 2,286 s at `12521f5`); the flow through global placement sets that time.
 - Detailed routing repeats on this machine but did not on another machine of the same kind, for a cause not found (run "Release 1.0.1"). The ECO round closes on any routing: it pads its new cells, moves them away from a pin that loses its access point (DRT-1231), and routes what a pass leaves with markers again in sessions of its own, up to three times. No scripted case makes the router stop with DRT-1231.
