@@ -4,7 +4,7 @@ The egress credit scheduler (`ecs_top`) of a VOQ fabric switch chip turns flow-s
 
 The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synthesises to about 67,000 (67,218 in `make signoff` of `925e97b`), and that is its planned size. A wheel of 768 slots would come nearer the estimate, but with half of the flows at twice the weight of the others it would need at least 4.005 entries a slot against the four that a slot holds. The wheel therefore has 1,024 slots, and the slot map, which keeps the fill count of every slot in flops, is the largest unit (run "Trial synthesis and wheel size").
 
-![Routed design of release 1.0.2, not signed off, run "Release 1.0.2"](doc/layout.png)
+![Routed design of release 1.0.2, run "Release 1.0.2"](doc/layout.png)
 
 ## Status
 
