@@ -8,7 +8,7 @@ The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synth
 
 ## Status
 
-**Release 1.0.2's layout passes sign-off (SIGNOFF PASS in `make record` at `b70cb3e`); `make release` from a clean clone has not yet run for it. Release 1.0.1 (`054e0c7`) is the last release signed off with `--release`.** The views in [views/](views) are 1.0.1's. `make release THREADS=8` in clean clones of `054e0c7` gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` (30 checks) and the own checks passed, and a clean clone of `2d24406` (design commit `055048d`) rebuilt it to the same figures (runs "Release 1.0.1" and "Release 1.1 layout ECO"). Release 1.0.1 has the defects that release 1.0.2 mends, and two of its sign-off settings were weaker than the requirements and the specification: its IR analysis fed each rail from a 40 um grid of its own, twice the density of bumps 40 um apart, and its SDCs derated the SRAMs' arcs but not their setup and hold checks.
+**Release 1.0.2's layout passes sign-off (SIGNOFF PASS in `make record` at `b70cb3e`); `make release` from a clean clone has not yet run for it. Release 1.0.1 (`054e0c7`) is the last release signed off with `--release`.** The views in [views/](views) are 1.0.2's. For release 1.0.1, `make release THREADS=8` in clean clones of `054e0c7` gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` (30 checks) and the own checks passed, and a clean clone of `2d24406` (design commit `055048d`) rebuilt it to the same figures (runs "Release 1.0.1" and "Release 1.1 layout ECO"). Release 1.0.1 has the defects that release 1.0.2 mends, and two of its sign-off settings were weaker than the requirements and the specification: its IR analysis fed each rail from a 40 um grid of its own, twice the density of bumps 40 um apart, and its SDCs derated the SRAMs' arcs but not their setup and hold checks.
 
 Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 1.0.2"). Each mend has a test that failed before it and passes after it:
 
