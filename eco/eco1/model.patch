@@ -1,16 +1,18 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
+index 2de9f1e..0c2e1dc 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
-@@ -14,6 +14,8 @@ QUEUE = 4
+@@ -14,6 +14,9 @@ QUEUE = 4
  TOKENS = 4
  BALANCE_MAX = 65535
  BACKOFF_MAX = 7
 +EXPONENT_MAX = 7
 +WAIT_MAX = 256
++LAG = SLOTS * 3 // 8
  IDLE, ACTIVE, PAUSED = 0, 1, 2
  
  
-@@ -37,17 +39,24 @@ class Flow:
+@@ -37,17 +40,24 @@ class Flow:
  class Scheduler:
      """Slot-level model of the wheel with simple pipeline and emitter timing.
  
@@ -41,7 +43,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
          self.flows = [Flow() for _ in range(FLOWS)]
          self.wheel = [[] for _ in range(SLOTS)]
          self.now = 0
-@@ -59,7 +68,13 @@ class Scheduler:
+@@ -59,7 +69,13 @@ class Scheduler:
          self.schedule_ops = deque()
          self.interval = [1] * PORTS
          self.tokens = [TOKENS] * PORTS
@@ -56,7 +58,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
          self.queues = [deque() for _ in range(PORTS)]
          self.in_flight = deque()
          self.held = [0] * PORTS
-@@ -119,32 +134,99 @@ class Scheduler:
+@@ -119,32 +135,105 @@ class Scheduler:
              flow.in_wheel = False
          elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
              self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
@@ -104,18 +106,24 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
 +            self.insert(number, self.sp + 1)
 +            return
 +
-+        # the pacer limits the port: at s = 1 only a flow refused twice in a row before asks for a
-+        # raise, which counts once per credit sent
++        # the pacer limits the port: ask for a raise, which counts once per credit sent, above s = 1,
++        # while the wheel lags by 3/8 of a turn or more, or from a flow refused twice in a row before
 +        scaled = self.scale_seen[port] != (0, 0)
-+        if self.ready and (scaled or code >= 2):
++        lagging = self.now - self.sp >= LAG
++        if self.ready and (scaled or lagging or code >= 2):
 +            self.raises.append((self.cycle + 2, port))
 +
-+        # back off as under fc_xoff at s = 1 or with a step below one slot, else wait one scaled
-+        # step at the scale that P2 read, at most 256 slots like the longest backoff
-+        if not scaled or flow.step < 8:
-+            wait = SLOTS - 256 + number % 256 if code == BACKOFF_MAX else 4 << code
-+        else:
++        # a step below one slot backs off as under fc_xoff; above s = 1 or with the wheel lagging wait
++        # one scaled step, at most 256 slots; otherwise wait a quarter of the port interval, doubled
++        # on each refusal in a row
++        if scaled and flow.step >= 8 or lagging and flow.step >= 8:
 +            wait = min(self.scaled(flow) >> 4, WAIT_MAX)
++        elif code == BACKOFF_MAX:
++            wait = SLOTS - 256 + number % 256
++        elif flow.step < 8:
++            wait = 4 << code
++        else:
++            wait = min(max(self.interval[port] >> 2, 1) << code, WAIT_MAX)
 +        self.insert(number, self.sp + wait)
 +
 +    def grant(self, number, flow):
@@ -169,7 +177,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
          self.emit()
          self.cycle += 1
  
-@@ -153,7 +235,7 @@ class Scheduler:
+@@ -153,7 +242,7 @@ class Scheduler:
              entries = self.wheel[slot % SLOTS]
              if entries:
                  self.sp = slot
@@ -178,7 +186,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
                  self.wheel[slot % SLOTS] = []
                  return
          self.sp = self.now
-@@ -162,11 +244,12 @@ class Scheduler:
+@@ -162,11 +251,12 @@ class Scheduler:
          self.budget = min(self.budget + self.ops_per_cycle, 2.0)
          if self.budget < 1.0:
              return
@@ -195,19 +203,20 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
              self.since_status += 1
          else:
              return
-@@ -183,6 +266,11 @@ class Scheduler:
+@@ -183,6 +273,12 @@ class Scheduler:
                  self.timer[port] += 1
                  if self.timer[port] >= self.interval[port]:
                      self.timer[port] = 0
 +
-+                    # a token that finds another token unused and no credit queued or in flight
-+                    # lowers the scale
-+                    if self.tokens[port] and self.held[port] == 0 and not self.xoff[port]:
++                    # a token that finds no credit queued or in flight lowers the scale if another
++                    # token is unused, if s is below 2 or if the wheel lags
++                    slack = self.tokens[port] or self.exponent[port] == 0 or self.now - self.sp >= LAG
++                    if slack and self.held[port] == 0 and not self.xoff[port]:
 +                        self.lower_scale(port)
                      self.tokens[port] = min(self.tokens[port] + 1, TOKENS)
          if self.output and self.ready:
              self.credits.append((self.cycle,) + self.output.popleft())
-@@ -193,6 +281,7 @@ class Scheduler:
+@@ -193,6 +289,7 @@ class Scheduler:
                      self.output.append(self.queues[port].popleft())
                      self.held[port] -= 1
                      self.tokens[port] -= 1
@@ -215,7 +224,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
                      self.round_robin = (port + 1) % PORTS
                      break
  
-@@ -208,7 +297,7 @@ class Scheduler:
+@@ -208,7 +305,7 @@ class Scheduler:
              if hook:
                  hook(self)
              self.step()
@@ -224,7 +233,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
              if not busy and not any(f.in_wheel for f in self.flows):
                  return
          raise AssertionError("model did not drain in %d cycles" % limit)
-@@ -222,6 +311,13 @@ class Scheduler:
+@@ -222,6 +319,13 @@ class Scheduler:
          return [b - a for a, b in zip(times, times[1:])]
  
  
@@ -238,7 +247,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
  def per_mille(part, whole):
      return (1000 * part + whole // 2) // whole if whole else 0
  
-@@ -252,7 +348,7 @@ def stream(model, order):
+@@ -252,7 +356,7 @@ def stream(model, order):
  
  
  def case_workload(order=lambda index: index):
@@ -247,7 +256,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
      for flow in range(FLOWS):
          model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
      for port in range(PORTS):
-@@ -280,26 +376,41 @@ def case_workload_bank():
+@@ -280,26 +384,41 @@ def case_workload_bank():
  
  def case_blocked():
      step, settle, window = 850, 24000, 3 * 850 * 4
@@ -294,7 +303,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
      for index in range(20):
          model.configure(500 + index, 80 if index < 10 else 160, 0, index)
          model.send(message(500 + index, ACTIVE, 4000))
-@@ -322,14 +433,17 @@ def case_overload():
+@@ -322,14 +441,17 @@ def case_overload():
  
  
  def case_pacing():
@@ -314,7 +323,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
      shares = [model.count([f], 400, 5200) for f in (20, 21, 22)]
      port_total = sum(shares)
      spacing = model.gaps(30)
-@@ -351,16 +465,140 @@ def case_pacing():
+@@ -351,16 +473,174 @@ def case_pacing():
          times = [c for c, f, _, _ in model.credits if c >= begin]
          figures.append(("port %d credits per 1,000 cycles" % port,
                          len(times) * 1000 // (times[-1] - times[0] + 1)))
@@ -391,17 +400,51 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
 +    return worked_example(True)
 +
 +
++def case_worked_grouped():
++    # the worked example with each port's flows numbered consecutively, activated in random order,
++    # then requests of 1 to random flows
++    settle, window = 20000, 50000
++    model = scheduler(4)
++    ports = [flow // 43 if flow < 43 * 32 else 32 + (flow - 43 * 32) // 42 for flow in range(FLOWS)]
++    for flow in range(FLOWS):
++        model.configure(flow, 0x1AE0 if ports[flow] < 32 else 0x1A40, 0, ports[flow])
++    model.interval = [78] * PORTS
++    chooser = random.Random(11)
++    order = list(range(FLOWS))
++    chooser.shuffle(order)
++    state = {"next": 0}
++
++    def feed(m):
++        while len(m.intake) < 4:
++            if state["next"] < FLOWS:
++                m.send(message(order[state["next"]], ACTIVE, 0xFFFF))
++            else:
++                m.send(message(chooser.randrange(FLOWS), ACTIVE, 1))
++            state["next"] += 1
++
++    model.run(settle, feed)
++    refusals = model.refusals
++    model.run(window, feed)
++    return [
++        ("credits per 1,000 cycles in the window", model.count(range(FLOWS), settle) * 1000 // window),
++        ("demand per 1,000 cycles", round(sum(2000 / flow.step for flow in model.flows))),
++        ("cycles from the first activation to the window", settle),
++        ("cycles in the window", window),
++        ("refusals in the window", model.refusals - refusals),
++    ]
++
++
 +def case_worked_port():
-+    # 43 flows of the worked example alone on port 0, counted from their activation
++    # 43 flows of the worked example alone on port 0, counted for 100,000 cycles after 20,000
 +    model = scheduler(4)
 +    model.interval[0] = 78
 +    flows = range(0, 43 * PORTS, PORTS)
 +    for flow in flows:
 +        model.configure(flow, 0x1AE0, 0, 0)
 +        model.send(message(flow, ACTIVE, 65535))
-+    model.run(100000)
++    model.run(120000)
 +    return [
-+        ("credits of the 43 flows in 100,000 cycles", model.count(flows)),
++        ("credits of the 43 flows in 100,000 cycles", model.count(flows, 20000)),
 +        ("their rate in 100,000 cycles", 43 * 100000 // (4 * 860)),
 +        ("refusals", model.refusals),
 +    ]
@@ -457,7 +500,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
      slot = next(s for s in range(SLOTS) if 100 in model.wheel[(sp + s) % SLOTS])
      model.run_until_idle(1000)
      gaps = model.gaps(100)
-@@ -372,7 +610,7 @@ def case_activation():
+@@ -372,7 +652,7 @@ def case_activation():
  
  
  def case_spill():
@@ -466,7 +509,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -401,7 +639,7 @@ def case_spill():
+@@ -401,7 +681,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -475,7 +518,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -437,7 +675,7 @@ def case_xoff():
+@@ -437,7 +717,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -484,7 +527,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -450,7 +688,7 @@ def case_backpressure():
+@@ -450,7 +730,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -493,7 +536,7 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -532,6 +770,11 @@ CASES = {
+@@ -532,6 +812,12 @@ CASES = {
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
      "retries": case_retries,
@@ -502,10 +545,11 @@ diff --git a/model/ecs_model.py b/model/ecs_model.py
 +    "worked_xoff": case_worked_xoff,
 +    "worked_port": case_worked_port,
 +    "subslot": case_subslot,
++    "worked_grouped": case_worked_grouped,
  }
  
  
-@@ -549,7 +792,9 @@ def main():
+@@ -549,7 +835,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")

@@ -1,7 +1,8 @@
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
+index 6365f12..891b1db 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
-@@ -40,6 +40,21 @@ module ecs_tb;
+@@ -40,6 +40,23 @@ module ecs_tb;
    // stop takes hold and two in the output register.
    localparam int XOFF_CREDITS = 4;
    localparam int XOFF_CYCLES = 8;
@@ -15,6 +16,8 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
 +  // Worked example: 0.6 credits a cycle less one slot per credit (steps of 861 and 841 slots give
 +  // 599.3 per 1,000 cycles), less one for the window's ends
 +  localparam int WORKED_PER_KCYCLE = 598;
++  localparam int WORKED_PORT_PER_MILLE = 998;
++  localparam int BANK_ORDER_PER_KCYCLE = 670;
 +  localparam int DEMAND_PER_MILLE = 970;
 +  // Step 10 class under overload, per mille. The window is fixed because the model serves
 +  // against a later sp than the RTL and sits about 20 per mille below it.
@@ -23,7 +26,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
    localparam int INIT_CYCLES = 256;
    localparam int INIT_EARLY = 6;
    localparam int INIT_LATE = 40;
-@@ -811,13 +826,16 @@ module ecs_tb;
+@@ -811,13 +828,16 @@ module ecs_tb;
        fail($sformatf("%s: flow %0d got %0d credits, expected %0d", name, flow, flow_credits[flow], expected));
    endtask
  
@@ -43,7 +46,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
    endtask
  
    // Reset sequence of the APB domain
-@@ -1001,8 +1019,12 @@ module ecs_tb;
+@@ -1001,8 +1021,12 @@ module ecs_tb;
      int total;
      int mean_gap;
      int rates[3];
@@ -56,7 +59,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
      load_figures("pacing", 2);
      wait_ready();
      set_interval(7, 16);
-@@ -1016,7 +1038,12 @@ module ecs_tb;
+@@ -1016,7 +1040,12 @@ module ecs_tb;
      send(21, ACTIVE, 3000);
      send(22, ACTIVE, 3000);
      send(30, ACTIVE, 30);
@@ -70,7 +73,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
      for (int i = 0; i < 3; i++)
        window[i] = flow_credits[20 + i];
      cycles(4800);
-@@ -1025,14 +1052,24 @@ module ecs_tb;
+@@ -1025,14 +1054,24 @@ module ecs_tb;
        window[i] = flow_credits[20 + i] - window[i];
        total += window[i];
      end
@@ -95,7 +98,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
      // Shaped flow
      check_count(30, 30, "shaped flow");
      mean_gap = int'(flow_last[30] - flow_first[30]) / 29;
-@@ -1041,8 +1078,12 @@ module ecs_tb;
+@@ -1041,8 +1080,12 @@ module ecs_tb;
      if (flow_min_gap[30] < int'(figure[5]) - 4 || mean_gap < int'(figure[6]) - 2 || mean_gap > int'(figure[6]) + 4)
        fail("shaped flow 30 does not keep its shaper interval");
      apb_read(REFUSAL_COUNT, data);
@@ -108,7 +111,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
      for (int i = 0; i < 3; i++)
        send(20 + i, IDLE, 0);
      drain(4000);
-@@ -1147,6 +1188,193 @@ module ecs_tb;
+@@ -1147,6 +1190,193 @@ module ecs_tb;
        if (span < 7 * (256 + 7 * p) - 10 || span > 12 * (256 + 7 * p))
          fail($sformatf("port %0d at interval %0d sent 12 credits over %0d cycles", p, 256 + 7 * p, span));
      end
@@ -302,7 +305,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
    endtask
  
    // fc_xoff on groups of ports
-@@ -1378,8 +1606,8 @@ module ecs_tb;
+@@ -1378,8 +1608,8 @@ module ecs_tb;
        window[i / 10] += flow_credits[500 + i];
      share = window[0] * 1000 / (window[0] + window[1]);
      note($sformatf("step 10 class share %0d per mille of %0d credits (model %0d)", share, window[0] + window[1], figure[1]));
@@ -313,7 +316,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
      for (int i = 0; i < 20; i++) begin
        if (flow_max_gap[500 + i] > 300)
          fail($sformatf("flow %0d waited %0d cycles between credits under overload", 500 + i, flow_max_gap[500 + i]));
-@@ -1562,6 +1790,7 @@ module ecs_tb;
+@@ -1562,6 +1792,7 @@ module ecs_tb;
    task automatic test_status();
      int flows[9] = '{350, 351, 352, 353, 354, 355, 356, 330, 340};
      int paused_at[4];
@@ -321,7 +324,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
      load_figures("status", 7);
      wait_ready();
      for (int i = 0; i < 4; i++)
-@@ -1595,6 +1824,16 @@ module ecs_tb;
+@@ -1595,6 +1826,16 @@ module ecs_tb;
      check_state(356, ACTIVE, 5, -1, "port 50");
      apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
  
@@ -338,7 +341,16 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
      // A second request while credits of the first wait in a held port queue
      note("second request while fc_xoff holds four credits of flow 370 in its port queue");
      configure(370, 8, 0, 24);
-@@ -2793,16 +3032,27 @@ module ecs_tb;
+@@ -2784,6 +3025,8 @@ module ecs_tb;
+     note($sformatf("model rate %0d credits per 1,000 cycles", figure[2]));
+     if (rate < 600)
+       fail($sformatf("sustained rate %0d credits per 1,000 cycles, below the specification's 600", rate));
++    if (order == "bank" && rate < BANK_ORDER_PER_KCYCLE)
++      fail($sformatf("bank-order rate %0d credits per 1,000 cycles, below %0d", rate, BANK_ORDER_PER_KCYCLE));
+     if (share < int'(figure[1]) - 30 || share > int'(figure[1]) + 30)
+       fail($sformatf("weight classes share %0d per mille, model %0d", share, figure[1]));
+     if (fewest < int'(figure[3]))
+@@ -2793,16 +3036,27 @@ module ecs_tb;
        fail($sformatf("ILLEGAL_COUNT %0d, bench accepted %0d illegal messages", data, illegal_total));
    endtask
  
@@ -368,7 +380,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
      logic [31:0] spills[2];
      load_figures("blocked", 9);
      step = int'(figure[3]);
-@@ -2817,6 +3067,10 @@ module ecs_tb;
+@@ -2817,6 +3071,10 @@ module ecs_tb;
      end
      table_next = 0;
      flush();
@@ -379,7 +391,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
  
      note("hold the 24 odd ports in fc_xoff, activate every flow, then keep the intake busy");
      xoff_request = 48'hAAAA_AAAA_AAAA;
-@@ -2828,20 +3082,26 @@ module ecs_tb;
+@@ -2828,20 +3086,26 @@ module ecs_tb;
      note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
      cycles(settle_cycles);
  
@@ -409,7 +421,7 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
      apb_read(REFUSAL_COUNT, refusals[1]);
      apb_read(SPILL_COUNT, spills[1]);
  
-@@ -2855,8 +3115,191 @@ module ecs_tb;
+@@ -2855,8 +3119,258 @@ module ecs_tb;
      note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles)",
                     open_flows, received, window_cycles, expected, figure[1]));
      note($sformatf("%0d refusals and %0d spills in the window", refusals[1] - refusals[0], spills[1] - spills[0]));
@@ -526,14 +538,79 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
 +      fail($sformatf("open ports got %0d per mille of their demand, below %0d", share, DEMAND_PER_MILLE));
 +  endtask
 +
-+  // The 43 flows of a port of the worked example alone on port 0, from their activation. Also the
++  // The worked example with the flows of each port numbered consecutively, activated in random
++  // order, and requests of 1 to random flows behind them
++  task automatic test_worked_grouped();
++    int settle_cycles;
++    int window_cycles;
++    int order[FLOWS];
++    longint start_cycle;
++    int received;
++    int rate;
++    logic [31:0] refusals[2];
++    load_figures("worked_grouped", 16);
++    settle_cycles = int'(figure[3]);
++    window_cycles = int'(figure[4]);
++    wait_ready();
++    note("worked example with flows 0 to 42 on port 0, 43 to 85 on port 1 and so on");
++    for (int p = 0; p < PORTS; p++)
++      set_interval(p, 78);
++    apb_write(TABLE_ADDR, 0);
++    for (int f = 0; f < FLOWS; f++) begin
++      flow_port[f] = f < 43 * 32 ? f / 43 : 32 + (f - 43 * 32) / 42;
++      apb_write(TABLE_DATA, config_word(flow_port[f] < 32 ? 16'h1AE0 : 16'h1A40, 0, flow_port[f]));
++    end
++    table_next = 0;
++    flush();
++
++    // Shuffle the activation order
++    for (int f = 0; f < FLOWS; f++)
++      order[f] = f;
++    for (int f = FLOWS - 1; f > 0; f--) begin
++      int other;
++      int swap;
++      other = int'(random32() % (f + 1));
++      swap = order[f];
++      order[f] = order[other];
++      order[other] = swap;
++    end
++
++    note("activate every flow in random order, then requests of 1 to random flows");
++    start_cycle = cycle;
++    for (int f = 0; f < FLOWS; f++)
++      send(order[f], ACTIVE, 16'hFFFF);
++    chatter_on = 1;
++    cycles(settle_cycles);
++    note($sformatf("measuring from %0d cycles after the first activation", settle_cycles));
++
++    // Count every flow's credits and the refusals over the window
++    received = 0;
++    for (int f = 0; f < FLOWS; f++)
++      received -= flow_credits[f];
++    apb_read(REFUSAL_COUNT, refusals[0]);
++    while (cycle < start_cycle + settle_cycles + window_cycles)
++      cycles(1);
++    for (int f = 0; f < FLOWS; f++)
++      received += flow_credits[f];
++    apb_read(REFUSAL_COUNT, refusals[1]);
++    rate = received * 1000 / window_cycles;
++    $display("FIGURE worked_grouped_credits_per_kcycle %0d", rate);
++    $display("FIGURE worked_grouped_refusals %0d", refusals[1] - refusals[0]);
++    note($sformatf("%0d credits per 1,000 cycles against a demand of %0d (model %0d), %0d refusals in %0d cycles (model %0d)",
++                   rate, figure[2], figure[1], refusals[1] - refusals[0], window_cycles, figure[5]));
++    if (rate < WORKED_PER_KCYCLE)
++      fail($sformatf("worked example with grouped flows sustains %0d credits per 1,000 cycles, below %0d", rate, WORKED_PER_KCYCLE));
++    chatter_on = 0;
++  endtask
++
++  // The 43 flows of a port of the worked example alone on port 0, after they settle. Also the
 +  // last step of the pacing run.
 +  task automatic test_worked_port();
 +    int received;
 +    load_figures("worked_port", 14);
 +    wait_ready();
 +    received = -port_credits[0];
-+    note("43 flows at 860 slots on port 0 at interval 78");
++    note("43 flows at 860 slots on port 0 at interval 78, counted for 100,000 cycles after 20,000");
 +    set_interval(0, 78);
 +    for (int i = 0; i < 43; i++)
 +      configure(PORTS * i, 16'h1AE0, 0, 0);
@@ -541,11 +618,13 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
 +    for (int i = 0; i < 43; i++)
 +      send(PORTS * i, ACTIVE, 65535);
 +    wait_sent(200);
++    cycles(20000);
++    received = -port_credits[0];
 +    cycles(100000);
 +    received += port_credits[0];
 +    $display("FIGURE worked_port_per_mille %0d", received * 1000 / int'(figure[2]));
 +    note($sformatf("port 0 sent %0d credits in 100,000 cycles against a rate of %0d (model %0d)", received, figure[2], figure[1]));
-+    if (received * 1000 < int'(figure[2]) * DEMAND_PER_MILLE)
++    if (received * 1000 < int'(figure[2]) * WORKED_PORT_PER_MILLE)
 +      fail($sformatf("43 flows got %0d credits of their rate of %0d", received, figure[2]));
 +  endtask
 +
@@ -601,24 +680,34 @@ diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
    endtask
  
    // Every flow active while fc_xoff holds three ports in four, with status traffic at its budget.
-@@ -3080,8 +3523,9 @@ module ecs_tb;
+@@ -3032,6 +3546,7 @@ module ecs_tb;
+     longint limit_ns;
+     cycle = 0;
+     random_state = 32'h1234_5678;
++    void'($value$plusargs("seed=%h", random_state));
+     rst_n = 0;
+     presetn = 0;
+     rst_low = 0;
+@@ -3080,8 +3595,10 @@ module ecs_tb;
      void'($value$plusargs("max_errors=%d", max_errors));
      case (test_name)
        "workload": limit_ns = 200000;
 -      "blocked": limit_ns = 300000;
 -      "retries": limit_ns = 300000;
 +      "blocked", "retries", "worked", "worked_xoff", "subslot": limit_ns = 300000;
++      "worked_grouped": limit_ns = 300000;
 +      "worked_port": limit_ns = 200000;
 +      "pacing": limit_ns = 720000;
        "core_reset", "apb_reset": limit_ns = 400000;
        "overload": limit_ns = 120000;
        default: limit_ns = 60000;
-@@ -3121,6 +3565,9 @@ module ecs_tb;
+@@ -3121,6 +3638,10 @@ module ecs_tb;
        "apb_reset": test_apb_reset();
        "blocked": test_blocked();
        "retries": test_retries();
 +      "worked", "worked_xoff": test_worked(test_name == "worked_xoff");
 +      "worked_port": test_worked_port();
++      "worked_grouped": test_worked_grouped();
 +      "subslot": test_subslot();
        "early": test_early();
        default: fail($sformatf("unknown test %s", test_name));
