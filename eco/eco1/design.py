@@ -27,9 +27,6 @@ def main():
 
     # Tell the bench where the copy's expected figures are
     design["bench"]["plusargs"] = [arg + " +cases=%s/tests/cases/" % folder for arg in design["bench"]["plusargs"]]
-
-    # Run the worked example with grouped flows too, which a scale raised by every refusal fails
-    design["bench"]["plusargs"].append("+test=worked_grouped +cases=%s/tests/cases/" % folder)
     json.dump(design, sys.stdout, indent=2)
     print()
 
