@@ -276,7 +276,9 @@ the patched copy that ``make eco1-src`` writes.
        fall to about 80% of their demand.
      - Major
      - A refused flow on a paced port waits its scaled step, at most 256
-       slots; only a port stopped by ``fc_xoff`` keeps the doubling backoff.
+       slots, above ``s`` = 1 or while the wheel lags, and one token interval
+       doubled on each refusal in a row at ``s`` = 1. A port stopped by
+       ``fc_xoff`` and a step below one slot keep the doubling backoff.
        Refusals and polls are in the specification's throughput table.
      - tests/throughput, ``test=blocked`` on the patched copy: port 0 carries
        those four flows, the open ports get at least 97% of their demand, and

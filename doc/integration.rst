@@ -478,9 +478,12 @@ active at equal weights. 32 ports have 43 flows each and 16 ports have 42.
        10 Gb/s shaper
 
 In the testbench run ``test=worked`` of release 1.1 (``make eco1-throughput``
-at ``174f7d3``) the example sustains 599 credits per 1,000 cycles with 10
-refusals in 50,000 cycles. With the even ports held by ``fc_xoff`` the odd
-ports get 299 against their demand of 300 (``test=worked_xoff``).
+at ``c12f265``) the example sustains 599 credits per 1,000 cycles with 6
+refusals in 50,000 cycles. Where each port's flows are numbered consecutively
+and activated in random order (``test=worked_grouped``), it sustains 598 with
+141 refusals, and 598 to 602 over 18 seeds of the random order. With the even
+ports held by ``fc_xoff`` the odd ports get 301 against their demand of 300
+(``test=worked_xoff``).
 
 With two weights the window narrows. If 22 of a port's 43 flows have weight 2
 and 21 have weight 1, then *W* is 65 and the light flows need 80 x 65 / 4 =

@@ -83,14 +83,18 @@ that matches.
      because the queue drains within the grant delay.
    - The port holds one token or none, so its pacer is the limit. One token
      counts as none because a grant still in flight to the queue will take
-     it. While the port's scale is above 1, the flow is put back at ``sp``
+     it. While the port's scale is above 1, or while the wheel lags ``now``
+     by 384 slots (3/8 of a turn) or more, the flow is put back at ``sp``
      plus the whole slots of its scaled step, at most 256 slots. The wait is
      capped because a raised scale can saturate a slow flow's step near 1,023
      slots, and each refusal would then cost that flow a whole turn of the
-     wheel. At ``s`` = 1, and for a flow whose ``weight_step`` is below one
-     slot at any scale, the flow is put back at ``sp`` plus the doubling
-     backoff of the first case. The refusal can raise the port's scale (see
-     "Port scale").
+     wheel. At ``s`` = 1 with the wheel keeping up, the flow waits one token
+     interval, doubled on each refusal in a row up to 256 slots, and backoff
+     code 7 waits as in the first case. The token interval is taken as a
+     quarter of ``port_interval`` in slots (at least one), which is exact at
+     ``TICK`` 4. A flow whose ``weight_step`` is below one slot is put back
+     at ``sp`` plus the doubling backoff of the first case at any scale. The
+     refusal can raise the port's scale (see "Port scale").
 
    Every refusal under rule 3 advances the backoff, and a grant returns it to
    4 slots.
@@ -137,21 +141,35 @@ The scale moves by one mantissa step at a time and saturates at both ends.
      - A rule 3 refusal while the port holds one token or none, ``cr_ready``
        is high and ``fc_xoff`` is clear. At ``s`` = 1 the refused flow must
        also have been refused twice or more in a row before (backoff code 2
-       or more). At most one raise between two credits that the port sends.
+       or more), unless the wheel lags ``now`` by 384 slots or more. At most
+       one raise between two credits that the port sends.
    * - Lower (``m - 1``, or ``m`` = 7 and ``e - 1`` after ``m`` = 0)
-     - A pacer token arrives while the port still holds a token, has no
-       credit queued or in flight and its ``fc_xoff`` bit is clear.
+     - A pacer token arrives while the port has no credit queued or in
+       flight and its ``fc_xoff`` bit is clear, and the port still holds a
+       token, ``s`` is below 2 or the wheel lags by 384 slots or more.
 
 A few flows that fall due together can fill a port's queue even though its
-flows ask for less than its rate. At ``s`` = 1 they back off as under
-``fc_xoff`` and leave the scale alone, and only a flow that was refused twice
-or more in a row before (after waits of 4 and 8 slots at a paced port) raises
-it. Once the demand falls below the rate,
-the port holds spare tokens with an empty queue at most of its pacer's ticks,
-so the scale comes back to 1 within a few ticks. In the example of
-*Integration notes*, section "Worked example", where every port is paced 2.5%
-above its flows, the testbench run ``test=worked`` sees 10 refusals in 50,000
-cycles and the flows keep their rate.
+flows ask for less than its rate. At ``s`` = 1 they wait for the next tokens
+and leave the scale alone, and only a flow that was refused twice or more in a
+row before, after waits of one and two token intervals, raises it. The queue
+has then stayed full for about three tokens, which a port whose flows ask for
+more than its rate shows at once and a port paced a little above its flows
+shows only in a long burst. A raise by such a burst is taken back by the
+first token that finds the queue empty, because the lower rule needs no spare
+token while ``s`` is below 2. Above that the port must also hold a spare
+token, which keeps the scale of a port that its flows overfill steady. In the
+example of *Integration notes*, section "Worked example", where every port is
+paced 2.5% above its flows, the flows keep their rate (section "Throughput").
+
+A wheel that lags ``now`` by 384 slots or more shows that the engine cannot
+serve every due flow, so each refusal takes a schedule operation that a grant
+could have used. A refusal at a paced port then raises the scale at once and
+the flow waits its scaled step, which thins a port whose flows fell due in a
+bunch. The port's idle tokens then come from the engine and not from its
+flows' demand, so a token that finds the queue empty lowers the scale at any
+``s``. In the ``workload_bank`` run the ports' flows fall due in bunches of one
+bank each while the wheel lags, and this rule keeps the refusals, and the
+operations that they take, from holding the rate down.
 
 A flow whose ``weight_step`` is below one slot takes the doubling backoff at
 every scale. Its scaled step stays below one slot until ``s`` is large, which
@@ -217,15 +235,15 @@ and shares tend toward equal.
 Within a port that its pacer limits, the port scale brings the flows' demand
 down to the port's rate and the shares follow the weights. The scale keeps
 moving by one step around the matching value, so the port sends 90% to 100%
-of its tokens (158 of port 0's 159 tokens at worst in the model, and 317 credits
+of its tokens (158 of port 0's 159 tokens at worst in the model, and 308 credits
 per 1,000 cycles on port 10 at interval 3 in the testbench run ``test=pacing``
-of the release 1.1 RTL at commit ``174f7d3``). Once the scale is above 1, a
+of the release 1.1 RTL at commit ``c12f265``). Once the scale is above 1, a
 refused flow waits one scaled step, at most 256 slots. In the model a full
-port is polled at most 1.33 times per credit that it sends. The figures below
+port is polled at most 1.13 times per credit that it sends. The figures below
 are from the release 1.1 model, run as ``python3 model/ecs_model.py --phase P
 --case pacing --case shares --case blocked --case workload_bank --case worked
---case worked_xoff --case worked_port --case subslot`` on the copy that ``make
-eco1-src`` writes at commit ``174f7d3``. ``--phase`` starts every pacer's
+--case worked_xoff --case worked_port --case subslot --case worked_grouped`` on
+the copy that ``make eco1-src`` writes at commit ``c12f265``. ``--phase`` starts every pacer's
 timer at ``P`` cycles, and each row gives the lowest and highest value over
 ``P`` = 0, 3, 5, 8, 11 and 15.
 
@@ -252,19 +270,19 @@ timer at ``P`` cycles, and each row gives the lowest and highest value over
    * - shares
      - Largest deviation of a flow on port 12 from its share
      - 15%
-     - 8.2% to 9.0%
+     - 7.0% to 10.2%
    * - shares
      - Port 12 credits in 40,000 cycles (5,000 tokens)
      -
-     - 4,998 to 5,000
+     - 4,997 to 5,000
    * - shares
      - Polls of port 12 in 40,000 cycles
      -
-     - 231 to 360
+     - 287 to 511
    * - shares
      - Credits of the flows on open ports 13 to 20 (demand 5,000)
      -
-     - 4,697 to 4,700
+     - 4,696 to 4,700
    * - blocked
      - Credits of the flows on open ports per 1,000 cycles (demand 300)
      - at least 97% of demand
@@ -272,27 +290,27 @@ timer at ``P`` cycles, and each row gives the lowest and highest value over
    * - blocked
      - Port 0 credits in the window of 10,200 cycles (159 tokens)
      -
-     - 158 to 160
+     - 158 to 159
    * - blocked
      - Polls of port 0 in the window
      -
-     - 164 to 212
+     - 157 to 179
    * - blocked
      - Credits of each of flows 0, 48, 96 and 144 in 40,800 cycles
      - within 15% of their mean
-     - 56 to 68, at most 11.3% from their mean
+     - 54 to 68, at most 13.3% from their mean
    * - blocked
      - Credits of the 39 long-step flows of port 0 in 40,800 cycles
      -
-     - 380 to 395
+     - 385 to 389
    * - workload_bank
      - Credits per 1,000 cycles in the window of 4,096 cycles
      -
-     - 638 to 639
+     - 638 to 641
    * - workload_bank
      - Per mille of the credits that go to the flows at 480 slots
      -
-     - 684 to 698
+     - 688 to 693
    * - workload_bank
      - Fewest credits of a flow after activation
      -
@@ -304,16 +322,25 @@ timer at ``P`` cycles, and each row gives the lowest and highest value over
    * - worked_xoff
      - The same for the odd ports with the even ports held (demand 300)
      - at least 97% of demand
-     - 307
+     - 301 to 302
    * - worked_port
-     - Credits of 43 flows at 860 slots on port 0 in 100,000 cycles from
-       their activation (rate 1,250)
-     - at least 97% of the rate
-     - 1,229 to 1,241
+     - Credits of 43 flows at 860 slots on port 0 in 100,000 cycles after
+       20,000 from their activation (rate 1,250)
+     - the rate less one slot per credit and one credit for the window's
+       ends (998 per mille)
+     - 1,248 to 1,253
    * - subslot
      - Credits of the flows on open ports per 1,000 cycles (demand 300)
      - at least 97% of demand
-     - 284 to 291
+     - 285 to 293
+   * - worked_grouped
+     - Credits per 1,000 cycles in the window of 50,000 cycles (demand 600)
+     - 600 less one slot per credit
+     - 598
+   * - worked_grouped
+     - Refusals in the window
+     -
+     - 46 to 94
 
 The ``shares`` run puts ten flows on port 12, which gets a token every 8
 cycles. Eight are unshaped at steps of 4, 8 and 16 slots (weights 4:2:1,
@@ -343,7 +370,13 @@ gets 599.3 credits per 1,000 cycles in all, and the testbench asks for 598,
 which allows for the window's ends. The model loses 1.6 slots per credit at 860
 slots and 4 at 840, so it stays at 597. ``worked_xoff`` holds the even ports
 under ``fc_xoff``, and ``worked_port`` puts one port's 43 flows on port 0
-alone and counts them from their activation, when they all fall due together.
+alone, activates them together and counts them for 100,000 cycles after
+20,000. ``worked_grouped`` numbers the flows of each port consecutively
+(flows 0 to 42 on port 0, 43 to 85 on port 1 and so on), so that every port
+has flows in all eight banks, activates them in random order and then sends
+requests of 1 to random flows, which keeps status traffic at its budget. The
+testbench run takes its random draw from ``+seed``, and ``test=pacing`` runs
+it again as its last step.
 ``subslot`` is the ``blocked`` run with the first 57 flows of the held ports
 moved to port 0 at weight steps of 0 to 7/8 slot (flow *i* of them at *i* mod
 8 eighths). In the model its wheel stays about 505 slots behind ``now``, which
@@ -426,8 +459,8 @@ the release 1.1 RTL, ports 9 and 11 (intervals 0 and 1) send 422 and 424
 credits per 1,000 cycles and refuse no service, because that loop limits them
 before their queues fill. On port 10 (interval 3) the pacer limits the port.
 Its flows' ``weight_step`` is below one slot, so a refused flow takes the
-doubling backoff, and the port sends 317 credits per 1,000 cycles (commit
-``174f7d3``). The model has no insert latency and gives 832 credits per 1,000
+doubling backoff, and the port sends 308 credits per 1,000 cycles (commit
+``c12f265``). The model has no insert latency and gives 832 credits per 1,000
 cycles on ports 9 and 11 and 324 to 335 on port 10. If the
 queue of an open port is full while it holds two tokens or more, each refused
 flow retries in the next slot, which is at most one refusal per flow and
@@ -469,7 +502,8 @@ Comparing the bench with the model
 
 The model is slot-level and not cycle-exact. It serves a flow 6 cycles after
 it takes the flow's slot (3 for the wheel read and 3 from P0 to P3), against
-the ``sp`` and ``now`` of that cycle, with the scale of the cycle before. A
+the ``sp`` and ``now`` of that cycle, with the scale of the cycle before, and
+takes the wheel's lag there, where the RTL registers it a cycle earlier. A
 grant reaches the port's queue 2 cycles after P3, and a raise takes effect 2
 cycles after P3. The model has a dispatch budget in place of P0's arbitration
 and no insert latency or wheel bank queues. Each of these shifts the time at
@@ -493,21 +527,27 @@ sharing".
      - 10
      - 15 per mille
    * - Credits of each flow on port 12 (``shares``)
-     - at most 4.2% (11 of 261)
+     - at most 5.9% (29 of 488)
      - 5% or 3 credits, whichever is larger
    * - Credits of flows 0, 48, 96 and 144 against their mean (``blocked``)
-     - 11.3% from the mean at worst
+     - 13.3% from the mean at worst
      - each within 15% of the four's mean (the requirement)
    * - Credits of port 0 in the window (``blocked``)
-     - 158 to 160
+     - 158 to 159
      - 12%
    * - Polls of a full port in a window
-     - 231 to 360 (port 12), 164 to 212 (port 0)
+     - 287 to 511 (port 12), 157 to 179 (port 0)
      - at most 2 per credit of the port
 
+The bound on the ``shares`` counts stays at 5%, although the model's spread
+over six phases has been 5.9% since commit ``c12f265``, so that bound is
+tighter than the rule above gives. In the testbench run ``test=pacing`` at that
+commit every flow on port 12 matched the model within 3.0% (flow 64, 521
+credits against 506).
+
 The absolute counts of flows 0, 48, 96 and 144 are not compared. In the
-testbench run ``test=blocked`` of the release 1.1 RTL at commit ``174f7d3``
-(``make eco1-throughput``) they got 58, 59, 66 and 66 credits, against 56 to
+testbench run ``test=blocked`` of the release 1.1 RTL at commit ``c12f265``
+(``make eco1-throughput``) they got 61, 59, 66 and 62 credits, against 54 to
 68 for each in the model.
 
 Rate bound
@@ -1239,25 +1279,32 @@ Throughput
      - 0.64 a cycle
      - 638 credits in 1,000 cycles, tests/throughput
    * - The same in release 1.1
-     - 0.62 a cycle
-     - 619 credits in 1,000 cycles, ``make eco1-throughput`` at ``174f7d3``
+     - 0.67 a cycle, at least 670 credits in 1,000 cycles
+     - 670 credits in 1,000 cycles, ``make eco1-throughput`` at ``c12f265``
    * - Worked example of *Integration notes* (release 1.1)
      - 0.60 a cycle, at least 598 credits in 1,000 cycles
-     - 599 credits in 1,000 cycles and 10 refusals in 50,000 cycles, testbench
-       run ``test=worked`` at ``174f7d3``. Required is 0.6 less one slot per
+     - 599 credits in 1,000 cycles and 6 refusals in 50,000 cycles, testbench
+       run ``test=worked`` at ``c12f265``. Required is 0.6 less one slot per
        credit (599.3), less one for the window's ends
-   * - The same with the even ports under ``fc_xoff`` (release 1.1)
+   * - The same with each port's flows numbered consecutively, activated in
+       random order (release 1.1)
+     - 0.60 a cycle, at least 598 credits in 1,000 cycles
+     - 598 credits in 1,000 cycles and 141 refusals in 50,000 cycles, testbench
+       run ``test=worked_grouped`` at ``c12f265``, and 598 to 602 with
+       ``+seed=1`` to ``+seed=18``
+   * - The same as the worked example with the even ports under ``fc_xoff``
+       (release 1.1)
      - 0.30 a cycle, at least 97% of demand
-     - 299 credits in 1,000 cycles against a demand of 300, testbench run
-       ``test=worked_xoff`` at ``174f7d3``
+     - 301 credits in 1,000 cycles against a demand of 300, testbench run
+       ``test=worked_xoff`` at ``c12f265``
    * - One port of the worked example alone (release 1.1)
-     - at least 97% of its flows' rate
-     - 1,238 of 1,250 credits (99.0%) in 100,000 cycles from the activation
-       of 43 flows at 860 slots, testbench run ``test=worked_port`` at
-       ``174f7d3``
+     - its flows' rate less one slot per credit, at least 998 per mille
+     - 1,248 of 1,250 credits (99.8%) in 100,000 cycles, 20,000 cycles after
+       the activation of 43 flows at 860 slots, testbench run
+       ``test=worked_port`` at ``c12f265``
    * - Open ports beside 57 flows below one slot on a paced port (release 1.1)
      - at least 97% of demand
-     - 101.1% of demand, testbench run ``test=subslot`` at ``174f7d3``
+     - 98.7% of demand, testbench run ``test=subslot`` at ``c12f265``
    * - Retries of flows refused under ``fc_xoff``
      - at most 2.3 a slot
      - The sum of 1 / (``SLOTS`` - 256 + (*f* mod 256)) over 2,048 flows once
@@ -1268,9 +1315,9 @@ Throughput
        ports got 101.5% of their demand
    * - Refusals at a port that its pacer limits (release 1.1)
      - at most 0.5 per credit of the port, 0.007 a cycle
-     - 269 polls for 634 credits of port 0 in 40,920 cycles, testbench run
-       ``test=blocked`` at ``174f7d3``. The model's ``blocked`` run gives 164
-       to 212 polls for 158 to 160 credits in 10,200 cycles at six pacer
+     - 239 polls for 638 credits of port 0 in 40,920 cycles, testbench run
+       ``test=blocked`` at ``c12f265``. The model's ``blocked`` run gives 157
+       to 179 polls for 158 to 159 credits in 10,200 cycles at six pacer
        phases
    * - Refusals at a full port that holds two tokens or more (release 1.1)
      - at most one per flow and slot

@@ -279,3 +279,33 @@ beside this table.
      - 0
      - 79,274 placed cells; IR 2.78%
      - `Release 1.0.2 <18_release_1_0_2.rst>`_
+   * - release 1.0.2 from a clean clone, ``make release``
+     - ``1eb61f3``
+     - sign-off with ``--release`` (FAIL: ``rebuilt``, Liberty models of the first build)
+     - +0.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 79,278 cells; IR 2.78%
+     - `Release 1.0.2 <18_release_1_0_2.rst>`_
+   * - release 1.0.2, the same build with its own views and record
+     - ``6689bed`` (design ``b70cb3e``)
+     - sign-off with ``--release`` (PASS, 30 checks) and the own checks
+     - +0.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 79,278 cells; IR 2.78%
+     - `Release 1.0.2 <18_release_1_0_2.rst>`_
+   * - release 1.1 port scale, patched copy's testbench and model
+     - ``c12f265``
+     - testbench (``make eco1-throughput``, ``make ci-eco1``)
+     -
+     -
+     -
+     -
+     -
+     - worked example with grouped flows 598 (595 before); bank order 670 (619 before)
+     - `Release 1.1 port scale <19_release_1_1_port_scale.rst>`_

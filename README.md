@@ -8,7 +8,7 @@ The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synth
 
 ## Status
 
-**Release 1.0.2's layout passes sign-off (SIGNOFF PASS in `make record` at `b70cb3e`); `make release` from a clean clone has not yet run for it. Release 1.0.1 (`054e0c7`) is the last release signed off with `--release`.** The views in [views/](views) are 1.0.2's. For release 1.0.1, `make release THREADS=8` in clean clones of `054e0c7` gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` (30 checks) and the own checks passed, and a clean clone of `2d24406` (design commit `055048d`) rebuilt it to the same figures (runs "Release 1.0.1" and "Release 1.1 layout ECO"). Release 1.0.1 has the defects that release 1.0.2 mends, and two of its sign-off settings were weaker than the requirements and the specification: its IR analysis fed each rail from a 40 um grid of its own, twice the density of bumps 40 um apart, and its SDCs derated the SRAMs' arcs but not their setup and hold checks.
+**Release 1.0.2 is signed off: `make release THREADS=8` in a clean clone gave SIGNOFF PASS with `signoff run signoff/ecs.toml --release` (30 checks) at `6689bed` (design commit `b70cb3e`), and the own checks passed.** The clone started from an empty build folder at `1eb61f3`; its first release run failed only the `rebuilt` check, because the committed Liberty models came from another build, and `6689bed` commits this build's models, record and layout picture (run "Release 1.0.2"). The views in [views/](views) are that build's. For release 1.0.1, `make release THREADS=8` in clean clones of `054e0c7` gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` (30 checks) and the own checks passed, and a clean clone of `2d24406` (design commit `055048d`) rebuilt it to the same figures (runs "Release 1.0.1" and "Release 1.1 layout ECO"). Release 1.0.1 has the defects that release 1.0.2 mends, and two of its sign-off settings were weaker than the requirements and the specification: its IR analysis fed each rail from a 40 um grid of its own, twice the density of bumps 40 um apart, and its SDCs derated the SRAMs' arcs but not their setup and hold checks.
 
 Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 1.0.2"). Each mend has a test that failed before it and passes after it:
 
@@ -19,53 +19,54 @@ Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 
 - Power grid. The straps stay release 1.0.1's. Sign-off reads 2.78% (VDD) and 2.62% (VSS) of static drop from the 15 + 15 feed points, with the workload's activity at 106.6 mW, of which the macros take 90.4 mW (run "Release 1.0.2"). The estimate of `flow/ir.tcl` at a uniform activity of 0.2 had read 4.07% at the die centre; straps of 0.216 um on M5 and 1.088 um on M6 and M7 did not route.
 - SRAM checks. Both modes derate the SRAMs' setup and hold checks by 10%, and the placement gate fails on an SDC that does not.
 
-Release 1.0.2 is laid out and passes sign-off. The build routed with release 1.0.1's straps from the design inputs of `dddcb6a` (which differ from the current ones only in a comment of `flow/grid.tcl` and the bench's data list in `design.json`). Its first ECO round (setup margin 0, slew margin 2%) failed sign-off by -1.7 ps of setup and five slew pins up to 266.5 ps. With the margins of `b70cb3e` (8 ps, 10%) the round ran again on the same routed database, and `signoff run signoff/ecs.toml --record` gave SIGNOFF PASS ecs: 29 passed; not applicable: frozen, antenna, levels, faults, record: setup +0.7 ps and hold +5.2 / +2.7 ps at SS / FF, drop 2.78% at 106.6 mW (run "Release 1.0.2"). The views in [views/](views) and `runs/signoff.csv` are that build's (design commit in the views). A clean clone rebuilt the layout with the same global route but a different detailed route; no sign-off ran on it. `make release` is the next step.
+Release 1.0.2 is laid out and signed off. An earlier build, routed from the design inputs of `dddcb6a`, failed its first sign-off by -1.7 ps of setup and five slew pins up to 266.5 ps after an ECO round with no setup margin and a 2% slew margin; with the margins of `b70cb3e` (8 ps, 10%) the round ran again and `--record` passed on it. The release build rebuilt everything from an empty folder with those margins: setup +0.2 ps and hold +6.3 / +5.3 / +3.8 ps at SS / TT / FF, drop 2.78% (VDD) and 2.62% (VSS) at 106.6 mW (run "Release 1.0.2"). Its placement and routing differ from the earlier build's, so the layout does not repeat exactly between builds here either.
 
 Sign-off's function checks (lock, design, bench, coverage, mutants) and the own unit tests pass on the mended RTL, and the placement gate, the floorplan check and the early sign-off pass on its placed database (`make ci` parts, run "Release 1.0.2"). The mutant draws catch 27, 28, 26 and 26 of 30 at the default draw and seeds 1 to 3 (run "Mutant draws of the testbench"). The interface's figures for the first credit after activation, the slots lost per credit, the credit order after a port change, posted writes and stopped clocks are held by `tests/ports` (74 s).
 
 ### Release 1.1
 
-Release 1.1 corrects the shares within a full port with a per-port scale on the weight step (specification, sections "Scheduling rule" and "Port scale"). Its model, RTL, testbench and test changes are patches in `eco/eco1/`, which `make eco1-src` applies to a copy of 1.0's files in `build/eco1/`, so they carry the 1.0.2 mends. A flow on a port 48 to 63 takes the doubling backoff there as well. The port scale is raised at `s` = 1 only by a flow refused twice in a row, and lowered when a pacer token arrives while the port still holds one with nothing queued; a flow at `s` = 1 or with a step below one slot takes the doubling backoff at a paced port. With that rule the integration notes' worked example reaches 0.6 credits a cycle, where the earlier 1.1 rule gave 0.587.
+Release 1.1 corrects the shares within a full port with a per-port scale on the weight step (specification, sections "Scheduling rule" and "Port scale"). Its model, RTL, testbench and test changes are patches in `eco/eco1/`, which `make eco1-src` applies to a copy of 1.0's files in `build/eco1/`, so they carry the 1.0.2 mends. A flow on a port 48 to 63 takes the doubling backoff there as well. At a paced port a refused flow at `s` = 1 waits one token interval, doubled on each refusal in a row, and raises the scale only at its third refusal in a row; above `s` = 1, or while the wheel lags `now` by 384 slots or more, it waits its scaled step and raises the scale at once. A pacer token that finds nothing queued lowers the scale, and above `s` = 2 with the wheel keeping up only if the port also holds a spare token. With that rule the integration notes' worked example keeps 0.6 credits a cycle also with each port's flows numbered consecutively, and the workload activated in bank order is back at 0.67.
 
 | Figure on the patched copy | Limit | Measured | Run |
 |---|---|---|---|
-| Worked example, 48 ports at interval 78 | >= 598 per 1,000 cycles | 599 (587 before the mend) | `make eco1-throughput` at `2d38e47` |
-| One port of the worked example, 43 flows | >= 97% of 1,250 credits | 99.0% (91.7% before) | the same |
-| Flows below one slot beside the blocked case | >= 97% of the open ports' demand | 101.1% (65.5% before) | the same |
-| Blocked case, half the ports under `fc_xoff` | >= 97% of demand | 108.6% | the same |
+| Worked example, 48 ports at interval 78 | >= 598 per 1,000 cycles | 599 | `make eco1-throughput` at `c12f265` |
+| The same with each port's flows numbered consecutively, random activation | >= 598 per 1,000 cycles | 598; 598 to 602 over `+seed=1` to `18` (595 before the mend, 593 to 601 over the seeds) | the same, and the seeds by hand |
+| One port of the worked example, 43 flows, after 20,000 cycles | >= 998 per mille of 1,250 credits | 1,248 (99.8%) | the same |
+| Flows below one slot beside the blocked case | >= 97% of the open ports' demand | 98.7% | the same |
+| Blocked case, half the ports under `fc_xoff` | >= 97% of demand | 105.4% | the same |
 | Retries case, 36 of 48 ports held | >= 97% of demand | 101.5% | the same |
-| Workload activated in bank order | >= 600 per 1,000 cycles | 619 | the same |
-| Function checks | lock, design, bench, coverage, mutants | pass; mutants 27 of 30, control 19 of 20 | `make ci-eco1` at `2d38e47` |
+| Workload activated in bank order | >= 670 per 1,000 cycles | 670 (619 before the mend) | the same |
+| Function checks | lock, design, bench, coverage, mutants | pass; mutants 27 of 30, control 18 of 20 | `make ci-eco1` at `4dc7756` |
 
 Release 1.1 has no layout, sign-off or views. Its layout ECO in `eco/eco1/layout/` was written for the routed database of release 1.0.1 and missed setup by 122 to 509 ps in the P2 scaled step (run "Release 1.1 layout ECO"). Those scripts and their make file (`eco/eco1/layout/layout.mk`) stay in the tree outside the build and CI; they ran at commit `dcf7662`, where make builds that database. A 1.1 layout needs the ECO written again for the 1.0.2 database from the mended patches, with that path split.
 
 ## Targets
 
-Release 1.0.1's figures are from its release builds of `054e0c7` (run "Release 1.0.1"); its IR figure rests on twice the feed-point density that the requirements give, and its SRAM setup and hold checks are the typical view's. Release 1.0.2's are from `signoff run signoff/ecs.toml --record` on the build described under "Status", after the ECO round with the margins of `b70cb3e` (run "Release 1.0.2").
+Release 1.0.1's figures are from its release builds of `054e0c7` (run "Release 1.0.1"); its IR figure rests on twice the feed-point density that the requirements give, and its SRAM setup and hold checks are the typical view's. Release 1.0.2's are from `signoff run signoff/ecs.toml --record` on the release build of `6689bed` (design commit `b70cb3e`), which the release run then passed with the same figures (run "Release 1.0.2").
 
 | Target | Limit | Release 1.0.1, `054e0c7` | Release 1.0.2 |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.26 ps | +0.7 ps, `make record` at `b70cb3e` |
-| Hold at SS, TT and FF | slack >= 0 | +19.4, +15.4, +9.7 ps | +5.2, +6.2, +2.7 ps, the same run |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 240.9 ps at SS | no pin over, the same run |
-| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | 56.9 ps; 25.4 ps, the same run |
+| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.26 ps | +0.2 ps, `make release` at `6689bed` |
+| Hold at SS, TT and FF | slack >= 0 | +19.4, +15.4, +9.7 ps | +6.3, +5.3, +3.8 ps, the same run |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 240.9 ps at SS | no pin over; worst slew 229.7 ps at SS, the same run |
+| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | 56.8 ps; 25.6 ps, the same run |
 | Sustained credits with all flows active | >= 600 per 1,000 cycles | 681 (bench `test=workload`) | 681, sign-off `bench` at `c89c240` |
 | The same, flows activated in order of `flow[2:0]` | >= 600 per 1,000 cycles | 638 (`tests/throughput`, `8c5775d`) | 638, `tests/throughput` at `c5a553f` |
 | Open ports with half of the ports under `fc_xoff` | >= 97% of their demand | 101.3% (`tests/throughput`, `8c5775d`) | 105.5% (318 per 1,000 cycles for 301), `tests/throughput` at `c5a553f` |
 | Open ports with 36 of 48 ports under `fc_xoff` | >= 97% of their demand | 77.2% (`test=retries` on `dcf7662`) | 101.5%, `tests/throughput` at `c5a553f` |
 | Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40, `tests/activation`) | passes, `tests/activation` at `c5a553f` |
-| SLVT share | <= 35% of cells | 7.41% of the final netlist | not measured |
-| Static IR drop per rail | <= 3% | VSS 2.64%, VDD 1.35% at 106.6 mW, from 50 feed points | worst rail 2.78% at 106.6 mW, from 30 feed points on one 40 um bump grid, the same run |
-| Cells | about 67,000 planned; at most 100,000 | 67,218 synthesised; 79,128 in the final netlist | 67,241 synthesised; 79,274 placed, the same run |
+| SLVT share | <= 35% of cells | 7.41% of the final netlist | 9.03% of 79,278 cells of the final netlist, the release's own checks |
+| Static IR drop per rail | <= 3% | VSS 2.64%, VDD 1.35% at 106.6 mW, from 50 feed points | VDD 2.78%, VSS 2.62% at 106.6 mW, from 30 feed points on one 40 um bump grid, the same run |
+| Cells | about 67,000 planned; at most 100,000 | 67,218 synthesised; 79,128 in the final netlist | 67,241 synthesised; 79,278 in the final netlist, the same run |
 | Utilisation, outline | 56%, 1.2:1 | 56.4%; die 183.978 x 220.590 um | 56.7%; the same outline, the same run |
-| No shape on M8, M9 or their vias | none | none | not measured |
+| No shape on M8, M9 or their vias | none | none | none in the GDS and the LEF abstract (`flow/check_layers.py` in the release build), no net above M7 (sign-off `routing`) |
 | DRC, LVS, routing, power grid, crossings | clean | pass | pass, the same run |
-| Committed views equal the rebuilt ones | LEF and SDC equal, Liberty within 1% | 5 of 5 | 5 of 5 on the build that made them, the same run |
-| Mutants caught | 26 of 30 | default draw 27; seeds 1, 2, 3: 28, 26, 26 | the same counts, run "Mutant draws of the testbench" |
+| Committed views equal the rebuilt ones | LEF and SDC equal, Liberty within 1% | 5 of 5 | 5 of 5, the same run (3 of 5 before `6689bed` committed this build's Liberty models) |
+| Mutants caught | 26 of 30 | default draw 27; seeds 1, 2, 3: 28, 26, 26 | 27 of 30 and control 20 of 20 in the same run; seeds 1, 2, 3: 28, 26, 26 (run "Mutant draws of the testbench") |
 
 ## Open
 
-- Release 1.0.2: `make release` from a clean clone has not run; its layout passed sign-off in `make record` on a build whose routed database came from `dddcb6a`'s design inputs, and a clean rebuild's detailed route differed from it.
+- Release 1.0.2's layout does not repeat exactly between builds on machines of the same kind: the release build's Liberty models differed from an earlier build's by more than 1% at some input pins, so a release on a new machine needs `make handoff` and `make record` on its own build first, as `6689bed` did.
 - The drop passes at 2.78% with the workload's activity, but only with 0.2 points to spare on VDD; the estimate of `flow/ir.tcl` at a uniform activity of 0.2 reads 4.07% at one 30 x 30 um spot at the die centre, so a workload with much more logic activity there than the bench's could pass 3%.
 - CI took 21 to 38 minutes against an aim of 20 (`.ci/run` from clean clones with an empty HOME, last 2,286 s at `12521f5`); the flow through global placement sets that time.
 - Detailed routing repeats on this machine but did not on another machine of the same kind, for a cause not found (run "Release 1.0.1"). The ECO round closes on any routing: it pads its new cells, moves them away from a pin that loses its access point (DRT-1231), and routes what a pass leaves with markers again in sessions of its own, up to three times. No scripted case makes the router stop with DRT-1231.
@@ -74,7 +75,7 @@ Release 1.0.1's figures are from its release builds of `054e0c7` (run "Release 1
 - A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
 - No testbench step at the ports shows that the slot map's holds of `sp` during the spill search are needed; the slot map's unit test catches the default draw's survivor there (run "Mutant draws of the testbench").
 - The interface bounds the credits that may follow an idle or paused message by the credits in its port's queue and the output register. Credits granted while the message waits in the intake can follow it too; the testbench allows 8. That count was not measured, and the wait of up to 38 cycles that the interface gives was measured with a monitor added to `test=workload` that is not in the repository.
-- Release 1.1: its workload in bank order fell from 670 to 619 credits per 1,000 cycles with the mended rule, the worked example is one run at 599 against a floor of 598, and the blocked case's four short flows spread 11.3% from their mean in the model (15% allowed).
+- Release 1.1: the workload in bank order gives exactly its floor of 670 credits per 1,000 cycles, and the worked example with grouped flows gives 598, its floor, on the default seed and on 3 of 18 seeds; both are single runs of a transient that small changes of timing move by a few credits. The blocked case's four short flows spread 13.3% from their mean in the model (15% allowed), and the model's spread of the shares case over six pacer phases (5.9%) is above what the bench's 5% bound allows by the specification's own rule. Two mutants of the control draw survive on the patched copy (the reset of `wheel_lagging`, and one port's raise flag stuck set) without a test that catches them.
 - `fs_ready`, `cr_valid` and `apb_pready` are each ANDed with the inverse of their domain's synchronised reset, so that no port accepts a transfer in reset. That gate is the only logic between an output flop and its pin.
 - [signoff/pending](signoff/pending) is empty: no locked limit was found to misstate the requirements.
 
