@@ -96,8 +96,9 @@ that matches.
      at ``sp`` plus the doubling backoff of the first case at any scale. The
      refusal can raise the port's scale (see "Port scale").
 
-   Every refusal under rule 3 advances the backoff, and a grant returns it to
-   4 slots.
+   Every refusal under rule 3 advances the backoff code, and a grant returns
+   it to 0, which waits 4 slots, or one token interval at a paced port at
+   ``s`` = 1.
 4. Otherwise the flow gets a credit. The credit enters the port's queue, the
    balance drops by one, ``F`` becomes ``max(F, sp)`` plus the scaled step and
    ``E`` becomes ``now + shaper_interval``. A flow with balance left is put
