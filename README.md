@@ -19,7 +19,7 @@ Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 
 - Power grid. The straps stay release 1.0.1's. Sign-off reads 2.78% (VDD) and 2.62% (VSS) of static drop from the 15 + 15 feed points, with the workload's activity at 106.6 mW, of which the macros take 90.4 mW (run "Release 1.0.2"). The estimate of `flow/ir.tcl` at a uniform activity of 0.2 had read 4.07% at the die centre; straps of 0.216 um on M5 and 1.088 um on M6 and M7 did not route.
 - SRAM checks. Both modes derate the SRAMs' setup and hold checks by 10%, and the placement gate fails on an SDC that does not.
 
-Release 1.0.2 is laid out and signed off. An earlier build, routed from the design inputs of `dddcb6a`, failed its first sign-off by -1.7 ps of setup and five slew pins up to 266.5 ps after an ECO round with no setup margin and a 2% slew margin; with the margins of `b70cb3e` (8 ps, 10%) the round ran again and `--record` passed on it. The release build rebuilt everything from an empty folder with those margins: setup +0.2 ps and hold +6.3 / +5.3 / +3.8 ps at SS / TT / FF, drop 2.78% (VDD) and 2.62% (VSS) at 106.6 mW (run "Release 1.0.2"). Its placement and routing differ from the earlier build's, so the layout does not repeat exactly between builds here either.
+Release 1.0.2 is laid out and signed off. An earlier build, routed from the design inputs of `dddcb6a`, failed its first sign-off by -1.7 ps of setup and five slew pins up to 266.5 ps after an ECO round with no setup margin and a 2% slew margin; with the margins of `b70cb3e` (8 ps, 10%) the round ran again and `--record` passed on it. The release build rebuilt everything from an empty folder with those margins: setup +0.2 ps and hold +6.3 / +5.3 / +3.8 ps at SS / TT / FF, drop 2.78% (VDD) and 2.62% (VSS) at 106.6 mW (run "Release 1.0.2"). Its Liberty models differ from the earlier build's by more than 1% at some input pins (up to 30% in pin capacitance), so the layout did not repeat exactly between those two builds.
 
 Sign-off's function checks (lock, design, bench, coverage, mutants) and the own unit tests pass on the mended RTL, and the placement gate, the floorplan check and the early sign-off pass on its placed database (`make ci` parts, run "Release 1.0.2"). The mutant draws catch 27, 28, 26 and 26 of 30 at the default draw and seeds 1 to 3 (run "Mutant draws of the testbench"). The interface's figures for the first credit after activation, the slots lost per credit, the credit order after a port change, posted writes and stopped clocks are held by `tests/ports` (74 s).
 
