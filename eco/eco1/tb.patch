@@ -1,5 +1,5 @@
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index 6365f12..e8adc50 100644
+index 6365f12..d2210eb 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
 @@ -40,6 +40,23 @@ module ecs_tb;
@@ -111,7 +111,7 @@ index 6365f12..e8adc50 100644
      for (int i = 0; i < 3; i++)
        send(20 + i, IDLE, 0);
      drain(4000);
-@@ -1147,6 +1190,194 @@ module ecs_tb;
+@@ -1147,6 +1190,198 @@ module ecs_tb;
        if (span < 7 * (256 + 7 * p) - 10 || span > 12 * (256 + 7 * p))
          fail($sformatf("port %0d at interval %0d sent 12 credits over %0d cycles", p, 256 + 7 * p, span));
      end
@@ -265,6 +265,10 @@ index 6365f12..e8adc50 100644
 +      if (polls > POLLS_PER_CREDIT * port_sent)
 +        fail($sformatf("port %0d refused %0d services for %0d credits with sixteen flows", p, polls, port_sent));
 +
++      // Hold the port to the specification's 0.5 refusals per credit once its scale has settled
++      if (2 * polls > port_sent)
++        fail($sformatf("port %0d refused %0d services for %0d credits with its scale settled, above 0.5 per credit", p, polls, port_sent));
++
 +      // Leave the keeper alone and time its credits
 +      for (int f = 1; f < 16; f++)
 +        send(keeper + f, IDLE, 0);
@@ -306,7 +310,7 @@ index 6365f12..e8adc50 100644
    endtask
  
    // fc_xoff on groups of ports
-@@ -1378,8 +1609,8 @@ module ecs_tb;
+@@ -1378,8 +1613,8 @@ module ecs_tb;
        window[i / 10] += flow_credits[500 + i];
      share = window[0] * 1000 / (window[0] + window[1]);
      note($sformatf("step 10 class share %0d per mille of %0d credits (model %0d)", share, window[0] + window[1], figure[1]));
@@ -317,7 +321,7 @@ index 6365f12..e8adc50 100644
      for (int i = 0; i < 20; i++) begin
        if (flow_max_gap[500 + i] > 300)
          fail($sformatf("flow %0d waited %0d cycles between credits under overload", 500 + i, flow_max_gap[500 + i]));
-@@ -1562,6 +1793,7 @@ module ecs_tb;
+@@ -1562,6 +1797,7 @@ module ecs_tb;
    task automatic test_status();
      int flows[9] = '{350, 351, 352, 353, 354, 355, 356, 330, 340};
      int paused_at[4];
@@ -325,7 +329,7 @@ index 6365f12..e8adc50 100644
      load_figures("status", 7);
      wait_ready();
      for (int i = 0; i < 4; i++)
-@@ -1595,6 +1827,16 @@ module ecs_tb;
+@@ -1595,6 +1831,16 @@ module ecs_tb;
      check_state(356, ACTIVE, 5, -1, "port 50");
      apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
  
@@ -342,7 +346,7 @@ index 6365f12..e8adc50 100644
      // A second request while credits of the first wait in a held port queue
      note("second request while fc_xoff holds four credits of flow 370 in its port queue");
      configure(370, 8, 0, 24);
-@@ -2784,6 +3026,8 @@ module ecs_tb;
+@@ -2784,6 +3030,8 @@ module ecs_tb;
      note($sformatf("model rate %0d credits per 1,000 cycles", figure[2]));
      if (rate < 600)
        fail($sformatf("sustained rate %0d credits per 1,000 cycles, below the specification's 600", rate));
@@ -351,7 +355,7 @@ index 6365f12..e8adc50 100644
      if (share < int'(figure[1]) - 30 || share > int'(figure[1]) + 30)
        fail($sformatf("weight classes share %0d per mille, model %0d", share, figure[1]));
      if (fewest < int'(figure[3]))
-@@ -2793,16 +3037,27 @@ module ecs_tb;
+@@ -2793,16 +3041,27 @@ module ecs_tb;
        fail($sformatf("ILLEGAL_COUNT %0d, bench accepted %0d illegal messages", data, illegal_total));
    endtask
  
@@ -381,7 +385,7 @@ index 6365f12..e8adc50 100644
      logic [31:0] spills[2];
      load_figures("blocked", 9);
      step = int'(figure[3]);
-@@ -2817,6 +3072,10 @@ module ecs_tb;
+@@ -2817,6 +3076,10 @@ module ecs_tb;
      end
      table_next = 0;
      flush();
@@ -392,7 +396,7 @@ index 6365f12..e8adc50 100644
  
      note("hold the 24 odd ports in fc_xoff, activate every flow, then keep the intake busy");
      xoff_request = 48'hAAAA_AAAA_AAAA;
-@@ -2828,20 +3087,26 @@ module ecs_tb;
+@@ -2828,20 +3091,26 @@ module ecs_tb;
      note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
      cycles(settle_cycles);
  
@@ -422,7 +426,7 @@ index 6365f12..e8adc50 100644
      apb_read(REFUSAL_COUNT, refusals[1]);
      apb_read(SPILL_COUNT, spills[1]);
  
-@@ -2855,8 +3120,262 @@ module ecs_tb;
+@@ -2855,8 +3124,262 @@ module ecs_tb;
      note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles)",
                     open_flows, received, window_cycles, expected, figure[1]));
      note($sformatf("%0d refusals and %0d spills in the window", refusals[1] - refusals[0], spills[1] - spills[0]));
@@ -685,7 +689,7 @@ index 6365f12..e8adc50 100644
    endtask
  
    // Every flow active while fc_xoff holds three ports in four, with status traffic at its budget.
-@@ -3032,6 +3551,7 @@ module ecs_tb;
+@@ -3032,6 +3555,7 @@ module ecs_tb;
      longint limit_ns;
      cycle = 0;
      random_state = 32'h1234_5678;
@@ -693,7 +697,7 @@ index 6365f12..e8adc50 100644
      rst_n = 0;
      presetn = 0;
      rst_low = 0;
-@@ -3080,8 +3600,10 @@ module ecs_tb;
+@@ -3080,8 +3604,10 @@ module ecs_tb;
      void'($value$plusargs("max_errors=%d", max_errors));
      case (test_name)
        "workload": limit_ns = 200000;
@@ -706,7 +710,7 @@ index 6365f12..e8adc50 100644
        "core_reset", "apb_reset": limit_ns = 400000;
        "overload": limit_ns = 120000;
        default: limit_ns = 60000;
-@@ -3121,6 +3643,10 @@ module ecs_tb;
+@@ -3121,6 +3647,10 @@ module ecs_tb;
        "apb_reset": test_apb_reset();
        "blocked": test_blocked();
        "retries": test_retries();
