@@ -175,7 +175,10 @@ Unchecked and weak
   raise request's condition stuck at 1) survived, because no sign-off bench run had grouped
   flows. With the sign-off bench's twelve runs already used, ``4dc7756`` runs
   ``worked_grouped`` as the last step of ``test=pacing`` (600 credits per 1,000 cycles there),
-  and ``make ci-eco1`` then caught 27 of 30 and 18 of 20 in the control draw. The control
-  survivors are the reset of ``u_pipe.wheel_lagging`` stuck off, which ``now - sp`` clears a
-  cycle later (not proved), and ``u_emitter.scale_raised[33]`` stuck set, which slows port 33's
-  raises without stopping them; neither has a test that catches it.
+  and ``make ci-eco1`` then caught 27 of 30 and 18 of 20 in the control draw. One control
+  survivor, ``u_emitter.scale_raised[33]`` stuck set, left port 33 refusing 48 services for 34
+  credits where the other ports refused 1 to 3, within the bench's bound of two per credit.
+  ``64f19b9`` holds each port of ``test_scale`` to the throughput table's 0.5 refusals per credit
+  (the worst port of the design refuses 17 per 100), and ``make ci-eco1`` then caught 27 of 30
+  and 19 of 20. The survivor left is the reset of ``u_pipe.wheel_lagging`` stuck off, which
+  ``now - sp`` clears a cycle later (not proved equivalent), and it has no test that catches it.

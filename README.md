@@ -36,7 +36,7 @@ Release 1.1 corrects the shares within a full port with a per-port scale on the 
 | Blocked case, half the ports under `fc_xoff` | >= 97% of demand | 105.4% | the same |
 | Retries case, 36 of 48 ports held | >= 97% of demand | 101.5% | the same |
 | Workload activated in bank order | >= 670 per 1,000 cycles | 670 (619 before the mend) | the same |
-| Function checks | lock, design, bench, coverage, mutants | pass; mutants 27 of 30, control 18 of 20 | `make ci-eco1` at `4dc7756` |
+| Function checks | lock, design, bench, coverage, mutants | pass; mutants 27 of 30, control 19 of 20 | `make ci-eco1` at `64f19b9` |
 
 Release 1.1 has no layout, sign-off or views. Its layout ECO in `eco/eco1/layout/` was written for the routed database of release 1.0.1 and missed setup by 122 to 509 ps in the P2 scaled step (run "Release 1.1 layout ECO"). Those scripts and their make file (`eco/eco1/layout/layout.mk`) stay in the tree outside the build and CI; they ran at commit `dcf7662`, where make builds that database. A 1.1 layout needs the ECO written again for the 1.0.2 database from the mended patches, with that path split.
 
@@ -75,7 +75,7 @@ Release 1.0.1's figures are from its release builds of `054e0c7` (run "Release 1
 - A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
 - No testbench step at the ports shows that the slot map's holds of `sp` during the spill search are needed; the slot map's unit test catches the default draw's survivor there (run "Mutant draws of the testbench").
 - The interface bounds the credits that may follow an idle or paused message by the credits in its port's queue and the output register. Credits granted while the message waits in the intake can follow it too; the testbench allows 8. That count was not measured, and the wait of up to 38 cycles that the interface gives was measured with a monitor added to `test=workload` that is not in the repository.
-- Release 1.1: the workload in bank order gives exactly its floor of 670 credits per 1,000 cycles, and the worked example with grouped flows gives 598, its floor, on the default seed and on 3 of 18 seeds; both are single runs of a transient that small changes of timing move by a few credits. The blocked case's four short flows spread 13.3% from their mean in the model (15% allowed), and the model's spread of the shares case over six pacer phases (5.9%) is above what the bench's 5% bound allows by the specification's own rule. Two mutants of the control draw survive on the patched copy (the reset of `wheel_lagging`, and one port's raise flag stuck set) without a test that catches them.
+- Release 1.1: the workload in bank order gives exactly its floor of 670 credits per 1,000 cycles, and the worked example with grouped flows gives 598, its floor, on the default seed and on 3 of 18 seeds; both are single runs of a transient that small changes of timing move by a few credits. The blocked case's four short flows spread 13.3% from their mean in the model (15% allowed), and the model's spread of the shares case over six pacer phases (5.9%) is above what the bench's 5% bound allows by the specification's own rule. One mutant of the control draw survives on the patched copy: the reset of `wheel_lagging` stuck off, which `now - sp` clears a cycle later (not proved equivalent).
 - `fs_ready`, `cr_valid` and `apb_pready` are each ANDed with the inverse of their domain's synchronised reset, so that no port accepts a transfer in reset. That gate is the only logic between an output flop and its pin.
 - [signoff/pending](signoff/pending) is empty: no locked limit was found to misstate the requirements.
 
