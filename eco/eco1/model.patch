@@ -1,5 +1,5 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index 2de9f1e..0c2e1dc 100644
+index 2de9f1e..adbaa10 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
 @@ -14,6 +14,9 @@ QUEUE = 4
@@ -58,7 +58,7 @@ index 2de9f1e..0c2e1dc 100644
          self.queues = [deque() for _ in range(PORTS)]
          self.in_flight = deque()
          self.held = [0] * PORTS
-@@ -119,32 +135,105 @@ class Scheduler:
+@@ -119,32 +135,108 @@ class Scheduler:
              flow.in_wheel = False
          elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
              self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
@@ -109,14 +109,14 @@ index 2de9f1e..0c2e1dc 100644
 +        # the pacer limits the port: ask for a raise, which counts once per credit sent, above s = 1,
 +        # while the wheel lags by 3/8 of a turn or more, or from a flow refused twice in a row before
 +        scaled = self.scale_seen[port] != (0, 0)
-+        lagging = self.now - self.sp >= LAG
++        lagging = self.lagging()
 +        if self.ready and (scaled or lagging or code >= 2):
 +            self.raises.append((self.cycle + 2, port))
 +
 +        # a step below one slot backs off as under fc_xoff; above s = 1 or with the wheel lagging wait
 +        # one scaled step, at most 256 slots; otherwise wait a quarter of the port interval, doubled
 +        # on each refusal in a row
-+        if scaled and flow.step >= 8 or lagging and flow.step >= 8:
++        if (scaled or lagging) and flow.step >= 8:
 +            wait = min(self.scaled(flow) >> 4, WAIT_MAX)
 +        elif code == BACKOFF_MAX:
 +            wait = SLOTS - 256 + number % 256
@@ -140,6 +140,9 @@ index 2de9f1e..0c2e1dc 100644
 +            flow.in_wheel = False
 +
 +    # port scale
++    def lagging(self):
++        return self.now - self.sp >= LAG
++
 +    def raise_scale(self, port):
 +        self.raised[port] = True
 +        if self.mantissa[port] < 7:
@@ -177,7 +180,7 @@ index 2de9f1e..0c2e1dc 100644
          self.emit()
          self.cycle += 1
  
-@@ -153,7 +242,7 @@ class Scheduler:
+@@ -153,7 +245,7 @@ class Scheduler:
              entries = self.wheel[slot % SLOTS]
              if entries:
                  self.sp = slot
@@ -186,7 +189,7 @@ index 2de9f1e..0c2e1dc 100644
                  self.wheel[slot % SLOTS] = []
                  return
          self.sp = self.now
-@@ -162,11 +251,12 @@ class Scheduler:
+@@ -162,11 +254,12 @@ class Scheduler:
          self.budget = min(self.budget + self.ops_per_cycle, 2.0)
          if self.budget < 1.0:
              return
@@ -203,20 +206,20 @@ index 2de9f1e..0c2e1dc 100644
              self.since_status += 1
          else:
              return
-@@ -183,6 +273,12 @@ class Scheduler:
+@@ -183,6 +276,12 @@ class Scheduler:
                  self.timer[port] += 1
                  if self.timer[port] >= self.interval[port]:
                      self.timer[port] = 0
 +
 +                    # a token that finds no credit queued or in flight lowers the scale if another
 +                    # token is unused, if s is below 2 or if the wheel lags
-+                    slack = self.tokens[port] or self.exponent[port] == 0 or self.now - self.sp >= LAG
++                    slack = self.tokens[port] or self.exponent[port] == 0 or self.lagging()
 +                    if slack and self.held[port] == 0 and not self.xoff[port]:
 +                        self.lower_scale(port)
                      self.tokens[port] = min(self.tokens[port] + 1, TOKENS)
          if self.output and self.ready:
              self.credits.append((self.cycle,) + self.output.popleft())
-@@ -193,6 +289,7 @@ class Scheduler:
+@@ -193,6 +292,7 @@ class Scheduler:
                      self.output.append(self.queues[port].popleft())
                      self.held[port] -= 1
                      self.tokens[port] -= 1
@@ -224,7 +227,7 @@ index 2de9f1e..0c2e1dc 100644
                      self.round_robin = (port + 1) % PORTS
                      break
  
-@@ -208,7 +305,7 @@ class Scheduler:
+@@ -208,7 +308,7 @@ class Scheduler:
              if hook:
                  hook(self)
              self.step()
@@ -233,7 +236,7 @@ index 2de9f1e..0c2e1dc 100644
              if not busy and not any(f.in_wheel for f in self.flows):
                  return
          raise AssertionError("model did not drain in %d cycles" % limit)
-@@ -222,6 +319,13 @@ class Scheduler:
+@@ -222,6 +322,13 @@ class Scheduler:
          return [b - a for a, b in zip(times, times[1:])]
  
  
@@ -247,7 +250,7 @@ index 2de9f1e..0c2e1dc 100644
  def per_mille(part, whole):
      return (1000 * part + whole // 2) // whole if whole else 0
  
-@@ -252,7 +356,7 @@ def stream(model, order):
+@@ -252,7 +359,7 @@ def stream(model, order):
  
  
  def case_workload(order=lambda index: index):
@@ -256,7 +259,7 @@ index 2de9f1e..0c2e1dc 100644
      for flow in range(FLOWS):
          model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
      for port in range(PORTS):
-@@ -280,26 +384,41 @@ def case_workload_bank():
+@@ -280,26 +387,41 @@ def case_workload_bank():
  
  def case_blocked():
      step, settle, window = 850, 24000, 3 * 850 * 4
@@ -303,7 +306,7 @@ index 2de9f1e..0c2e1dc 100644
      for index in range(20):
          model.configure(500 + index, 80 if index < 10 else 160, 0, index)
          model.send(message(500 + index, ACTIVE, 4000))
-@@ -322,14 +441,17 @@ def case_overload():
+@@ -322,14 +444,17 @@ def case_overload():
  
  
  def case_pacing():
@@ -323,7 +326,7 @@ index 2de9f1e..0c2e1dc 100644
      shares = [model.count([f], 400, 5200) for f in (20, 21, 22)]
      port_total = sum(shares)
      spacing = model.gaps(30)
-@@ -351,16 +473,174 @@ def case_pacing():
+@@ -351,16 +476,174 @@ def case_pacing():
          times = [c for c, f, _, _ in model.credits if c >= begin]
          figures.append(("port %d credits per 1,000 cycles" % port,
                          len(times) * 1000 // (times[-1] - times[0] + 1)))
@@ -500,7 +503,7 @@ index 2de9f1e..0c2e1dc 100644
      slot = next(s for s in range(SLOTS) if 100 in model.wheel[(sp + s) % SLOTS])
      model.run_until_idle(1000)
      gaps = model.gaps(100)
-@@ -372,7 +652,7 @@ def case_activation():
+@@ -372,7 +655,7 @@ def case_activation():
  
  
  def case_spill():
@@ -509,7 +512,7 @@ index 2de9f1e..0c2e1dc 100644
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -401,7 +681,7 @@ def case_spill():
+@@ -401,7 +684,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -518,7 +521,7 @@ index 2de9f1e..0c2e1dc 100644
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -437,7 +717,7 @@ def case_xoff():
+@@ -437,7 +720,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -527,7 +530,7 @@ index 2de9f1e..0c2e1dc 100644
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -450,7 +730,7 @@ def case_backpressure():
+@@ -450,7 +733,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -536,7 +539,7 @@ index 2de9f1e..0c2e1dc 100644
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -532,6 +812,12 @@ CASES = {
+@@ -532,6 +815,12 @@ CASES = {
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
      "retries": case_retries,
@@ -549,7 +552,7 @@ index 2de9f1e..0c2e1dc 100644
  }
  
  
-@@ -549,7 +835,9 @@ def main():
+@@ -549,7 +838,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")
