@@ -1,18 +1,19 @@
 diff --git a/model/ecs_model.py b/model/ecs_model.py
-index 2de9f1e..adbaa10 100644
+index 2de9f1e..e086eab 100644
 --- a/model/ecs_model.py
 +++ b/model/ecs_model.py
-@@ -14,6 +14,9 @@ QUEUE = 4
+@@ -14,6 +14,10 @@ QUEUE = 4
  TOKENS = 4
  BALANCE_MAX = 65535
  BACKOFF_MAX = 7
 +EXPONENT_MAX = 7
 +WAIT_MAX = 256
 +LAG = SLOTS * 3 // 8
++COUNTED = 32
  IDLE, ACTIVE, PAUSED = 0, 1, 2
  
  
-@@ -37,17 +40,24 @@ class Flow:
+@@ -37,17 +41,24 @@ class Flow:
  class Scheduler:
      """Slot-level model of the wheel with simple pipeline and emitter timing.
  
@@ -43,7 +44,7 @@ index 2de9f1e..adbaa10 100644
          self.flows = [Flow() for _ in range(FLOWS)]
          self.wheel = [[] for _ in range(SLOTS)]
          self.now = 0
-@@ -59,7 +69,13 @@ class Scheduler:
+@@ -59,7 +70,14 @@ class Scheduler:
          self.schedule_ops = deque()
          self.interval = [1] * PORTS
          self.tokens = [TOKENS] * PORTS
@@ -53,12 +54,13 @@ index 2de9f1e..adbaa10 100644
 +        self.mantissa = [0] * PORTS     # port scale (8 + m) << e / 8
 +        self.exponent = [0] * PORTS
 +        self.raised = [False] * PORTS   # scale raised since the port's last credit
++        self.counted = [0] * PORTS      # paced refusals since a token found the queue empty at s = 1
 +        self.scale_seen = [(0, 0)] * PORTS     # port scale as P2 read it
 +        self.scale_last = [(0, 0)] * PORTS
          self.queues = [deque() for _ in range(PORTS)]
          self.in_flight = deque()
          self.held = [0] * PORTS
-@@ -119,32 +135,108 @@ class Scheduler:
+@@ -119,32 +137,112 @@ class Scheduler:
              flow.in_wheel = False
          elif flow.eligible > self.now or flow.finish >> 4 > self.sp:
              self.insert(number, max(flow.finish >> 4, self.sp + flow.eligible - self.now))
@@ -107,11 +109,12 @@ index 2de9f1e..adbaa10 100644
 +            return
 +
 +        # the pacer limits the port: ask for a raise, which counts once per credit sent, above s = 1,
-+        # while the wheel lags by 3/8 of a turn or more, or from a flow refused twice in a row before
++        # while the wheel lags by 3/8 of a turn or more, or from a flow refused twice in a row before;
++        # ask the emitter to count any other refusal
 +        scaled = self.scale_seen[port] != (0, 0)
 +        lagging = self.lagging()
-+        if self.ready and (scaled or lagging or code >= 2):
-+            self.raises.append((self.cycle + 2, port))
++        if self.ready:
++            self.raises.append((self.cycle + 2, port, scaled or lagging or code >= 2))
 +
 +        # a step below one slot backs off as under fc_xoff; above s = 1 or with the wheel lagging wait
 +        # one scaled step, at most 256 slots; otherwise wait a quarter of the port interval, doubled
@@ -163,9 +166,12 @@ index 2de9f1e..adbaa10 100644
 +        # P2 reads the scale a cycle ahead of P3, and a raise requested in P3 lands two cycles later
 +        self.scale_seen = self.scale_last
 +        self.scale_last = list(zip(self.mantissa, self.exponent))
++        # and the 32nd refusal counted since a token last found the queue empty at s = 1 raises too
 +        while self.raises and self.raises[0][0] <= self.cycle:
-+            port = self.raises.popleft()[1]
-+            if not self.raised[port]:
++            _, port, raising = self.raises.popleft()
++            if not raising and self.counted[port] < COUNTED - 1:
++                self.counted[port] += 1
++            elif not self.raised[port]:
 +                self.raise_scale(port)
          if self.cycle % self.tick == self.tick - 1 and self.now - self.sp < SLOTS // 2:
              self.now += 1
@@ -180,7 +186,7 @@ index 2de9f1e..adbaa10 100644
          self.emit()
          self.cycle += 1
  
-@@ -153,7 +245,7 @@ class Scheduler:
+@@ -153,7 +251,7 @@ class Scheduler:
              entries = self.wheel[slot % SLOTS]
              if entries:
                  self.sp = slot
@@ -189,7 +195,7 @@ index 2de9f1e..adbaa10 100644
                  self.wheel[slot % SLOTS] = []
                  return
          self.sp = self.now
-@@ -162,11 +254,12 @@ class Scheduler:
+@@ -162,11 +260,12 @@ class Scheduler:
          self.budget = min(self.budget + self.ops_per_cycle, 2.0)
          if self.budget < 1.0:
              return
@@ -206,20 +212,23 @@ index 2de9f1e..adbaa10 100644
              self.since_status += 1
          else:
              return
-@@ -183,6 +276,12 @@ class Scheduler:
+@@ -183,6 +282,15 @@ class Scheduler:
                  self.timer[port] += 1
                  if self.timer[port] >= self.interval[port]:
                      self.timer[port] = 0
 +
 +                    # a token that finds no credit queued or in flight lowers the scale if another
-+                    # token is unused, if s is below 2 or if the wheel lags
-+                    slack = self.tokens[port] or self.exponent[port] == 0 or self.lagging()
-+                    if slack and self.held[port] == 0 and not self.xoff[port]:
-+                        self.lower_scale(port)
++                    # token is unused, if s is below 2 or if the wheel lags, and clears the count of
++                    # refusals if s is 1
++                    if self.held[port] == 0 and not self.xoff[port]:
++                        if (self.mantissa[port], self.exponent[port]) == (0, 0):
++                            self.counted[port] = 0
++                        if self.tokens[port] or self.exponent[port] == 0 or self.lagging():
++                            self.lower_scale(port)
                      self.tokens[port] = min(self.tokens[port] + 1, TOKENS)
          if self.output and self.ready:
              self.credits.append((self.cycle,) + self.output.popleft())
-@@ -193,6 +292,7 @@ class Scheduler:
+@@ -193,6 +301,7 @@ class Scheduler:
                      self.output.append(self.queues[port].popleft())
                      self.held[port] -= 1
                      self.tokens[port] -= 1
@@ -227,7 +236,7 @@ index 2de9f1e..adbaa10 100644
                      self.round_robin = (port + 1) % PORTS
                      break
  
-@@ -208,7 +308,7 @@ class Scheduler:
+@@ -208,7 +317,7 @@ class Scheduler:
              if hook:
                  hook(self)
              self.step()
@@ -236,7 +245,7 @@ index 2de9f1e..adbaa10 100644
              if not busy and not any(f.in_wheel for f in self.flows):
                  return
          raise AssertionError("model did not drain in %d cycles" % limit)
-@@ -222,6 +322,13 @@ class Scheduler:
+@@ -222,6 +331,13 @@ class Scheduler:
          return [b - a for a, b in zip(times, times[1:])]
  
  
@@ -250,7 +259,7 @@ index 2de9f1e..adbaa10 100644
  def per_mille(part, whole):
      return (1000 * part + whole // 2) // whole if whole else 0
  
-@@ -252,7 +359,7 @@ def stream(model, order):
+@@ -252,7 +368,7 @@ def stream(model, order):
  
  
  def case_workload(order=lambda index: index):
@@ -259,7 +268,7 @@ index 2de9f1e..adbaa10 100644
      for flow in range(FLOWS):
          model.configure(flow, 3840 if flow < 1024 else 7680, 0, flow % PORTS)
      for port in range(PORTS):
-@@ -280,26 +387,41 @@ def case_workload_bank():
+@@ -280,26 +396,41 @@ def case_workload_bank():
  
  def case_blocked():
      step, settle, window = 850, 24000, 3 * 850 * 4
@@ -306,7 +315,7 @@ index 2de9f1e..adbaa10 100644
      for index in range(20):
          model.configure(500 + index, 80 if index < 10 else 160, 0, index)
          model.send(message(500 + index, ACTIVE, 4000))
-@@ -322,14 +444,17 @@ def case_overload():
+@@ -322,14 +453,17 @@ def case_overload():
  
  
  def case_pacing():
@@ -326,7 +335,7 @@ index 2de9f1e..adbaa10 100644
      shares = [model.count([f], 400, 5200) for f in (20, 21, 22)]
      port_total = sum(shares)
      spacing = model.gaps(30)
-@@ -351,16 +476,174 @@ def case_pacing():
+@@ -351,16 +485,199 @@ def case_pacing():
          times = [c for c, f, _, _ in model.credits if c >= begin]
          figures.append(("port %d credits per 1,000 cycles" % port,
                          len(times) * 1000 // (times[-1] - times[0] + 1)))
@@ -367,9 +376,9 @@ index 2de9f1e..adbaa10 100644
 +        else:
 +            share = (total - shaped) * (256 // step) // units
 +        figures += [("credits of flow %d" % flow, count), ("weighted share of flow %d" % flow, share)]
-     return figures
- 
- 
++    return figures
++
++
 +def worked_example(held):
 +    # Integration notes, section "Worked example": 43 flows at 860 slots on ports 0 to 31, 42 at 840
 +    # on the rest
@@ -491,6 +500,31 @@ index 2de9f1e..adbaa10 100644
 +    ]
 +
 +
++def case_overfill():
++    # three unshaped flows at weights 2:1:1 on port 9, which gets a token every 24 cycles, at steps
++    # of 9.625 and 19.25 slots (1.25 times its rate) and of 8.625 and 17.125 slots (1.4 times),
++    # counted over 40,000 cycles from 6,000 cycles after their messages
++    settle, window = 6000, 40000
++    figures = []
++    for short, long_, demand in [(77, 154, 125), (69, 137, 140)]:
++        model = scheduler(4)
++        model.interval[9] = 24
++        flows = [(200, short), (201, long_), (202, long_)]
++        for flow, step in flows:
++            model.configure(flow, step, 0, 9)
++            model.send(message(flow, ACTIVE, 65535))
++        model.run(settle)
++        refusals = model.refusals
++        model.run(window)
++        counts = [model.count([flow], settle) for flow, _ in flows]
++        total = sum(counts)
++        figures += [("port 9 credits in the window at %d%% of its rate" % demand, total)]
++        figures += [("per mille of flow %d at %d%%" % (flow, demand), per_mille(count, total))
++                    for (flow, _), count in zip(flows, counts)]
++        figures += [("refusals in the window at %d%%" % demand, model.refusals - refusals)]
+     return figures
+ 
+ 
  def case_activation():
 -    model = Scheduler(tick=4)
 +    model = scheduler(4)
@@ -503,7 +537,7 @@ index 2de9f1e..adbaa10 100644
      slot = next(s for s in range(SLOTS) if 100 in model.wheel[(sp + s) % SLOTS])
      model.run_until_idle(1000)
      gaps = model.gaps(100)
-@@ -372,7 +655,7 @@ def case_activation():
+@@ -372,7 +689,7 @@ def case_activation():
  
  
  def case_spill():
@@ -512,7 +546,7 @@ index 2de9f1e..adbaa10 100644
      for index in range(12):
          model.configure(450 + index, 8, 2047, 20 + index % 4)
          model.send(message(450 + index, ACTIVE, 1))
-@@ -401,7 +684,7 @@ def case_spill():
+@@ -401,7 +718,7 @@ def case_spill():
  
  
  def case_xoff():
@@ -521,7 +555,7 @@ index 2de9f1e..adbaa10 100644
      for port in range(PORTS):
          model.configure(200 + port, 128, 0, port)
          model.send(message(200 + port, ACTIVE, 40))
-@@ -437,7 +720,7 @@ def case_xoff():
+@@ -437,7 +754,7 @@ def case_xoff():
  
  
  def case_backpressure():
@@ -530,7 +564,7 @@ index 2de9f1e..adbaa10 100644
      for index in range(96):
          model.configure(300 + index, 256, 0, index % PORTS)
          model.send(message(300 + index, ACTIVE, 30))
-@@ -450,7 +733,7 @@ def case_backpressure():
+@@ -450,7 +767,7 @@ def case_backpressure():
  
  
  def case_status():
@@ -539,7 +573,7 @@ index 2de9f1e..adbaa10 100644
      for flow, port in [(350, 0), (351, 0), (352, 0), (353, 0), (354, 1), (355, 2), (356, 50), (340, 6)]:
          model.configure(flow, 8, 40 if flow == 340 else 0, port)
      model.configure(330, 0, 0, 7)
-@@ -532,6 +815,12 @@ CASES = {
+@@ -532,6 +849,13 @@ CASES = {
      "workload_bank": case_workload_bank,
      "blocked": case_blocked,
      "retries": case_retries,
@@ -549,10 +583,11 @@ index 2de9f1e..adbaa10 100644
 +    "worked_port": case_worked_port,
 +    "subslot": case_subslot,
 +    "worked_grouped": case_worked_grouped,
++    "overfill": case_overfill,
  }
  
  
-@@ -549,7 +838,9 @@ def main():
+@@ -549,7 +873,9 @@ def main():
      parser = argparse.ArgumentParser(description="Egress credit scheduler reference model")
      parser.add_argument("--case", choices=list(CASES), action="append")
      parser.add_argument("--write", action="store_true", help="write tests/cases/NAME.mem for each case")

@@ -1,21 +1,22 @@
 diff --git a/rtl/ecs_credit_emitter.sv b/rtl/ecs_credit_emitter.sv
-index 788976c..f68d753 100644
+index 788976c..4557adb 100644
 --- a/rtl/ecs_credit_emitter.sv
 +++ b/rtl/ecs_credit_emitter.sv
-@@ -14,6 +14,12 @@ module ecs_credit_emitter (
+@@ -14,6 +14,13 @@ module ecs_credit_emitter (
    input  logic [10:0]       credit_flow,
    input  logic              credit_last,
    output logic [47:0]       port_full,
 +  output logic [47:0]       port_paced,
 +
 +  input  logic              scale_raise,
++  input  logic              scale_count,
 +  input  logic              wheel_lagging,
 +  output logic [47:0][2:0]  scale_m,
 +  output logic [47:0][2:0]  scale_e,
  
    input  logic [47:0][11:0] port_interval,
  
-@@ -36,6 +42,7 @@ module ecs_credit_emitter (
+@@ -36,6 +43,7 @@ module ecs_credit_emitter (
    logic [PORTS-1:0] pick;
    logic             pick_valid;
    logic [11:0]      head [PORTS];
@@ -23,7 +24,7 @@ index 788976c..f68d753 100644
  
    // Port pacers and credit queues
    for (genvar p = 0; p < PORTS; p++) begin : g_port
-@@ -91,6 +98,7 @@ module ecs_credit_emitter (
+@@ -91,6 +99,7 @@ module ecs_credit_emitter (
          read_pointer  <= '0;
          ready[p]      <= 1'b0;
          port_full[p]  <= 1'b0;
@@ -31,7 +32,7 @@ index 788976c..f68d753 100644
        end else begin
          tokens        <= tokens_next;
          occupancy     <= occupancy_next;
-@@ -98,6 +106,45 @@ module ecs_credit_emitter (
+@@ -98,6 +107,64 @@ module ecs_credit_emitter (
          read_pointer  <= read_pointer_next;
          ready[p]      <= (write_pointer_next != read_pointer_next) & (tokens_next != 3'd0) & ~xoff[p];
          port_full[p]  <= full_next;
@@ -42,15 +43,34 @@ index 788976c..f68d753 100644
 +    end
 +
 +    // Port scale
-+    // P3 asks for a raise when it refuses a flow while the port holds one token or none. Only
-+    // the first request between two credits of the port counts, and a credit sent in the same
-+    // cycle still clears the flag after the raise. A token that finds no credit queued or in
-+    // flight lowers the scale if another token is unused, if s is below 2 or if the wheel lags.
-+    logic raise_hit;
-+    logic lower_hit;
++    // P3 asks for a raise when it refuses a flow while the port holds one token or none, or asks
++    // to count the refusal at s = 1. The 32nd refusal counted since a token last found no credit
++    // queued or in flight at s = 1 raises the scale too. Only the first raise between two credits
++    // of the port counts, and a credit sent in the same cycle still clears the flag after the
++    // raise. A token that finds no credit queued or in flight lowers the scale if another token is
++    // unused, if s is below 2 or if the wheel lags, and clears the count if s is 1.
++    logic [4:0] refusal_count;
++    logic       port_hit;
++    logic       count_full;
++    logic       raise_hit;
++    logic       idle_token;
++    logic       lower_hit;
 +
-+    assign raise_hit = scale_raise & (credit_port == 6'(p)) & ~scale_raised[p];
-+    assign lower_hit = tick & (occupancy == 3'd0) & ~xoff[p] & ((tokens != 3'd0) | (scale_e[p] == 3'd0) | wheel_lagging);
++    assign port_hit   = credit_port == 6'(p);
++    assign count_full = refusal_count == 5'd31;
++    assign raise_hit  = (scale_raise | (scale_count & count_full)) & port_hit & ~scale_raised[p];
++    assign idle_token = tick & (occupancy == 3'd0) & ~xoff[p];
++    assign lower_hit  = idle_token & ((tokens != 3'd0) | (scale_e[p] == 3'd0) | wheel_lagging);
++
++    always_ff @(posedge clk) begin
++      if (rst) begin
++        refusal_count <= '0;
++      end else if (idle_token & (scale_m[p] == 3'd0) & (scale_e[p] == 3'd0)) begin
++        refusal_count <= '0;
++      end else if (scale_count & port_hit & ~count_full) begin
++        refusal_count <= refusal_count + 5'd1;
++      end
++    end
 +
 +    always_ff @(posedge clk) begin
 +      if (rst) begin
@@ -78,10 +98,10 @@ index 788976c..f68d753 100644
      end
  
 diff --git a/rtl/ecs_finish_pipe.sv b/rtl/ecs_finish_pipe.sv
-index 35f0c50..54f4428 100644
+index 35f0c50..64b8724 100644
 --- a/rtl/ecs_finish_pipe.sv
 +++ b/rtl/ecs_finish_pipe.sv
-@@ -31,6 +31,14 @@ module ecs_finish_pipe #(
+@@ -31,6 +31,15 @@ module ecs_finish_pipe #(
    output logic [10:0] credit_flow,
    output logic        credit_last,
    input  logic [47:0] port_full,
@@ -92,11 +112,12 @@ index 35f0c50..54f4428 100644
 +  input  logic        cr_ready,
 +  input  logic [47:0][11:0] port_interval,
 +  output logic        scale_raise,
++  output logic        scale_count,
 +  output logic        wheel_lagging,
    output logic        refusal_pulse,
  
    input  logic        tbl_valid,
-@@ -258,6 +266,7 @@ module ecs_finish_pipe #(
+@@ -258,6 +267,7 @@ module ecs_finish_pipe #(
    // Flow banks
    logic [95:0]      write_data;
    logic [7:0][95:0] bank_data;
@@ -104,7 +125,7 @@ index 35f0c50..54f4428 100644
    logic             write_config;
    logic             write_state;
    logic [7:0]       write_row;
-@@ -277,10 +286,76 @@ module ecs_finish_pipe #(
+@@ -277,10 +287,76 @@ module ecs_finish_pipe #(
        .write_state  (write_state & (~run | (p3_bank == 3'(b)))),
        .write_row    (write_row),
        .write_data   (write_data),
@@ -182,7 +203,7 @@ index 35f0c50..54f4428 100644
    // P3 flow words
    logic [95:0] flow_data;
  
-@@ -394,7 +469,7 @@ module ecs_finish_pipe #(
+@@ -394,7 +470,7 @@ module ecs_finish_pipe #(
    logic [23:0] finish_granted;
    logic [19:0] eligible_granted;
  
@@ -191,7 +212,7 @@ index 35f0c50..54f4428 100644
    assign finish_stepped   = finish + 24'(step);
    assign reset_stepped    = {sp, 4'd0} + 24'(step);
    assign finish_granted   = keep_finish ? finish_stepped : reset_stepped;
-@@ -431,12 +506,72 @@ module ecs_finish_pipe #(
+@@ -431,12 +507,72 @@ module ecs_finish_pipe #(
    assign step_whole     = 11'((15'(finish[3:0]) + 15'(step)) >> 4);
    assign granted_margin = 13'(finish_ahead[10:0]) + 13'(step_whole) - 13'(shaper_interval) - 13'd1;
    assign granted_later  = granted_margin >= 13'sd0;
@@ -266,33 +287,40 @@ index 35f0c50..54f4428 100644
      end else if (p3_kind == OP_SCHEDULE && grant) begin
        if (keep_finish ? granted_later : step_later) begin
          insert_time = finish_granted[23:4];
-@@ -510,6 +645,15 @@ module ecs_finish_pipe #(
+@@ -510,6 +646,20 @@ module ecs_finish_pipe #(
    assign grant_valid = p3_valid & (p3_kind == OP_SCHEDULE) & grant;
    assign grant_port  = port;
  
 +  // Raise the scale of a port that its pacer limits
 +  // The emitter takes the port from credit_port, which carries the refused flow's port in P4. At
-+  // s = 1 only a flow refused twice in a row before asks, after waits of one and two token
-+  // intervals, unless the wheel lags.
++  // s = 1 a flow refused twice in a row before asks for a raise, after waits of one and two token
++  // intervals, unless the wheel lags. Any other refusal at s = 1 asks the emitter to count it.
++  logic paced_refusal;
++  logic raise_now;
 +  logic raise_request;
++  logic count_request;
 +
-+  assign raise_request = p3_valid & (p3_kind == OP_SCHEDULE) & refuse & ~port_stopped & port_limited & cr_ready
-+                       & (p3_scaled | wheel_lagging | backoff[2] | backoff[1]);
++  assign paced_refusal = p3_valid & (p3_kind == OP_SCHEDULE) & refuse & ~port_stopped & port_limited & cr_ready;
++  assign raise_now     = p3_scaled | wheel_lagging | backoff[2] | backoff[1];
++  assign raise_request = paced_refusal & raise_now;
++  assign count_request = paced_refusal & ~raise_now;
 +
    // P4 write-back, credit and insert
    logic        p4_clk;
    logic [10:0] p4_flow;
-@@ -538,11 +682,13 @@ module ecs_finish_pipe #(
+@@ -538,11 +688,15 @@ module ecs_finish_pipe #(
        ins_valid     <= 1'b0;
        credit_valid  <= 1'b0;
        refusal_pulse <= 1'b0;
 +      scale_raise   <= 1'b0;
++      scale_count   <= 1'b0;
        tbl_done      <= 1'b0;
      end else begin
        ins_valid     <= p3_valid & insert;
        credit_valid  <= grant_valid;
        refusal_pulse <= p3_valid & (p3_kind == OP_SCHEDULE) & refuse;
 +      scale_raise   <= raise_request;
++      scale_count   <= count_request;
        tbl_done      <= p3_valid & p3_kind[1];
      end
    end
@@ -321,10 +349,10 @@ index 7ce649c..6136d46 100644
    // Only the bank read for the operation in P3 then holds a nonzero word, so the
    // pipeline merges the eight banks with a plain OR and needs no bank select.
 diff --git a/rtl/ecs_top.sv b/rtl/ecs_top.sv
-index 6cfb3ed..079949c 100644
+index 6cfb3ed..f69b4ea 100644
 --- a/rtl/ecs_top.sv
 +++ b/rtl/ecs_top.sv
-@@ -101,6 +101,13 @@ module ecs_top #(
+@@ -101,6 +101,14 @@ module ecs_top #(
    logic [10:0] credit_flow;
    logic        credit_last;
    logic [47:0] port_full;
@@ -333,12 +361,13 @@ index 6cfb3ed..079949c 100644
 +  logic [47:0][2:0] scale_m;
 +  logic [47:0][2:0] scale_e;
 +  logic        scale_raise;
++  logic        scale_count;
 +  logic        wheel_lagging;
 +  logic [47:0][11:0] port_interval;
    logic        refusal_pulse;
    logic        tbl_valid;
    logic        tbl_write;
-@@ -139,6 +146,14 @@ module ecs_top #(
+@@ -139,6 +147,15 @@ module ecs_top #(
      .credit_flow   (credit_flow),
      .credit_last   (credit_last),
      .port_full     (port_full),
@@ -349,11 +378,12 @@ index 6cfb3ed..079949c 100644
 +    .cr_ready      (cr_ready),
 +    .port_interval (port_interval),
 +    .scale_raise   (scale_raise),
++    .scale_count   (scale_count),
 +    .wheel_lagging (wheel_lagging),
      .refusal_pulse (refusal_pulse),
      .tbl_valid     (tbl_valid),
      .tbl_write     (tbl_write),
-@@ -175,8 +190,6 @@ module ecs_top #(
+@@ -175,8 +192,6 @@ module ecs_top #(
    );
  
    // Credit emitter
@@ -362,12 +392,13 @@ index 6cfb3ed..079949c 100644
    logic              credit_sent_pulse;
  
    ecs_credit_emitter u_emitter (
-@@ -191,6 +204,11 @@ module ecs_top #(
+@@ -191,6 +206,12 @@ module ecs_top #(
      .credit_flow       (credit_flow),
      .credit_last       (credit_last),
      .port_full         (port_full),
 +    .port_paced        (port_paced),
 +    .scale_raise       (scale_raise),
++    .scale_count       (scale_count),
 +    .wheel_lagging     (wheel_lagging),
 +    .scale_m           (scale_m),
 +    .scale_e           (scale_e),

@@ -1,8 +1,8 @@
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index 6365f12..d2210eb 100644
+index 6365f12..f6382a0 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
-@@ -40,6 +40,23 @@ module ecs_tb;
+@@ -40,6 +40,34 @@ module ecs_tb;
    // stop takes hold and two in the output register.
    localparam int XOFF_CREDITS = 4;
    localparam int XOFF_CYCLES = 8;
@@ -13,12 +13,23 @@ index 6365f12..d2210eb 100644
 +  localparam int MEAN_PERCENT = 15;
 +  localparam int PORT_PERCENT = 12;
 +  localparam int POLLS_PER_CREDIT = 2;
-+  // Worked example: 0.6 credits a cycle less one slot per credit (steps of 861 and 841 slots give
-+  // 599.3 per 1,000 cycles), less one for the window's ends
-+  localparam int WORKED_PER_KCYCLE = 598;
-+  localparam int WORKED_PORT_PER_MILLE = 998;
-+  localparam int BANK_ORDER_PER_KCYCLE = 670;
++  // Worked example and its single port: at least 99% of the rate that the flows ask. Flows that
++  // share slots are served late and lose more than the one slot per credit of a flow alone, by
++  // how much depends on the order of their activation.
++  localparam int WORKED_PER_KCYCLE = 594;
++  localparam int WORKED_PORT_PER_MILLE = 990;
++  // Workload activated in bank order, in the window of 4,096 cycles from 5,000 cycles after the
++  // last activation: at least 0.64 credits a cycle, as release 1.0
++  localparam int BANK_ORDER_PER_KCYCLE = 640;
 +  localparam int DEMAND_PER_MILLE = 970;
++  // Overfilled port: cycles before and in the window
++  localparam int OVERFILL_SETTLE = 6000;
++  localparam int OVERFILL_CYCLES = 40000;
++  // One flow at a step of two slots on each port in turn, against a token every 40 cycles
++  localparam int LONE_STEP = 16;
++  localparam int LONE_INTERVAL = 40;
++  localparam int LONE_SETTLE = 3000;
++  localparam int LONE_CYCLES = 1024;
 +  // Step 10 class under overload, per mille. The window is fixed because the model serves
 +  // against a later sp than the RTL and sits about 20 per mille below it.
 +  localparam int OVERLOAD_LOW = 600;
@@ -26,11 +37,20 @@ index 6365f12..d2210eb 100644
    localparam int INIT_CYCLES = 256;
    localparam int INIT_EARLY = 6;
    localparam int INIT_LATE = 40;
-@@ -811,13 +828,16 @@ module ecs_tb;
+@@ -811,13 +839,25 @@ module ecs_tb;
        fail($sformatf("%s: flow %0d got %0d credits, expected %0d", name, flow, flow_credits[flow], expected));
    endtask
  
 -  // Read an expected-figure file of the reference model
++  // Wait +delay cycles (0 by default) before an activation, so that runs of one case can start at
++  // other times against the pacers and the wheel
++  task automatic start_delay();
++    int delay;
++    delay = 0;
++    void'($value$plusargs("delay=%d", delay));
++    cycles(delay);
++  endtask
++
 +  // Read an expected-figure file of the reference model from +cases (tests/cases/ by default)
    task automatic load_figures(input string name, input int tag);
 +    string folder;
@@ -46,7 +66,7 @@ index 6365f12..d2210eb 100644
    endtask
  
    // Reset sequence of the APB domain
-@@ -1001,8 +1021,12 @@ module ecs_tb;
+@@ -1001,8 +1041,12 @@ module ecs_tb;
      int total;
      int mean_gap;
      int rates[3];
@@ -59,7 +79,7 @@ index 6365f12..d2210eb 100644
      load_figures("pacing", 2);
      wait_ready();
      set_interval(7, 16);
-@@ -1016,7 +1040,12 @@ module ecs_tb;
+@@ -1016,7 +1060,12 @@ module ecs_tb;
      send(21, ACTIVE, 3000);
      send(22, ACTIVE, 3000);
      send(30, ACTIVE, 30);
@@ -73,7 +93,7 @@ index 6365f12..d2210eb 100644
      for (int i = 0; i < 3; i++)
        window[i] = flow_credits[20 + i];
      cycles(4800);
-@@ -1025,14 +1054,24 @@ module ecs_tb;
+@@ -1025,14 +1074,24 @@ module ecs_tb;
        window[i] = flow_credits[20 + i] - window[i];
        total += window[i];
      end
@@ -98,7 +118,7 @@ index 6365f12..d2210eb 100644
      // Shaped flow
      check_count(30, 30, "shaped flow");
      mean_gap = int'(flow_last[30] - flow_first[30]) / 29;
-@@ -1041,8 +1080,12 @@ module ecs_tb;
+@@ -1041,8 +1100,12 @@ module ecs_tb;
      if (flow_min_gap[30] < int'(figure[5]) - 4 || mean_gap < int'(figure[6]) - 2 || mean_gap > int'(figure[6]) + 4)
        fail("shaped flow 30 does not keep its shaper interval");
      apb_read(REFUSAL_COUNT, data);
@@ -111,13 +131,14 @@ index 6365f12..d2210eb 100644
      for (int i = 0; i < 3; i++)
        send(20 + i, IDLE, 0);
      drain(4000);
-@@ -1147,6 +1190,198 @@ module ecs_tb;
+@@ -1147,6 +1210,199 @@ module ecs_tb;
        if (span < 7 * (256 + 7 * p) - 10 || span > 12 * (256 + 7 * p))
          fail($sformatf("port %0d at interval %0d sent 12 credits over %0d cycles", p, 256 + 7 * p, span));
      end
 +
 +    test_shares();
 +    test_scale();
++    test_overfill();
 +    test_worked_port();
 +    test_worked_grouped();
 +  endtask
@@ -310,7 +331,7 @@ index 6365f12..d2210eb 100644
    endtask
  
    // fc_xoff on groups of ports
-@@ -1378,8 +1613,8 @@ module ecs_tb;
+@@ -1378,8 +1634,8 @@ module ecs_tb;
        window[i / 10] += flow_credits[500 + i];
      share = window[0] * 1000 / (window[0] + window[1]);
      note($sformatf("step 10 class share %0d per mille of %0d credits (model %0d)", share, window[0] + window[1], figure[1]));
@@ -321,7 +342,7 @@ index 6365f12..d2210eb 100644
      for (int i = 0; i < 20; i++) begin
        if (flow_max_gap[500 + i] > 300)
          fail($sformatf("flow %0d waited %0d cycles between credits under overload", 500 + i, flow_max_gap[500 + i]));
-@@ -1562,6 +1797,7 @@ module ecs_tb;
+@@ -1562,6 +1818,7 @@ module ecs_tb;
    task automatic test_status();
      int flows[9] = '{350, 351, 352, 353, 354, 355, 356, 330, 340};
      int paused_at[4];
@@ -329,7 +350,7 @@ index 6365f12..d2210eb 100644
      load_figures("status", 7);
      wait_ready();
      for (int i = 0; i < 4; i++)
-@@ -1595,6 +1831,16 @@ module ecs_tb;
+@@ -1595,6 +1852,16 @@ module ecs_tb;
      check_state(356, ACTIVE, 5, -1, "port 50");
      apb_check(ILLEGAL_COUNT, figure[1], "ILLEGAL_COUNT");
  
@@ -346,7 +367,15 @@ index 6365f12..d2210eb 100644
      // A second request while credits of the first wait in a held port queue
      note("second request while fc_xoff holds four credits of flow 370 in its port queue");
      configure(370, 8, 0, 24);
-@@ -2784,6 +3030,8 @@ module ecs_tb;
+@@ -2729,6 +2996,7 @@ module ecs_tb;
+     note($sformatf("activate every flow in %s order, then keep the intake busy", order == "bank" ? "bank (flow[2:0])" : "flow"));
+     stream_activated = -1;
+     stream_index = 0;
++    start_delay();
+     stream_on = 1;
+     while (stream_activated < 0)
+       cycles(1);
+@@ -2784,6 +3052,8 @@ module ecs_tb;
      note($sformatf("model rate %0d credits per 1,000 cycles", figure[2]));
      if (rate < 600)
        fail($sformatf("sustained rate %0d credits per 1,000 cycles, below the specification's 600", rate));
@@ -355,7 +384,7 @@ index 6365f12..d2210eb 100644
      if (share < int'(figure[1]) - 30 || share > int'(figure[1]) + 30)
        fail($sformatf("weight classes share %0d per mille, model %0d", share, figure[1]));
      if (fewest < int'(figure[3]))
-@@ -2793,16 +3041,27 @@ module ecs_tb;
+@@ -2793,16 +3063,27 @@ module ecs_tb;
        fail($sformatf("ILLEGAL_COUNT %0d, bench accepted %0d illegal messages", data, illegal_total));
    endtask
  
@@ -385,7 +414,7 @@ index 6365f12..d2210eb 100644
      logic [31:0] spills[2];
      load_figures("blocked", 9);
      step = int'(figure[3]);
-@@ -2817,6 +3076,10 @@ module ecs_tb;
+@@ -2817,31 +3098,42 @@ module ecs_tb;
      end
      table_next = 0;
      flush();
@@ -396,7 +425,12 @@ index 6365f12..d2210eb 100644
  
      note("hold the 24 odd ports in fc_xoff, activate every flow, then keep the intake busy");
      xoff_request = 48'hAAAA_AAAA_AAAA;
-@@ -2828,20 +3091,26 @@ module ecs_tb;
+     stream_activated = -1;
+     stream_index = 0;
++    start_delay();
+     stream_on = 1;
+     while (stream_activated < 0)
+       cycles(1);
      note($sformatf("all flows active; measuring after %0d cycles", settle_cycles));
      cycles(settle_cycles);
  
@@ -426,7 +460,7 @@ index 6365f12..d2210eb 100644
      apb_read(REFUSAL_COUNT, refusals[1]);
      apb_read(SPILL_COUNT, spills[1]);
  
-@@ -2855,8 +3124,262 @@ module ecs_tb;
+@@ -2855,8 +3147,365 @@ module ecs_tb;
      note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles)",
                     open_flows, received, window_cycles, expected, figure[1]));
      note($sformatf("%0d refusals and %0d spills in the window", refusals[1] - refusals[0], spills[1] - spills[0]));
@@ -515,6 +549,7 @@ index 6365f12..d2210eb 100644
 +    end
 +    stream_activated = -1;
 +    stream_index = 0;
++    start_delay();
 +    stream_on = 1;
 +    while (stream_activated < 0)
 +      cycles(1);
@@ -608,6 +643,106 @@ index 6365f12..d2210eb 100644
 +    chatter_on = 0;
 +  endtask
 +
++  // Three unshaped flows at weights 2:1:1 on port 9, paced to a token every 24 cycles, that ask
++  // 1.25 and 1.4 times its rate. Each runs three times, with the messages sent 0, 7 and 13
++  // cycles after the flows' configuration, so that the pacer's phase differs. Also a step of the
++  // pacing run.
++  task automatic test_overfill();
++    int steps[2][2] = '{'{77, 154}, '{69, 137}};
++    int demand[2] = '{125, 140};
++    int offsets[3] = '{0, 7, 13};
++    int shares[3] = '{500, 250, 250};
++    int counts[3];
++    int total;
++    int tokens;
++    int share;
++    int port_start;
++    int port_sent;
++    int polls;
++    int worst;
++    logic [31:0] refusals[2];
++    load_figures("overfill", 17);
++    wait_ready();
++    tokens = OVERFILL_CYCLES / 24;
++    for (int level = 0; level < 2; level++) begin
++      for (int run = 0; run < 3; run++) begin
++        note($sformatf("flows 200 to 202 at %0d and %0d eighths of a slot on port 9 at interval 24 (%0d%% of its rate), messages after %0d cycles",
++                       steps[level][0], steps[level][1], demand[level], offsets[run]));
++        set_interval(9, 24);
++        configure(200, steps[level][0], 0, 9);
++        configure(201, steps[level][1], 0, 9);
++        configure(202, steps[level][1], 0, 9);
++        flush();
++        cycles(offsets[run]);
++        for (int i = 0; i < 3; i++)
++          send(200 + i, ACTIVE, 65535);
++        wait_sent(200);
++        cycles(OVERFILL_SETTLE);
++
++        // Count each flow's credits and the refusals over the window
++        for (int i = 0; i < 3; i++)
++          counts[i] = -flow_credits[200 + i];
++        apb_read(REFUSAL_COUNT, refusals[0]);
++        cycles(OVERFILL_CYCLES);
++        apb_read(REFUSAL_COUNT, refusals[1]);
++        total = 0;
++        for (int i = 0; i < 3; i++) begin
++          counts[i] += flow_credits[200 + i];
++          total += counts[i];
++        end
++        note($sformatf("port 9 sent %0d credits for %0d tokens: flows 200, 201, 202 got %0d, %0d, %0d, with %0d refusals (model %0d credits, %0d, %0d, %0d per mille, %0d refusals)",
++                       total, tokens, counts[0], counts[1], counts[2], refusals[1] - refusals[0], figure[1 + 5 * level],
++                       figure[2 + 5 * level], figure[3 + 5 * level], figure[4 + 5 * level], figure[5 + 5 * level]));
++        if (total * 10 < tokens * 9)
++          fail($sformatf("port 9 sent %0d credits, below 90%% of its %0d tokens", total, tokens));
++
++        // Hold each flow within 15% of its weighted share
++        for (int i = 0; i < 3; i++) begin
++          share = total > 0 ? (1000 * counts[i] + total / 2) / total : 0;
++          $display("FIGURE overfill_%0d_%0d_flow_%0d_per_mille %0d", demand[level], offsets[run], 200 + i, share);
++          if ((share - shares[i]) * 100 > 15 * shares[i] || (shares[i] - share) * 100 > 15 * shares[i])
++            fail($sformatf("flow %0d has %0d per mille of port 9 at %0d%% of its rate, weighted share %0d",
++                           200 + i, share, demand[level], shares[i]));
++        end
++        for (int i = 0; i < 3; i++)
++          send(200 + i, IDLE, 0);
++        drain(4000);
++      end
++    end
++    set_interval(9, 1);
++
++    // A flow that asks more than its port's rate is refused at most once between two of its
++    // credits at s = 1, so its backoff code stays below 2 and only the port's count of refusals
++    // raises the scale. Once the scale has settled, the port refuses at most 0.5 services per
++    // credit. One port at a time, because REFUSAL_COUNT counts the refusals of every port.
++    note($sformatf("every port in turn: flow 210 at a step of %0d eighths of a slot against a token every %0d cycles",
++                   LONE_STEP, LONE_INTERVAL));
++    worst = 0;
++    for (int p = 0; p < PORTS; p++) begin
++      set_interval(p, LONE_INTERVAL);
++      configure(210, LONE_STEP, 0, p);
++      flush();
++      send(210, ACTIVE, 65535);
++      wait_sent(200);
++      cycles(LONE_SETTLE);
++      port_start = port_credits[p];
++      apb_read(REFUSAL_COUNT, refusals[0]);
++      cycles(LONE_CYCLES);
++      apb_read(REFUSAL_COUNT, refusals[1]);
++      port_sent = port_credits[p] - port_start;
++      polls = int'(refusals[1] - refusals[0]);
++      worst = max_int(worst, port_sent > 0 ? 100 * polls / port_sent : 100000);
++      if (port_sent * 10 < 9 * (LONE_CYCLES / LONE_INTERVAL))
++        fail($sformatf("port %0d sent %0d credits for %0d tokens to one flow", p, port_sent, LONE_CYCLES / LONE_INTERVAL));
++      if (2 * polls > port_sent)
++        fail($sformatf("port %0d refused %0d services for %0d credits of one flow, so its scale stayed at 1", p, polls, port_sent));
++      send(210, IDLE, 0);
++      drain(4000);
++      set_interval(p, 1);
++    end
++    note($sformatf("one flow per port: most refusals per 100 credits %0d", worst));
++  endtask
++
 +  // The 43 flows of a port of the worked example alone on port 0, after they settle. Also a step
 +  // of the pacing run.
 +  task automatic test_worked_port();
@@ -620,6 +755,7 @@ index 6365f12..d2210eb 100644
 +    for (int i = 0; i < 43; i++)
 +      configure(PORTS * i, 16'h1AE0, 0, 0);
 +    flush();
++    start_delay();
 +    for (int i = 0; i < 43; i++)
 +      send(PORTS * i, ACTIVE, 65535);
 +    wait_sent(200);
@@ -663,6 +799,7 @@ index 6365f12..d2210eb 100644
 +    xoff_request = 48'hAAAA_AAAA_AAAA;
 +    stream_activated = -1;
 +    stream_index = 0;
++    start_delay();
 +    stream_on = 1;
 +    while (stream_activated < 0)
 +      cycles(1);
@@ -689,7 +826,7 @@ index 6365f12..d2210eb 100644
    endtask
  
    // Every flow active while fc_xoff holds three ports in four, with status traffic at its budget.
-@@ -3032,6 +3555,7 @@ module ecs_tb;
+@@ -3032,6 +3681,7 @@ module ecs_tb;
      longint limit_ns;
      cycle = 0;
      random_state = 32'h1234_5678;
@@ -697,7 +834,7 @@ index 6365f12..d2210eb 100644
      rst_n = 0;
      presetn = 0;
      rst_low = 0;
-@@ -3080,8 +3604,10 @@ module ecs_tb;
+@@ -3080,8 +3730,11 @@ module ecs_tb;
      void'($value$plusargs("max_errors=%d", max_errors));
      case (test_name)
        "workload": limit_ns = 200000;
@@ -706,17 +843,19 @@ index 6365f12..d2210eb 100644
 +      "blocked", "retries", "worked", "worked_xoff", "subslot": limit_ns = 300000;
 +      "worked_grouped": limit_ns = 300000;
 +      "worked_port": limit_ns = 200000;
-+      "pacing": limit_ns = 720000;
++      "pacing": limit_ns = 2000000;
++      "overfill": limit_ns = 400000;
        "core_reset", "apb_reset": limit_ns = 400000;
        "overload": limit_ns = 120000;
        default: limit_ns = 60000;
-@@ -3121,6 +3647,10 @@ module ecs_tb;
+@@ -3121,6 +3774,11 @@ module ecs_tb;
        "apb_reset": test_apb_reset();
        "blocked": test_blocked();
        "retries": test_retries();
 +      "worked", "worked_xoff": test_worked(test_name == "worked_xoff");
 +      "worked_port": test_worked_port();
 +      "worked_grouped": test_worked_grouped();
++      "overfill": test_overfill();
 +      "subslot": test_subslot();
        "early": test_early();
        default: fail($sformatf("unknown test %s", test_name));
