@@ -1,5 +1,5 @@
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index 6365f12..f6382a0 100644
+index 6365f12..6f1f382 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
 @@ -40,6 +40,34 @@ module ecs_tb;
@@ -460,7 +460,7 @@ index 6365f12..f6382a0 100644
      apb_read(REFUSAL_COUNT, refusals[1]);
      apb_read(SPILL_COUNT, spills[1]);
  
-@@ -2855,8 +3147,365 @@ module ecs_tb;
+@@ -2855,8 +3147,375 @@ module ecs_tb;
      note($sformatf("%0d open flows got %0d credits in %0d cycles against a demand of %0d (model %0d per 1,000 cycles)",
                     open_flows, received, window_cycles, expected, figure[1]));
      note($sformatf("%0d refusals and %0d spills in the window", refusals[1] - refusals[0], spills[1] - spills[0]));
@@ -660,7 +660,9 @@ index 6365f12..f6382a0 100644
 +    int port_sent;
 +    int polls;
 +    int worst;
++    int fewest;
 +    logic [31:0] refusals[2];
++    logic [31:0] lone_start;
 +    load_figures("overfill", 17);
 +    wait_ready();
 +    tokens = OVERFILL_CYCLES / 24;
@@ -713,20 +715,27 @@ index 6365f12..f6382a0 100644
 +
 +    // A flow that asks more than its port's rate is refused at most once between two of its
 +    // credits at s = 1, so its backoff code stays below 2 and only the port's count of refusals
-+    // raises the scale. Once the scale has settled, the port refuses at most 0.5 services per
-+    // credit. One port at a time, because REFUSAL_COUNT counts the refusals of every port.
++    // raises the scale, at the 32nd refusal. Once the scale has settled, the port refuses at most
++    // 0.5 services per credit. One port at a time, because REFUSAL_COUNT counts the refusals of
++    // every port.
 +    note($sformatf("every port in turn: flow 210 at a step of %0d eighths of a slot against a token every %0d cycles",
 +                   LONE_STEP, LONE_INTERVAL));
 +    worst = 0;
++    fewest = 1 << 30;
 +    for (int p = 0; p < PORTS; p++) begin
 +      set_interval(p, LONE_INTERVAL);
 +      configure(210, LONE_STEP, 0, p);
 +      flush();
++      apb_read(REFUSAL_COUNT, lone_start);
 +      send(210, ACTIVE, 65535);
 +      wait_sent(200);
 +      cycles(LONE_SETTLE);
 +      port_start = port_credits[p];
 +      apb_read(REFUSAL_COUNT, refusals[0]);
++      fewest = min_int(fewest, int'(refusals[0] - lone_start));
++      if (refusals[0] - lone_start < 32)
++        fail($sformatf("port %0d refused %0d services before its scale settled, fewer than the 32 at s = 1 that raise it",
++                       p, refusals[0] - lone_start));
 +      cycles(LONE_CYCLES);
 +      apb_read(REFUSAL_COUNT, refusals[1]);
 +      port_sent = port_credits[p] - port_start;
@@ -740,7 +749,8 @@ index 6365f12..f6382a0 100644
 +      drain(4000);
 +      set_interval(p, 1);
 +    end
-+    note($sformatf("one flow per port: most refusals per 100 credits %0d", worst));
++    note($sformatf("one flow per port: fewest refusals before the scale settled %0d, most refusals per 100 credits after %0d",
++                   fewest, worst));
 +  endtask
 +
 +  // The 43 flows of a port of the worked example alone on port 0, after they settle. Also a step
@@ -826,7 +836,7 @@ index 6365f12..f6382a0 100644
    endtask
  
    // Every flow active while fc_xoff holds three ports in four, with status traffic at its budget.
-@@ -3032,6 +3681,7 @@ module ecs_tb;
+@@ -3032,6 +3691,7 @@ module ecs_tb;
      longint limit_ns;
      cycle = 0;
      random_state = 32'h1234_5678;
@@ -834,7 +844,7 @@ index 6365f12..f6382a0 100644
      rst_n = 0;
      presetn = 0;
      rst_low = 0;
-@@ -3080,8 +3730,11 @@ module ecs_tb;
+@@ -3080,8 +3740,11 @@ module ecs_tb;
      void'($value$plusargs("max_errors=%d", max_errors));
      case (test_name)
        "workload": limit_ns = 200000;
@@ -848,7 +858,7 @@ index 6365f12..f6382a0 100644
        "core_reset", "apb_reset": limit_ns = 400000;
        "overload": limit_ns = 120000;
        default: limit_ns = 60000;
-@@ -3121,6 +3774,11 @@ module ecs_tb;
+@@ -3121,6 +3784,11 @@ module ecs_tb;
        "apb_reset": test_apb_reset();
        "blocked": test_blocked();
        "retries": test_retries();
