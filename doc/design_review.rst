@@ -266,9 +266,11 @@ the patched copy that ``make eco1-src`` writes.
        until their demand meets its rate, so the wheel serves them in order
        of ``F`` (specification, section "Port scale").
      - ``test=pacing`` on the patched copy: flows 20 to 22 within 15 per mille
-       of the model (149, 76 and 75 credits), and the shares case at its end,
+       of the model (149, 76 and 75 credits), the shares case at its end,
        ten flows at weights 4:2:1 with two shapers, each against the model
-       and its weighted share.
+       and its weighted share, and the overfill step: weights 2:1:1 on a port
+       asked 1.25 and 1.4 times its rate, each flow within 15% of its share,
+       and one flow on each port asking five times its rate.
    * - E2
      - With the blocked run's 0.76 operations a cycle in use, four flows at a
        step of 4 slots polling an open port paced at 64 cycles add 0.25

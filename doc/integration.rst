@@ -2,31 +2,32 @@ Integration notes
 =================
 
 The egress credit scheduler (``ecs_top``) is delivered as a hard block for a
-seven-layer stack (M1 to M7). It holds 20 SRAM macros and 79,126 standard
-cells besides taps and fill, among them 10,316 scan flops, at a utilisation of
-56.4%, and runs its core at 850 MHz. Its die is 183.978 um wide and 220.590 um
-tall, around a core of 179.658 x 216.270 um (run "Closing run with the 20 ps
-hold margin"), with the fabric interface on the north edge, port flow control on
+seven-layer stack (M1 to M7). It holds 20 SRAM macros and 79,278 standard
+cells besides taps and fill, among them 10,313 scan flops, at a utilisation of
+56.7%, and runs its core at 850 MHz. Its die is 183.978 um wide and 220.590 um
+tall, around a core of 179.658 x 216.270 um (run "Release 1.0.2"), with the
+fabric interface on the north edge, port flow control on
 the east edge and APB, test, clocks and resets on the south edge. The ports,
 messages, registers and the visible effect of each reset are specified in
 *Egress credit scheduler interface*, and this page does not repeat them. It
 gives what you need to place the block in the chip, connect it, time it and
 bring it up.
 
-The block is signed off at release 1.0.1. ``make release`` at ``054e0c7``
-gave SIGNOFF PASS with ``signoff run signoff/ecs.toml --release`` in four
-builds (two from scratch, two moved there from ``e915206`` at the views), with
-final databases equal net for net (run "Release 1.0.1"): setup
-+1.26 ps at SS, hold +9.7 ps at FF, no slew, capacitance or fanout pin over its
-limit, a static drop of 2.64% on VSS and 1.35% on VDD, and the committed views
-equal to the rebuilt ones. Release 1.0 (``ee482f4``, run "Release run") has the
-same layout apart from the places of the ECO round's two slew buffers.
+The block is signed off at release 1.0.2. ``make release THREADS=8`` in a
+clean clone at ``6689bed`` (design commit ``b70cb3e``) gave SIGNOFF PASS with
+``signoff run signoff/ecs.toml --release`` (run "Release 1.0.2"): setup
++0.2 ps at SS, hold +6.3, +5.3 and +3.8 ps at SS, TT and FF, no slew,
+capacitance or fanout pin over its limit (worst slew 229.7 ps at SS), a static
+drop of 2.78% on VDD and 2.62% on VSS at 106.6 mW from 15 feed points of each
+rail, and the committed views equal to the rebuilt ones. Release 1.0.1
+(``054e0c7``) has the defects that release 1.0.2 mends, and its layout is not
+release 1.0.2's.
 
 Every figure names its source. Figures from the run "Closing run with the
-20 ps hold margin" (``4b5e695``) are from before the ECO round buffered two
-slew pins, and its feed points for the drop analysis differ. Figures marked
-*the committed views* were measured on the views in ``views/`` and on the files
-of the build that wrote them (``scan_chains.txt`` and the feed points of
+20 ps hold margin" (``4b5e695``) are of release 1.0's layout, not of release
+1.0.2's. Figures marked *the committed views* were measured on the views in
+``views/`` and on the files of the build that wrote them, the release build
+of run "Release 1.0.2" (its ``scan_chains.txt`` and the feed points of
 ``flow/feed_points.tcl``).
 
 Hand-off views
@@ -39,10 +40,12 @@ lines of every view name its generator (``flow/views.tcl``), the OpenROAD
 version and the last commit that changed the design inputs (``rtl``,
 ``flow``, ``scripts``, ``design.json`` and the ``Makefile``). A later commit
 that changes only documents leaves the views unchanged. The committed views
-name OpenROAD 26Q2 and the design commit of the flow they belong to. They were
-written by that flow's ``flow/views.tcl`` from the final database of the
-release run of ``ee482f4``, and the release 1.0.1 builds rebuilt them equal
-(LEF and SDC equal, Liberty within 1%).
+name OpenROAD 26Q2 and design commit ``b70cb3e``. They were written by
+``flow/views.tcl`` from the final database of the release build of run
+"Release 1.0.2" (a clean clone of ``1eb61f3``; ``6689bed`` commits its
+Liberty models, and its LEF and SDC equal those committed before), and its
+release run at ``6689bed`` rebuilt them equal (LEF and SDC equal, Liberty
+within 1%).
 
 .. list-table::
    :header-rows: 1
@@ -156,38 +159,33 @@ at about the block's mean arrival.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 26 26 26
+   :widths: 14 10 40 36
 
    * - Clock
      - Corner
      - Insertion delay, rising edge (min to max)
-     - Mean arrival at the registers
      - Source
    * - ``clk``
      - SS
-     - 215.3 to 294.3 ps
-     - 254.3 ps
+     - 209.1 to 297.2 ps
      - The committed views
    * - ``clk``
      - FF
-     - 148.7 to 210.6 ps
-     - 175.5 ps
+     - 142.9 to 218.8 ps
      - The committed views
    * - ``pclk``
      - SS
-     - 70.5 to 77.2 ps
-     - 73.8 ps
+     - 69.5 to 76.7 ps
      - The committed views
    * - ``pclk``
      - FF
-     - 49.0 to 54.7 ps
-     - 51.7 ps
+     - 47.5 to 54.2 ps
      - The committed views
 
-Sign-off measured a core clock latency of 287 ps (the mean arrival at the port
-registers at SS) and a skew of 56 ps, 20 ps of skew among the port flops at SS
-and a clock-pin slew of 49 ps at TT (run "Closing run with the 20 ps hold
-margin").
+Sign-off of run "Release 1.0.2" measured a core clock latency of 280.6 ps at
+SS, 216.6 ps at TT and 184.0 ps at FF (the mean arrival at the port
+registers), a skew of 65.2 ps, 25.6 ps of skew among the port flops at SS and
+a clock-pin slew of 56.8 ps at TT.
 
 Port timing
 -----------
@@ -357,8 +355,7 @@ limits of the models:
 - The kit has one extraction rule set, so both models rest on the same
   parasitics.
 - There is no model at TT, and none of the block's internal paths is in the
-  models. The pin over the slew limit that sign-off found inside the block (run
-  "Closing run with the 20 ps hold margin") is not visible in them.
+  models.
 
 Resets
 ------
@@ -478,12 +475,15 @@ active at equal weights. 32 ports have 43 flows each and 16 ports have 42.
        10 Gb/s shaper
 
 In the testbench run ``test=worked`` of release 1.1 (``make eco1-throughput``
-at ``c12f265``) the example sustains 599 credits per 1,000 cycles with 6
-refusals in 50,000 cycles. Where each port's flows are numbered consecutively
-and activated in random order (``test=worked_grouped``), it sustains 598 with
-141 refusals, and 598 to 602 over 18 seeds of the random order. With the even
-ports held by ``fc_xoff`` the odd ports get 301 against their demand of 300
-(``test=worked_xoff``).
+at ``0c0b73b``) the example sustains 599 credits per 1,000 cycles with 6
+refusals in 50,000 cycles, and 596 to 599 when the activation starts 0 to 50
+cycles later. Where each port's flows are numbered consecutively and activated
+in random order (``test=worked_grouped``), it sustains 598 with 141 refusals,
+and 596 to 602 over 50 seeds of the random order. Flows that share slots lose
+more than one slot per credit, so plan for 99% of the rate that the weights
+give (*Egress credit scheduler specification*, section "Throughput"). With the
+even ports held by ``fc_xoff`` the odd ports get 301 against their demand of
+300 (``test=worked_xoff``).
 
 With two weights the window narrows. If 22 of a port's 43 flows have weight 2
 and 21 have weight 1, then *W* is 65 and the light flows need 80 x 65 / 4 =
@@ -530,7 +530,7 @@ per rail every 8 um), and every feed point lies on a strap of its own net.
      - Source
    * - Block power with the workload's activity, TT
      - 106.6 mW, about 152 mA at 0.7 V
-     - Run "Closing run with the 20 ps hold margin"
+     - Sign-off on the routed design of run "Release 1.0.2"
    * - Static drop from the feed points to the cells, VDD
      - 2.78% (19.5 mV) at 106.6 mW
      - Sign-off on the routed design of run "Release 1.0.2"
@@ -545,7 +545,7 @@ per rail every 8 um), and every feed point lies on a strap of its own net.
      - The specification's figures
    * - Macro power in the block power and the drop
      - 4.92 mW per 256x64 macro and 3.92 mW per 256x32 macro, 90.4 mW in all
-     - Run "Closing run with the 20 ps hold margin"
+     - Sign-off on the routed design of run "Release 1.0.2"
 
 Shared evenly, 152 mA is about 10.1 mA a feed point of either rail
 (derived). Sign-off counted each macro at the specification's figure plus the
@@ -570,23 +570,19 @@ stays in one clock domain.
      - Clock
      - Length
      - Output
-   * - 0, 1, 3, 4, 6
+   * - 0 to 7
      - ``clk``
      - 1,258 flops
      - as shifted in
-   * - 2, 5, 7
-     - ``clk``
-     - 1,259 flops
-     - inverted
    * - 8
      - ``pclk``
      - 249 flops
      - inverted
 
-The lengths are those of ``scan_chains.txt`` of run "Closing run with the 20
-ps hold margin", and the netlist of the committed views has the same chains
-(10,316 scan flops in all). A load of the longest chain takes 1,259 cycles,
-12.6 us. Every stage inverts,
+The lengths are those of ``scan_chains.txt`` of the release build of run
+"Release 1.0.2", whose views are committed (10,313 scan flops in all), and
+that build's own checks shifted all nine chains of its final netlist. A load of
+the longest chain takes 1,258 cycles, 12.6 us. Every stage inverts,
 because the kit's ``SDFH`` scan flop has only a ``QN`` output, so a chain of
 odd length delivers its input inverted. Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``, and its order is in the netlist (``ecs_top.v``). The SRAM
@@ -610,26 +606,28 @@ derives the stack from the installed kit, and the flow uses nothing else:
   decks apply as they are.
 
 ``flow/check_layers.py`` finds no shape on V7, M8, V8, M9 or V9 in the GDS and
-no pin or obstruction on them in the LEF abstract (run "Closing run with the
-20 ps hold margin" and the committed views).
+no pin or obstruction on them in the LEF abstract of the release build of run
+"Release 1.0.2", whose views are committed.
 
 Release 1.1
 -----------
 
-Release 1.1 (weighted shares within a full port, as an ECO on the routed
-database of release 1.0.1) is not delivered: its layout ECO routes but misses
-setup (run "Release 1.1 layout ECO"), so there are no 1.1 views, and the views
-above are release 1.0.1's. What 1.1 is to change for you, as built so far:
+Release 1.1 (weighted shares within a full port) is not delivered. Its layout
+ECO was written for the routed database of release 1.0.1 and misses setup in
+the P2 scaled step (run "Release 1.1 layout ECO"), and no ECO has been written
+for release 1.0.2's database. There are no 1.1 views, and the views above are
+release 1.0.2's. What 1.1 is to change for you, as built so far:
 
 - The LEF abstract is to stay byte for byte that of ``views/ecs_top.lef``: the
   ECO keeps the ports, their pins and order, and the outline, and sign-off is
   to compare 1.1's abstract with the committed one. The 1.1 timing models and
   constraints are to come in ``views/eco1/``.
-- The 399 new registers join the scan chains after registers of the emitter
-  and P3. In the routed run the chains had 1,258, 1,258, 1,259, 1,258, 1,296,
-  1,372, 1,410, 1,355 and 249 flops (chains 0 to 8), so a load of the longest
-  chain would take 1,410 cycles instead of 1,259. The final lengths will be
-  those of 1.1's ``scan_chains.txt``.
+- The 653 registers that the present patches add (*Egress credit scheduler
+  specification*, section "Port scale hardware") are to join the scan chains,
+  which lengthens them. In the layout ECO on release 1.0.1's database, an
+  earlier form of the patches added 399 registers, and the longest chain grew
+  from 1,259 to 1,410 flops. The final lengths will be those of 1.1's
+  ``scan_chains.txt``.
 - The ports, the register map and the formats do not change. The scheduling
   rule within a full port changes as the specification's section "Port scale"
   gives; its figures are in the README's section "Release 1.1".

@@ -309,3 +309,13 @@ beside this table.
      -
      - worked example with grouped flows 598 (595 before); bank order 670 (619 before)
      - `Release 1.1 port scale <19_release_1_1_port_scale.rst>`_
+   * - release 1.1 at a small overfill, and the throughput floors
+     - ``0c0b73b``, ``6567fff``
+     - testbench (``make eco1-throughput``, ``make ci-eco1``) and model
+     -
+     -
+     -
+     -
+     -
+     - weights 2:1:1 at 1.25 times a port's rate: flow 200 at 492 to 498 per mille (400 before); floors of 99% of demand and 640 for the bank order
+     - `Release 1.1 at a small overfill <20_release_1_1_overfill.rst>`_
