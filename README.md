@@ -70,7 +70,7 @@ Release 1.0.1's figures are from its release builds of `054e0c7` (run "Release 1
 
 - Release 1.0.2's layout does not repeat exactly between builds on machines of the same kind: the release build's Liberty models differed from an earlier build's by more than 1% at some input pins, so a release on a new machine needs `make handoff` and `make record` on its own build first, as `6689bed` did.
 - The drop passes at 2.78% with the workload's activity, but only with 0.2 points to spare on VDD; the estimate of `flow/ir.tcl` at a uniform activity of 0.2 reads 4.07% at one 30 x 30 um spot at the die centre, so a workload with much more logic activity there than the bench's could pass 3%.
-- CI took 21 to 38 minutes against an aim of 20 (`.ci/run` from clean clones with an empty HOME, last 2,242 s at `621bd87`); the flow through global placement sets that time.
+- CI took 21 to 38 minutes against an aim of 20 (`.ci/run` from clean clones with an empty HOME, last 1,989 s at `085cd13`); the flow through global placement sets that time.
 - Detailed routing repeats on this machine but did not on another machine of the same kind, for a cause not found (run "Release 1.0.1"). The ECO round closes on any routing: it pads its new cells, moves them away from a pin that loses its access point (DRT-1231), and routes what a pass leaves with markers again in sessions of its own, up to three times. No scripted case makes the router stop with DRT-1231.
 - Shares within a port whose credit queue is full are inverted in release 1.0: weights 2:1:1 on a port asked for twice its rate got 34, 133 and 133 of 300 credits (`test=pacing` at `9fdf188`). Release 1.1 corrects it and is not laid out.
 - Weights erode under overload: the class at twice the weight got 610 per mille of the credits against 667 (`test=overload` at `9fdf188`), a limit stated in the specification ("Limits of weighted sharing").
