@@ -189,16 +189,18 @@ Rule chosen in the model
 Every variant kept a flow's third refusal in a row as a reason to raise, and added a per-port
 count of the other paced refusals at ``s`` = 1 that raises at *K*. Without the third-refusal
 reason, a count of 16 failed at interval 24 and twice the rate (flow 200 at 2 per mille at one
-phase). Counts of 3, 4, 8, 16 and 32 all mended the sweep above in the model, and none moved the
-model's ``pacing``, ``shares``, ``blocked``, ``workload_bank``, ``worked``, ``worked_grouped`` or
-``subslot`` figures by more than a few credits. The model cannot show how often bursts of flows
+phase). Counts of 3, 4, 8, 16 and 32 all mended the sweep above in the model. Counts of 4, 6, 8
+and 16, and the chosen 32 with its clear, kept the model's ``pacing``, ``shares``, ``blocked``,
+``workload_bank``, ``worked``, ``worked_xoff``, ``worked_port``, ``worked_grouped`` and
+``subslot`` figures within a few credits of ``c12f265``'s at six phases. The model cannot show how often bursts of flows
 that fall due together raise the scale, so *K* was chosen on the bench.
 
 Trials on the bench
 -------------------
 
-Each trial is a copy of the patched RTL with the count's width and clear changed, built beside
-the bench of ``0c0b73b``'s tests (kept outside the repository). ``worked`` is ``test=worked``,
+Each trial is a copy of the patched RTL with the count's width and clear changed, built with the
+testbench as it stood before ``0c0b73b`` (the same ``worked``, ``worked_grouped`` and overfill
+steps; the copies are kept outside the repository). ``worked`` is ``test=worked``,
 ``grouped`` is ``test=worked_grouped`` over ``+seed=1`` to ``50``, ``overfill`` is flow 200's share
 at 1.25 times the rate at the three start times.
 
@@ -237,13 +239,13 @@ at 1.25 times the rate at the three start times.
 
 With a count of 8, a copy that printed each raise showed 45 of its 49 raises by the count in the
 15,000 cycles after the worked example's last activation. Those raises moved the flows' finish
-times, and later bursts then raised the scale by the third-refusal rule: 200 raises in all, 22
-of them in the measured window. A count that any idle token clears lets a port at 1.25 times its
-rate fall back to ``s`` = 1 with its count cleared whenever a token finds its queue empty at
-``s`` = 9/8, and the port then waits for the count again, which cost flow 200 up to 6% of its
-share with a count of 32. With the clear only at ``s`` = 1, that port's count stays at 31 and its
-next refusal raises the scale again. The chosen rule leaves the worked example and its grouped form exactly as ``c12f265`` did
-and mends every load of the sweep.
+times, and later bursts then raised the scale by the third-refusal rule: 200 raises in all, 22 of
+them in the measured window. A count that any idle token clears lets a port at 1.25 times its rate
+fall back to ``s`` = 1 with its count cleared whenever a token finds its queue empty at ``s`` =
+9/8, and the port then waits for the count again, which cost flow 200 up to 6% of its share with a
+count of 32. With the clear only at ``s`` = 1, that port's count stays at 31 and its next refusal
+raises the scale again. The chosen rule leaves the worked example and its grouped form exactly as
+``c12f265`` did and mends every load of the sweep.
 
 Mend (``0c0b73b``)
 ------------------
@@ -252,7 +254,7 @@ Mend (``0c0b73b``)
   request (``scale_count``, registered in P4). The emitter counts them per port in five bits
   (``refusal_count``), and the 32nd raises the scale. A pacer token that finds no credit queued or
   in flight at ``s`` = 1 clears the count. 240 flops in the emitter and one in P4; the patched
-  copy lints clean.
+  copy of ``6567fff`` lints clean (``verilator --lint-only -Wall`` as ``make lint``).
 - Model: the same rule, and the case ``overfill`` with the two loads of the table above.
 - Bench: ``test_overfill``, a step of ``test=pacing`` after ``test_scale``, runs both loads at the
   three start times and holds each flow within 15% of its weighted share, then puts one flow at a
@@ -278,7 +280,7 @@ and mutants pass; mutants 27 of 30, control 18 of 20. The control survivors:
 - The clear of port 25's count writes 2 instead of 0, so that port raises its scale at the 30th
   refusal after an empty queue at ``s`` = 1 instead of the 32nd. No test tells 30 from 32: the
   single flow's port sends a credit on every token either way, and the refusals before the scale
-  settles (about 50) stay above 32. Not proved equivalent.
+  settles (at least 50 on every port) stay above 32. Not proved equivalent.
 
 Throughput floors
 -----------------
