@@ -157,8 +157,8 @@ and leave the scale alone. Two signs raise it there. A flow refused twice or
 more in a row before, after waits of one and two token intervals, shows a queue
 that has stayed full for about three tokens. A count of refusals shows a queue
 that has not emptied at ``s`` = 1 for 32 refusals: the emitter counts the
-port's refusals at ``s`` = 1 in five bits, and a token that finds no credit
-queued or in flight while ``s`` is 1 clears the count. The first sign alone
+port's refusals at ``s`` = 1, and a token that finds no credit queued or in
+flight while ``s`` is 1 clears the count. The first sign alone
 misses a steady overfill of a few tens of percent, or a single flow that asks
 more than its port's rate, because in the token interval that a refused flow
 waits a token frees the queue and the flow is granted before its third refusal.
@@ -1343,9 +1343,8 @@ Throughput
        flows ask
      - 599 credits in 1,000 cycles and 6 refusals in 50,000 cycles, testbench
        run ``test=worked`` at ``0c0b73b``, and 596 to 599 with ``+delay=0`` to
-       ``50`` (26 runs). Flows that each lost one slot per credit would get
-       599.3. Flows that share slots lose more, and how much depends on the
-       order of activation (section "Limits of weighted sharing")
+       ``50`` (26 runs). The basis of the floor is in section "Limits of
+       weighted sharing"
    * - The same with each port's flows numbered consecutively, activated in
        random order (release 1.1)
      - 0.594 a cycle, at least 99% of the 600 credits in 1,000 cycles that the
