@@ -11,15 +11,22 @@ ROUTE_REPAIR_PASSES ?= 5
 # 15.5 ps at FF on the routed design of 925e97b)
 HOLD_MARGIN ?= 20
 SETUP_REPAIR_TNS ?= 10
-# Repair what global-route repair left, on the routed design's own extraction, which gave sign-off's
-# hold slack to the picosecond on that design; the margin covers the rerouted nets
+# Repair what global-route repair left, on the routed design's own extraction
 ECO_ROUND ?= 1
 ECO_HOLD_MARGIN ?= 5
-# Setup margin (ps) and slew margin (%) of the round: on the routed design of dddcb6a's inputs the
-# flow's extraction read +3.0 ps setup at SS where sign-off read -1.7 ps, and pins the round had
-# left under 245 ps read up to 266.5 ps at sign-off, 6.6% over the limit of 250 ps
-ECO_SETUP_MARGIN ?= 8
+# Setup margin (ps) and slew margin (%) of a round's repairs. On the routed design of the release
+# 1.0.2 layout, a round with a setup margin of 16 ps repaired 67 endpoints (27 cells resized, 26 of
+# them to a faster threshold voltage) and, routed again, read +16.9 ps at SS on its own extraction.
+# On dddcb6a's inputs, pins that a round had left under 245 ps read up to 266.5 ps at sign-off,
+# 6.6% over the limit of 250 ps, after the round's routing.
+ECO_SETUP_MARGIN ?= 16
 ECO_SLEW_MARGIN ?= 10
+# Rounds of repair and routing at most, and the slack (ps) with which the routed design's own
+# extraction ends them. Read as sign-off reads it, that extraction gave sign-off's setup slack at SS
+# on the release 1.0.2 database (+0.2 ps both) and hold 0.5 to 0.7 ps above sign-off's.
+ECO_ROUNDS ?= 3
+ECO_ACCEPT_SETUP ?= 2
+ECO_ACCEPT_HOLD ?= 2
 # Free sites on each side of a new cell, so that no old neighbour loses pin access, and the routing
 # passes after the first, each in a session of its own, before the round fails
 ECO_PADDING ?= 2
@@ -43,7 +50,8 @@ BACKEND_COMMON := flow/corners.tcl $(ECS)/objects/vars.tcl flow/ecs_func.sdc flo
 # from global routing on
 REPAIR_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS)
 ECO_SETTINGS := ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PADDING=$(ECO_PADDING) ECO_MARKER_ROUNDS=$(ECO_MARKER_ROUNDS) \
-  ECO_EDIT_TCL=$(ECO_EDIT_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+  ECO_EDIT_TCL=$(ECO_EDIT_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) \
+  ECO_ACCEPT_SETUP=$(ECO_ACCEPT_SETUP) ECO_ACCEPT_HOLD=$(ECO_ACCEPT_HOLD)
 ROUTE_SETTINGS := ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) \
   ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)
 define settings
@@ -112,15 +120,17 @@ $(eval $(call stamp,extract,$(ECS)/5_route.odb flow/extract.tcl $(BACKEND_COMMON
 $(ECS)/5_route.spef: $(STAMPS)/extract
 	$(call BACKEND,extract,$(ECS)/5_route.odb,$@,extract)
 
-# Repair what is left on the routed design and route the changed nets again
-# flock refuses a second copy of the round in the same build folder.
+# Repair what is left on the routed design and route it again, in rounds that end when the routed
+# design's own extraction meets the acceptance limits (flow/eco_rounds.sh)
+# flock refuses a second copy of the rounds in the same build folder.
 $(eval $(call stamp,eco,$(ECS)/5_route.odb $(ECS)/5_route.spef flow/eco.tcl flow/eco_route.tcl flow/eco_passes.sh \
-  $(BACKEND_COMMON) $(STAMPS)/eco_settings.txt $(ECO_EDIT_TCL)))
+  flow/eco_rounds.sh flow/eco_check.tcl flow/parasitics.tcl flow/extract.tcl $(BACKEND_COMMON) $(STAMPS)/eco_settings.txt $(ECO_EDIT_TCL)))
 $(ECS)/5_3_eco.odb: $(STAMPS)/eco
-	$(call BACKEND,eco,$(ECS)/5_route.odb,$(ECS)/5_2_eco.odb,eco,ECO_SPEF=$(ECS)/5_route.spef $(ECO_SETTINGS),flock --nonblock --conflict-exit-code 75 $(ECS)/eco.lock)
-	@FLOW_VARS=$(ECS)/objects/vars.tcl ECS_BUILD=$(ECS) BACKEND_THREADS=$(BACKEND_THREADS) $(ECO_SETTINGS) \
+	@set -o pipefail; echo "backend: eco from $(ECS)/5_route.odb"; start=$$(date +%s); \
+	  FLOW_VARS=$(ECS)/objects/vars.tcl ECS_BUILD=$(ECS) BACKEND_THREADS=$(BACKEND_THREADS) $(ECO_SETTINGS) \
 	  flock --nonblock --conflict-exit-code 75 $(ECS)/eco.lock \
-	  flow/eco_passes.sh $(ECS)/5_2_eco.odb $@ $$(( $(ECO_MARKER_ROUNDS) + 1 )) $(ECS)/logs
+	  flow/eco_rounds.sh $(ECS)/5_route.odb $(ECS)/5_route.spef $@ $(ECO_ROUNDS) || exit 1; \
+	  echo "backend: eco done in $$(( $$(date +%s) - start )) s"
 
 eco: $(ECS)/5_3_eco.odb
 

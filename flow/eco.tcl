@@ -1,8 +1,10 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 read_corners {slow fast}
-read_design $::env(STAGE_IN)
+# Read the routed design with its own extraction at both corners
+read_design_parasitics $::env(STAGE_IN) $::env(ECO_SPEF) {slow fast}
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(ECS_BUILD)/reports
@@ -10,10 +12,6 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set padding $::env(ECO_PADDING)
 
-# Read the routed design's own extraction at both corners
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
 report_corner_slack "eco: before"
 
 # Record each cell's master and place, and each net's pins
@@ -140,16 +138,23 @@ if {$unguided ne {}} {
     error "eco: [llength $unguided] nets to route have no global route, for example [lrange $unguided 0 4]"
 }
 
-# Take the non-default rules off every clock net, not only the rerouted ones
-# With the rules kept, the round on the routed design of 925e97b ended with 640 spacing markers on
-# 165 clock nets, 415 of them against a rail at M1 and M2 pin stubs that the first route had
-# accepted, while the round had touched 214 nets, mostly its hold buffers' data nets. The rule is
-# the tree's own spacing choice, not a process rule, and the wires already drawn keep their spacing.
+# Remove every signal wire, keeping the guides and the clock tree's non-default rules
+# The detailed router routes every net again from its guide, not only the touched ones: on the
+# routed design of the release 1.0.2 layout, the first pass of a round stopped with DRT-1231 at pin
+# access (a pin that the old wires of its neighbours blocked), having removed every wire, and the
+# next pass routed all 79,678 nets from their guides. Removing the wires here lets the first pass
+# route them. With the clock nets' rules taken off in that routing, the trunk nets gained 20 to 70%
+# of capacitance and a register 13 ps of clock latency, and setup at SS fell from the round's
+# +11.2 ps to +0.2 ps on a path that the round had not touched; with the rules kept, the same round
+# routed without markers and its clock nets' capacitance changed by 2 fF in all.
+set removed 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
     }
 }
+puts "eco: wires of $removed nets removed for routing"
 
 # Write the placed and globally routed round, with the names of its new cells, for the routing passes
 # Each routing pass runs in a session of its own (flow/eco_route.tcl): a second detailed_route in
@@ -165,4 +170,4 @@ set channel [open [file rootname $::env(STAGE_OUT)].state w]
 puts $channel "route"
 close $channel
 write_db $::env(STAGE_OUT)
-puts "eco: placed and globally routed, [llength $touched] nets to route in detail"
+puts "eco: placed and globally routed, [llength $touched] nets changed, every net to route in detail"
