@@ -2,10 +2,10 @@ Integration notes
 =================
 
 The egress credit scheduler (``ecs_top``) is delivered as a hard block for a
-seven-layer stack (M1 to M7). It holds 20 SRAM macros and 79,278 standard
+seven-layer stack (M1 to M7). It holds 20 SRAM macros and 79,279 standard
 cells besides taps and fill, among them 10,313 scan flops, at a utilisation of
 56.7%, and runs its core at 850 MHz. Its die is 183.978 um wide and 220.590 um
-tall, around a core of 179.658 x 216.270 um (run "Release 1.0.2"), with the
+tall, around a core of 179.658 x 216.270 um (run "ECO rounds"), with the
 fabric interface on the north edge, port flow control on
 the east edge and APB, test, clocks and resets on the south edge. The ports,
 messages, registers and the visible effect of each reset are specified in
@@ -13,22 +13,25 @@ messages, registers and the visible effect of each reset are specified in
 gives what you need to place the block in the chip, connect it, time it and
 bring it up.
 
-The block is signed off at release 1.0.2. ``make release THREADS=8`` in a
-clean clone at ``6689bed`` (design commit ``b70cb3e``) gave SIGNOFF PASS with
-``signoff run signoff/ecs.toml --release`` (run "Release 1.0.2"): setup
-+0.2 ps at SS, hold +6.3, +5.3 and +3.8 ps at SS, TT and FF, no slew,
-capacitance or fanout pin over its limit (worst slew 229.7 ps at SS), a static
-drop of 2.78% on VDD and 2.62% on VSS at 106.6 mW from 15 feed points of each
-rail, and the committed views equal to the rebuilt ones. Release 1.0.1
+The block is signed off at release 1.0.2, on the layout of design commit
+``b0de54f``. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on that build gave
+SIGNOFF PASS (run "ECO rounds"): setup +11.5 ps at SS, hold +12.5, +11.3 and
++6.4 ps at SS, TT and FF, no slew, capacitance or fanout pin over its limit
+(worst slew 223.5 ps at SS), a static drop of 2.78% on VDD and 2.62% on VSS at
+106.6 mW from 15 feed points of each rail, and the committed views equal to the
+rebuilt ones. ``make release THREADS=8`` at ``68b5fc0`` on the same build then gave SIGNOFF
+PASS with ``--release`` (30 checks). The earlier layout of release 1.0.2 (design commit
+``b70cb3e``, run "Release 1.0.2") was replaced because its ECO round left it
+with +0.2 ps of setup on one machine and -5.5 ps on others. Release 1.0.1
 (``054e0c7``) has the defects that release 1.0.2 mends, and its layout is not
 release 1.0.2's.
 
 Every figure names its source. Figures from the run "Closing run with the
 20 ps hold margin" (``4b5e695``) are of release 1.0's layout, not of release
 1.0.2's. Figures marked *the committed views* were measured on the views in
-``views/`` and on the files of the build that wrote them, the release build
-of run "Release 1.0.2" (its ``scan_chains.txt`` and the feed points of
-``flow/feed_points.tcl``).
+``views/`` and on the files of the build that wrote them, the build of design
+commit ``b0de54f`` in run "ECO rounds" (its ``scan_chains.txt`` and the feed
+points of ``flow/feed_points.tcl``).
 
 Hand-off views
 --------------
@@ -40,12 +43,13 @@ lines of every view name its generator (``flow/views.tcl``), the OpenROAD
 version and the last commit that changed the design inputs (``rtl``,
 ``flow``, ``scripts``, ``design.json`` and the ``Makefile``). A later commit
 that changes only documents leaves the views unchanged. The committed views
-name OpenROAD 26Q2 and design commit ``b70cb3e``. They were written by
-``flow/views.tcl`` from the final database of the release build of run
-"Release 1.0.2" (a clean clone of ``1eb61f3``; ``6689bed`` commits its
-Liberty models, and its LEF and SDC equal those committed before), and its
-release run at ``6689bed`` rebuilt them equal (LEF and SDC equal, Liberty
-within 1%).
+name OpenROAD 26Q2 and design commit ``b0de54f``. They were written by
+``flow/views.tcl`` from the final database of the build of run "ECO rounds"
+(a clean build of ``2663620`` whose ECO rounds ran again at ``b0de54f``;
+``68b5fc0`` commits them), and that build's sign-off found them equal to its
+own (LEF and SDC equal, Liberty within 1%). Their LEF and SDCs differ from the
+earlier release 1.0.2 views only in the design commit of their header; the
+Liberty models differ in their timing.
 
 .. list-table::
    :header-rows: 1
@@ -167,25 +171,25 @@ at about the block's mean arrival.
      - Source
    * - ``clk``
      - SS
-     - 209.1 to 297.2 ps
+     - 205.1 to 291.3 ps
      - The committed views
    * - ``clk``
      - FF
-     - 142.9 to 218.8 ps
+     - 140.0 to 214.1 ps
      - The committed views
    * - ``pclk``
      - SS
-     - 69.5 to 76.7 ps
+     - 68.9 to 76.6 ps
      - The committed views
    * - ``pclk``
      - FF
-     - 47.5 to 54.2 ps
+     - 47.2 to 54.3 ps
      - The committed views
 
-Sign-off of run "Release 1.0.2" measured a core clock latency of 280.6 ps at
-SS, 216.6 ps at TT and 184.0 ps at FF (the mean arrival at the port
-registers), a skew of 65.2 ps, 25.6 ps of skew among the port flops at SS and
-a clock-pin slew of 56.8 ps at TT.
+Sign-off of run "ECO rounds" measured a core clock latency of 271.0 ps at
+SS, 209.6 ps at TT and 178.3 ps at FF (the mean arrival at the port
+registers), a skew of 60.5 ps, 23.8 ps of skew among the port flops at SS and
+a clock-pin slew of 58.0 ps at TT.
 
 Port timing
 -----------
@@ -279,63 +283,64 @@ pin. Clock to output is given at 11.52 fF at SS and at 1.44 fF at FF.
      - Hold, FF
      - Clock to output, SS max and FF min
    * - ``fs_valid``, ``fs_data``
-     - 109.4 ps
-     - -15.4 ps
-     - 87.3 ps
-     - 97.6 ps
+     - 19.6 ps
+     - -50.0 ps
+     - 136.8 ps
+     - 119.8 ps
      -
    * - ``cr_ready``
-     - 174.0 ps
-     - 63.1 ps
-     - 120.2 ps
-     - 110.0 ps
+     - 106.4 ps
+     - 11.8 ps
+     - 118.1 ps
+     - 94.9 ps
      -
    * - ``fc_xoff``
-     - 16.3 ps
-     - -56.7 ps
-     - 79.4 ps
-     - 94.3 ps
+     - -64.0 ps
+     - -86.9 ps
+     - 137.2 ps
+     - 119.6 ps
      -
    * - ``scan_in[7:0]``
-     - 21.3 ps
-     - -42.0 ps
-     - 100.1 ps
-     - 93.1 ps
+     - 20.6 ps
+     - -47.7 ps
+     - 188.3 ps
+     - 132.0 ps
      -
    * - ``fs_ready``, ``cr_valid``
      -
      -
      -
      -
-     - 660.8 ps, 373.1 ps
+     - 605.4 ps, 344.0 ps
    * - ``cr_data``
      -
      -
      -
      -
-     - 448.5 ps, 251.3 ps
+     - 426.3 ps, 236.4 ps
    * - ``scan_out[7:0]``
      -
      -
      -
      -
-     - 505.0 ps, 243.5 ps
+     - 492.3 ps, 234.4 ps
    * - APB inputs, ``scan_in[8]``
-     - 793.5 ps
-     - 392.1 ps
-     - 0.6 ps
-     - 16.8 ps
+     - 750.8 ps
+     - 360.5 ps
+     - -9.5 ps
+     - 10.2 ps
      -
    * - APB outputs, ``scan_out[8]``
      -
      -
      -
      -
-     - 273.2 ps, 120.3 ps
+     - 317.1 ps, 119.5 ps
 
-Note that the inputs on ``clk`` need up to 120 ps of hold after the edge at the
-clock pin (``cr_ready`` at SS), because the insertion delay inside the block is
-longer than the delay that hold repair put in front of the pin flops. Your
+Note that the inputs on ``clk`` need up to 188 ps of hold after the edge at the
+clock pin (``scan_in[7:0]`` at SS; 137 ps for ``fs_valid``, ``fs_data`` and
+``fc_xoff``), because the insertion delay inside the block is longer than the
+delay that hold repair put in front of the pin flops. Your
 launching flops and wires must cover it, or your hold repair must. Know these
 limits of the models:
 
@@ -530,13 +535,13 @@ per rail every 8 um), and every feed point lies on a strap of its own net.
      - Source
    * - Block power with the workload's activity, TT
      - 106.6 mW, about 152 mA at 0.7 V
-     - Sign-off on the routed design of run "Release 1.0.2"
+     - Sign-off on the routed design of run "ECO rounds"
    * - Static drop from the feed points to the cells, VDD
      - 2.78% (19.5 mV) at 106.6 mW
-     - Sign-off on the routed design of run "Release 1.0.2"
+     - Sign-off on the routed design of run "ECO rounds"
    * - Static drop from the feed points to the cells, VSS
      - 2.62% at 106.6 mW
-     - Sign-off on the routed design of run "Release 1.0.2"
+     - Sign-off on the routed design of run "ECO rounds"
    * - The specification's limit for the drop
      - 3% per rail (21 mV)
      -
@@ -545,7 +550,7 @@ per rail every 8 um), and every feed point lies on a strap of its own net.
      - The specification's figures
    * - Macro power in the block power and the drop
      - 4.92 mW per 256x64 macro and 3.92 mW per 256x32 macro, 90.4 mW in all
-     - Sign-off on the routed design of run "Release 1.0.2"
+     - Sign-off on the routed design of run "ECO rounds"
 
 Shared evenly, 152 mA is about 10.1 mA a feed point of either rail
 (derived). Sign-off counted each macro at the specification's figure plus the
@@ -579,9 +584,9 @@ stays in one clock domain.
      - 249 flops
      - inverted
 
-The lengths are those of ``scan_chains.txt`` of the release build of run
-"Release 1.0.2", whose views are committed (10,313 scan flops in all), and
-that build's own checks shifted all nine chains of its final netlist. A load of
+The lengths are those of ``scan_chains.txt`` of the build of run "ECO
+rounds", whose views are committed (10,313 scan flops in all), and that
+build's own checks shifted all nine chains of its final netlist. A load of
 the longest chain takes 1,258 cycles, 12.6 us. Every stage inverts,
 because the kit's ``SDFH`` scan flop has only a ``QN`` output, so a chain of
 odd length delivers its input inverted. Chain *n* runs from ``scan_in[n]`` to
@@ -606,8 +611,8 @@ derives the stack from the installed kit, and the flow uses nothing else:
   decks apply as they are.
 
 ``flow/check_layers.py`` finds no shape on V7, M8, V8, M9 or V9 in the GDS and
-no pin or obstruction on them in the LEF abstract of the release build of run
-"Release 1.0.2", whose views are committed.
+no pin or obstruction on them in the LEF abstract of the build of run "ECO
+rounds", whose views are committed.
 
 Release 1.1
 -----------

@@ -1464,13 +1464,22 @@ The repairs keep these margins:
      - 20 ps, the largest amount by which the global-route estimate exceeded
        sign-off's slack on an endpoint near zero (20.8 ps at SS, 15.5 ps at FF,
        run "Hold margin from global-route estimates")
-   * - Hold, in the ECO round on the routed design
-     - 5 ps, for the nets that the round routes again, since the round's own
-       extraction gave sign-off's slack exactly
-   * - Slew and capacitance, in the ECO round
-     - 2% of the limit, for the same reason
+   * - Hold, in the ECO rounds on the routed design
+     - 5 ps
+   * - Slew, in the ECO rounds
+     - 10% of the limit, and 2% for capacitance
    * - Setup
-     - 0 ps at every stage
+     - 0 ps up to global routing, 16 ps in the ECO rounds
+   * - End of the ECO rounds
+     - setup and hold of at least 2 ps and no slew, capacitance or fanout
+       violation on the routed design's own extraction, read as sign-off
+       reads it, after at most three rounds
+
+Each ECO round repairs on the extraction of the last routed design and routes
+every net again from its global route, keeping the clock tree's non-default
+rules; the next round reads the new routing. On the two routed designs
+compared, that check read sign-off's setup slack at SS to 0.1 ps, and hold
+within 1.0 ps of sign-off's, up to 1.0 ps above it at FF (run "ECO rounds").
 
 IR drop
 ~~~~~~~

@@ -319,3 +319,13 @@ beside this table.
      -
      - weights 2:1:1 at 1.25 times a port's rate: flow 200 at 492 to 498 per mille (400 before); floors of 99% of demand and 640 for the bank order
      - `Release 1.1 at a small overfill <20_release_1_1_overfill.rst>`_
+   * - ECO rounds: the routed result judged before sign-off, release 1.0.2 laid out again
+     - ``b0de54f``, ``68b5fc0``
+     - sign-off with ``--record`` (PASS, 29 checks), then ``make release`` (PASS, 30 checks) and the own checks
+     - +11.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 79,279 cells; IR 2.78%; two ECO rounds
+     - `ECO rounds <21_eco_rounds.rst>`_
