@@ -181,12 +181,14 @@ unit-reset-x: models
 	MODELS=$(MODELS_FILE) tests/reset_x/run.sh
 
 own-checks: unit-tests $(ECS)/6_final.gds
+	@$(MAKE) --no-print-directory stages-check
 	tests/scan/run.sh $(CHECKS_DB) $(ECS)/scan_chains.txt
 	python3 scripts/check_vt_share.py $(ECS)/6_final.v
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CHECKS_DB)
 
 # Landing checks: sign-off's function group, the own unit tests, the flow through global placement
-# with its gates and the floorplan check, then the early sign-off of the placed database
+# with its gates and the floorplan check, then the early sign-off of the placed database and the
+# placed stages held to the fingerprints of the build that made the committed views
 # The three parts run side by side on 4 + 3 + 8 threads, which the CI machine's 15 cores hold. The
 # unit tests take one thread each, three at a time. The flow keeps the 8 threads of make place, so
 # that CI gates the same placement as the back end.
@@ -195,7 +197,7 @@ CI_UNIT_JOBS ?= 3
 CI_FLOW_THREADS ?= 8
 CI_LOGS := $(BUILD)/ci/logs
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: ci ci-function ci-units ci-early
+.PHONY: ci ci-function ci-units ci-early ci-repeat
 
 # Run a part into its log, then show the whole log and the verdict
 define ci_part
@@ -209,7 +211,7 @@ endef
 # the flow's progress shows while the other parts run
 ci:
 	@start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -j 3 --output-sync=line --keep-going ci-function ci-units ci-early $(CI_ECO_PARTS) \
+	  if $(MAKE) --no-print-directory -j 3 --output-sync=line --keep-going ci-function ci-units ci-early ci-repeat $(CI_ECO_PARTS) \
 	    FLOW_THREADS=$(CI_FLOW_THREADS); then \
 	    echo "ci: PASS in $$(( $$(date +%s) - start )) s"; \
 	  else \
@@ -227,6 +229,12 @@ ci-units: models
 
 ci-early: ci-flow
 	$(call ci_part,early,signoff run signoff/ecs.toml --early $(ECS)/scan_stitch.odb -j $(FLOW_THREADS) --out $(BUILD)/ci/early)
+
+# The stages that CI builds, held to the committed build's fingerprints
+CI_REPEAT_STAGES := synthesis floorplan global_place scan_stitch
+CI_REPEAT = $(MAKE) --no-print-directory stages-check STAGES="$(CI_REPEAT_STAGES)"
+ci-repeat: ci-flow
+	$(call ci_part,repeat,$(CI_REPEAT))
 
 # Whole rebuild to GDS and the views, then sign-off and the own checks
 # The own checks run whatever the verdict; SIGNOFF_ARGS=--record writes runs/signoff.csv

@@ -170,18 +170,33 @@ $(VIEW_FILES) &: $(STAMPS)/views
 
 views: $(ECS)/6_final.gds $(VIEW_FILES)
 
+# Fingerprints of every stage's result, which make handoff commits beside the views, so that a
+# rebuild can be held to the build that made them stage by stage (make stages-check)
+STAGE_RESULTS := $(addprefix $(ECS)/,results/1_synth.v scan_swap.odb global_place.odb scan_stitch.odb \
+  detail_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 5_route.spef 5_3_eco.odb 6_final.odb)
+$(ECS)/stages.txt: $(STAGE_RESULTS) scripts/stage_fingerprints.py $(STAMPS)/views_commit.txt
+	python3 scripts/stage_fingerprints.py write $(ECS) $(DESIGN_COMMIT) $@
+stages: $(ECS)/stages.txt
+
 # Copy the views that chip integration takes into the committed folder, which sign-off holds equal
 # to the views of the next make signoff. GDS, SPEF, netlist and logs stay in the build folder.
 HANDOFF_DIR := views
 HANDOFF_FILES := $(addprefix $(DESIGN_TOP),.lef _SS.lib _FF.lib .sdc _shift.sdc)
-.PHONY: handoff handoff-commit
+HANDOFF_STAGES := $(HANDOFF_DIR)/$(DESIGN_TOP)_stages.txt
+.PHONY: handoff handoff-commit stages stages-check
 handoff-commit:
 	@case "$(DESIGN_COMMIT)" in *-modified) \
 	  echo "handoff: the design inputs differ from commit $(DESIGN_COMMIT:-modified=); commit them first"; exit 1;; esac
 
-handoff: handoff-commit $(VIEW_FILES)
+handoff: handoff-commit $(VIEW_FILES) $(ECS)/stages.txt
 	@mkdir -p $(HANDOFF_DIR)
 	@for file in $(HANDOFF_FILES); do \
 	  cp $(VIEWS_DIR)/$$file $(HANDOFF_DIR)/$$file && echo "handoff: $(HANDOFF_DIR)/$$file"; done
+	@cp $(ECS)/stages.txt $(HANDOFF_STAGES) && echo "handoff: $(HANDOFF_STAGES)"
 	@$(PYTHON_EXE) flow/check_layers.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 	@echo "handoff: views of design commit $(DESIGN_COMMIT) in $(HANDOFF_DIR)/"
+
+# Hold the build to the committed build stage by stage; STAGES names a part of them
+STAGES ?=
+stages-check:
+	python3 scripts/stage_fingerprints.py check $(HANDOFF_STAGES) $(ECS) $(STAGES)

@@ -95,7 +95,9 @@ if {$failed} {
         set nets [list [[$victim findITerm [string range $pin [expr {$split + 1}] end]] getNet]]
         puts "eco: pin $pin has no access point and no new cell is near it, routing [[lindex $nets 0] getName] again"
     }
-    foreach net [lsort -unique $nets] {
+    # In the order of the nets' names, not of their handles, which follows the memory layout
+    foreach name [lsort -unique [lmap net $nets { $net getName }]] {
+        set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

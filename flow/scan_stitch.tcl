@@ -157,7 +157,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     # Feed the output buffer from the tail in place of the tie
     set buffer [output_buffer "scan_out\[$chain\]"]
     set tie_net [[$buffer findITerm A] getNet]
-    lappend ties $tie_net
+    lappend ties [$tie_net getName]
     [$buffer findITerm A] disconnect
     set tail [[lindex $members end] findITerm QN]
     if {[$tail getNet] eq "NULL"} {
@@ -179,7 +179,11 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
 close $order
 
 # Remove the ties that drove the scan outputs, once nothing else reads them
-foreach net [lsort -unique $ties] {
+# Taken in the order of their names: an object's handle holds its address, so an order of handles
+# follows the memory layout, which differs between machines, and the order of removal decides the
+# numbering of every object created later.
+foreach name [lsort -unique $ties] {
+    set net [$block findNet $name]
     if {[llength [$net getITerms]] == 1} {
         set tie [[lindex [$net getITerms] 0] getInst]
         odb::dbInst_destroy $tie
