@@ -1,6 +1,6 @@
 # Shift-mode constraints of ecs_top
 # Written by flow/views.tcl in OpenROAD 26Q2
-# Design commit b0de54f0e5d0
+# Design commit 9839e83f9e2d
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
