@@ -102,6 +102,17 @@ the bad input in the last column.
        edge and layer (``fs_`` and ``cr_`` north on M5, ``fc_xoff`` east on M4, APB, scan,
        ``test_mode``, clocks and resets south on M5)
      - A copy of the abstract with ``fc_xoff[5]`` moved to the north edge
+   * - Stages of the build
+     - ``make stages-check`` (``scripts/stage_fingerprints.py``); CI's part ``repeat``
+       through scan stitching
+     - Each stage of the build equals the build that made the committed views
+       (``views/ecs_top_stages.txt``): the netlist, each DEF section of each database, the
+       global routes and the parasitics; a database file that differs with equal text is
+       printed as a note
+     - A build of ``b0de54f`` whose scan stitching removed the ties in the other order
+       (fails at the clock tree); a set with one hash changed; a clock-tree database with
+       one cell moved; a build folder without the routed database; a set with a line it
+       cannot read
 
 Mutants
 -------

@@ -2,10 +2,10 @@ Integration notes
 =================
 
 The egress credit scheduler (``ecs_top``) is delivered as a hard block for a
-seven-layer stack (M1 to M7). It holds 20 SRAM macros and 79,279 standard
+seven-layer stack (M1 to M7). It holds 20 SRAM macros and 79,276 standard
 cells besides taps and fill, among them 10,313 scan flops, at a utilisation of
 56.7%, and runs its core at 850 MHz. Its die is 183.978 um wide and 220.590 um
-tall, around a core of 179.658 x 216.270 um (run "ECO rounds"), with the
+tall, around a core of 179.658 x 216.270 um (run "Repeatable build"), with the
 fabric interface on the north edge, port flow control on
 the east edge and APB, test, clocks and resets on the south edge. The ports,
 messages, registers and the visible effect of each reset are specified in
@@ -14,23 +14,24 @@ gives what you need to place the block in the chip, connect it, time it and
 bring it up.
 
 The block is signed off at release 1.0.2, on the layout of design commit
-``b0de54f``. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on that build gave
-SIGNOFF PASS (run "ECO rounds"): setup +11.5 ps at SS, hold +12.5, +11.3 and
-+6.4 ps at SS, TT and FF, no slew, capacitance or fanout pin over its limit
-(worst slew 223.5 ps at SS), a static drop of 2.78% on VDD and 2.62% on VSS at
+``9839e83``. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on that build gave
+SIGNOFF PASS (run "Repeatable build"): setup +10.7 ps at SS, hold +13.2, +11.8 and
++7.3 ps at SS, TT and FF, no slew, capacitance or fanout pin over its limit
+(worst slew 224.8 ps at SS), a static drop of 2.78% on VDD and 2.62% on VSS at
 106.6 mW from 15 feed points of each rail, and the committed views equal to the
-rebuilt ones. ``make release THREADS=8`` at ``68b5fc0`` on the same build then gave SIGNOFF
-PASS with ``--release`` (30 checks). The earlier layout of release 1.0.2 (design commit
-``b70cb3e``, run "Release 1.0.2") was replaced because its ECO round left it
-with +0.2 ps of setup on one machine and -5.5 ps on others. Release 1.0.1
-(``054e0c7``) has the defects that release 1.0.2 mends, and its layout is not
-release 1.0.2's.
+rebuilt ones. ``make release THREADS=8`` at ``2f6b5b2`` on the same build then gave SIGNOFF
+PASS with ``--release`` (30 checks, the record compared equal) and the own checks passed. Earlier layouts of release 1.0.2 were replaced: that of design
+commit ``b70cb3e`` (run "Release 1.0.2") because its ECO round left it with +0.2 ps
+of setup on one machine and -5.5 ps on others, and that of ``b0de54f`` (run "ECO
+rounds") because a clean build of it on another machine wrote other timing models.
+Release 1.0.1 (``054e0c7``) has the defects that release 1.0.2 mends, and its
+layout is not release 1.0.2's.
 
 Every figure names its source. Figures from the run "Closing run with the
 20 ps hold margin" (``4b5e695``) are of release 1.0's layout, not of release
 1.0.2's. Figures marked *the committed views* were measured on the views in
 ``views/`` and on the files of the build that wrote them, the build of design
-commit ``b0de54f`` in run "ECO rounds" (its ``scan_chains.txt`` and the feed
+commit ``9839e83`` in run "Repeatable build" (its ``scan_chains.txt`` and the feed
 points of ``flow/feed_points.tcl``).
 
 Hand-off views
@@ -43,13 +44,23 @@ lines of every view name its generator (``flow/views.tcl``), the OpenROAD
 version and the last commit that changed the design inputs (``rtl``,
 ``flow``, ``scripts``, ``design.json`` and the ``Makefile``). A later commit
 that changes only documents leaves the views unchanged. The committed views
-name OpenROAD 26Q2 and design commit ``b0de54f``. They were written by
-``flow/views.tcl`` from the final database of the build of run "ECO rounds"
-(a clean build of ``2663620`` whose ECO rounds ran again at ``b0de54f``;
-``68b5fc0`` commits them), and that build's sign-off found them equal to its
-own (LEF and SDC equal, Liberty within 1%). Their LEF and SDCs differ from the
-earlier release 1.0.2 views only in the design commit of their header; the
-Liberty models differ in their timing.
+name OpenROAD 26Q2 and design commit ``9839e83``. They are one build's: they were
+written by ``flow/views.tcl`` from the final database of build A of run "Repeatable
+build" (``e14fca5`` commits them, with that build's stage fingerprints in
+``views/ecs_top_stages.txt``), and that build's sign-off found them equal to its
+own (LEF and SDC equal, Liberty within 1%). A second build of ``9839e83`` from an
+empty folder on the same machine, in another checkout and with 8 CPUs, wrote the
+same files. No build of ``9839e83`` ran on another machine. The views of the
+previous layout (``b0de54f``), rebuilt from a clean checkout on a machine with
+8 CPUs of an AMD EPYC, did not come out equal: their Liberty models differed at 269
+entries at SS and 215 at FF, for instance ``scan_in[1]`` hold at SS 169.5 / 194.0 ps
+(rise / fall) against the committed 93.3 / 91.5 ps, ``scan_in[1]`` setup
+-136.1 / -146.7 ps against -57.0 / -41.2 ps, and the capacitance of ``apb_penable``
+1.201 fF against 1.631 fF. The flow's cause of that difference is mended in
+``9839e83``; if your own rebuild's ``make stages-check`` fails, its port timing is not
+that of these views, and its own views must be handed off and timed instead.
+Against the views of ``b0de54f`` the LEF and SDCs differ only in the design
+commit of their header; the Liberty models differ in their timing.
 
 .. list-table::
    :header-rows: 1
@@ -171,25 +182,25 @@ at about the block's mean arrival.
      - Source
    * - ``clk``
      - SS
-     - 205.1 to 291.3 ps
+     - 204.7 to 291.3 ps
      - The committed views
    * - ``clk``
      - FF
-     - 140.0 to 214.1 ps
+     - 139.8 to 214.1 ps
      - The committed views
    * - ``pclk``
      - SS
-     - 68.9 to 76.6 ps
+     - 69.1 to 76.7 ps
      - The committed views
    * - ``pclk``
      - FF
-     - 47.2 to 54.3 ps
+     - 47.3 to 54.2 ps
      - The committed views
 
-Sign-off of run "ECO rounds" measured a core clock latency of 271.0 ps at
-SS, 209.6 ps at TT and 178.3 ps at FF (the mean arrival at the port
-registers), a skew of 60.5 ps, 23.8 ps of skew among the port flops at SS and
-a clock-pin slew of 58.0 ps at TT.
+Sign-off of run "Repeatable build" measured a core clock latency of 270.8 ps at
+SS, 209.4 ps at TT and 178.1 ps at FF (the mean arrival at the port
+registers), a skew of 60.8 ps, 23.9 ps of skew among the port flops at SS and
+a clock-pin slew of 57.7 ps at TT.
 
 Port timing
 -----------
@@ -283,61 +294,61 @@ pin. Clock to output is given at 11.52 fF at SS and at 1.44 fF at FF.
      - Hold, FF
      - Clock to output, SS max and FF min
    * - ``fs_valid``, ``fs_data``
-     - 19.6 ps
-     - -50.0 ps
-     - 136.8 ps
+     - 20.5 ps
+     - -49.6 ps
+     - 136.9 ps
      - 119.8 ps
      -
    * - ``cr_ready``
-     - 106.4 ps
-     - 11.8 ps
-     - 118.1 ps
-     - 94.9 ps
+     - 107.4 ps
+     - 12.7 ps
+     - 117.8 ps
+     - 94.6 ps
      -
    * - ``fc_xoff``
-     - -64.0 ps
-     - -86.9 ps
-     - 137.2 ps
-     - 119.6 ps
+     - -63.8 ps
+     - -86.7 ps
+     - 137.1 ps
+     - 119.3 ps
      -
    * - ``scan_in[7:0]``
-     - 20.6 ps
-     - -47.7 ps
-     - 188.3 ps
-     - 132.0 ps
+     - 22.9 ps
+     - -45.9 ps
+     - 187.2 ps
+     - 131.0 ps
      -
    * - ``fs_ready``, ``cr_valid``
      -
      -
      -
      -
-     - 605.4 ps, 344.0 ps
+     - 605.0 ps, 342.2 ps
    * - ``cr_data``
      -
      -
      -
      -
-     - 426.3 ps, 236.4 ps
+     - 426.1 ps, 236.3 ps
    * - ``scan_out[7:0]``
      -
      -
      -
      -
-     - 492.3 ps, 234.4 ps
+     - 494.9 ps, 235.0 ps
    * - APB inputs, ``scan_in[8]``
-     - 750.8 ps
-     - 360.5 ps
-     - -9.5 ps
-     - 10.2 ps
+     - 752.6 ps
+     - 361.7 ps
+     - -9.6 ps
+     - 9.9 ps
      -
    * - APB outputs, ``scan_out[8]``
      -
      -
      -
      -
-     - 317.1 ps, 119.5 ps
+     - 319.0 ps, 120.4 ps
 
-Note that the inputs on ``clk`` need up to 188 ps of hold after the edge at the
+Note that the inputs on ``clk`` need up to 187 ps of hold after the edge at the
 clock pin (``scan_in[7:0]`` at SS; 137 ps for ``fs_valid``, ``fs_data`` and
 ``fc_xoff``), because the insertion delay inside the block is longer than the
 delay that hold repair put in front of the pin flops. Your
@@ -535,13 +546,13 @@ per rail every 8 um), and every feed point lies on a strap of its own net.
      - Source
    * - Block power with the workload's activity, TT
      - 106.6 mW, about 152 mA at 0.7 V
-     - Sign-off on the routed design of run "ECO rounds"
+     - Sign-off on the routed design of run "Repeatable build"
    * - Static drop from the feed points to the cells, VDD
      - 2.78% (19.5 mV) at 106.6 mW
-     - Sign-off on the routed design of run "ECO rounds"
+     - Sign-off on the routed design of run "Repeatable build"
    * - Static drop from the feed points to the cells, VSS
      - 2.62% at 106.6 mW
-     - Sign-off on the routed design of run "ECO rounds"
+     - Sign-off on the routed design of run "Repeatable build"
    * - The specification's limit for the drop
      - 3% per rail (21 mV)
      -
@@ -550,7 +561,7 @@ per rail every 8 um), and every feed point lies on a strap of its own net.
      - The specification's figures
    * - Macro power in the block power and the drop
      - 4.92 mW per 256x64 macro and 3.92 mW per 256x32 macro, 90.4 mW in all
-     - Sign-off on the routed design of run "ECO rounds"
+     - Sign-off on the routed design of run "Repeatable build"
 
 Shared evenly, 152 mA is about 10.1 mA a feed point of either rail
 (derived). Sign-off counted each macro at the specification's figure plus the
@@ -584,8 +595,8 @@ stays in one clock domain.
      - 249 flops
      - inverted
 
-The lengths are those of ``scan_chains.txt`` of the build of run "ECO
-rounds", whose views are committed (10,313 scan flops in all), and that
+The lengths are those of ``scan_chains.txt`` of the build of run
+"Repeatable build", whose views are committed (10,313 scan flops in all), and that
 build's own checks shifted all nine chains of its final netlist. A load of
 the longest chain takes 1,258 cycles, 12.6 us. Every stage inverts,
 because the kit's ``SDFH`` scan flop has only a ``QN`` output, so a chain of

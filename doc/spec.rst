@@ -1477,9 +1477,10 @@ The repairs keep these margins:
 
 Each ECO round repairs on the extraction of the last routed design and routes
 every net again from its global route, keeping the clock tree's non-default
-rules; the next round reads the new routing. On the two routed designs
+rules; the next round reads the new routing. On the three routed designs
 compared, that check read sign-off's setup slack at SS to 0.1 ps, and hold
-within 1.0 ps of sign-off's, up to 1.0 ps above it at FF (run "ECO rounds").
+within 1.0 ps of sign-off's, up to 1.0 ps above it at FF (runs "ECO rounds" and
+"Repeatable build").
 
 IR drop
 ~~~~~~~

@@ -329,3 +329,13 @@ beside this table.
      - 0
      - 79,279 cells; IR 2.78%; two ECO rounds
      - `ECO rounds <21_eco_rounds.rst>`_
+   * - Repeatable build: scan ties removed by name, stage fingerprints, release 1.0.2 laid out again
+     - ``9839e83``, ``e14fca5``, ``2f6b5b2``
+     - two builds from empty folders (15 and 8 CPUs) with equal results; sign-off with ``--record`` (PASS, 29 checks), then ``make release``
+     - +10.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 79,276 cells; IR 2.78%; one ECO round
+     - `Repeatable build <22_repeatable_build.rst>`_

@@ -4,11 +4,11 @@ The egress credit scheduler (`ecs_top`) of a VOQ fabric switch chip turns flow-s
 
 The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synthesises to about 67,000 (67,218 in `make signoff` of `925e97b`), and that is its planned size. A wheel of 768 slots would come nearer the estimate, but with half of the flows at twice the weight of the others it would need at least 4.005 entries a slot against the four that a slot holds. The wheel therefore has 1,024 slots, and the slot map, which keeps the fill count of every slot in flops, is the largest unit (run "Trial synthesis and wheel size").
 
-![Routed design of release 1.0.2, the build of design commit b0de54f, run "ECO rounds"](doc/layout.png)
+![Routed design of release 1.0.2, the build of design commit 9839e83, run "Repeatable build"](doc/layout.png)
 
 ## Status
 
-**Release 1.0.2 is signed off on the layout of design commit `b0de54f`: `make signoff THREADS=8 SIGNOFF_ARGS=--record` on that build gave SIGNOFF PASS (29 checks; `record` writes the figures and is not compared) and the own checks passed; then `make release THREADS=8` at `68b5fc0` on the same build then gave SIGNOFF PASS with `--release` (30 checks, the record compared equal) and the own checks passed (run "ECO rounds").** The views in [views/](views), `runs/signoff.csv` and the layout picture are that build's (`68b5fc0`). `make signoff` of `2663620` had missed setup at SS by 5.5 ps on two other machines: its ECO round routed the whole design again with the clock tree's non-default rules taken off (on this machine that added 13 ps of clock latency at the failing path's launching register), and nothing read the result before sign-off. On this machine the same build passed at +0.2 ps. `b0de54f` keeps the rules and repeats the round until the routed design's own extraction, read as sign-off reads it, meets setup and hold of 2 ps with no electrical violation; the build of `b0de54f` took two rounds and reads +11.5 ps of setup at sign-off. The earlier layout of release 1.0.2 (release build of `1eb61f3`, views committed by `6689bed`) passed `make release` on its own machine with +0.2 ps (run "Release 1.0.2"). For release 1.0.1, `make release THREADS=8` in clean clones of `054e0c7` gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` (30 checks) and the own checks passed, and a clean clone of `2d24406` (design commit `055048d`) rebuilt it to the same figures (runs "Release 1.0.1" and "Release 1.1 layout ECO"). Release 1.0.1 has the defects that release 1.0.2 mends, and two of its sign-off settings were weaker than the requirements and the specification: its IR analysis fed each rail from a 40 um grid of its own, twice the density of bumps 40 um apart, and its SDCs derated the SRAMs' arcs but not their setup and hold checks.
+**Release 1.0.2 is signed off on the layout of design commit `9839e83`: `make signoff THREADS=8 SIGNOFF_ARGS=--record` on its build gave SIGNOFF PASS (29 checks; `record` writes the figures and is not compared) and the own checks passed, `make stages-check` among them; `make release THREADS=8` at `2f6b5b2` on the same build then gave SIGNOFF PASS with `--release` (30 checks, the record compared equal) and the own checks passed (run "Repeatable build").** The views in [views/](views), their stage fingerprints, `runs/signoff.csv` and the layout picture are that build's (`e14fca5`, `2f6b5b2`). A second build of `9839e83` from an empty folder, in another checkout and with 8 CPUs, gave the same views, stage results and GDS. The views of `b0de54f` (run "ECO rounds") were not rebuilt elsewhere: a clean build on a machine with 8 CPUs of an AMD EPYC failed sign-off's `rebuilt` check with Liberty models that differed at 269 (SS) and 215 (FF) entries, `scan_in[1]` hold at SS 169.5 / 194.0 ps against the committed 93.3 / 91.5 ps. The cause found is in the flow's scan stitching, which removed the scan outputs' tie cells in the order of their Tcl handles, that is, of their memory addresses: about one session in seven here drew another order, which renumbered the later stages' objects, and the router then routed differently. Processor and CPU count were not the cause: the committed build's databases routed, extracted and checked the same on this machine's AMD processor with 15 and with 8 CPUs. `9839e83` removes the ties by name. Whether the other machine drew another tie order is likely but not shown, since nothing ran there. For release 1.0.1, `make release THREADS=8` in clean clones of `054e0c7` gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` (30 checks) and the own checks passed (runs "Release 1.0.1" and "Release 1.1 layout ECO"). Release 1.0.1 has the defects that release 1.0.2 mends, and two of its sign-off settings were weaker than the requirements and the specification: its IR analysis fed each rail from a 40 um grid of its own, twice the density of bumps 40 um apart, and its SDCs derated the SRAMs' arcs but not their setup and hold checks.
 
 Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 1.0.2"). Each mend has a test that failed before it and passes after it:
 
@@ -19,7 +19,7 @@ Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 
 - Power grid. The straps stay release 1.0.1's. Sign-off reads 2.78% (VDD) and 2.62% (VSS) of static drop from the 15 + 15 feed points, with the workload's activity at 106.6 mW, of which the macros take 90.4 mW (run "Release 1.0.2"). The estimate of `flow/ir.tcl` at a uniform activity of 0.2 had read 4.07% at the die centre; straps of 0.216 um on M5 and 1.088 um on M6 and M7 did not route.
 - SRAM checks. Both modes derate the SRAMs' setup and hold checks by 10%, and the placement gate fails on an SDC that does not.
 
-Release 1.0.2 is laid out and signed off. An earlier build, routed from the design inputs of `dddcb6a`, failed its first sign-off by -1.7 ps of setup and five slew pins up to 266.5 ps after an ECO round with no setup margin and a 2% slew margin; with the margins of `b70cb3e` (8 ps, 10%) the round ran again and `--record` passed on it, and the release build of `1eb61f3` passed at +0.2 ps (run "Release 1.0.2"). Those rounds routed the whole design again without the clock tree's rules, so their margins did not reach sign-off. The build of `b0de54f` (16 ps setup margin in each round, rules kept, rounds until the routed extraction meets 2 ps): setup +11.5 ps and hold +12.5 / +11.3 / +6.4 ps at SS / TT / FF, drop 2.78% (VDD) and 2.62% (VSS) at 106.6 mW (run "ECO rounds").
+Release 1.0.2 is laid out and signed off. Earlier layouts of it were replaced: the build of `dddcb6a` failed its first sign-off by -1.7 ps of setup and five slew pins; the release build of `1eb61f3` passed at +0.2 ps on its machine and missed by 5.5 ps on others, because its ECO round routed the whole design again without the clock tree's rules (runs "Release 1.0.2" and "ECO rounds"); the build of `b0de54f` (rules kept, rounds until the routed extraction meets 2 ps) passed at +11.5 ps and did not rebuild on another machine (run "Repeatable build"). The build of `9839e83`: setup +10.7 ps and hold +13.2 / +11.8 / +7.3 ps at SS / TT / FF, drop 2.78% (VDD) and 2.62% (VSS) at 106.6 mW, one ECO round (run "Repeatable build").
 
 Sign-off's function checks (lock, design, bench, coverage, mutants) and the own unit tests pass on the mended RTL, and the placement gate, the floorplan check and the early sign-off pass on its placed database (`make ci` parts, run "Release 1.0.2"). The mutant draws catch 27, 28, 26 and 26 of 30 at the default draw and seeds 1 to 3 (run "Mutant draws of the testbench"). The interface's figures for the first credit after activation, the slots lost per credit, the credit order after a port change, posted writes and stopped clocks are held by `tests/ports` (74 s).
 
@@ -44,35 +44,35 @@ Release 1.1 has no layout, sign-off or views. Its layout ECO in `eco/eco1/layout
 
 ## Targets
 
-Release 1.0.1's figures are from its release builds of `054e0c7` (run "Release 1.0.1"); its IR figure rests on twice the feed-point density that the requirements give, and its SRAM setup and hold checks are the typical view's. Release 1.0.2's are from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on the build of design commit `b0de54f`, whose views and record `68b5fc0` commits (run "ECO rounds"); and `make release THREADS=8` at `68b5fc0` on the same build then gave SIGNOFF PASS with `--release` (30 checks, the record compared equal) and the own checks passed.
+Release 1.0.1's figures are from its release builds of `054e0c7` (run "Release 1.0.1"); its IR figure rests on twice the feed-point density that the requirements give, and its SRAM setup and hold checks are the typical view's. Release 1.0.2's are from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on the build of design commit `9839e83`, whose views and record `e14fca5` and `2f6b5b2` commit (run "Repeatable build"); `make release THREADS=8` at `2f6b5b2` on the same build then gave SIGNOFF PASS with `--release` (30 checks, the record compared equal) and the own checks passed.
 
 | Target | Limit | Release 1.0.1, `054e0c7` | Release 1.0.2 |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.26 ps | +11.5 ps |
-| Hold at SS, TT and FF | slack >= 0 | +19.4, +15.4, +9.7 ps | +12.5, +11.3, +6.4 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 240.9 ps at SS | no pin over; worst slew 223.5 ps at SS |
-| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | 58.0 ps; 23.8 ps |
+| Core clock, setup at SS with OCV | 1,176 ps, slack >= 0 | +1.26 ps | +10.7 ps |
+| Hold at SS, TT and FF | slack >= 0 | +19.4, +15.4, +9.7 ps | +13.2, +11.8, +7.3 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 240.9 ps at SS | no pin over; worst slew 224.8 ps at SS |
+| Clock-pin slew at TT, port skew | <= 60 ps, within 5% | 49 ps; 20 ps | 57.7 ps; 23.9 ps |
 | Sustained credits with all flows active | >= 600 per 1,000 cycles | 681 (bench `test=workload`) | 681, sign-off `bench` at `c89c240` |
 | The same, flows activated in order of `flow[2:0]` | >= 600 per 1,000 cycles | 638 (`tests/throughput`, `8c5775d`) | 638, `tests/throughput` at `c5a553f` |
 | Open ports with half of the ports under `fc_xoff` | >= 97% of their demand | 101.3% (`tests/throughput`, `8c5775d`) | 105.5% (318 per 1,000 cycles for 301), `tests/throughput` at `c5a553f` |
 | Open ports with 36 of 48 ports under `fc_xoff` | >= 97% of their demand | 77.2% (`test=retries` on `dcf7662`) | 101.5%, `tests/throughput` at `c5a553f` |
 | Activation to slot bit | <= 10 cycles | 8 cycles (worst of 40, `tests/activation`) | passes, `tests/activation` at `c5a553f` |
-| SLVT share | <= 35% of cells | 7.41% of the final netlist | 9.03% of 79,279 cells of the final netlist, the build's own checks |
+| SLVT share | <= 35% of cells | 7.41% of the final netlist | 9.01% of 79,276 cells of the final netlist, the build's own checks |
 | Static IR drop per rail | <= 3% | VSS 2.64%, VDD 1.35% at 106.6 mW, from 50 feed points | VDD 2.78%, VSS 2.62% at 106.6 mW, from 30 feed points on one 40 um bump grid |
-| Cells | about 67,000 planned; at most 100,000 | 67,218 synthesised; 79,128 in the final netlist | 67,241 synthesised; 79,279 in the final netlist |
+| Cells | about 67,000 planned; at most 100,000 | 67,218 synthesised; 79,128 in the final netlist | 67,241 synthesised; 79,276 in the final netlist |
 | Utilisation, outline | 56%, 1.2:1 | 56.4%; die 183.978 x 220.590 um | 56.7%; the same outline |
 | No shape on M8, M9 or their vias | none | none | none in the GDS and the LEF abstract (`flow/check_layers.py` in the build), no net above M7 (sign-off `routing`) |
 | DRC, LVS, routing, power grid, crossings | clean | pass | pass |
-| Committed views equal the rebuilt ones | LEF and SDC equal, Liberty within 1% | 5 of 5 | 5 of 5 |
+| Committed views equal the rebuilt ones | LEF and SDC equal, Liberty within 1% | 5 of 5 | 5 of 5 on the build that made them; a second build of `9839e83` (8 CPUs, another checkout) wrote the same files; not rebuilt on another machine. The views of `b0de54f` rebuilt on another machine failed: Liberty differed at 269 (SS) and 215 (FF) entries |
 | Mutants caught | 26 of 30 | default draw 27; seeds 1, 2, 3: 28, 26, 26 | 27 of 30 and control 20 of 20; seeds 1, 2, 3: 28, 26, 26 (run "Mutant draws of the testbench") |
 
 ## Open
 
-- The layout does not repeat exactly between builds on machines of the same kind: `make signoff` of `2663620` passed on this machine and missed setup by 5.5 ps on two others, and release builds' Liberty models have differed by more than 1% at some input pins. The ECO rounds now end only on a routed design whose own extraction meets setup and hold of 2 ps with no slew, capacitance or fanout violation, at most three rounds; they have run on this machine only (run "ECO rounds"). A build elsewhere may need a third round, or keep the best routed database when none meets the limits, which sign-off then judges; a release on a new machine needs `make handoff` and `make record` on its own build first.
-- The rounds' check reads a routed database as sign-off does. On the two databases compared it gave sign-off's setup slack at SS, but read hold at FF 0.7 and 1.0 ps above sign-off's; its limit of 2 ps covers that with 1 ps to spare, which rests on those two readings only.
+- The layout has been shown to repeat only on this machine: two builds of `9839e83` from empty folders (15 CPUs, and 8 CPUs in another checkout) gave the same stage results, views and GDS (run "Repeatable build"). No build of `9839e83` ran on another machine. The build of `b0de54f` did not repeat on a machine with 8 CPUs of an AMD EPYC (sign-off `rebuilt` failed); the cause found, the order of the scan ties' removal, is mended, but that it was that build's only cause is not shown. `make stages-check`, one of the own checks, names the first stage at which a build leaves the committed one; a release on a machine where it fails needs `make handoff` and `make record` on its own build first.
+- The rounds' check reads a routed database as sign-off does. On the three databases compared it gave sign-off's setup slack at SS, but read hold at FF 0.7, 1.0 and 1.0 ps above sign-off's (the last on the build of `9839e83`: 8.3 against 7.3 ps); its limit of 2 ps covers that with 1 ps to spare, which rests on those three readings only.
 - The drop passes at 2.78% with the workload's activity, but only with 0.2 points to spare on VDD; the estimate of `flow/ir.tcl` at a uniform activity of 0.2 reads 4.07% at one 30 x 30 um spot at the die centre, so a workload with much more logic activity there than the bench's could pass 3%.
-- CI took 21 to 38 minutes against an aim of 20 (`.ci/run` from clean clones with an empty HOME, last 1,974 s at `b0de54f`); the flow through global placement sets that time. A build from an empty folder to GDS now takes about two hours, since each ECO round routes the whole design again (about half an hour a round).
-- Detailed routing repeats on this machine but not on other machines of the same kind, for a cause not found (runs "Release 1.0.1" and "ECO rounds"). Each ECO round routes every net again from its global route, keeping the clock tree's rules; between two rounds here that moved the worst setup path by about 4 ps. A round pads its new cells, moves them away from a pin that loses its access point (DRT-1231), and routes what a pass leaves with markers again in sessions of its own, up to three times. No scripted case makes the router stop with DRT-1231; with every wire removed before routing, the rounds here met none.
+- CI took 21 to 38 minutes against an aim of 20 (`.ci/run` from clean clones with an empty HOME, last 2,098 s at `2f6b5b2`, whose design inputs are those of `9839e83`); the flow through global placement sets that time. A build from an empty folder to GDS now takes about two hours, since each ECO round routes the whole design again (about half an hour a round).
+- The global-route stage writes its database file differently from equal inputs (48 bytes between the two builds of `9839e83`: one list of eight object numbers in another order), with equal DEF and global routes; the two files routed to equal databases, but where that list lies, and whether it can reach the routing on another build, was not found. `make stages-check` prints such a file difference as a note and does not fail on it. Each ECO round routes every net again from its global route, keeping the clock tree's rules. A round pads its new cells, moves them away from a pin that loses its access point (DRT-1231), and routes what a pass leaves with markers again in sessions of its own, up to three times. No scripted case makes the router stop with DRT-1231; with every wire removed before routing, the rounds here met none.
 - Shares within a port whose credit queue is full are inverted in release 1.0: weights 2:1:1 on a port asked for twice its rate got 34, 133 and 133 of 300 credits (`test=pacing` at `9fdf188`). Release 1.1 corrects it and is not laid out.
 - Weights erode under overload: the class at twice the weight got 610 per mille of the credits against 667 (`test=overload` at `9fdf188`), a limit stated in the specification ("Limits of weighted sharing").
 - A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
@@ -89,12 +89,13 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: sign-off's lock, design, bench, coverage and mutants; the own unit tests; the flow through global placement with its gates and the floorplan check; the early sign-off of the placed database; and the same function checks and throughput runs on the release 1.1 copy. Three parts run at a time, and each part's log is kept in `build/ci/logs`. `.ci/run` calls it. |
+| `make ci` | The landing checks: sign-off's lock, design, bench, coverage and mutants; the own unit tests; the flow through global placement with its gates and the floorplan check; the early sign-off of the placed database; the placed stages held to the committed fingerprints; and the same function checks and throughput runs on the release 1.1 copy. Three parts run at a time, and each part's log is kept in `build/ci/logs`. `.ci/run` calls it. |
 | `make sim TEST="test=workload"` | One run of the testbench in Verilator |
 | `make place` | Synthesis (ORFS) and the own stages through detailed placement |
 | `make ir` | The static drop estimate of `flow/ir.tcl` on the placed design |
 | `make route`, `make eco`, `make finish`, `make views` | Clock tree, routing, the ECO rounds on the routed design, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make handoff` | Copies the LEF abstract, both models and both SDCs into `views/`, which is committed and which sign-off holds equal to the next rebuild |
+| `make handoff` | Copies the LEF abstract, both models and both SDCs into `views/`, which is committed and which sign-off holds equal to the next rebuild, and the build's stage fingerprints (`views/ecs_top_stages.txt`, written by `scripts/stage_fingerprints.py`) |
+| `make stages-check` | Holds each stage of the build (netlist, each DEF section, global routes, parasitics) to the committed fingerprints, names the first stage that differs and fails; one of the own checks of `make signoff` and `make release`, and in CI for the stages through scan stitching (`STAGES=...` names a part) |
 | `make signoff` | Everything from a clean checkout to GDS and views, then `signoff run signoff/ecs.toml` and the own checks |
 | `make record THREADS=8` | `signoff run signoff/ecs.toml --record` on the build, in a run of its own, which rewrites `runs/signoff.csv` for a commit; a release compares its figures with that file, and `signoff` takes the two flags only in separate runs |
 | `make release THREADS=8` | The release: everything from a clean checkout to GDS and views, then `signoff run signoff/ecs.toml --release` and the own checks |
