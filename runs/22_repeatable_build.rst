@@ -39,10 +39,10 @@ which a build leaves the committed one, and lays the block out again.
 The machines
 ------------
 
-The committed views were built on a 15-core Intel Xeon (family 6, model 207, AVX-512). This
-session's machine is a 15-core AMD EPYC (family 25, model 1: AVX2, no AVX-512) under KVM, 47 GB,
+The committed views were built on a 15-core Intel Xeon (family 6, model 207, AVX-512). The
+machine of this record is a 15-core AMD EPYC (family 25, model 1: AVX2, no AVX-512) under KVM, 47 GB,
 Debian 13, OpenROAD 26Q2. The build folder of run "ECO rounds" was on its disk, so each stage of
-the committed build could be compared here. "8 CPUs" below means the session ran under
+the committed build could be compared here. "8 CPUs" below means each OpenROAD session ran under
 ``taskset`` on eight cores (OpenMP's default count) with a preloaded library that made
 ``std::thread::hardware_concurrency``, ``get_nprocs`` and ``sysconf`` report 8, written for this
 experiment and not committed.
