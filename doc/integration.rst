@@ -23,7 +23,7 @@ rebuilt ones. ``make release THREADS=8`` at ``2f6b5b2`` on the same build then g
 PASS with ``--release`` (30 checks, the record compared equal) and the own checks passed. Earlier layouts of release 1.0.2 were replaced: that of design
 commit ``b70cb3e`` (run "Release 1.0.2") because its ECO round left it with +0.2 ps
 of setup on one machine and -5.5 ps on others, and that of ``b0de54f`` (run "ECO
-rounds") because a clean build of it on another machine wrote other timing models.
+rounds") for the reason given under "Hand-off views".
 Release 1.0.1 (``054e0c7``) has the defects that release 1.0.2 mends, and its
 layout is not release 1.0.2's.
 

@@ -8,7 +8,7 @@ The requirements estimated about 50,000 cells. The design at `SLOTS` 1,024 synth
 
 ## Status
 
-**Release 1.0.2 is signed off on the layout of design commit `9839e83`: `make signoff THREADS=8 SIGNOFF_ARGS=--record` on its build gave SIGNOFF PASS (29 checks; `record` writes the figures and is not compared) and the own checks passed, `make stages-check` among them; `make release THREADS=8` at `2f6b5b2` on the same build then gave SIGNOFF PASS with `--release` (30 checks, the record compared equal) and the own checks passed (run "Repeatable build").** The views in [views/](views), their stage fingerprints, `runs/signoff.csv` and the layout picture are that build's (`e14fca5`, `2f6b5b2`). A second build of `9839e83` from an empty folder, in another checkout and with 8 CPUs, gave the same views, stage results and GDS. The views of `b0de54f` (run "ECO rounds") were not rebuilt elsewhere: a clean build on a machine with 8 CPUs of an AMD EPYC failed sign-off's `rebuilt` check with Liberty models that differed at 269 (SS) and 215 (FF) entries, `scan_in[1]` hold at SS 169.5 / 194.0 ps against the committed 93.3 / 91.5 ps. The cause found is in the flow's scan stitching, which removed the scan outputs' tie cells in the order of their Tcl handles, that is, of their memory addresses: about one session in seven here drew another order, which renumbered the later stages' objects, and the router then routed differently. Processor and CPU count were not the cause: the committed build's databases routed, extracted and checked the same on this machine's AMD processor with 15 and with 8 CPUs. `9839e83` removes the ties by name. Whether the other machine drew another tie order is likely but not shown, since nothing ran there. For release 1.0.1, `make release THREADS=8` in clean clones of `054e0c7` gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` (30 checks) and the own checks passed (runs "Release 1.0.1" and "Release 1.1 layout ECO"). Release 1.0.1 has the defects that release 1.0.2 mends, and two of its sign-off settings were weaker than the requirements and the specification: its IR analysis fed each rail from a 40 um grid of its own, twice the density of bumps 40 um apart, and its SDCs derated the SRAMs' arcs but not their setup and hold checks.
+**Release 1.0.2 is signed off on the layout of design commit `9839e83`: `make signoff THREADS=8 SIGNOFF_ARGS=--record` on its build gave SIGNOFF PASS (29 checks; `record` writes the figures and is not compared) and the own checks passed, `make stages-check` among them; `make release THREADS=8` at `2f6b5b2` on the same build then gave SIGNOFF PASS with `--release` (30 checks, the record compared equal) and the own checks passed (run "Repeatable build").** The views in [views/](views), their stage fingerprints, `runs/signoff.csv` and the layout picture are that build's (`e14fca5`, `2f6b5b2`). A second build of `9839e83` from an empty folder, in another checkout and with 8 CPUs, gave the same views, stage results and GDS. Scan stitching removes the scan outputs' tie cells in the order of their names; taken in the order of their memory addresses, as before `9839e83`, they renumbered later stages' objects in some runs and the routing followed (run "Repeatable build"). For release 1.0.1, `make release THREADS=8` in clean clones of `054e0c7` gave **SIGNOFF PASS** with `signoff run signoff/ecs.toml --release` (30 checks) and the own checks passed (runs "Release 1.0.1" and "Release 1.1 layout ECO"). Release 1.0.1 has the defects that release 1.0.2 mends, and two of its sign-off settings were weaker than the requirements and the specification: its IR analysis fed each rail from a 40 um grid of its own, twice the density of bumps 40 um apart, and its SDCs derated the SRAMs' arcs but not their setup and hold checks.
 
 Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 1.0.2"). Each mend has a test that failed before it and passes after it:
 
@@ -19,7 +19,7 @@ Release 1.0.2 changes the RTL, the constraints and the power grid (run "Release 
 - Power grid. The straps stay release 1.0.1's. Sign-off reads 2.78% (VDD) and 2.62% (VSS) of static drop from the 15 + 15 feed points, with the workload's activity at 106.6 mW, of which the macros take 90.4 mW (run "Release 1.0.2"). The estimate of `flow/ir.tcl` at a uniform activity of 0.2 had read 4.07% at the die centre; straps of 0.216 um on M5 and 1.088 um on M6 and M7 did not route.
 - SRAM checks. Both modes derate the SRAMs' setup and hold checks by 10%, and the placement gate fails on an SDC that does not.
 
-Release 1.0.2 is laid out and signed off. Earlier layouts of it were replaced: the build of `dddcb6a` failed its first sign-off by -1.7 ps of setup and five slew pins; the release build of `1eb61f3` passed at +0.2 ps on its machine and missed by 5.5 ps on others, because its ECO round routed the whole design again without the clock tree's rules (runs "Release 1.0.2" and "ECO rounds"); the build of `b0de54f` (rules kept, rounds until the routed extraction meets 2 ps) passed at +11.5 ps and did not rebuild on another machine (run "Repeatable build"). The build of `9839e83`: setup +10.7 ps and hold +13.2 / +11.8 / +7.3 ps at SS / TT / FF, drop 2.78% (VDD) and 2.62% (VSS) at 106.6 mW, one ECO round (run "Repeatable build").
+Release 1.0.2 is laid out and signed off. Earlier layouts of it were replaced: the build of `dddcb6a` failed its first sign-off by -1.7 ps of setup and five slew pins; the release build of `1eb61f3` passed at +0.2 ps on its machine and missed by 5.5 ps on others, because its ECO round routed the whole design again without the clock tree's rules (runs "Release 1.0.2" and "ECO rounds"); the build of `b0de54f` passed at +11.5 ps and did not rebuild on another machine (runs "ECO rounds" and "Repeatable build"). The figures of the build of `9839e83` are in the targets table.
 
 Sign-off's function checks (lock, design, bench, coverage, mutants) and the own unit tests pass on the mended RTL, and the placement gate, the floorplan check and the early sign-off pass on its placed database (`make ci` parts, run "Release 1.0.2"). The mutant draws catch 27, 28, 26 and 26 of 30 at the default draw and seeds 1 to 3 (run "Mutant draws of the testbench"). The interface's figures for the first credit after activation, the slots lost per credit, the credit order after a port change, posted writes and stopped clocks are held by `tests/ports` (74 s).
 
@@ -73,6 +73,7 @@ Release 1.0.1's figures are from its release builds of `054e0c7` (run "Release 1
 - The drop passes at 2.78% with the workload's activity, but only with 0.2 points to spare on VDD; the estimate of `flow/ir.tcl` at a uniform activity of 0.2 reads 4.07% at one 30 x 30 um spot at the die centre, so a workload with much more logic activity there than the bench's could pass 3%.
 - CI took 21 to 38 minutes against an aim of 20 (`.ci/run` from clean clones with an empty HOME, last 2,098 s at `2f6b5b2`, whose design inputs are those of `9839e83`); the flow through global placement sets that time. A build from an empty folder to GDS now takes about two hours, since each ECO round routes the whole design again (about half an hour a round).
 - The global-route stage writes its database file differently from equal inputs (48 bytes between the two builds of `9839e83`: one list of eight object numbers in another order), with equal DEF and global routes; the two files routed to equal databases, but where that list lies, and whether it can reach the routing on another build, was not found. `make stages-check` prints such a file difference as a note and does not fail on it. Each ECO round routes every net again from its global route, keeping the clock tree's rules. A round pads its new cells, moves them away from a pin that loses its access point (DRT-1231), and routes what a pass leaves with markers again in sessions of its own, up to three times. No scripted case makes the router stop with DRT-1231; with every wire removed before routing, the rounds here met none.
+- Review of `9839e83`, not mended, since any change under `scripts/` or `flow/` moves the design commit that the committed views name: `scripts/stage_fingerprints.py` writes a database's DEF through OpenROAD as `scripts/compare_routes.py` already does, in a function of its own; and each ECO round still reads its database twice (`flow/eco_check.tcl`, then `flow/eco.tcl`'s own report), about two minutes a round.
 - Shares within a port whose credit queue is full are inverted in release 1.0: weights 2:1:1 on a port asked for twice its rate got 34, 133 and 133 of 300 credits (`test=pacing` at `9fdf188`). Release 1.1 corrects it and is not laid out.
 - Weights erode under overload: the class at twice the weight got 610 per mille of the credits against 667 (`test=overload` at `9fdf188`), a limit stated in the specification ("Limits of weighted sharing").
 - A set of flows that all map to one bank and fall due together is served at 0.5 credits a cycle at most, a limit stated in the specification.
